@@ -1,0 +1,298 @@
+.. ============================================================================
+.. interface.rst                 Ports, registers and observable behaviour
+.. ============================================================================
+
+=============================================
+Range Correlator Bank: Interface Specification
+=============================================
+
+1 Overview
+==========
+
+The range correlator bank (``rcb``) takes one complex sample per cycle from
+each of four receivers, correlates it against a 512-chip base sequence over G
+range gates, and decodes four Walsh-coded transmitters. Every frame of 2,048
+chips gives 16G results on a valid/ready stream. G is the design parameter
+``GATES``, 48 to 64. This document gives everything that is seen at the ports
+and registers, and is the reference for verification.
+
+Times are counted in cycles of ``clk`` unless stated. Cycle *c* is the clock
+period that ends at rising edge *c*, so a value driven in cycle *c* is sampled
+at the end of that cycle.
+
+2 Ports
+=======
+
+The ports are listed in the table below. All data ports are registered inside
+the block.
+
+========================= ===== ===== ======= ==================================================
+Port                      Dir   Width Clock   Description
+========================= ===== ===== ======= ==================================================
+clk                       in    1             Core clock, 82.5 MHz (12.121 ns)
+rst_n                     in    1     async   Core reset, active low
+pclk                      in    1             APB clock, 50 MHz, asynchronous to clk
+presetn                   in    1     async   APB reset, active low
+test_mode                 in    1     static  Test mode, low in functional use
+scan_en                   in    1     clk     Scan shift enable
+scan_in                   in    8     clk     Scan chain inputs
+scan_out                  out   8     clk     Scan chain outputs
+seq_frame                 in    1     clk     Frame strobe, high in the cycle of chip 0
+seq_frame_active          in    1     clk     Frame-active level from the sequencer
+adc_rx0_i ... adc_rx3_q   in    6     clk     Samples, two's complement, receiver 0 to 3, I and Q
+res_valid                 out   1     clk     Result valid
+res_ready                 in    1     clk     Result ready
+res_i, res_q              out   18    clk     Result I and Q, two's complement
+res_gate                  out   6     clk     Range gate, 0 to G - 1
+res_rx                    out   2     clk     Receiver
+res_tx                    out   2     clk     Transmitter (Walsh row)
+res_frame                 out   1     clk     Frame parity (bank) of the result
+res_last                  out   1     clk     Last result of the frame
+psel, penable, pwrite     in    1     pclk    APB3 control
+paddr                     in    12    pclk    APB3 byte address
+pwdata                    in    32    pclk    APB3 write data
+prdata                    out   32    pclk    APB3 read data
+pready                    out   1     pclk    APB3 ready
+pslverr                   out   1     pclk    APB3 error response
+========================= ===== ===== ======= ==================================================
+
+In functional use ``test_mode`` and ``scan_en`` are held low. ``scan_out`` is
+driven by the scan chains, which are present only in the implemented netlist.
+
+3 Function
+==========
+
+3.1 Frames and chips
+--------------------
+
+A frame is 2,048 chips in four periods of 512. Chip *k* of a frame has the
+period index *p* = *k* / 512 and uses base sequence bit *k* mod 512, held in
+``SEQ`` register *k* mod 512 / 32 at bit position *k* mod 32. A chip value of 0
+adds the sample and a value of 1 subtracts it.
+
+A frame starts at the cycle *T* in which ``seq_frame`` is sampled high, and
+chip *k* belongs to cycle *T* + *k*. The sample on the ADC pins in that cycle is
+the frame's sample *k*. Samples in cycles *T* + 2,048 to *T* + 2,047 + (G - 1)
+are also used (the tail), whatever frame or idle gap they belong to.
+
+3.2 Results
+-----------
+
+For receiver *r*, gate *g* and period *p*, the period word is
+
+    W(r, g, p) = sum over k = 512p to 512p + 511 of s(k) x_r(T + k + g)
+
+where s(k) is +1 for chip value 0 and -1 for chip value 1, and x_r is the
+receiver's sample, I and Q separately. The result for transmitter *t* is
+
+    y(r, g, t) = sum over p = 0 to 3 of H(t, p) W(r, g, p)
+
+with H(t, p) = (-1) to the power popcount(t AND p). Both components are
+exact; no value can overflow its field (lane sums need 13 bits, period words
+16 and results 18).
+
+If the receiver's bit in the frame's ``RX_EN`` is 0, both components of all its
+results are zero.
+
+3.3 Result stream
+-----------------
+
+A drained frame gives 16G results in this order: gate 0 to G - 1, within a gate
+receiver 0 to 3, within a receiver transmitter 0 to 3. Each result carries its
+tag (``res_gate``, ``res_rx``, ``res_tx``), the frame's bank bit on
+``res_frame`` and, on the last, ``res_last``. Frames are drained in the order in
+which they started.
+
+A result is transferred in a cycle in which ``res_valid`` and ``res_ready``
+are both high. Once ``res_valid`` is high, it and all result fields stay
+unchanged until the transfer, except on a core reset. ``res_valid`` never
+depends on ``res_ready`` in the same cycle.
+
+3.4 Latency and throughput
+--------------------------
+
+With ``res_ready`` held high, the last result of a frame is transferred at most
+1,100 cycles after the frame's last sample, which is in cycle *T* + 2,047.
+Frames may follow back to back (a strobe every 2,048 cycles), and the stream
+then carries 16G results per 2,048 cycles. The drain keeps up with a
+``res_ready`` duty of one half without overrun.
+
+4 Frame Control
+===============
+
+4.1 Strobe
+----------
+
+``seq_frame`` is accepted only while ``CTRL.ENABLE`` is 1. An accepted strobe
+latches ``CTRL.RX_EN`` as the frame's receiver enables, and starts a frame in
+the bank given by the bank bit. The bank bit is 0 after a core reset and
+toggles whenever a frame's chip 2,047 is generated. The outcomes of the strobe
+and of control changes are given below.
+
+==================================================== ==========================================================================
+Event                                                Outcome
+==================================================== ==========================================================================
+Strobe, no frame in progress                         A frame starts in the current bank
+Strobe in the cycle after chip 2,047 (back to back)  A frame starts in the other bank; the previous frame is drained
+Strobe while a frame is in progress (before its      The frame is abandoned and not drained, ``STATUS.FRAME_ERR`` sets, and a
+chip 2,047)                                          new frame starts at chip 0 in the same bank
+Strobe within the 63-cycle tail of a frame           A normal new frame; the tail of the previous frame is unaffected
+No strobe after a frame                              The lanes finish the tail, the frame is drained, and the block waits
+Strobe while ``CTRL.ENABLE`` is 0                    Ignored, no status change
+``CTRL.ENABLE`` cleared during a frame               No further chips; the frame is abandoned and not drained (no FRAME_ERR)
+``CTRL.ENABLE`` cleared after chip 2,047             The frame finishes its tail and is drained; a drain in progress completes
+``CTRL.RX_EN`` written                               Used from the next accepted strobe; frames already started keep their own
+==================================================== ==========================================================================
+
+A frame is in progress from its strobe until its chip 2,047 is generated.
+
+4.2 Overrun
+-----------
+
+The drain of frame *f* reads its bank gate by gate while frame *f* + 1
+accumulates in the other bank. Frame *f* + 2 uses the bank of frame *f* again.
+If frame *f* + 2 writes the first period word of a gate that the drain of frame
+*f* has not yet read in full, the rest of frame *f* is dropped and
+``STATUS.OVERRUN`` sets. A result that is already presented on the port stays
+until it is transferred. Results of frame *f* that were not yet presented are
+never presented, and the stream continues with frame *f* + 1.
+
+Frame *f* + 2 writes the first period word of gate *g* about 63 + *g* cycles
+after its strobe. The overrun decision is made a few cycles ahead of that write,
+so a drain that is a few cycles from reading a gate in time can be cut; with
+``res_ready`` at a duty of one half or more it is never cut.
+
+4.3 Frame-active input
+----------------------
+
+``seq_frame_active`` is registered once and shown as ``STATUS.FRAME_ACTIVE``.
+It has no other effect in revision A0.
+
+5 Registers
+===========
+
+5.1 Access
+----------
+
+The registers are in the core domain and reached from APB through a four-phase
+request and acknowledge handshake. Every transfer has wait states and completes
+within 12 ``pclk`` cycles of its access phase while both clocks run. ``PREADY``
+is high for exactly one cycle per transfer. ``PRDATA`` carries the read data in
+the completion cycle of a read and is zero at all other times. Bits [1:0] of
+``PADDR`` are ignored.
+
+A transfer to an address that is not in the map completes with ``PSLVERR``, and
+reads zero. Writes to read-only registers and fields are ignored without error.
+A write to a ``SEQ`` register while ``CTRL.ENABLE`` is 1 completes with
+``PSLVERR`` and has no effect. Reads of ``SEQ`` are allowed at any time.
+
+5.2 Map
+-------
+
+The register map is shown below. Offsets are byte addresses on ``PADDR``.
+
+======= ========= ====== ============ ======================================================
+Offset  Name      Access Reset        Contents
+======= ========= ====== ============ ======================================================
+0x000   ID        RO     0x524342A0   [31:8] block code 0x524342, [7:0] revision (0xA0 in A0)
+0x004   CTRL      RW     0x00000000   [0] ENABLE, [7:4] RX_EN
+0x008   STATUS    RW1C   0x00000000   [0] OVERRUN, [1] FRAME_ERR, [2] reserved, [8] BUSY,
+                                      [9] FRAME_ACTIVE
+0x00C   FRAMES    RO     0x00000000   [15:0] frames whose chip 2,047 was generated, modulo 65,536
+0x040   SEQ0      RW     none         Base sequence chips 0 to 31, chip k in bit k
+...     ...       ...    ...          ...
+0x07C   SEQ15     RW     none         Base sequence chips 480 to 511
+======= ========= ====== ============ ======================================================
+
+Unlisted bits read zero. ``STATUS`` bit 2 reads zero in revision A0. ``BUSY``
+and ``FRAME_ACTIVE`` are read-only. ``BUSY`` is 1 from an accepted strobe until
+every result of every started frame has been transferred, dropped or abandoned.
+The ``SEQ`` registers have no reset and keep their contents through either
+reset.
+
+5.3 Status bits
+---------------
+
+``OVERRUN`` and ``FRAME_ERR`` are set by hardware and cleared by writing 1 to
+them. If a write of 1 and a hardware set fall in the same cycle, the bit stays
+set. A write of 0 has no effect.
+
+6 Clocks and Resets
+===================
+
+6.1 Clocks
+----------
+
+``clk`` runs the whole datapath and the registers. ``pclk`` runs only the APB
+completer. The two are asynchronous, and either may run faster.
+
+6.2 Core reset
+--------------
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer, so the core leaves reset at the second rising edge of ``clk``
+after ``rst_n`` rises. Its effects are listed below.
+
+=============================== ======================================================================
+Item                            State during and after a core reset
+=============================== ======================================================================
+Frames, lanes, drain, stream    Idle; frames in progress and results not yet transferred are lost
+``res_valid``                   Low from the assertion of ``rst_n``
+CTRL, STATUS, FRAMES            Cleared; the bank bit returns to 0
+SEQ                             Unchanged
+``seq_frame``                   Ignored, since CTRL.ENABLE is 0 until written
+APB transfer                    See below
+=============================== ======================================================================
+
+The APB completer keeps a copy of the core reset, which is set asynchronously
+when ``rst_n`` falls and cleared at the second rising edge of ``pclk`` after
+``rst_n`` rises. A transfer that would complete while the copy is set, or
+whose handshake was cut by the core reset, completes with ``PSLVERR`` and reads
+zero. A transfer whose setup phase is sampled at that second edge or later is
+carried out normally. A write cut by a core reset either lands whole or not at
+all, so a ``SEQ`` register then holds either its old or its new word.
+
+After a core reset, the first frame can start in the cycle after the
+completion cycle of the ``CTRL`` write that sets ``ENABLE`` (that is, when
+``PREADY`` has been seen high, the setting is already in force).
+
+6.3 APB reset
+-------------
+
+``presetn`` is asserted asynchronously and released through a two-flop
+synchronizer on ``pclk``. While it is asserted the completer holds ``PREADY``
+and ``PSLVERR`` low, and a transfer in progress is abandoned. The core
+registers, the frames and the result stream are not affected. A transfer may
+start in the first ``pclk`` cycle after ``presetn`` rises: it is held in wait
+states until the completer is out of reset and the core side of the handshake
+is idle, and is then carried out normally.
+
+6.4 Test mode
+-------------
+
+With ``test_mode`` high the reset synchronizers are bypassed, so that ``rst_n``
+and ``presetn`` reach every reset directly, and every clock gate is open. In
+scan shift (``test_mode`` and ``scan_en`` high) both clocks run at 20 MHz in
+phase and the eight chains shift.
+
+7 Shared Resources
+==================
+
+Where requests can meet on one resource the outcome is as follows.
+
+=========================================== =====================================================================
+Case                                        Outcome
+=========================================== =====================================================================
+STATUS write of 1 and hardware set, same    The bit stays set
+cycle
+APB read of SEQ while chips are generated   Both proceed; the read returns the register's word
+APB write of SEQ while chips are generated  Not possible: ENABLE is 1, so the write completes with PSLVERR
+CTRL write in the cycle of a strobe         The strobe uses the RX_EN and ENABLE in force before the write
+RMW read and drain read on one bank         Never in the same cycle: the drain of a bank starts after the last
+                                            read-modify-write of its frame, and stops (overrun) before frame
+                                            f + 2 reads the bank
+Drain and accumulation of frame f + 2 on    Overrun rule of section 4.2
+one bank
+Core reset and APB transfer                 Section 6.2
+APB reset and core handshake in flight      The core finishes its side; the completer waits for it to go idle
+=========================================== =====================================================================

@@ -1,0 +1,398 @@
+# ============================================================================
+# test_model.py             Property tests of the rcb reference model
+# ============================================================================
+
+import random
+import re
+import sys
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import gen_cases
+from rcb_model import (BUSY, CHIPS, CORE_RESET, CTRL, FRAME_ERR, OVERRUN, READY, READY_HALF, READY_LOW, STROBE,
+                       Event, Model, chips_from_seq, check_range, frame_results, hadamard, lane_sums, pack_sample,
+                       period_words, read_gates, sample_columns, seq_from_chips, to_unsigned, unpack_sample)
+
+PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "rcb_pkg.sv"
+GATES   = 8
+START   = 100
+ZERO    = (0,) * 8
+
+ALL_ZEROS   = [0] * 16
+ALL_ONES    = [0xFFFFFFFF] * 16
+ALTERNATING = [0xAAAAAAAA] * 16
+
+
+def stream(length, values=ZERO):
+    return [values] * length
+
+
+def enable(cycle=0, rx_en=0xF):
+    return Event(cycle, CTRL, (rx_en << 4) | 1)
+
+
+def run(seq, samples, events, gates=GATES):
+    return Model(seq, samples, events, gates)
+
+
+def result_map(frame):
+    return {(gate, rx, tx): (y_i, y_q) for gate, rx, tx, y_i, y_q in frame.results}
+
+
+def impulse(length, cycle, index, value):
+    samples = stream(length)
+    values = [0] * 8
+    values[index] = value
+    samples[cycle] = tuple(values)
+    return samples
+
+
+# ----------------------------------------------------------------------------
+# Package and formats
+# ----------------------------------------------------------------------------
+
+
+def test_gates_read_from_package():
+    gates = read_gates(PACKAGE)
+    assert 48 <= gates <= 64
+
+
+def test_sample_packing_order():
+    word = pack_sample((1, -1, 0, 0, 0, 0, 0, -32))
+    assert word & 0x3F == 0x01
+    assert (word >> 6) & 0x3F == 0x3F
+    assert word >> 42 == 0x20
+    values = (-32, 31, -1, 0, 5, -7, 12, -13)
+    assert unpack_sample(pack_sample(values)) == values
+
+
+def test_sample_out_of_range_rejected():
+    with pytest.raises(ValueError):
+        pack_sample((32, 0, 0, 0, 0, 0, 0, 0))
+
+
+def test_seq_bit_order():
+    chips = chips_from_seq([0x1] + [0] * 14 + [0x80000000])
+    assert chips[0] == 1 and chips[1] == 0 and chips[511] == 1
+    assert sum(chips) == 2
+    words = [random.Random(3).getrandbits(32) for _ in range(16)]
+    assert seq_from_chips(chips_from_seq(words)) == words
+
+
+def test_field_limits():
+    assert check_range(4095, 13, "lane") == 4095
+    assert check_range(-4096, 13, "lane") == -4096
+    with pytest.raises(ValueError):
+        check_range(4096, 13, "lane")
+    with pytest.raises(ValueError):
+        check_range(-131073, 18, "result")
+    assert to_unsigned(-65536, 18) == 0x30000
+    assert to_unsigned(65536, 18) == 0x10000
+
+
+# ----------------------------------------------------------------------------
+# Datapath
+# ----------------------------------------------------------------------------
+
+
+def test_single_impulse_all_zero_seq():
+    model = run(ALL_ZEROS, impulse(3000, START + 700, 2, 5), [enable(), Event(START, STROBE)])
+    results = result_map(model.drained()[0])
+    for gate in range(GATES):
+        for rx in range(4):
+            for tx in range(4):
+                expected_i = 5 * hadamard(tx, 1) if rx == 1 else 0
+                assert results[(gate, rx, tx)] == (expected_i, 0)
+    assert results[(0, 1, 1)] == (-5, 0)
+
+
+def test_single_impulse_follows_code():
+    words = [random.Random(11).getrandbits(32) for _ in range(16)]
+    chips = chips_from_seq(words)
+    model = run(words, impulse(3000, START + 1300, 7, -3), [enable(), Event(START, STROBE)])
+    results = result_map(model.drained()[0])
+    for gate in range(GATES):
+        chip = chips[(1300 - gate) % 512]
+        sign = -1 if chip else 1
+        for tx in range(4):
+            assert results[(gate, 3, tx)] == (0, -3 * sign * hadamard(tx, 2))
+
+
+def test_constant_input_all_zero_seq():
+    samples = stream(3000, (7, -4, 0, 0, 1, 0, 0, -1))
+    results = result_map(run(ALL_ZEROS, samples, [enable(), Event(START, STROBE)]).drained()[0])
+    for gate in range(GATES):
+        assert results[(gate, 0, 0)] == (2048 * 7, 2048 * -4)
+        assert results[(gate, 2, 0)] == (2048, 0)
+        assert results[(gate, 3, 0)] == (0, -2048)
+        for tx in (1, 2, 3):
+            assert results[(gate, 0, tx)] == (0, 0)
+
+
+def test_constant_input_all_one_seq():
+    samples = stream(3000, (7, -4, 0, 0, 0, 0, 0, 0))
+    results = result_map(run(ALL_ONES, samples, [enable(), Event(START, STROBE)]).drained()[0])
+    for gate in range(GATES):
+        assert results[(gate, 0, 0)] == (-2048 * 7, 2048 * 4)
+
+
+def test_alternating_seq_cancels_constant_and_matches_alternating_input():
+    constant = run(ALTERNATING, stream(3000, (9,) * 8), [enable(), Event(START, STROBE)]).drained()[0]
+    assert all(y_i == 0 and y_q == 0 for _, _, _, y_i, y_q in constant.results)
+
+    # Chip k is k mod 2, so an input of +2 on even and -2 on odd cycles from
+    # the strobe gives +2 for every chip at even gates and -2 at odd gates.
+    samples = [((2 if (n - START) % 2 == 0 else -2),) + (0,) * 7 for n in range(3000)]
+    results = result_map(run(ALTERNATING, samples, [enable(), Event(START, STROBE)]).drained()[0])
+    for gate in range(GATES):
+        expected = 2 * 2048 if gate % 2 == 0 else -2 * 2048
+        assert results[(gate, 0, 0)] == (expected, 0)
+
+
+@pytest.mark.parametrize("target", [0, 1, 2, 3])
+def test_walsh_coded_signal_lands_on_one_transmitter(target):
+    words = [random.Random(5).getrandbits(32) for _ in range(16)]
+    signs = [1 - 2 * chip for chip in chips_from_seq(words)]
+    samples = stream(3000)
+    for k in range(CHIPS):
+        samples[START + k] = (0, 0, 0, 0, 3 * signs[k % 512] * hadamard(target, k // 512), 0, 0, 0)
+    results = result_map(run(words, samples, [enable(), Event(START, STROBE)]).drained()[0])
+    for tx in range(4):
+        assert results[(0, 2, tx)] == ((6144 if tx == target else 0), 0)
+        assert results[(0, 0, tx)] == (0, 0)
+
+
+def test_tail_takes_samples_after_the_frame():
+    samples = impulse(3000, START + CHIPS + 5, 0, 7)
+    results = result_map(run(ALL_ZEROS, samples, [enable(), Event(START, STROBE)]).drained()[0])
+    for gate in range(GATES):
+        for tx in range(4):
+            expected = 7 * hadamard(tx, 3) if gate >= 6 else 0
+            assert results[(gate, 0, tx)] == (expected, 0)
+
+
+def test_extremes_of_lane_word_and_result():
+    signs_zero = [1] * 512
+    signs_one = [-1] * 512
+    full = [-32] * 3000
+    top = [31] * 3000
+
+    assert set(lane_sums(signs_one, full, START, 0)) == {2048}
+    assert set(lane_sums(signs_zero, full, START, 0)) == {-2048}
+    assert set(lane_sums(signs_one, top, START, 0)) == {-1984}
+    assert period_words(signs_one, full, START, 0) == [16384] * 4
+    assert period_words(signs_zero, full, START, 0) == [-16384] * 4
+
+    high = run(ALL_ONES, stream(3000, (-32,) * 8), [enable(), Event(START, STROBE)]).drained()[0]
+    low = run(ALL_ZEROS, stream(3000, (-32,) * 8), [enable(), Event(START, STROBE)]).drained()[0]
+    assert result_map(high)[(GATES - 1, 3, 0)] == (65536, 65536)
+    assert result_map(low)[(0, 0, 0)] == (-65536, -65536)
+    assert high.results[1][3:] == (0, 0)
+
+    # Alternate the input sign by period to put the full scale on one row
+    samples = stream(3000)
+    for k in range(CHIPS + GATES):
+        negative = hadamard(1, min(k // 512, 3)) > 0
+        samples[START + k] = ((-32 if negative else 31),) + (0,) * 7
+    coded = result_map(run(ALL_ONES, samples, [enable(), Event(START, STROBE)]).drained()[0])
+    assert coded[(0, 0, 1)] == (2 * 16384 + 2 * 15872, 0)
+    assert coded[(0, 0, 0)] == (1024, 0)
+
+
+def test_stream_order_and_tags():
+    gates = read_gates(PACKAGE)
+    columns = sample_columns(stream(10), START + CHIPS + gates)
+    results = frame_results([0] * 512, columns, START, 0xF, gates)
+    assert len(results) == 16 * gates
+    tags = [(gate, rx, tx) for gate, rx, tx, _, _ in results]
+    assert tags == [(gate, rx, tx) for gate in range(gates) for rx in range(4) for tx in range(4)]
+
+
+def test_rx_enable_zeroes_disabled_receivers():
+    samples = stream(3000, (3, -2, 3, -2, 3, -2, 3, -2))
+    frame = run(ALL_ZEROS, samples, [enable(rx_en=0b0101), Event(START, STROBE)]).drained()[0]
+    results = result_map(frame)
+    assert frame.rx_en == 0b0101
+    for gate in range(GATES):
+        assert results[(gate, 0, 0)] == (6144, -4096)
+        assert results[(gate, 2, 0)] == (6144, -4096)
+        assert results[(gate, 1, 0)] == (0, 0)
+        assert results[(gate, 3, 0)] == (0, 0)
+
+
+def test_rx_enable_latched_at_strobe():
+    events = [enable(rx_en=0xF), Event(START, STROBE), enable(1000, rx_en=0x2), Event(START + CHIPS, STROBE)]
+    frames = run(ALL_ZEROS, stream(5000, (1,) * 8), events).drained()
+    assert [frame.rx_en for frame in frames] == [0xF, 0x2]
+    assert result_map(frames[0])[(0, 0, 0)] == (2048, 2048)
+    assert result_map(frames[1])[(0, 0, 0)] == (0, 0)
+    assert result_map(frames[1])[(0, 1, 0)] == (2048, 2048)
+
+
+# ----------------------------------------------------------------------------
+# Frame control
+# ----------------------------------------------------------------------------
+
+
+def test_back_to_back_frames_alternate_banks():
+    events = [enable()] + [Event(START + index * CHIPS, STROBE) for index in range(3)]
+    model = Model(ALL_ZEROS, stream(10), events, GATES, results=False)
+    assert [frame.bank for frame in model.drained()] == [0, 1, 0]
+    assert [frame.number for frame in model.drained()] == [0, 1, 2]
+
+
+def test_early_strobe_abandons_and_keeps_bank():
+    events = [enable(), Event(START, STROBE), Event(START + CHIPS, STROBE), Event(START + CHIPS + 900, STROBE)]
+    model = Model(ALL_ZEROS, stream(10), events, GATES, results=False)
+    outcomes = [(frame.start, frame.bank, frame.outcome) for frame in model.frames]
+    assert outcomes == [(START, 0, "completed"), (START + CHIPS, 1, "abandoned"), (START + CHIPS + 900, 1, "completed")]
+    assert [frame.number for frame in model.frames] == [0, None, 1]
+    assert model.status_at(START + CHIPS + 1000, FRAME_ERR) == FRAME_ERR
+    assert model.status_at(START + CHIPS + 800, FRAME_ERR) == 0
+
+
+def test_status_clear_removes_frame_err():
+    events = [enable(), Event(START, STROBE), Event(START + 500, STROBE), Event(START + 700, 0x07, FRAME_ERR)]
+    model = Model(ALL_ZEROS, stream(10), events, GATES, results=False)
+    assert model.status_at(START + 600, FRAME_ERR) == FRAME_ERR
+    assert model.status_at(START + 800, FRAME_ERR) == 0
+    with pytest.raises(ValueError):
+        model.status_at(START + 690, FRAME_ERR)
+
+
+def test_enable_clear_mid_frame_abandons_without_frame_err():
+    events = [enable(), Event(START, STROBE), Event(START + 1000, CTRL, 0xF0), Event(START + 1300, STROBE),
+              enable(START + 1500), Event(START + 1600, STROBE)]
+    model = Model(ALL_ZEROS, stream(10), events, GATES, results=False)
+    assert [(frame.start, frame.outcome) for frame in model.frames] == [(START, "abandoned"),
+                                                                        (START + 1600, "completed")]
+    assert model.drained()[0].bank == 0
+    assert model.status_at(START + 1400, FRAME_ERR | BUSY) == 0
+
+
+def test_enable_clear_in_tail_still_drains():
+    events = [enable(), Event(START, STROBE), Event(START + CHIPS + 5, CTRL, 0xF0)]
+    model = Model(ALL_ZEROS, stream(10), events, GATES, results=False)
+    assert model.frames[0].outcome == "completed"
+    assert model.drained()[0].number == 0
+
+
+def test_enable_clear_near_chip_2047_rejected():
+    events = [enable(), Event(START, STROBE), Event(START + CHIPS - 20, CTRL, 0xF0)]
+    with pytest.raises(ValueError):
+        Model(ALL_ZEROS, stream(10), events, GATES, results=False)
+
+
+def test_strobe_while_disabled_is_ignored():
+    events = [Event(START, STROBE), enable(START + 100), Event(START + 200, STROBE)]
+    model = Model(ALL_ZEROS, stream(10), events, GATES, results=False)
+    assert [frame.start for frame in model.frames] == [START + 200]
+    assert model.status_at(START + 1000, FRAME_ERR) == 0
+
+
+def test_core_reset_mid_frame_loses_frame_and_resets_bank():
+    events = [enable(), Event(START, STROBE), Event(START + CHIPS, STROBE), Event(START + 2 * CHIPS, STROBE),
+              Event(START + 2 * CHIPS + 600, STROBE), Event(START + 2 * CHIPS + 1500, CORE_RESET, 8),
+              enable(START + 2 * CHIPS + 1700), Event(START + 2 * CHIPS + 1800, STROBE)]
+    model = Model(ALL_ZEROS, stream(10), events, GATES, results=False)
+    assert [frame.outcome for frame in model.frames] == ["completed", "completed", "abandoned", "lost", "completed"]
+    assert [(frame.bank, frame.may_cut) for frame in model.drained()] == [(0, False), (1, False), (0, False)]
+    assert model.status_at(START + 2 * CHIPS + 1000, FRAME_ERR) == FRAME_ERR
+    assert model.status_at(START + 2 * CHIPS + 1600, FRAME_ERR | BUSY) == 0
+
+
+def test_core_reset_mid_drain_marks_may_cut():
+    events = [enable(), Event(START, STROBE), Event(START + CHIPS + 300, CORE_RESET, 8),
+              enable(START + CHIPS + 500), Event(START + CHIPS + 600, STROBE)]
+    model = Model(ALL_ZEROS, stream(10), events, GATES, results=False)
+    assert [(frame.may_cut, frame.bank) for frame in model.drained()] == [(True, 0), (False, 0)]
+
+
+def test_ready_low_through_frame_f_plus_2_marks_overrun():
+    events = [enable()] + [Event(START + index * CHIPS, STROBE) for index in range(4)]
+    events += [Event(1500, READY, READY_LOW), Event(START + 2 * CHIPS + 400, READY, 0)]
+    model = Model(ALL_ZEROS, stream(10), events, 64, results=False)
+    assert [frame.may_cut for frame in model.drained()] == [True, False, False, False]
+    assert model.status_at(START + 2 * CHIPS + 300, OVERRUN) == OVERRUN
+    assert model.status_at(START + 2 * CHIPS - 200, OVERRUN) == 0
+
+
+def test_half_duty_ready_never_cuts():
+    events = [enable(), Event(0, READY, READY_HALF)] + [Event(START + index * CHIPS, STROBE) for index in range(4)]
+    model = Model(ALL_ZEROS, stream(10), events, 64, results=False)
+    assert not any(frame.may_cut for frame in model.drained())
+    assert model.status_at(START + 4 * CHIPS + 3000, OVERRUN | BUSY) == 0
+
+
+def test_expected_word_fields():
+    samples = stream(3000, (-32,) * 8)
+    events = [enable(), Event(START, STROBE), Event(START + CHIPS, STROBE)]
+    model = run(ALL_ZEROS, samples, events, gates=2)
+    words = model.expected_words()
+    assert len(words) == 2 * 16 * 2
+    first = words[0]
+    assert first >> 56 == 0
+    assert (first >> 55) & 1 == 0
+    assert (first >> 54) & 1 == 0
+    assert (first >> 53) & 1 == 0
+    assert (first >> 18) & 0x3FFFF == 0x30000
+    assert first & 0x3FFFF == 0x30000
+    last = words[31]
+    assert (last >> 53) & 1 == 1
+    assert (last >> 47) & 0x3F == 1 and (last >> 45) & 3 == 3 and (last >> 43) & 3 == 3
+    second = words[32]
+    assert second >> 56 == 1 and (second >> 54) & 1 == 1
+    assert sum((word >> 53) & 1 for word in words) == 2
+    assert all((word >> 36) & 0x7F == 0 for word in words)
+
+
+def test_case_files_follow_format(tmp_path, monkeypatch):
+    monkeypatch.setattr(gen_cases, "CASES", tmp_path)
+    case = gen_cases.Case("registers", 9, read_gates(PACKAGE))
+    gen_cases.registers(case)
+    case.build()
+    case.write()
+    folder = tmp_path / "registers"
+    lines = {}
+    for name in ("seq", "samples", "events", "expected"):
+        text = (folder / f"{name}.hex").read_text().splitlines()
+        assert text[0] == gen_cases.HEADER
+        lines[name] = [line.split("//")[0].strip() for line in text[1:]]
+    assert len(lines["seq"]) == 16 and all(re.fullmatch(r"[0-9a-f]{8}", line) for line in lines["seq"])
+    assert len(lines["samples"]) == case.length
+    assert all(re.fullmatch(r"[0-9a-f]{12}", line) for line in lines["samples"])
+    assert lines["events"][-1][8:10] == "ff"
+    cycles = [int(line[:8], 16) for line in lines["events"]]
+    assert cycles == sorted(cycles)
+    assert lines["expected"][-1] == "f" * 16
+    assert len(lines["expected"]) == 16 * case.gates + 1
+
+
+def test_registers_case_on_disk_matches_plain_sums():
+    folder = Path(__file__).resolve().parent.parent / "tests" / "cases" / "registers"
+
+    def words(name):
+        lines = (folder / f"{name}.hex").read_text().splitlines()[1:]
+        return [int(line.split("//")[0], 16) for line in lines]
+
+    def signed(value, bits):
+        return value - (1 << bits) if value >> (bits - 1) else value
+
+    chips = chips_from_seq(words("seq"))
+    samples = [unpack_sample(word) for word in words("samples")]
+    start = next(word >> 32 for word in words("events") if (word >> 24) & 0xFF == STROBE)
+    expected = words("expected")
+    assert expected[-1] == (1 << 64) - 1
+
+    picker = random.Random(17)
+    for word in picker.sample(expected[:-1], 32):
+        gate, rx, tx = (word >> 47) & 0x3F, (word >> 45) & 3, (word >> 43) & 3
+        for component, shift in ((0, 18), (1, 0)):
+            total = 0
+            for k in range(CHIPS):
+                sign = -1 if chips[k % 512] else 1
+                total += hadamard(tx, k // 512) * sign * samples[start + k + gate][2 * rx + component]
+            assert signed((word >> shift) & 0x3FFFF, 18) == total
