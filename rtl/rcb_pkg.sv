@@ -5,7 +5,7 @@
 package rcb_pkg;
 
   // Sizes
-  localparam int GATES    = 64;
+  localparam int GATES    = 48;
   localparam int RESULT_W = 18;
 
   // Code stream slot, passed west to east through one register per slice.
