@@ -287,8 +287,8 @@ module rcb_ctrl
   end
 
   // A cut frame's results are discarded by the merge, which pops them from
-  // the slice FIFOs, so no flush is sent and the FIFOs keep the results of
-  // an earlier frame that is still being delivered.
+  // the slice FIFOs. Clearing the FIFOs instead would also lose the results
+  // of an earlier frame that is still being delivered.
   assign slot = '{
     valid:        source_valid,
     chip:         source_chip,
@@ -303,8 +303,7 @@ module rcb_ctrl
     drain_gate:   source_read_gate,
     drain_period: source_read_period,
     drain_bank:   source_read_bank,
-    drain_rx_en:  source_read_rx_en,
-    drain_flush:  1'b0
+    drain_rx_en:  source_read_rx_en
   };
 
   // Gate tag for the merge

@@ -27,7 +27,6 @@ package rcb_pkg;
     logic [1:0] drain_period;
     logic       drain_bank;
     logic [3:0] drain_rx_en;
-    logic       drain_flush;
   } slot_t;
 
 endpackage

@@ -7,7 +7,6 @@ module rcb_result_fifo
 (
   input  logic                       clk,
   input  logic                       rst_n,
-  input  logic                       flush,
   input  logic                       push,
   input  logic [3:0][2*RESULT_W-1:0] push_data,
   input  logic                       pop,
@@ -27,9 +26,6 @@ module rcb_result_fifo
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-    end else if (flush) begin
       write_pointer <= '0;
       read_pointer  <= '0;
     end else begin

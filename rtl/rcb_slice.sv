@@ -290,7 +290,6 @@ module rcb_slice
   // ==========================================================================
 
   logic [2:1]                 drain_valid;
-  logic [2:1]                 drain_flush;
   logic [2:1]                 drain_bank;
   logic [2:1]                 drain_enable;
   logic [2:1][1:0]            drain_period;
@@ -299,14 +298,12 @@ module rcb_slice
   logic [3:0][2*RESULT_W-1:0] butterfly_result;
 
   // The word of a drain read sits in the capture register two cycles after
-  // the read slot was at tap 0, and the flush travels along with it.
+  // the read slot was at tap 0.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_valid <= '0;
-      drain_flush <= '0;
     end else begin
       drain_valid <= {drain_valid[1], slot_in.drain_rd};
-      drain_flush <= {drain_flush[1], slot_in.drain_flush};
     end
   end
 
@@ -330,13 +327,9 @@ module rcb_slice
     .result       (butterfly_result)
   );
 
-  // A flush that follows the cut frame's last read reaches the FIFO no earlier
-  // than that read's push, and the FIFO gives it priority over the push, so the
-  // butterfly holds nothing that needs clearing.
   rcb_result_fifo u_result_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
-    .flush     (drain_flush[2]),
     .push      (butterfly_valid),
     .push_data (butterfly_result),
     .pop       (result_pop),
@@ -355,7 +348,6 @@ module rcb_slice
     logic [3:0] rx_en;
     logic       lane_run;
     logic       drain_rd;
-    logic       drain_flush;
   } pass_control_t;
 
   typedef struct packed {
@@ -382,7 +374,6 @@ module rcb_slice
       pass_control.rx_en       <= slot_in.rx_en;
       pass_control.lane_run    <= slot_in.lane_run;
       pass_control.drain_rd    <= slot_in.drain_rd;
-      pass_control.drain_flush <= slot_in.drain_flush;
     end
   end
 
@@ -412,7 +403,6 @@ module rcb_slice
     slot_out.drain_period = pass_data.drain_period;
     slot_out.drain_bank   = pass_data.drain_bank;
     slot_out.drain_rx_en  = pass_data.drain_rx_en;
-    slot_out.drain_flush  = pass_control.drain_flush;
   end
 
 endmodule
