@@ -249,8 +249,11 @@ when ``rst_n`` falls and cleared at the second rising edge of ``pclk`` after
 ``rst_n`` rises. A transfer that would complete while the copy is set, or
 whose handshake was cut by the core reset, completes with ``PSLVERR`` and reads
 zero. A transfer whose setup phase is sampled at that second edge or later is
-carried out normally. A write cut by a core reset either lands whole or not at
-all, so a ``SEQ`` register then holds either its old or its new word.
+carried out normally, and one whose setup phase is sampled earlier completes
+with ``PSLVERR``. A write cut by a core reset either lands whole or not at all,
+so a ``SEQ`` register then holds either its old or its new word. It never
+lands after a core reset that lasts at least two ``pclk`` cycles, so a cut
+``CTRL`` write leaves ``CTRL`` cleared.
 
 After a core reset, the first frame can start in the cycle after the
 completion cycle of the ``CTRL`` write that sets ``ENABLE`` (that is, when

@@ -98,12 +98,24 @@ module rcb_regs (
   end
 
   logic [7:0]  revision;
+  logic        status_reserved;
   logic [31:0] read_value;
 
   rcb_tie #(
+    .WIDTH (8),
     .VALUE (8'hA0)
   ) u_revision (
     .value (revision)
+  );
+
+  // STATUS bit 2 is kept for the over-range flag of the next revision. It
+  // reads a kept tie cell, so its read term survives synthesis and a metal
+  // change can connect the new flag in its place.
+  rcb_tie #(
+    .WIDTH (1),
+    .VALUE (1'b0)
+  ) u_status_reserved (
+    .value (status_reserved)
   );
 
   always_comb begin
@@ -118,6 +130,7 @@ module rcb_regs (
     if (select_status) begin
       read_value[0] = status_overrun;
       read_value[1] = status_frame_error;
+      read_value[2] = status_reserved;
       read_value[8] = busy;
       read_value[9] = frame_active;
     end

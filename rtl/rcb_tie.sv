@@ -1,16 +1,17 @@
 // ============================================================================
-// rcb_tie.sv                Revision code from tie cells
+// rcb_tie.sv                Constant bits from kept tie cells
 // ============================================================================
 
 module rcb_tie #(
-  parameter logic [7:0] VALUE = 8'hA0
+  parameter int               WIDTH = 8,
+  parameter logic [WIDTH-1:0] VALUE = '0
 ) (
-  output logic [7:0] value
+  output logic [WIDTH-1:0] value
 );
 
   // One tie cell per bit, so a metal change can move any bit to the other
   // output pin of its own cell.
-  for (genvar i = 0; i < 8; i++) begin : gen_bit
+  for (genvar i = 0; i < WIDTH; i++) begin : gen_bit
     logic high;
     logic low;
 
