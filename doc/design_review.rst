@@ -1,0 +1,134 @@
+.. ============================================================================
+.. design_review.rst             Review findings, fixes and covering runs
+.. ============================================================================
+
+=====================================
+Range Correlator Bank: Design Review
+=====================================
+
+1 Findings
+==========
+
+The plan of the correlator bank was reviewed before design work by working
+concrete cases through it: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. A finding was kept only where a failing case could be
+shown. Every fix below is part of the Range Correlator Bank: Specification,
+and later changes to the architecture are reviewed the same way.
+
+The findings are listed below with the test or run that covers each. None of
+these runs has been made yet, so each is marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With back-to-back frames, RX_EN(3) cleared for frame *f* + 1 closed
+       slice 3's lane clock gate when chip 0 of *f* + 1 reached tap 0, so
+       lanes still in frame *f*'s last segment dumped partial sums and 252 of
+       receiver 3's 256 results were wrong without a flag. Clearing ENABLE in
+       the 63 cycles after chip 2,047 did the same to every receiver.
+     - High
+     - Every slot carries its frame's lane enables, and the lane clock gates
+       use the enable at tap 0 OR at tap G + 2. The input stage, tap line and
+       bank are not gated, each bank keeps its own frame's RX_EN for zeroing,
+       and ENABLE only stops chip generation.
+     - Bench run rx_enable (planned)
+   * - R2
+     - Slice *r* delays its samples by *r* cycles, so receiver 3's last lane
+       takes the frame's last sample 68 cycles after it was on the pins, not
+       65. A drain that waited for every bank ended at 1,099 or 1,100 cycles,
+       and one more register on the 2 mm run to the north-centre merge missed
+       1,100.
+     - Medium
+     - The RMW read lead is fixed at two cycles and the drain's reads travel
+       with the code stream, so bank *r* is read *r* cycles after bank 0. The
+       budget counts every register from the pins to ``res_valid`` and gives
+       1,096 cycles at G = 64.
+     - Bench run workload, FIGURE result_latency_cycles at most 1,100
+       (planned)
+   * - R3
+     - Receiver 3's over-range detect is about 3.4 mm (0.7 pF) from the
+       STATUS flip-flop. Spare cells of drive 1 need at least nine stages of
+       1.1 to 1.4 ns at the slow corner, 14 to 16 ns against 11.76 ns, and a
+       multicycle path is not valid because an over-range sample can last one
+       cycle.
+     - High
+     - The ECO 2 OR chain is pipelined through one spare flip-flop per slice
+       hop, and every spare group holds a buf_4. The list is 24 cells.
+     - ECO 2 gate-list recount from the placed A0 database (flow, A1 work,
+       planned)
+   * - R4
+     - Sign-off holds registers on port paths within 0.3 ns of their mean
+       (0.5 ns with macros). A tree that met the 0.7 ns skew limit could clock
+       the lone ``seq_frame`` register near the root 0.7 ns ahead of the ADC
+       and result registers.
+     - Medium
+     - The port registers are balanced as one group within 0.25 ns of their
+       mean arrival at the slow and fast corners. The 0.7 ns limit stays for
+       the other registers and the SRAM clock pins.
+     - Clock-tree port-register spread check (flow, after clock tree
+       synthesis, planned)
+   * - R5
+     - The drop was analysed with a feed at the east edge, which has no pins,
+       and sky130 has no metal above met5. Fed from the west alone, 50 mA on
+       stock met5 straps (about 53 um per net) drops about 62 mV on met5
+       alone, against 48 mV (3 percent of 1.60 V).
+     - Medium
+     - The supply pins are the met5 strap ends on the west edge, the analysis
+       uses that feed, and met5 is widened to about 150 um per net, which
+       drops about 22 mV.
+     - Sign-off ir with the west-edge feed, and the power grid script
+       (planned)
+   * - R6
+     - ``rst_n`` falling 0.2 ns before the edge that loads a SEQ5 write
+       cleared the request flip-flops, so the load enable of 32 unreset SEQ
+       flip-flops changed inside their setup window. A FRAMES read whose
+       acknowledge was in flight returned a just-cleared register with
+       PSLVERR low.
+     - Medium
+     - The load strobe comes from a flip-flop without asynchronous reset,
+       cleared synchronously, and the read-data hold register is not reset. A
+       transfer that completes while the completer's copy of the core reset is
+       set, or whose handshake was cut, ends with PSLVERR and reads zero.
+     - Bench run core_reset, with ``rst_n`` at the edge of a SEQ write
+       (planned)
+   * - R7
+     - The pin reserved for ``seq_frame_active`` had no register in A0. In A1
+       a spare flip-flop would become a port register with a 6.1 ns input
+       delay that no A0 check had closed, and A1 can neither move nor resize a
+       cell nor retune the tree.
+     - Low
+     - A0 registers ``seq_frame_active`` beside its pin and shows it as
+       STATUS.FRAME_ACTIVE, so the port path is signed off in A0 and ECO 1
+       needs only one AND gate.
+     - STATUS.FRAME_ACTIVE in A0, bench run registers (planned)
+   * - R8
+     - With ``res_ready`` high every other cycle, the last result of frame
+       *f* was accepted about 5 cycles after frame *f* + 2 first needed the
+       bank. OVERRUN set and three results were dropped in every frame,
+       although the bank's last gate had already been read.
+     - Low
+     - OVERRUN sets only when frame *f* + 2's first write reaches a gate of
+       frame *f* that the drain has not read.
+     - Bench run backpressure at half duty, no overrun (planned)
+   * - R9
+     - The Liberty gives ``dout1`` only a falling-edge arc, so sign-off sees a
+       wide hold margin at the capture flip-flops, while the macro model
+       drives ``dout1`` unknown one time unit after each rising edge of
+       ``clk1``. Capture flip-flops clocked 0.7 ns after ``clk1``, as the skew
+       limit allows, could take a bad word in silicon with no check to show
+       it.
+     - Low
+     - The capture register shares the clock leaf of ``clk1`` and is clocked
+       no later than ``clk1`` plus 0.1 ns. The SRAM wrapper sets an explicit
+       timescale so that the model's delays are in nanoseconds.
+     - Capture-register check against ``clk1`` (project script, after clock
+       tree synthesis, planned), and the SRAM wrapper's explicit timescale
+       (planned)

@@ -1,0 +1,529 @@
+.. ============================================================================
+.. specification.rst             Function, clocking, floorplan and sign-off plan
+.. ============================================================================
+
+=====================================
+Range Correlator Bank: Specification
+=====================================
+
+1 Design
+========
+
+The range correlator bank (``rcb``) correlates the samples of four receivers
+against one 512-chip base sequence and separates four transmitters that share
+it under Walsh codes. It runs at one chip per cycle of ``clk`` (82.5 MHz,
+12.121 ns) in the sky130hd library, keeps its period sums in eight
+sky130_sram_1kbyte_1rw1r_32x256_8 macros, and is implemented flat as one
+level. Each receiver has G range gates with one lane per gate. Figures are
+given for G = 64 unless stated, and section 6 gives how G is set.
+
+The data flow of one receiver is shown below.
+
+===== ============ ============================================================================
+Stage Unit         Operation
+===== ============ ============================================================================
+1     Input stage  Sample registered at the south pins, then in the slice with its negation
+2     Lane array   Lane g adds or subtracts the sample by the chip at tap g, over 64 chips
+3     Dump select  The one lane that ends a segment has its 13-bit sums selected and registered
+4     Period bank  The segment sum is added to the gate's period word in the accumulating SRAM
+5     Drain        Each gate's four period words pass a 4-point Walsh butterfly to the stream
+===== ============ ============================================================================
+
+2 Function
+==========
+
+2.1 Frames, lanes and segments
+------------------------------
+
+A frame is four periods of 512 chips, 2,048 chips in all, and chip *k* uses
+base-sequence bit *k* mod 512. Lane *g* correlates the sample that arrives in
+cycle *n* with chip *n* - *g*. A chip value of 0 adds the sample and 1
+subtracts it, with I and Q kept apart. The results at the ports are defined in
+the Interface Specification, section 3.
+
+Segments follow the chip index (chips 64s to 64s + 63), so lane *g* ends each
+segment *g* cycles after lane 0. A lane restarts on the first chip of a segment
+and holds on slots that carry no valid chip. The ends of one segment occupy G
+consecutive cycles, and because G is at most 64 they never reach the next
+segment's, so at most one lane dumps in any cycle. A term lies in -32 to 32, so
+a 64-chip sum stays within plus or minus 2,048 and fits in 13 bits.
+
+2.2 Period banks and drain
+--------------------------
+
+The period word of gate *g* and period *p* is at address {*p*, *g*}, which
+fills the 256 words of a macro exactly at G = 64. The word holds the 16-bit
+I sum in bits 15:0 and the Q sum in bits 31:16. The first segment of each
+period writes its sum and the other seven add to it by read-modify-write
+(RMW), so a bank is never cleared. Eight segments reach at most 16,384, which
+fits in 16 bits.
+
+For each gate and receiver the drain forms y(*t*) = sum over *p* of
+H(*t*, *p*) W(*p*), where H is the order-4 Sylvester Hadamard matrix and W(*p*)
+the period word, in two add and subtract stages. Results are 18-bit two's
+complement I and Q without scaling, since four words reach at most 65,536. A
+frame gives 16G results in the order gate 0 to G - 1, then receiver 0 to 3,
+then transmitter 0 to 3. A receiver that is disabled in the frame's RX_EN sends
+zero results, decided by the RX_EN copy that each bank keeps for its own frame.
+
+2.3 Code stream
+---------------
+
+The control unit generates the code stream from the SEQ registers. Every slot
+carries a valid bit, the chip, segment start and end marks, a first-segment
+mark, the period index, the bank bit (frame parity), the four RX_EN bits of its
+frame and the common LANE_RUN bit, and the drain's read commands travel in the
+same slots. RX_EN is latched at each accepted strobe and holds through an idle
+gap. In revision A0, LANE_RUN is CTRL.ENABLE.
+
+The stream passes from west to east through one register per slice, and each
+slice keeps its own code delay line of G + 3 taps. Each slice delays its
+samples by the cycles that the stream takes to reach it, so no wire of the
+code line is longer than one slice. The stream reaches slice 0 two cycles after
+the strobe, matching the two input stages, so slice 0 adds no sample delay and
+slice *r* adds *r* cycles. The timing of a frame whose strobe is on the pin in
+cycle *T* is shown below.
+
+================================================== ============================
+Event                                              Cycle
+================================================== ============================
+Chip *k* in the stream source (slice 0, tap 0)     *T* + 2 + *k*
+Chip *k* at tap 0 of slice *r*                     *T* + 2 + *r* + *k*
+Pin sample of cycle *c* at the lanes of slice *r*  *c* + 2 + *r*
+Pin sample that meets chip *k* in lane *g*         *T* + *k* + *g*
+Last sample of the frame at the pins               *T* + 2,047
+Last lane of slice *r* takes chip 2,047            *T* + 2,049 + (G - 1) + *r*
+First drain read of bank 0                         *T* + 2,049 + (G - 1)
+================================================== ============================
+
+3 Interfaces
+============
+
+The ports, registers and observable behaviour are specified in the Interface
+Specification, sections 2 to 7. Every data port is registered at the boundary.
+The ADC inputs are captured in the south channel and the strobe and
+frame-active inputs beside their west pins. Results leave from registers at
+the north edge centre, behind a skid buffer that alone takes ``res_ready``,
+and the APB port registers sit at the west end of the north edge. The ID
+revision field is driven by tie cells so that a metal change can alter it, and
+STATUS bit 2 is reserved for the ADC over-range flag of revision A1.
+
+4 Clocks, Resets and Modes
+==========================
+
+4.1 Clocks and crossings
+------------------------
+
+Nearly every flip-flop is on ``clk``. The APB completer on ``pclk`` holds only
+the transfer state and hands each access to the core-domain registers by a
+four-phase request and acknowledge handshake. Request and acknowledge cross
+through two-flop synchronizers. Address, write data, write flag and read data
+are held in registers without reset and are sampled only after the
+synchronized request or acknowledge, so a write that the core has seen
+completes whole even if ``presetn`` falls. Every crossing path is bounded by a
+maximum delay of one ``clk`` period (12.121 ns) with its hold check removed.
+
+4.2 Resets
+----------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer of its own domain. Datapath registers (lane sums, sample stages,
+tap chips, SRAM data, FIFO storage, butterfly words and SEQ) have no reset.
+The core's register load strobe comes from a flip-flop without asynchronous
+reset, cleared synchronously, and the core's read-data hold register is not
+reset. A core reset at the edge of an access therefore neither tears a SEQ word
+nor returns a cleared value as good data. The APB completer keeps a copy of
+the core reset, set asynchronously and released on ``pclk``. The outcome of
+each reset is shown below. The first cycles in which a strobe and an APB
+transfer are accepted after release are given in the Interface Specification,
+section 6.
+
+========================= ==============================================================
+Event                     Outcome
+========================= ==============================================================
+Core reset alone          Frames, lanes, drain and stream go idle and ``res_valid``
+                          falls at once. CTRL, STATUS, FRAMES and the bank bit clear,
+                          and SEQ keeps its contents. A transfer that completes while
+                          the completer's copy of the core reset is set, or whose core
+                          side was cut, ends with PSLVERR and reads zero. A SEQ write
+                          lands whole or not at all
+APB reset alone           The completer goes idle with PREADY and PSLVERR low. Core
+                          registers, frames and stream are not affected. A new transfer
+                          waits until the core side of the handshake is idle
+Either reset, test mode   The synchronizers are bypassed, so ``rst_n`` and ``presetn``
+                          act on every reset directly
+========================= ==============================================================
+
+4.3 Test mode, scan and clock gating
+------------------------------------
+
+In the sign-off mode ``func``, ``test_mode`` and ``scan_en`` are low. In
+``shift``, both are high and the tester drives ``clk`` and ``pclk`` at 20 MHz
+in phase. Every flip-flop, spares included, is a scan flip-flop on one of
+eight chains whose lengths agree within 5 percent. The chain that passes from
+the ``pclk`` flip-flops to the ``clk`` flip-flops does so through a lockup
+latch. Clock gates are sky130_fd_sc_hd__sdlclkp cells behind a wrapper,
+with their SCE pin on ``test_mode`` so that every gate is open in test mode.
+
+The lanes of a slice sit behind clock gates of 16 lanes each (four at G = 64)
+that share one enable. The enable is the slice's RX_EN bit AND LANE_RUN taken from tap 0,
+OR the same term from tap G + 2. A slice's lanes are therefore clocked from the
+first slot of an enabled frame until its last lane has dumped, and a change of
+RX_EN or LANE_RUN never cuts a frame's tail. The input stage, the code delay
+line and the bank are not gated.
+
+5 Memories
+==========
+
+Each receiver has a ping-pong pair of macros behind a wrapper, and frames
+alternate between the two banks by frame parity. Both ports of a macro are
+clocked by ``clk``. The accumulating bank writes on port 0 in every cycle in
+which a lane ends a segment, and reads on port 1 for every segment but the
+first of a period. The drain reads the finished bank on port 1 while the other
+bank accumulates.
+
+The RMW read is issued exactly two cycles ahead of the dump, which is possible
+because the address is known in advance and the same word is written only once
+in 64 cycles. The last RMW read of a frame in slice *r* is one cycle before the
+slice's first drain read, so port 1 of a finished bank is free for the drain
+from the cycle in which the slice's last lane takes chip 2,047. The drain's
+read control travels with the code stream, so bank *r* is read *r* cycles after
+bank 0. The stream order absorbs this, because receiver *r*'s results of a gate
+leave 4\ *r* cycles after receiver 0's.
+
+Port 1 data appears after the falling edge of ``clk1``. It is captured in a
+32-bit register placed at the port 1 pins and clocked from the same clock leaf
+as ``clk1``, no later than ``clk1`` plus 0.1 ns. The SRAM wrapper sets an
+explicit nanosecond timescale so that the macro model's delays are read as
+intended. The SRAM views are typical only, so every figure that depends on
+them is an estimate. A finished bank is needed again when frame *f* + 2 first
+writes it, under the overrun rule of the Interface Specification, section 4.2.
+
+6 Size and Gate Count
+=====================
+
+6.1 Estimate and rule
+---------------------
+
+G is planned at 64 and set in the range 48 to 64 after the trial synthesis, to
+the value whose cell count comes nearest 37,000. The estimate is about 740
+cells per gate (four lanes, the dump select and the bank share) plus 5,000 for
+control, SEQ registers, APB and drain. This gives 52,000 cells at G = 64 and
+40,500 at G = 48. It reaches 37,000 only at G = 43, below the range, so unless
+the measured count is well under the estimate the rule gives G = 48. Every
+cycle budget is worst at G = 64, so the figures given here hold for any G in
+the range.
+
+6.2 Measured count and chosen G
+-------------------------------
+
+The cell count measured in the trial synthesis and the value of G chosen from
+it are given in the results table of the README. The floorplan of section 8 is
+recomputed from the synthesized cell area by the same rules.
+
+7 Budgets
+=========
+
+7.1 Cycle budget
+----------------
+
+The last result of a frame must be transferred within 1,100 cycles of the
+frame's last sample at the pins. The budget is shown below for receiver 0,
+which sends first, since receiver *r* adds nothing (section 5). Every register
+between the pins and ``res_valid``, the merge at the north centre included, is
+inside these counts.
+
+=================================================== ========= ========
+Part                                                Formula   G = 64
+=================================================== ========= ========
+Input stages before the lanes of slice 0            2         2
+Stagger of the last lane                            G - 1     63
+First drain read of bank 0 to first result, at most 8         8
+Results after the first                             16G - 1   1,023
+Total                                                         1,096
+=================================================== ========= ========
+
+The total, 2 + (G - 1) + 8 + (16G - 1), leaves 4 cycles and is 824 at G = 48.
+
+7.2 Throughput and overrun margin
+---------------------------------
+
+Back-to-back frames give 16G results per 2,048 cycles, so the result port runs
+at a duty of one half at G = 64. With ``res_ready`` at half duty the merge takes
+one gate per 32 cycles, so gate *g* of frame *f* is read by about
+*T* + 2,112 + 32\ *g*, and the slice FIFOs only let the reads run earlier. Frame
+*f* + 2 starts at *T* + 4,096, and the control unit must have issued the reads
+of gate *g* by *T* + 4,157 + *g*. The margin is smallest at the last gate, about
+90 cycles, so a half duty never causes an overrun.
+
+7.3 Path budgets
+----------------
+
+Paths are timed at the slow corner (ss, 1.60 V, 100 C) with a 5 percent OCV
+derate, and hold also at the fast corner (ff, 1.95 V, -40 C) with a 50 ps
+uncertainty. The setup budgets are shown below.
+
+=========================== ====================================== ===========================
+Path                        Budget                                 Provision
+=========================== ====================================== ===========================
+Lane loop                   12.121 - 0.36 = 11.76 ns               Adder mapped for delay
+ADC pins to input registers 12.121 - 4.3 - 0.36 = 7.46 ns          Registers within 50 um
+``seq_*`` pins to registers 12.121 - 6.1 - 0.36 = 5.66 ns          Registers within 50 um
+``res_ready`` to skid       12.121 - 5.5 - 0.36 = 6.26 ns          Drives only the skid buffer
+Result registers to pins    12.121 - 5.5 - 0.36 = 6.26 ns          Registers at the north pins
+APB, each way (``pclk``)    20.0 - 10.0 - 0.6 = 9.4 ns             Registers at the north pins
+SRAM port 1 to capture      About 5 ns from the falling edge       10 percent derate, estimate
+Crossings                   12.121 ns maximum delay                Section 4.1
+Scan shift (``shift``)      50 ns period, ports 40 percent each    Tester budget
+=========================== ====================================== ===========================
+
+The lane loop (a 13-bit add of a selected seven-bit operand, the restart and
+the scan multiplexer) must close in one cycle.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The block is a strip between the receive front end to the south and the DSP
+subsystem to the north. The outline follows from a starting utilization of
+46 percent, which counts standard cells and macros over the core area, and an
+aspect ratio of 5:1. The derivation is shown below.
+
+=========================== ===================== ====================================
+Item                        Value                 Derivation
+=========================== ===================== ====================================
+SRAM macro                  479.78 x 397.5 um     Macro LEF
+Eight macros                1.53 mm2              8 x 0.191 mm2
+Standard cells              About 0.40 mm2        Estimate at G = 64
+Core area                   4.19 mm2              (1.53 + 0.40) / 0.46
+Core                        About 4,580 x 915 um  Aspect 5:1, sqrt(5 x 4.19 mm2)
+SRAM row                    3,838 um              8 x 479.78 um
+Gaps in the row             Nine of about 82 um   (4,580 - 3,838) / 9
+North of the row            457 um                915 - 397.5 - 60
+Slice width                 About 1,145 um        4,580 / 4
+=========================== ===================== ====================================
+
+The standard cells fill only about 15 percent of the 2.66 mm2 beside the
+macros, since the strip's length is set by the SRAM row. The room serves the
+sample buses, which load 64 lanes each, and the code line across the strip.
+
+8.2 Macros and logic
+--------------------
+
+The eight macros stand in one row along the south side in receiver order,
+receiver 0 at the west end. They are in orientation R0, with port 1 and its
+data out on the north face and port 0 on the south face, or MY where a pair's
+address pins share a channel. A channel of at least 60 um below the row holds
+the ADC input registers and the port 0 connections. Every face of the macro has
+pins, so the macros are kept apart by the gaps of about 82 um.
+
+Of the 457 um north of the row, the logic band takes about 440 um after the
+macros' keep-out. It holds four receiver slices of about 1,145 um, each above
+its own SRAM pair, with the control unit, the registers and the APB completer
+at the west end. The drain merge and the output registers are at the north
+edge near its centre.
+
+8.3 Pins
+--------
+
+Pins are placed by side as shown below. Pins on the north and south edges are
+on met2 and pins on the west edge are on met3. Signals route on met1 to met4,
+and met5 carries power only.
+
+====== ======================================================================= =====
+Side   Pins                                                                    Count
+====== ======================================================================= =====
+West   Clocks, resets, test mode, scan, ``seq_frame``, ``seq_frame_active``    24
+South  ADC samples, 12 per receiver below the gap at the centre of its pair    48
+North  Results and ``res_ready`` at the centre                                 50
+North  APB at the west end                                                     81
+East   None                                                                    0
+====== ======================================================================= =====
+
+The ADC pins follow the receive block's channel order, receiver 0 at the west.
+
+8.4 Power grid
+--------------
+
+The grid has met1 rails, vertical met4 straps in the logic band with one strap
+pair in every gap, and horizontal met5 straps across the whole core, over the
+macros too. The met5 straps join the macros' met4 supply pins by via4. The east
+edge has no pins of any kind and sky130 has no metal above met5, so the supply
+pins of VDD and VSS are the met5 strap ends on the west edge and the grid is
+fed from there alone.
+
+The static drop is limited to 3 percent per rail with 5 mW per SRAM. At the
+slow corner's 1.60 V this is 48 mV, tighter than the 54 mV at the 1.80 V of
+the typical corner, and the grid is sized against 48 mV. The eight macros draw
+40 mW (25 mA at 1.60 V), and with the logic's estimate the current is about
+50 mA per net. A strap that carries a uniformly drawn current *I* over its
+resistance *R* drops *IR*/8 when fed at both ends but *IR*/2 when fed at one
+end, four times as much. With met5 at 0.0285 ohm per square, a length of
+4,580 um and a total width *W* per net, the drop on met5 is
+
+    *I* x 0.0285 x 4,580 / (2\ *W*)
+
+At the stock width of about 53 um this gives 62 mV, which fails on met5 alone.
+At *W* = 150 um it gives 22 mV, which leaves 26 mV for the met4 straps, the
+rails and the vias. The width is laid out as ten straps of 15 um per net on a
+pitch of about 90 um, covering a third of met5, and the current density at the
+west edge is about 0.3 mA per um, far below the layer's DC limit. Sign-off's
+IR analysis feeds each net at its block pins, which are these strap ends.
+
+8.5 Spare groups
+----------------
+
+Spare groups lie on a grid of 160 um over the logic band, the south channel and
+the gaps. A point inside a square of the grid is at most 160 / sqrt(2) = 113 um
+from a corner, so no cell is farther than 120 um from a spare flip-flop. The
+band holds three rows of 29 groups and the south channel one row of 29, each
+gap holds two, and one group each sits beside ``seq_frame_active`` and beside
+each receiver's input stage, about 139 groups in all.
+
+Each group holds one sdfrtp_1, one buf_4, and one each of and2b_1, o21a_1,
+a21o_1, nand2_1 and inv_1, 68.8 um2 in all. The spare flip-flop has its
+asynchronous reset on the core reset net, is clocked from a leaf of the
+``clk`` tree and is stitched into a scan chain. The groups take about
+9,560 um2, 2.4 percent of 0.40 mm2, and stay within 2 to 3 percent for any
+cell area from 0.32 to 0.48 mm2. Outside that range the small gates of the mix
+are changed, never the flip-flop or the buffer.
+
+9 Clock Tree
+============
+
+``clk`` enters at the west edge. A trunk runs east along the logic band, and a
+branch for each slice serves its flip-flops and lane clock gates, both clock
+pins of each SRAM and the input registers in the south channel below it. The
+skew is at most 0.7 ns, counting the SRAM clock pins.
+
+The registers on port paths (ADC, ``seq_frame``, ``seq_frame_active``, results
+and ``res_ready``) are balanced as one group within 0.25 ns of their mean
+arrival at the slow and fast corners. Sign-off's port-register window for a
+design with macros is at least 0.36 ns (3 percent of the period), so 0.25 ns
+leaves room for extraction. The port 1 capture registers are clocked as
+section 5 states. ``pclk`` has a small tree of its own at the west end of the
+band. In scan shift both clocks run in phase, and the lockup latch absorbs the
+skew between the two trees.
+
+10 Respin Provisions
+====================
+
+10.1 Revisions
+--------------
+
+Revision A0 ships for first silicon. Revision A1 changes metal only, from mcon
+upwards, by scripts applied to the routed database of A0. No cell is added,
+moved or resized, new flip-flops come from the spares (already on clock leaves
+and scan chains), and the layers through li1 stay unchanged. Each revision is
+handed off as GDS, LEF, timing model and netlist. The work is done when both
+revisions pass sign-off, A1 is proven equivalent to its patched RTL and a layer
+XOR of the two shows no difference below mcon.
+
+A0 carries the provisions for A1. The pin ``seq_frame_active`` is reserved on
+the west edge and registered beside it, so its port budget, skew and hold are
+signed off in A0. STATUS bit 2 reads a tie-low cell that is kept through
+synthesis, and the ID revision bits come from tie cells, so that A1 changes
+the revision by moving tie connections alone.
+
+ECO 1 ANDs LANE_RUN with the frame-active register at the source of the code
+stream, and the lane enables of every slice follow from it. The input is high
+from 4 cycles before a frame until 70 cycles after it, so the slot with chip
+2,047 still carries LANE_RUN, the tap G + 2 term keeps every slice clocked
+through its tail, and results are unchanged. Between frames the lanes stop.
+ECO 2 adds a sticky ADC over-range flag in STATUS bit 2, set by negative full
+scale on any enabled receiver and cleared by writing 1.
+
+10.2 Gate lists
+---------------
+
+The gates of the spare mix also serve as two-input AND and OR gates, with two
+of their inputs joined. ECO 1 takes one o21a_1 as the AND gate and one buf_4
+for the new net to the stream source. Negative full scale (-32) negates to +32,
+the only seven-bit negation with bit 5 set and bit 6 clear, so one gate per
+component detects it. The planned ECO 2 list is shown below.
+
+=================================================== =============== =====
+Function                                            Cell            Count
+=================================================== =============== =====
+Detect, one per component                           and2b_1         8
+Qualify by the receiver's RX_EN from the stream     o21a_1          4
+OR into the chain at slices 2, 1 and 0              a21o_1          3
+Pipeline flip-flop per hop (slices 3, 2 and 1)      sdfrtp_1        3
+Sticky flag                                         sdfrtp_1        1
+Clear by the STATUS write strobe and data bit 2     nand2_1, a21o_1 2
+Drive for the longer hops                           buf_4           3
+Total                                                               24
+=================================================== =============== =====
+
+Receiver 3's detect sits near x = 3,970 um and the STATUS flip-flop at the west
+end, about 3.4 mm and 0.7 pF of wire away. Spare cells of drive 1 need at least
+nine stages of 1.1 to 1.4 ns at the slow corner to cross it, 14 to 16 ns
+against 11.76 ns. A multicycle path is not valid, because an over-range sample
+can last one cycle. The OR chain is therefore pipelined with one flip-flop per
+slice hop of about 1,145 um, which one gate and a buf_4 cross within a cycle.
+The flag sets up to four cycles later, which does not matter for a sticky bit.
+The read term of bit 2 moves from the tie-low cell to the sticky flip-flop.
+Both lists are recounted from the placed A0 database before RTL freeze, and
+neither may exceed 30 cells.
+
+11 Verification and Sign-off
+============================
+
+11.1 Sign-off configuration
+---------------------------
+
+The reference model and the self-checking testbench are written from the
+Interface Specification. Sign-off is the ``signoff`` command with
+``signoff/rcb.toml``, which includes the locked ``signoff/rcb.limits.toml``
+(corners, clocks, port budgets, IR limit, layers and bench goals), in the
+modes ``func`` and ``shift``. Revision A1 has ``signoff/rcb_a1.toml`` with the
+same limits, a [frozen] table and its own targets, and its RTL and test
+changes are patches that make applies to a copy. The design is flat, so flat
+timing across levels does not apply and no budget is shared between levels.
+
+Every landing runs the bench, the flow through global placement and the early
+sign-off on the placed database. ``make signoff`` rebuilds both revisions from
+a clean checkout and runs the command and the project's scripts. A miss stays
+in ``signoff/pending`` with its figure until it is met.
+
+11.2 Testbench runs
+-------------------
+
+The testbench runs are listed below. The workload run gives the activity for
+power and prints ``FIGURE results_per_gate_frame`` (at least 16) and
+``FIGURE result_latency_cycles`` (the largest over all frames, at most 1,100).
+The two reset runs drive a strobe and an APB transfer in the first cycle that
+the Interface Specification, section 6, allows after release.
+
+============= ==================================================================================
+Run           Stimulus and checks
+============= ==================================================================================
+workload      Back-to-back frames with ``res_ready`` high, throughput and latency measured
+backpressure  ``res_ready`` at half duty over back-to-back frames, no overrun
+overrun       Slow ``res_ready``, OVERRUN, the held result and the next frame
+strobe        Strobe during a frame, in the tail and with ENABLE low, ENABLE cleared in a frame
+rx_enable     RX_EN changed between back-to-back frames and ENABLE cleared in the tail
+extremes      Full-scale samples and constant sequences at every field's limit
+core_reset    ``rst_n`` in mid-traffic and at the edge of a SEQ write and of a read
+apb_reset     ``presetn`` in mid-transfer and in mid-traffic
+registers     Every register and field, unmapped addresses, RW1C against a set, FRAME_ACTIVE
+============= ==================================================================================
+
+11.3 Project scripts
+--------------------
+
+The project's own scripts cover the targets that the command does not measure,
+with the limits of sections 4.3, 5, 8.5 and 9, as listed below.
+
+========================== ==================================================================
+Script                     Check
+========================== ==================================================================
+Scan shift simulation      Every chain shifts in ``shift``, and the lengths agree within 5%
+Reset simulation           A short four-state (Icarus) run, no control output unknown
+Floorplan check (CI)       Utilization, keep-outs, pin sides, macro orientation, chains, layers
+Clock checks               Skew with the SRAM pins, port-register spread, capture registers
+Spare check                Grid, distance to a spare flip-flop, area share, reset, leaf, chain
+ECO gate-list recount      Both ECO lists from the placed A0 database, each at most 30 cells
+========================== ==================================================================
