@@ -127,14 +127,23 @@ def backpressure(case):
 
 def overrun(case):
     case.ctrl(0, 1, 0xF)
-    for index in range(4):
+    for index in range(6):
         case.strobe(FIRST_STROBE + index * CHIPS)
-    case.ready(1500, READY_LOW)
-    case.status(4450, OVERRUN | FRAME_ERR)
-    case.status_clear(4520, OVERRUN)
-    case.ready(4600, READY_HIGH)
-    case.status(4620, OVERRUN | FRAME_ERR)
-    case.status(9600, ALL_BITS)
+
+    # Frame 0 stalls with its last results still in the block, then frame 3
+    # cuts frame 1 before any of it reaches the port
+    case.ready(2952, READY_LOW)
+    case.status(4420, OVERRUN | FRAME_ERR)
+    case.status(6400, OVERRUN | FRAME_ERR)
+    case.ready(6460, READY_HIGH)
+    case.status_clear(7000, OVERRUN)
+
+    # Frame 5 cuts frame 3 while its first result is presented
+    case.ready(8000, READY_LOW)
+    case.status(8550, OVERRUN | FRAME_ERR)
+    case.status(10480, OVERRUN | FRAME_ERR)
+    case.ready(10560, READY_HIGH)
+    case.status(13400, ALL_BITS)
 
 
 def strobe(case):
@@ -211,25 +220,34 @@ def extremes(case):
 
 def core_reset(case):
     case.ctrl(0, 1, 0xF)
+
+    # Reset with two finished frames waiting behind a stalled stream
     case.strobe(100)
     case.strobe(2148)
-    case.strobe(2648)
-    case.status(2900, OVERRUN | FRAME_ERR)
+    case.ready(2000, READY_LOW)
+    case.status(4290, ALL_BITS)
+    case.core_reset(4350, 8)
+    case.ready(4400, READY_HIGH)
+    case.status(4450, ALL_BITS)
+    case.ctrl(4550, 1, 0xF)
+    case.strobe(4650)
 
     # Reset in the middle of a frame
-    case.core_reset(3648, 8)
-    case.status(3800, ALL_BITS)
-    case.strobe(3900)
-    case.ctrl(4000, 1, 0xF)
-    case.strobe(4100)
-    case.strobe(4100 + CHIPS)
+    case.strobe(6698)
+    case.strobe(7198)
+    case.status(7450, OVERRUN | FRAME_ERR)
+    case.core_reset(8198, 8)
+    case.status(8350, ALL_BITS)
+    case.strobe(8450)
+    case.ctrl(8550, 1, 0xF)
 
     # Reset in the middle of a drain
-    case.core_reset(8400, 8)
-    case.status(8550, ALL_BITS)
-    case.ctrl(8600, 1, 0xF)
-    case.strobe(8700)
-    case.status(12050, ALL_BITS)
+    case.strobe(8650)
+    case.core_reset(11150, 8)
+    case.status(11300, ALL_BITS)
+    case.ctrl(11400, 1, 0xF)
+    case.strobe(11500)
+    case.status(14600, ALL_BITS)
 
 
 def apb_reset(case):

@@ -56,12 +56,19 @@ BUSY      = 0x100
 # over that span. CTRL_GUARD is the distance kept between CTRL writes and
 # strobes. FIFO_ALLOWANCE bounds how far the drain can read ahead of the
 # port, and DRAIN_SLACK covers pipeline delay in the drain estimate.
+#
+# READ_AHEAD is the number of results the drain is taken to have read from
+# the bank ahead of the port. A frame with no more than this left at the port
+# when frame f + 2 starts writing is treated as read in full, so it is not
+# cut. The ports give no lower bound for it, so the overrun case reads OVERRUN
+# after such a stall to confirm that nothing was cut.
 REGISTER_WINDOW = 40
 CTRL_GUARD      = 64
 STROBE_GUARD    = 8
 DRAIN_LATENCY   = 1100
 DRAIN_SLACK     = 150
 FIFO_ALLOWANCE  = 512
+READ_AHEAD      = 32
 
 # ----------------------------------------------------------------------------
 # Helpers
@@ -207,6 +214,7 @@ class Frame:
     cut_reason: str = ""
     drain_start: int = None
     drain_done: int = None
+    busy_until: int = None
     results: list = field(default_factory=list)
 
     @property
@@ -248,6 +256,8 @@ class ReadyPattern:
     def transfers(self, first, last):
         # Half duty counts as one transfer per two cycles, rounded down.
         count = 0
+        if last <= first:
+            return 0
         points = self.boundaries(first, last) + [last]
         for low, high in zip(points, points[1:]):
             mode = self.mode_at(low)
@@ -389,6 +399,11 @@ class Model:
             finish = self.ready.finish(first, results_per_frame)
             frame.drain_done = finish
 
+            # BUSY stays high at least until the port has taken every result,
+            # one per cycle at most. Two cycles cover the half-duty phase.
+            frame.busy_until = max(frame.last_chip + 8 * self.gates,
+                                   self.ready.finish(frame.last_chip + 1, results_per_frame) - 2)
+
             # First later frame writing the same bank for long enough
             threat = None
             for later in self.frames[index + 1:]:
@@ -404,7 +419,9 @@ class Model:
                 frame.may_cut = True
                 frame.cut_reason = "core reset"
                 frame.drain_done = reset
-            elif threat is not None and finish + DRAIN_SLACK > threat and self.ready.low_between(frame.last_chip, threat):
+            elif (threat is not None and finish + DRAIN_SLACK > threat
+                  and self.ready.low_between(frame.last_chip, threat)
+                  and results_per_frame - self.ready.transfers(first, threat) > READ_AHEAD):
                 frame.may_cut = True
                 frame.cut_reason = "overrun"
                 frame.drain_done = threat + self.gates
@@ -412,7 +429,7 @@ class Model:
                 operation = "set" if read < results_per_frame else "maybe_set"
                 self.bit_changes[OVERRUN].append(BitChange(threat - SEGMENT, threat + self.gates + 16, operation))
 
-            previous_done = frame.drain_done
+            previous_done = max(previous_done, frame.drain_done)
 
     def compute_results(self):
         length = max([len(self.samples)] + [frame.start + CHIPS + self.gates for frame in self.frames])
@@ -476,11 +493,13 @@ class Model:
                 unknown = True
                 continue
             if frame.outcome == "completed":
-                # The drain moves at most one result per cycle, so BUSY is
-                # surely high for half a frame of results after chip 2047.
-                sure_until = frame.last_chip + 8 * self.gates
+                # An overrun can drop results early, so a cut frame keeps
+                # BUSY surely high only for half a frame after chip 2047.
+                sure_until = frame.busy_until
                 done_after = frame.drain_done + DRAIN_SLACK
-                if frame.cut_reason == "core reset":
+                if frame.cut_reason == "overrun":
+                    sure_until = frame.last_chip + 8 * self.gates
+                elif frame.cut_reason == "core reset":
                     sure_until = min(sure_until, frame.drain_done - 1)
                     done_after = frame.drain_done + 2
             else:

@@ -12,8 +12,8 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import gen_cases
-from rcb_model import (BUSY, CHIPS, CORE_RESET, CTRL, FRAME_ERR, OVERRUN, READY, READY_HALF, READY_LOW, STROBE,
-                       Event, Model, chips_from_seq, check_range, frame_results, hadamard, lane_sums, pack_sample,
+from rcb_model import (BUSY, CHIPS, CORE_RESET, CTRL, FRAME_ERR, OVERRUN, READ_AHEAD, READY, READY_HALF,
+                       READY_HIGH, READY_LOW, SEGMENT, STROBE, Event, ReadyPattern, Model, chips_from_seq, check_range, frame_results, hadamard, lane_sums, pack_sample,
                        period_words, read_gates, sample_columns, seq_from_chips, to_unsigned, unpack_sample)
 
 PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "rcb_pkg.sv"
@@ -318,6 +318,71 @@ def test_ready_low_through_frame_f_plus_2_marks_overrun():
     assert [frame.may_cut for frame in model.drained()] == [True, False, False, False]
     assert model.status_at(START + 2 * CHIPS + 300, OVERRUN) == OVERRUN
     assert model.status_at(START + 2 * CHIPS - 200, OVERRUN) == 0
+
+
+def stalled_overrun(left, gates=48):
+    # Four back-to-back frames, res_ready low from the cycle that leaves
+    # `left` results of frame 0 until frame 3 has cut frame 1
+    drain_start = START + CHIPS - 1 + SEGMENT
+    low = drain_start + 16 * gates - left
+    events = [enable()] + [Event(START + index * CHIPS, STROBE) for index in range(4)]
+    events += [Event(low, READY, READY_LOW), Event(START + 3 * CHIPS + 300, READY, READY_HIGH)]
+    return Model(ALL_ZEROS, stream(10), events, gates, results=False)
+
+
+def test_stall_near_end_of_frame_keeps_it_and_cuts_the_next():
+    model = stalled_overrun(20)
+    frames = model.drained()
+    assert [frame.may_cut for frame in frames] == [False, True, False, False]
+    assert frames[1].cut_reason == "overrun"
+    assert model.status_at(START + 2 * CHIPS + 250, OVERRUN) == 0
+    assert model.status_at(START + 3 * CHIPS + 200, OVERRUN) == OVERRUN
+    assert model.status_at(START + 2 * CHIPS + 250, BUSY) == BUSY
+
+
+def test_stall_beyond_read_ahead_cuts_frame():
+    assert not stalled_overrun(READ_AHEAD).drained()[0].may_cut
+    assert [frame.may_cut for frame in stalled_overrun(READ_AHEAD + 1).drained()] == [True, True, False, False]
+
+
+def test_drain_after_a_cut_frame_waits_for_the_earlier_frame():
+    frames = stalled_overrun(20).drained()
+    assert frames[2].drain_start >= frames[0].drain_done
+
+
+def test_overrun_case_stalls_frame_0_with_10_to_30_results_left(tmp_path, monkeypatch):
+    monkeypatch.setattr(gen_cases, "CASES", tmp_path)
+    gates = read_gates(PACKAGE)
+    case = gen_cases.Case("overrun", 3, gates)
+    gen_cases.overrun(case)
+    case.build()
+    frames = case.model.drained()
+    low = min(event.cycle for event in case.events if event.kind == READY and event.arg == READY_LOW)
+    left = 16 * gates - case.model.ready.transfers(frames[0].drain_start, low)
+    assert 10 <= left <= 30
+    assert [frame.may_cut for frame in frames] == [False, True, False, True, False, False]
+    assert [frame.bank for frame in frames] == [0, 1, 0, 1, 0, 1]
+
+
+def test_ready_transfers():
+    ready = ReadyPattern([Event(100, READY, READY_LOW), Event(200, READY, READY_HALF)])
+    assert ready.transfers(0, 100) == 100
+    assert ready.transfers(50, 150) == 50
+    assert ready.transfers(150, 250) == 25
+    assert ready.transfers(300, 250) == 0
+    assert ready.finish(90, 20) == 220
+
+
+def test_core_reset_with_finished_frames_waiting():
+    events = [enable(), Event(START, STROBE), Event(START + CHIPS, STROBE), Event(START + 1900, READY, READY_LOW),
+              Event(START + 2 * CHIPS + 250, CORE_RESET, 8), Event(START + 2 * CHIPS + 300, READY, READY_HIGH),
+              enable(START + 2 * CHIPS + 400), Event(START + 2 * CHIPS + 500, STROBE)]
+    model = Model(ALL_ZEROS, stream(10), events, GATES, results=False)
+    frames = model.drained()
+    assert [(frame.may_cut, frame.cut_reason, frame.bank) for frame in frames] == [
+        (True, "core reset", 0), (True, "core reset", 1), (False, "", 0)]
+    assert model.status_at(START + 2 * CHIPS + 150, BUSY | OVERRUN) == BUSY
+    assert model.status_at(START + 2 * CHIPS + 320, BUSY | OVERRUN | FRAME_ERR) == 0
 
 
 def test_half_duty_ready_never_cuts():
