@@ -2,9 +2,9 @@
 .. interface.rst                 Ports, registers and observable behaviour
 .. ============================================================================
 
-=============================================
+==============================================
 Range Correlator Bank: Interface Specification
-=============================================
+==============================================
 
 1 Overview
 ==========

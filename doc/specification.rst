@@ -497,19 +497,19 @@ power and prints ``FIGURE results_per_gate_frame`` (at least 16) and
 The two reset runs drive a strobe and an APB transfer in the first cycle that
 the Interface Specification, section 6, allows after release.
 
-============= ==================================================================================
+============= =====================================================================================================
 Run           Stimulus and checks
-============= ==================================================================================
+============= =====================================================================================================
 workload      Back-to-back frames with ``res_ready`` high, throughput and latency measured
 backpressure  ``res_ready`` at half duty over back-to-back frames, no overrun
-overrun       Slow ``res_ready``, OVERRUN, the held result and the next frame
+overrun       A stall with a frame's last results queued cuts the next frame; a cut frame keeps only its presented result
 strobe        Strobe during a frame, in the tail and with ENABLE low, ENABLE cleared in a frame
 rx_enable     RX_EN changed between back-to-back frames and ENABLE cleared in the tail
 extremes      Full-scale samples and constant sequences at every field's limit
-core_reset    ``rst_n`` in mid-traffic and at the edge of a SEQ write and of a read
+core_reset    ``rst_n`` on frames waiting behind a stall, in mid-frame, mid-drain, at the edge of a SEQ write and of a read
 apb_reset     ``presetn`` in mid-transfer and in mid-traffic
 registers     Every register and field, unmapped addresses, RW1C against a set, FRAME_ACTIVE
-============= ==================================================================================
+============= =====================================================================================================
 
 11.3 Project scripts
 --------------------
