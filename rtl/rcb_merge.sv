@@ -153,10 +153,15 @@ module rcb_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load && (skid_valid || deliver)) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      outgoing <= '0;
+    end else if (out_load && (skid_valid || deliver)) begin
       outgoing <= skid_valid ? skid : incoming;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (~out_load && deliver) begin
       skid <= incoming;
     end
