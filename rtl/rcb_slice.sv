@@ -24,6 +24,22 @@ module rcb_slice
   localparam int CLOCK_GATES    = (GATES + LANES_PER_GATE - 1) / LANES_PER_GATE;
 
   // ==========================================================================
+  // Local reset
+  // ==========================================================================
+
+  // The slice releases the core reset through its own stage, so that the
+  // recovery paths stay inside the slice instead of running from the west
+  // end of the strip to every register of the slice.
+  logic slice_rst_n;
+
+  rcb_reset_sync u_reset_stage (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (slice_rst_n)
+  );
+
+  // ==========================================================================
   // Input stage and sample delay
   // ==========================================================================
 
@@ -50,6 +66,10 @@ module rcb_slice
   // Tap line
   // ==========================================================================
 
+  // The stream registers of the slice are kept. Each slice's taps repeat the
+  // previous slice's one cycle later, and flat synthesis would otherwise merge
+  // them into one chain whose registers drive lanes across the whole strip.
+
   logic [GATES-1:1] valid_tap;
   logic [GATES-1:1] chip_tap;
   logic [GATES-1:1] start_tap;
@@ -67,8 +87,8 @@ module rcb_slice
   assign lane_end      = {end_tap, slot_in.valid & slot_in.seg_end};
   assign lane_enable   = slot_in.rx_en[RX] & slot_in.lane_run;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  (* keep *) always_ff @(posedge clk or negedge slice_rst_n) begin
+    if (!slice_rst_n) begin
       valid_tap  <= '0;
       start_tap  <= '0;
       end_tap    <= '0;
@@ -81,7 +101,7 @@ module rcb_slice
     end
   end
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     chip_tap <= lane_subtract[GATES-2:0];
   end
 
@@ -145,8 +165,8 @@ module rcb_slice
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge slice_rst_n) begin
+    if (!slice_rst_n) begin
       dump_valid <= 1'b0;
     end else begin
       dump_valid <= |lane_end;
@@ -178,8 +198,8 @@ module rcb_slice
 
   assign end_ahead = slot_in.valid & ~slot_in.seg_start & (chip_count == 6'd61);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge slice_rst_n) begin
+    if (!slice_rst_n) begin
       chip_count   <= '0;
       sweep_active <= 1'b0;
       sweep_gate   <= '0;
@@ -252,8 +272,8 @@ module rcb_slice
   assign update_i    = (dump_first ? 16'd0 : update_word[15:0]) + {{3{dump_i[12]}}, dump_i};
   assign update_q    = (dump_first ? 16'd0 : update_word[31:16]) + {{3{dump_q[12]}}, dump_q};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge slice_rst_n) begin
+    if (!slice_rst_n) begin
       write_enable <= 1'b0;
     end else begin
       write_enable <= dump_valid & dump_enable;
@@ -299,15 +319,15 @@ module rcb_slice
 
   // The word of a drain read sits in the capture register two cycles after
   // the read slot was at tap 0.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  (* keep *) always_ff @(posedge clk or negedge slice_rst_n) begin
+    if (!slice_rst_n) begin
       drain_valid <= '0;
     end else begin
       drain_valid <= {drain_valid[1], slot_in.drain_rd};
     end
   end
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     drain_bank      <= {drain_bank[1], slot_in.drain_bank};
     drain_enable    <= {drain_enable[1], slot_in.drain_rx_en[RX]};
     drain_period[1] <= slot_in.drain_period;
@@ -318,7 +338,7 @@ module rcb_slice
 
   rcb_butterfly u_butterfly (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (slice_rst_n),
     .word_valid   (drain_valid[2]),
     .word_period  (drain_period[2]),
     .word_i       (drain_word[15:0]),
@@ -329,7 +349,7 @@ module rcb_slice
 
   rcb_result_fifo u_result_fifo (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (slice_rst_n),
     .push      (butterfly_valid),
     .push_data (butterfly_result),
     .pop       (result_pop),
@@ -364,8 +384,8 @@ module rcb_slice
   pass_control_t pass_control;
   pass_data_t    pass_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  (* keep *) always_ff @(posedge clk or negedge slice_rst_n) begin
+    if (!slice_rst_n) begin
       pass_control <= '0;
     end else begin
       pass_control.valid       <= slot_in.valid;
@@ -377,7 +397,7 @@ module rcb_slice
     end
   end
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     pass_data.chip         <= slot_in.chip;
     pass_data.seg_first    <= slot_in.seg_first;
     pass_data.period       <= slot_in.period;
