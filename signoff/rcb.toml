@@ -10,9 +10,9 @@ design  = "design.json"
 # ------------------------------------------------------------------------------
 
 [files]
-synth = "build/flow/results/1_synth.v"
-odb   = "build/flow/results/6_final.odb"
-gds   = "build/flow/results/6_final.gds"
+synth = "build/flow/results/sky130hd/rcb/base/1_2_yosys.v"
+odb   = "build/flow/results/sky130hd/rcb/base/6_final.odb"
+gds   = "build/flow/results/sky130hd/rcb/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

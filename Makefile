@@ -1,0 +1,179 @@
+# ==============================================================================
+# Makefile                  Implementation flow of the correlator bank
+# ==============================================================================
+
+SHELL      := /bin/bash
+.SHELLFLAGS = -eo pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS   ?= 8
+RTL_FILES ?= rtl/rcb_pkg.sv $(filter-out rtl/rcb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# Synthesis settings, compared at placement in a variant of their own
+ABC_AREA   ?= 1
+SYNTH_ARGS ?= -noabc
+VARIANT    ?= base
+
+FLOW_DIR = build/flow
+RESULTS  = $(FLOW_DIR)/results/sky130hd/rcb/$(VARIANT)
+REPORTS  = $(FLOW_DIR)/reports/sky130hd/rcb/$(VARIANT)
+LOGS     = $(FLOW_DIR)/logs/sky130hd/rcb/$(VARIANT)
+STAMPS   = $(FLOW_DIR)/stamps/$(VARIANT)
+VIEWS    = $(FLOW_DIR)/views
+SRAM     = sky130_sram_1kbyte_1rw1r_32x256_8
+KIT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+export TMPDIR = /tmp
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
+  NUM_CORES=$(THREADS) FLOW_VARIANT=$(VARIANT) RTL_FILES="$(RTL_FILES)" \
+  ABC_AREA=$(ABC_AREA) SYNTH_ARGS="$(SYNTH_ARGS)"
+
+# Stage wall times go to build/flow/stage_times.txt
+TIMED = /usr/bin/time -f "%e" -o $(FLOW_DIR)/.elapsed.$(VARIANT)
+LOG_TIME = echo "$(VARIANT) $(1) $$(cat $(FLOW_DIR)/.elapsed.$(VARIANT)) s" | tee -a $(FLOW_DIR)/stage_times.txt
+
+.PHONY: all views synth floorplan global_place place ci-flow clean
+all: place
+
+# ------------------------------------------------------------------------------
+# Stage keys
+# ------------------------------------------------------------------------------
+
+# A key holds a hash of its stage's input files, settings and sections of the
+# flow configuration. It is rewritten only when that hash changes, so a stage
+# is redone when the content of its inputs changes and never for a file date.
+define write_key
+	@mkdir -p $(@D)
+	@new=$@.$$$$.new; \
+	{ sha256sum $(1) | cut -c1-64; echo '$(2)'; \
+	  $(foreach section,$(3),awk '/^# [A-Z][a-z]+$$/ {on = ($$0 == "# $(section)")} on' flow/config.mk;) \
+	} | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "key $(@F): inputs changed"; fi
+endef
+
+SYNTH_INPUTS     = $(RTL_FILES) $(VIEWS)/$(SRAM).lef $(VIEWS)/$(SRAM).lib
+FLOORPLAN_INPUTS = $(RESULTS)/1_synth.odb constraints/rcb.sdc flow/floorplan.tcl flow/macros.tcl \
+  flow/pins.tcl flow/scan.tcl flow/tapcell.tcl flow/pdn.tcl flow/supply_pins.tcl
+GPLACE_INPUTS    = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/global_place.tcl \
+  flow/spares.tcl flow/scan_chains.tcl
+PLACE_INPUTS     = $(RESULTS)/3_3_place_gp.odb flow/detail_place.tcl flow/report_place.tcl \
+  flow/picture.py
+
+$(FLOW_DIR)/stamps/views.key: FORCE
+	$(call write_key,flow/setup.tcl $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef)
+
+$(STAMPS)/synth.key: $(VIEWS)/$(SRAM).lef FORCE
+	$(call write_key,$(SYNTH_INPUTS),$(RTL_FILES) $(ABC_AREA) $(SYNTH_ARGS),Design Corners Synthesis)
+
+$(STAMPS)/floorplan.key: $(RESULTS)/1_synth.odb FORCE
+	$(call write_key,$(FLOORPLAN_INPUTS),,Design Corners Floorplan)
+
+$(STAMPS)/global_place.key: $(RESULTS)/2_floorplan.odb FORCE
+	$(call write_key,$(GPLACE_INPUTS),,Design Corners Placement)
+
+$(STAMPS)/place.key: $(RESULTS)/3_3_place_gp.odb FORCE
+	$(call write_key,$(PLACE_INPUTS),,Design Corners Placement)
+
+.PHONY: FORCE
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+views: $(VIEWS)/$(SRAM).lef
+$(VIEWS)/$(SRAM).lef $(VIEWS)/$(SRAM).lib &: $(FLOW_DIR)/stamps/views.key
+	tclsh flow/setup.tcl $(VIEWS)
+
+synth: $(RESULTS)/1_synth.odb
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.key
+	rm -f $(RESULTS)/1_* $(RESULTS)/clock_period.txt
+	$(TIMED) $(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@$(call LOG_TIME,synth)
+	tclsh flow/cell_count.tcl $(REPORTS)/synth_stat.txt | tee $(REPORTS)/synth_cells.txt
+
+# Synthesis reads no constraint but the delay target, so the SDC enters here
+floorplan: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.key
+	rm -f $(RESULTS)/2_* $(RESULTS)/3_*
+	cp constraints/rcb.sdc $(RESULTS)/1_synth.sdc
+	$(TIMED) $(ORFS) do-floorplan
+	@$(call LOG_TIME,floorplan)
+
+global_place: $(RESULTS)/3_3_place_gp.odb
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place.key
+	rm -f $(RESULTS)/3_*
+	$(TIMED) $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	@$(call LOG_TIME,global_place)
+
+# Repair, detailed placement, then the slow-corner report and a picture
+place: $(RESULTS)/3_place.odb
+$(RESULTS)/3_place.odb: $(STAMPS)/place.key
+	rm -f $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place.*
+	$(TIMED) $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	@$(call LOG_TIME,place)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
+	grep -q '^report_place: done' $(LOGS)/3_report_place.log
+	klayout -zz -r flow/picture.py -rd def=$(CURDIR)/$(RESULTS)/3_place.def \
+	  -rd lefs="$(KIT_LEFS) $(CURDIR)/$(VIEWS)/$(SRAM).lef" -rd png=$(FLOW_DIR)/rcb_placed_$(VARIANT).png
+
+# ------------------------------------------------------------------------------
+# CI
+# ------------------------------------------------------------------------------
+
+# Synthesis through global placement, then the flow's own checks. The flow's
+# run target hides the tool's exit code behind a pipe, so each check passes
+# only on its own closing line.
+ci-flow: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=3_checks
+	grep -q '^checks: PASS' $(LOGS)/3_checks.log
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan
+	grep -q '^check_floorplan: PASS' $(LOGS)/3_check_floorplan.log
+
+clean:
+	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects \
+	  $(FLOW_DIR)/stamps $(VIEWS) $(FLOW_DIR)/stage_times.txt $(FLOW_DIR)/.elapsed.* $(FLOW_DIR)/rcb_placed*.png
+
+# ------------------------------------------------------------------------------
+# Tests
+# ------------------------------------------------------------------------------
+
+PYTHON      ?= /usr/bin/python3
+SIGNOFF_JOBS ?= 6
+
+.PHONY: test ci model-test cases-check bench reset-sim early
+
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
+
+# The committed cases must be what the generator writes
+cases-check:
+	$(PYTHON) model/gen_cases.py
+	git diff --exit-code --stat -- tests/cases
+	test -z "$$(git status --porcelain -- tests/cases)"
+
+# Lock, design.json, every bench run on the RTL, and the mutants
+bench:
+	signoff run signoff/rcb.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
+
+reset-sim:
+	scripts/reset_sim.sh rtl
+
+# One after the other: the case check rewrites the files that the bench reads
+test:
+	$(MAKE) --no-print-directory -j 1 model-test
+	$(MAKE) --no-print-directory -j 1 cases-check
+	$(MAKE) --no-print-directory -j 1 bench
+	$(MAKE) --no-print-directory -j 1 reset-sim
+
+# Constraints and taps on the database of the global placement
+early: $(RESULTS)/3_3_place_gp.odb
+	signoff run signoff/rcb.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/ci_early
+
+ci:
+	$(MAKE) --no-print-directory -j 2 test ci-flow
+	$(MAKE) --no-print-directory early
+	@echo "ci: 7 passed, 0 failed"
