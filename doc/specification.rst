@@ -93,7 +93,7 @@ Pin sample of cycle *c* at the lanes of slice *r*  *c* + 2 + *r*
 Pin sample that meets chip *k* in lane *g*         *T* + *k* + *g*
 Last sample of the frame at the pins               *T* + 2,047
 Last lane of slice *r* takes chip 2,047            *T* + 2,049 + (G - 1) + *r*
-First drain read of bank 0                         *T* + 2,049 + (G - 1)
+First drain read of bank 0                         *T* + 2,050 + (G - 1)
 ================================================== ============================
 
 3 Interfaces
@@ -184,9 +184,12 @@ bank accumulates.
 
 The RMW read is issued exactly two cycles ahead of the dump, which is possible
 because the address is known in advance and the same word is written only once
-in 64 cycles. The last RMW read of a frame in slice *r* is one cycle before the
-slice's first drain read, so port 1 of a finished bank is free for the drain
-from the cycle in which the slice's last lane takes chip 2,047. The drain's
+in 64 cycles. It is issued in the cycle in which the lane takes its end chip,
+and the dump select reads the lane's accumulator in the next cycle, so the lane
+adder and the 48-way select lie in separate cycles. The last RMW read of a
+frame in slice *r* is therefore in the cycle in which the slice's last lane
+takes chip 2,047, and port 1 of a finished bank is free for the drain from the
+next cycle. The drain's
 read control travels with the code stream, so bank *r* is read *r* cycles after
 bank 0. The stream order absorbs this, because receiver *r*'s results of a gate
 leave 4\ *r* cycles after receiver 0's.
@@ -238,12 +241,14 @@ Part                                                Formula   G = 64
 =================================================== ========= ========
 Input stages before the lanes of slice 0            2         2
 Stagger of the last lane                            G - 1     63
+Last read-modify-write read before the drain        1         1
 First drain read of bank 0 to first result, at most 8         8
 Results after the first                             16G - 1   1,023
-Total                                                         1,096
+Total                                                         1,097
 =================================================== ========= ========
 
-The total, 2 + (G - 1) + 8 + (16G - 1), leaves 4 cycles and is 824 at G = 48.
+The total, 2 + (G - 1) + 1 + 8 + (16G - 1), leaves 3 cycles at G = 64 and is
+825 at G = 48, the figure that the workload run measures.
 
 7.2 Throughput and overrun margin
 ---------------------------------

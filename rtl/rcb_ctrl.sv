@@ -31,7 +31,7 @@ module rcb_ctrl
 
   localparam logic [10:0] LAST_CHIP  = 11'd2047;
   localparam logic [5:0]  LAST_GATE  = 6'(GATES - 1);
-  localparam logic [5:0]  TAIL_WAIT  = 6'(GATES - 4);
+  localparam logic [5:0]  TAIL_WAIT  = 6'(GATES - 3);
   localparam logic [10:0] READ_AHEAD = 11'd56;
 
   // ==========================================================================
@@ -129,7 +129,8 @@ module rcb_ctrl
   // ==========================================================================
 
   // A finished frame waits for its tail, so that its first drain read meets
-  // slice 0 in the cycle in which the last lane of slice 0 takes chip 2047.
+  // slice 0 in the cycle after the last lane of slice 0 takes chip 2047, when
+  // that lane's read-modify-write read has left port 1.
   logic       tail_run;
   logic [5:0] tail_count;
   logic       tail_bank;

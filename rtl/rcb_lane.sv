@@ -11,14 +11,16 @@ module rcb_lane (
   input  logic [6:0]  negated_i,
   input  logic [5:0]  sample_q,
   input  logic [6:0]  negated_q,
-  output logic [12:0] sum_i,
-  output logic [12:0] sum_q
+  output logic [12:0] total_i,
+  output logic [12:0] total_q
 );
 
   logic [6:0]  operand_i;
   logic [6:0]  operand_q;
   logic [12:0] base_i;
   logic [12:0] base_q;
+  logic [12:0] sum_i;
+  logic [12:0] sum_q;
   logic [12:0] accumulator_i;
   logic [12:0] accumulator_q;
 
@@ -48,5 +50,8 @@ module rcb_lane (
     accumulator_i <= sum_i;
     accumulator_q <= sum_q;
   end
+
+  assign total_i = accumulator_i;
+  assign total_q = accumulator_q;
 
 endmodule

@@ -73,7 +73,7 @@ module rcb_slice
   logic [GATES-1:1] valid_tap;
   logic [GATES-1:1] chip_tap;
   logic [GATES-1:1] start_tap;
-  logic [GATES-1:1] end_tap;
+  logic [GATES:1]   end_tap;
   logic [TAPS-1:1]  enable_tap;
   logic [GATES-1:0] lane_add;
   logic [GATES-1:0] lane_subtract;
@@ -96,7 +96,7 @@ module rcb_slice
     end else begin
       valid_tap  <= lane_add[GATES-2:0];
       start_tap  <= lane_restart[GATES-2:0];
-      end_tap    <= lane_end[GATES-2:0];
+      end_tap    <= lane_end;
       enable_tap <= {enable_tap[TAPS-2:1], lane_enable};
     end
   end
@@ -111,8 +111,8 @@ module rcb_slice
 
   logic                   lane_clock_enable;
   logic [CLOCK_GATES-1:0] lane_clk;
-  logic [GATES-1:0][12:0] lane_sum_i;
-  logic [GATES-1:0][12:0] lane_sum_q;
+  logic [GATES-1:0][12:0] lane_total_i;
+  logic [GATES-1:0][12:0] lane_total_q;
 
   // Looking at tap 0 and tap GATES + 2 keeps the lanes clocked from the first
   // chip of an enabled frame until its last lane has ended, whatever the
@@ -138,8 +138,8 @@ module rcb_slice
       .negated_i (stage_negated_i[RX]),
       .sample_q  (stage_q[RX]),
       .negated_q (stage_negated_q[RX]),
-      .sum_i     (lane_sum_i[g]),
-      .sum_q     (lane_sum_q[g])
+      .total_i   (lane_total_i[g]),
+      .total_q   (lane_total_q[g])
     );
   end
 
@@ -153,15 +153,17 @@ module rcb_slice
   logic [12:0] dump_q;
   logic        dump_valid;
 
-  // The lane that takes its end chip in this cycle is selected by its own
-  // adder output, so the dump register holds the segment sum one cycle
-  // after the end chip, together with the period word read for it.
+  // The lane that took its end chip in the previous cycle still holds its
+  // segment sum, since it restarts only at the end of this cycle. Selecting
+  // the accumulator keeps the lane adder and the select in separate cycles.
+  // The dump register then holds the sum two cycles after the end chip,
+  // together with the period word read for it.
   always_comb begin
     select_i = '0;
     select_q = '0;
     for (int g = 0; g < GATES; g++) begin
-      select_i |= lane_sum_i[g] & {13{lane_end[g]}};
-      select_q |= lane_sum_q[g] & {13{lane_end[g]}};
+      select_i |= lane_total_i[g] & {13{end_tap[g+1]}};
+      select_q |= lane_total_q[g] & {13{end_tap[g+1]}};
     end
   end
 
@@ -169,7 +171,7 @@ module rcb_slice
     if (!slice_rst_n) begin
       dump_valid <= 1'b0;
     end else begin
-      dump_valid <= |lane_end;
+      dump_valid <= |end_tap;
     end
   end
 
@@ -182,9 +184,9 @@ module rcb_slice
   // Update sequence
   // ==========================================================================
 
-  // The chips of a segment follow each other without a gap, so chip 61 at
-  // tap 0 announces the end chip two cycles ahead. The sequence then steps
-  // through the gates one per cycle, one cycle ahead of each lane's end chip,
+  // The chips of a segment follow each other without a gap, so chip 62 at
+  // tap 0 announces the end chip one cycle ahead. The sequence then steps
+  // through the gates one per cycle, in step with each lane's end chip,
   // and is cancelled if the end chip does not follow.
   logic [5:0] chip_count;
   logic       end_ahead;
@@ -196,7 +198,7 @@ module rcb_slice
   logic       sweep_enable;
   logic       sweep_read;
 
-  assign end_ahead = slot_in.valid & ~slot_in.seg_start & (chip_count == 6'd61);
+  assign end_ahead = slot_in.valid & ~slot_in.seg_start & (chip_count == 6'd62);
 
   always_ff @(posedge clk or negedge slice_rst_n) begin
     if (!slice_rst_n) begin
@@ -214,7 +216,7 @@ module rcb_slice
         sweep_read   <= ~slot_in.seg_first & lane_enable;
       end else if (sweep_active) begin
         sweep_gate <= sweep_gate + 6'd1;
-        if (sweep_gate == 6'(GATES - 1) || (sweep_gate == 6'd1 && !lane_end[0])) begin
+        if (sweep_gate == 6'(GATES - 1) || (sweep_gate == 6'd1 && !end_tap[1])) begin
           sweep_active <= 1'b0;
         end
       end
