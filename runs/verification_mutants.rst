@@ -45,7 +45,7 @@ finished before a core reset arrives after it.
 3 Survivors That No Port Can Show
 =================================
 
-The remaining survivors of the second run are listed below with the reason that
+The survivors of the last run are listed below with the reason that
 no test at the ports can catch them. The design was not changed for any of
 them.
 
