@@ -75,7 +75,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/rcb.sdc"
+      "constraints/rcb_func.sdc"
     ]
   },
   "goal": {

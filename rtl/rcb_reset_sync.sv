@@ -12,7 +12,9 @@ module rcb_reset_sync (
   logic sync_meta;
   logic sync_out;
 
-  always_ff @(posedge clk or negedge rst_n_in) begin
+  // Kept, so that flat synthesis does not merge the slices' stages into one
+  // that drives the whole strip.
+  (* keep *) always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
       sync_meta <= 1'b0;
       sync_out  <= 1'b0;
