@@ -35,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TIMED = /usr/bin/time -f "%e" -o $(FLOW_DIR)/.elapsed.$(VARIANT)
 LOG_TIME = echo "$(VARIANT) $(1) $$(cat $(FLOW_DIR)/.elapsed.$(VARIANT)) s" | tee -a $(FLOW_DIR)/stage_times.txt
 
-.PHONY: all views synth floorplan global_place place ci-flow clean
+.PHONY: all views synth floorplan global_place place congestion picture ci-flow clean
 all: place
 
 # ------------------------------------------------------------------------------
@@ -55,12 +55,11 @@ define write_key
 endef
 
 SYNTH_INPUTS     = $(RTL_FILES) $(VIEWS)/$(SRAM).lef $(VIEWS)/$(SRAM).lib
-FLOORPLAN_INPUTS = $(RESULTS)/1_synth.odb constraints/rcb.sdc flow/floorplan.tcl flow/macros.tcl \
+FLOORPLAN_INPUTS = $(RESULTS)/1_synth.odb constraints/rcb.sdc constraints/rcb_func.sdc flow/floorplan.tcl flow/macros.tcl \
   flow/pins.tcl flow/scan.tcl flow/tapcell.tcl flow/pdn.tcl flow/supply_pins.tcl
 GPLACE_INPUTS    = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/global_place.tcl \
   flow/spares.tcl flow/scan_chains.tcl
-PLACE_INPUTS     = $(RESULTS)/3_3_place_gp.odb flow/detail_place.tcl flow/report_place.tcl \
-  flow/picture.py
+PLACE_INPUTS     = $(RESULTS)/3_3_place_gp.odb flow/resize.tcl flow/detail_place.tcl flow/report_place.tcl
 
 $(FLOW_DIR)/stamps/views.key: FORCE
 	$(call write_key,flow/setup.tcl $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef)
@@ -95,11 +94,13 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/synth.key
 	@$(call LOG_TIME,synth)
 	tclsh flow/cell_count.tcl $(REPORTS)/synth_stat.txt | tee $(REPORTS)/synth_cells.txt
 
-# Synthesis reads no constraint but the delay target, so the SDC enters here
+# Synthesis reads no constraint but the delay target, so the SDC enters here.
+# Up to placement the flow repairs the functional mode, with test_mode and
+# scan_en held at 0. Shift-mode hold is repaired after the clock tree.
 floorplan: $(RESULTS)/2_floorplan.odb
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.key
 	rm -f $(RESULTS)/2_* $(RESULTS)/3_*
-	cp constraints/rcb.sdc $(RESULTS)/1_synth.sdc
+	echo "source $(CURDIR)/constraints/rcb_func.sdc" > $(RESULTS)/1_synth.sdc
 	$(TIMED) $(ORFS) do-floorplan
 	@$(call LOG_TIME,floorplan)
 
@@ -109,7 +110,7 @@ $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place.key
 	$(TIMED) $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	@$(call LOG_TIME,global_place)
 
-# Repair, detailed placement, then the slow-corner report and a picture
+# Repair, detailed placement, then the slow-corner report and the DEF
 place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(STAMPS)/place.key
 	rm -f $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place.*
@@ -117,8 +118,17 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.key
 	@$(call LOG_TIME,place)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
 	grep -q '^report_place: done' $(LOGS)/3_report_place.log
+
+# Picture of the placed design for the documents
+picture: $(RESULTS)/3_place.odb
 	klayout -zz -r flow/picture.py -rd def=$(CURDIR)/$(RESULTS)/3_place.def \
-	  -rd lefs="$(KIT_LEFS) $(CURDIR)/$(VIEWS)/$(SRAM).lef" -rd png=$(FLOW_DIR)/rcb_placed_$(VARIANT).png
+	  -rd lefs="$(KIT_LEFS) $(CURDIR)/$(VIEWS)/$(SRAM).lef" -rd png=doc/rcb_placed.png -rd width=1600
+
+# Trial global route of the placed design, for its overflow and where it lies
+congestion: $(RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/congestion.tcl RUN_LOG_NAME_STEM=3_congestion
+	grep -q '^congestion: done' $(LOGS)/3_congestion.log
+	grep -A 10 'Final congestion report' $(LOGS)/3_congestion.log
 
 # ------------------------------------------------------------------------------
 # CI
@@ -135,7 +145,7 @@ ci-flow: $(RESULTS)/3_3_place_gp.odb
 
 clean:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects \
-	  $(FLOW_DIR)/stamps $(VIEWS) $(FLOW_DIR)/stage_times.txt $(FLOW_DIR)/.elapsed.* $(FLOW_DIR)/rcb_placed*.png
+	  $(FLOW_DIR)/stamps $(VIEWS) $(FLOW_DIR)/stage_times.txt $(FLOW_DIR)/.elapsed.*
 
 # ------------------------------------------------------------------------------
 # Tests

@@ -2,8 +2,8 @@
 # rcb.sdc                   Timing constraints of the correlator bank
 # ==============================================================================
 #
-# The flow reads this file alone, with test_mode and scan_en free. The sign-off
-# modes set rcb_mode and their case analysis first, then read it.
+# Each mode sets rcb_mode and its case analysis first, then reads this file.
+# The flow reads the functional mode up to placement.
 
 if {![info exists rcb_mode]} {
   set rcb_mode func
@@ -108,13 +108,19 @@ set_output_delay {*}$pclk_outside -max $apb_budget $apb_outputs
 set_output_delay {*}$pclk_outside -min 0.0         $apb_outputs
 
 # Scan and test mode, west edge. test_mode is static in use and held by case
-# analysis in the sign-off modes. The flow times it like the scan enable, so
-# that the clock gates' test enables and the reset bypass are checked there.
+# analysis in every mode.
 set scan_inputs [get_ports {scan_en scan_in* test_mode}]
 set_input_delay  {*}$clk_outside -max $scan_budget $scan_inputs
 set_input_delay  {*}$clk_outside -min 0.0          $scan_inputs
 set_output_delay {*}$clk_outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$clk_outside -min 0.0          [get_ports scan_out*]
+
+# The chains in the APB band start on pclk flops. Their scan inputs are timed
+# against pclk as well, since the crossing's false hold path would otherwise
+# leave their shift hold unchecked.
+set pclk_scan_budget [expr {0.4 * $pclk_period}]
+set_input_delay {*}$pclk_outside -max $pclk_scan_budget -add_delay [get_ports scan_in*]
+set_input_delay {*}$pclk_outside -min 0.0               -add_delay [get_ports scan_in*]
 
 # ------------------------------------------------------------------------------
 # Clock domain crossings

@@ -30,10 +30,10 @@ proc verdict {name problems} {
 # Constraints
 # ------------------------------------------------------------------------------
 
-# The flow's own SDC, read afresh: any object that it names and that does not
-# exist is reported by the reader
+# The functional constraints that the flow repairs against, read afresh: any
+# object that they name and that does not exist is reported by the reader
 utl::redirectStringBegin
-read_sdc $::env(SDC_FILE)
+read_sdc $::env(FLOW_SDC_FILE)
 set sdc_log [utl::redirectStringEnd]
 set problems {}
 foreach line [split $sdc_log "\n"] {

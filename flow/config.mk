@@ -17,6 +17,7 @@ export PLATFORM        = sky130hd
 
 export VERILOG_FILES   = $(foreach file,$(RTL_FILES),$(abspath $(PROJECT_DIR)/$(file)))
 export SDC_FILE        = $(PROJECT_DIR)/constraints/rcb.sdc
+export FLOW_SDC_FILE   = $(PROJECT_DIR)/constraints/rcb_func.sdc
 
 export ADDITIONAL_LEFS = $(VIEWS_DIR)/$(SRAM).lef
 export ADDITIONAL_LIBS = $(VIEWS_DIR)/$(SRAM).lib
@@ -90,4 +91,5 @@ export PLACE_DENSITY_LB_ADDON = 0.15
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/global_place.tcl
+export POST_RESIZE_TCL        = $(PROJECT_DIR)/flow/resize.tcl
 export PRE_DETAIL_PLACE_TCL   = $(PROJECT_DIR)/flow/detail_place.tcl

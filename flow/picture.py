@@ -2,7 +2,7 @@
 # picture.py                Layout picture of the placed design
 # ==============================================================================
 #
-# klayout -zz -r flow/picture.py -rd def=DEF -rd lefs="LEF ..." -rd png=PNG
+# klayout -zz -r flow/picture.py -rd def=DEF -rd lefs="LEF ..." -rd png=PNG [-rd width=PIXELS]
 
 import pya
 
@@ -16,8 +16,7 @@ layout.read(globals()["def"], options)
 top = layout.top_cell()
 die = top.dbbox()
 
-# About 2,400 pixels across the strip
-width = 2400
+width = int(globals().get("width", 1600))
 scale = width / die.width()
 height = max(1, int(die.height() * scale))
 picture = pya.PixelBuffer(width, height)
