@@ -140,7 +140,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set group [expr {$position / $enable_group}]
       lassign [lindex $chains $chain [expr {min($position + $enable_group / 2, [llength [lindex $chains $chain]] - 1)}]] \
         - - centre_x centre_y
-      set buffer [odb::dbInst_create $block $buffer_master "scan_enable_${chain}_$group"]
+      set buffer [odb::dbInst_create $block $buffer_master "scan_enable_buffer_${chain}_$group"]
       [$buffer findITerm A] connect $scan_enable
       set local_enable [odb::dbNet_create $block "scan_enable_${chain}_$group"]
       [$buffer findITerm X] connect $local_enable
