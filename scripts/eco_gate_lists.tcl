@@ -117,6 +117,21 @@ proc is_buffer {inst} {
   return [regexp {__(buf|clkbuf|dlygate\w*|clkdlybuf\w*)_\d+$} [[$inst getMaster] getName]]
 }
 
+# Source of a net behind buffers and inverters
+proc root_of {net} {
+  while {1} {
+    set pin [driver $net]
+    if {$pin eq "NULL"} {
+      return ""
+    }
+    set inst [$pin getInst]
+    if {![is_buffer $inst] && ![regexp {__(inv|clkinv)_\d+$} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
 set sequential {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isSequential]} {
@@ -545,7 +560,10 @@ if {![llength $status_flops]} {
 }
 
 # The clear term of OVERRUN is the gate that takes write data bit 0, and its
-# other inputs are the write strobe
+# other inputs, less the register's own hold term, are the write strobe.
+# Synthesis may put inverters on any of them. The list names the cells for
+# active-high strobes; an inverted strobe takes the complementary spare of the
+# same group (nor2 for and2), so the count is the same.
 set strobe_nets {}
 set data_flop ""
 set overrun [one "STATUS.OVERRUN register" [flops_named {^u_regs\.status_overrun(\$|$)}]]
@@ -555,15 +573,15 @@ if {$overrun ne ""} {
     set others {}
     foreach pin [$inst getITerms] {
       if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
-      set source [source_of [$pin getNet]]
+      set source [root_of [$pin getNet]]
       if {$source ne "" && [regexp {(^|\.)write_data\[0\]} [plain [$source getName]]]} {
         set data_pin $pin
         set data_source $source
-      } else {
+      } elseif {$source ne $overrun} {
         lappend others [$pin getNet]
       }
     }
-    if {$data_pin ne ""} {
+    if {$data_pin ne "" && [llength $others]} {
       set strobe_nets $others
       regexp {^(.*write_data)\[0\]} [plain [$data_source getName]] -> stem
       set data_flop [one "STATUS write data bit 2 (${stem}\[2\])" \
