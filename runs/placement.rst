@@ -110,42 +110,60 @@ slice 3's tap registers, at +0.330 ns. Its path still starts at
 the four slices' identical reset stages into one, and 20 buffers carry the
 release along the strip.
 
-6 Results
+6 Run E, Reset Stages Kept
+==========================
+
+The reset stage registers were then kept (``rcb_reset_sync``) and the flow was
+run again at 4 threads beside a clean-clone CI run. Synthesis kept the four
+stages apart, and the recovery paths of the slices now start at their own
+stage.
+
+.. code-block:: text
+
+   setup_wns_slow_ns   1.468
+   setup_tns_slow_ns   0.000
+   hold_wns_fast_ns    0.047
+   Endpoint: u_merge.gate_count[1]$_DFF_PN0_
+
+The worst path is the result FIFO of slice 3 to the merge at the north centre,
+with 1.47 ns to spare. The spare flip-flops all take slice 0's reset stage,
+which the spare script picks as the core reset net, and meet recovery by
+3.03 ns across the strip.
+
+7 Results
 =========
 
 The figures of each run are given in the table below. Times are wall times at
-4 threads for run A and 8 threads for the others. Utilization counts cells and
+4 threads for runs A and E and 8 threads for the others. Utilization counts cells and
 macros over the core, at the floorplan before the taps and after detailed
 placement.
 
-===================== ============= =========== =========== ===========
-Figure                Run A         Run B       Run C       Run D
-===================== ============= =========== =========== ===========
-GATES                 64            48          48          48
-Synthesized cells     94,363        75,495      75,495      76,965
-Logic cells           90,879        73,045      73,045      74,642
-Core (um)             5,027 x 1,006 4,874 x 974 4,874 x 974 4,875 x 974
-Setup WNS, slow (ns)  -3.315        -1.530      +0.135      +0.330
-Setup TNS, slow (ns)  -5,280.5      -16.8       0.0         0.0
-Hold WNS, fast (ns)   +0.051        +0.051      +0.050      +0.049
-Global-route overflow not checked   0           not checked 0
-Placed cells          142,359       119,522     119,524     121,133
-Cell area (um2)       935,049       766,214     766,464     766,169
-Floorplan util. (%)   46            46          46          46
-Placed util. (%)      48.6          48.3        48.3        48.3
-Synthesis (s)         320           203         from run B  198
-Floorplan (s)         108           42          from run B  50
-Global placement (s)  269           177         240         144
-Repair and detail (s) 1,793         917         957         913
-===================== ============= =========== =========== ===========
+===================== ============= =========== =========== =========== ===========
+Figure                Run A         Run B       Run C       Run D       Run E
+===================== ============= =========== =========== =========== ===========
+GATES                 64            48          48          48          48
+Synthesized cells     94,363        75,495      75,495      76,965      76,891
+Logic cells           90,879        73,045      73,045      74,642      74,562
+Core (um)             5,027 x 1,006 4,874 x 974 4,874 x 974 4,875 x 974 4,874 x 974
+Setup WNS, slow (ns)  -3.315        -1.530      +0.135      +0.330      +1.468
+Setup TNS, slow (ns)  -5,280.5      -16.8       0.0         0.0         0.0
+Hold WNS, fast (ns)   +0.051        +0.051      +0.050      +0.049      +0.047
+Global-route overflow not checked   0           not checked 0           not checked
+Placed cells          142,359       119,522     119,524     121,133     121,125
+Cell area (um2)       935,049       766,214     766,464     766,169     766,573
+Floorplan util. (%)   46            46          46          46          46
+Placed util. (%)      48.6          48.3        48.3        48.3        48.3
+Synthesis (s)         320           203         from run B  198         not timed
+Floorplan (s)         108           42          from run B  50          not timed
+Global placement (s)  269           177         240         144         163
+Repair and detail (s) 1,793         917         957         913         661
+===================== ============= =========== =========== =========== ===========
 
-7 Open Items
+8 Open Items
 ============
 
-The reset stages of the four slices are merged by synthesis, so the local
-release that the RTL intends is not in the netlist. Keeping the stage's
-registers (``rcb_reset_sync``) would give each slice its own, as the kept tap
-registers do.
+The spare flip-flops take slice 0's reset stage rather than the stage of the
+slice that they sit in.
 
 The hold figures are for ideal clocks, and shift-mode hold is not yet
 repaired. The trial global route used the platform's layer adjustment, not

@@ -3,3 +3,4 @@ A,2026-12-20,ae5d575,detailed placement,-3.315,-5280.529,0.051,not checked,not r
 B,2026-12-20,be1ee89,detailed placement,-1.530,-16.767,0.051,0,not run,119522,766214,48.3,GATES 48; functional SDC; 24 dump select endpoints fail
 C,2026-12-20,be1ee89,detailed placement,0.135,0.000,0.050,not checked,not run,119524,766464,48.3,setup repair after repair_design at placement
 D,2026-12-20,768ab2f,detailed placement,0.330,0.000,0.049,0,not run,121133,766169,48.3,dump select from the accumulators; worst is recovery from the merged reset stage
+E,2026-12-20,6224522,detailed placement,1.468,0.000,0.047,not checked,not run,121125,766573,48.3,reset stages kept; worst is slice 3 result FIFO to the merge; 4 threads beside a CI run
