@@ -26,8 +26,9 @@ not measured, and the RTL is not frozen.
 
 The planned size of about 37,000 placed cells is missed. The gate count is at
 the smallest value the specification accepts (48), and the synthesized design
-still has 76,891 cells, because every lane costs about 1,500 cells against the
-plan's estimate of 740 per gate for all four receivers.
+still has 76,891 cells, because each gate costs about 1,500 cells for its four
+lanes and their share of the dump select and bank, against the plan's estimate
+of 740.
 
 The targets of the specification are shown below against what has been
 measured. Each figure names the run that gave it: bench, coverage and mutant
