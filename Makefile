@@ -35,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TIMED = /usr/bin/time -f "%e" -o $(FLOW_DIR)/.elapsed.$(VARIANT)
 LOG_TIME = echo "$(VARIANT) $(1) $$(cat $(FLOW_DIR)/.elapsed.$(VARIANT)) s" | tee -a $(FLOW_DIR)/stage_times.txt
 
-.PHONY: all views synth floorplan global_place place congestion picture ci-flow clean
+.PHONY: all views synth floorplan global_place place cts congestion picture ci-flow clean
 all: place
 
 # ------------------------------------------------------------------------------
@@ -60,6 +60,8 @@ FLOORPLAN_INPUTS = $(RESULTS)/1_synth.odb constraints/rcb.sdc constraints/rcb_fu
 GPLACE_INPUTS    = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/global_place.tcl \
   flow/spares.tcl flow/scan_chains.tcl
 PLACE_INPUTS     = $(RESULTS)/3_3_place_gp.odb flow/resize.tcl flow/detail_place.tcl flow/report_place.tcl
+CTS_INPUTS       = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc constraints/rcb.sdc constraints/rcb_func.sdc \
+  constraints/rcb_shift.sdc /opt/signoff/sdc.tcl flow/detail_place.tcl flow/cts_repair.tcl flow/cts_shift.tcl
 
 $(FLOW_DIR)/stamps/views.key: FORCE
 	$(call write_key,flow/setup.tcl $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef)
@@ -75,6 +77,9 @@ $(STAMPS)/global_place.key: $(RESULTS)/2_floorplan.odb FORCE
 
 $(STAMPS)/place.key: $(RESULTS)/3_3_place_gp.odb FORCE
 	$(call write_key,$(PLACE_INPUTS),,Design Corners Placement)
+
+$(STAMPS)/cts.key: $(RESULTS)/3_place.odb FORCE
+	$(call write_key,$(CTS_INPUTS),,Design Corners Placement Clock)
 
 .PHONY: FORCE
 FORCE:
@@ -118,6 +123,19 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.key
 	@$(call LOG_TIME,place)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
 	grep -q '^report_place: done' $(LOGS)/3_report_place.log
+
+# The tree, then functional repair in its hook, then shift-mode hold repair
+# in a session of its own. The report reads the result and changes nothing.
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.key
+	rm -f $(RESULTS)/4_*
+	$(TIMED) $(ORFS) do-4_1_cts
+	@$(call LOG_TIME,cts)
+	$(TIMED) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_shift.tcl RUN_LOG_NAME_STEM=4_2_cts_shift
+	@$(call LOG_TIME,cts_shift)
+	grep -q '^cts_shift: done' $(LOGS)/4_2_cts_shift.log
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_report.tcl RUN_LOG_NAME_STEM=4_report_cts
+	grep -q '^cts_report: done' $(LOGS)/4_report_cts.log
 
 # Picture of the placed design for the documents
 picture: $(RESULTS)/3_place.odb

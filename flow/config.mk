@@ -73,6 +73,22 @@ export MAX_ROUTING_LAYER = met4
 export REMOVE_ABC_BUFFERS = 1
 
 # ------------------------------------------------------------------------------
+# Clock
+# ------------------------------------------------------------------------------
+
+# Port budgets count from the mean register arrival, which exists only once
+# the tree is built. The stock repair after the tree is skipped, and the hook
+# reads the functional SDC again before it repairs setup and hold.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/detail_place.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_repair.tcl
+export HOLD_SLACK_MARGIN      = 0.05
+
+# Shift-mode hold is repaired in a session of its own, since the reference
+# pins of the port delays can't be replaced in one
+export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/rcb_shift.sdc
+
+# ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 

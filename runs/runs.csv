@@ -4,3 +4,4 @@ B,2026-12-20,be1ee89,detailed placement,-1.530,-16.767,0.051,0,not run,119522,76
 C,2026-12-20,be1ee89,detailed placement,0.135,0.000,0.050,not checked,not run,119524,766464,48.3,setup repair after repair_design at placement
 D,2026-12-20,768ab2f,detailed placement,0.330,0.000,0.049,0,not run,121133,766169,48.3,dump select from the accumulators; worst is recovery from the merged reset stage
 E,2026-12-20,6224522,detailed placement,1.468,0.000,0.047,not checked,not run,121125,766573,48.3,reset stages kept; worst is slice 3 result FIFO to the merge; 4 threads beside a CI run
+F,2026-12-20,c1ef1ad plus the cts stage of the next commit,clock tree,-0.427,-1.658,-0.019,not checked,not run,124437,818879,49.4,tree and repair on run E; skew 1.281 ns at ss; fails are scan_in to APB scan data under the clk to pclk max delay; 8 threads
