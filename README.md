@@ -20,9 +20,10 @@ The picture is the placed database of the flow (`make place`, then
 The design is **not signed off**. At commit 6224522 the RTL, the testbench,
 the reference model and the flow through detailed placement are in place, the
 bench passes every run under `signoff`, and placement meets setup and hold at
-ideal clocks. The clock tree, routing, GDS and the full sign-off run have not
-been made yet, so the routed, clock, power, drop, DRC and LVS figures below are
-not measured, and the RTL is not frozen.
+ideal clocks. A first clock tree (run F, `runs/cts.rst`) has been built with
+the stock tree builder and misses its skew and capture targets. Routing, GDS
+and the full sign-off run have not been made yet, so the routed, power, drop,
+DRC and LVS figures below are not measured, and the RTL is not frozen.
 
 The planned size of about 37,000 placed cells is missed. The gate count is at
 the smallest value the specification accepts (48), and the synthesized design
@@ -48,7 +49,10 @@ figures from run E in `runs/runs.csv` (commit 6224522), which
 | Outline aspect | 5:1 | core 4,874.2 x 973.8 um (5.0:1) | run E |
 | Spare groups | 2 to 3% of cell area | 193 groups, 2.67% | run E |
 | Spare flip-flop within 120 um of every cell | <= 120 um | not measured | |
-| Core clock skew, SRAM clock pins included | <= 0.7 ns | not measured (no clock tree yet) | |
+| Core clock skew, SRAM clock pins included | <= 0.7 ns | 1.281 ns at ss, 0.490 ns at ff (misses) | run F |
+| Port-path registers around their mean arrival | within 0.25 ns | -0.207 to +0.213 ns at ss | run F |
+| SRAM port 1 capture registers against clk1 | no later than +0.1 ns | up to +0.366 ns in slice 3 (misses) | run F |
+| Setup and hold after the clock tree | >= 0 | -0.427 ns setup, -0.019 ns hold on APB scan data pins | run F |
 | Static IR drop per rail, 5 mW per SRAM | <= 3% | not measured | |
 | ECO 1 and ECO 2 gate lists | <= 30 cells each | 2 and 30 | scripts/eco_gate_lists.sh on run E |
 | Line and branch coverage | >= 90% | 98.4% and 97.5% | coverage |
