@@ -86,6 +86,7 @@ Yosys with read_slang, Verilator, Icarus Verilog, KLayout, the sky130A PDK
 | `make ci` | The test command of continuous integration: `make test`, the flow through global placement with its checks, and `signoff run --early` on that database |
 | `make test` | Model tests, the check that the committed cases equal the generator's output, `signoff run signoff/rcb.toml --only lock,design,bench,mutants`, and the four-state reset simulation |
 | `make place` | Synthesis, floorplan, global and detailed placement under `build/flow/` |
+| `make cts` | The clock tree on the placed database, with setup and hold repair in both modes |
 
 Generated files are committed with their generators: `tests/cases/` from
 `model/gen_cases.py` and `doc/rcb_placed.png` from `flow/picture.py`.
