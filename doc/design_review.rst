@@ -16,8 +16,8 @@ design's own hazards. A finding was kept only where a failing case could be
 shown. Every fix below is part of the Range Correlator Bank: Specification,
 and later changes to the architecture are reviewed the same way.
 
-The findings are listed below with the test or run that covers each. None of
-these runs has been made yet, so each is marked planned.
+The findings are listed below with the test or run that covers each, and its
+outcome where the run has been made. Runs not yet made are marked planned.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +39,7 @@ these runs has been made yet, so each is marked planned.
        use the enable at tap 0 OR at tap G + 2. The input stage, tap line and
        bank are not gated, each bank keeps its own frame's RX_EN for zeroing,
        and ENABLE only stops chip generation.
-     - Bench run rx_enable (planned)
+     - Bench run rx_enable (passes)
    * - R2
      - Slice *r* delays its samples by *r* cycles, so receiver 3's last lane
        takes the frame's last sample 68 cycles after it was on the pins, not
@@ -61,9 +61,10 @@ these runs has been made yet, so each is marked planned.
        cycle.
      - High
      - The ECO 2 OR chain is pipelined through one spare flip-flop per slice
-       hop, and every spare group holds a buf_4. The list is 24 cells.
-     - ECO 2 gate-list recount from the placed A0 database (flow, A1 work,
-       planned)
+       hop, and every spare group holds a buf_4. The list was planned at 24
+       cells.
+     - ECO 2 gate-list planner on the placed A0 database: 30 cells with
+       estimated delays on placement run E, at the limit
    * - R4
      - Sign-off holds registers on port paths within 0.3 ns of their mean
        (0.5 ns with macros). A tree that met the 0.7 ns skew limit could clock
@@ -73,8 +74,8 @@ these runs has been made yet, so each is marked planned.
      - The port registers are balanced as one group within 0.25 ns of their
        mean arrival at the slow and fast corners. The 0.7 ns limit stays for
        the other registers and the SRAM clock pins.
-     - Clock-tree port-register spread check (flow, after clock tree
-       synthesis, planned)
+     - Clock-tree report of the port-register spread: -0.207 to +0.213 ns at
+       ss on the first tree (run F), not yet held by the flow
    * - R5
      - The drop was analysed with a feed at the east edge, which has no pins,
        and sky130 has no metal above met5. Fed from the west alone, 50 mA on
@@ -98,7 +99,7 @@ these runs has been made yet, so each is marked planned.
        transfer that completes while the completer's copy of the core reset is
        set, or whose handshake was cut, ends with PSLVERR and reads zero.
      - Bench run core_reset, with ``rst_n`` at the edge of a SEQ write
-       (planned)
+       (passes)
    * - R7
      - The pin reserved for ``seq_frame_active`` had no register in A0. In A1
        a spare flip-flop would become a port register with a 6.1 ns input
@@ -108,7 +109,7 @@ these runs has been made yet, so each is marked planned.
      - A0 registers ``seq_frame_active`` beside its pin and shows it as
        STATUS.FRAME_ACTIVE, so the port path is signed off in A0 and ECO 1
        needs only one AND gate.
-     - STATUS.FRAME_ACTIVE in A0, bench run registers (planned)
+     - STATUS.FRAME_ACTIVE in A0, bench run registers (passes)
    * - R8
      - With ``res_ready`` high every other cycle, the last result of frame
        *f* was accepted about 5 cycles after frame *f* + 2 first needed the
@@ -117,7 +118,7 @@ these runs has been made yet, so each is marked planned.
      - Low
      - OVERRUN sets only when frame *f* + 2's first write reaches a gate of
        frame *f* that the drain has not read.
-     - Bench run backpressure at half duty, no overrun (planned)
+     - Bench run backpressure at half duty, no overrun (passes)
    * - R9
      - The Liberty gives ``dout1`` only a falling-edge arc, so sign-off sees a
        wide hold margin at the capture flip-flops, while the macro model
@@ -129,6 +130,6 @@ these runs has been made yet, so each is marked planned.
      - The capture register shares the clock leaf of ``clk1`` and is clocked
        no later than ``clk1`` plus 0.1 ns. The SRAM wrapper sets an explicit
        timescale so that the model's delays are in nanoseconds.
-     - Capture-register check against ``clk1`` (project script, after clock
-       tree synthesis, planned), and the SRAM wrapper's explicit timescale
-       (planned)
+     - Capture-register arrival against ``clk1`` in the clock-tree report:
+       slice 3 is up to 0.366 ns late on the first tree (run F), so the
+       finding is still open. The SRAM wrapper sets the timescale
