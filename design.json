@@ -63,7 +63,8 @@
       "+test=extremes",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=late_drain"
     ]
   },
   "spec": "doc/specification.rst",

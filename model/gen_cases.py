@@ -22,6 +22,25 @@ FIRST_STROBE = 100
 ALL_BITS     = OVERRUN | FRAME_ERR | BUSY
 STREAMS      = 8
 
+# Late drain sweep, one entry per stalled frame f: results left at the port
+# when res_ready falls, and release cycle after the strobe of frame f + 2.
+# Frame f + 2 writes gate g from about 63 + g cycles after its strobe and
+# starts its read-modify-write reads near cycle 126, so the releases spread
+# the drain's last reads over both sides of the overrun deadline. In A0 the
+# fourth entry reads gate G - 1 in the last cycle allowed, and the fifth
+# misses it by one cycle.
+LATE_SWEEP = [
+    (64,     0),
+    (320, -200),
+    (64,    24),
+    (64,    70),
+    (64,    48),
+    (320, -120),
+    (64,   100),
+    (64,   112),
+]
+LATE_RX_ENABLES = [0xF, 0xF, 0xE, 0xE]
+
 # ----------------------------------------------------------------------------
 # Case builder
 # ----------------------------------------------------------------------------
@@ -267,6 +286,49 @@ def apb_reset(case):
     case.status(7600, ALL_BITS)
 
 
+def late_drain(case):
+    gates = case.gates
+    per_frame = 16 * gates
+    count = len(LATE_SWEEP) + 2
+    starts = [FIRST_STROBE + index * CHIPS for index in range(count)]
+    rx_enables = [LATE_RX_ENABLES[index % len(LATE_RX_ENABLES)] for index in range(count)]
+
+    # Back-to-back frames, RX_EN written half way through the frame before its change
+    case.ctrl(0, 1, rx_enables[0])
+    for index, start in enumerate(starts):
+        case.strobe(start)
+        if index + 1 < count and rx_enables[index + 1] != rx_enables[index]:
+            case.ctrl(start + CHIPS // 2, 1, rx_enables[index + 1])
+
+    # Stall the drain of frame f with `left` results at the port, release it
+    # `offset` cycles after the strobe of frame f + 2. The stall point follows
+    # the model's drain start, which the release of frame f - 1 has moved.
+    for frame, (left, offset) in enumerate(LATE_SWEEP):
+        model = Model(case.seq, [], case.events, gates, results=False)
+        low = model.drained()[frame].drain_start + per_frame - left
+        case.ready(low, READY_LOW)
+        case.ready(starts[frame + 2] + offset, READY_HIGH)
+    case.status(starts[-1] + CHIPS + 1200, FRAME_ERR | BUSY)
+
+
+def check_late_drain(case):
+    # Results that a late drain reads under frame f + 2 must tell both RX_EN
+    # values apart: real sums where frame f enables receiver 0, and zeros
+    # where it does not, over a bank that frame f - 2 filled.
+    frames = case.model.drained()
+    for frame, (left, _) in enumerate(LATE_SWEEP):
+        own = frames[frame]
+        late = frames[frame + 2]
+        if (own.rx_en ^ late.rx_en) & 1 == 0:
+            raise ValueError(f"late_drain: frame {frame} and frame {frame + 2} share receiver 0 enable")
+        tail = [result for result in own.results[-left:] if result[1] == 0]
+        if own.rx_en & 1:
+            if any(y_i == 0 or y_q == 0 for _, _, _, y_i, y_q in tail):
+                raise ValueError(f"late_drain: frame {frame} has a zero receiver 0 result in its tail")
+        elif frame < 2 or not frames[frame - 2].rx_en & 1:
+            raise ValueError(f"late_drain: bank of frame {frame} holds no receiver 0 data")
+
+
 def registers(case):
     case.seq = [0xAAAAAAAA] * 16
     case.ctrl(0, 1, 0xF)
@@ -284,7 +346,10 @@ SCENARIOS = [
     ("core_reset",   7, core_reset),
     ("apb_reset",    8, apb_reset),
     ("registers",    9, registers),
+    ("late_drain",  10, late_drain),
 ]
+
+CHECKS = {"late_drain": check_late_drain}
 
 # ----------------------------------------------------------------------------
 # Main
@@ -300,6 +365,8 @@ def main():
         case = Case(name, seed, gates)
         scenario(case)
         case.build()
+        if name in CHECKS:
+            CHECKS[name](case)
         size = case.write()
         total += size
         drained = case.model.drained()

@@ -232,6 +232,23 @@ def test_rx_enable_latched_at_strobe():
     assert result_map(frames[1])[(0, 1, 0)] == (2048, 2048)
 
 
+@pytest.mark.parametrize("first, second", [(0xF, 0xE), (0xE, 0xF)])
+def test_rx_enable_of_late_drain_follows_own_frame(first, second):
+    # Frame 0 is stalled past the strobe of frame 2, which takes the new RX_EN
+    events = [enable(rx_en=first)] + [Event(START + index * CHIPS, STROBE) for index in range(3)]
+    events += [enable(START + CHIPS + 1000, rx_en=second)]
+    events += [Event(START + CHIPS + 100, READY, READY_LOW), Event(START + 2 * CHIPS + 80, READY, READY_HIGH)]
+    frames = run(ALL_ZEROS, stream(START + 3 * CHIPS + 100, (1,) * 8), events).drained()
+    assert [frame.rx_en for frame in frames] == [first, first, second]
+    assert [frame.bank for frame in frames] == [0, 1, 0]
+    assert frames[0].may_cut and frames[0].cut_reason == "overrun"
+    for frame, rx_en in ((frames[0], first), (frames[2], second)):
+        results = result_map(frame)
+        for gate in (0, GATES - 1):
+            assert results[(gate, 0, 0)] == ((2048, 2048) if rx_en & 1 else (0, 0))
+            assert results[(gate, 1, 0)] == (2048, 2048)
+
+
 # ----------------------------------------------------------------------------
 # Frame control
 # ----------------------------------------------------------------------------
@@ -362,6 +379,52 @@ def test_overrun_case_stalls_frame_0_with_10_to_30_results_left(tmp_path, monkey
     assert 10 <= left <= 30
     assert [frame.may_cut for frame in frames] == [False, True, False, True, False, False]
     assert [frame.bank for frame in frames] == [0, 1, 0, 1, 0, 1]
+
+
+def late_drain_case(tmp_path, monkeypatch):
+    monkeypatch.setattr(gen_cases, "CASES", tmp_path)
+    case = gen_cases.Case("late_drain", 10, read_gates(PACKAGE))
+    gen_cases.late_drain(case)
+    case.build()
+    return case
+
+
+def test_late_drain_case_stalls_each_frame_past_frame_f_plus_2(tmp_path, monkeypatch):
+    case = late_drain_case(tmp_path, monkeypatch)
+    per_frame = 16 * case.gates
+    frames = case.model.drained()
+    lows = [event.cycle for event in case.events if event.kind == READY and event.arg == READY_LOW]
+    highs = [event.cycle for event in case.events if event.kind == READY and event.arg == READY_HIGH][1:]
+    assert len(frames) == len(gen_cases.LATE_SWEEP) + 2
+    assert len(lows) == len(highs) == len(gen_cases.LATE_SWEEP)
+
+    offsets = []
+    for index, (low, high, (left, offset)) in enumerate(zip(lows, highs, gen_cases.LATE_SWEEP)):
+        frame, later = frames[index], frames[index + 2]
+        assert later.start == frame.start + 2 * CHIPS and later.bank == frame.bank
+        assert (frame.rx_en ^ later.rx_en) & 1
+        assert frame.drain_start < low < frame.drain_done
+        assert per_frame - case.model.ready.transfers(frame.drain_start, low) == left
+        assert case.model.ready.transfers(frame.drain_start, later.start) < per_frame
+        offsets.append(high - later.start)
+    assert offsets == [offset for _, offset in gen_cases.LATE_SWEEP]
+    assert min(offsets) < 0 < max(offsets) and max(offsets) >= SEGMENT - 1 + case.gates
+
+    # Frames 0 and 2 have at most READ_AHEAD results left when frame f + 2
+    # writes its first word, so they must arrive whole
+    assert [frame.may_cut for frame in frames] == [False, True, False, True, True, True, True, True, False, False]
+    gen_cases.check_late_drain(case)
+
+
+def test_late_drain_check_rejects_a_zero_result(tmp_path, monkeypatch):
+    case = late_drain_case(tmp_path, monkeypatch)
+    frame = case.model.drained()[0]
+    assert frame.rx_en & 1
+    gate, rx, tx, y_i, y_q = frame.results[-16]
+    assert rx == 0
+    frame.results[-16] = (gate, rx, tx, 0, y_q)
+    with pytest.raises(ValueError):
+        gen_cases.check_late_drain(case)
 
 
 def test_ready_transfers():

@@ -36,6 +36,14 @@ module rcb_bank (
     end
   end
 
+  // Port 1 collisions
+  // The control unit keeps drain reads of a late frame clear of the update
+  // reads of the next frame in the same bank. A collision would hand one of
+  // the two reads the other's word without any flag.
+  always_ff @(posedge clk) begin
+    assert (!(|(update_select & drain_select)));
+  end
+
   // Macros
   rcb_sram u_sram0 (
     .clk           (clk),
