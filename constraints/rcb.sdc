@@ -30,6 +30,13 @@ set_clock_uncertainty -hold  0.05 [get_clocks clk]
 set_clock_uncertainty -setup 0.60 [get_clocks pclk]
 set_clock_uncertainty -hold  0.05 [get_clocks pclk]
 
+# The SRAM's hold times are negative in its typical view and shrink at ff by
+# an unknown amount, so its clock pins carry the hold time as uncertainty
+# instead. A pin's uncertainty replaces the clock's, so setup is repeated.
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sky130_sram_1kbyte_1rw1r_32x256_8"] -filter "lib_pin_name =~ clk*"]
+set_clock_uncertainty -setup 0.36 $sram_clock_pins
+set_clock_uncertainty -hold  0.11 $sram_clock_pins
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -41,9 +48,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
-# The SRAM has a typical view only, so its arcs carry twice the cell derate
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+# The SRAM has a typical view only. Its delays take the largest ss/tt ratio
+# of standard-cell paths (2.233) and its setup times the flop's (2.530), its
+# early delays the least ff/tt ratio (0.630), each with the 5% OCV. These
+# replace the design-wide derate on the SRAM and hold at every corner.
+set sram_cell [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -late  2.35 -cell_delay $sram_cell
+set_timing_derate -late  2.66 -cell_check $sram_cell
+set_timing_derate -early 0.59 -cell_delay $sram_cell
 
 # ------------------------------------------------------------------------------
 # Electrical
