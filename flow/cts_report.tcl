@@ -74,45 +74,18 @@ puts $report "clock_dummy_loads   $loads"
 # Arrivals
 # ------------------------------------------------------------------------------
 
-# Rising arrival of clk at each sink by corner, midway between early
-# and late as the port budgets count it. Clock gates are left out, as the
-# mean arrival leaves them out.
-set arrival {}
-set owner {}
-foreach pin [sta::all_registers -clock_pins] {
-  set vertex [lindex [$pin vertices] 0]
-  if {[::clock_arrival::active_edge $vertex] eq ""} continue
-  set times [::clock_arrival::at_vertex $vertex rise 1]
-  if {![dict exists $times clk]} continue
-  dict set arrival [sta::get_full_name $pin] [dict get $times clk]
-  dict set owner [sta::get_full_name [$pin instance]] [sta::get_full_name $pin]
-}
+# The clock check's own arrivals, so that both count the same sinks
+set ::clock_check_procs_only 1
+source [file join [file dirname [info script]] .. scripts check_clocks.tcl]
+interp alias {} spread {} ::clock_check::spread
+interp alias {} ns {} ::clock_check::ns
 
-set macros {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  lappend macros [$inst getName]
-  foreach name {clk0 clk1} {
-    set pin [get_pins "[$inst getName]/$name"]
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    dict set arrival [sta::get_full_name $pin] [dict get $times clk]
-  }
-}
-set corners [dict keys [lindex [dict values $arrival] 0]]
+set sinks     [::clock_check::sinks clk]
+set arrival   [dict get $sinks arrival]
+set owner     [dict get $sinks owner]
+set sram_pins [dict get $sinks sram_pins]
+set corners   [dict keys [lindex [dict values $arrival] 0]]
 
-proc ns {seconds} { format %.3f [expr {$seconds * 1e9}] }
-
-# Least, mean and largest arrival of the pins at each corner
-proc spread {arrival pins corner} {
-  set times {}
-  foreach pin $pins { lappend times [dict get $arrival $pin $corner] }
-  set least [tcl::mathfunc::min {*}$times]
-  set most  [tcl::mathfunc::max {*}$times]
-  set mean  [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  return [list $least $mean $most]
-}
-
-set sram_pins [lsearch -all -inline -regexp [dict keys $arrival] {/clk[01]$}]
 foreach corner $corners {
   lassign [spread $arrival [dict keys $arrival] $corner] least mean most
   puts $report [format "sinks_%-13s %d pins, insertion %s to %s ns, skew %s ns" $corner \
@@ -126,20 +99,7 @@ foreach corner $corners {
 # ------------------------------------------------------------------------------
 
 # Registers on port paths, grouped by interface, against the mean of all
-proc registers {owner cells} {
-  set pins {}
-  foreach cell $cells {
-    set name [sta::get_full_name $cell]
-    if {[dict exists $owner $name]} { lappend pins [dict get $owner $name] }
-  }
-  return [lsort -unique $pins]
-}
-set groups [dict create \
-  adc          [registers $owner [get_fanout -flat -only_cells -endpoints_only -from [get_ports adc_rx*]]] \
-  seq_frame    [registers $owner [get_fanout -flat -only_cells -endpoints_only -from [get_ports {seq_frame seq_frame_active}]]] \
-  res_ready    [registers $owner [get_fanout -flat -only_cells -endpoints_only -from [get_ports res_ready]]] \
-  results      [registers $owner [get_fanin -flat -only_cells -startpoints_only \
-    -to [get_ports {res_valid res_i* res_q* res_gate* res_rx* res_tx* res_frame res_last}]]]]
+set groups    [::clock_check::port_groups $owner]
 set port_pins [lsort -unique [concat {*}[dict values $groups]]]
 
 foreach corner $corners {
@@ -158,10 +118,10 @@ foreach corner $corners {
 # ------------------------------------------------------------------------------
 
 # Latest capture flop against clk1 of its SRAM
-foreach macro [lsort $macros] {
-  set pins [registers $owner [get_fanout -flat -only_cells -endpoints_only -from [get_pins $macro/dout1*]]]
+foreach macro [lsort [dict get $sinks macros]] {
+  set pins [::clock_check::capture_pins $owner $macro]
   foreach corner $corners {
-    set clock [dict get $arrival [sta::get_full_name [get_pins $macro/clk1]] $corner]
+    set clock [dict get $arrival $macro/clk1 $corner]
     lassign [spread $arrival $pins $corner] least mean most
     puts $report [format "capture %-6s %-48s clk1 %s ns, %d flops %s to %s ns from clk1" $corner $macro \
       [ns $clock] [llength $pins] [ns [expr {$least - $clock}]] [ns [expr {$most - $clock}]]]

@@ -48,3 +48,48 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the eight scan chains are stitched after placement, so the RTL has the scan ports unconnected"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_4", "scan_lockup_5", "scan_lockup_6", "scan_lockup_7"]
+reason = "lockup latches where chains 4 to 7 pass from the pclk flops of the APB band to clk flops; each holds the last pclk bit for half a cycle so that shift tolerates the skew between the two trees"
+
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]"]
+reason = "registers are word aligned, so the two low address bits are ignored as the interface specification states"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request", "u_regs.acknowledge"]
+reason = "four-phase handshake between the APB completer (pclk) and the core registers (clk), each direction through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.write", "u_apb.write_data", "u_apb.address"]
+reason = "held stable by the completer from the request until the synchronized acknowledge returns, and loaded by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.read_data", "u_regs.response_error"]
+reason = "held stable by the core from its load until the request falls, and taken by the completer only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asserts at once and is released through two-flop synchronizers, one on clk for the core and one on pclk for the APB side's view of the core reset"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+modes  = ["func"]
+reason = "asserts at once and is released through a two-flop pclk synchronizer"
