@@ -133,3 +133,58 @@ outcome where the run has been made. Runs not yet made are marked planned.
      - Capture-register arrival against ``clk1`` in the clock-tree report:
        slice 3 is up to 0.366 ns late on the first tree (run F), so the
        finding is still open. The SRAM wrapper sets the timescale
+   * - R10
+     - A drain of frame *f* held back by ``res_ready`` could still read the
+       last gates of its bank when frame *f* + 2 issues its first
+       read-modify-write reads on port 1 of the same macro. One of the two
+       reads would return the other's word without a flag.
+     - High
+     - None needed. Gate *g* is started only if its first read reaches the
+       stream source by chip 56 + *g* of frame *f* + 2, and its four reads
+       are never split, so the last drain read comes with chip 106 at the
+       latest at G = 48 (122 at G = 64). The first segment of a period
+       writes without a read, so the first update read comes with chip 127,
+       which leaves 21 cycles (5 at G = 64).
+     - Assertion in the bank that a drain read and an update read never meet
+       on one macro, and bench run late_drain, with gate 47 read at the last
+       permitted chip (103) in one frame and other frames cut at the
+       deadline (passes). A copy with READ_AHEAD raised to 100 fails on the
+       assertion in slice 1
+   * - R11
+     - The SRAM view is typical only (tt, 1.80 V, 25 C), and the 10 percent
+       derate left the macro far faster than the logic at ss, where sky130hd
+       paths slow down by up to 2.233 times. Paths into and out of the SRAM
+       were therefore timed on optimistic figures.
+     - Medium
+     - The SRAM delays are scaled by 2.35 late and 0.59 early and its setup
+       times by 2.66, from the extreme ss/tt and ff/tt ratios of sky130hd
+       paths with 5 percent OCV. Its negative hold times are replaced by
+       0.11 ns of hold uncertainty on its clock pins. The port 1 read becomes
+       0.80 to 1.14 ns against about 6 ns. The view's access time is
+       OpenRAM's estimate and no ss or ff view exists, so SRAM figures stay
+       estimates.
+     - Corner-ratio script on sky130hd paths, and run F timed with the
+       scaling: worst port 1 read slack 3.607 ns at ss (4.179 ns before),
+       15 SRAM inputs up to 10 ps short of hold at ff before repair.
+       Sign-off not yet run on the scaled constraints
+   * - R12
+     - A late drain of frame *f* still runs after frame *f* + 2 has started
+       with another RX_EN. Results zeroed by the current frame's RX_EN would
+       be wrong for every receiver whose bit differs, without a flag.
+     - Medium
+     - None needed. Each frame's RX_EN travels with its frame record to the
+       drain and then in every drain read slot, so results follow the RX_EN
+       of their own frame.
+     - Bench run late_drain, RX_EN 1111 then 1110 and 1110 then 1111 between
+       frame *f* and *f* + 2 (passes). A copy that zeroes by the current
+       frame's RX_EN fails
+   * - R13
+     - Full-scan capture with ``clk`` and ``pclk`` pulsed together would race
+       between the small ``pclk`` tree and the 4.9 mm ``clk`` tree, and no
+       sign-off mode times it.
+     - Low
+     - Every capture cycle pulses either ``clk`` or ``pclk``, never both,
+       with the other held low. The rule is in the Interface Specification,
+       section 6.4. A0 has the shift mode only and no capture patterns yet.
+     - Capture-mode timing check with the two clocks exclusive (planned, when
+       capture patterns are generated)

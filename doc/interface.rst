@@ -278,6 +278,12 @@ and ``presetn`` reach every reset directly, and every clock gate is open. In
 scan shift (``test_mode`` and ``scan_en`` high) both clocks run at 20 MHz in
 phase and the eight chains shift.
 
+Revision A0 supports scan shift only, and no capture patterns are provided.
+Capture patterns must pulse either ``clk`` or ``pclk`` in each capture cycle,
+never both, and hold the other clock low. The ``pclk`` tree is small and the
+``clk`` tree spans the 4.9 mm block, so a capture with both clocks pulsed
+would race between the two trees, and no sign-off mode times it.
+
 7 Shared Resources
 ==================
 

@@ -64,7 +64,10 @@ the period word, in two add and subtract stages. Results are 18-bit two's
 complement I and Q without scaling, since four words reach at most 65,536. A
 frame gives 16G results in the order gate 0 to G - 1, then receiver 0 to 3,
 then transmitter 0 to 3. A receiver that is disabled in the frame's RX_EN sends
-zero results, decided by the RX_EN copy that each bank keeps for its own frame.
+zero results. The RX_EN of a frame is kept in its frame record until the drain
+and then travels in each of its drain read slots, so a drain that runs late
+still follows its own frame's RX_EN after frame *f* + 2 has started with
+another.
 
 2.3 Code stream
 ---------------
@@ -72,9 +75,10 @@ zero results, decided by the RX_EN copy that each bank keeps for its own frame.
 The control unit generates the code stream from the SEQ registers. Every slot
 carries a valid bit, the chip, segment start and end marks, a first-segment
 mark, the period index, the bank bit (frame parity), the four RX_EN bits of its
-frame and the common LANE_RUN bit, and the drain's read commands travel in the
-same slots. RX_EN is latched at each accepted strobe and holds through an idle
-gap. In revision A0, LANE_RUN is CTRL.ENABLE.
+frame and the common LANE_RUN bit. The drain's read commands travel in the
+same slots, each with the RX_EN of the frame that it reads. RX_EN is latched
+at each accepted strobe and holds through an idle gap. In revision A0,
+LANE_RUN is CTRL.ENABLE.
 
 The stream passes from west to east through one register per slice, and each
 slice keeps its own code delay line of G + 3 taps. Each slice delays its
@@ -165,6 +169,13 @@ the ``pclk`` flip-flops to the ``clk`` flip-flops does so through a lockup
 latch. Clock gates are sky130_fd_sc_hd__sdlclkp cells behind a wrapper,
 with their SCE pin on ``test_mode`` so that every gate is open in test mode.
 
+Revision A0 has the shift mode only, and no capture patterns exist yet. When
+they are generated, every capture cycle must pulse either ``clk`` or ``pclk``,
+never both, with the other held low. The ``pclk`` tree is small and the
+``clk`` tree spans the 4.9 mm strip, so a capture with both clocks pulsed
+would race between the two trees, and no sign-off mode times it. The rule is
+stated for integration in the Interface Specification, section 6.4.
+
 The lanes of a slice sit behind clock gates of 16 lanes each (four at G = 64)
 that share one enable. The enable is the slice's RX_EN bit AND LANE_RUN taken from tap 0,
 OR the same term from tap G + 2. A slice's lanes are therefore clocked from the
@@ -198,9 +209,22 @@ Port 1 data appears after the falling edge of ``clk1``. It is captured in a
 32-bit register placed at the port 1 pins and clocked from the same clock leaf
 as ``clk1``, no later than ``clk1`` plus 0.1 ns. The SRAM wrapper sets an
 explicit nanosecond timescale so that the macro model's delays are read as
-intended. The SRAM views are typical only, so every figure that depends on
-them is an estimate. A finished bank is needed again when frame *f* + 2 first
-writes it, under the overrun rule of the Interface Specification, section 4.2.
+intended. The SRAM views are typical only and are scaled to the signing
+corners (section 7.3), so every figure that depends on them is an estimate.
+
+A finished bank is needed again when frame *f* + 2 first writes it, under the
+overrun rule of the Interface Specification, section 4.2. A drain held back by
+``res_ready`` can then still be reading the bank on port 1 while frame *f* + 2
+starts its update reads there, and a collision would hand one read the other's
+word. The control unit therefore starts gate *g* only if its first read reaches
+the stream source by chip 56 + *g* of frame *f* + 2, and issues the four reads
+of a gate in consecutive cycles, so the last drain read comes with chip
+59 + *g* at the latest (106 for the last gate at G = 48, 122 at G = 64). The
+first segment of each period writes without a read, so frame *f* + 2's first
+update read on port 1 comes with chip 127 at tap 0. Port 1 keeps a margin of
+21 cycles at G = 48 and 5 cycles at G = 64, the same in every slice because
+both reads travel with the code stream. If a gate misses its deadline, the rest
+of frame *f* is cut as an overrun.
 
 6 Size and Gate Count
 =====================
@@ -266,7 +290,31 @@ of gate *g* by *T* + 4,157 + *g*. The margin is smallest at the last gate, about
 
 Paths are timed at the slow corner (ss, 1.60 V, 100 C) with a 5 percent OCV
 derate, and hold also at the fast corner (ff, 1.95 V, -40 C) with a 50 ps
-uncertainty. The setup budgets are shown below.
+uncertainty. The SRAM has a typical view only (tt, 1.80 V, 25 C), so its arcs
+are scaled to the signing corners in place of the OCV derate. The factors come
+from the extreme corner ratios of sky130hd paths measured by
+``scripts/corner_ratio.tcl``, each with the 5 percent OCV, and are listed
+below. One SDC is read at every corner, so each factor also applies at the
+corners that it was not drawn from.
+
+============================= ======= ================================================
+SRAM setting                  Value   Derivation
+============================= ======= ================================================
+Delay, late                   x2.35   Largest ss/tt ratio, 2.233 (mux2_1), x 1.05
+Setup time, late              x2.66   Flip-flop setup ratio, 2.530 (dfxtp_1), x 1.05
+Delay, early                  x0.59   Least ff/tt ratio, 0.630 (fa_2), x 0.95
+Hold uncertainty, clock pins  0.11 ns Replaces the negative hold times of the view
+============================= ======= ================================================
+
+In the view, the port 1 read (``clk1`` falling edge to ``dout1``) takes 0.34 to
+0.48 ns over the pin's load range, and the late factor makes this 0.80 to
+1.14 ns, against 6.06 ns from the falling edge to the capturing edge. On the
+clock tree database of run F the worst port 1 read keeps 3.607 ns of slack at
+ss with the scaling, against 4.179 ns before (run record Corner Scaling of the
+SRAM, section 5). The view's access time is itself OpenRAM's estimate and no
+ss or ff view of the macro exists, so every SRAM figure remains an estimate.
+
+The setup budgets are shown below.
 
 =========================== ====================================== ===========================
 Path                        Budget                                 Provision
@@ -277,7 +325,7 @@ ADC pins to input registers 12.121 - 4.3 - 0.36 = 7.46 ns          Registers wit
 ``res_ready`` to skid       12.121 - 5.5 - 0.36 = 6.26 ns          Drives only the skid buffer
 Result registers to pins    12.121 - 5.5 - 0.36 = 6.26 ns          Registers at the north pins
 APB, each way (``pclk``)    20.0 - 10.0 - 0.6 = 9.4 ns             Registers at the north pins
-SRAM port 1 to capture      About 5 ns from the falling edge       10 percent derate, estimate
+SRAM port 1 to capture      6.06 - 1.14 - 0.36 = 4.56 ns           Scaled SRAM view, estimate
 Crossings                   12.121 ns maximum delay                Section 4.1
 Scan shift (``shift``)      50 ns period, ports 40 percent each    Tester budget
 =========================== ====================================== ===========================
@@ -380,20 +428,62 @@ IR analysis feeds each net at its block pins, which are these strap ends.
 8.5 Spare groups
 ----------------
 
-Spare groups lie on a grid of 160 um over the logic band, the south channel and
-the gaps. A point inside a square of the grid is at most 160 / sqrt(2) = 113 um
-from a corner, so no cell is farther than 120 um from a spare flip-flop. The
-band holds three rows of 29 groups and the south channel one row of 29, each
-gap holds two, and one group each sits beside ``seq_frame_active`` and beside
-each receiver's input stage, about 139 groups in all.
+Spare groups are added after global placement and legalized with the logic.
+They are placed on an even grid in each free region of the floorplan: the
+logic band, the south channel, the seven gaps between macros and the two row
+ends, each less a halo of 10 um beside the macros and 5 um above and below
+them. Every region is divided into equal cells of at most 160 um on a side,
+with a group at the centre of each, so no point of a region is farther than
+160 / sqrt(2) = 113 um from a group, inside the 120 um limit. One more group
+is placed beside the ``seq_frame_active`` register, which ECO 1 uses, and one
+beside each receiver's input stage, where ECO 2 detects over-range samples.
+The cells of a group are set in two short rows around its site. The groups on
+the placed database of run E are listed below, with each grid given as columns
+by rows.
 
-Each group holds one sdfrtp_1, one buf_4, and one each of and2b_1, o21a_1,
-a21o_1, nand2_1 and inv_1, 68.8 um2 in all. The spare flip-flop has its
-asynchronous reset on the core reset net, is clocked from a leaf of the
-``clk`` tree and is stitched into a scan chain. The groups take about
-9,560 um2, 2.4 percent of 0.40 mm2, and stay within 2 to 3 percent for any
-cell area from 0.32 to 0.48 mm2. Outside that range the small gates of the mix
-are changed, never the flip-flop or the buffer.
+================================================ ============== ====== ======
+Region                                           Size (um)      Grid   Groups
+================================================ ============== ====== ======
+Logic band                                       4,874 x 503    31 x 4 124
+South channel                                    4,874 x 63     31 x 1 31
+Gaps between macros, seven                       60 x 398 each  1 x 3  21
+Row ends, two                                    228 x 398 each 2 x 3  12
+Beside ``seq_frame_active`` and the input stages                       5
+Total                                                                  193
+================================================ ============== ====== ======
+
+Each group holds one sdfrtp_1, one buf_4, and one each of nand2_1, nor2_1,
+and2_1, or2_1, inv_1, mux2_1, a2bb2o_1 and o21ai_1, with one conb_1 that ties
+their inputs low, 92.6 um2 in all. The mux2_1 and a2bb2o_1 give the ECOs
+their inverted AND and OR terms (section 10.2), and the buf_4 drives their
+longer hops. The
+gates are marked dont_touch so that no repair sizes or removes them. The
+flip-flop is left free, because a dont_touch flip-flop stops the clock tree
+builder. It is clocked from a leaf of the ``clk`` tree and stitched into a
+scan chain. The groups take 17,870 um2, which is 2 to 3 percent of any cell
+area from 0.60 to 0.89 mm2. Outside that range the small gates of the mix are
+changed, never the flip-flop or the buffer.
+
+The spare flip-flops take their asynchronous reset from the net that drives
+the most reset pins. On runs E and F this is slice 0's own synchronized copy
+of the core reset (``gen_slice[0].u_slice.slice_rst_n``), which therefore
+spans the whole strip and resets all 193 spare flip-flops. This is a known
+weakness. A spare flip-flop in slice 3 is released by slice 0's stage, so its
+recovery path crosses the strip (met by 3.03 ns at placement on run E).
+
+The spare check (``scripts/check_spares.tcl``) gave the results below on the
+first clock tree database (run F). Fill, tap and decap cells are left out of
+the cell area, and distances are Euclidean between cell centres.
+
+=========================================== ======================================
+Check                                       Result on run F
+=========================================== ======================================
+Spare share of cell area, limit 2 to 3 %    2.33 % (17,870 of 766,431 um2)
+Cells farther than 120 um from a spare flop 0, worst 104.7 um (147.2 um Manhattan)
+Reset from the core reset                   193 of 193, all on slice 0's copy
+Clock from a leaf of the ``clk`` tree       193 of 193
+Stitched into a scan chain                  193 of 193
+=========================================== ======================================
 
 9 Clock Tree
 ============
@@ -443,35 +533,53 @@ scale on any enabled receiver and cleared by writing 1.
 10.2 Gate lists
 ---------------
 
-The gates of the spare mix also serve as two-input AND and OR gates, with two
-of their inputs joined. ECO 1 takes one o21a_1 as the AND gate and one buf_4
-for the new net to the stream source. Negative full scale (-32) negates to +32,
-the only seven-bit negation with bit 5 set and bit 6 clear, so one gate per
-component detects it. The planned ECO 2 list is shown below.
+The gate lists are drawn from the free spare cells of a placed or routed A0
+database by ``scripts/eco_gate_lists.sh``. The script gives each function the
+nearest free spare of a type that can serve it, with inputs joined or left on
+the group's tie where needed, and adds buf_4 repeaters from spare groups
+wherever a wire is longer than its driver can reach. Its delays are estimates
+from a stage model at the slow corner (a drive-1 spare takes 1.1 to 1.4 ns
+over 400 um, a buf_4 about 1.3 ns over 1,200 um, and wire resistance is left
+out), checked against 11.76 ns. Neither list may exceed 30 cells. The figures
+below come from the script's run on the placed database of run E.
 
-=================================================== =============== =====
-Function                                            Cell            Count
-=================================================== =============== =====
-Detect, one per component                           and2b_1         8
-Qualify by the receiver's RX_EN from the stream     o21a_1          4
-OR into the chain at slices 2, 1 and 0              a21o_1          3
-Pipeline flip-flop per hop (slices 3, 2 and 1)      sdfrtp_1        3
-Sticky flag                                         sdfrtp_1        1
-Clear by the STATUS write strobe and data bit 2     nand2_1, a21o_1 2
-Drive for the longer hops                           buf_4           3
-Total                                                               24
-=================================================== =============== =====
+ECO 1 takes two cells, an and2_1 beside the stream source register as the AND
+gate and one buf_4 on the 1,112 um wire from the frame-active register at the
+west edge. Its longer path is estimated at 4.7 ns.
 
-Receiver 3's detect sits near x = 3,970 um and the STATUS flip-flop at the west
-end, about 3.4 mm and 0.7 pF of wire away. Spare cells of drive 1 need at least
-nine stages of 1.1 to 1.4 ns at the slow corner to cross it, 14 to 16 ns
-against 11.76 ns. A multicycle path is not valid, because an over-range sample
-can last one cycle. The OR chain is therefore pipelined with one flip-flop per
-slice hop of about 1,145 um, which one gate and a buf_4 cross within a cycle.
-The flag sets up to four cycles later, which does not matter for a sticky bit.
-The read term of bit 2 moves from the tie-low cell to the sticky flip-flop.
-Both lists are recounted from the placed A0 database before RTL freeze, and
-neither may exceed 30 cells.
+Negative full scale (-32) negates to +32, the only seven-bit negation with
+bit 5 set and bit 6 clear, so one gate per component detects it. The ECO 2
+list is shown below. It stands exactly at the limit of 30 cells.
+
+========================================================================= ======== =====
+Function                                                                  Cell     Count
+========================================================================= ======== =====
+Detect, bit 5 and not bit 6, one per component                            mux2_1   8
+Qualify by the receiver's RX_EN from the stream, inverted                 o21ai_1  4
+Restore the polarity of receiver 3's term                                 inv_1    1
+OR into the chain at slices 2 and 1                                       a2bb2o_1 2
+Set term at slice 0, inverted                                             mux2_1   1
+Pipeline flip-flop per hop (slices 3, 2 and 1)                            sdfrtp_1 3
+Sticky flag                                                               sdfrtp_1 1
+Set and hold of the flag                                                  a2bb2o_1 1
+Join the two terms of the STATUS write strobe                             and2_1   1
+Clear by the write strobe and data bit 2                                  nand2_1  1
+Repeaters on the RX_EN wires of slices 3 and 2, the hops and the set term buf_4    7
+Total                                                                              30
+========================================================================= ======== =====
+
+On run E receiver 3's detect is placed near x = 4,350 um and the STATUS
+register near x = 270 um, about 4.1 mm apart. Drive-1 spares would need at
+least eleven stages to cross this, 12.1 to 15.4 ns against 11.76 ns, and a
+multicycle path is not valid, because an over-range sample can last one
+cycle. The OR
+chain is therefore pipelined with one flip-flop per slice hop of 1.1 to
+1.4 mm, and each hop takes one buf_4 and the chain gate in an estimated
+4.7 ns. The longest estimated path, from receiver 0's detect to the sticky
+flag, takes 8.9 ns and leaves 2.9 ns. The flag sets up to four cycles after
+the sample, which does not matter for a sticky bit. The read term of bit 2
+moves from the tie-low cell to the sticky flip-flop. Both lists are recounted
+on the final database as part of the sign-off run (section 11.1).
 
 11 Verification and Sign-off
 ============================
@@ -483,15 +591,23 @@ The reference model and the self-checking testbench are written from the
 Interface Specification. Sign-off is the ``signoff`` command with
 ``signoff/rcb.toml``, which includes the locked ``signoff/rcb.limits.toml``
 (corners, clocks, port budgets, IR limit, layers and bench goals), in the
-modes ``func`` and ``shift``. Revision A1 has ``signoff/rcb_a1.toml`` with the
-same limits, a [frozen] table and its own targets, and its RTL and test
-changes are patches that make applies to a copy. The design is flat, so flat
-timing across levels does not apply and no budget is shared between levels.
+modes ``func`` and ``shift``. The design is flat, so flat timing across levels
+does not apply and no budget is shared between levels.
 
 Every landing runs the bench, the flow through global placement and the early
-sign-off on the placed database. ``make signoff`` rebuilds both revisions from
-a clean checkout and runs the command and the project's scripts. A miss stays
-in ``signoff/pending`` with its figure until it is met.
+sign-off on the placed database. ``make signoff`` rebuilds revision A0 from
+the sources to GDS and runs the sign-off command. It then runs the project's
+checks of section 11.3 on the final database, with the clock checks reading
+the parasitics that sign-off extracted at ss and ff and the reset simulation
+on the final netlist. Every step runs even if an earlier one failed, and a
+summary lists the outcome of each. A miss stays in ``signoff/pending`` with its
+figure until it is met.
+
+Revision A1 is not built yet. It is to have ``signoff/rcb_a1.toml`` with the
+same limits, a [frozen] table and its own targets, and its RTL and test
+changes will be patches that make applies to a copy. No capture mode is
+signed off either. When capture patterns are generated, a capture-mode timing
+check with ``clk`` and ``pclk`` pulsed exclusively (section 4.3) is added.
 
 11.2 Testbench runs
 -------------------
@@ -514,21 +630,29 @@ extremes      Full-scale samples and constant sequences at every field's limit
 core_reset    ``rst_n`` on frames waiting behind a stall, in mid-frame, mid-drain, at the edge of a SEQ write and of a read
 apb_reset     ``presetn`` in mid-transfer and in mid-traffic
 registers     Every register and field, unmapped addresses, RW1C against a set, FRAME_ACTIVE
+late_drain    Eight frames' drains held by ``res_ready`` and released at a sweep of offsets around frame f + 2's
+              strobe, so that one frame reads its last gate at the deadline and others are cut there. RX_EN
+              changes between frame f and f + 2 (1111 to 1110 and 1110 to 1111). No port 1 collision
 ============= =====================================================================================================
 
 11.3 Project scripts
 --------------------
 
 The project's own scripts cover the targets that the command does not measure,
-with the limits of sections 4.3, 5, 8.5 and 9, as listed below.
+with the limits of sections 4.3, 5, 8.5 and 9, and are listed below with their
+make targets. The reset-sim target runs the reset simulation on the RTL, and
+the ``signoff`` target runs it on the final netlist after the other checks.
+The corner-ratio script (``scripts/corner_ratio.tcl``) is run with ``sta``
+alone and is not part of the sign-off run.
 
-========================== ==================================================================
-Script                     Check
-========================== ==================================================================
-Scan shift simulation      Every chain shifts in ``shift``, and the lengths agree within 5%
-Reset simulation           A short four-state (Icarus) run, no control output unknown
-Floorplan check (CI)       Utilization, keep-outs, pin sides, macro orientation, chains, layers
-Clock checks               Skew with the SRAM pins, port-register spread, capture registers
-Spare check                Grid, distance to a spare flip-flop, area share, reset, leaf, chain
-ECO gate-list recount      Both ECO lists from the placed A0 database, each at most 30 cells
-========================== ==================================================================
+===================== ================ ==========================================================================
+Script                Make target      Check
+===================== ================ ==========================================================================
+Scan shift simulation ``scan-sim``     Every chain shifts in ``shift``, and the lengths agree within 5%
+Reset simulation      ``reset-sim``    A short four-state (Icarus) run, no control output unknown
+Floorplan check (CI)  ``ci-flow``      Utilization, keep-outs, pin sides, macro orientation, chains, layers
+Clock checks          ``check-clocks`` Skew with the SRAM pins, port-register spread, capture registers
+Spare check           ``check-spares`` Grid, distance to a spare flip-flop, area share, reset, leaf, chain
+ECO gate-list recount ``eco-lists``    Both ECO lists from the A0 database, each at most 30 cells
+SRAM corner scaling   None, by hand    Corner ratios of sky130hd paths, from which the SRAM factors of 7.3 follow
+===================== ================ ==========================================================================
