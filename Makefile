@@ -35,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TIMED = /usr/bin/time -f "%e" -o $(FLOW_DIR)/.elapsed.$(VARIANT)
 LOG_TIME = echo "$(VARIANT) $(1) $$(cat $(FLOW_DIR)/.elapsed.$(VARIANT)) s" | tee -a $(FLOW_DIR)/stage_times.txt
 
-.PHONY: all views synth floorplan global_place place cts congestion picture ci-flow clean
+.PHONY: all views synth floorplan global_place place cts grt route finish congestion picture ci-flow clean
 all: place
 
 # ------------------------------------------------------------------------------
@@ -61,7 +61,11 @@ GPLACE_INPUTS    = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/gl
   flow/spares.tcl flow/scan_chains.tcl
 PLACE_INPUTS     = $(RESULTS)/3_3_place_gp.odb flow/resize.tcl flow/detail_place.tcl flow/report_place.tcl
 CTS_INPUTS       = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc constraints/rcb.sdc constraints/rcb_func.sdc \
-  constraints/rcb_shift.sdc /opt/signoff/sdc.tcl flow/detail_place.tcl flow/cts_repair.tcl flow/cts_shift.tcl
+  constraints/rcb_shift.sdc /opt/signoff/sdc.tcl flow/detail_place.tcl flow/clock_tree.tcl flow/clock_balance.tcl \
+  flow/cts_repair.tcl flow/cts_shift.tcl
+GRT_INPUTS       = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/global_route.tcl flow/antennas.tcl flow/detail_place.tcl
+ROUTE_INPUTS     = $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/detail_place.tcl
+FINISH_INPUTS    = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/final.tcl
 
 $(FLOW_DIR)/stamps/views.key: FORCE
 	$(call write_key,flow/setup.tcl $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef)
@@ -80,6 +84,15 @@ $(STAMPS)/place.key: $(RESULTS)/3_3_place_gp.odb FORCE
 
 $(STAMPS)/cts.key: $(RESULTS)/3_place.odb FORCE
 	$(call write_key,$(CTS_INPUTS),,Design Corners Placement Clock)
+
+$(STAMPS)/grt.key: $(RESULTS)/4_cts.odb FORCE
+	$(call write_key,$(GRT_INPUTS),,Design Corners Placement Clock Routing)
+
+$(STAMPS)/route.key: $(RESULTS)/5_1_grt.odb FORCE
+	$(call write_key,$(ROUTE_INPUTS),,Design Corners Placement Routing)
+
+$(STAMPS)/finish.key: $(RESULTS)/5_route.odb FORCE
+	$(call write_key,$(FINISH_INPUTS),,Design Corners Routing)
 
 .PHONY: FORCE
 FORCE:
@@ -137,6 +150,32 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.key
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_report.tcl RUN_LOG_NAME_STEM=4_report_cts
 	grep -q '^cts_report: done' $(LOGS)/4_report_cts.log
 
+# Global route with the flow's repair on its parasitics, then antenna repair
+grt: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.key
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(TIMED) $(ORFS) do-5_1_grt
+	@$(call LOG_TIME,grt)
+	grep -A 12 'Final congestion report' $(LOGS)/5_1_grt.log | tee $(REPORTS)/5_1_grt_congestion.txt
+
+# Detailed route with the flow's antenna rounds, then fill cells
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(STAMPS)/route.key
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	$(TIMED) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@$(call LOG_TIME,route)
+
+# Metal fill, the final database, netlist and DEF, then the merged GDS. The
+# stock final report is skipped, since sign-off extracts and times afresh.
+finish: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(STAMPS)/finish.key
+	rm -f $(RESULTS)/6_*
+	$(TIMED) $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=6_final
+	grep -q '^final: done' $(LOGS)/6_final.log
+	$(ORFS) do-gds
+	@$(call LOG_TIME,finish)
+
 # Picture of the placed design for the documents
 picture: $(RESULTS)/3_place.odb
 	klayout -zz -r flow/picture.py -rd def=$(CURDIR)/$(RESULTS)/3_place.def \
@@ -147,6 +186,47 @@ congestion: $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/congestion.tcl RUN_LOG_NAME_STEM=3_congestion
 	grep -q '^congestion: done' $(LOGS)/3_congestion.log
 	grep -A 10 'Final congestion report' $(LOGS)/3_congestion.log
+
+# ------------------------------------------------------------------------------
+# Project checks on the layout
+# ------------------------------------------------------------------------------
+
+# Clock skew, port registers and capture registers, and spare reach, on the
+# routed result unless CHECK_DB, CHECK_SDC or CHECK_SPEF name other inputs
+.PHONY: check-clocks check-spares scan-sim eco-lists signoff
+check-clocks:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clocks.tcl RUN_LOG_NAME_STEM=6_check_clocks
+	grep -q '^check_clocks: PASS' $(LOGS)/6_check_clocks.log
+
+check-spares:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_spares.tcl RUN_LOG_NAME_STEM=6_check_spares
+	grep -q '^check_spares: PASS' $(LOGS)/6_check_spares.log
+
+scan-sim:
+	scripts/scan_sim.sh $(RESULTS)/6_final.odb
+
+eco-lists:
+	scripts/eco_gate_lists.sh $(RESULTS)/6_final.odb
+
+# Everything from the sources to GDS, the sign-off command, then the project's
+# own checks, which read sign-off's extracted parasitics. Each step runs even
+# if an earlier one failed, and the summary lists every outcome.
+SIGNOFF_OUT = build/signoff/rcb
+SIGNOFF_LOG = build/signoff/make_signoff.txt
+signoff:
+	$(MAKE) --no-print-directory finish
+	mkdir -p build/signoff
+	: > $(SIGNOFF_LOG)
+	for step in "signoff run signoff/rcb.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)" \
+	    "$(MAKE) --no-print-directory check-clocks CHECK_SPEF='slow=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef fast=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef'" \
+	    "$(MAKE) --no-print-directory check-spares" \
+	    "$(MAKE) --no-print-directory scan-sim" \
+	    "$(MAKE) --no-print-directory eco-lists" \
+	    "scripts/reset_sim.sh netlist $(RESULTS)/6_final.v"; do \
+	  if bash -c "$$step"; then echo "PASS  $$step" >> $(SIGNOFF_LOG); else echo "FAIL  $$step" >> $(SIGNOFF_LOG); fi; \
+	done
+	cat $(SIGNOFF_LOG)
+	! grep -q '^FAIL' $(SIGNOFF_LOG)
 
 # ------------------------------------------------------------------------------
 # CI
@@ -183,9 +263,9 @@ cases-check:
 	git diff --exit-code --stat -- tests/cases
 	test -z "$$(git status --porcelain -- tests/cases)"
 
-# Lock, design.json, every bench run on the RTL, and the mutants
+# Lock, design.json, every bench run on the RTL, coverage and the mutants
 bench:
-	signoff run signoff/rcb.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
+	signoff run signoff/rcb.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
 
 reset-sim:
 	scripts/reset_sim.sh rtl

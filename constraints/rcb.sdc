@@ -134,6 +134,14 @@ set pclk_scan_budget [expr {0.4 * $pclk_period}]
 set_input_delay {*}$pclk_outside -max $pclk_scan_budget -add_delay [get_ports scan_in*]
 set_input_delay {*}$pclk_outside -min 0.0               -add_delay [get_ports scan_in*]
 
+# A scan input is timed against the clock of the flop it feeds. The clk
+# budget into a pclk chain, or the pclk budget into a clk chain, is no path
+# the tester drives, and under the crossing's maximum delay it would count
+# from the other tree's reference register.
+set_false_path -from [get_clocks clk] -through [get_ports scan_in*] -to [get_clocks pclk]
+# The pclk budget of a scan input into a clk chain, as above
+set_false_path -from [get_clocks pclk] -through [get_ports scan_in*] -to [get_clocks clk]
+
 # ------------------------------------------------------------------------------
 # Clock domain crossings
 # ------------------------------------------------------------------------------

@@ -80,7 +80,7 @@ export REMOVE_ABC_BUFFERS = 1
 # the tree is built. The stock repair after the tree is skipped, and the hook
 # reads the functional SDC again before it repairs setup and hold.
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/detail_place.tcl
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/clock_tree.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_repair.tcl
 export HOLD_SLACK_MARGIN      = 0.05
 
@@ -109,3 +109,17 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/global_place.tcl
 export POST_RESIZE_TCL        = $(PROJECT_DIR)/flow/resize.tcl
 export PRE_DETAIL_PLACE_TCL   = $(PROJECT_DIR)/flow/detail_place.tcl
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export ADDITIONAL_GDS        = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/antennas.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(PROJECT_DIR)/flow/detail_place.tcl
+
+# The stock antenna repair after global routing has no margin, so the hook
+# repairs in its place with one
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

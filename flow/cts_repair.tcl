@@ -2,6 +2,8 @@
 # cts_repair.tcl            Functional repair after the clock tree
 # ==============================================================================
 
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 # Propagated clocks and port delays from the mean register arrival
 set ::clock_tree_built 1
 estimate_parasitics -placement
