@@ -45,6 +45,8 @@ all: place
 # A key holds a hash of its stage's input files, settings and sections of the
 # flow configuration. It is rewritten only when that hash changes, so a stage
 # is redone when the content of its inputs changes and never for a file date.
+# A stage removes only its own results, since make has already judged the
+# later stages by then.
 define write_key
 	@mkdir -p $(@D)
 	@new=$@.$$$$.new; \
@@ -59,10 +61,11 @@ FLOORPLAN_INPUTS = $(RESULTS)/1_synth.odb constraints/rcb.sdc constraints/rcb_fu
   flow/pins.tcl flow/scan.tcl flow/tapcell.tcl flow/pdn.tcl flow/supply_pins.tcl
 GPLACE_INPUTS    = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/global_place.tcl \
   flow/spares.tcl flow/scan_chains.tcl
-PLACE_INPUTS     = $(RESULTS)/3_3_place_gp.odb flow/resize.tcl flow/detail_place.tcl flow/report_place.tcl
+PLACE_INPUTS     = $(RESULTS)/3_3_place_gp.odb $(RESULTS)/2_floorplan.sdc flow/resize.tcl flow/detail_place.tcl \
+  flow/report_place.tcl
 CTS_INPUTS       = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc constraints/rcb.sdc constraints/rcb_func.sdc \
-  constraints/rcb_shift.sdc /opt/signoff/sdc.tcl flow/detail_place.tcl flow/clock_tree.tcl flow/clock_balance.tcl \
-  flow/cts_repair.tcl flow/cts_shift.tcl
+  constraints/rcb_shift.sdc /opt/signoff/sdc.tcl flow/detail_place.tcl flow/scan_ports.tcl flow/clock_tree.tcl \
+  flow/clock_balance.tcl flow/cts_repair.tcl flow/cts_shift.tcl
 GRT_INPUTS       = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/global_route.tcl flow/antennas.tcl flow/detail_place.tcl
 ROUTE_INPUTS     = $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/detail_place.tcl
 FINISH_INPUTS    = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/final.tcl
@@ -117,14 +120,14 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/synth.key
 # scan_en held at 0. Shift-mode hold is repaired after the clock tree.
 floorplan: $(RESULTS)/2_floorplan.odb
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.key
-	rm -f $(RESULTS)/2_* $(RESULTS)/3_*
+	rm -f $(RESULTS)/2_*
 	echo "source $(CURDIR)/constraints/rcb_func.sdc" > $(RESULTS)/1_synth.sdc
 	$(TIMED) $(ORFS) do-floorplan
 	@$(call LOG_TIME,floorplan)
 
 global_place: $(RESULTS)/3_3_place_gp.odb
 $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place.key
-	rm -f $(RESULTS)/3_*
+	rm -f $(RESULTS)/3_1_* $(RESULTS)/3_2_* $(RESULTS)/3_3_*
 	$(TIMED) $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	@$(call LOG_TIME,global_place)
 
@@ -153,7 +156,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.key
 # Global route with the flow's repair on its parasitics, then antenna repair
 grt: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.key
-	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	rm -f $(RESULTS)/5_1_*
 	$(TIMED) $(ORFS) do-5_1_grt
 	@$(call LOG_TIME,grt)
 	grep -A 12 'Final congestion report' $(LOGS)/5_1_grt.log | tee $(REPORTS)/5_1_grt_congestion.txt
@@ -161,7 +164,7 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.key
 # Detailed route with the flow's antenna rounds, then fill cells
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/route.key
-	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
 	$(TIMED) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@$(call LOG_TIME,route)
 

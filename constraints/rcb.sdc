@@ -32,9 +32,10 @@ set_clock_uncertainty -hold  0.05 [get_clocks pclk]
 
 # The SRAM's hold times are negative in its typical view and shrink at ff by
 # an unknown amount, so its clock pins carry the hold time as uncertainty
-# instead. A pin's uncertainty replaces the clock's, so setup is repeated.
+# instead. A pin's uncertainty replaces the clock's for every clock, so the
+# setup value is the larger of the two clocks'.
 set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sky130_sram_1kbyte_1rw1r_32x256_8"] -filter "lib_pin_name =~ clk*"]
-set_clock_uncertainty -setup 0.36 $sram_clock_pins
+set_clock_uncertainty -setup 0.60 $sram_clock_pins
 set_clock_uncertainty -hold  0.11 $sram_clock_pins
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -133,14 +134,6 @@ set_output_delay {*}$clk_outside -min 0.0          [get_ports scan_out*]
 set pclk_scan_budget [expr {0.4 * $pclk_period}]
 set_input_delay {*}$pclk_outside -max $pclk_scan_budget -add_delay [get_ports scan_in*]
 set_input_delay {*}$pclk_outside -min 0.0               -add_delay [get_ports scan_in*]
-
-# A scan input is timed against the clock of the flop it feeds. The clk
-# budget into a pclk chain, or the pclk budget into a clk chain, is no path
-# the tester drives, and under the crossing's maximum delay it would count
-# from the other tree's reference register.
-set_false_path -from [get_clocks clk] -through [get_ports scan_in*] -to [get_clocks pclk]
-# The pclk budget of a scan input into a clk chain, as above
-set_false_path -from [get_clocks pclk] -through [get_ports scan_in*] -to [get_clocks clk]
 
 # ------------------------------------------------------------------------------
 # Clock domain crossings

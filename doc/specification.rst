@@ -244,9 +244,33 @@ the range.
 6.2 Measured count and chosen G
 -------------------------------
 
-The cell count measured in the trial synthesis and the value of G chosen from
-it are given in the results table of the README. The floorplan of section 8 is
-recomputed from the synthesized cell area by the same rules.
+The flow's synthesis gave 94,363 cells at G = 64 (run A) and 76,891 at
+G = 48, so G = 48, the smallest value of the range, is chosen. A gate costs
+about 1,500 cells against the 740 of the estimate, and the planned 37,000
+cells are missed at any G in the range. The floorplan of section 8 is computed
+from the synthesized cell area by the same rules.
+
+6.3 RTL freeze
+--------------
+
+The RTL is frozen at commit c0c0329. Its last change added the port 1
+collision assertion to the bank, which synthesis removes, and the synthesized
+database came out identical to that of placement run E. The synthesized
+design and the outline that follows from it are listed below, so that the
+outline can be fixed as a limit. A later RTL change needs a reason from a
+report, a review finding or a failing test.
+
+============================================ ====================================
+Figure                                       Value at the freeze
+============================================ ====================================
+Synthesized cells                            76,891 (74,562 logic, 2,318 buffers)
+Synthesized standard-cell area               598,199 um2
+SRAM macro area, eight macros                1,525,700 um2
+Standard-cell area after scan replacement    659,779 um2
+Core                                         4,874.16 x 973.76 um (4.746 mm2)
+Die                                          4,894.40 x 995.52 um (4.872 mm2)
+Utilization at the floorplan                 46.0 percent (cells and macros)
+============================================ ====================================
 
 7 Budgets
 =========

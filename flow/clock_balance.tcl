@@ -48,7 +48,7 @@ foreach macro [$block getInsts] {
   set clock_0 [$macro findITerm clk0]
   set pin [$clock_0 getBBox]
   set master [$leaf_buffer getMaster]
-  set write_buffer [odb::dbInst_create $block $master clock_sram_write_$index]
+  set write_buffer [odb::dbInst_create $block $master clock_sram_write_buffer_$index]
   $write_buffer setLocation [$pin xMin] [expr {[[$macro getBBox] yMin] - [$master getHeight] * 2}]
   $write_buffer setPlacementStatus PLACED
   set write_net [odb::dbNet_create $block clock_sram_write_$index]
@@ -101,7 +101,7 @@ proc clock_root {iterm} {
     }
     if {$driver eq ""} { return "" }
     if {[string match *sdlclkp* [[$driver getMaster] getName]]} { return [$driver getName] }
-    if {[$driver getName] eq "clock_core"} { return clock_core }
+    if {[$driver getName] eq "clock_core_buffer"} { return clock_core }
     set net [[$driver findITerm A] getNet]
   }
   return ""
@@ -160,7 +160,7 @@ dict for {gate times} $groups {
     set before [slow_arrival $clock_pin]
     insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins $clock_pin \
       -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
-      -buffer_name clock_pad_$pads -net_name clock_pad_$pads
+      -buffer_name clock_pad_$pads -net_name clock_pad_net_$pads
     incr pads
     incr count
     sta::worst_slack_cmd max
@@ -203,7 +203,7 @@ dict for {name times} $leaves {
   set location [$driver getLocation]
   insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [sta_pin $driver A] \
     -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
-    -buffer_name clock_pad_$pads -net_name clock_pad_$pads
+    -buffer_name clock_pad_$pads -net_name clock_pad_net_$pads
   incr pads
   incr early_pads
 }

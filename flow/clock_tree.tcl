@@ -2,10 +2,12 @@
 # clock_tree.tcl            Clock trunk and tree builder setup
 # ==============================================================================
 
-source [file join [file dirname [info script]] detail_place.tcl]
-
 # The flow sources this hook inside a procedure
 global block dbu buffer_master
+
+source [file join [file dirname [info script]] detail_place.tcl]
+source [file join [file dirname [info script]] scan_ports.tcl]
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDefUnits]
@@ -107,12 +109,12 @@ set trunk_0 [add_net clock_trunk_0]
 set trunk_1 [add_net clock_trunk_1]
 set trunk_2 [add_net clock_trunk_2]
 add_buffer clock_root [expr {$core_x0 + [um 10]}] $pin_y $clock_net $trunk_0
-add_buffer clock_trunk_1 [expr {($core_x0 + $centre_x) / 2}] $band_y $trunk_0 $trunk_1
-add_buffer clock_trunk_2 $centre_x $band_y $trunk_1 $trunk_2
+add_buffer clock_repeater_1 [expr {($core_x0 + $centre_x) / 2}] $band_y $trunk_0 $trunk_1
+add_buffer clock_repeater_2 $centre_x $band_y $trunk_1 $trunk_2
 
 # Free registers, lockup latches and port 1 capture registers
 set core_net [add_net clock_core]
-add_buffer clock_core $centre_x [expr {$band_y - [um 5.44]}] $trunk_2 $core_net
+add_buffer clock_core_buffer $centre_x [expr {$band_y - [um 5.44]}] $trunk_2 $core_net
 foreach iterm $register_pins {
   $iterm disconnect
   $iterm connect $core_net
@@ -122,7 +124,7 @@ foreach iterm $register_pins {
 # behind them start ahead of the free registers. The balancing step after the
 # tree pads each gate's clock to the free registers' mean arrival.
 set gate_net [add_net clock_gates]
-add_buffer clock_gates $centre_x [expr {$band_y + [um 5.44]}] $trunk_2 $gate_net
+add_buffer clock_gates_buffer $centre_x [expr {$band_y + [um 5.44]}] $trunk_2 $gate_net
 foreach iterm $gate_pins {
   $iterm disconnect
   $iterm connect $gate_net

@@ -183,8 +183,8 @@ The typical view gives ``dout1`` an arc from the falling edge of ``clk1`` only,
 of 0.339 ns at 1.7 fF to 0.484 ns at 27.6 fF (the pin's maximum), flat in
 clock slew. The late derate makes this 0.797 to 1.137 ns, against the half
 period of 6.06 ns from the falling edge to the capturing rising edge. The
-budget of about 5 ns in the Range Correlator Bank: Specification, section 7.3,
-still holds with these derates.
+budget in the Range Correlator Bank: Specification, section 7.3, is
+6.06 - 1.14 - 0.36 = 4.56 ns with these derates.
 
 7 Open Items
 ============
@@ -196,8 +196,8 @@ view is itself flat in slew, and its clock slew index ends at 0.04 ns while
 the tree gives 0.12 ns at ss. A zero hold time covers the scaled hold only if
 the model's negative hold is right in sign. The setup uncertainty is now
 written twice, on ``clk`` and on the SRAM clock pins, and a change must be
-made in both. The lines are not yet in ``constraints/rcb.sdc``, and section
-7.3 of the specification still names the 10 percent derate.
+made in both. The lines are in ``constraints/rcb.sdc`` and in section 7.3 of
+the specification.
 
 The sign-off command was not run on the new lines. The design figures of
 section 5 do not reproduce the setup WNS of run F's own report (-0.427 ns),
