@@ -116,57 +116,100 @@ drive their enables, and those paths lose as much. Note that
 2.015 ns of every insertion delay at ss is the port itself, since the SDC's
 ``buf_4`` driving cell also drives the clock root net.
 
-3 Results
+3 Run G, Designed Trunk
+=======================
+
+Run F's probe of the arrivals showed three causes. The port's ``buf_4``
+driving cell drove the whole trunk wire from the west pin, 0.63 pF with a
+2.66 ns slew, so 2.0 ns of every insertion was the port. The registers behind
+the twelve lane clock gates arrived 0.8 ns ahead of the free registers, since
+the gates sat on the short macro tree. The SRAM clock pins rode the macro tree
+apart from their capture registers, and those registers were spread over up
+to 560 um by placement.
+
+``flow/clock_tree.tcl`` (before the tree) places a ``clkbuf_16`` root at the
+``clk`` pin and two repeaters that carry the trunk along the middle of the
+logic band to its centre. There one buffer feeds the free registers
+(``clock_core``) and one the twelve gates (``clock_gates``), and the builder
+runs with ``-clk_nets`` on these two nets, the twelve gated nets and ``pclk``.
+Each SRAM's 32 capture registers are moved over their ``dout1`` pins, and the
+SRAM clock pins are taken off the tree. ``flow/clock_balance.tcl`` (after the
+tree) hangs ``clk1`` on the leaf that serves most of its capture register and
+moves the rest of the register there, gives ``clk0`` its own buffer in the
+south channel beside that leaf, pads each leaf that arrives more than 0.12 ns
+ahead of the mean with a ``clkbuf_4``, and moves port registers more than
+0.15 ns from their group mean to a nearby leaf. The gated branches landed
+within 0.07 ns of the free registers' mean at ss, so no gate needed a pad.
+The hook log gave the lines below.
+
+.. code-block:: text
+
+   [INFO FLW-0920] clk sinks: 4899 registers, 12 clock gates, 16 SRAM pins
+   [INFO CTS-0010]  Clock net "clock_core" has 4899 sinks.
+   [INFO CTS-0010]  Clock net "clock_gates" has 12 sinks.
+   [INFO FLW-0938] 79 early leaves padded, mean of all clk registers 5.207 ns
+   [INFO FLW-0941] 7 port registers moved
+   [INFO FLW-0935] clk registers at ss: 5.038 to 5.613 ns, 79 clock pads
+   [INFO RSZ-0032] Inserted 324 hold buffers.
+
+Two trials on run E's placement came first. Hanging each SRAM on a new leaf
+below its parent net left the SRAM pins 0.4 ns late, and moving those leaves
+one or two levels up loaded the upper nets and pushed 380 registers to
+5.7 to 5.9 ns, so the capture leaf itself is used. The first full run also
+showed that the tree buffers shared their names with their nets, which the
+netlist reader of sign-off's gate simulation rejects, and that each scan
+input drove its first flop straight from the pin, where hold repair inserts
+nothing. The buffers were renamed and ``flow/scan_ports.tcl`` adds a
+``buf_4`` at each scan input pin. The report of run G gave the lines below.
+
+.. code-block:: text
+
+   setup_wns_slow_ns   0.194
+   hold_wns_fast_ns    0.034
+   sinks_slow          9907 pins, insertion 5.039 to 5.616 ns, skew 0.577 ns
+   sinks_fast          9907 pins, insertion 2.021 to 2.297 ns, skew 0.276 ns
+   port_regs_slow      148 pins, mean 5.186 ns, -0.118 to 0.138 ns from it
+   port_regs_fast      148 pins, mean 2.113 ns, -0.044 to 0.062 ns from it
+   shift_hold_wns_fast_ns  0.034
+
+Every capture register lies between -0.011 and +0.001 ns of its ``clk1`` at
+both corners. ``report_clock_skew`` still shows 2.692 ns from
+``enable_tap[50]`` to a lane clock gate, whose clock pin is 2.5 ns ahead of
+the registers. That path is an enable into the gate and meets setup.
+
+4 Results
 =========
 
-The figures before and after the tree are given in the table below. Run E's
-hold figure was taken with ideal clocks.
+The figures before and after the designed trunk are given in the table
+below. All use placement parasitics.
 
-===================== =========== =============
-Figure                Run E       Run F
-===================== =========== =============
-Setup WNS, slow (ns)  +1.468      -0.427
-Setup TNS, slow (ns)  0.0         -1.658
-Hold WNS, fast (ns)   +0.047      -0.019
-Shift hold, fast (ns) not checked -0.019
-Cells                 121,125     124,437
-Cell area (um2)       766,573     818,879
-Placed util. (%)      48.3        49.4
-Clock buffers         none        1,214
-Dummy clock loads     none        972
-Hold buffers          none        1,086
-Stage time (s)        661         175 and 72
-===================== =========== =============
+=============================== =========== =============== ===============
+Figure                          Run E       Run F           Run G
+=============================== =========== =============== ===============
+Setup WNS, slow (ns)            +1.468      -0.427          +0.194
+Setup TNS, slow (ns)            0.0         -1.658          0.0
+Hold WNS, fast (ns)             +0.047      -0.019          +0.034
+Shift hold, fast (ns)           not checked -0.019          +0.034
+Skew with SRAM pins, ss (ns)    ideal       1.281           0.577
+Skew with SRAM pins, ff (ns)    ideal       0.490           0.276
+Capture against clk1, ss (ns)   ideal       up to +0.366    -0.011 to +0.001
+Port registers, ss (ns)         ideal       -0.207, +0.213  -0.118, +0.138
+Cells                           121,125     124,437         123,713
+Cell area (um2)                 766,573     818,879         810,208
+Clock buffers and pads          none        1,214           1,204 and 79
+Hold buffers                    none        1,086           324
+Stage time (s)                  661         175 and 72      226 and 89
+=============================== =========== =============== ===============
 
-The tree and the functional repair took 175 s at 8 threads, and the shift
-session 72 s. Run E's placement time was taken at 4 threads. The report session was not timed. The tool counted 1,214 clock
-buffers, while 1,215 instances carry the ``clkbuf_`` prefix and 1,254
-``clkbuf_16`` cells drive clock nets, ``delaybuf_38_clk`` at the root
-included. The first report session stopped on a command that this OpenROAD
-lacks (``all_fanout``), so the report was run again once the script was
-corrected. The tree and both repair sessions ran once.
+Run G ran at 8 threads on the placement rebuilt from the current SDC, which
+came out equal to run E's in its report figures.
 
-4 Open Items
+5 Open Items
 ============
 
-The skew at ss (1.281 ns) misses 0.7 ns, and the capture registers of slice 3
-miss the ``clk1`` target at both corners. The SRAM clock pins ride on the
-macro tree, apart from their capture registers. The planned trunk along the
-logic band with a branch per slice needs its buffers placed by script, the
-SRAM clock pins moved onto the leaves of their capture registers, and
-``clock_tree_synthesis -clk_nets`` on the tap nets. Nets behind the clock
-gates must then be listed too, or they get no tree.
-
-Nothing in the flow balances the port registers as a group, so their 0.25 ns
-window is met by this placement and a later tree can spread them. An
-``insert_buffer -load_pins`` step on their leaf nets ahead of timing repair
-would hold them together.
-
-The scan input budget to the pclk chains is a constraint matter. The paths
-from ``scan_in*`` timed against clk into pclk flops fall under the clk to pclk
-maximum delay, and they are already timed against pclk by their own input
-delay.
-
-The tree added 972 dummy loads, and their share of the 52,306 um2 of added
-cell area was not measured. Clock slew, shift-mode setup, pclk skew, the
-typical corner, global routing and extracted parasitics were not checked.
+The figures are at placement parasitics. The skew leaves 0.12 ns to the
+0.7 ns limit at ss, and routing can take part of it. The leaf pads delay only
+early leaves. The late tail (5.4 to 5.6 ns, about 430 registers) sits below
+branch buffers that the builder placed in the channels between SRAMs, and is
+not mended. Clock slew at typical and the pclk skew were not checked here.
+The 960 dummy loads were not measured for their share of the area.
