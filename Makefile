@@ -213,14 +213,15 @@ eco-lists:
 
 # Everything from the sources to GDS, the sign-off command, then the project's
 # own checks, which read sign-off's extracted parasitics. Each step runs even
-# if an earlier one failed, and the summary lists every outcome.
+# if an earlier one failed, and the summary lists every outcome. SIGNOFF_ARGS
+# passes options such as --record to the command.
 SIGNOFF_OUT = build/signoff/rcb
 SIGNOFF_LOG = build/signoff/make_signoff.txt
 signoff:
 	$(MAKE) --no-print-directory finish
 	mkdir -p build/signoff
 	: > $(SIGNOFF_LOG)
-	for step in "signoff run signoff/rcb.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)" \
+	for step in "signoff run signoff/rcb.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)" \
 	    "$(MAKE) --no-print-directory check-clocks CHECK_SPEF='slow=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef fast=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef'" \
 	    "$(MAKE) --no-print-directory check-spares" \
 	    "$(MAKE) --no-print-directory scan-sim" \

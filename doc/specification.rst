@@ -512,19 +512,36 @@ Stitched into a scan chain                  193 of 193
 9 Clock Tree
 ============
 
-``clk`` enters at the west edge. A trunk runs east along the logic band, and a
-branch for each slice serves its flip-flops and lane clock gates, both clock
-pins of each SRAM and the input registers in the south channel below it. The
-skew is at most 0.7 ns, counting the SRAM clock pins.
+``clk`` enters at the west edge and drives a root buffer beside its pin. Two
+repeaters carry the trunk east along the middle of the logic band to its
+centre, where one buffer feeds the tree of the free registers and another a
+short tree of the twelve lane clock gates. The tree builder grows both, and
+the trees behind each gate, from there. Its first levels split the band into
+halves and quarters, which fall close to the slices, so each slice is served
+from its own branches, though not from one buffer of its own. The input
+registers in the south channel are reached by branches that run down the
+gaps between the SRAMs. The skew is at most 0.7 ns, counting the SRAM clock
+pins, at the slow and the fast corner.
+
+The gates' own tree, the gate and the tree behind it are together about as
+deep as the free tree, so the registers behind the gates arrive at the free
+registers' mean. A gate whose registers arrive early is padded with clock
+buffers ahead of its clock pin, which none needed in run G. Each SRAM's port 1 capture register is placed over its
+``dout1`` pins, and ``clk1`` joins the leaf that serves the register, as
+section 5 requires. ``clk0`` is on the south face of the macro, so it has a
+buffer of its own in the south channel, driven from the same net as that
+leaf. After the tree is built, a clock buffer is put ahead of each leaf that
+arrives more than 0.12 ns before the mean of all registers.
 
 The registers on port paths (ADC, ``seq_frame``, ``seq_frame_active``, results
 and ``res_ready``) are balanced as one group within 0.25 ns of their mean
-arrival at the slow and fast corners. Sign-off's port-register window for a
-design with macros is at least 0.36 ns (3 percent of the period), so 0.25 ns
-leaves room for extraction. The port 1 capture registers are clocked as
-section 5 states. ``pclk`` has a small tree of its own at the west end of the
-band. In scan shift both clocks run in phase, and the lockup latch absorbs the
-skew between the two trees.
+arrival at the slow and fast corners. A port register more than 0.15 ns from
+the group's mean is moved to a nearby leaf that arrives close to it. Sign-off's
+port-register window for a design with macros is at least 0.36 ns (3 percent
+of the period), so 0.25 ns leaves room for extraction. ``pclk`` has a small
+tree of its own at the west end of the band. In scan shift both clocks run in
+phase, and the lockup latch absorbs the skew between the two trees. The
+figures of the built tree are in the run record of the clock tree (run G).
 
 10 Respin Provisions
 ====================
