@@ -35,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TIMED = /usr/bin/time -f "%e" -o $(FLOW_DIR)/.elapsed.$(VARIANT)
 LOG_TIME = echo "$(VARIANT) $(1) $$(cat $(FLOW_DIR)/.elapsed.$(VARIANT)) s" | tee -a $(FLOW_DIR)/stage_times.txt
 
-.PHONY: all views synth floorplan global_place place cts grt route finish congestion picture ci-flow clean
+.PHONY: all views synth floorplan global_place place cts grt route finish congestion picture route-picture ci-flow clean
 all: place
 
 # ------------------------------------------------------------------------------
@@ -183,6 +183,10 @@ $(RESULTS)/6_final.gds: $(STAMPS)/finish.key
 picture: $(RESULTS)/3_place.odb
 	klayout -zz -r flow/picture.py -rd def=$(CURDIR)/$(RESULTS)/3_place.def \
 	  -rd lefs="$(KIT_LEFS) $(CURDIR)/$(VIEWS)/$(SRAM).lef" -rd png=doc/rcb_placed.png -rd width=1600
+
+# Picture of the routed design, metal layers only
+route-picture: $(RESULTS)/6_final.gds
+	klayout -zz -r flow/route_picture.py -rd gds=$(CURDIR)/$(RESULTS)/6_final.gds -rd png=doc/rcb_routed.png -rd width=2400
 
 # Trial global route of the placed design, for its overflow and where it lies
 congestion: $(RESULTS)/3_place.odb

@@ -35,9 +35,11 @@ proc verdict {name problems} {
 utl::redirectStringBegin
 read_sdc $::env(FLOW_SDC_FILE)
 set sdc_log [utl::redirectStringEnd]
+# The SRAM's corner scaling is above 2, which the reader warns about (STA-0469)
+# although it is intended, so that one warning is left out.
 set problems {}
 foreach line [split $sdc_log "\n"] {
-  if {[regexp {WARNING|ERROR} $line]} {
+  if {[regexp {WARNING|ERROR} $line] && ![string match {*STA-0469*} $line]} {
     lappend problems [string trim $line]
   }
 }
