@@ -15,9 +15,9 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
-# Metal and via layers of sky130 by GDS layer and datatype 20
+# met2 to met5 by GDS layer and datatype 20. met1 is left out, since its
+# row rails would cover the whole core.
 colours = {
-    (68, 20): 0x7f3fbf,
     (69, 20): 0x3f7fff,
     (70, 20): 0x3fbf3f,
     (71, 20): 0xdfa000,
@@ -38,8 +38,8 @@ while not layers.at_end():
     view.set_layer_properties(layers, node)
     layers.next()
 
-view.zoom_fit()
-box = view.box()
+box = view.cellview(0).cell.dbbox()
 height = max(1, int(width * box.height() / box.width()))
+view.zoom_box(box)
 view.save_image(png, width, height)
 print("route_picture: wrote", png, width, "x", height)

@@ -5,6 +5,10 @@
 include = "signoff/rcb.limits.toml"
 design  = "design.json"
 
+# 124,000 placed instances on a 4.9 mm strip: each tool gets four times the
+# stock time-out
+patience = 4
+
 # ------------------------------------------------------------------------------
 # Implementation files
 # ------------------------------------------------------------------------------

@@ -1,0 +1,94 @@
+.. ============================================================================
+.. route.rst                     Routing runs of the correlator bank
+.. ============================================================================
+
+======================================
+Routing Runs of the Correlator Bank
+======================================
+
+1 Method
+========
+
+``make grt`` reads the clock tree database of run G (``4_cts.odb``) and its
+written SDC. The hook ``flow/global_route.tcl`` pads the tie cells and sets
+the layer adjustments to 0.45, 0.35, 0.10 and 0.10 on met1 to met4, in place
+of the stock 0.2 on every layer, to leave room for pin access on the lower
+layers. The flow then repairs slew, capacitance, setup and hold on global
+route parasitics, and ``flow/antennas.tcl`` repairs antennas with a 30 percent
+margin in place of the stock pass without one. ``make route`` runs the
+detailed router with up to five rounds of antenna repair and routing, then
+places the fill cells. ``make finish`` writes the final database, DEF and
+netlist and streams the GDS with the SRAM layout merged. Every stage ran at
+8 threads.
+
+2 Run H, Global Route
+=====================
+
+Global routing met no overflow on any layer. The congestion report of the
+first pass is given below.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            519148        198601           38.26%             0 /  0 /  0
+   met2            583229        193051           33.10%             0 /  0 /  0
+   met3            606771        157043           25.88%             0 /  0 /  0
+   met4            412868         48900           11.84%             0 /  0 /  0
+   Total          2122016        597595           28.16%             0 /  0 /  0
+
+The repair on global route parasitics fixed 300 slew and 44 capacitance
+misses (245 cells resized, 130 buffers) and found no setup miss. It inserted
+14 hold buffers for 15 endpoints and left one within its 0.05 ns margin. The
+antenna repair took five rounds, from 1,325 violations to 18, and inserted
+5,818 diodes and 163 jumpers. Three nets into SRAM inputs (``din0[18]`` and
+``addr0[2]`` among them) were left over the rule. The stage took 1,027 s, most of it in pin access and
+antenna repair.
+
+3 Run H, Detailed Route
+=======================
+
+The detailed router reached zero violations in its eighth iteration. Most
+violations were met1 shorts and spacing, as the counts per iteration show
+below.
+
+.. code-block:: text
+
+   Number of violations = 39356.
+   Number of violations = 18794.
+   Number of violations = 16360.
+       Viol/Layer        mcon   met1   met2   via2   met3   met4
+       Metal Spacing        0   3981    265      0    351      1
+       Short                0  10820    501      0    376     28
+   Number of violations = 1630.
+   Number of violations = 78.
+   Number of violations = 2.
+   Number of violations = 2.
+   Number of violations = 0.
+
+The first pass took about 55 minutes. The antenna rounds after it each
+inserted diodes, routed again to zero violations and checked again, as listed
+below. Each round took 6 to 9 minutes, most of it in pin access.
+
+===== ================== ================ =====================
+Round Antenna violations Diodes inserted  Routing violations
+===== ================== ================ =====================
+1     87                 175              0
+2     8                  11               0
+3     2                  2                0
+4     1                  2                0
+5     0                  none             none
+===== ================== ================ =====================
+
+The routed design has 4,198,254 um of wire and 621,906 vias, and 331,613
+fill cells were placed. The route stage took 6,667 s in all. The final
+database, DEF, netlist and merged GDS took under a minute, and the merge
+found every LEF cell in the GDS.
+
+4 Open Items
+============
+
+The stage reports of the flow were skipped, so the timing of the routed
+database is known only from the sign-off run (``runs/signoff.rst``). The
+5,818 diodes of global routing were inserted with a 30 percent margin and
+were not weighed against a smaller margin. The four detailed antenna rounds
+cost about 30 minutes, which a larger margin at global routing might save.
