@@ -109,8 +109,15 @@ iverilog -g2012 -DFUNCTIONAL '-DUNIT_DELAY=#0' -s reset_sim_tb -o "$work/reset_s
   > "$work/iverilog.log" 2>&1 ||
   { grep -v 'sorry: constant selects' "$work/iverilog.log" | head -n 20; fail "Icarus compile error"; }
 
+# A netlist with scan flops has its scan outputs on the chains
+plusargs=()
+if [[ $mode == netlist ]] && grep -q 'sky130_fd_sc_hd__sdf' "$design"; then
+  plusargs+=(+scan_inserted)
+  echo "reset_sim: scan flops in the netlist, scan_out left out"
+fi
+
 status=0
-vvp -n "$work/reset_sim.vvp" > "$work/reset_sim.log" 2>&1 || status=$?
+vvp -n "$work/reset_sim.vvp" "${plusargs[@]}" > "$work/reset_sim.log" 2>&1 || status=$?
 grep '^reset_sim_tb:\|FATAL\|ERROR' "$work/reset_sim.log" || true
 
 elapsed=$((SECONDS - start))

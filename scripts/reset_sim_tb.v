@@ -143,11 +143,17 @@ module reset_sim_tb;
     endcase
   endfunction
 
+  // Once scan is inserted, scan_out is the last flop of its chain, which may
+  // be a datapath flop without reset, so it stays unknown until a shift. The
+  // script passes +scan_inserted for such a netlist and scan_out is left out.
+  reg [OUTPUTS-1:0] checked = ALL_OUTPUTS;
+  initial if ($test$plusargs("scan_inserted")) checked[4] = 1'b0;
+
   task automatic check_outputs(input [OUTPUTS-1:0] mask, input [8*4-1:0] clock_name);
     reg [OUTPUTS-1:0] unknown;
     integer           index;
     begin
-      unknown = mask & {$isunknown(res_frame), $isunknown(res_tx),   $isunknown(res_rx),
+      unknown = mask & checked & {$isunknown(res_frame), $isunknown(res_tx),   $isunknown(res_rx),
                         $isunknown(res_gate),  $isunknown(prdata),   $isunknown(scan_out),
                         $isunknown(pslverr),   $isunknown(pready),   $isunknown(res_last),
                         $isunknown(res_valid)};
@@ -261,7 +267,10 @@ module reset_sim_tb;
     checking = 1'b0;
 
     // Summary
-    $display("reset_sim_tb: checked res_valid res_last pready pslverr scan_out prdata res_gate res_rx res_tx res_frame");
+    if (checked[4])
+      $display("reset_sim_tb: checked res_valid res_last pready pslverr scan_out prdata res_gate res_rx res_tx res_frame");
+    else
+      $display("reset_sim_tb: checked res_valid res_last pready pslverr prdata res_gate res_rx res_tx res_frame (scan inserted, scan_out left out)");
     $display("reset_sim_tb: %0d clk samples from cycle %0d to %0d after release, %0d pclk samples in the ID read",
              clk_samples, first_cycle, last_cycle, apb_samples);
     for (index = 0; index < OUTPUTS; index = index + 1) begin
