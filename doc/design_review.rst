@@ -63,8 +63,8 @@ outcome where the run has been made. Runs not yet made are marked planned.
      - The ECO 2 OR chain is pipelined through one spare flip-flop per slice
        hop, and every spare group holds a buf_4. The list was planned at 24
        cells.
-     - ECO 2 gate-list planner on the placed A0 database: 30 cells with
-       estimated delays on placement run E, at the limit
+     - ECO 2 gate-list planner: 30 cells with estimated delays on placement
+       run E and again on the routed database of run H, at the limit
    * - R4
      - Sign-off holds registers on port paths within 0.3 ns of their mean
        (0.5 ns with macros). A tree that met the 0.7 ns skew limit could clock
@@ -74,8 +74,9 @@ outcome where the run has been made. Runs not yet made are marked planned.
      - The port registers are balanced as one group within 0.25 ns of their
        mean arrival at the slow and fast corners. The 0.7 ns limit stays for
        the other registers and the SRAM clock pins.
-     - Clock-tree report of the port-register spread: -0.207 to +0.213 ns at
-       ss on the first tree (run F), not yet held by the flow
+     - Clock check on run H with sign-off's parasitics: every port register
+       within 0.204 ns of the mean at ss and 0.073 ns at ff (passes). The
+       flow moves a port register more than 0.15 ns off the mean
    * - R5
      - The drop was analysed with a feed at the east edge, which has no pins,
        and sky130 has no metal above met5. Fed from the west alone, 50 mA on
@@ -85,8 +86,9 @@ outcome where the run has been made. Runs not yet made are marked planned.
      - The supply pins are the met5 strap ends on the west edge, the analysis
        uses that feed, and met5 is widened to about 150 um per net, which
        drops about 22 mV.
-     - Sign-off ir with the west-edge feed, and the power grid script
-       (planned)
+     - Sign-off ir on run H, fed over the west-edge met5 pins only: 42.1 mV
+       on VDD and 39.5 mV on VSS at 185 mW (tt, 1.80 V), 2.3 and 2.2
+       percent (passes)
    * - R6
      - ``rst_n`` falling 0.2 ns before the edge that loads a SEQ5 write
        cleared the request flip-flops, so the load enable of 32 unreset SEQ
@@ -130,9 +132,10 @@ outcome where the run has been made. Runs not yet made are marked planned.
      - The capture register shares the clock leaf of ``clk1`` and is clocked
        no later than ``clk1`` plus 0.1 ns. The SRAM wrapper sets an explicit
        timescale so that the model's delays are in nanoseconds.
-     - Capture-register arrival against ``clk1`` in the clock-tree report:
-       slice 3 is up to 0.366 ns late on the first tree (run F), so the
-       finding is still open. The SRAM wrapper sets the timescale
+     - Clock check on run H with sign-off's parasitics: every capture
+       register within -0.004 to +0.002 ns of its ``clk1`` at ss and ff
+       (passes; +0.366 ns on the first tree, run F). The SRAM wrapper sets
+       the timescale
    * - R10
      - A drain of frame *f* held back by ``res_ready`` could still read the
        last gates of its bank when frame *f* + 2 issues its first

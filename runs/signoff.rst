@@ -1,0 +1,148 @@
+.. ============================================================================
+.. signoff.rst                   Sign-off runs of the correlator bank
+.. ============================================================================
+
+=====================================
+Sign-off Runs of the Correlator Bank
+=====================================
+
+1 Run
+=====
+
+The first complete sign-off run was made with ``make signoff
+SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record`` at commit a0192f0, on the layout of
+run H (clock tree of run G, ``runs/cts.rst``, and routing of run H,
+``runs/route.rst``). It read the final database, the merged GDS and the
+synthesized netlist of that build and ran every check of the command in the
+modes ``func`` and ``shift`` at ss, tt and ff. The project's checks followed
+in the same make run. The command took 3,480 s at 14 jobs, most of it in the
+DRC deck, and its verdict was SIGNOFF FAIL with 26 checks passed.
+
+2 Results
+=========
+
+The outcome of each check is listed below.
+
+============ ======= =====================================================================
+Check        Outcome Figures and notes
+============ ======= =====================================================================
+lock         pass
+design       pass
+size         pass    76,891 cells synthesized, 74,562 logic cells against 1.5 x 74,000
+bench        pass    ten runs, latency 825 cycles, 16 results per gate and frame
+coverage     pass    98.4 percent of lines, 97.5 percent of branches
+mutants      pass    26 of 30 and 18 of 20, survivors as in ``runs/verification_mutants.rst``
+gatesim      pass    every run on the synthesized and on the final netlist, four starts each
+structure    pass    four lockup latches and two unread address bits listed
+crossings    pass    handshake synchronizers, held registers and both resets listed
+equiv        pass    final netlist against the synthesized one, with ``scan_en`` at 0
+rtl          pass    final netlist against the RTL, with ``scan_en`` at 0
+placement    pass
+macros       pass
+grid         pass
+routing      pass
+antenna      pass
+parasitics   pass
+corners      pass
+power        pass    184.7 mW at tt from the workload run, SRAMs at 5 mW each
+ir           pass    42.1 mV on VDD and 39.5 mV on VSS (2.3 and 2.2 percent), west-edge pins
+lvs          pass    10 of 10 items
+drc          pass    the kit's deck, SRAMs as black boxes, density not checked
+constrained  pass
+exceptions   pass
+sdc          pass
+clocks       fail    clock-pin slew at tt up to 257 ps against 150 (244 pins, both modes)
+electrical   fail    slew and capacitance in both modes at every corner, scan_out unbuffered
+slack        fail    shift-mode setup at every corner and shift-mode recovery at ss
+============ ======= =====================================================================
+
+The functional mode meets setup, hold, recovery and removal at every corner.
+The worst slacks of the run are listed below (ns).
+
+====== ============ =========== ==========
+Mode   Corner       Setup (ns)  Hold (ns)
+====== ============ =========== ==========
+func   ss_100C_1v60 +0.403      +0.129
+func   tt_025C_1v80 +2.186      +0.034
+func   ff_n40C_1v95 +2.875      +0.016
+shift  ss_100C_1v60 -14.315     +0.129
+shift  tt_025C_1v80 -11.448     +0.034
+shift  ff_n40C_1v95 -10.197     +0.016
+====== ============ =========== ==========
+
+3 Misses
+========
+
+Each miss stands in ``signoff/pending`` with its figure. The causes were read
+from the paths and the final netlist, and the fixes are for the next run of
+the flow. None of them calls for an RTL change.
+
+**Slew of the scan enable.** ``scan_en`` drives the 160 scan enable buffers
+straight from its pin across the 4.9 mm strip, 33.1 ns of slew at ss on
+``scan_enable_buffer_7_11/A``, and the enable pins of every scan flop follow
+(11,249 pins over 1.5 ns at ss). The flow repairs with the functional SDC, in
+which ``scan_en`` and ``test_mode`` are held at 0, and a net held constant is
+never repaired. The same holds the test-mode bypass of the core reset copy on
+``pclk`` (a nand2_1 at 508.5 fF in shift). Fix: repair once more with both
+pins free, after placement and after global routing.
+
+**Capacitance after antenna repair.** The diodes of the antenna repair come
+after the flow's design repair, so 168 drivers at ss in func exceed their
+limit, the worst the or2_2 of slice 0's first lane clock gate enable (237.5 fF
+against 190.4). The SRAM ``dout1`` pins reach 31.25 fF against 27.56 at tt.
+Fix: repair design after the antenna repair at global routing, and a scripted
+repair round on the routed database.
+
+**Shift setup.** ``scan_in[7]`` is timed against ``clk`` into chain 7, which
+starts on ``pclk`` flops, and that path falls under the 12.121 ns crossing
+bound with a shift budget of 20 ns (-14.315 ns at ss, 96 endpoints). Fix: the
+chains start in the clock domain of their own scan input, with all ``pclk``
+flops at the head of one chain, and each scan input is timed against that
+domain only.
+
+**Shift recovery.** In shift, ``rst_n`` reaches every flop through the
+test-mode bypass, and 425 of 1,245 recovery endpoints miss by up to 4.585 ns
+at ss, the worst the spare flops at the east end, which take slice 0's reset
+copy. The tester holds ``rst_n`` and ``presetn`` high during shift. Fix: the
+shift SDC states this by case analysis, and the spare flops take the reset
+of their own slice.
+
+**Scan output buffers.** The eight ``scan_out`` ports are driven straight by
+the last flop of their chains, where every other port has a buffer. Fix: the
+scan port step buffers the outputs too.
+
+**Clock slew.** The eight SRAM capture leaves drive 32 capture flops and
+``clk1`` over about 300 um and reach 203 to 223 ps at tt, and one leaf of the
+builder (``clknet_leaf_428_clock_core``, 5 sinks) reaches 257 ps. Fix: move
+each leaf buffer to the centre of its sinks once ``clk1`` has joined, and
+split the capture leaf at its buffer if that is not enough.
+
+4 Project Checks
+================
+
+The project's own checks gave the results below on the final database. The
+clock check read the SPEF that sign-off extracted at ss and ff.
+
+================================== ======= ==================================================
+Check                              Outcome Figures
+================================== ======= ==================================================
+Clock skew with the SRAM pins      pass    0.658 ns at ss, 0.267 ns at ff (limit 0.7)
+Port registers around their mean   pass    0.204 ns at ss, 0.073 ns at ff (limit 0.25)
+Capture registers against clk1     pass    -0.004 to +0.002 ns at both corners (limit +0.1)
+Spare share and reach              pass    2.30 percent, worst 110.9 um (limit 120)
+Scan shift simulation              pass    8 chains of 1,253 flops, traced and flushed
+ECO gate lists                     pass    ECO 1 two cells, ECO 2 30 cells (limit 30)
+Four-state reset simulation        pass    no unknown control output after reset
+================================== ======= ==================================================
+
+The reset simulation first failed on the final netlist, because ``scan_out``
+is the last flop of its chain once scan is inserted, which can be a datapath
+flop without reset. The script now leaves ``scan_out`` out for a netlist with
+scan flops, as the equivalence checks do, and checks every other output.
+
+5 Not Checked
+=============
+
+The SRAM has typical views only, so every path and power figure that touches
+it is an estimate. The power comes from a zero-delay simulation and leaves
+out glitches. No capture mode is timed (Specification, section 4.3).
