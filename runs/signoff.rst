@@ -120,8 +120,22 @@ split the capture leaf at its buffer if that is not enough.
 4 Project Checks
 ================
 
-The project's own checks gave the results below on the final database. The
-clock check read the SPEF that sign-off extracted at ss and ff.
+The project's own checks gave the results below on the final database, in
+the same make run after the command. The clock check read the SPEF that
+sign-off extracted at ss and ff. The whole make run took 4,004 s and wrote
+the summary below to ``build/signoff/make_signoff.txt``, so it ended with a
+failure status.
+
+.. code-block:: text
+
+   FAIL  signoff run signoff/rcb.toml --out build/signoff/rcb -j 14 --record
+   PASS  make --no-print-directory check-clocks CHECK_SPEF='slow=... fast=...'
+   PASS  make --no-print-directory check-spares
+   PASS  make --no-print-directory scan-sim
+   PASS  make --no-print-directory eco-lists
+   PASS  scripts/reset_sim.sh netlist build/flow/results/sky130hd/rcb/base/6_final.v
+
+The figures of each check are listed below.
 
 ================================== ======= ==================================================
 Check                              Outcome Figures
@@ -135,7 +149,10 @@ ECO gate lists                     pass    ECO 1 two cells, ECO 2 30 cells (limi
 Four-state reset simulation        pass    no unknown control output after reset
 ================================== ======= ==================================================
 
-The reset simulation first failed on the final netlist, because ``scan_out``
+The stages up to the GDS were already built in the build folder from the
+same committed files, so the make run found their keys unchanged and went
+straight to the command. The reset simulation first failed on the final
+netlist, in a run by hand before the make run, because ``scan_out``
 is the last flop of its chain once scan is inserted, which can be a datapath
 flop without reset. The script now leaves ``scan_out`` out for a netlist with
 scan flops, as the equivalence checks do, and checks every other output.
