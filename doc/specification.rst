@@ -517,8 +517,9 @@ repeaters carry the trunk east along the middle of the logic band to its
 centre, where one buffer feeds the tree of the free registers and another a
 short tree of the twelve lane clock gates. The tree builder grows both, and
 the trees behind each gate, from there. Its first levels split the band into
-halves and quarters, which fall close to the slices, so each slice is served
-from its own branches, though not from one buffer of its own. The input
+halves and quarters, and a quarter is about as wide as one slice, but the
+branches were not checked against the slices one by one, and no slice has a
+branch buffer of its own as planned. The input
 registers in the south channel are reached by branches that run down the
 gaps between the SRAMs. The skew is at most 0.7 ns, counting the SRAM clock
 pins, at the slow and the fast corner.
