@@ -149,10 +149,13 @@ outcome where the run has been made. Runs not yet made are marked planned.
        writes without a read, so the first update read comes with chip 127,
        which leaves 21 cycles (5 at G = 64).
      - Assertion in the bank that a drain read and an update read never meet
-       on one macro, and bench run late_drain, with gate 47 read at the last
-       permitted chip (103) in one frame and other frames cut at the
-       deadline (passes). A copy with READ_AHEAD raised to 100 fails on the
-       assertion in slice 1
+       on one macro, and bench run late_drain (passes). Its deadline is
+       derived from the rule, with the release G + 41 cycles after frame
+       *f* + 2's strobe (89 at G = 48): released then, a frame delivers all
+       768 results with OVERRUN clear, and released one cycle later it
+       delivers 737 with OVERRUN set. Copies with the deadline one cycle
+       earlier or later (READ_AHEAD 55 or 57) fail the run at the last
+       permitted and at the first refused release
    * - R11
      - The SRAM view is typical only (tt, 1.80 V, 25 C), and the 10 percent
        derate left the macro far faster than the logic at ss, where sky130hd

@@ -224,7 +224,12 @@ first segment of each period writes without a read, so frame *f* + 2's first
 update read on port 1 comes with chip 127 at tap 0. Port 1 keeps a margin of
 21 cycles at G = 48 and 5 cycles at G = 64, the same in every slice because
 both reads travel with the code stream. If a gate misses its deadline, the rest
-of frame *f* is cut as an overrun.
+of frame *f* is cut as an overrun. The merge holds two gates in flight and
+reads gate *g* in the cycle after the last result of gate *g* - 2 leaves the
+port, so a drain held with the first result of gate G - 3 at the port and
+released *R* cycles after frame *f* + 2's strobe reads gate G - 1 sixteen
+cycles later. With the two cycles from the pins to the stream source, the last
+release that still meets the deadline is *R* = G + 41 (89 at G = 48).
 
 6 Size and Gate Count
 =====================
@@ -673,8 +678,11 @@ core_reset    ``rst_n`` on frames waiting behind a stall, in mid-frame, mid-drai
 apb_reset     ``presetn`` in mid-transfer and in mid-traffic
 registers     Every register and field, unmapped addresses, RW1C against a set, FRAME_ACTIVE
 late_drain    Eight frames' drains held by ``res_ready`` and released at a sweep of offsets around frame f + 2's
-              strobe, so that one frame reads its last gate at the deadline and others are cut there. RX_EN
-              changes between frame f and f + 2 (1111 to 1110 and 1110 to 1111). No port 1 collision
+              strobe, with RX_EN changed between frame f and f + 2 (1111 to 1110 and 1110 to 1111). Then a
+              drain held at the first result of gate G - 3 and released at the last permitted cycle (G + 41
+              after the strobe) delivers all 16G results with OVERRUN clear, and the next frame's, released
+              one cycle later, delivers gates 0 to G - 3 and the presented result, with OVERRUN set and
+              cleared by writing 1. No port 1 collision
 ============= =====================================================================================================
 
 11.3 Project scripts
@@ -698,3 +706,145 @@ Spare check           ``check-spares`` Grid, distance to a spare flip-flop, area
 ECO gate-list recount ``eco-lists``    Both ECO lists from the A0 database, each at most 30 cells
 SRAM corner scaling   None, by hand    Corner ratios of sky130hd paths, from which the SRAM factors of 7.3 follow
 ===================== ================ ==========================================================================
+
+12 Revision A1
+==============
+
+12.1 Changes
+------------
+
+Revision A1 carries the two changes of section 10.1 and reads 0xA1 in the ID
+revision field. Its RTL is the A0 RTL with three patches, one for each change
+and one for the revision, and its testbench is a fourth patch. The patches are
+applied to a copy by ``eco/apply.sh``, and the frozen A0 sources are never
+patched. The changes are listed below with their estimated spare cells, which
+follow the gate lists of section 10.2 on the placed database of run E.
+
+====== ============================================================== =====
+Change RTL                                                            Cells
+====== ============================================================== =====
+ECO 1  LANE_RUN at the stream source is CTRL.ENABLE AND the           2
+       frame-active pin register (and2_1, one buf_4)
+ECO 2  Detect and RX_EN term in each slice, OR chain with one          30
+       register per slice hop, sticky flag and its clear in STATUS
+ID     Revision bit 0 moves to the HI pin of its own tie cell         0
+====== ============================================================== =====
+
+The ECO 2 count is 23 gates and flip-flops and 7 buf_4 repeaters. The and2_1
+that joins the two terms of the STATUS write strobe is not needed where
+synthesis gives the strobe as one net, which leaves 29.
+
+12.2 Lane clocks between frames
+-------------------------------
+
+ECO 1 ANDs CTRL.ENABLE with the frame-active pin register where LANE_RUN is
+formed, so the slot of chip *k* carries LANE_RUN only if ``seq_frame_active``
+was high in cycle *T* + *k*, the pin cycle of that chip. A slice's lane clock
+gates open on LANE_RUN at tap 0 or at tap G + 2 (section 4.3), and every
+segment's read-modify-write sweep starts only if the slot of its chip 62
+carries LANE_RUN. Between frames no slot carries it, and the lanes of slice
+*r* take no clock edge after cycle *p* + G + 4 + *r*, where *p* is the last
+cycle with the input high.
+
+The last chip of a frame needs no LANE_RUN of its own. The tap G + 2 term
+still clocks every lane for it, and the last sweep starts with chip 2,046.
+The frame is therefore exact with the input high from *T* to *T* + 2,046, and
+the requirement of the Interface Specification, section 4.3 (*T* - 4 to
+*T* + 2,117), keeps 4 and 71 cycles of margin.
+
+12.3 Frame-active outside its window
+------------------------------------
+
+A slot without LANE_RUN leaves the lanes of its slice without a clock in the
+cycle in which it is at tap 0, unless the slot at tap G + 2 has LANE_RUN. A
+segment whose chip 62 comes in a slot without LANE_RUN is neither read nor
+written in the bank, so its period word lacks that segment, or keeps the word
+of two frames before where the segment is the first of its period. The drain,
+the counters and STATUS do not look at LANE_RUN. The outcome of an input that
+rises late or falls early is shown below.
+
+============================== ===========================================================
+Input                          Outcome
+============================== ===========================================================
+Rises in cycle *T* + *d*       Lane *g* misses chips 0 to *d* - 1 - *g*, its restart among
+                               them, so gates 0 to *d* - 1 add their first segment to the
+                               sum that they held from the previous frame. With *d* above
+                               62 the first segment is not written either
+Low from cycle *T* + *e*,      Lane *g* keeps its clock up to chip *e* + G + 1 - *g* on the
+*e* below 2,047                tap G + 2 term, but no segment whose chip 62 is at or after
+                               chip *e* is read or written
+Either                         The frame runs and is drained with all 16G results and their
+                               tags, FRAMES counts it and no status bit is set. The next
+                               frame with the input driven as required is exact
+============================== ===========================================================
+
+12.4 Over-range flag
+--------------------
+
+Negative full scale (-32) negates to +32, the only seven-bit negation with bit
+5 set and bit 6 clear. Each slice takes both bits from the stage of its
+negation register that feeds its lanes, for I and Q, and ANDs the result with
+the receiver's RX_EN bit of the slot at tap 0, the bit that its lanes use. The
+sample and the slot of a frame reach that stage together, so a sample counts
+under the RX_EN of the last frame accepted at or before its pin cycle. The
+terms are ORed from slice 3 westwards through one register per slice hop, each
+reset by its own slice's reset stage, and the OR at slice 0 sets the flag in
+STATUS, which the core reset clears. The set reaches the flag at the end of
+cycle *c* + 2 + 2\ *r* for a sample of receiver *r* in cycle *c*, as the
+Interface Specification, section 5.3, states.
+
+The flag keeps the convention of the other STATUS bits. Its next state is the
+flag AND NOT the clear, OR the set, so a write of 1 to bit 2 that the core
+loads in the cycle of a set leaves the flag set. The clear is the STATUS write
+strobe AND write data bit 2.
+
+12.5 Testbench of A1
+--------------------
+
+The runs of section 11.2 keep their stimulus and expected results on A1, and
+their results equal those of A0. What A1 needs of them is changed as follows.
+``seq_frame_active`` follows a model of the sequencer, high from 4 cycles
+before each strobe that the testbench schedules in advance, or from the strobe
+where it issues one at once, until 70 cycles after the frame. In those runs
+every STATUS read checks FRAME_ACTIVE against the pin, unless the pin moved
+during the read, and leaves out bit 2, which every full-scale sample sets. The
+``registers`` run no longer drives the pin low in mid-frame, and ID is
+expected as 0x524342A1.
+
+The two runs added for A1 are listed below.
+
+============= =====================================================================================================
+Run           Stimulus and checks
+============= =====================================================================================================
+frame_active  Five frames 400 cycles apart with every receiver enabled: the sequencer's window, the shortest
+              window (*T* to *T* + 2,046), a rise one cycle late, a fall one cycle early, and the sequencer's
+              window again. Frames 0, 1 and 4 are exact. Frames 2 and 3 drain in full with their tags and must
+              differ in at least one result. FRAMES reads 5 and STATUS reads 0 at the end
+over_range    -32 on each receiver and component, each cleared by writing 1 to bit 2 alone, after writes of 1
+              to the other bits and of 0 left it set. -31, 31, -1, 1, -16, 16 and 0 never set it, nor does
+              -32 on a receiver disabled in the frame's RX_EN or before the first frame after a core reset.
+              A write of 1 loaded in the cycle of a set from each receiver, and in the cycle after it. A
+              write of 1 while full scale goes on, a core reset, and a frame of pattern samples that sets
+              the flag and keeps exact results
+============= =====================================================================================================
+
+The load cycle of a write cannot be seen at the ports, so the ``over_range``
+run derives it. It starts every timed write at one phase of ``pclk`` against
+``clk``, 2.5 to 3.0 ns after a ``clk`` edge, where every ``pclk`` edge of the
+handshake keeps clear of the ``clk`` edges and the core loads the write a fixed
+number of cycles after its setup phase. It finds that number from the first
+strobe that a timed CTRL write lets in, confirms it on a second try, and then
+places each receiver's sample so that its set falls in the cycle before the
+load and in the load cycle. The flag must read 0 and 1 after them.
+
+Two checks need signals inside the block, which a testbench run may not
+reach. ``eco/probe.sh`` builds the testbench under a probe top and repeats the
+two new runs. It fails if a lane clock gate of slice *r* passes an edge at the
+end of a cycle *c* for which the input was low in cycles *c* - 2 - *r* and
+*c* - 52 - *r*, or if the flag is clear after a cycle in which a write of 1
+met a set. It also requires every gate to have clocked, 1,000 quiet cycles and
+four such cycles.
+
+The bench settings of the A1 sign-off configuration are in
+``eco/a1_bench.toml``, which names the design description that
+``eco/apply.sh`` writes in the copy.
