@@ -121,49 +121,56 @@ set_output_delay {*}$pclk_outside -max $apb_budget $apb_outputs
 set_output_delay {*}$pclk_outside -min 0.0         $apb_outputs
 
 # Scan and test mode, west edge. test_mode is static in use and held by case
-# analysis in every mode.
-set scan_inputs [get_ports {scan_en scan_in* test_mode}]
-set_input_delay  {*}$clk_outside -max $scan_budget $scan_inputs
-set_input_delay  {*}$clk_outside -min 0.0          $scan_inputs
+# analysis in every mode. Chain 7 starts on the pclk flops of the APB band and
+# every other chain on clk flops, and all eight end on clk flops, so each
+# scan port is timed against the clock of the flop it meets.
+set scan_clk_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay  {*}$clk_outside -max $scan_budget $scan_clk_inputs
+set_input_delay  {*}$clk_outside -min 0.0          $scan_clk_inputs
 set_output_delay {*}$clk_outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$clk_outside -min 0.0          [get_ports scan_out*]
 
-# The chains in the APB band start on pclk flops. Their scan inputs are timed
-# against pclk as well, since the crossing's false hold path would otherwise
-# leave their shift hold unchecked.
 set pclk_scan_budget [expr {0.4 * $pclk_period}]
-set_input_delay {*}$pclk_outside -max $pclk_scan_budget -add_delay [get_ports scan_in*]
-set_input_delay {*}$pclk_outside -min 0.0               -add_delay [get_ports scan_in*]
+set_input_delay {*}$pclk_outside -max $pclk_scan_budget [get_ports {scan_in[7]}]
+set_input_delay {*}$pclk_outside -min 0.0               [get_ports {scan_in[7]}]
 
 # ------------------------------------------------------------------------------
 # Clock domain crossings
 # ------------------------------------------------------------------------------
 
-# APB to core: the request passes a two-flop synchronizer, and the address and
-# write data are held stable by the request. One clk period bounds the skew
-# between them, and there is no hold relation.
-set_max_delay 12.121 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# APB to core: no hold relation between asynchronous clocks
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# In scan shift both clocks come from one tester source in phase, so the two
+# domains are timed together and the chain crosses through a lockup latch.
+if {$rcb_mode ne "shift"} {
+  # APB to core: the request passes a two-flop synchronizer, and the address
+  # and write data are held stable by the request. One clk period bounds the
+  # skew between them, and there is no hold relation.
+  set_max_delay 12.121 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+  # APB to core: no hold relation between asynchronous clocks
+  set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
-# Core to APB: the acknowledge passes a two-flop synchronizer, and the read
-# data are held by the acknowledge. One clk period bounds the skew.
-set_max_delay 12.121 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-# Core to APB: no hold relation between asynchronous clocks
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+  # Core to APB: the acknowledge passes a two-flop synchronizer, and the read
+  # data are held by the acknowledge. One clk period bounds the skew.
+  set_max_delay 12.121 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+  # Core to APB: no hold relation between asynchronous clocks
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+}
 
 # ------------------------------------------------------------------------------
 # Asynchronous resets
 # ------------------------------------------------------------------------------
 
-# rst_n asserts at once and is released through a clk synchronizer, or reaches
-# every flop directly in test mode. One clk period bounds its spread.
-set_max_delay 12.121 -ignore_clock_latency -from [get_ports rst_n]
-# rst_n has no clock, so there is no hold relation
-set_false_path -hold -from [get_ports rst_n]
+# The tester holds both resets high through scan shift, so the bounds below
+# serve the other modes.
+if {$rcb_mode ne "shift"} {
+  # rst_n asserts at once and is released through a clk synchronizer, or
+  # reaches every flop directly in test mode. One clk period bounds its spread.
+  set_max_delay 12.121 -ignore_clock_latency -from [get_ports rst_n]
+  # rst_n has no clock, so there is no hold relation
+  set_false_path -hold -from [get_ports rst_n]
 
-# presetn asserts at once and is released through a pclk synchronizer, or
-# reaches every flop directly in test mode. One clk period bounds its spread.
-set_max_delay 12.121 -ignore_clock_latency -from [get_ports presetn]
-# presetn has no clock, so there is no hold relation
-set_false_path -hold -from [get_ports presetn]
+  # presetn asserts at once and is released through a pclk synchronizer, or
+  # reaches every flop directly in test mode. One clk period bounds its spread.
+  set_max_delay 12.121 -ignore_clock_latency -from [get_ports presetn]
+  # presetn has no clock, so there is no hold relation
+  set_false_path -hold -from [get_ports presetn]
+}

@@ -91,19 +91,27 @@ if {[llength $other_domains]} {
 
 # Each chain takes one horizontal band of the strip. It runs east through the
 # lower half of the band and back west through the upper half, so that both
-# ends lie near the scan pins on the west edge. APB flops come first, then a
-# lockup latch, then the core flops.
-set flops [lsort -integer -index 3 $flops]
+# ends lie near the scan pins on the west edge. The pclk flops of the APB band
+# all head chain 7, the top band, followed by a lockup latch, so that every
+# other chain lies in clk alone and each scan input meets one clock.
+set pclk_flops [lsort -integer -index 2 [lsearch -all -inline -index 1 $flops pclk]]
+set clk_flops  [lsort -integer -index 3 [lsearch -all -inline -index 1 $flops clk]]
 set total [llength $flops]
 set chains {}
+set first 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set first [expr {$chain * $total / $chain_count}]
-  set last  [expr {($chain + 1) * $total / $chain_count - 1}]
-  set band  [lrange $flops $first $last]
+  set size [expr {($chain + 1) * $total / $chain_count - $chain * $total / $chain_count}]
+  if {$chain == $chain_count - 1} {
+    set size [expr {[llength $clk_flops] - $first}]
+  }
+  set band [lrange $clk_flops $first [expr {$first + $size - 1}]]
+  incr first $size
   set half  [expr {[llength $band] / 2}]
   set order [concat [lsort -integer -index 2 [lrange $band 0 $half-1]] \
     [lsort -integer -decreasing -index 2 [lrange $band $half end]]]
-  set order [concat [lsearch -all -inline -index 1 $order pclk] [lsearch -all -inline -index 1 $order clk]]
+  if {$chain == $chain_count - 1} {
+    set order [concat $pclk_flops $order]
+  }
 
   # No chain ends on a synchronizer's first stage, whose output must feed
   # its second stage alone
@@ -119,10 +127,63 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # Stitching
 # ------------------------------------------------------------------------------
 
-set scan_enable [port_net $block scan_en]
-set pclk_net    [[$block findBTerm pclk] getNet]
+set pclk_net      [[$block findBTerm pclk] getNet]
 set latch_master  [$db findMaster sky130_fd_sc_hd__dlxtn_1]
 set buffer_master [$db findMaster sky130_fd_sc_hd__buf_4]
+set trunk_master  [$db findMaster sky130_fd_sc_hd__buf_16]
+
+# ------------------------------------------------------------------------------
+# Scan enable trunk
+# ------------------------------------------------------------------------------
+
+# The enable runs from its west pin along the middle of the logic band
+# through a repeater at each quarter of the strip. Each slice region gets a
+# branch buffer at its centre, which feeds the group buffers of the chains
+# that lie in that region. Repair sizes the branches afterwards with scan_en
+# free.
+set core [$block getCoreArea]
+set sram_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set sram_top [expr {max($sram_top, [[$inst getBBox] yMax])}]
+  }
+}
+set band_y  [expr {($sram_top + [$core yMax]) / 2}]
+set core_x0 [$core xMin]
+set width   [expr {[$core xMax] - $core_x0}]
+
+proc place_buffer {block master name x y input output} {
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  return $inst
+}
+
+set enable_pin [lindex [[$block findBTerm scan_en] getBPins] 0]
+set pin_box [$enable_pin getBBox]
+set trunk [odb::dbNet_create $block scan_enable_trunk_0]
+place_buffer $block $trunk_master scan_enable_root [expr {$core_x0 + round(10 * $dbu)}] \
+  [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] [port_net $block scan_en] $trunk
+set branches {}
+for {set region 0} {$region < 4} {incr region} {
+  if {$region > 0} {
+    set next [odb::dbNet_create $block scan_enable_trunk_$region]
+    place_buffer $block $trunk_master scan_enable_repeater_$region \
+      [expr {$core_x0 + $region * $width / 4}] $band_y $trunk $next
+    set trunk $next
+  }
+  set branch [odb::dbNet_create $block scan_enable_branch_$region]
+  place_buffer $block $trunk_master scan_enable_branch_buffer_$region \
+    [expr {$core_x0 + (2 * $region + 1) * $width / 8}] [expr {$band_y - round(5.44 * $dbu)}] $trunk $branch
+  lappend branches $branch
+}
+
+proc enable_branch {branches core_x0 width x} {
+  set region [expr {min(3, max(0, int(4.0 * ($x - $core_x0) / $width)))}]
+  return [lindex $branches $region]
+}
 
 # The enable reaches every 64 neighbouring flops of a chain through a buffer
 # placed among them. Repair then starts from a small tree, where a single net
@@ -131,7 +192,7 @@ set enable_group 64
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set previous [port_net $block "scan_in\[$chain\]"]
-  set previous_domain clk
+  set previous_domain [lindex $chains $chain 0 1]
   set position 0
   foreach entry [lindex $chains $chain] {
     lassign $entry inst domain x y
@@ -141,7 +202,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       lassign [lindex $chains $chain [expr {min($position + $enable_group / 2, [llength [lindex $chains $chain]] - 1)}]] \
         - - centre_x centre_y
       set buffer [odb::dbInst_create $block $buffer_master "scan_enable_buffer_${chain}_$group"]
-      [$buffer findITerm A] connect $scan_enable
+      [$buffer findITerm A] connect [enable_branch $branches $core_x0 $width $centre_x]
       set local_enable [odb::dbNet_create $block "scan_enable_${chain}_$group"]
       [$buffer findITerm X] connect $local_enable
       $buffer setLocation $centre_x $centre_y

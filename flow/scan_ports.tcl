@@ -1,5 +1,5 @@
 # ==============================================================================
-# scan_ports.tcl            Buffers at the scan input pins
+# scan_ports.tcl            Buffers at the scan pins
 # ==============================================================================
 
 # The chains are stitched after the port buffers, so each scan input drove
@@ -30,5 +30,27 @@ foreach bterm [$block getBTerms] {
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $buffered
+}
+
+# The scan outputs were taken from the last flop of each chain, after the port
+# buffers too, so each gets a buf_4 beside its pin as well. The flop's own
+# net keeps its functional loads.
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_out\\?\[(\d+)\\?\]$} [$bterm getName] -> chain]} continue
+  set net [$bterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    utl::error FLW 926 "[$bterm getName] has no driver"
+  }
+
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$chain]
+  $buffer setLocation [expr {[$core xMin] + round(2 * $dbu)}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  set port_net [odb::dbNet_create $block scan_out_port_$chain]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $port_net
 }
 global_connect

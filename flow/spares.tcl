@@ -30,16 +30,46 @@ set grid_limit 160.0
 
 set clock_net [[$block findBTerm clk] getNet]
 
-# The synchronized core reset is the net on the most flop reset pins
-set reset_loads {}
+# Each slice releases the core reset through its own stage, and a spare flop
+# takes the stage of the slice nearest to it: the net on most of that slice's
+# flop reset pins. One stage for the whole strip failed recovery at its far
+# end.
+set slice_resets {}
+set slice_x {}
 foreach inst [$block getInsts] {
+  if {![regexp {^gen_slice\\?\[(\d+)\\?\]\.} [$inst getName] -> slice]} continue
   set pin [$inst findITerm RESET_B]
   if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
-  dict incr reset_loads [[$pin getNet] getName]
+  dict incr slice_resets "$slice|[[$pin getNet] getName]"
+  dict lappend slice_x $slice [lindex [$inst getLocation] 0]
 }
-set reset_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $reset_loads] 0]
-set reset_net  [$block findNet $reset_name]
-puts "spares: flops on clock net [$clock_net getName], reset net $reset_name"
+if {[dict size $slice_x] != 4} {
+  utl::error FLW 943 "reset stages found for [dict size $slice_x] slices, 4 expected"
+}
+set reset_stages {}
+foreach slice [lsort -integer [dict keys $slice_x]] {
+  set counts [dict filter $slice_resets key "$slice|*"]
+  set key [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  set net [$block findNet [string range $key [string first | $key]+1 end]]
+  set xs [dict get $slice_x $slice]
+  set mean_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+  lappend reset_stages [list $mean_x $net]
+  puts [format "spares: slice %d at x %.0f um, reset net %s" $slice [expr {$mean_x / $dbu}] [$net getName]]
+}
+puts "spares: flops on clock net [$clock_net getName]"
+
+proc nearest_reset {reset_stages x} {
+  set best ""
+  set best_distance inf
+  foreach stage $reset_stages {
+    lassign $stage mean_x net
+    if {abs($x - $mean_x) < $best_distance} {
+      set best_distance [expr {abs($x - $mean_x)}]
+      set best $net
+    }
+  }
+  return $best
+}
 
 # ------------------------------------------------------------------------------
 # Free regions
@@ -172,7 +202,7 @@ foreach site $sites {
       if {![$pin isInputSignal]} continue
       switch [[$pin getMTerm] getName] {
         CLK     { $pin connect $clock_net }
-        RESET_B { $pin connect $reset_net }
+        RESET_B { $pin connect [nearest_reset $reset_stages $x] }
         default { $pin connect $low }
       }
     }

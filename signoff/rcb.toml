@@ -59,8 +59,8 @@ reason = "the eight scan chains are stitched after placement, so the RTL has the
 
 [[allow]]
 what   = "latch"
-names  = ["scan_lockup_4", "scan_lockup_5", "scan_lockup_6", "scan_lockup_7"]
-reason = "lockup latches where chains 4 to 7 pass from the pclk flops of the APB band to clk flops; each holds the last pclk bit for half a cycle so that shift tolerates the skew between the two trees"
+names  = ["scan_lockup_7"]
+reason = "lockup latch where chain 7 passes from the pclk flops of the APB band to clk flops; it holds the last pclk bit for half a cycle so that shift tolerates the skew between the two trees"
 
 [[allow]]
 what   = "unread_input"
