@@ -3,7 +3,7 @@
 # ==============================================================================
 
 # The flow sources this hook inside a procedure
-global block dbu buffer_master
+global block dbu buffer_master core_x0 core_x1
 
 source [file join [file dirname [info script]] detail_place.tcl]
 source [file join [file dirname [info script]] scan_ports.tcl]
@@ -40,7 +40,10 @@ set centre_x [expr {($core_x0 + $core_x1) / 2}]
 # Placement leaves the capture registers where their fanout pulls them, up to
 # 560 um apart. Each bit moves over its dout1 pin, four rows deep, so that the
 # register and clk1 can share one short leaf. Legalization follows the tree.
+# The read nets were repaired with the registers far away, so their buffers
+# go as well.
 set row_height [um 2.72]
+set read_buffers 0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   set prefix [string range [$macro getName] 0 end-[string length .u_macro]]
@@ -50,12 +53,35 @@ foreach macro [$block getInsts] {
     if {$flop eq "NULL"} {
       utl::error FLW 923 "no capture register for bit $bit of [$macro getName]"
     }
-    set pin [[$macro findITerm "dout1\[$bit\]"] getBBox]
+    set output [$macro findITerm "dout1\[$bit\]"]
+    set pin [$output getBBox]
     set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [[$flop getMaster] getWidth] / 2}]
     set y [expr {$top + $row_height * (1 + $bit % 4)}]
     $flop setLocation $x $y
+
+    # Repair at placement buffered the long read nets, and those buffers
+    # would stay where the register was, so the short net to the register
+    # would run out to them and back. The register takes dout1 directly.
+    set data [$flop findITerm D]
+    set net [$data getNet]
+    set removed 0
+    while {$net ne [$output getNet]} {
+      set driver [[$net getFirstOutput] getInst]
+      if {![regexp {__(buf|clkbuf|dlygate)} [[$driver getMaster] getName]] || [$net getITermCount] != 2} {
+        utl::error FLW 927 "[$flop getName]: [$driver getName] between dout1 and the register"
+      }
+      set upstream [[$driver findITerm A] getNet]
+      $data disconnect
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      $data connect $upstream
+      set net $upstream
+      incr removed
+    }
+    incr read_buffers $removed
   }
 }
+utl::info FLW 928 "$read_buffers buffers removed between dout1 and the capture registers"
 
 # ------------------------------------------------------------------------------
 # Sinks
@@ -101,33 +127,66 @@ proc add_net {name} {
 }
 
 # The root sits at the clk pin on the west edge, so that the port drives one
-# short net. Two repeaters carry the trunk east to the middle of the band,
-# where the free registers and the lane clock gates get trees of their own.
+# short net, and two repeaters carry the trunk east to the middle of the band.
+# From there it splits into a west and an east half, each to a quarter point,
+# and each quarter point feeds the branch points of two slices, at the centre
+# of their regions in the band. Every branch point is four levels and the
+# same wire length from the middle, so the slices start together.
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set width [expr {$core_x1 - $core_x0}]
 set trunk_0 [add_net clock_trunk_0]
 set trunk_1 [add_net clock_trunk_1]
 set trunk_2 [add_net clock_trunk_2]
 add_buffer clock_root [expr {$core_x0 + [um 10]}] $pin_y $clock_net $trunk_0
-add_buffer clock_repeater_1 [expr {($core_x0 + $centre_x) / 2}] $band_y $trunk_0 $trunk_1
+add_buffer clock_repeater_1 [expr {$core_x0 + $width / 4}] $band_y $trunk_0 $trunk_1
 add_buffer clock_repeater_2 $centre_x $band_y $trunk_1 $trunk_2
 
-# Free registers, lockup latches and port 1 capture registers
-set core_net [add_net clock_core]
-add_buffer clock_core_buffer $centre_x [expr {$band_y - [um 5.44]}] $trunk_2 $core_net
-foreach iterm $register_pins {
-  $iterm disconnect
-  $iterm connect $core_net
+set branch_nets {}
+for {set half 0} {$half < 2} {incr half} {
+  set half_net [add_net clock_half_$half]
+  set quarter_x [expr {$core_x0 + (2 * $half + 1) * $width / 4}]
+  add_buffer clock_half_buffer_$half [expr {$centre_x + ($half ? 1 : -1) * [um 6]}] [expr {$band_y + [um 2.72]}] \
+    $trunk_2 $half_net
+  set quarter_net [add_net clock_quarter_$half]
+  add_buffer clock_quarter_buffer_$half $quarter_x [expr {$band_y + [um 2.72]}] $half_net $quarter_net
+  for {set side 0} {$side < 2} {incr side} {
+    set slice [expr {2 * $half + $side}]
+    set slice_x [expr {$core_x0 + (2 * $slice + 1) * $width / 8}]
+    set slice_net [add_net clock_slice_$slice]
+    add_buffer clock_slice_buffer_$slice $slice_x [expr {$band_y - [um 5.44]}] $quarter_net $slice_net
+    lappend branch_nets $slice_net
+    add_buffer clock_gates_buffer_$slice $slice_x [expr {$band_y + [um 5.44]}] $quarter_net [add_net clock_gates_$slice]
+  }
 }
 
-# The lane clock gates get a short tree of their own, so that the registers
-# behind them start ahead of the free registers. The balancing step after the
-# tree pads each gate's clock to the free registers' mean arrival.
-set gate_net [add_net clock_gates]
-add_buffer clock_gates_buffer $centre_x [expr {$band_y + [um 5.44]}] $trunk_2 $gate_net
-foreach iterm $gate_pins {
+# Every free register, latch and capture register joins the branch of the
+# region it lies in, and every lane clock gate the gate buffer there. The
+# builder gets no gate net, since a gate behind a tree of its own came 0.3 to
+# 0.45 ns after the free registers, and one on the quarter net 0.2 ns before
+# them, with 0.77 ns of slew on that net. The balancing step after the tree
+# pads each gate's clock to the free registers' mean arrival.
+proc region_of {inst} {
+  set x [lindex [$inst getLocation] 0]
+  expr {min(3, max(0, int(4.0 * ($x - $::core_x0) / ($::core_x1 - $::core_x0))))}
+}
+foreach iterm $register_pins {
+  set net [$block findNet clock_slice_[region_of [$iterm getInst]]]
   $iterm disconnect
-  $iterm connect $gate_net
+  $iterm connect $net
+}
+foreach iterm $gate_pins {
+  set net [$block findNet clock_gates_[region_of [$iterm getInst]]]
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# A region without a lane clock gate keeps no gate buffer
+for {set slice 0} {$slice < 4} {incr slice} {
+  set net [$block findNet clock_gates_$slice]
+  if {[$net getITermCount] > 1} continue
+  odb::dbInst_destroy [$block findInst clock_gates_buffer_$slice]
+  odb::dbNet_destroy $net
 }
 
 # The SRAM clock pins wait off the tree. After the tree each SRAM joins the
@@ -145,7 +204,7 @@ global_connect
 
 # With a net list the builder keeps the trunk as placed. Nets behind the
 # clock gates get a tree only if listed.
-set tree_nets [list clock_core clock_gates pclk]
+set tree_nets [concat [lmap net $branch_nets {$net getName}] pclk]
 foreach iterm $gate_pins {
   lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
 }

@@ -82,7 +82,10 @@ export REMOVE_ABC_BUFFERS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/clock_tree.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_repair.tcl
-export HOLD_SLACK_MARGIN      = 0.05
+
+# Routing took about 0.03 ns of the 0.05 ns hold margin on the last run, so
+# the flow repairs to 0.1 ns to keep at least 0.05 ns at sign-off
+export HOLD_SLACK_MARGIN      = 0.1
 
 # Shift-mode hold is repaired in a session of its own, since the reference
 # pins of the port delays can't be replaced in one
@@ -91,6 +94,12 @@ export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/rcb_shift.sdc
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
+
+# Design repair keeps headroom under the Liberty limits for the diodes that
+# antenna repair adds later, up to a quarter of a driver's limit on the
+# worst net of the last run
+export CAP_MARGIN  = 30
+export SLEW_MARGIN = 30
 
 # Port buffers match the neighbours' drivers, where the stock choice is a
 # delay cell

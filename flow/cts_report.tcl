@@ -63,12 +63,18 @@ dict for {name master} $drivers { dict incr masters $master }
 dict for {master count} $masters { puts $report [format "clock_driver        %-32s %d" $master $count] }
 set buffers 0
 set loads 0
+set load_area 0.0
 foreach inst [$block getInsts] {
   if {[string match clkbuf_* [$inst getName]]} { incr buffers }
-  if {[string match clkload* [$inst getName]]} { incr loads }
+  if {[string match clkload* [$inst getName]]} {
+    incr loads
+    set master [$inst getMaster]
+    set load_area [expr {$load_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
 }
 puts $report "clock_buffers       $buffers"
 puts $report "clock_dummy_loads   $loads"
+puts $report [format "clock_dummy_area    %.0f um2" $load_area]
 
 # ------------------------------------------------------------------------------
 # Arrivals
@@ -92,6 +98,39 @@ foreach corner $corners {
     [dict size $arrival] [ns $least] [ns $most] [ns [expr {$most - $least}]]]
   lassign [spread $arrival $sram_pins $corner] least mean most
   puts $report [format "sram_clk_%-10s %d pins, insertion %s to %s ns" $corner [llength $sram_pins] [ns $least] [ns $most]]
+}
+
+# Registers under each slice branch, and the APB clock against clk
+foreach corner $corners {
+  for {set slice 0} {$slice < 4} {incr slice} {
+    set pins {}
+    dict for {name corner_times} $arrival {
+      set term [sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $name]]]
+      set net [$term getNet]
+      for {set level 0} {$level < 24 && $net ne "NULL"} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        if {[[$driver getInst] getName] eq "clock_slice_buffer_$slice"} {
+          lappend pins $name
+          break
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL"} { set input [[$driver getInst] findITerm CLK] }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+      }
+    }
+    if {![llength $pins]} continue
+    lassign [spread $arrival $pins $corner] least mean most
+    puts $report [format "slice_%d_%-10s %d pins, insertion %s to %s ns, mean %s ns" $slice $corner [llength $pins] \
+      [ns $least] [ns $most] [ns $mean]]
+  }
+}
+set pclk_sinks [dict get [::clock_check::sinks pclk] arrival]
+foreach corner $corners {
+  lassign [spread $pclk_sinks [dict keys $pclk_sinks] $corner] least mean most
+  puts $report [format "pclk_%-14s %d pins, insertion %s to %s ns, mean %s ns" $corner [dict size $pclk_sinks] \
+    [ns $least] [ns $most] [ns $mean]]
 }
 
 # ------------------------------------------------------------------------------
