@@ -14,7 +14,8 @@ each of four receivers, correlates it against a 512-chip base sequence over G
 range gates, and decodes four Walsh-coded transmitters. Every frame of 2,048
 chips gives 16G results on a valid/ready stream. G is the design parameter
 ``GATES``, 48 to 64. This document gives everything that is seen at the ports
-and registers, and is the reference for verification.
+and registers, and is the reference for verification. It covers revisions A0
+and A1, which differ only where a section says so.
 
 Times are counted in cycles of ``clk`` unless stated. Cycle *c* is the clock
 period that ends at rising edge *c*, so a value driven in cycle *c* is sampled
@@ -168,6 +169,21 @@ so a drain that is a few cycles from reading a gate in time can be cut; with
 ``seq_frame_active`` is registered once and shown as ``STATUS.FRAME_ACTIVE``.
 It has no other effect in revision A0.
 
+In revision A1 the input also gates the lane clocks, which stop between
+frames while it is low. The sequencer must drive it high from 4 cycles before
+each strobe until 70 cycles after the frame's last chip, that is from cycle
+*T* - 4 to *T* + 2,117 for a strobe in cycle *T*. Back-to-back frames keep it
+high throughout.
+
+The results of a frame are exact as long as the input is high in every cycle
+from *T* to *T* + 2,046, so the requirement leaves a margin of 4 cycles at the
+start and 71 at the end. If the input is low in any cycle of that span, the
+frame still runs and is drained in full with its tags, FRAMES counts it and no
+status bit is set, but its result values are not defined. A rise one cycle
+late (at *T* + 1) changes the results of gate 0, and a fall one cycle early
+(low from *T* + 2,046) changes the results of every gate. Frames that follow
+with the input driven as required are exact.
+
 5 Registers
 ===========
 
@@ -195,8 +211,10 @@ The register map is shown below. Offsets are byte addresses on ``PADDR``.
 Offset  Name      Access Reset        Contents
 ======= ========= ====== ============ ======================================================
 0x000   ID        RO     0x524342A0   [31:8] block code 0x524342, [7:0] revision (0xA0 in A0)
+                         0x524342A1   The same with revision 0xA1 in A1
 0x004   CTRL      RW     0x00000000   [0] ENABLE, [7:4] RX_EN
-0x008   STATUS    RW1C   0x00000000   [0] OVERRUN, [1] FRAME_ERR, [2] reserved, [8] BUSY,
+0x008   STATUS    RW1C   0x00000000   [0] OVERRUN, [1] FRAME_ERR, [2] reserved in A0 and
+                                      OVER_RANGE in A1 (W1C, reset 0), [8] BUSY,
                                       [9] FRAME_ACTIVE
 0x00C   FRAMES    RO     0x00000000   [15:0] frames whose chip 2,047 was generated, modulo 65,536
 0x040   SEQ0      RW     none         Base sequence chips 0 to 31, chip k in bit k
@@ -204,7 +222,9 @@ Offset  Name      Access Reset        Contents
 0x07C   SEQ15     RW     none         Base sequence chips 480 to 511
 ======= ========= ====== ============ ======================================================
 
-Unlisted bits read zero. ``STATUS`` bit 2 reads zero in revision A0. ``BUSY``
+Unlisted bits read zero. ``STATUS`` bit 2 reads zero in revision A0 and is
+``OVER_RANGE`` in revision A1. Software tells the revisions apart by the
+revision field ``ID[7:0]``, which reads 0xA0 in A0 and 0xA1 in A1. ``BUSY``
 and ``FRAME_ACTIVE`` are read-only. ``BUSY`` is 1 from an accepted strobe until
 every result of every started frame has been transferred, dropped or abandoned.
 The ``SEQ`` registers have no reset and keep their contents through either
@@ -216,6 +236,19 @@ reset.
 ``OVERRUN`` and ``FRAME_ERR`` are set by hardware and cleared by writing 1 to
 them. If a write of 1 and a hardware set fall in the same cycle, the bit stays
 set. A write of 0 has no effect.
+
+In revision A1, ``OVER_RANGE`` is set when an enabled receiver delivers
+negative full scale (-32) on I or Q, and it follows the same rules. A receiver
+is enabled for a sample when its bit is set in the ``RX_EN`` of the last frame
+accepted at or before the sample's cycle, so a frame's own samples count from
+sample 0 on. That ``RX_EN`` holds through idle gaps and after ``ENABLE`` is
+cleared, and no receiver is enabled from a core reset until the first accepted
+strobe. A sample of receiver *r* on the pins in cycle *c* sets the flag at the
+end of cycle *c* + 2 + 2\ *r*, and the flag reads 1 from the next cycle.
+
+A register write takes effect at the end of the core cycle in which the core
+loads it. A strobe in that cycle still sees the old ``CTRL`` (section 7), and
+a set of ``OVER_RANGE`` that falls in that cycle leaves the bit set.
 
 6 Clocks and Resets
 ===================

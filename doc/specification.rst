@@ -725,7 +725,7 @@ Change RTL                                                            Cells
 ====== ============================================================== =====
 ECO 1  LANE_RUN at the stream source is CTRL.ENABLE AND the           2
        frame-active pin register (and2_1, one buf_4)
-ECO 2  Detect and RX_EN term in each slice, OR chain with one          30
+ECO 2  Detect and RX_EN term in each slice, OR chain with one         30
        register per slice hop, sticky flag and its clear in STATUS
 ID     Revision bit 0 moves to the HI pin of its own tie cell         0
 ====== ============================================================== =====
@@ -847,4 +847,20 @@ four such cycles.
 
 The bench settings of the A1 sign-off configuration are in
 ``eco/a1_bench.toml``, which names the design description that
-``eco/apply.sh`` writes in the copy.
+``eco/apply.sh`` writes in the copy, and ``eco/rcb_a1_bench.toml`` runs the
+function checks with them. The figures of those checks on A1 are shown below
+beside those of A0 with its own testbench.
+
+=================================== =============== ===============
+Check                               A0              A1
+=================================== =============== ===============
+Testbench runs passed               10 of 10        12 of 12
+Line and branch coverage            98.4%, 97.5%    98.4%, 97.5%
+Mutants caught, all modules         26 of 30        26 of 30
+Mutants caught, control logic       19 of 20        19 of 20
+Probe runs passed                                   2 of 2
+=================================== =============== ===============
+
+The survivors are the same five in both revisions. One mutant of the draw
+falls in the ECO logic (the I detect of slice 0 inverted), and the
+``over_range`` run catches it.

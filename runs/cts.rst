@@ -177,39 +177,107 @@ both corners. ``report_clock_skew`` still shows 2.692 ns from
 ``enable_tap[50]`` to a lane clock gate, whose clock pin is 2.5 ns ahead of
 the registers. That path is an enable into the gate and meets setup.
 
-4 Results
+4 Run I, Branch Point per Slice
+===============================
+
+Run I rebuilt the tree to the planned structure on a placement made from
+the current sources in an empty build folder. The trunk runs from
+``clock_root`` at the ``clk`` pin through two repeaters to the band centre,
+where ``clock_half_buffer_0`` and ``_1`` drive the west and the east half to
+the quarter points. Each quarter buffer feeds the branch buffers
+``clock_slice_buffer_N`` of two slices at the centre of their regions in the
+band, so every branch point is the same number of levels and the same wire
+length from the centre. Every free register joins the branch of its region,
+and the builder grows one tree per branch. The lane clock gates hang on a
+gate buffer per slice beside the branch point, with no tree of their own.
+
+Four trials on this placement found the structure. With a builder tree on
+each gate branch, the gated registers came 0.27 to 0.46 ns after the free
+ones. With the gates on the quarter nets they came 0.2 ns early and those
+nets had 0.77 ns of slew at ss. The builder clustered up to 23 leaf buffers
+on one of its own buffers, with 0.55 to 0.75 ns of slew, and the subtrees
+behind them arrived 0.3 ns late. The balancing step now splits every clock
+net with more than 0.45 ns at its driver in two by position (22 nets), and
+moves any register more than 0.18 ns from the mean to a leaf of its own root
+near the mean within 300 um. Each SRAM's capture leaf is split in two, with
+``clk1`` on the half nearer to it, and the pair is padded as one, since a
+pad on one half had put 16 registers 0.22 ns after ``clk1``. The buffers
+that placement repair had put on the ``dout1`` nets, with the capture
+registers still far away, are removed when the registers move over their
+pins. The stage log gave the lines below.
+
+.. code-block:: text
+
+   [INFO FLW-0928] 159 buffers removed between dout1 and the capture registers
+   [INFO FLW-0949] 22 crowded clock nets split
+   [INFO FLW-0938] 71 early leaves padded, mean of all clk registers 5.174 ns
+   [INFO FLW-0951] 250 outlying registers moved
+   [INFO FLW-0947] pclk: 134 registers 3.926 ns before the clk mean of 5.182 ns, 20 pads, -0.050 ns left
+   [INFO FLW-0935] clk registers at ss: 5.022 to 5.463 ns, 94 clock pads
+   [INFO RSZ-0032] Inserted 217 hold buffers.
+
+The report after repair, the shift-mode hold session and legalization read
+as follows.
+
+.. code-block:: text
+
+   setup_wns_slow_ns   1.912
+   hold_wns_fast_ns    0.100
+   sinks_slow          9907 pins, insertion 5.025 to 5.492 ns, skew 0.467 ns
+   sinks_fast          9907 pins, insertion 2.022 to 2.229 ns, skew 0.208 ns
+   slice_0_slow       1077 pins, insertion 5.025 to 5.300 ns, mean 5.159 ns
+   slice_1_slow       1514 pins, insertion 5.061 to 5.427 ns, mean 5.222 ns
+   slice_2_slow       1624 pins, insertion 5.060 to 5.492 ns, mean 5.184 ns
+   slice_3_slow       700 pins, insertion 5.051 to 5.346 ns, mean 5.154 ns
+   pclk_slow           134 pins, insertion 5.580 to 5.619 ns, mean 5.595 ns
+   pclk_fast           134 pins, insertion 2.035 to 2.053 ns, mean 2.042 ns
+   port_regs_slow      148 pins, mean 5.209 ns, -0.143 to 0.138 ns from it
+   shift_hold_wns_fast_ns  0.100
+
+The twenty ``pclk`` pads bring the APB registers to the ``clk`` mean at ss,
+where they come 0.41 ns after it, and to 0.06 ns before it at ff, because the
+pads and the 4.9 mm tree scale differently between corners. Shift hold across
+the two domains is repaired in the shift session (16 hold buffers). Every
+capture register lies between -0.065 and -0.002 ns of its ``clk1`` at ss.
+
+5 Results
 =========
 
-The figures before and after the designed trunk are given in the table
-below. All use placement parasitics.
+The figures of each tree are given in the table below. All use placement
+parasitics.
 
-=============================== =========== =============== ===============
-Figure                          Run E       Run F           Run G
-=============================== =========== =============== ===============
-Setup WNS, slow (ns)            +1.468      -0.427          +0.194
-Setup TNS, slow (ns)            0.0         -1.658          0.0
-Hold WNS, fast (ns)             +0.047      -0.019          +0.034
-Shift hold, fast (ns)           not checked -0.019          +0.034
-Skew with SRAM pins, ss (ns)    ideal       1.281           0.577
-Skew with SRAM pins, ff (ns)    ideal       0.490           0.276
-Capture against clk1, ss (ns)   ideal       up to +0.366    -0.011 to +0.001
-Port registers, ss (ns)         ideal       -0.207, +0.213  -0.118, +0.138
-Cells                           121,125     124,437         123,713
-Cell area (um2)                 766,573     818,879         810,208
-Clock buffers and pads          none        1,214           1,204 and 79
-Hold buffers                    none        1,086           324
-Stage time (s)                  661         175 and 72      226 and 89
-=============================== =========== =============== ===============
+============================= =========== ============== ================ ================
+Figure                        Run E       Run F          Run G            Run I
+============================= =========== ============== ================ ================
+Setup WNS, slow (ns)          +1.468      -0.427         +0.194           +1.912
+Setup TNS, slow (ns)          0.0         -1.658         0.0              0.0
+Hold WNS, fast (ns)           +0.047      -0.019         +0.034           +0.100
+Shift hold, fast (ns)         not checked -0.019         +0.034           +0.100
+Insertion, ss (ns)            ideal       6.301 to 7.582 5.039 to 5.616   5.025 to 5.492
+Skew with SRAM pins, ss (ns)  ideal       1.281          0.577            0.467
+Skew with SRAM pins, ff (ns)  ideal       0.490          0.276            0.208
+Capture against clk1, ss (ns) ideal       up to +0.366   -0.011 to +0.001 -0.065 to -0.002
+Port registers, ss (ns)       ideal       -0.207, +0.213 -0.118, +0.138   -0.143, +0.138
+Cells                         121,125     124,437        123,713          124,198
+Cell area (um2)               766,573     818,879        810,208          833,287
+Clock buffers and pads        none        1,214          1,204 and 79     1,340 and 94
+Dummy loads (cells)           none        not counted    960              1,082
+Dummy load area (um2)         none        not counted    not measured     10,810
+Hold buffers                  none        1,086          324              217 and 16
+Stage time (s)                661         175 and 72     226 and 89       433 and 79
+============================= =========== ============== ================ ================
 
 Run G ran at 8 threads on the placement rebuilt from the current SDC, which
-came out equal to run E's in its report figures.
+came out equal to run E's in its report figures. Run I ran at 8 threads on
+a placement made in an empty build folder.
 
-5 Open Items
+6 Open Items
 ============
 
-The figures are at placement parasitics. The skew leaves 0.12 ns to the
-0.7 ns limit at ss, and routing can take part of it. The leaf pads delay only
-early leaves. The late tail (5.4 to 5.6 ns, about 430 registers) sits below
-branch buffers that the builder placed in the channels between SRAMs, and is
-not mended. Clock slew at typical and the pclk skew were not checked here.
-The 960 dummy loads were not measured for their share of the area.
+The figures are at placement parasitics, and routing can add to the skew
+(0.08 ns from run G to the sign-off of run H). Run I's placement carries
+more cells than run E's because design repair now keeps a 30 percent margin
+under the capacitance and slew limits. The leaf pads and register moves act
+on the slow corner only. Clock slew at typical is left to sign-off. The
+builder's dummy loads (1,082 cells, 10,810 um2 in run I) come with its
+level balancing and were not reduced.
