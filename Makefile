@@ -200,7 +200,7 @@ congestion: $(RESULTS)/3_place.odb
 
 # Clock skew, port registers and capture registers, and spare reach, on the
 # routed result unless CHECK_DB, CHECK_SDC or CHECK_SPEF name other inputs
-.PHONY: check-clocks check-spares scan-sim eco-lists signoff
+.PHONY: check-clocks check-spares scan-sim eco-lists lockup-paths signoff
 check-clocks:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clocks.tcl RUN_LOG_NAME_STEM=6_check_clocks
 	grep -q '^check_clocks: PASS' $(LOGS)/6_check_clocks.log
@@ -214,6 +214,11 @@ scan-sim:
 
 eco-lists:
 	scripts/eco_gate_lists.sh $(RESULTS)/6_final.odb
+
+# Shift hold into and out of the lockup latch at the fast corner
+lockup-paths:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/lockup_paths.tcl RUN_LOG_NAME_STEM=6_lockup_paths
+	grep -q '^lockup_paths: PASS' $(LOGS)/6_lockup_paths.log
 
 # Everything from the sources to GDS, the sign-off command, then the project's
 # own checks, which read sign-off's extracted parasitics. Each step runs even
@@ -230,6 +235,7 @@ signoff:
 	    "$(MAKE) --no-print-directory check-spares" \
 	    "$(MAKE) --no-print-directory scan-sim" \
 	    "$(MAKE) --no-print-directory eco-lists" \
+	    "$(MAKE) --no-print-directory lockup-paths LOCKUP_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef" \
 	    "scripts/reset_sim.sh netlist $(RESULTS)/6_final.v"; do \
 	  if bash -c "$$step"; then echo "PASS  $$step" >> $(SIGNOFF_LOG); else echo "FAIL  $$step" >> $(SIGNOFF_LOG); fi; \
 	done
@@ -289,7 +295,21 @@ test:
 early: $(RESULTS)/3_3_place_gp.odb
 	signoff run signoff/rcb.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/ci_early
 
+# The tests and the flow run side by side. Each step writes its outcome, and
+# the summary counts those lines, so a step that never ran fails the count.
+CI_SUMMARY = build/ci_summary.txt
+CI_STEPS   = model-test cases-check bench reset-sim ci-flow early
 ci:
-	$(MAKE) --no-print-directory -j 2 test ci-flow
-	$(MAKE) --no-print-directory early
-	@echo "ci: 7 passed, 0 failed"
+	mkdir -p build
+	: > $(CI_SUMMARY)
+	( for step in model-test cases-check bench reset-sim; do \
+	    if $(MAKE) --no-print-directory $$step; then echo "PASS  $$step"; else echo "FAIL  $$step"; fi >> $(CI_SUMMARY); \
+	  done ) & \
+	( for step in ci-flow early; do \
+	    if $(MAKE) --no-print-directory $$step; then echo "PASS  $$step"; else echo "FAIL  $$step"; fi >> $(CI_SUMMARY); \
+	  done ) & \
+	wait
+	cat $(CI_SUMMARY)
+	@echo "ci: $$(grep -c '^PASS' $(CI_SUMMARY)) passed, $$(grep -c '^FAIL' $(CI_SUMMARY)) failed of $(words $(CI_STEPS)) steps"
+	! grep -q '^FAIL' $(CI_SUMMARY)
+	test "$$(grep -c '^PASS' $(CI_SUMMARY))" -eq $(words $(CI_STEPS))
