@@ -303,10 +303,12 @@ ci:
 	mkdir -p build
 	: > $(CI_SUMMARY)
 	( for step in model-test cases-check bench reset-sim; do \
-	    if $(MAKE) --no-print-directory $$step; then echo "PASS  $$step"; else echo "FAIL  $$step"; fi >> $(CI_SUMMARY); \
+	    if $(MAKE) --no-print-directory $$step; then echo "PASS  $$step" >> $(CI_SUMMARY); \
+	    else echo "FAIL  $$step" >> $(CI_SUMMARY); fi; \
 	  done ) & \
 	( for step in ci-flow early; do \
-	    if $(MAKE) --no-print-directory $$step; then echo "PASS  $$step"; else echo "FAIL  $$step"; fi >> $(CI_SUMMARY); \
+	    if $(MAKE) --no-print-directory $$step; then echo "PASS  $$step" >> $(CI_SUMMARY); \
+	    else echo "FAIL  $$step" >> $(CI_SUMMARY); fi; \
 	  done ) & \
 	wait
 	cat $(CI_SUMMARY)
