@@ -35,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TIMED = /usr/bin/time -f "%e" -o $(FLOW_DIR)/.elapsed.$(VARIANT)
 LOG_TIME = echo "$(VARIANT) $(1) $$(cat $(FLOW_DIR)/.elapsed.$(VARIANT)) s" | tee -a $(FLOW_DIR)/stage_times.txt
 
-.PHONY: all views synth floorplan global_place place cts grt route finish congestion picture route-picture ci-flow clean
+.PHONY: all sram-views synth floorplan global_place place cts grt route finish congestion picture route-picture ci-flow clean
 all: place
 
 # ------------------------------------------------------------------------------
@@ -104,7 +104,7 @@ FORCE:
 # Stages
 # ------------------------------------------------------------------------------
 
-views: $(VIEWS)/$(SRAM).lef
+sram-views: $(VIEWS)/$(SRAM).lef
 $(VIEWS)/$(SRAM).lef $(VIEWS)/$(SRAM).lib &: $(FLOW_DIR)/stamps/views.key
 	tclsh flow/setup.tcl $(VIEWS)
 
@@ -241,6 +241,45 @@ signoff:
 	done
 	cat $(SIGNOFF_LOG)
 	! grep -q '^FAIL' $(SIGNOFF_LOG)
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Views of one revision's final layout, each read back once. Another
+# revision passes its HANDOFF_VARIANT, its HANDOFF_RESULTS where they lie
+# elsewhere, and always its HANDOFF_SIGNOFF, since the default is this one's.
+HANDOFF_VARIANT ?= $(VARIANT)
+HANDOFF_RESULTS ?= $(FLOW_DIR)/results/sky130hd/rcb/$(HANDOFF_VARIANT)
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
+HANDOFF_DIR     ?= build/handoff/$(HANDOFF_VARIANT)
+HANDOFF_THREADS ?= 3
+HANDOFF_CORNERS  = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+# One session of flow/views.tcl, logged to its file. The console gets the
+# closing lines, or the tail of the log on a failure.
+views_step = VIEWS_DB=$(abspath $(HANDOFF_RESULTS))/6_final.odb VIEWS_DIR=$(abspath $(HANDOFF_DIR)) \
+  VIEWS_SIGNOFF=$(abspath $(HANDOFF_SIGNOFF)) VIEWS_SRAM_LIB=$(CURDIR)/$(VIEWS)/$(SRAM).lib FLOW_HOME=$(FLOW_HOME) \
+  openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS) $(CURDIR)/flow/views.tcl > $(1) 2>&1 \
+  || { tail -n 20 $(1); exit 1; }; grep '^views: ' $(1)
+
+.PHONY: views handoff
+views: handoff
+handoff:
+	@for file in 6_final.odb 6_final.gds; do \
+	  test -f $(HANDOFF_RESULTS)/$$file || { echo "handoff: no $(HANDOFF_RESULTS)/$$file"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/logs
+	VIEWS_STEP=spef $(call views_step,$(HANDOFF_DIR)/logs/spef.log)
+	for mode in func shift; do \
+	  VIEWS_STEP=sdc VIEWS_MODE=$$mode $(call views_step,$(HANDOFF_DIR)/logs/sdc_$$mode.log); \
+	done
+	for corner in $(HANDOFF_CORNERS); do \
+	  VIEWS_STEP=model VIEWS_CORNER=$$corner $(call views_step,$(HANDOFF_DIR)/logs/model_$$corner.log); \
+	done
+	VIEWS_STEP=physical $(call views_step,$(HANDOFF_DIR)/logs/physical.log)
+	READ_VIEWS_THREADS=$(HANDOFF_THREADS) scripts/read_views.sh $(HANDOFF_DIR)
 
 # ------------------------------------------------------------------------------
 # CI
