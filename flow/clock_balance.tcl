@@ -2,7 +2,7 @@
 # clock_balance.tcl         SRAM clocks and gated branches after the tree
 # ==============================================================================
 
-global block pads splits capture_pairs leaf_times leaf_root
+global block pads splits capture_pairs leaf_times leaf_root upsize
 set block [ord::get_db_block]
 set pads 0
 set capture_pairs {}
@@ -272,12 +272,13 @@ utl::info FLW 949 "[llength $crowded] crowded clock nets split"
 # ------------------------------------------------------------------------------
 
 # Leaves are nets that feed registers, latches, gates or SRAM clock pins. A
-# leaf whose sinks see more than 0.25 ns of slew at the slow corner, about
-# 130 ps at typical, has its buffer moved to the centre of its sinks, clk1
-# included, and then upsized if that was not enough. A net that also feeds
-# clock buffers keeps its place and is only upsized. The margin under the
-# 150 ps limit leaves room for the flip-flops that a metal-only change hangs
-# on existing leaves.
+# leaf whose sinks see more than 0.20 ns of slew at the slow corner with
+# placement parasitics has its buffer moved to the centre of its sinks, clk1
+# included, and then upsized or split if that was not enough. A net that also
+# feeds clock buffers keeps its place. At 0.25 ns, run I's routed leaves still
+# reached 152 to 169 ps at typical on the farthest pin of four leaves, against
+# the 150 ps limit, and the margin leaves room for the flip-flops that a
+# metal-only change hangs on existing leaves.
 proc leaf_nets {} {
   set leaves {}
   foreach net [$::block getNets] {
@@ -310,53 +311,58 @@ proc worst_sink_slew {sinks} {
   return $worst
 }
 
-set slew_limit 0.25
 set upsize {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
   sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set_propagated_clock [all_clocks]
-for {set round 0} {$round < 2} {incr round} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set changed 0
-  foreach leaf [leaf_nets] {
-    lassign $leaf net driver sinks inner
-    set slew [worst_sink_slew $sinks]
-    if {$slew <= $slew_limit} continue
-    if {$round == 0 && $inner} continue
-    if {$round == 0} {
-      set xs {}
-      set ys {}
-      foreach term $sinks {
-        set box [$term getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-      }
+
+# Two rounds: move, then upsize or split. A capture leaf is split only in the
+# pass after the balancing steps, when no pad can reach one half alone.
+proc repair_leaf_slew {limit split_capture} {
+  for {set round 0} {$round < 2} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set changed 0
+    foreach leaf [leaf_nets] {
+      lassign $leaf net driver sinks inner
+      set slew [worst_sink_slew $sinks]
+      if {$slew <= $limit} continue
+      if {$round == 0 && $inner} continue
+      set capture [expr {$driver in $::capture_pairs}]
       set master [$driver getMaster]
-      $driver setLocation [expr {round([mean $xs]) - [$master getWidth] / 2}] [expr {round([mean $ys])}]
-      set action "moved to the centre of its sinks"
-    } else {
-      set master [$driver getMaster]
-      if {[dict exists $upsize [$master getName]] && $driver ni $::capture_pairs} {
-        $driver swapMaster [[ord::get_db] findMaster [dict get $upsize [$master getName]]]
-        set action "upsized to [dict get $upsize [$master getName]]"
-      } elseif {$driver in $::capture_pairs} {
+      if {$round == 0} {
+        set xs {}
+        set ys {}
+        foreach term $sinks {
+          set box [$term getBBox]
+          lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+          lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        $driver setLocation [expr {round([mean $xs]) - [$master getWidth] / 2}] [expr {round([mean $ys])}]
+        set action "moved to the centre of its sinks"
+      } elseif {[dict exists $::upsize [$master getName]] && !$capture} {
+        $driver swapMaster [[ord::get_db] findMaster [dict get $::upsize [$master getName]]]
+        set action "upsized to [dict get $::upsize [$master getName]]"
+      } elseif {$capture && !$split_capture} {
         utl::warn FLW 944 [format "%s: %.3f ns at the slow corner on a capture leaf" [$net getName] $slew]
         continue
       } elseif {[llength $sinks] >= 4 || $inner} {
-        split_clock_net $net $driver
+        set twin [split_clock_net $net $driver]
+        if {$capture} { lappend ::capture_pairs $driver $twin }
         set action "split in two"
       } else {
         utl::warn FLW 944 [format "%s: %.3f ns at the slow corner with %d sinks on a %s" [$net getName] $slew \
           [llength $sinks] [$master getName]]
         continue
       }
+      incr changed
+      utl::info FLW 945 [format "%s: %d sinks, %.3f ns at the slow corner, %s" [$net getName] [llength $sinks] $slew $action]
     }
-    incr changed
-    utl::info FLW 945 [format "%s: %d sinks, %.3f ns at the slow corner, %s" [$net getName] [llength $sinks] $slew $action]
+    utl::info FLW 946 "leaf slew round $round: $changed leaves changed"
   }
-  utl::info FLW 946 "leaf slew round $round: $changed leaves changed"
+  estimate_parasitics -placement
 }
-estimate_parasitics -placement
+
+set_propagated_clock [all_clocks]
+repair_leaf_slew 0.20 0
 
 # ------------------------------------------------------------------------------
 # Capture pairs
@@ -535,6 +541,10 @@ dict for {name corners} $arrival {
 }
 estimate_parasitics -placement
 utl::info FLW 951 "$outliers outlying registers moved"
+
+# The moves loaded two leaves of run I with 35 and 40 registers, which
+# reached 238 and 163 ps at typical, so the leaf slew repair runs again
+repair_leaf_slew 0.20 1
 
 # ------------------------------------------------------------------------------
 # APB clock

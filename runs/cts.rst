@@ -240,6 +240,25 @@ pads and the 4.9 mm tree scale differently between corners. Shift hold across
 the two domains is repaired in the shift session (16 hold buffers). Every
 capture register lies between -0.065 and -0.002 ns of its ``clk1`` at ss.
 
+The sign-off of run I found 74 clock pins over 150 ps at typical
+(``runs/signoff.rst``). Two leaves had taken 35 and 40 registers from the
+outlier moves, and four capture-leaf halves reached 152 to 169 ps on one pin
+each. The leaf slew repair now runs again after the moves, at 0.20 ns at ss
+in place of 0.25, and may split capture halves there. A trial of the tree
+step alone on run I's placement, in a variant of its own, split those eight
+leaves and gave the figures below. It was not routed.
+
+.. code-block:: text
+
+   [INFO FLW-0946] leaf slew round 1: 8 leaves changed
+   sinks_slow          9907 pins, insertion 5.003 to 5.489 ns, skew 0.486 ns
+   sinks_fast          9907 pins, insertion 2.001 to 2.229 ns, skew 0.228 ns
+   setup_wns_slow_ns   1.914
+   hold_wns_fast_ns    0.100
+
+Every capture register of the trial lies between -0.035 and -0.002 ns of its
+``clk1`` at ss.
+
 5 Results
 =========
 
