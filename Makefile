@@ -200,7 +200,7 @@ congestion: $(RESULTS)/3_place.odb
 
 # Clock skew, port registers and capture registers, and spare reach, on the
 # routed result unless CHECK_DB, CHECK_SDC or CHECK_SPEF name other inputs
-.PHONY: check-clocks check-spares scan-sim eco-lists lockup-paths signoff
+.PHONY: check-clocks check-spares scan-sim eco-lists capture-sta lockup-paths signoff
 check-clocks:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clocks.tcl RUN_LOG_NAME_STEM=6_check_clocks
 	grep -q '^check_clocks: PASS' $(LOGS)/6_check_clocks.log
@@ -214,6 +214,11 @@ scan-sim:
 
 eco-lists:
 	scripts/eco_gate_lists.sh $(RESULTS)/6_final.odb
+
+# Scan capture with one clock pulsed, on CAPTURE_SPEF's corner=file pairs or
+# placement estimates
+capture-sta:
+	scripts/capture_sta.sh $(RESULTS)/6_final.odb $(CAPTURE_SPEF)
 
 # Shift hold into and out of the lockup latch at the fast corner
 lockup-paths:
@@ -235,6 +240,7 @@ signoff:
 	    "$(MAKE) --no-print-directory check-spares" \
 	    "$(MAKE) --no-print-directory scan-sim" \
 	    "$(MAKE) --no-print-directory eco-lists" \
+	    "$(MAKE) --no-print-directory capture-sta CAPTURE_SPEF='slow=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef fast=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef'" \
 	    "$(MAKE) --no-print-directory lockup-paths LOCKUP_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef" \
 	    "scripts/reset_sim.sh netlist $(RESULTS)/6_final.v"; do \
 	  if bash -c "$$step"; then echo "PASS  $$step" >> $(SIGNOFF_LOG); else echo "FAIL  $$step" >> $(SIGNOFF_LOG); fi; \

@@ -13,8 +13,9 @@ if {![info exists rcb_mode]} {
 # Clocks
 # ------------------------------------------------------------------------------
 
-# Scan shift runs both clocks in phase at 20 MHz from the tester
-if {$rcb_mode eq "shift"} {
+# Scan shift and capture run at the tester's 20 MHz. Shift pulses both
+# clocks in phase, and each capture cycle pulses one of them.
+if {$rcb_mode in {shift capture}} {
   set clk_period  50.0
   set pclk_period 50.0
 } else {
@@ -73,10 +74,11 @@ set_max_transition 1.5 [current_design]
 # Port budgets
 # ------------------------------------------------------------------------------
 
-# Functional budgets are the neighbours' own figures. In scan shift the
-# tester drives and samples every port with 40% of the period each way.
+# Functional budgets are the neighbours' own figures. In scan shift and
+# capture the tester drives and samples every port with 40% of the period
+# each way.
 set scan_budget [expr {0.4 * $clk_period}]
-if {$rcb_mode eq "shift"} {
+if {$rcb_mode in {shift capture}} {
   set adc_budget    $scan_budget
   set seq_budget    $scan_budget
   set ready_budget  $scan_budget
