@@ -191,6 +191,88 @@ outcome where the run has been made. Runs not yet made are marked planned.
      - Low
      - Every capture cycle pulses either ``clk`` or ``pclk``, never both,
        with the other held low. The rule is in the Interface Specification,
-       section 6.4. A0 has the shift mode only and no capture patterns yet.
-     - Capture-mode timing check with the two clocks exclusive (planned, when
-       capture patterns are generated)
+       section 6.4, and the capture mode is timed with one clock at a time.
+     - Project check ``scripts/capture_sta.sh`` (``make capture-sta``): four
+       sessions, ``clk`` or ``pclk`` pulsed alone at 50 ns, setup at ss and
+       hold at ff (on run I with sign-off's SPEF: setup +23.698 ns with ``clk`` and +22.497 ns with ``pclk`` at ss, hold +0.069 and +0.183 ns at ff, passes). Capture patterns are not generated yet
+   * - R14
+     - The shift constraints kept the functional crossing bound and the false
+       hold paths between ``clk`` and ``pclk``, although the tester drives
+       both from one source in phase. ``scan_in[7]`` was timed against
+       ``clk`` into a ``pclk`` chain (-14.315 ns at ss on run H), and shift
+       hold across the lockup latches was never checked.
+     - High
+     - In shift the two clocks are timed together with no exception between
+       them. The 137 ``pclk`` flops head chain 7 behind its own scan input,
+       with one lockup latch, every other chain is ``clk`` only, and each scan
+       port is timed against the clock of the flop it meets. The ``pclk``
+       tree is padded to the ``clk`` mean so that shift needs no hold buffers
+       across the domains.
+     - Sign-off of run I in ``shift`` (shift setup +22.46 ns at ss and hold +0.041 ns at ff, passes); hold through the lockup
+       latch at ff by ``make lockup-paths`` (0.455 ns into the latch and 25.185 ns out of it, passes)
+   * - R15
+     - In shift the test bypass carried ``rst_n`` to every spare flip-flop,
+       all released by slice 0's stage across the strip (-4.585 ns recovery
+       at ss on run H), and the shift SDC did not state that the tester holds
+       the resets high.
+     - Medium
+     - Case analysis holds ``rst_n`` and ``presetn`` at 1 in shift, with the
+       reason in the SDC, and each spare flip-flop takes the reset stage of
+       the nearest slice.
+     - Sign-off of run I, recovery in both modes (no recovery path in shift, functional recovery +5.633 ns at ss, passes)
+   * - R16
+     - ``scan_en`` reached its 160 enable buffers straight from the pin, with
+       33.1 ns of slew at ss, because the flow repaired with ``scan_en`` and
+       ``test_mode`` held at 0, which also left the test bypass of the
+       ``pclk`` copy of the core reset at 508.5 fF.
+     - High
+     - A buffered ``scan_en`` trunk along the band with a branch buffer per
+       slice region, placed by position, and design repair with both pins
+       free after placement and after global route. ``scan_en`` is free in
+       the shift mode, so its 40 percent budget is timed.
+     - Sign-off of run I, electrical and shift setup (no slew or capacitance miss, scan_en timed in shift, passes)
+   * - R17
+     - Antenna diodes went in after design repair and overloaded drivers (168
+       at ss on run H, up to 237.5 fF on 190.4). SRAM ``dout1`` reached
+       31.25 fF on 27.56, because placement repair had buffered the read nets
+       with the capture registers still far away, and those buffers stayed
+       when the registers moved over the pins.
+     - Medium
+     - Design repair keeps 30 percent cap and slew margin for the diodes, and
+       the buffers between ``dout1`` and its register are removed when the
+       register moves (159 on run I), so the register takes ``dout1``
+       directly with no buffer in the port 1 read path.
+     - Sign-off of run I, electrical (no capacitance miss at any corner, passes)
+   * - R18
+     - The eight ``scan_out`` ports were driven straight by the last flop of
+       each chain.
+     - Low
+     - A ``buf_4`` beside each ``scan_out`` pin, as at every other port.
+     - Sign-off of run I, port buffers (passes)
+   * - R19
+     - Clock-pin slew at tt reached 257 ps (limit 150) on a builder leaf and
+       203 to 223 ps on the eight SRAM capture leaves, which also drive
+       ``clk1``.
+     - Medium
+     - Each capture leaf is split in two with ``clk1`` on the nearer half,
+       crowded builder nets with more than 0.45 ns at ss are split, and leaf
+       buffers over 0.25 ns at ss move to the centre of their sinks or are
+       upsized or split, which leaves room for the ECO flip-flops.
+     - Sign-off of run I, clock slew (237.85 ps at tt on 74 pins, misses. Two leaves overloaded by the register moves and four capture halves. A second repair pass after the moves split all eight in a trial of the tree step, not yet routed)
+   * - R20
+     - The builder placed branch buffers in the SRAM channels, 430 registers
+       arrived 0.4 ns late, no slice had a branch point, and skew stood at
+       0.658 ns against 0.7 at ss after extraction.
+     - Medium
+     - A trunk to a branch buffer per slice in the band, balanced by
+       symmetry from the band centre, with the balancing steps of R19 and
+       outlying registers moved to leaves near the mean.
+     - Run I: 0.467 ns at ss with placement parasitics, 0.695 ns at ss and 0.260 ns at ff, which keeps the limit and misses the 0.55 ns aim after
+       extraction (``make check-clocks``)
+   * - R21
+     - Hold at ff stood at +0.016 ns at sign-off in both modes, under the
+       flow's 0.05 ns margin.
+     - Low
+     - The flow repairs hold to 0.1 ns, so that routing leaves at least
+       0.05 ns.
+     - Sign-off of run I (func +0.069 ns and shift +0.041 ns at ff, the shift figure under the 0.05 ns aim)

@@ -277,6 +277,45 @@ Die                                          4,894.40 x 995.52 um (4.872 mm2)
 Utilization at the floorplan                 46.0 percent (cells and macros)
 ============================================ ====================================
 
+6.4 Breakdown
+-------------
+
+At G = 48 the synthesized block holds 76,883 standard cells and 598,199 um2
+beside its eight macros (run record Size Breakdown of the Correlator Bank,
+section 3). The lanes, tap lines, dump selects and lane clock gates grow with
+G and take about 1,215 cells and 8,655 um2 per gate. The rest of the block
+takes about 18,600 cells at any G in the range, so the block holds about
+1,215 G + 18,600 cells. A lane holds 260 cells, of which 26 are its
+accumulator flip-flops, and its two 13-bit adders are mapped as
+parallel-prefix (Kogge-Stone) adders, since synthesis maps for delay to meet
+the lane loop. The cells by unit are listed below.
+
+=============================================== ====== ==========
+Unit                                            Cells  Area (um2)
+=============================================== ====== ==========
+Lanes (192)                                     49,881 355,311
+Dump selects                                    5,241  28,451
+Tap lines and lane clock gates                  3,147  31,593
+Input stage                                     961    8,553
+Bank update, port select and capture registers  2,211  21,316
+Drain word select, butterflies, FIFOs and merge 12,024 115,321
+Control, SEQ registers, registers and APB       3,181  34,968
+Stream pass registers, resets and top level     237    2,686
+Total                                           76,883 598,199
+=============================================== ====== ==========
+
+The design departs from the estimate of section 6.1 in two places. The lanes
+take 1,039 cells per gate where 740 were planned for the whole gate, because
+each adder keeps its prefix tree. The drain path (butterflies, result FIFOs
+and merge) takes 12,024 cells of the 5,000 planned for control, SEQ
+registers, APB and drain together. The estimate did not itemize the drain,
+and the butterflies alone take 7,755 cells. Control, SEQ registers, registers
+and APB take 3,181 cells, within the plan. Function and G are kept as
+specified. Placement adds the scan multiplexers (62,713 um2 of the scan
+flip-flops), the spare groups (2,123 cells), the scan enable buffers and about
+2,700 repair and port buffers, and removes the 2,318 synthesis buffers. The
+placed cells by kind on run I are given in the same run record, section 4.
+
 7 Budgets
 =========
 
@@ -493,12 +532,12 @@ scan chain. The groups take 17,870 um2, which is 2 to 3 percent of any cell
 area from 0.60 to 0.89 mm2. Outside that range the small gates of the mix are
 changed, never the flip-flop or the buffer.
 
-The spare flip-flops take their asynchronous reset from the net that drives
-the most reset pins. On runs E and F this is slice 0's own synchronized copy
-of the core reset (``gen_slice[0].u_slice.slice_rst_n``), which therefore
-spans the whole strip and resets all 193 spare flip-flops. This is a known
-weakness. A spare flip-flop in slice 3 is released by slice 0's stage, so its
-recovery path crosses the strip (met by 3.03 ns at placement on run E).
+Each spare flip-flop takes its asynchronous reset from the reset stage of the
+slice whose flip-flops lie nearest to it on average
+(``gen_slice[N].u_slice.slice_rst_n``), so no release path crosses more than
+about half a slice. Up to run H every spare took slice 0's stage, and in scan
+shift the test bypass carried ``rst_n`` across the whole strip to them
+(-4.585 ns of recovery on run H).
 
 The spare check (``scripts/check_spares.tcl``) gave the results below on the
 first clock tree database (run F). Fill, tap and decap cells are left out of
@@ -650,11 +689,27 @@ on the final netlist. Every step runs even if an earlier one failed, and a
 summary lists the outcome of each. A miss stays in ``signoff/pending`` with its
 figure until it is met.
 
-Revision A1 is not built yet. It is to have ``signoff/rcb_a1.toml`` with the
-same limits, a [frozen] table and its own targets, and its RTL and test
-changes will be patches that make applies to a copy. No capture mode is
-signed off either. When capture patterns are generated, a capture-mode timing
-check with ``clk`` and ``pclk`` pulsed exclusively (section 4.3) is added.
+In ``shift`` the tester drives ``clk`` and ``pclk`` from one 20 MHz source in
+phase, so the two clocks are timed together with no exception between them,
+and ``rst_n`` and ``presetn`` are held at 1 by case analysis. ``scan_en`` is
+left free in that mode, so that its 40 percent budget is timed against the
+scan enable pins.
+
+Scan capture is timed by a project check rather than a sign-off mode, because
+the sign-off command accepts exclusive clock groups only behind a clock
+multiplexer. The check reads the final database with the capture mode
+(``constraints/rcb_capture.sdc``) in four sessions, one for each clock at ss
+for setup and at ff for hold. In every session ``test_mode``, ``rst_n`` and
+``presetn`` are held at 1 and ``scan_en`` at 0. The pulsed clock has the
+tester's 50 ns period, with 40 percent of it as every port budget, and the
+port of the other clock is held at 0, so no path between ``clk`` and ``pclk``
+is timed. The scan data pins are not read in capture and are left to the
+shift mode. The check passes when setup and hold slack are at least 0 in all
+four sessions, every register is either clocked or held, and no path starts
+or ends on the held clock.
+
+Revision A1 is described in section 12. Its layout step and sign-off
+configuration are listed there with their state.
 
 11.2 Testbench runs
 -------------------
@@ -705,6 +760,10 @@ Clock checks          ``check-clocks`` Skew with the SRAM pins, port-register sp
 Spare check           ``check-spares`` Grid, distance to a spare flip-flop, area share, reset, leaf, chain
 ECO gate-list recount ``eco-lists``    Both ECO lists from the A0 database, each at most 30 cells
 SRAM corner scaling   None, by hand    Corner ratios of sky130hd paths, from which the SRAM factors of 7.3 follow
+Lockup latch paths    ``lockup-paths`` Shift hold into and out of the lockup latch at ff, at least 0
+Capture timing        ``capture-sta``  Setup at ss and hold at ff with ``clk`` or ``pclk`` pulsed alone at 50 ns
+Size breakdown        None, by hand    Synthesized cells by unit and placed cells by kind (section 6.4)
+Hand-off views        ``views``        Every view written and read back once
 ===================== ================ ==========================================================================
 
 12 Revision A1

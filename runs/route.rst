@@ -84,11 +84,61 @@ fill cells were placed. The route stage took 6,667 s in all. The final
 database, DEF, netlist and merged GDS took under a minute, and the merge
 found every LEF cell in the GDS.
 
-4 Open Items
+4 Run I, Global and Detailed Route
+==================================
+
+Run I routed the tree of run I (``runs/cts.rst``, section 4) with the same
+layer adjustments. Global routing met no overflow on any layer, with
+5,617,552 um of global wire. The stock repair on its parasitics inserted 130
+buffers in 141 nets and 10 hold buffers, and the hook then repaired the nets
+behind ``scan_en`` and ``test_mode`` with both free (16 cells resized for 19
+slew misses), routed them incrementally, and repaired antennas with a 30
+percent margin: 4,101 diodes in five iterations, with four nets left to the
+detailed router. Design repair after the diodes was tried first and stopped
+twice with EST-0104, since the estimator refuses the routes that antenna
+repair has changed, so the 30 percent cap and slew margins of design repair
+stand in for the diodes. The global route stage took 1,603 s.
+
+The detailed router reached zero violations in its ninth iteration after 43
+minutes, with the counts below.
+
+.. code-block:: text
+
+   Number of violations = 36361.
+   Number of violations = 17715.
+   Number of violations = 16262.
+   Number of violations = 1589.
+   Number of violations = 86.
+   Number of violations = 23.
+   Number of violations = 19.
+   Number of violations = 19.
+   Number of violations = 0.
+
+The antenna rounds that followed are listed below. One net needed a diode in
+each of rounds 2 and 3.
+
+===== ================== ================ =====================
+Round Antenna violations Diodes inserted  Routing violations
+===== ================== ================ =====================
+1     87                 191              0
+2     8                  10               0
+3     1                  1                0
+4     1                  1                0
+5     0                  none             none
+===== ================== ================ =====================
+
+The routed design has 4,204,303 um of wire and 618,940 vias, and 328,969 fill
+cells were placed. The route stage took 6,504 s at 8 threads. The routed
+picture (``doc/rcb_routed.png``) was drawn from this run's GDS.
+
+5 Open Items
 ============
 
 The stage reports of the flow were skipped, so the timing of the routed
-database is known only from the sign-off run (``runs/signoff.rst``). The
-5,818 diodes of global routing were inserted with a 30 percent margin and
-were not weighed against a smaller margin. The four detailed antenna rounds
-cost about 30 minutes, which a larger margin at global routing might save.
+databases is known only from the sign-off runs (``runs/signoff.rst``). The
+diodes of global routing (5,818 in run H, 4,101 in run I) were inserted with
+a 30 percent margin and were not weighed against a smaller margin. The four
+detailed antenna rounds cost 30 to 45 minutes in each run, one of them for a
+single net in run I, which a larger margin at global routing might save.
+Design repair does not see the diodes that antenna repair adds at global
+routing or in the detailed rounds.

@@ -6,6 +6,10 @@
 Sign-off Runs of the Correlator Bank
 =====================================
 
+Sections 1 to 5 record the first complete sign-off, on run H. Section 6
+records the sign-off of run I, which closed every class of miss but one.
+``runs/signoff.csv`` holds the figures of the latest run (run I).
+
 1 Run
 =====
 
@@ -162,4 +166,109 @@ scan flops, as the equivalence checks do, and checks every other output.
 
 The SRAM has typical views only, so every path and power figure that touches
 it is an estimate. The power comes from a zero-delay simulation and leaves
-out glitches. No capture mode is timed (Specification, section 4.3).
+out glitches. No capture mode was timed on run H.
+
+6 Run I
+=======
+
+Run I was built stage by stage from an empty build folder at commits bd4cd9b
+to e65c412, which hold the fixes for each class of miss of run H (flow
+records ``runs/cts.rst``, section 4, and ``runs/route.rst``, section 4), and
+then signed off with ``make signoff SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record``.
+The global route hook that the run used was committed as e65c412 while the
+command ran. The command took 3,726 s, most of it in the DRC deck, and the
+whole make run about 75 minutes after the final database.
+
+The command gave SIGNOFF FAIL with 26 checks passed. Slack and electrical
+failed only on five rows of ``signoff/pending`` under which nothing failed
+any more (shift setup, shift recovery, slew, capacitance, port buffers), so
+the rows were removed. Clocks stayed open on clock-pin slew at tt, the one
+row left. DRC, LVS, equivalence, the RTL check, gate simulation (20 of 20),
+crossings, structure (one lockup latch), antennas, routing, grid, IR drop and
+power passed. The figures of each class of miss before and after are listed
+below.
+
+=================================== ============================= ======================================
+Class                               Run H                         Run I
+=================================== ============================= ======================================
+Shift setup, ss                     -14.315 ns                    +22.46 ns
+Shift hold, ff                      +0.016 ns                     +0.041 ns (lockup latch +0.455 ns)
+Shift recovery, ss                  -4.585 ns                     none timed (resets held at 1)
+Functional setup, ss                +0.403 ns                     +2.052 ns
+Functional hold, ff                 +0.016 ns                     +0.069 ns
+Slew (scan_en and others)           33.1 ns, 11,249 pins over     none over
+Capacitance                         168 drivers over, dout1 over  none over
+Port buffers                        eight scan_out unbuffered     every switching port buffered
+Clock-pin slew, tt                  257 ps, 244 pins over         237.85 ps, 74 pins over (pending)
+Skew with SRAM pins, ss (SPEF)      0.658 ns                      0.695 ns (limit 0.7)
+Skew with SRAM pins, ff (SPEF)      0.267 ns                      0.260 ns
+Power, tt                           184.7 mW                      188.5 mW
+=================================== ============================= ======================================
+
+The five worst hold paths at ff come from the clk to pclk read data, which
+shift mode now times, and from the tap lines, as listed below.
+
+.. code-block:: text
+
+   hold/shift/ff   0.041 ns  u_regs.read_data[10]$_SDFFCE_PP0P_/Q to u_apb.prdata[10]$_DFF_PN0_/D
+   hold/func/ff    0.069 ns  gen_slice[1].u_slice.enable_tap[21]$_DFF_PN0_/Q to gen_slice[1].u_slice.enable_tap[22]$_DFF_PN0_/D
+   hold/shift/ss   0.101 ns  u_regs.read_data[10]$_SDFFCE_PP0P_/Q to u_apb.prdata[10]$_DFF_PN0_/D
+   hold/shift/tt   0.124 ns  u_regs.read_data[10]$_SDFFCE_PP0P_/Q to u_apb.prdata[10]$_DFF_PN0_/D
+   hold/func/tt    0.143 ns  gen_slice[1].u_slice.enable_tap[21]$_DFF_PN0_/Q to gen_slice[1].u_slice.enable_tap[22]$_DFF_PN0_/D
+
+These are the worst path of each mode and corner, which is what the command
+reports. The shift hold at ff (0.041 ns) is under the flow's 0.05 ns margin,
+on a path that the shift session of the tree stage repaired to 0.1 ns with
+placement parasitics.
+
+The clock-pin slew miss has two causes, read from the final database with
+sign-off's typical SPEF. The outlier moves after the tree left two leaves with
+35 and 40 registers, which reached 238 and 163 ps, and four halves of capture
+leaves reached 152 to 169 ps on one pin each. The balancing step now repairs
+leaf slew again after the moves (commit 60c9c4a), which a trial of the tree
+step showed to split all eight leaves. That change is not yet routed.
+
+The skew of 0.695 ns after extraction keeps the 0.7 ns limit but misses the
+0.55 ns aim. Routing added 0.23 ns to the 0.467 ns of the tree stage. The
+latest sink is an SRAM clock pin (5.481 ns at ss) and the earliest a spare
+flip-flop at the head of chain 0 (4.786 ns).
+
+7 Project Checks of Run I
+=========================
+
+The project's checks gave the results below in the same make run, on
+sign-off's extracted parasitics where they read any. The capture check was
+run by hand after the make run with the same SPEF, once its two lines in
+``constraints/rcb.sdc`` were in.
+
+.. code-block:: text
+
+   FAIL  signoff run signoff/rcb.toml --out build/signoff/rcb -j 14 --record
+   PASS  make --no-print-directory check-clocks CHECK_SPEF='slow=... fast=...'
+   PASS  make --no-print-directory check-spares
+   PASS  make --no-print-directory scan-sim
+   PASS  make --no-print-directory eco-lists
+   PASS  make --no-print-directory lockup-paths LOCKUP_SPEF=.../ff_n40C_1v95.spef
+   PASS  scripts/reset_sim.sh netlist build/flow/results/sky130hd/rcb/base/6_final.v
+
+================================== ======= ===================================================
+Check                              Outcome Figures
+================================== ======= ===================================================
+Clock skew with the SRAM pins      pass    0.695 ns at ss, 0.260 ns at ff (limit 0.7)
+Port registers around their mean   pass    0.147 ns at ss, 0.048 ns at ff (limit 0.25)
+Capture registers against clk1     pass    -0.006 to +0.000 ns at both corners (limit +0.1)
+Spare share and reach              pass    2.25 percent, worst 109.6 um (limit 120)
+Scan shift simulation              pass    8 chains of 1,253 flops, one lockup latch in chain 7
+ECO gate lists                     pass    ECO 1 two cells, ECO 2 30 cells (limit 30)
+Lockup latch, shift hold at ff     pass    0.455 ns into the latch, 25.185 ns out of it
+Scan capture timing                pass    setup +23.698 ns (clk) and +22.497 ns (pclk) at ss, hold +0.069 and +0.183 ns at ff
+Four-state reset simulation        pass    no unknown control output after reset
+================================== ======= ===================================================
+
+8 Not Checked on Run I
+======================
+
+The SRAM figures remain estimates from its typical view. Metal density was
+not checked. The dummy loads of the tree builder (1,082 cells) were kept.
+The change of commit 60c9c4a to the tree step has not been routed or signed
+off.

@@ -19,66 +19,79 @@ with the logic band above them. `doc/rcb_placed.png` shows the placed cells.
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit c0c0329
-(Specification, section 6.3). The flow runs from the sources through
-placement, the designed clock tree (run G, `runs/cts.rst`), global and
-detailed routing and fill to a merged GDS (run H, `runs/route.rst`), and
-`signoff run signoff/rcb.toml` has been run once on that layout in both
-modes at every corner. Its verdict is SIGNOFF FAIL: 26 checks pass, among
-them DRC, LVS, equivalence, gate simulation, crossings, antennas, power and
-IR drop, and slack, clocks and electrical fail. Functional timing meets setup
-and hold at every corner. The misses are in scan shift timing, the scan
-enable and scan output nets, capacitance added by antenna diodes and the
-slew of a few clock leaves, and each stands in `signoff/pending` with its
-figure, cause and planned fix (`runs/signoff.rst`). None calls for an RTL
-change. The project's own checks in the same `make signoff` run (clock skew,
-port registers and capture registers on sign-off's parasitics, spares, scan
-shift, ECO gate lists and the four-state reset simulation of the final
-netlist) all pass.
+(Specification, section 6.3). Run I was built from an empty build folder,
+stage by stage, at commits bd4cd9b to e65c412, and signed off with `make
+signoff` in both modes at every corner. Its verdict is SIGNOFF FAIL with 26
+checks passed. One miss is left: clock-pin slew at tt, 237.85 ps against 150
+on 74 of 10,025 pins, which stands in `signoff/pending`. Slack and electrical
+failed in that run only because five pending rows of run H no longer matched
+any miss, and those rows were removed. Shift timing, scan enable, capacitance
+after antenna repair, scan output buffers, and functional setup and hold all
+pass. DRC, LVS, equivalence, gate simulation, crossings, antennas, power and
+IR drop pass as well. All project checks of the same run pass, and so does
+the scan capture check run by hand afterwards on the same parasitics
+(`runs/signoff.rst`, sections 6 and 7).
+
+The cause of the slew miss was read from the routed database: two clock
+leaves had taken 35 and 40 registers from the balancing moves after the tree,
+and four capture-leaf halves reached 152 to 169 ps on one pin each. Commit
+60c9c4a repairs leaf slew again after those moves. A trial of the tree step
+on run I's placement split all eight leaves, but the change has not been
+routed or signed off, so `make signoff` has not yet given SIGNOFF PASS. The
+skew after extraction, 0.695 ns at ss, keeps the 0.7 ns limit but misses the
+0.55 ns aim, and the shift hold at ff (0.041 ns) is under the flow's 0.05 ns
+margin.
+
+Revision A1 has its RTL and testbench patches (`eco/`), which pass the bench
+and mutants on a patched copy, and the metal-only ECO stage, its sign-off
+configuration (`signoff/rcb_a1.toml`), the layer XOR and the release are not
+done yet. No release has been made.
 
 The planned size of about 37,000 placed cells is missed. The gate count is at
 the smallest value the specification accepts (48), and the synthesized design
-still has 76,891 cells, because each gate costs about 1,500 cells for its four
-lanes and their share of the dump select and bank, against the plan's estimate
-of 740.
+still has 76,883 logic and buffer cells, because each gate costs about 1,215
+cells (four lanes of 260 cells with parallel-prefix adders, the dump select
+and the tap lines), against the plan's estimate of 740 (Specification,
+section 6.4).
 
 The targets of the specification are shown below against what has been
 measured. Each figure names the run that gave it. Bench, coverage and mutant
-figures come from `signoff run signoff/rcb.toml`, placement and tree figures
-from runs E and G (`runs/runs.csv`), and the routed, sign-off and project
-check figures from run H and its sign-off run (`runs/signoff.rst`), with the
-clock checks on sign-off's extracted parasitics.
+figures come from `signoff run signoff/rcb.toml`, and the routed, sign-off and
+project check figures from run I and its sign-off run (`runs/signoff.rst`),
+with the clock checks on sign-off's extracted parasitics.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at ss 1.60 V 100 C, 5% OCV, 0.36 ns clk and 0.6 ns pclk uncertainty | WNS >= 0 | func +0.403 ns; shift -14.315 ns (misses, scan input timed against the wrong clock) | sign-off, run H |
-| Hold at ff 1.95 V -40 C, 50 ps uncertainty | >= 0 | +0.016 ns in both modes | sign-off, run H |
+| Setup at ss 1.60 V 100 C, 5% OCV, 0.36 ns clk and 0.6 ns pclk uncertainty | WNS >= 0 | func +2.052 ns; shift +22.46 ns | sign-off, run I |
+| Hold at ff 1.95 V -40 C, 50 ps uncertainty | >= 0 | func +0.069 ns; shift +0.041 ns | sign-off, run I |
+| Scan capture, one clock pulsed at 50 ns | >= 0 | setup +23.698 ns (clk), +22.497 ns (pclk) at ss; hold +0.069 and +0.183 ns at ff | capture-sta, run I |
 | Results per gate and frame | >= 16 | 16 | bench, workload |
 | Latency from a frame's last sample to its last result | <= 1,100 cycles | 825 | bench, workload |
 | Gate count G (48 to 64, count nearest 37,000 cells) | | 48: 94,363 cells synthesized at 64, 76,891 at 48 | runs A and E |
-| Placed cells | about 37,000 planned | 87,947 cells and 775,422 um2 without fill, decap and taps (123,713 instances with taps after the tree) | sign-off, run H |
-| Starting utilization | 46% | 46.0% at the floorplan, 49.6% routed | run E, sign-off run H |
-| Outline aspect | 5:1 | core 4,874.2 x 973.8 um (5.0:1) | run E |
-| Spare groups | 2 to 3% of cell area | 193 groups, 2.30% of the routed cell area | check-spares, run H |
-| Spare flip-flop within 120 um of every cell | <= 120 um | 110.9 um worst | check-spares, run H |
-| Core clock skew, SRAM clock pins included | <= 0.7 ns | 0.658 ns at ss, 0.267 ns at ff | check-clocks, run H |
-| Port-path registers around their mean arrival | within 0.25 ns | 0.204 ns at ss, 0.073 ns at ff | check-clocks, run H |
-| SRAM port 1 capture registers against clk1 | no later than +0.1 ns | -0.004 to +0.002 ns | check-clocks, run H |
-| Clock-pin slew at tt | <= 150 ps | 257 ps (misses, 244 pins) | sign-off, run H |
-| Slew and capacitance limits | none over | scan enable net unbuffered, diodes over drivers' limits (misses) | sign-off, run H |
-| Static IR drop per rail, 5 mW per SRAM, west-edge feed | <= 3% | 2.3% on VDD, 2.2% on VSS at 185 mW | sign-off, run H |
-| Global route overflow, detailed route violations, antennas | 0 | 0, 0 and 0 | run H |
-| DRC and LVS | clean | clean (the SRAMs as the kit's black boxes, density not checked) | sign-off, run H |
-| Equivalence, gate simulation, crossings, structure | pass | pass | sign-off, run H |
-| ECO 1 and ECO 2 gate lists | <= 30 cells each | 2 and 30 | eco-lists, run H |
+| Placed cells | about 37,000 planned | 86,724 cells and 795,617 um2 without fill, decap and taps | run I |
+| Starting utilization | 46% | 46.0% at the floorplan, 48.9% routed (cells and macros over the core) | run I |
+| Outline | die at most 4,873,000 um2, aspect 4.9 to 5.1 | 4,872,473 um2 (4,894.40 x 995.52 um), aspect 4.916 | sign-off, run I |
+| Spare groups | 2 to 3% of cell area | 193 groups, 2.25% of the routed cell area | check-spares, run I |
+| Spare flip-flop within 120 um of every cell | <= 120 um | 109.6 um worst | check-spares, run I |
+| Core clock skew, SRAM clock pins included | <= 0.7 ns (aim 0.55) | 0.695 ns at ss, 0.260 ns at ff | check-clocks, run I |
+| Port-path registers around their mean arrival | within 0.25 ns | 0.147 ns at ss, 0.048 ns at ff | check-clocks, run I |
+| SRAM port 1 capture registers against clk1 | no later than +0.1 ns | -0.006 to +0.000 ns | check-clocks, run I |
+| Clock-pin slew at tt | <= 150 ps | 237.85 ps (misses, 74 pins) | sign-off, run I |
+| Slew and capacitance limits | none over | none over | sign-off, run I |
+| Static IR drop per rail, 5 mW per SRAM, west-edge feed | <= 3% | 2.39% on VDD, 2.23% on VSS at 188.5 mW | sign-off, run I |
+| Global route overflow, detailed route violations, antennas | 0 | 0, 0 and 0 | run I |
+| DRC and LVS | clean | clean (the SRAMs as the kit's black boxes, density not checked) | sign-off, run I |
+| Equivalence, gate simulation, crossings, structure | pass | pass | sign-off, run I |
+| ECO 1 and ECO 2 gate lists | <= 30 cells each | 2 and 30 | eco-lists, run I |
 | Line and branch coverage | >= 90% | 98.4% and 97.5% | coverage |
-| Mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | mutants |
+| Mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | mutants |
 
-Every miss of the sign-off run stands in `signoff/pending` with its figure,
-and `runs/signoff.rst` gives its cause and the fix planned for the next run.
-None calls for an RTL change. The ECO 2 list stands exactly at its limit of
-30 cells, with estimated delays. The survivors of the mutant check, with the
-reason each one cannot be seen at the ports, are in
-`runs/verification_mutants.rst`.
+The ECO 2 list stands exactly at its limit of 30 cells, with estimated
+delays. The survivors of the mutant check, with the reason each one cannot
+be seen at the ports, are in `runs/verification_mutants.rst`. The capture
+mode is timed by a project check rather than by the sign-off command, which
+accepts exclusive clock groups only behind a clock multiplexer
+(Specification, section 11.1). No capture patterns have been generated.
 
 ## Documents
 
@@ -86,7 +99,7 @@ reason each one cannot be seen at the ports, are in
 |---|---|
 | doc/specification.rst | The plan: function, clocking, memories, budgets, floorplan, respin provisions |
 | doc/interface.rst | Ports, registers and every outcome seen at them, the reference for verification |
-| doc/design_review.rst | Review findings R1 to R13 with their fixes and covering runs |
+| doc/design_review.rst | Review findings R1 to R21 with their fixes and covering runs |
 | runs/ | Run table and records of the runs that decided something |
 
 ## Use
@@ -106,12 +119,16 @@ Yosys with read_slang, Verilator, Icarus Verilog, KLayout, the sky130A PDK
 | `make signoff` | Everything above as needed, `signoff run signoff/rcb.toml`, then the project's checks below, with a summary in `build/signoff/make_signoff.txt` |
 | `make check-clocks`, `make check-spares` | Skew with the SRAM pins, port-register spread and capture registers against clk1; spare share and reach |
 | `make scan-sim`, `make eco-lists` | Trace and flush of the eight scan chains; the ECO 1 and ECO 2 gate lists, on the final database |
+| `make lockup-paths`, `make capture-sta` | Shift hold through the lockup latch at ff; scan capture with `clk` or `pclk` pulsed alone, setup at ss and hold at ff |
+| `make views` | Hand-off views of the final layout (GDS, LEF, Liberty per corner, netlists, SPEF per corner, standalone SDC per mode), each read back once, in `build/handoff/` |
 
 Each stage is redone when the content of its inputs changes, so `make
 signoff` in a clean checkout rebuilds every result from the committed files.
-On this machine the stages from placement to GDS took about 2.5 hours at 8
-threads, detailed routing with its antenna rounds 1.9 of them, and the
-sign-off run an hour at 14 jobs, most of it in DRC.
+On this machine run I took about 2.9 hours from the sources to GDS at 8
+threads (synthesis to placement 26 minutes, the tree 9, global routing 27 and
+detailed routing with its antenna rounds 108), and the sign-off command 62
+minutes at 14 jobs, most of it in DRC, with the project checks about 15
+minutes more.
 
 Generated files are committed with their generators: `tests/cases/` from
 `model/gen_cases.py`, `doc/rcb_placed.png` from `flow/picture.py` and
