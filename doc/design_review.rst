@@ -206,8 +206,8 @@ outcome where the run has been made. Runs not yet made are marked planned.
        them. The 137 ``pclk`` flops head chain 7 behind its own scan input,
        with one lockup latch, every other chain is ``clk`` only, and each scan
        port is timed against the clock of the flop it meets. The ``pclk``
-       tree is padded to the ``clk`` mean so that shift needs no hold buffers
-       across the domains.
+       tree is padded to the ``clk`` mean, and shift hold across the domains is
+       repaired in the shift session (16 hold buffers on run I).
      - Sign-off of run I in ``shift`` (shift setup +22.46 ns at ss and hold +0.041 ns at ff, passes); hold through the lockup
        latch at ff by ``make lockup-paths`` (0.455 ns into the latch and 25.185 ns out of it, passes)
    * - R15

@@ -488,9 +488,10 @@ end, four times as much. With met5 at 0.0285 ohm per square, a length of
 
 At the stock width of about 53 um this gives 62 mV, which fails on met5 alone.
 At *W* = 150 um it gives 22 mV, which leaves 26 mV for the met4 straps, the
-rails and the vias. The width is laid out as ten straps of 15 um per net on a
-pitch of about 90 um, covering a third of met5, and the current density at the
-west edge is about 0.3 mA per um, far below the layer's DC limit. Sign-off's
+rails and the vias. The width is laid out as fifteen straps of 10 um per net
+on a pitch of 64.90 um (one VDD and one VSS strap in each pitch), covering
+about a third of met5, and the current density at the west edge is about
+0.3 mA per um, far below the layer's DC limit. Sign-off's
 IR analysis feeds each net at its block pins, which are these strap ends.
 
 8.5 Spare groups
@@ -662,10 +663,14 @@ cycle. The OR
 chain is therefore pipelined with one flip-flop per slice hop of 1.1 to
 1.4 mm, and each hop takes one buf_4 and the chain gate in an estimated
 4.7 ns. The longest estimated path, from receiver 0's detect to the sticky
-flag, takes 8.9 ns and leaves 2.9 ns. The flag sets up to four cycles after
-the sample, which does not matter for a sticky bit. The read term of bit 2
-moves from the tie-low cell to the sticky flip-flop. Both lists are recounted
-on the final database as part of the sign-off run (section 11.1).
+flag, takes 8.9 ns and leaves 2.9 ns. A sample of receiver *r* passes
+2 + *r* input and delay stages and *r* chain flip-flops before the flag, so
+the flag is set at the end of cycle *c* + 2 + 2\ *r* for a sample on the pins
+in cycle *c* (section 12.4) and reads 1 from 3 cycles after the sample for
+receiver 0 up to 9 cycles for receiver 3. The delay does not matter for a
+sticky bit. The read term of bit 2 moves from the tie-low cell to the sticky
+flip-flop. Both lists are recounted on the final database as part of the
+sign-off run (section 11.1).
 
 11 Verification and Sign-off
 ============================

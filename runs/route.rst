@@ -131,6 +131,56 @@ The routed design has 4,204,303 um of wire and 618,940 vias, and 328,969 fill
 cells were placed. The route stage took 6,504 s at 8 threads. The routed
 picture (``doc/rcb_routed.png``) was drawn from this run's GDS.
 
+4.1 Clock Drift from the Tree to Extraction
+-------------------------------------------
+
+Skew grew from 0.467 ns at the tree step to 0.695 ns at ss with sign-off's
+SPEF. The arrivals of every ``clk`` sink were written from the tree database
+on placement parasitics and from the final database on sign-off's SPEF
+(``scripts/clock_arrivals.tcl``), and compared by branch
+(``scripts/clock_drift.py``). The table below gives the change at ss.
+
+.. code-block:: text
+
+   earlier  9907 pins, ss 5.025 to 5.492 ns (skew 0.467), ff 2.022 to 2.229 ns (skew 0.208)
+   later    9907 pins, ss 4.786 to 5.481 ns (skew 0.695), ff 1.787 to 2.047 ns (skew 0.260)
+   group                    pins    mean   least    most  (ss change, ns)
+   clock_capture             128  -0.078  -0.184   0.107
+   clock_sram_write            8  -0.148  -0.291  -0.057
+   lane clock gates         4992  -0.037  -0.087   0.011
+   slice 0 branch           1043  -0.146  -0.280   0.018
+   slice 1 branch           1480  -0.098  -0.143   0.120
+   slice 2 branch           1590  -0.116  -0.201   0.098
+   slice 3 branch            666  -0.118  -0.305  -0.043
+   every pin                9907  -0.077  -0.305   0.120
+
+The lane registers behind the clock gates, whose leaves are dense, kept
+their place within 0.09 ns. The sparse leaves of the slice branches came
+out up to 0.3 ns earlier than the tree step saw them, most at the two ends
+of the strip, and the earliest sinks are spare flip-flops on leaves of three
+pins at the west end (4.786 ns). The placement estimate prices every clock
+wire as met3. In the routed database the trunk and branch nets run about
+56 mm on met3 and 44 mm on met4, and the leaf nets almost wholly on met1
+and met2 (wire lengths by layer read from the final database), and each of
+those layers has 20 to 37 percent less capacitance per micron than met3. The
+tree step therefore balanced against wire delays that routing cut most on
+the long, lightly loaded branches. Neither a single layer
+for the estimate (met2, met4 or met5 in place of met3 moved every arrival by
+0.65 to 0.73 ns and left the spread as it was) nor the global-route estimate
+(skew 0.545 ns, drift from it to extraction still spanning 0.28 ns) tracks
+the extracted arrivals closely enough to balance on.
+
+A pad stage on the routed database (``flow/clock_eco.tcl``, run by hand with
+the flow's ``run`` target), which extracts with the kit's OpenRCX
+rules and puts one clock buffer ahead of each leaf that starts more than
+0.55 ns before the latest pin, was tried on run I's routed database. The
+in-stage extraction gave the same skew as sign-off (0.695 ns, 4.775 to
+5.470 ns), and 25 clkbuf_2 pads of 0.175 to 0.193 ns were chosen, which
+took the functional hold slack at ff from 0.069 to 0.061 ns before routing.
+Its incremental detailed route stopped on DRT-1010 (non-orthogonal wires on
+unchanged nets after the incremental global route), so the stage is not in
+the flow and its routed skew was not measured.
+
 5 Open Items
 ============
 

@@ -1,0 +1,480 @@
+.. ============================================================================
+.. integration.rst               The block as the chip instantiates it
+.. ============================================================================
+
+========================================
+Range Correlator Bank: Integration Guide
+========================================
+
+1 Block
+=======
+
+The range correlator bank (``rcb``) is delivered as one hard block in the
+sky130hd library, flat inside, with eight sky130_sram_1kbyte_1rw1r_32x256_8
+macros in a row along its south side. It is a strip of about 5:1 that sits
+between the receive front end to the south and the DSP subsystem to the
+north. Its signal pins are on the west, south and north edges, its supply
+enters at the west edge alone, and the east edge has no pins. Revisions A0
+and A1 have the same outline, pins and clock tree, since A1 changes metal
+from mcon upwards only.
+
+The outline is listed below. The figures are those of run I, the latest
+layout taken through sign-off.
+
+======================= ================================== =======
+Item                    Value                              Run
+======================= ================================== =======
+Die                     4,894.40 x 995.52 um (4.872 mm2)   run I
+Core                    4,874.16 x 973.76 um               run I
+Die origin              Lower-left corner at (0, 0)        run I
+SRAM row                y = 78.88 to 476.38 um             run I
+Signal routing layers   met1 to met4                       run I
+Supply straps           met5, across the whole block       run I
+======================= ================================== =======
+
+The sign-off of run I ended in SIGNOFF FAIL. The one miss of the layout is
+clock-pin slew at tt (section 4.3), and the other failures were rows of the
+pending list that no longer matched a miss. The timing, power and physical
+figures below can be used for planning, but the block is not signed off.
+
+2 Pins
+======
+
+2.1 Placement
+-------------
+
+Pins stand on every fourth routing track of their layer, at the die edge.
+North and south pins are met2 shapes of 0.28 x 2.00 um on a pitch of
+1.84 um, and west pins are met3 shapes of 2.00 x 0.30 um on a pitch of
+2.72 um. Within a bus, bit 0 is at the west end of a horizontal edge and at
+the south end of the west edge.
+
+The pins are listed below by edge. Each group is given by the centres of its
+first and last pin along the edge, in um from the die origin, which is y on
+the west edge and x on the others. Across the edge, west pins are centred at
+x = 1.00 um (met3) and 5.00 um (met5), south pins at y = 1.00 um and north
+pins at y = 994.52 um. The positions were read from the final database of
+run I.
+
+===== ===== ============================================ ===== ========== ========= =====
+Edge  Layer Pins                                         Count First (um) Last (um) Run
+===== ===== ============================================ ===== ========== ========= =====
+West  met3  ``clk``                                      1     699.38               run I
+West  met3  ``rst_n``                                    1     702.10               run I
+West  met3  ``pclk``                                     1     704.82               run I
+West  met3  ``presetn``                                  1     707.54               run I
+West  met3  ``test_mode``                                1     710.26               run I
+West  met3  ``scan_en``                                  1     712.98               run I
+West  met3  ``scan_in[0:7]``                             8     715.70     734.74    run I
+West  met3  ``scan_out[0:7]``                            8     737.46     756.50    run I
+West  met3  ``seq_frame``                                1     759.22               run I
+West  met3  ``seq_frame_active``                         1     761.94               run I
+West  met5  ``VSS``                                      15    22.11      930.71    run I
+West  met5  ``VDD``                                      15    54.56      963.16    run I
+South met2  ``adc_rx0_i[0:5]``, ``adc_rx0_q[0:5]``       12    757.85     778.09    run I
+South met2  ``adc_rx1_i[0:5]``, ``adc_rx1_q[0:5]``       12    1,877.49   1,897.73  run I
+South met2  ``adc_rx2_i[0:5]``, ``adc_rx2_q[0:5]``       12    2,997.13   3,017.37  run I
+South met2  ``adc_rx3_i[0:5]``, ``adc_rx3_q[0:5]``       12    4,116.77   4,137.01  run I
+North met2  ``psel``, ``penable``, ``pwrite``            3     30.13      33.81     run I
+North met2  ``paddr[0:11]``                              12    35.65      55.89     run I
+North met2  ``pwdata[0:31]``                             32    57.73      114.77    run I
+North met2  ``prdata[0:31]``                             32    116.61     173.65    run I
+North met2  ``pready``, ``pslverr``                      2     175.49     177.33    run I
+North met2  ``res_valid``, ``res_ready``, ``res_frame``, 4     2,401.89   2,407.41  run I
+            ``res_last``
+North met2  ``res_gate[0:5]``                            6     2,409.25   2,418.45  run I
+North met2  ``res_rx[0:1]``, ``res_tx[0:1]``             4     2,420.29   2,425.81  run I
+North met2  ``res_i[0:17]``                              18    2,427.65   2,458.93  run I
+North met2  ``res_q[0:17]``                              18    2,460.77   2,492.05  run I
+East        None                                         0
+===== ===== ============================================ ===== ========== ========= =====
+
+The signal pins of a group follow the order given, one pitch apart, and the
+groups of one interface follow each other without a gap. The supply pins
+are 64.90 um apart (section 3.1). Each receiver's twelve ADC pins (I, then Q)
+are centred under the channel between its two SRAMs, so a receive channel
+enters below its own slice. The 203 signal pins and the two supply ports
+make the 205 ports that LVS compared on run I.
+
+2.2 Pin cells
+-------------
+
+Every data port is registered inside the block, and each signal pin enters
+or leaves through a cell placed beside it. The cells seen from the pins of
+run I are listed below.
+
+=============================================== ======================================== =====
+Pins                                            Cell at the pin                          Run
+=============================================== ======================================== =====
+``clk``                                         clkbuf_16 (clock root), about 15 um away run I
+``pclk``                                        clkbuf_4, about 30 um away               run I
+``rst_n``, ``presetn``, ``res_ready``           buf_4                                    run I
+``scan_en``                                     buf_16 (root of the scan enable tree)    run I
+``test_mode``                                   buf_16, nand2_1 and inv_8                run I
+ADC, sequencer, APB and ``scan_in[1:7]`` inputs dlygate4sd3_1 (hold delay)               run I
+``scan_in[0]``                                  buf_4                                    run I
+``paddr[1:0]``                                  None (not read)                          run I
+Every output                                    buf_4                                    run I
+=============================================== ======================================== =====
+
+Sign-off timed every input, clocks included, as driven by a
+sky130_fd_sc_hd__buf_4, and every output into 20 fF. A chip connection
+that is slower or more heavily loaded than that must be timed with the
+block's own timing model rather than against the budgets of section 6.
+
+3 Power
+=======
+
+3.1 Supply pins and grid
+------------------------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.8 V nominal. Each
+net has 15 pins on met5 at the west edge, each 10.00 x 10.00 um at x = 0 to
+10 um, on a pitch of 64.90 um (section 2.1). Each pin is the west end of a
+10 um met5 strap that runs the whole width of the block, over the SRAMs as
+well. They join the vertical met4 straps of 1.6 um on a pitch of 55.98 um,
+which stop at the SRAMs' halo and have a pair in the middle of every channel
+between SRAMs, and the met4 supply rings of the SRAMs by via4. The met4
+straps feed the met1 rails of the standard-cell rows.
+
+The drop analysis fed each net over all 15 of its pins, so the chip must
+connect every one of them on met5 at the west edge. The grid has no other
+feed. The straps also reach the east edge of the die, but they are not pins
+there.
+sky130 has no metal above met5, so nothing can feed the grid from above.
+
+3.2 Current and drop
+--------------------
+
+The current per rail follows from the sign-off power figure at the typical
+corner, since sign-off computes power and drop there. Power comes from the
+testbench's workload run (back-to-back frames with ``res_ready`` high) with
+5 mW added for each SRAM. The figures are listed below.
+
+=================================================== ============================== =====
+Figure                                              Value                          Run
+=================================================== ============================== =====
+Power, tt 1.80 V 25 C, workload                     188.5 mW                       run I
+Of which the eight SRAMs                            65.4 mW                        run I
+Of which the clock network                          45.2 mW                        run I
+Current per rail (VDD in, VSS out)                  104.7 mA                       run I
+Current per supply pin, average over 15             7.0 mA                         run I
+Largest current in one grid segment, VDD and VSS    9.0 mA and 16.3 mA             run I
+Static drop, VDD (limit 3 percent)                  42.9 mV, 2.39 percent          run I
+Static drop, VSS (limit 3 percent)                  40.2 mV, 2.23 percent          run I
+=================================================== ============================== =====
+
+The worst drop is at the east end of the block, at x = 4,538 um on VDD and
+x = 4,389 um on VSS, as expected for a grid fed from the west. The SRAM
+power is an assumed figure (section 10), so the current and the drop are
+estimates.
+
+4 Clocks
+========
+
+4.1 Clocks at the pins
+----------------------
+
+The block has two clocks, which are asynchronous to each other. Either may
+run faster than the other. They are listed below with the uncertainty that
+sign-off applied inside the block.
+
+=========== ===================== ================= ================ ================
+Clock       Functional period     Setup uncertainty Hold uncertainty Scan period
+=========== ===================== ================= ================ ================
+``clk``     12.121 ns (82.5 MHz)  0.36 ns           0.05 ns          50 ns (20 MHz)
+``pclk``    20.0 ns (50 MHz)      0.60 ns           0.05 ns          50 ns (20 MHz)
+=========== ===================== ================= ================ ================
+
+The clock pins of the SRAMs carry 0.60 ns of setup and 0.11 ns of hold
+uncertainty in place of the clock's.
+
+4.2 Insertion delay and skew
+----------------------------
+
+Insertion delay is counted from the clock pin of the block to the clock pin
+of each register and SRAM, midway between the early and the late arrival, as
+the port budgets count it. Skew is the spread of these arrivals. The
+``clk`` figures cover 9,891 register pins and the 16 SRAM clock pins. The
+figures of run I are listed below, all on sign-off's extracted parasitics.
+
+=============================== ============== ============== ============== =====
+Figure (ns)                     ss 1.60 V 100C tt 1.80 V 25C  ff 1.95 V -40C Run
+=============================== ============== ============== ============== =====
+``clk`` insertion, least        4.786          2.714          1.787          run I
+``clk`` insertion, mean         5.106          2.880          1.884          run I
+``clk`` insertion, largest      5.481          3.132          2.047          run I
+``clk`` skew (limit 0.7)        0.695          0.418          0.260          run I
+SRAM clock pins                 4.885 to 5.481 2.771 to 3.132 1.821 to 2.047 run I
+Port registers off the mean     0.147          not measured   0.048          run I
+``pclk`` insertion, least       5.431          2.929          1.929          run I
+``pclk`` insertion, mean        5.445          2.938          1.935          run I
+``pclk`` insertion, largest     5.465          2.948          1.944          run I
+``pclk`` skew                   0.034          0.019          0.015          run I
+=============================== ============== ============== ============== =====
+
+The ss and ff figures of ``clk`` are those of the clock check of the
+sign-off run. The tt figures and the ``pclk`` figures were measured on the
+same database and parasitics with the same method. The ``pclk`` tree is
+padded to arrive close to the ``clk`` mean, 0.34 ns after it at ss and
+0.05 ns after it at ff, because scan shift drives both clocks from one
+source.
+
+The port budgets of section 6 count from the mean insertion delay. The chip
+therefore sees each clock pin as a sink whose latency is the mean above, and
+balances its own registers on ``rcb``'s ports against it at each corner.
+
+4.3 Clock-pin slew
+------------------
+
+Sign-off limits clock-pin slew to 150 ps at tt. Run I reached 237.85 ps on
+74 of 10,025 clock pins, from two overloaded leaves and four halves of SRAM
+capture leaves. This is the one miss of run I (Sign-off Runs of the
+Correlator Bank, section 6). A repair of those leaves is committed but not
+yet routed, so the figures of this section will change with the next run.
+
+5 Resets and Start-up
+=====================
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer of its own domain, so neither reset needs a timing relation to
+the clocks at the pins. The core reset ``rst_n`` clears the control state,
+CTRL, STATUS and FRAMES, but not the SEQ registers. ``presetn`` resets only
+the APB completer. The full outcome of each reset is in the Interface
+Specification, section 6.
+
+The chip must bring the block up in the order shown below.
+
+==== =============================================== ===============================================
+Step Action                                          Condition
+==== =============================================== ===============================================
+1    Assert ``rst_n`` and ``presetn``                In any order, with or without clocks. Hold
+                                                     ``rst_n`` low for at least two ``pclk``
+                                                     cycles, so that a cut CTRL write cannot land
+2    Run ``clk`` and ``pclk``                        Both clocks must run for the release
+3    Release ``rst_n`` and ``presetn``               In any order. The core leaves reset at the
+                                                     second rising ``clk`` edge after ``rst_n``
+                                                     rises, and each receiver slice two ``clk``
+                                                     edges later
+4    Start the first APB transfer                    Its setup phase sampled at or after the second
+                                                     rising ``pclk`` edge after ``rst_n`` rises.
+                                                     An earlier one completes with PSLVERR
+5    Write SEQ0 to SEQ15                             SEQ has no reset, and is written while
+                                                     CTRL.ENABLE is 0
+6    Write CTRL with ENABLE and RX_EN                A strobe is accepted from the cycle after
+                                                     the write's completion cycle (PREADY high)
+7    Drive ``seq_frame`` and ``seq_frame_active``    As in the Interface Specification, section 4,
+                                                     and section 7 below
+==== =============================================== ===============================================
+
+After ``presetn`` alone, a transfer may start in the first ``pclk`` cycle
+after release and is held in wait states until the completer is ready. In
+test mode the synchronizers are bypassed and both resets act directly on
+every flip-flop, and the tester holds both resets high in scan shift and
+capture (section 9).
+
+6 Port Budgets
+==============
+
+Every budget is the time that the chip may use outside the block, counted
+from the clock edge at the block's mean insertion delay (section 4.2). The
+functional budgets of ``constraints/rcb.sdc`` are listed below by interface,
+with the time that each leaves inside the block.
+
+================== ===================================== ===== ============= ============= ===========
+Interface          Ports                                 Clock Input (ns)    Output (ns)   Inside (ns)
+================== ===================================== ===== ============= ============= ===========
+ADC samples        ``adc_rx0_i`` to ``adc_rx3_q``        clk   4.3                         7.46
+Sequencer          ``seq_frame``, ``seq_frame_active``   clk   6.1                         5.66
+Result ready       ``res_ready``                         clk   5.5                         6.26
+Results            ``res_valid``, ``res_i``, ``res_q``,  clk                 5.5           6.26
+                   ``res_gate``, ``res_rx``, ``res_tx``,
+                   ``res_frame``, ``res_last``
+APB requests       ``psel``, ``penable``, ``pwrite``,    pclk  10.0                        9.4
+                   ``paddr``, ``pwdata``
+APB responses      ``prdata``, ``pready``, ``pslverr``   pclk                10.0          9.4
+Scan and test      ``scan_en``, ``test_mode``,           clk   40% of period 40% of period
+                   ``scan_in[0:6]``, ``scan_out``
+Scan chain 7 input ``scan_in[7]``                        pclk  40% of period
+================== ===================================== ===== ============= ============= ===========
+
+Every input and output also has a minimum delay of 0.0 ns. The chip must
+therefore hold each input until the clock edge at the mean insertion delay,
+and the block holds each output until that edge. The time inside is the
+period less the budget and the setup uncertainty of section 4.1. In the
+functional mode ``test_mode`` and ``scan_en`` are held at 0 and are not
+timed, and in scan shift every port has 40 percent of the 50 ns period each
+way.
+
+``rst_n`` and ``presetn`` carry no budget. Inside the block, each is bounded
+to one ``clk`` period (12.121 ns) from its pin, without a hold check. The
+paths between ``clk`` and ``pclk`` stay inside the block and need nothing
+from the chip.
+
+On run I the functional mode met setup with +2.052 ns at ss and hold with
++0.069 ns at ff, port paths included.
+
+7 Frame-Active Input
+====================
+
+``seq_frame_active`` is a ``clk`` input from the radar sequencer, registered
+beside its pin in both revisions. Its role differs between the revisions, as
+shown below. The chip should drive it the same way for both, so that A1 can
+replace A0 without a change to the chip.
+
+======== ============================================== ==============================================
+Revision Use in the block                               What the chip must drive
+======== ============================================== ==============================================
+A0       Registered and shown as STATUS.FRAME_ACTIVE    A defined level in every cycle, within the
+         (bit 9), with no other effect                  sequencer budget of section 6. The A1 window
+                                                        below is recommended
+A1       ANDed with CTRL.ENABLE to form the lanes' run  High from cycle *T* - 4 to *T* + 2,117 for a
+         bit (ECO 1), which opens the lane clock gates  strobe in cycle *T*, and high throughout a run
+                                                        of back-to-back frames
+======== ============================================== ==============================================
+
+In A1 the results of a frame are exact as long as the input is high from *T*
+to *T* + 2,046, so the window above keeps 4 cycles of margin at the start and
+71 at the end. Between frames the lane clocks stop while the input is low.
+An input held high makes A1 behave as A0, with the lanes clocked while
+ENABLE is 1. An input held low in A1 leaves the lanes without a clock, and
+every frame then drains in full with undefined values and no status bit
+set, so the input must never be tied low. The outcomes of a late rise or an
+early fall are given in the Interface Specification, section 4.3.
+
+8 Revisions
+===========
+
+8.1 Telling the revisions apart
+-------------------------------
+
+Software tells the revisions apart by the revision field of the ID register.
+The field is driven by tie cells, which A1 reconnects in metal. The
+registers that differ between the revisions are listed below.
+
+======= ========= ============== ============== ==================================
+Offset  Register  A0             A1             Field
+======= ========= ============== ============== ==================================
+0x000   ID        0x524342A0     0x524342A1     [7:0] revision, 0xA0 or 0xA1
+0x008   STATUS    bit 2 reads 0  OVER_RANGE     [2] sticky, cleared by writing 1
+======= ========= ============== ============== ==================================
+
+8.2 Changes in A1
+-----------------
+
+Besides ECO 1 (section 7), A1 adds ECO 2, a sticky flag in STATUS bit 2 that
+is set by negative full scale (-32) on I or Q of any enabled receiver. A
+sample on receiver *r*'s pins in cycle *c* sets the flag at the end of cycle
+*c* + 2 + 2\ *r*, so the flag reads 1 from 3 cycles after the sample for
+receiver 0 up to 9 cycles for receiver 3 (Interface Specification, section
+5.3). A1 adds no pin, moves no cell and keeps the clock tree, so the pins and
+budgets of this document apply to both revisions. The timing, power and
+clock figures are those of A0 until A1 has been signed off.
+
+9 Scan Test
+===========
+
+9.1 Chains
+----------
+
+Every flip-flop, spares included, is a scan flip-flop on one of eight
+chains. The chains of run I are listed below.
+
+===== ================= ================== ============================================ ======= =====
+Chain Input             Output             Clock domains, in shift order                Flops   Run
+===== ================= ================== ============================================ ======= =====
+0-6   ``scan_in[n]``    ``scan_out[n]``    ``clk``                                      1,253   run I
+7     ``scan_in[7]``    ``scan_out[7]``    133 ``pclk`` flops, the lockup latch         1,253   run I
+                                           ``scan_lockup_7``, then ``clk`` flops
+===== ================= ================== ============================================ ======= =====
+
+Each chain shifts in 1,253 cycles, and no chain inverts its data. The
+lockup latch is transparent while ``pclk`` is low and holds the last
+``pclk`` bit through the high phase, so chain 7 tolerates the skew between
+the two trees. The SRAMs are not scan elements, and the block has no memory
+test of its own.
+
+9.2 Shift and capture
+---------------------
+
+The tester drives ``clk`` and ``pclk`` from one 20 MHz source. The pin
+states in each phase are listed below.
+
+====================== =================================== ================================
+Pin                    Shift                               Capture
+====================== =================================== ================================
+``test_mode``          1                                   1
+``scan_en``            1                                   0
+``rst_n``, ``presetn`` 1                                   1
+``clk``, ``pclk``      Both pulsed, in phase, 50 ns period One of the two pulsed, the other
+                                                           held at 0
+``scan_in``            Changed within 20 ns of the edge    Not read
+``scan_out``           Valid 20 ns before the next edge    Not read
+Other inputs           Any level                           Pattern values, 20 ns budget
+====================== =================================== ================================
+
+Every capture cycle must pulse either ``clk`` or ``pclk``, never both. The
+``clk`` tree spans the 4.9 mm block and the ``pclk`` tree is small, so a
+capture with both pulsed would race between them, and nothing times it. No
+capture patterns have been generated. The timing of both phases on run I is
+listed below.
+
+========================================= ============================== =====
+Check                                     Worst slack                    Run
+========================================= ============================== =====
+Shift setup, ss                           +22.46 ns                      run I
+Shift hold, ff                            +0.041 ns                      run I
+Shift hold through the lockup latch, ff   +0.455 ns in, +25.185 ns out   run I
+Capture setup, ss (``clk``, ``pclk``)     +23.698 ns, +22.497 ns         run I
+Capture hold, ff (``clk``, ``pclk``)      +0.069 ns, +0.183 ns           run I
+========================================= ============================== =====
+
+10 Not Checked
+==============
+
+The following were not checked on run I and are left to the chip or to
+later work.
+
+- DRC and LVS treat the eight SRAMs as the kit's black boxes, so nothing
+  inside the macros was checked.
+- The SRAMs have a typical view only. Their delays are scaled to ss and ff
+  as the Specification, section 7.3, derives (2.35 late, 0.59 early, 2.66 on
+  setup, 0.11 ns of hold uncertainty on the clock pins), and their power is
+  their Liberty figure with 5 mW added for each. Every timing, power,
+  current and drop figure that involves the SRAMs is therefore an estimate.
+- Metal density was not checked. Fill and the density check are left to the
+  chip.
+- Current density in the supply grid was not judged. Section 3.2 gives the
+  largest segment currents for the chip's own check.
+- Power comes from a simulation without cell delays and leaves out glitches.
+- Clock-pin slew misses its limit (section 4.3).
+- Revision A1 has not been laid out or signed off, and the layer XOR
+  against A0 has not been made.
+
+11 Rebuilding
+=============
+
+Each revision is rebuilt from the committed files with the make targets
+listed below. Every stage is redone when the content of its inputs changes,
+so a clean checkout rebuilds everything.
+
+======== ========================================= =====================================================
+Revision Command                                   Result
+======== ========================================= =====================================================
+A0       ``make signoff``                          Synthesis to GDS, the sign-off command on
+                                                   ``signoff/rcb.toml`` and the project's checks, with a
+                                                   summary in ``build/signoff/make_signoff.txt``
+A0       ``make views``                            GDS, LEF, Liberty per corner, netlists, SPEF per
+                                                   corner and SDC per mode, each read back, in
+                                                   ``build/handoff/``
+A0       ``make place``, ``make cts``,             The stages alone, up to the final database and the
+         ``make grt``, ``make route``,             merged GDS
+         ``make finish``
+A1       ``make signoff`` (targets being added)    Both revisions: A0 as above, then the A1 sources
+                                                   patched in a copy, the metal change on A0's final
+                                                   database and the sign-off on ``signoff/rcb_a1.toml``
+======== ========================================= =====================================================
+
+The A1 targets are not in the Makefile yet, so the A1 row describes the
+intended command. On the build machine run I took about 2.9 hours from the
+sources to GDS at 8 threads, and the sign-off command 62 minutes at 14 jobs.

@@ -99,6 +99,7 @@ accepts exclusive clock groups only behind a clock multiplexer
 |---|---|
 | doc/specification.rst | The plan: function, clocking, memories, budgets, floorplan, respin provisions |
 | doc/interface.rst | Ports, registers and every outcome seen at them, the reference for verification |
+| doc/integration.rst | The block as the chip sees it: pins, power, clocks, resets, port budgets, scan and revisions |
 | doc/design_review.rst | Review findings R1 to R21 with their fixes and covering runs |
 | runs/ | Run table and records of the runs that decided something |
 
