@@ -35,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TIMED = /usr/bin/time -f "%e" -o $(FLOW_DIR)/.elapsed.$(VARIANT)
 LOG_TIME = echo "$(VARIANT) $(1) $$(cat $(FLOW_DIR)/.elapsed.$(VARIANT)) s" | tee -a $(FLOW_DIR)/stage_times.txt
 
-.PHONY: all sram-views synth floorplan global_place place cts grt route finish congestion picture route-picture ci-flow clean
+.PHONY: all sram-views synth floorplan global_place place cts grt route repair finish congestion picture route-picture ci-flow clean
 all: place
 
 # ------------------------------------------------------------------------------
@@ -68,6 +68,8 @@ CTS_INPUTS       = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc constraints/rcb
   flow/clock_balance.tcl flow/cts_repair.tcl flow/cts_shift.tcl
 GRT_INPUTS       = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/global_route.tcl flow/antennas.tcl flow/detail_place.tcl
 ROUTE_INPUTS     = $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/detail_place.tcl
+REPAIR_INPUTS    = $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc flow/route_extract.tcl flow/route_repair.tcl \
+  flow/held_routing.tcl
 FINISH_INPUTS    = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/final.tcl
 
 $(FLOW_DIR)/stamps/views.key: FORCE
@@ -93,6 +95,9 @@ $(STAMPS)/grt.key: $(RESULTS)/4_cts.odb FORCE
 
 $(STAMPS)/route.key: $(RESULTS)/5_1_grt.odb FORCE
 	$(call write_key,$(ROUTE_INPUTS),,Design Corners Placement Routing)
+
+$(STAMPS)/repair.key: $(RESULTS)/5_3_fillcell.odb FORCE
+	$(call write_key,$(REPAIR_INPUTS),,Design Corners Routing)
 
 $(STAMPS)/finish.key: $(RESULTS)/5_route.odb FORCE
 	$(call write_key,$(FINISH_INPUTS),,Design Corners Routing)
@@ -162,11 +167,24 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.key
 	grep -A 12 'Final congestion report' $(LOGS)/5_1_grt.log | tee $(REPORTS)/5_1_grt_congestion.txt
 
 # Detailed route with the flow's antenna rounds, then fill cells
-route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(STAMPS)/route.key
+route: $(RESULTS)/5_3_fillcell.odb
+$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.key
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
-	$(TIMED) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TIMED) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
 	@$(call LOG_TIME,route)
+
+# Design repair on the extracted routes, for the loads that the detailed
+# router's antenna diodes add after the last repair. Only the changed nets
+# are routed again.
+repair: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(STAMPS)/repair.key
+	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_route_slow.spef
+	$(TIMED) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_4_route_extract
+	@$(call LOG_TIME,route_extract)
+	grep -q '^route_extract: done' $(LOGS)/5_4_route_extract.log
+	$(TIMED) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_5_route_repair
+	@$(call LOG_TIME,route_repair)
+	grep -q '^route_repair: done' $(LOGS)/5_5_route_repair.log
 
 # Metal fill, the final database, netlist and DEF, then the merged GDS. The
 # stock final report is skipped, since sign-off extracts and times afresh.
