@@ -171,45 +171,8 @@ proc buffered_flops {net} {
   return $flops
 }
 
-# Flops in the fan-in cone of a net, up to a number of gate levels
-proc cone_flops {net levels} {
-  set pin [driver $net]
-  if {$pin eq "NULL"} {
-    return {}
-  }
-  set inst [$pin getInst]
-  if {[[$inst getMaster] isSequential]} {
-    return [list $inst]
-  }
-  if {$levels == 0} {
-    return {}
-  }
-  set flops {}
-  foreach input [$inst getITerms] {
-    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-      lappend flops {*}[cone_flops [$input getNet] [expr {$levels - 1}]]
-    }
-  }
-  return [lsort -unique $flops]
-}
-
-# Gates in the fan-in cone of a net
-proc cone_gates {net levels} {
-  set pin [driver $net]
-  if {$pin eq "NULL" || [[[$pin getInst] getMaster] isSequential]} {
-    return {}
-  }
-  set inst [$pin getInst]
-  set gates [list $inst]
-  if {$levels > 0} {
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        lappend gates {*}[cone_gates [$input getNet] [expr {$levels - 1}]]
-      }
-    }
-  }
-  return [lsort -unique $gates]
-}
+# Fan-in cones
+source [file join [file dirname [info script]] fan_in.tcl]
 
 # Source flop of a net through buffers, or the net's own driver
 proc source_of {net} {

@@ -1,0 +1,207 @@
+.. ============================================================================
+.. eco_a1.rst                    Metal change of revision A1
+.. ============================================================================
+
+=============================
+Metal Change of Revision A1
+=============================
+
+1 Method
+========
+
+Revision A1 is made from the final database of run I (``6_final.odb``, with
+its SDC and the ss and ff parasitics of its sign-off) by ``make -f flow/a1.mk
+a1``, a fragment that includes the project's Makefile. The target applies
+the patches to a copy of the sources with ``eco/apply.sh``, synthesizes the
+copy under the flow's settings as variant ``a1`` for the equivalence check,
+and runs the stage ``flow/eco_a1.tcl``, then ``flow/final.tcl`` and the GDS
+merge. ``A0_DB``, ``A0_SPEF_DIR`` and ``A1_DIR`` name the inputs where they
+do not lie in ``build/``. For this record the synthesis and the stage were
+run as targets of their own, and the final database and GDS were written by
+hand from the stage's routed database, since the stage failed.
+
+The stage reads the A0 database and the sign-off parasitics of each corner,
+connects the spares of both changes, moves the ID revision bit 0 to the HI
+pin of its tie cell, and checks the clock leaf, scan chain and reset of each
+spare flip-flop that it uses. It then routes the changed nets, extracts them
+and times the new logic with the A0 parasitics of every other net. The runs
+below took 4 threads. The final script was run once more at 2 threads, with
+the same routing result.
+
+2 Change
+========
+
+The cells of both changes were counted on the database, as below. No cell was
+added, removed, resized or moved, both after the change and after routing.
+
+====== ====================================================== =====
+Change Cells                                                  Count
+====== ====================================================== =====
+ECO 1  and2_1 at the stream source, buf_4 on the frame-active 2
+       wire
+ECO 2  Eight mux2_1 detects, four o21ai_1, one inv_1, three   30
+       a2bb2o_1, one mux2_1 set term, four sdfrtp_1, one
+       nor2_1 strobe, one nand2_1 clear, seven buf_4
+====== ====================================================== =====
+
+The ECO 2 cells are the instances that ``scripts/eco_gate_lists.tcl`` lists
+on the same database, which also gives 2 and 30 cells. The write strobe of
+STATUS is two inverted terms here, so a nor2_1 joins them in place of the
+list's and2_1. ECO 1 repeats the frame-active wire with ``spare_033_buf``
+where the list names ``spare_065_buf``.
+
+Each receiver takes the RX_EN bit of the slot at its tap 0, as the RTL patch
+does: ``gen_slice[r-1].u_slice.slot_out[15+r]`` for receivers 1 to 3, and
+``u_ctrl.frame_rx_en[0]`` for receiver 0, which synthesis merged with the
+source register of the slot. The gate lists may also take the same bit from
+the slice's own pass register where that lies nearer, which is one cycle
+later and would not match the RTL patch. On run I they do not. The pipeline
+flip-flops of slices 3, 2 and 1 kept the reset stages of their own slices,
+and the sticky flag (``spare_063_flop``) moved from slice 0's stage to the
+core reset (``net1352`` to ``net1371``), as ``status_over_range`` in the RTL
+patch takes ``core_rst_n``.
+
+3 Routing
+=========
+
+The stock incremental route of the first trials, with the wires of the
+changed nets removed between ``global_route -start_incremental`` and
+``-end_incremental``, stalled at 323 violations for 60 iterations, most of
+them shorts between long new wires and A0 wires. The stage therefore routes
+the 79 changed nets with each of the 85,520 unchanged routed nets held as a
+special net of fixed shapes (``flow/held_routing.tcl``), and attaches the
+held wires again afterwards. No held net changed its wires. The trials are
+compared below.
+
+=========================================================== ===============
+Trial                                                       Violations left
+=========================================================== ===============
+Stock incremental route, 64 iterations                      323
+Held nets, no layer adjustments, stopped at iteration 21    14
+Held nets, met1 adjustment 0.9, six iterations              18 on 7 nets
+Second round over the nets left with violations             31
+Held nets over any pin of the changed nets freed (402)      123
+Held nets over pins connected anew freed (86)               44
+13 named neighbours of the violations freed, no jumpers     7, spacing only
+=========================================================== ===============
+
+The stage uses the third line. Its violations lie at pins where A0's router
+had run another net's met1 wire past a pin that took no connection in A0, a
+spare output among them, as these lines of the report show.
+
+.. code-block:: text
+
+   violation type: Short
+       srcs: net:_051258_ net:eco2_rx2_detect_q
+       bbox = (3069.7400, 545.8000) - (3069.8800, 545.9400) on Layer met1
+   violation type: Metal Spacing
+       srcs: net:_013710_ net:spare_026_low
+       bbox = (4186.1750, 550.3600) - (4186.3000, 550.4900) on Layer met1
+
+Eight changed nets then broke the antenna rule (none in A0). The jumper
+repair and a second detailed route did not clear them, and raised the
+router's count to 32. The last trial freed, from the start, the held nets
+that earlier trials had named in violations, other than a clock leaf and
+a scan enable net. It left seven spacing errors, three of them between
+``u_apb.write_data[2]`` and cells that it feeds, and six antenna nets.
+
+4 Timing
+========
+
+The stage extracts the routed nets with the platform's rules and reads them
+over A0's sign-off parasitics, which still hold for every other net, since
+their wires are unchanged. The new logic was timed at ss for setup and at ff
+for hold in the final run of the script, and every path through it met, as
+below.
+
+========================================= ======== =======
+Path end                                  Setup ns Hold ns
+========================================= ======== =======
+Sticky flag, from receiver 0's detect     5.485    0.332
+Pipeline flip-flop of slice 2             7.412    0.518
+Pipeline flip-flop of slice 1             7.697    0.586
+Pipeline flip-flop of slice 3             7.832    0.462
+Stream source register (ECO 1)            8.310    0.556
+========================================= ======== =======
+
+The worst slew on a changed net was 1.079 ns (``spare_011_o21ai/B1``), against
+the 1.5 ns limit. The worst slack of the whole design moved from 2.083 to
+3.170 ns for setup and from 0.069 to 0.016 ns for hold. On the extraction of
+every net, in the run of the sign-off database, the figures were 2.210 and
+0.044 ns, and sign-off's own extraction gave 2.051 and 0.042 ns (section 5).
+The 0.016 ns was not traced.
+
+5 Sign-off
+==========
+
+Sign-off was rehearsed on the routed database of the stage, after
+``flow/final.tcl`` and the GDS merge, with ``signoff run
+signoff/rcb_a1.toml -j 4`` in three parts: the function checks, every
+other check, and ``frozen`` again once its list of exceptions was final.
+The outcome of each check is listed below.
+
+============ ======= =====================================================================
+Check        Outcome Figures and notes
+============ ======= =====================================================================
+lock         pass
+design       pass
+size         pass    77,000 cells synthesized from the patched RTL
+bench        pass    16 of 16 items, latency 825 cycles, 16 results per gate and frame
+coverage     pass
+mutants      pass    26 of 30 and 19 of 20 caught, as in A0
+gatesim      pass    24 of 24 items
+structure    pass
+crossings    pass
+equiv        pass    final netlist against the synthesized patched RTL, ``scan_en`` at 0
+rtl          pass    final netlist against the patched RTL, ``scan_en`` at 0
+frozen       pass    placement, base layers, pins, pin order, outline and clock tree
+                     unchanged; 69 li1 changes, all on the listed nets
+goals        pass    0 cells added, removed, resized or moved, 79 nets rerouted
+placement    pass
+macros       pass
+grid         pass
+parasitics   pass
+corners      pass
+slack        pass    setup +2.051 ns, hold +0.042 ns, both modes at every corner
+electrical   pass
+sdc          pass
+constrained  pass
+exceptions   pass
+power        pass    183.45 mW
+ir           pass
+clocks       fail    clock-pin slew at tt 237.85 ps against 150 on 74 pins, as in A0
+routing      fail    six met1 spacing errors and two met1 shorts
+antenna      fail    eight nets, ``seq_frame_active_q`` among them at a ratio of 1,438 against 400
+drc          fail    seven m1.2 spacing errors at the places of the routing errors
+lvs          fail    two shorts, ``_051258_`` with ``eco2_rx2_detect_q`` and
+                     ``_057740_`` with ``_057923_``
+record       error   ``runs/signoff.csv`` has no row for ``rcb_a1``
+============ ======= =====================================================================
+
+The scan flush of A1 (``scripts/scan_sim.sh``) passed, with eight chains
+of 1,253 flip-flops and no mismatch. The first ``frozen`` of the main part
+failed on 38 li1 changes outside the list of that time. The list was then
+completed and the check passed alone. The layer XOR of the A1 GDS against
+A0's (``scripts/gds_xor.py``) failed on li1, as below. The 26 polygons are where the li1 enclosure of a new mcon via
+reaches past the li1 of its pin.
+
+.. code-block:: text
+
+   gds_xor: li1.drawing              67/20   4378647   4378681        0        0     26     0.0257    81
+   gds_xor: FAIL 1 finding on 34 layers below mcon, 613 s
+
+6 Open Items
+============
+
+The routing violations, the antenna nets and the new li1 area below mcon
+remain, so the stage ends in FAIL and keeps its database as
+``6_eco_a1_routed.odb``. The last trial of section 3 points to freeing the
+held neighbours that a first route names, in a second session, where the
+global router sees them from the start. The clock-pin slew miss is A0's, and
+``runs/signoff.csv`` needs a row for ``rcb_a1`` from a run with ``--record``.
+
+In the run that wrote the sign-off database the extractor was given
+timing-graph nets in place of names, found none of them and wrote every net.
+Given the names as a Tcl list, it missed the 23 with escaped brackets. The
+final script passes them as one string, and 77 of the 79 nets were written.
+``make -f flow/a1.mk a1`` and ``signoff-a1`` were not run as a whole.

@@ -1,0 +1,149 @@
+# ==============================================================================
+# rcb_a1.toml                    Sign-off configuration of revision A1
+# ==============================================================================
+
+include = ["signoff/rcb.limits.toml", "eco/a1_bench.toml"]
+
+# 124,000 placed instances on a 4.9 mm strip: each tool gets four times the
+# stock time-out
+patience = 4
+
+# The patched copy that eco/apply.sh fills, the A1 results of the flow, and
+# the A0 database that the metal change starts from
+[vars]
+a1      = "build/a1"
+results = "build/flow/results/sky130hd/rcb/a1"
+a0      = "build/flow/results/sky130hd/rcb/base/6_final.odb"
+
+# ------------------------------------------------------------------------------
+# Implementation files
+# ------------------------------------------------------------------------------
+
+# The synthesized netlist is the patched RTL through the flow's own synthesis
+[files]
+synth = "$results/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rcb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rcb_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# Run-time copy of the kit's LEF with antenna gate area on the input pins
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name   = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM Liberty limits these pins to 0.04 ns of slew, which no cell meets; the SDC holds them to the design's max transition"
+
+# ------------------------------------------------------------------------------
+# Test insertion
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the eight scan chains are stitched after placement, so the RTL has the scan ports unconnected; the spare flip-flops that A1 puts to use stay on the chains of A0"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_7"]
+reason = "lockup latch where chain 7 passes from the pclk flops of the APB band to clk flops; it holds the last pclk bit for half a cycle so that shift tolerates the skew between the two trees"
+
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]"]
+reason = "registers are word aligned, so the two low address bits are ignored as the interface specification states"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request", "u_regs.acknowledge"]
+reason = "four-phase handshake between the APB completer (pclk) and the core registers (clk), each direction through a two-flop synchronizer"
+
+# The clear of the over-range flag takes write data bit 2 and the STATUS
+# select from these registers, as the other STATUS bits do
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.write", "u_apb.write_data", "u_apb.address"]
+reason = "held stable by the completer from the request until the synchronized acknowledge returns, and loaded by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.read_data", "u_regs.response_error"]
+reason = "held stable by the core from its load until the request falls, and taken by the completer only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asserts at once and is released through two-flop synchronizers, one on clk for the core and one on pclk for the APB side's view of the core reset"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+modes  = ["func"]
+reason = "asserts at once and is released through a two-flop pclk synchronizer"
+
+# ------------------------------------------------------------------------------
+# Metal change
+# ------------------------------------------------------------------------------
+
+# Each pin that the change connects, and each that it leaves, gains or loses
+# the mcon via of its access, which the router's DEF lists on li1 as well.
+# These are the new nets, the tie nets of the spare groups used, the
+# registers and gates that the change taps, and the two tie nets of revision
+# bit 0 and of the former STATUS bit 2 term. The anonymous names are those
+# of run I's final database, which A1 starts from. The drawn layers below
+# mcon are compared by the layer XOR of the two GDS files.
+[frozen]
+start  = "$a0"
+keep   = ["placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["li1"]
+except = [
+  "eco1_*", "eco2_*", "spare_*",
+  "gen_slice[*].u_slice.gen_lane[0].u_lane.negated_*", "gen_slice[*].u_slice.slot_out[*]",
+  "seq_frame_active_q", "u_apb.write_data[2]", "_057740_", "_058835_", "net1938",
+  "u_regs.u_revision.gen_bit[0].*", "u_regs.status_reserved",
+]
+reason = "mcon vias of the pins that the change connects or leaves, which the DEF lists on li1 as well"
+
+# Each change is held to 30 spare cells by the ECO stage (flow/eco_a1.tcl),
+# which counts them on the database, since sign-off measures no such figure.
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
