@@ -178,7 +178,7 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.key
 # are routed again.
 repair: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/repair.key
-	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_route_slow.spef
+	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_route_slow.spef $(RESULTS)/5_route_fast.spef
 	$(TIMED) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_4_route_extract
 	@$(call LOG_TIME,route_extract)
 	grep -q '^route_extract: done' $(LOGS)/5_4_route_extract.log

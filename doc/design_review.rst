@@ -258,7 +258,7 @@ outcome where the run has been made. Runs not yet made are marked planned.
        crowded builder nets with more than 0.45 ns at ss are split, and leaf
        buffers over 0.25 ns at ss move to the centre of their sinks or are
        upsized or split, which leaves room for the ECO flip-flops.
-     - Sign-off of run I, clock slew (237.85 ps at tt on 74 pins, misses. Two leaves overloaded by the register moves and four capture halves. A second repair pass after the moves split all eight in a trial of the tree step, not yet routed)
+     - Sign-off of run J at a5e0b93, clock slew (131.0 ps at tt, none over, passes). Run I had 237.85 ps on 74 pins, from two leaves overloaded by the register moves and four capture halves, which a second repair pass after the moves now splits
    * - R20
      - The builder placed branch buffers in the SRAM channels, 430 registers
        arrived 0.4 ns late, no slice had a branch point, and skew stood at
@@ -267,12 +267,33 @@ outcome where the run has been made. Runs not yet made are marked planned.
      - A trunk to a branch buffer per slice in the band, balanced by
        symmetry from the band centre, with the balancing steps of R19 and
        outlying registers moved to leaves near the mean.
-     - Run I: 0.467 ns at ss with placement parasitics, 0.695 ns at ss and 0.260 ns at ff, which keeps the limit and misses the 0.55 ns aim after
-       extraction (``make check-clocks``)
+     - Run I: 0.467 ns at ss with placement parasitics, 0.695 ns at ss and 0.260 ns at ff after extraction. Run J: 0.486 ns at the tree,
+       0.742 ns at ss and 0.277 ns at ff after extraction (``make check-clocks``, misses the 0.7 ns limit, see R23)
    * - R21
      - Hold at ff stood at +0.016 ns at sign-off in both modes, under the
        flow's 0.05 ns margin.
      - Low
      - The flow repairs hold to 0.1 ns, so that routing leaves at least
        0.05 ns.
-     - Sign-off of run I (func +0.069 ns and shift +0.041 ns at ff, the shift figure under the 0.05 ns aim)
+     - Sign-off of run J at a5e0b93 (func +0.083 ns and shift +0.083 ns at ff, passes; run I had shift +0.041 ns, under the 0.05 ns aim)
+   * - R22
+     - The detailed router's antenna rounds add diodes after the last design
+       repair. On run J they took two nand2_2 outputs, with 11 and 22
+       diodes, to 1.573 ns of slew against 1.5 and 190.8 fF against 184 at
+       ss.
+     - Medium
+     - A repair stage after routing extracts the routes with the kit's
+       OpenRCX rules, runs design repair on them, and routes only the
+       changed nets with every other net held as fixed wiring.
+     - Sign-off of run J at a5e0b93, electrical (two drivers resized to nand2_4, none over, passes)
+   * - R23
+     - The tree stage balances on placement parasitics, which price every
+       clock wire as met3. After routing, the sparse leaves of the slice
+       branches arrive up to 0.3 ns earlier than priced while the lane-gate
+       leaves move less than 0.09 ns, so routing adds 0.23 to 0.26 ns of
+       skew.
+     - High
+     - Clock pads chosen on extracted parasitics in the repair stage, with a
+       hold guard at ff. Trials on run J's routes left routing or antenna
+       violations, so the pads are not yet in the flow.
+     - Open: run J at a5e0b93, skew 0.742 ns at ss (limit 0.7)

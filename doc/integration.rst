@@ -32,10 +32,14 @@ Signal routing layers   met1 to met4                       run I
 Supply straps           met5, across the whole block       run I
 ======================= ================================== =======
 
-The sign-off of run I ended in SIGNOFF FAIL. The one miss of the layout is
-clock-pin slew at tt (section 4.3), and the other failures were rows of the
-pending list that no longer matched a miss. The timing, power and physical
-figures below can be used for planning, but the block is not signed off.
+The sign-off of run I ended in SIGNOFF FAIL on clock-pin slew at tt
+(section 4.3). Run J, a later layout with the same outline, pins and grid,
+gave SIGNOFF PASS after a repair of two drivers, with clock-pin slew at
+131.0 ps, but its skew after extraction is 0.742 ns at ss against the
+block's limit of 0.7 ns (0.277 ns at ff, insertion 4.893 to 5.636 ns at ss
+and 1.823 to 2.100 ns at ff). The timing, power and physical figures below
+are run I's unless a row names run J. They can be used for planning, but
+the block is not signed off.
 
 2 Pins
 ======

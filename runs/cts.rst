@@ -259,6 +259,12 @@ leaves and gave the figures below. It was not routed.
 Every capture register of the trial lies between -0.035 and -0.002 ns of its
 ``clk1`` at ss.
 
+Run J ran the same tree step at commit b51da97 on a placement from an empty
+build folder, and its report gave the
+trial's figures again (0.486 ns at ss and 0.228 ns at ff, setup +1.914 ns,
+hold +0.100 ns) in 427 s and 72 s for the shift session. Its routed skew is
+recorded in ``runs/signoff.rst``, section 11.
+
 5 Results
 =========
 

@@ -170,8 +170,8 @@ for the estimate (met2, met4 or met5 in place of met3 moved every arrival by
 (skew 0.545 ns, drift from it to extraction still spanning 0.28 ns) tracks
 the extracted arrivals closely enough to balance on.
 
-A pad stage on the routed database (``flow/clock_eco.tcl``, run by hand with
-the flow's ``run`` target), which extracts with the kit's OpenRCX
+A pad stage on the routed database (a first form of ``flow/clock_eco.tcl``,
+run by hand with the flow's ``run`` target), which extracts with the kit's OpenRCX
 rules and puts one clock buffer ahead of each leaf that starts more than
 0.55 ns before the latest pin, was tried on run I's routed database. The
 in-stage extraction gave the same skew as sign-off (0.695 ns, 4.775 to
@@ -181,7 +181,51 @@ Its incremental detailed route stopped on DRT-1010 (non-orthogonal wires on
 unchanged nets after the incremental global route), so the stage is not in
 the flow and its routed skew was not measured.
 
-5 Open Items
+5 Run J, Detailed Route and Repair
+==================================
+
+Run J routed the placement and tree of an empty build folder at b51da97.
+Detailed routing reached 0 violations after six iterations (36,395 at the
+first), and the four antenna rounds that followed inserted 218, 15, 2 and 1
+diodes, each round routed again to 0 violations, with no antenna violation
+left. The routed design has 4,208,937 um of wire and 619,087 vias, with
+328,946 fill cells, and the route stage took 5,818 s at 8 threads.
+
+The diodes of those rounds took two nets over the slew and capacitance
+limits at ss (``runs/signoff.rst``, section 9). The repair stage of commit
+a5e0b93 (``flow/route_extract.tcl``, ``flow/route_repair.tcl``) resized both
+drivers from nand2_2 to nand2_4 on the extracted routes and routed the 6
+changed nets with every other net held as fixed wiring, in 7 iterations to
+0 violations and with no antenna violation.
+
+The same stage was tried on a copy of run J's routes with clock pads
+chosen on the extracted parasitics at ss and ff (extraction skew 0.737 ns,
+4.881 to 5.618 ns). The pad is the smallest of clkbuf_1, clkbuf_2 and three
+clock delay cells that brings a leaf within the goal of the latest pin
+without passing it, and a pad that leaves the paths launched from the leaf
+under 0.08 ns of hold at ff is not used. The two trials are listed below.
+
+===== ========== ============= ========================== ==================
+Goal  Pads       Hold at ff    Routing of changed nets    Antennas
+===== ========== ============= ========================== ==================
+0.60  148        0.082 to 0.073 23 violations after 30    not reached
+      clkbuf_2   ns             iterations, met1 shorts
+                                with held nets
+0.66  31         0.082 to 0.081 0 violations              3 nets over the
+      clkbuf_2   ns                                       rule (0 before)
+===== ========== ============= ========================== ==================
+
+The trials ran ``flow/clock_eco.tcl``, the repair stage with a pad section,
+by hand in place of ``flow/route_repair.tcl``, after an extraction at both
+corners. A second round that set the held neighbours of the shorts free
+stopped on DRT-0218 (a guide not connected to its net). Neither trial is in
+the flow,
+and the routed skew after pads was not measured. The next step is to route
+the few neighbours that block a pad's pins together with the changed nets
+and to repair the antenna nets with jumpers before the pads go into the
+repair stage.
+
+6 Open Items
 ============
 
 The stage reports of the flow were skipped, so the timing of the routed

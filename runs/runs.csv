@@ -8,3 +8,4 @@ F,2026-12-20,c1ef1ad plus the cts stage of the next commit,clock tree,-0.427,-1.
 G,2026-12-20,799a525,clock tree,0.194,0.000,0.034,not checked,not run,123713,810208,49.2,designed trunk; skew 0.577 ns at ss and 0.276 at ff with the SRAM pins; capture within +0.001 ns of clk1; port registers -0.118 to +0.138 ns; 8 threads
 H,2026-12-20,a0192f0,GDS and sign-off,0.403,0.000,0.016,0,0,87947,775422,49.6,route of run G; figures from sign-off (func slacks; shift setup -14.315 ns pending); cells and area without fill decap and taps as sign-off counts them; DRC and LVS clean; 8 threads
 I,2026-12-20,e65c412,GDS and sign-off,2.052,0.000,0.041,0,0,86724,795617,48.9,tree with a branch point per slice; shift timed with both clocks together; figures from sign-off (func setup at ss; hold is shift at ff); clock-pin slew at tt 237.85 ps on 74 pins pending; skew 0.695 ns at ss on SPEF; cells and area without fill decap and taps; utilization is cells and macros over the core; DRC and LVS clean; 8 threads
+J,2026-12-20,a5e0b93,GDS and sign-off,1.988,0.000,0.083,0,0,86915,796378,50.0,flow from an empty build folder at b51da97 (leaf slew repair after the register moves); repair stage and sign-off at a5e0b93 on that build; SIGNOFF PASS (29 checks); figures from sign-off (func setup at ss; hold is the worse mode at ff); clock-pin slew 131.0 ps at tt; skew 0.742 ns at ss on SPEF misses the 0.7 ns limit (check-clocks FAIL); utilization is sign-off figure; DRC and LVS clean; 8 threads

@@ -8,7 +8,9 @@ Sign-off Runs of the Correlator Bank
 
 Sections 1 to 5 record the first complete sign-off, on run H. Section 6
 records the sign-off of run I, which closed every class of miss but one.
-``runs/signoff.csv`` holds the figures of the latest run (run I).
+Sections 9 to 12 record run J, whose repaired layout gave SIGNOFF PASS at
+commit a5e0b93 while the project's skew check failed.
+``runs/signoff.csv`` holds the figures of the latest run (run J at a5e0b93).
 
 1 Run
 =====
@@ -272,3 +274,167 @@ The SRAM figures remain estimates from its typical view. Metal density was
 not checked. The dummy loads of the tree builder (1,082 cells) were kept.
 The change of commit 60c9c4a to the tree step has not been routed or signed
 off.
+
+9 Run J
+=======
+
+Run J was built by one ``make signoff SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record``
+from an empty build folder at commit b51da97, which adds to run I the leaf
+slew repair after the register moves (commit 60c9c4a). The stages took the
+times below at 8 threads.
+
+======================== ========
+Stage                    Time (s)
+======================== ========
+Synthesis                168
+Floorplan                44
+Global placement         119
+Placement and repair     888
+Tree and shift session   427 and 72
+Global route             1,263
+Detailed route           5,818
+Final database and GDS   7
+======================== ========
+
+The tree step split eight leaves in each of its two slew rounds and gave
+0.486 ns of skew at ss on placement parasitics, as its trial on run I's
+placement had (``runs/cts.rst``, section 4).
+
+The command gave SIGNOFF FAIL with 27 checks passed. Clock-pin slew at tt
+passed at 131.0 ps (237.85 ps on run I), so the one pending row had nothing
+under it, and clocks failed on that row alone. Electrical failed on two
+nets at ss, as below.
+
+.. code-block:: text
+
+   slew/func/ss_100C_1v60 51 pins over; worst ANTENNA_3071/DIODE 1.573 ns (at most 1.5)
+   capacitance/func/ss_100C_1v60 2 pins over; worst _108399_/Y 190.8 fF (at most 184), _104691_/Y 187.6 fF (at most 184)
+
+Each net runs from a nand2_2 to one o21ai_0 input and carries 11 and 22
+diodes, which the detailed router's antenna rounds added after the last
+design repair. The same loads passed on run I only because its rounds put
+their diodes elsewhere. The make run was stopped after the command, before
+its project checks.
+
+10 Repair Stage and Sign-off at a5e0b93
+=======================================
+
+Commit a5e0b93 ends the route stage at the fill cells and adds a repair
+stage (``flow/route_extract.tcl``, ``flow/route_repair.tcl``). It extracts
+the routed database with the kit's OpenRCX rules at ss, which found the
+same 51 pins and 2 drivers as sign-off, runs design repair on those
+parasitics with no margin, legalises only the changed cells and routes only
+the changed nets, with every other net held as fixed wiring
+(``flow/held_routing.tcl``). On run J it resized the two nand2_2 drivers to
+nand2_4 and routed 6 nets, with no routing violation and no antenna
+violation left. The stage took 48 s for the extraction and about 4 minutes
+for the repair.
+
+The first ``make signoff`` at a5e0b93 on run J's build folder stopped in the
+repair stage after the database had been written, because the stage's
+script was edited while OpenROAD was still reading it. The route stage was
+not run again, since its inputs were unchanged, and the second ``make
+signoff`` at a5e0b93 went on from the repaired database to the final stage,
+the command and the project checks. This run is not from an empty build
+folder.
+
+The command took about 62 minutes (the DRC deck 3,229 s) and gave
+**SIGNOFF PASS** with 29 checks passed, in both modes at every corner.
+Electrical passed, and so did clocks with no pending row. The figures are
+listed below against run I.
+
+=================================== ================================ ================================
+Figure                              Run I                            Run J at a5e0b93
+=================================== ================================ ================================
+Verdict                             SIGNOFF FAIL, 26 passed          SIGNOFF PASS, 29 passed
+Functional setup, ss                +2.052 ns                        +1.988 ns
+Functional hold, ff                 +0.069 ns                        +0.083 ns
+Shift setup, ss                     +22.46 ns                        +22.498 ns
+Shift hold, ff                      +0.041 ns                        +0.083 ns
+Clock-pin slew, tt                  237.85 ps, 74 pins over          131.0 ps, none over
+Slew and capacitance                none over                        none over
+Skew with SRAM pins, ss (SPEF)      0.695 ns                         0.742 ns (check-clocks fails)
+Skew with SRAM pins, ff (SPEF)      0.260 ns                         0.277 ns
+Power, tt                           188.5 mW                         188.7 mW
+Static IR drop, VDD and VSS         2.39 and 2.23 percent            2.39 and 2.24 percent
+Placed cells and area               86,724 and 795,617 um2           86,915 and 796,378 um2
+Wire and vias                       4,204,303 um and 618,940         4,207,996 um and 619,136
+DRC and LVS                         clean                            clean
+=================================== ================================ ================================
+
+The worst hold paths at ff and tt, as the command reports one per mode and
+corner, are listed below. Both modes end on the scan data pin of a lane
+register fed by a spare flip-flop.
+
+.. code-block:: text
+
+   hold/func/ff    0.083 ns  spare_104_flop/Q to gen_slice[1].u_slice.gen_lane[39].u_lane.total_q[1]$_DFF_P_/SCD
+   hold/shift/ff   0.083 ns  spare_104_flop/Q to gen_slice[1].u_slice.gen_lane[39].u_lane.total_q[1]$_DFF_P_/SCD
+   hold/func/tt    0.154 ns  spare_104_flop/Q to gen_slice[1].u_slice.gen_lane[39].u_lane.total_q[1]$_DFF_P_/SCD
+   hold/shift/tt   0.154 ns  spare_104_flop/Q to gen_slice[1].u_slice.gen_lane[39].u_lane.total_q[1]$_DFF_P_/SCD
+   hold/shift/ss   0.246 ns  u_regs.read_data[10]$_SDFFCE_PP0P_/Q to u_apb.prdata[10]$_DFF_PN0_/D
+
+11 Project Checks of Run J
+==========================
+
+The project's checks ran in the same make run on sign-off's parasitics.
+
+.. code-block:: text
+
+   PASS  signoff run signoff/rcb.toml --out build/signoff/rcb -j 14 --record
+   FAIL  make --no-print-directory check-clocks CHECK_SPEF='slow=... fast=...'
+   PASS  make --no-print-directory check-spares
+   PASS  make --no-print-directory scan-sim
+   PASS  make --no-print-directory eco-lists
+   PASS  make --no-print-directory capture-sta CAPTURE_SPEF='slow=... fast=...'
+   PASS  make --no-print-directory lockup-paths LOCKUP_SPEF=.../ff_n40C_1v95.spef
+   PASS  scripts/reset_sim.sh netlist build/flow/results/sky130hd/rcb/base/6_final.v
+
+The make run took 68 minutes from the repaired database: the final stage,
+the command and the checks. The figures of the checks are listed below.
+
+================================== ======= ===================================================
+Check                              Outcome Figures
+================================== ======= ===================================================
+Clock skew with the SRAM pins      fail    0.742 ns at ss, 0.277 ns at ff (limit 0.7)
+Port registers around their mean   pass    0.189 ns at ss, 0.073 ns at ff (limit 0.25)
+Capture registers against clk1     pass    -0.003 to +0.000 ns at both corners (limit +0.1)
+Spare share and reach              pass    2.24 percent, worst 109.6 um (limit 120)
+Scan shift simulation              pass    8 chains of 1,253 flops, one lockup latch in chain 7
+ECO gate lists                     pass    ECO 1 two cells, ECO 2 30 cells (limit 30)
+Lockup latch, shift hold at ff     pass    0.455 ns into the latch, 25.133 ns out of it
+Scan capture timing                pass    setup +23.697 ns (clk) and +22.498 ns (pclk) at ss, hold +0.085 and +0.181 ns at ff
+Four-state reset simulation        pass    no unknown control output after reset
+================================== ======= ===================================================
+
+The clock check fails on skew, as below.
+
+.. code-block:: text
+
+   figure                                                    slow      fast     limit
+   insertion_least_ns                                       4.893     1.823
+   insertion_mean_ns                                        5.170     1.908
+   insertion_largest_ns                                     5.636     2.100
+   skew_ns                                                  0.742     0.277     0.700  FAIL
+   port_registers_148_off_mean_ns                           0.189     0.073     0.250  pass
+   check_clocks: FAIL (skew 0.742 ns at slow)
+
+The latest pins are the port 1 capture half of ``gen_slice[1]``'s first
+SRAM and its ``clk1`` pin (5.62 to 5.64 ns), with nine slice 1 leaves after
+5.5 ns, and the earliest are the write clock of ``gen_slice[3]``'s second
+SRAM and slice 3 leaves at the east end (4.88 to 4.91 ns). The tree stage
+gave 0.486 ns on placement parasitics, so routing added 0.256 ns, for the
+reason measured on run I (``runs/route.rst``, section 4.1). Every capture
+register stayed within -0.003 to +0.000 ns of its ``clk1``, and spares
+held 2.24 percent of the cell area with the worst reach 109.6 um.
+
+12 Not Checked on Run J
+=======================
+
+Run J's sign-off is not from an empty build folder: the flow ran from empty
+at b51da97 and the repair stage, the final stage and sign-off were made at
+a5e0b93. The skew limit of 0.7 ns is missed. Clock pads chosen on extracted
+parasitics were tried on a copy of run J's routes (``runs/route.rst``,
+section 5) and are not in the flow. The SRAM figures remain estimates from
+its typical view, metal density was not checked, and the dummy loads of the
+tree builder (1,082 cells) were kept.

@@ -18,34 +18,40 @@ with the logic band above them. `doc/rcb_placed.png` shows the placed cells.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit c0c0329
-(Specification, section 6.3). Run I was built from an empty build folder,
-stage by stage, at commits bd4cd9b to e65c412, and signed off with `make
-signoff` in both modes at every corner. Its verdict is SIGNOFF FAIL with 26
-checks passed. One miss is left: clock-pin slew at tt, 237.85 ps against 150
-on 74 of 10,025 pins, which stands in `signoff/pending`. Slack and electrical
-failed in that run only because five pending rows of run H no longer matched
-any miss, and those rows were removed. Shift timing, scan enable, capacitance
-after antenna repair, scan output buffers, and functional setup and hold all
-pass. DRC, LVS, equivalence, gate simulation, crossings, antennas, power and
-IR drop pass as well. All project checks of the same run pass, and so does
-the scan capture check run by hand afterwards on the same parasitics
-(`runs/signoff.rst`, sections 6 and 7).
+The design is **not signed off**: the sign-off command passes, but the
+project's clock skew check does not. The RTL is frozen at commit c0c0329
+(Specification, section 6.3). Run J was built by `make signoff` from an
+empty build folder at commit b51da97. Its sign-off failed on two nets
+that the detailed router's antenna diodes had taken over the slew and
+capacitance limits at ss, and on a pending row with nothing left under it,
+since clock-pin slew at tt now passes (131.0 ps). Commit a5e0b93 adds a
+repair stage on the extracted routes, and `make signoff` at a5e0b93 on run
+J's build folder repaired the two drivers, rebuilt the final database and
+gave **SIGNOFF PASS** with 29 checks passed, in both modes at every corner
+(`runs/signoff.rst`, sections 9 to 11). That run is not from an empty
+build folder, since the flow ran from empty at b51da97.
 
-The cause of the slew miss was read from the routed database: two clock
-leaves had taken 35 and 40 registers from the balancing moves after the tree,
-and four capture-leaf halves reached 152 to 169 ps on one pin each. Commit
-60c9c4a repairs leaf slew again after those moves. A trial of the tree step
-on run I's placement split all eight leaves, but the change has not been
-routed or signed off, so `make signoff` has not yet given SIGNOFF PASS. The
-skew after extraction, 0.695 ns at ss, keeps the 0.7 ns limit but misses the
-0.55 ns aim, and the shift hold at ff (0.041 ns) is under the flow's 0.05 ns
-margin.
+In the same make run every project check but one passed. The clock check
+fails on skew: 0.742 ns at ss with the SRAM clock pins, against the limit
+of 0.7 ns (aim 0.55 ns). The tree stage gave 0.486 ns on placement
+parasitics, and routing moved the sparse leaves of the slice branches up to
+0.3 ns earlier than the tree stage priced them, since the estimate takes
+every clock wire as met3 (`runs/route.rst`, section 4.1). Clock pads chosen
+on the extracted parasitics were tried on a copy of run J's routes: 31 pads
+routed with no violation but left three nets over the antenna rule, and
+148 pads left 23 shorts with held nets (`runs/route.rst`, section 5). They
+are not in the flow. The capture check and the scan checks of run J pass.
 
 Revision A1 has its RTL and testbench patches (`eco/`), which pass the bench
-and mutants on a patched copy, and the metal-only ECO stage, its sign-off
-configuration (`signoff/rcb_a1.toml`), the layer XOR and the release are not
-done yet. No release has been made.
+and mutants on a patched copy. Its metal-only stage (`make -f flow/a1.mk
+a1`) connects 2 and 30 spare cells on run I's database with no cell added,
+moved or resized, and sign-off finds it equivalent to the patched RTL. The
+route still leaves two shorts and six spacing errors at spare pins and eight
+nets over the antenna rule, and the layer XOR finds 26 small li1 shapes
+where new via enclosures reach past their pins (`runs/eco_a1.rst`), so A1
+is not signed off and has not been built from run J. The layer XOR itself
+(`scripts/gds_xor.py`) passes A0 against itself and fails on copies with
+one cell moved or one li1 shape changed. No release has been made.
 
 The planned size of about 37,000 placed cells is missed. The gate count is at
 the smallest value the specification accepts (48), and the synthesized design
@@ -57,32 +63,33 @@ section 6.4).
 The targets of the specification are shown below against what has been
 measured. Each figure names the run that gave it. Bench, coverage and mutant
 figures come from `signoff run signoff/rcb.toml`, and the routed, sign-off and
-project check figures from run I and its sign-off run (`runs/signoff.rst`),
-with the clock checks on sign-off's extracted parasitics.
+project check figures from run J and its sign-off at commit a5e0b93
+(`runs/signoff.rst`, sections 9 to 11), with the clock checks on sign-off's
+extracted parasitics.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at ss 1.60 V 100 C, 5% OCV, 0.36 ns clk and 0.6 ns pclk uncertainty | WNS >= 0 | func +2.052 ns; shift +22.46 ns | sign-off, run I |
-| Hold at ff 1.95 V -40 C, 50 ps uncertainty | >= 0 | func +0.069 ns; shift +0.041 ns | sign-off, run I |
-| Scan capture, one clock pulsed at 50 ns | >= 0 | setup +23.698 ns (clk), +22.497 ns (pclk) at ss; hold +0.069 and +0.183 ns at ff | capture-sta, run I |
+| Setup at ss 1.60 V 100 C, 5% OCV, 0.36 ns clk and 0.6 ns pclk uncertainty | WNS >= 0 | func +1.988 ns; shift +22.498 ns | sign-off, run J |
+| Hold at ff 1.95 V -40 C, 50 ps uncertainty | >= 0 | func +0.083 ns; shift +0.083 ns | sign-off, run J |
+| Scan capture, one clock pulsed at 50 ns | >= 0 | setup +23.697 ns (clk), +22.498 ns (pclk) at ss; hold +0.085 and +0.181 ns at ff | capture-sta, run J |
 | Results per gate and frame | >= 16 | 16 | bench, workload |
 | Latency from a frame's last sample to its last result | <= 1,100 cycles | 825 | bench, workload |
 | Gate count G (48 to 64, count nearest 37,000 cells) | | 48: 94,363 cells synthesized at 64, 76,891 at 48 | runs A and E |
-| Placed cells | about 37,000 planned | 86,724 cells and 795,617 um2 without fill, decap and taps | run I |
-| Starting utilization | 46% | 46.0% at the floorplan, 48.9% routed (cells and macros over the core) | run I |
-| Outline | die at most 4,873,000 um2, aspect 4.9 to 5.1 | 4,872,473 um2 (4,894.40 x 995.52 um), aspect 4.916 | sign-off, run I |
-| Spare groups | 2 to 3% of cell area | 193 groups, 2.25% of the routed cell area | check-spares, run I |
-| Spare flip-flop within 120 um of every cell | <= 120 um | 109.6 um worst | check-spares, run I |
-| Core clock skew, SRAM clock pins included | <= 0.7 ns (aim 0.55) | 0.695 ns at ss, 0.260 ns at ff | check-clocks, run I |
-| Port-path registers around their mean arrival | within 0.25 ns | 0.147 ns at ss, 0.048 ns at ff | check-clocks, run I |
-| SRAM port 1 capture registers against clk1 | no later than +0.1 ns | -0.006 to +0.000 ns | check-clocks, run I |
-| Clock-pin slew at tt | <= 150 ps | 237.85 ps (misses, 74 pins) | sign-off, run I |
-| Slew and capacitance limits | none over | none over | sign-off, run I |
-| Static IR drop per rail, 5 mW per SRAM, west-edge feed | <= 3% | 2.39% on VDD, 2.23% on VSS at 188.5 mW | sign-off, run I |
-| Global route overflow, detailed route violations, antennas | 0 | 0, 0 and 0 | run I |
-| DRC and LVS | clean | clean (the SRAMs as the kit's black boxes, density not checked) | sign-off, run I |
-| Equivalence, gate simulation, crossings, structure | pass | pass | sign-off, run I |
-| ECO 1 and ECO 2 gate lists | <= 30 cells each | 2 and 30 | eco-lists, run I |
+| Placed cells | about 37,000 planned | 86,915 cells and 796,378 um2 without fill, decap and taps | sign-off, run J |
+| Starting utilization | 46% | 46.0% at the floorplan, 50.0% routed (sign-off's figure) | run J |
+| Outline | die at most 4,873,000 um2, aspect 4.9 to 5.1 | 4,872,473 um2 (4,894.40 x 995.52 um), aspect 4.916 | sign-off, run J |
+| Spare groups | 2 to 3% of cell area | 193 groups, 2.24% of the routed cell area | check-spares, run J |
+| Spare flip-flop within 120 um of every cell | <= 120 um | 109.6 um worst | check-spares, run J |
+| Core clock skew, SRAM clock pins included | <= 0.7 ns (aim 0.55) | 0.742 ns at ss (misses), 0.277 ns at ff | check-clocks, run J |
+| Port-path registers around their mean arrival | within 0.25 ns | 0.189 ns at ss, 0.073 ns at ff | check-clocks, run J |
+| SRAM port 1 capture registers against clk1 | no later than +0.1 ns | -0.003 to +0.000 ns | check-clocks, run J |
+| Clock-pin slew at tt | <= 150 ps | 131.0 ps, none over | sign-off, run J |
+| Slew and capacitance limits | none over | none over | sign-off, run J |
+| Static IR drop per rail, 5 mW per SRAM, west-edge feed | <= 3% | 2.39% on VDD, 2.24% on VSS at 188.7 mW | sign-off, run J |
+| Global route overflow, detailed route violations, antennas | 0 | 0, 0 and 0 | run J |
+| DRC and LVS | clean | clean (the SRAMs as the kit's black boxes, density not checked) | sign-off, run J |
+| Equivalence, gate simulation, crossings, structure | pass | pass | sign-off, run J |
+| ECO 1 and ECO 2 gate lists | <= 30 cells each | 2 and 30 | eco-lists, run J |
 | Line and branch coverage | >= 90% | 98.4% and 97.5% | coverage |
 | Mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | mutants |
 
@@ -100,7 +107,7 @@ accepts exclusive clock groups only behind a clock multiplexer
 | doc/specification.rst | The plan: function, clocking, memories, budgets, floorplan, respin provisions |
 | doc/interface.rst | Ports, registers and every outcome seen at them, the reference for verification |
 | doc/integration.rst | The block as the chip sees it: pins, power, clocks, resets, port budgets, scan and revisions |
-| doc/design_review.rst | Review findings R1 to R21 with their fixes and covering runs |
+| doc/design_review.rst | Review findings R1 to R23 with their fixes and covering runs |
 | runs/ | Run table and records of the runs that decided something |
 
 ## Use
@@ -116,20 +123,21 @@ Yosys with read_slang, Verilator, Icarus Verilog, KLayout, the sky130A PDK
 | `make test` | Model tests, the check that the committed cases equal the generator's output, `signoff run signoff/rcb.toml --only lock,design,bench,coverage,mutants`, and the four-state reset simulation |
 | `make place` | Synthesis, floorplan, global and detailed placement under `build/flow/` |
 | `make cts` | The clock tree with its trunk, SRAM leaves and balancing, then setup and hold repair in both modes |
-| `make grt`, `make route`, `make finish` | Global route with repair and antenna repair, detailed route and fill cells, then the final database and the merged GDS |
+| `make grt`, `make route`, `make repair`, `make finish` | Global route with repair and antenna repair; detailed route and fill cells; design repair on the extracted routes with only the changed nets routed again; then the final database and the merged GDS |
 | `make signoff` | Everything above as needed, `signoff run signoff/rcb.toml`, then the project's checks below, with a summary in `build/signoff/make_signoff.txt` |
 | `make check-clocks`, `make check-spares` | Skew with the SRAM pins, port-register spread and capture registers against clk1; spare share and reach |
 | `make scan-sim`, `make eco-lists` | Trace and flush of the eight scan chains; the ECO 1 and ECO 2 gate lists, on the final database |
 | `make lockup-paths`, `make capture-sta` | Shift hold through the lockup latch at ff; scan capture with `clk` or `pclk` pulsed alone, setup at ss and hold at ff |
+| `make -f flow/a1.mk a1`, `make -f flow/a1.mk signoff-a1` | Revision A1: the patched sources, their synthesis, the metal-only stage on A0's final database, the final database and GDS; then its sign-off, the layer XOR against A0 and its scan flush (not yet run as whole targets) |
 | `make views` | Hand-off views of the final layout (GDS, LEF, Liberty per corner, netlists, SPEF per corner, standalone SDC per mode), each read back once, in `build/handoff/` |
 
 Each stage is redone when the content of its inputs changes, so `make
 signoff` in a clean checkout rebuilds every result from the committed files.
-On this machine run I took about 2.9 hours from the sources to GDS at 8
-threads (synthesis to placement 26 minutes, the tree 9, global routing 27 and
-detailed routing with its antenna rounds 108), and the sign-off command 62
-minutes at 14 jobs, most of it in DRC, with the project checks about 15
-minutes more.
+On this machine run J took about 2.4 hours from the sources to the routed
+database at 8 threads (synthesis to placement 20 minutes, the tree 8, global
+routing 21 and detailed routing with its antenna rounds 97), the repair
+stage about 5 minutes, and the final stage, the sign-off command at 14 jobs
+(most of it in DRC) and the project checks 68 minutes.
 
 Generated files are committed with their generators: `tests/cases/` from
 `model/gen_cases.py`, `doc/rcb_placed.png` from `flow/picture.py` and
