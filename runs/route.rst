@@ -128,8 +128,7 @@ Round Antenna violations Diodes inserted  Routing violations
 ===== ================== ================ =====================
 
 The routed design has 4,204,303 um of wire and 618,940 vias, and 328,969 fill
-cells were placed. The route stage took 6,504 s at 8 threads. The routed
-picture (``doc/rcb_routed.png``) was drawn from this run's GDS.
+cells were placed. The route stage took 6,504 s at 8 threads.
 
 4.1 Clock Drift from the Tree to Extraction
 -------------------------------------------
@@ -189,7 +188,9 @@ Detailed routing reached 0 violations after six iterations (36,395 at the
 first), and the four antenna rounds that followed inserted 218, 15, 2 and 1
 diodes, each round routed again to 0 violations, with no antenna violation
 left. The routed design has 4,208,937 um of wire and 619,087 vias, with
-328,946 fill cells, and the route stage took 5,818 s at 8 threads.
+328,946 fill cells, and the route stage took 5,818 s at 8 threads. The
+routed picture (``doc/rcb_routed.png``) is drawn from run J's GDS after the
+repair stage.
 
 The diodes of those rounds took two nets over the slew and capacitance
 limits at ss (``runs/signoff.rst``, section 9). The repair stage of commit
