@@ -219,7 +219,13 @@ Goal  Pads       Hold at ff    Routing of changed nets    Antennas
 The trials ran ``flow/clock_eco.tcl``, the repair stage with a pad section,
 by hand in place of ``flow/route_repair.tcl``, after an extraction at both
 corners. A second round that set the held neighbours of the shorts free
-stopped on DRT-0218 (a guide not connected to its net). Neither trial is in
+stopped on DRT-0218 (a guide not connected to its net). So did a further
+trial of the 0.66 goal that ran ``repair_antennas -iterations 1
+-ratio_margin 30`` after the first round in the same session, which put
+194 diodes on 131 nets (it judged every net on the session's global
+routes), legalised them alone and routed those nets again with the rest
+held: a second global and detailed route in one session stops on DRT-0218
+each time. Neither trial is in
 the flow,
 and the routed skew after pads was not measured. The next step is to route
 the few neighbours that block a pad's pins together with the changed nets
