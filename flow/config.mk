@@ -132,3 +132,11 @@ export PRE_DETAIL_ROUTE_TCL  = $(PROJECT_DIR)/flow/detail_place.tcl
 # repairs in its place with one
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Clock pads after routing bring every early leaf within this spread (ns) of
+# the latest clk pin at ss, on the extracted routes
+export CLOCK_PAD_GOAL = 0.66

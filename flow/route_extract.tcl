@@ -1,9 +1,11 @@
 # ==============================================================================
-# route_extract.tcl         Extraction of the routed database at ss and ff
+# route_extract.tcl         Extraction and shift hold of the routed database
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The kit's OpenRCX rules, so that the repair after routing sees the loads
 # and clock arrivals that sign-off will extract
@@ -12,4 +14,24 @@ foreach {corner rules} {slow max fast min} {
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
   write_spef $::env(RESULTS_DIR)/5_route_$corner.spef
 }
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_$corner.spef
+}
+
+# Shift hold at ff by register
+# The repair stage delays some clock leaves and loads only the functional
+# mode, so it reads the shift-mode hold slack of their registers from here.
+set ::clock_tree_built 1
+read_sdc $::env(SHIFT_SDC_FILE)
+set fast [sta::find_scene fast]
+puts "route_extract: shift hold at ff [sta::format_time [sta::worst_slack_scene $fast min] 3] ns"
+set channel [open $::env(RESULTS_DIR)/5_route_shift_hold.txt w]
+foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000000 -endpoint_path_count 1 \
+                -slack_max 0.5] {
+  set pin [get_full_name [$path pin]]
+  set slash [string last / $pin]
+  if {$slash < 0} continue
+  puts $channel "[string range $pin 0 [expr {$slash - 1}]] [format %.4f [expr {[$path slack] * 1e9}]]"
+}
+close $channel
 puts "route_extract: done"

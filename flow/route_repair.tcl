@@ -1,17 +1,22 @@
 # ==============================================================================
-# route_repair.tcl          Electrical repair on the routed database
+# route_repair.tcl          Repair and clock pads on the routed database
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 source [file join [file dirname [info script]] held_routing.tcl]
+source /opt/signoff/sdc.tcl
+set ::clock_check_procs_only 1
+source [file join [file dirname [info script]] .. scripts check_clocks.tcl]
 
 set block [ord::get_db_block]
 
 # The diodes of the detailed router's antenna rounds come after the last
 # design repair and can take a long net over the slew and capacitance limits
 # at ss. Repair reads the extraction of the routed nets.
-read_spef -corner slow $::env(RESULTS_DIR)/5_route_slow.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_$corner.spef
+}
 report_check_types -max_slew -max_capacitance -violators
 set antennas_before [check_antennas]
 
@@ -40,6 +45,185 @@ foreach inst [$block getInsts] {
 # No margin: a margin resized two more drivers whose larger pins then lay
 # under a held met1 wire of another net, which one round cannot move
 repair_design -slew_margin 0 -cap_margin 0
+
+# ------------------------------------------------------------------------------
+# Clock pads
+# ------------------------------------------------------------------------------
+
+# The tree step balances on placement parasitics, which price every clock
+# wire as met3. Once routed, the sparse leaves of the slice branches arrive
+# up to 0.3 ns earlier than the lane-gate leaves. Each leaf whose first pin
+# arrives more than the goal ahead of the latest clk pin gets a buffer after
+# its driver, which then drives the leaf's pins. The buffer is the smallest
+# cell that brings the leaf within the goal without passing the latest pin,
+# or failing that the one that comes closest. A cell is refused if it takes
+# a path into the leaf under the hold margin at ff in either mode, a path
+# out of it under the setup margin at ss, or a clock pin over the worst
+# clock slew of the tree.
+
+proc ns {seconds} { format %.3f [expr {$seconds * 1e9}] }
+
+proc sta_name {name} {
+  string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]
+}
+
+proc clock_arrival {pin corner} {
+  sta::worst_slack_cmd max
+  dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk $corner
+}
+
+proc worst_path {args} {
+  set paths [find_timing_paths {*}$args -group_path_count 1]
+  if {![llength $paths]} { return 1 }
+  return [[lindex $paths 0] slack]
+}
+
+proc worst_slew {pins} {
+  set worst 0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+set shift_hold [dict create]
+set channel [open $::env(RESULTS_DIR)/5_route_shift_hold.txt]
+foreach line [split [string trim [read $channel]] \n] {
+  lassign $line name slack
+  set slack [expr {$slack * 1e-9}]
+  if {![dict exists $shift_hold $name] || $slack < [dict get $shift_hold $name]} {
+    dict set shift_hold $name $slack
+  }
+}
+close $channel
+
+set sinks [dict get [::clock_check::sinks clk] arrival]
+set leaves [dict create]
+dict for {pin times} $sinks {
+  dict lappend leaves [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+}
+set all [lmap {pin times} $sinks { dict get $times slow }]
+set earliest [tcl::mathfunc::min {*}$all]
+set latest [tcl::mathfunc::max {*}$all]
+set slew_limit [worst_slew [get_pins [dict keys $sinks]]]
+puts "route_repair: clk skew at ss [ns [expr {$latest - $earliest}]] ns, [ns $earliest] to [ns $latest] ns, clock pin slew at ss up to [ns $slew_limit] ns"
+
+set goal         [expr {$::env(CLOCK_PAD_GOAL) * 1e-9}]
+set hold_margin  [expr {0.06e-9}]
+set setup_margin [expr {0.2e-9}]
+set floor [expr {$latest - $goal}]
+set cells {clkbuf_1 clkbuf_2 clkbuf_4 clkdlybuf4s15_1 clkdlybuf4s15_2 clkdlybuf4s25_1 clkdlybuf4s25_2 clkbuf_8 clkbuf_16}
+set pads 0
+dict for {net pins} $leaves {
+  set times [lmap pin $pins { dict get $sinks $pin slow }]
+  set first [tcl::mathfunc::min {*}$times]
+  set last  [tcl::mathfunc::max {*}$times]
+  if {$first >= $floor} continue
+
+  set sta_net [get_nets [sta_name $net]]
+  set dbnet [sta::sta_to_db_net $sta_net]
+  set driver [$dbnet getFirstOutput]
+  if {$driver eq "NULL"} {
+    puts "route_repair: $net has no driver, left alone"
+    continue
+  }
+
+  # A clock gate or buffer on the leaf would carry the pad's delay to pins
+  # that the choice below does not see. Dummy loads drive nothing.
+  set registers [lmap pin $pins { sta::sta_to_db_pin [get_pins $pin] }]
+  set onward 0
+  foreach term [$dbnet getITerms] {
+    if {![$term isInputSignal] || $term in $registers} continue
+    foreach output [[$term getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+        incr onward
+      }
+    }
+  }
+  if {$onward} {
+    puts "route_repair: $net drives $onward clock gates or buffers, left alone"
+    continue
+  }
+  set sink_pins [get_pins $pins]
+  set sink_cells [get_cells -of_objects $sink_pins]
+  set shift_worst 1
+  foreach cell $sink_cells {
+    set name [get_full_name $cell]
+    if {[dict exists $shift_hold $name]} { set shift_worst [expr {min($shift_worst, [dict get $shift_hold $name])}] }
+  }
+  set hold_before [worst_path -to $sink_cells -path_delay min -scenes fast]
+  set probe [lindex $sink_pins 0]
+  set start_slow [clock_arrival $probe slow]
+  set start_fast [clock_arrival $probe fast]
+  set low  [expr {$floor - $first}]
+  set high [expr {$latest - $last}]
+
+  lassign [[$driver getInst] getLocation] x y
+  insert_buffer -buffer_cell sky130_fd_sc_hd__[lindex $cells 0] -net $sta_net \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name clock_pad -net_name clock_pad_net
+  set pad_net [sta::sta_to_db_net [get_nets -of_objects $probe]]
+  set pad [[$pad_net getFirstOutput] getInst]
+  if {$pad eq [$driver getInst]} {
+    puts "route_repair: FAIL the pad on $net went ahead of its driver"
+    exit 1
+  }
+
+  set best ""
+  set best_gain 0
+  set refusals {}
+  foreach cell $cells {
+    replace_cell [get_cells [sta_name [$pad getName]]] sky130_fd_sc_hd__$cell
+    set gain [expr {[clock_arrival $probe slow] - $start_slow}]
+    set gain_fast [expr {[clock_arrival $probe fast] - $start_fast}]
+    set hold [worst_path -to $sink_cells -path_delay min -scenes fast]
+    set reason ""
+    if {$gain > $high} {
+      set reason "past the latest pin"
+    } elseif {$shift_worst - $gain_fast < $hold_margin} {
+      set reason "shift hold [ns [expr {$shift_worst - $gain_fast}]]"
+    } elseif {$hold < min($hold_margin, $hold_before)} {
+      set reason "hold [ns $hold]"
+    } elseif {[worst_path -from $sink_pins -path_delay max -scenes slow] < $setup_margin} {
+      set reason "setup"
+    } elseif {[worst_slew $sink_pins] > $slew_limit} {
+      set reason "slew"
+    }
+    if {$reason ne ""} {
+      lappend refusals "$cell [ns $gain] $reason"
+      continue
+    }
+    if {$gain >= $low} {
+      set best $cell
+      set best_gain $gain
+      break
+    }
+    if {$best eq "" || $gain > $best_gain} {
+      set best $cell
+      set best_gain $gain
+    }
+  }
+
+  if {$best eq ""} {
+    puts "route_repair: $net from [ns $first] ns, no pad meets the margins ([join $refusals {, }])"
+    set input [$pad findITerm A]
+    foreach term [$pad_net getITerms] {
+      if {[$term getInst] eq $pad} continue
+      $term disconnect
+      $term connect $dbnet
+    }
+    $input disconnect
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $pad_net
+    continue
+  }
+  replace_cell [get_cells [sta_name [$pad getName]]] sky130_fd_sc_hd__$best
+  incr pads
+  puts "route_repair: $net, [llength $pins] pins from [ns $first] ns, [$pad getName] $best of [ns $best_gain] ns, [ns $low] wanted"
+}
+puts "route_repair: $pads clock pads"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 # New and resized cells, and the nets whose pins changed or belong to them
 set changed {}
@@ -87,22 +271,25 @@ global_connect
 # Routing
 # ------------------------------------------------------------------------------
 
+# A round that leaves violations writes its database for a round in a new
+# session, since a second round in this one stops on DRT-0218 (a guide not
+# connected to its net)
+set report $::env(REPORTS_DIR)/5_route_repair_drc.rpt
+file delete $report
+set violations 0
 if {[dict size $routing]} {
-  # One round only: a second round, with the held neighbours of the first
-  # round's shorts set free, stopped on DRT-0218 (a guide not connected to
-  # its net) on a trial
-  lassign [held_routing::route $block $routing $::env(REPORTS_DIR)/5_route_repair_drc.rpt 1 30] violations routed
+  lassign [held_routing::route $block $routing $report 1 30] violations routed
   puts "route_repair: [dict size $routed] nets routed, $violations routing violations left"
-  if {$violations} {
-    puts "route_repair: FAIL $violations routing violations"
-    exit 1
-  }
 }
-set antennas_after [check_antennas]
-if {$antennas_after > $antennas_before} {
-  puts "route_repair: FAIL $antennas_after nets over the antenna rule against $antennas_before before"
-  exit 1
-}
+set antennas_after [check_antennas -report_file $::env(REPORTS_DIR)/5_route_repair_antenna.rpt]
+puts "route_repair: $antennas_after nets over the antenna rule, $antennas_before before"
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+if {$violations || $antennas_after > $antennas_before} {
+  orfs_write_db $::env(RESULTS_DIR)/5_5_route_repair.odb
+  set channel [open $::env(RESULTS_DIR)/5_5_route_repair.antennas w]
+  puts $channel $antennas_before
+  close $channel
+} else {
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+}
 puts "route_repair: done"
