@@ -57,9 +57,11 @@ repair_design -slew_margin 0 -cap_margin 0
 # its driver, which then drives the leaf's pins. The buffer is the smallest
 # cell that brings the leaf within the goal without passing the latest pin,
 # or failing that the one that comes closest. A cell is refused if it takes
-# a path into the leaf under the hold margin at ff in either mode, a path
-# out of it under the setup margin at ss, or a clock pin over the worst
-# clock slew of the tree.
+# the design under the hold margin at ff or the setup margin at ss, a path
+# into the leaf under the hold margin in shift mode, or a clock pin over the
+# worst clock slew of the tree. The functional margins count every check,
+# removal and clock gating included, and drop to the design's own worst
+# slack where that is lower.
 
 proc ns {seconds} { format %.3f [expr {$seconds * 1e9}] }
 
@@ -70,12 +72,6 @@ proc sta_name {name} {
 proc clock_arrival {pin corner} {
   sta::worst_slack_cmd max
   dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk $corner
-}
-
-proc worst_path {args} {
-  set paths [find_timing_paths {*}$args -group_path_count 1]
-  if {![llength $paths]} { return 1 }
-  return [[lindex $paths 0] slack]
 }
 
 proc worst_slew {pins} {
@@ -106,11 +102,13 @@ set all [lmap {pin times} $sinks { dict get $times slow }]
 set earliest [tcl::mathfunc::min {*}$all]
 set latest [tcl::mathfunc::max {*}$all]
 set slew_limit [worst_slew [get_pins [dict keys $sinks]]]
-puts "route_repair: clk skew at ss [ns [expr {$latest - $earliest}]] ns, [ns $earliest] to [ns $latest] ns, clock pin slew at ss up to [ns $slew_limit] ns"
+puts "route_repair: clk skew at ss [ns [expr {$latest - $earliest}]] ns, [ns $earliest] to [ns $latest] ns, clock pin slew at ss up to [format %.3f $slew_limit] ns"
 
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
 set goal         [expr {$::env(CLOCK_PAD_GOAL) * 1e-9}]
-set hold_margin  [expr {0.06e-9}]
-set setup_margin [expr {0.2e-9}]
+set hold_margin  [expr {min(0.06e-9, [sta::worst_slack_scene $fast min])}]
+set setup_margin [expr {min(0.2e-9, [sta::worst_slack_scene $slow max])}]
 set floor [expr {$latest - $goal}]
 set cells {clkbuf_1 clkbuf_2 clkbuf_4 clkdlybuf4s15_1 clkdlybuf4s15_2 clkdlybuf4s25_1 clkdlybuf4s25_2 clkbuf_8 clkbuf_16}
 set pads 0
@@ -151,7 +149,6 @@ dict for {net pins} $leaves {
     set name [get_full_name $cell]
     if {[dict exists $shift_hold $name]} { set shift_worst [expr {min($shift_worst, [dict get $shift_hold $name])}] }
   }
-  set hold_before [worst_path -to $sink_cells -path_delay min -scenes fast]
   set probe [lindex $sink_pins 0]
   set start_slow [clock_arrival $probe slow]
   set start_fast [clock_arrival $probe fast]
@@ -176,15 +173,15 @@ dict for {net pins} $leaves {
     replace_cell [get_cells [sta_name [$pad getName]]] sky130_fd_sc_hd__$cell
     set gain [expr {[clock_arrival $probe slow] - $start_slow}]
     set gain_fast [expr {[clock_arrival $probe fast] - $start_fast}]
-    set hold [worst_path -to $sink_cells -path_delay min -scenes fast]
+    set hold [sta::worst_slack_scene $fast min]
     set reason ""
     if {$gain > $high} {
       set reason "past the latest pin"
     } elseif {$shift_worst - $gain_fast < $hold_margin} {
       set reason "shift hold [ns [expr {$shift_worst - $gain_fast}]]"
-    } elseif {$hold < min($hold_margin, $hold_before)} {
+    } elseif {$hold < $hold_margin} {
       set reason "hold [ns $hold]"
-    } elseif {[worst_path -from $sink_pins -path_delay max -scenes slow] < $setup_margin} {
+    } elseif {[sta::worst_slack_scene $slow max] < $setup_margin} {
       set reason "setup"
     } elseif {[worst_slew $sink_pins] > $slew_limit} {
       set reason "slew"
