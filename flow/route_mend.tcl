@@ -15,7 +15,7 @@ close $channel
 # Nets to route
 # Every net that the last round's report names, and the held neighbours
 # that it names beside them, other than supply nets and nets of more than
-# 24 pins, which stay held. Nets over the antenna rule are routed again too.
+# 64 pins, which stay held. Nets over the antenna rule are routed again too.
 set routing [dict create]
 set text ""
 if {[file exists $report]} {
@@ -32,7 +32,7 @@ if {[file exists $antenna_report]} {
 foreach {found name} [regexp -all -inline {net:(\S+)} $text] {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 24} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 64} continue
   dict set routing $name $net
 }
 puts "route_mend: [dict size $routing] nets to route"
