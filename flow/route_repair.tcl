@@ -58,10 +58,11 @@ repair_design -slew_margin 0 -cap_margin 0
 # cell that brings the leaf within the goal without passing the latest pin,
 # or failing that the one that comes closest. A cell is refused if it takes
 # the design under the hold margin at ff or the setup margin at ss, a path
-# into the leaf under the hold margin in shift mode, or a clock pin over the
-# worst clock slew of the tree. The functional margins count every check,
-# removal and clock gating included, and drop to the design's own worst
-# slack where that is lower.
+# into the leaf under the hold margin in shift mode, a clock pin over the
+# worst clock slew of the tree, or an SRAM's port 1 capture register more
+# than 0.08 ns after its clk1 pin (limit 0.1 ns). The functional margins
+# count every check, removal and clock gating included, and drop to the
+# design's own worst slack where that is lower.
 
 proc ns {seconds} { format %.3f [expr {$seconds * 1e9}] }
 
@@ -82,6 +83,21 @@ proc worst_slew {pins} {
   return $worst
 }
 
+# Latest port 1 capture register of the SRAMs against their clk1 pins
+proc capture_late {macros} {
+  set late -1
+  foreach macro $macros {
+    set clk1 [get_pins $macro/clk1]
+    foreach corner {slow fast} {
+      set edge [clock_arrival $clk1 $corner]
+      foreach pin [dict get $::captures $macro] {
+        set late [expr {max($late, [clock_arrival [get_pins $pin] $corner] - $edge)}]
+      }
+    }
+  }
+  return $late
+}
+
 set shift_hold [dict create]
 set channel [open $::env(RESULTS_DIR)/5_route_shift_hold.txt]
 foreach line [split [string trim [read $channel]] \n] {
@@ -93,7 +109,12 @@ foreach line [split [string trim [read $channel]] \n] {
 }
 close $channel
 
-set sinks [dict get [::clock_check::sinks clk] arrival]
+set clock_sinks [::clock_check::sinks clk]
+set sinks [dict get $clock_sinks arrival]
+set captures [dict create]
+foreach macro [dict get $clock_sinks macros] {
+  dict set captures $macro [::clock_check::capture_pins [dict get $clock_sinks owner] $macro]
+}
 set leaves [dict create]
 dict for {pin times} $sinks {
   dict lappend leaves [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
@@ -109,6 +130,7 @@ set fast [sta::find_scene fast]
 set goal         [expr {$::env(CLOCK_PAD_GOAL) * 1e-9}]
 set hold_margin  [expr {min(0.06e-9, [sta::worst_slack_scene $fast min])}]
 set setup_margin [expr {min(0.2e-9, [sta::worst_slack_scene $slow max])}]
+set capture_margin 0.08e-9
 set floor [expr {$latest - $goal}]
 set cells {clkbuf_1 clkbuf_2 clkbuf_4 clkdlybuf4s15_1 clkdlybuf4s15_2 clkdlybuf4s25_1 clkdlybuf4s25_2 clkbuf_8 clkbuf_16}
 set pads 0
@@ -149,6 +171,15 @@ dict for {net pins} $leaves {
     set name [get_full_name $cell]
     if {[dict exists $shift_hold $name]} { set shift_worst [expr {min($shift_worst, [dict get $shift_hold $name])}] }
   }
+  set capture_macros {}
+  dict for {macro capture_pins} $captures {
+    foreach pin $pins {
+      if {$pin in $capture_pins} {
+        lappend capture_macros $macro
+        break
+      }
+    }
+  }
   set probe [lindex $sink_pins 0]
   set start_slow [clock_arrival $probe slow]
   set start_fast [clock_arrival $probe fast]
@@ -185,6 +216,8 @@ dict for {net pins} $leaves {
       set reason "setup"
     } elseif {[worst_slew $sink_pins] > $slew_limit} {
       set reason "slew"
+    } elseif {[capture_late $capture_macros] > $capture_margin} {
+      set reason "capture [ns [capture_late $capture_macros]]"
     }
     if {$reason ne ""} {
       lappend refusals "$cell [ns $gain] $reason"

@@ -169,8 +169,8 @@ for the estimate (met2, met4 or met5 in place of met3 moved every arrival by
 (skew 0.545 ns, drift from it to extraction still spanning 0.28 ns) tracks
 the extracted arrivals closely enough to balance on.
 
-A pad stage on the routed database (a first form of ``flow/clock_eco.tcl``,
-run by hand with the flow's ``run`` target), which extracts with the kit's OpenRCX
+A pad stage on the routed database (a first form of the pad step that is now
+in ``flow/route_repair.tcl``, run by hand with the flow's ``run`` target), which extracts with the kit's OpenRCX
 rules and puts one clock buffer ahead of each leaf that starts more than
 0.55 ns before the latest pin, was tried on run I's routed database. The
 in-stage extraction gave the same skew as sign-off (0.695 ns, 4.775 to
@@ -216,21 +216,16 @@ Goal  Pads       Hold at ff    Routing of changed nets    Antennas
       clkbuf_2   ns                                       rule (0 before)
 ===== ========== ============= ========================== ==================
 
-The trials ran ``flow/clock_eco.tcl``, the repair stage with a pad section,
-by hand in place of ``flow/route_repair.tcl``, after an extraction at both
-corners. A second round that set the held neighbours of the shorts free
+The trials ran a trial copy of the repair stage with a pad section, by hand
+in place of ``flow/route_repair.tcl``, after an extraction at both corners. A second round that set the held neighbours of the shorts free
 stopped on DRT-0218 (a guide not connected to its net). So did a further
 trial of the 0.66 goal that ran ``repair_antennas -iterations 1
 -ratio_margin 30`` after the first round in the same session, which put
 194 diodes on 131 nets (it judged every net on the session's global
 routes), legalised them alone and routed those nets again with the rest
 held: a second global and detailed route in one session stops on DRT-0218
-each time. Neither trial is in
-the flow,
-and the routed skew after pads was not measured. The next step is to route
-the few neighbours that block a pad's pins together with the changed nets
-and to repair the antenna nets with jumpers before the pads go into the
-repair stage.
+each time. Neither trial went into the flow, and the routed skew after
+those pads was not measured. Section 6 describes the form that did.
 
 6 Open Items
 ============
