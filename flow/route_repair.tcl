@@ -236,15 +236,16 @@ dict for {net pins} $leaves {
 
   if {$best eq ""} {
     puts "route_repair: $net from [ns $first] ns, no pad meets the margins ([join $refusals {, }])"
-    set input [$pad findITerm A]
-    foreach term [$pad_net getITerms] {
-      if {[$term getInst] eq $pad} continue
-      $term disconnect
-      $term connect $dbnet
-    }
-    $input disconnect
+
+    # The buffer takes the leaf's net on its output and a new net from the
+    # driver on its input
+    set feed [[$pad findITerm A] getNet]
+    [$pad findITerm A] disconnect
+    [$pad findITerm X] disconnect
+    $driver disconnect
+    $driver connect $pad_net
     odb::dbInst_destroy $pad
-    odb::dbNet_destroy $pad_net
+    odb::dbNet_destroy $feed
     continue
   }
   replace_cell [get_cells [sta_name [$pad getName]]] sky130_fd_sc_hd__$best
@@ -252,6 +253,12 @@ dict for {net pins} $leaves {
   puts "route_repair: $net, [llength $pins] pins from [ns $first] ns, [$pad getName] $best of [ns $best_gain] ns, [ns $low] wanted"
 }
 puts "route_repair: $pads clock pads"
+set after [::clock_check::sinks clk]
+if {[dict size [dict get $after arrival]] != [dict size $sinks] || [llength [dict get $after unclocked]]} {
+  puts "route_repair: FAIL the clk sinks changed from [dict size $sinks] to [dict size [dict get $after arrival]],\
+    [llength [dict get $after unclocked]] unclocked"
+  exit 1
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

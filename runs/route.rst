@@ -227,7 +227,58 @@ held: a second global and detailed route in one session stops on DRT-0218
 each time. Neither trial went into the flow, and the routed skew after
 those pads was not measured. Section 6 describes the form that did.
 
-6 Open Items
+6 Clock Pads in the Repair Stage
+================================
+
+The repair stage now pads the early leaves on the extracted routes. ``flow/route_extract.tcl``
+extracts ``5_3_fillcell.odb`` at ss and ff and also writes the shift-mode
+hold slack at ff of every register within 0.5 ns of its check. In
+``flow/route_repair.tcl``, after design repair, each leaf whose first pin
+arrives more than ``CLOCK_PAD_GOAL`` (0.66 ns) before the latest clk pin,
+SRAM clock pins included, gets a clock buffer after its driver, which then
+drives the leaf. The leaf net keeps its driver and gains one pin, so the
+branch nets above it are not routed again. The cell is the smallest of
+clkbuf_1 to clkbuf_16 and four clock delay cells that brings the leaf within
+the goal without passing the latest pin. A cell is refused if it takes the
+functional worst hold at ff under 0.06 ns or the worst setup at ss under
+0.2 ns, a shift-mode path into the leaf under 0.06 ns at ff (the slack of
+the extraction session less the pad's delay at ff), a clock pin over the
+tree's worst slew at ss, or a port 1 capture register more than 0.08 ns
+after its SRAM's clk1. Leaves that drive clock gates or buffers are left
+alone. The pads are legalized alone and their nets routed with every other
+net held. A round that leaves violations writes ``5_5_route_repair.odb``,
+and ``flow/route_mend.tcl`` routes again, each round in a new session, the
+nets that the last round's report names with the held neighbours of up to
+64 pins, up to three rounds.
+
+Pads on the input side of the leaf buffers (section 5) reroute the branch
+nets above them. On the output side only short leaf nets move, and the
+antenna rule was not broken on any trial below. Three goals were judged on
+copies of run J's routes at 4 threads (extraction skew 0.737 ns, 4.881 to
+5.618 ns), as below.
+
+===== ================================ ========== ===============================
+Goal  Pads                             Hold at ff Routing
+===== ================================ ========== ===============================
+0.60  136, mostly clkbuf_16 (smallest  0.082 to   108 violations at iteration 14
+      delay first)                     0.082 ns   of round 1, stopped
+0.64  40, smallest cell first          0.082 to   12 violations at iteration 7 of
+                                       0.056 ns   round 1, stopped
+0.66  31 (3 clkbuf_1, 21 clkbuf_2, 7   0.082 to   8, then 5 (neighbours of up to
+      clkbuf_4)                        0.056 ns   24 pins), then 0 (up to 64 pins)
+===== ================================ ========== ===============================
+
+The hold figures of the 0.64 and 0.66 trials come from the first form of
+the guard, which read only the first path group that ``find_timing_paths``
+returned. The project's clock check (``scripts/check_clocks.tcl``) on the
+0.66 trial, extracted again after routing, gave 0.654 ns of skew at ss and
+0.271 ns at ff, but the pad on the capture leaf of slice 3's second SRAM
+had put its capture registers 0.259 ns after clk1 (limit 0.1 ns). The
+stage now reads the whole design's worst hold and setup after each cell,
+and the capture guard refuses that leaf. With both, the same routes take 30
+pads and hold at ff ends at 0.061 ns.
+
+7 Open Items
 ============
 
 The stage reports of the flow were skipped, so the timing of the routed
