@@ -293,7 +293,12 @@ outcome where the run has been made. Runs not yet made are marked planned.
        leaves move less than 0.09 ns, so routing adds 0.23 to 0.26 ns of
        skew.
      - High
-     - Clock pads chosen on extracted parasitics in the repair stage, with a
-       hold guard at ff. Trials on run J's routes left routing or antenna
-       violations, so the pads are not yet in the flow.
-     - Open: run J at a5e0b93, skew 0.742 ns at ss (limit 0.7)
+     - The repair stage pads each leaf that starts more than 0.66 ns before
+       the latest clk pin on the extracted routes, with a buffer after the
+       leaf's driver, guarded by hold at ff in both modes, setup at ss, clock
+       slew and the SRAM capture limit. Routing rounds in new sessions free
+       the held neighbours that block a pad's nets.
+     - Stage at a9c9931 on run J's routes: 30 pads, skew 0.665 ns at ss and
+       0.271 ns at ff, capture and port registers pass (``make check-clocks``
+       on a new extraction, ``runs/route.rst``, section 6). Aim of 0.55 ns
+       missed

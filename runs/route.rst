@@ -278,6 +278,51 @@ stage now reads the whole design's worst hold and setup after each cell,
 and the capture guard refuses that leaf. With both, the same routes take 30
 pads and hold at ff ends at 0.061 ns.
 
+The first refusal exposed a fault in the undo of a pad. ``insert_buffer``
+leaves the leaf's net on the buffer's output and gives the driver a new
+net, and the undo destroyed the leaf's net, so the check then found 16 of
+that SRAM's capture registers unclocked. The driver now takes the leaf's
+net back, and the stage stops if the count of clk sinks changes or any is
+left unclocked.
+
+The stage as committed at a9c9931 was then run on the same routes at 4
+threads, with ``flow/route_mend.tcl`` after it and the project's clock
+check on a new extraction. Its figures are given below.
+
+======================================== =====================================
+Figure                                   Run J's routes, repair stage a9c9931
+======================================== =====================================
+Leaves padded                            30 (3 clkbuf_1, 20 clkbuf_2, 6
+                                         clkbuf_4, 1 clkbuf_8)
+Leaves refused                           1, the capture leaf of slice 3's
+                                         second SRAM (capture or shift hold)
+Functional hold at ff, stage estimate    0.082 to 0.061 ns
+Functional setup at ss, stage estimate   2.047 to 1.973 ns
+Routing                                  66 nets, 6 violations, then 9 nets
+                                         in a second session, 0 violations
+Antenna nets                             0 before, 0 after
+Skew with SRAM pins, ss and ff           0.737 to 0.665 ns, 0.271 ns (pass)
+Port registers, ss and ff                0.187 and 0.072 ns (pass)
+Capture against clk1                     -0.003 to +0.000 ns (pass)
+Time at 4 threads                        30 min repair, 5 min second session
+======================================== =====================================
+
+.. code-block:: text
+
+   route_repair: clock_capture_7 from 4.946 ns, no pad meets the margins (clkbuf_1 0.389
+     shift hold 0.018, clkbuf_2 0.234 slew, clkbuf_4 0.225 capture 0.181, ...)
+   route_repair: 30 clock pads
+   check_clocks: PASS
+
+The refused capture leaf (first pin at 4.946 ns) now sets the early end of
+the spread. The aim of 0.55 ns would need the late end moved too. The
+latest pins (5.53 to 5.62 ns) all lie on slice 1's branch, on its SRAM
+capture leaves and on leaves behind the split buffers
+``clock_split_buffer_3`` and ``clock_split_buffer_22``. The tree step placed
+``clock_split_buffer_3`` at the south edge (y = 70 um) although its driver
+stands at y = 560 um and three of the four loads traced lie at y = 489 um, so that
+branch runs about 900 um down and back.
+
 7 Open Items
 ============
 
