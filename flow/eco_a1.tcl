@@ -889,10 +889,10 @@ if {[llength $problems]} {
 # The stock incremental route (global_route -start_incremental and
 # -end_incremental around the edits) left 323 shorts and spacing errors on a
 # trial, so the changed nets are routed with every other net held as fixed
-# wiring. There is one round of six iterations. A second round over the nets
-# that the first left with violations raised the count on a trial (18 to
-# 31), and so did freeing the held nets over the pins that the change
-# connects anew (86 nets, 44 violations).
+# wiring. There is one round of eleven iterations. A second round in the
+# same session stops on DRT-0218, so a held net that a session finds in the
+# way is listed, and the next session routes it with the change from the
+# start.
 proc wire_signature {} {
   set signature [dict create]
   foreach net [$::block getNets] {
@@ -904,34 +904,86 @@ proc wire_signature {} {
   return $signature
 }
 
+set routing $touched
+set free_list [setting ECO_FREE $::env(REPORTS_DIR)/6_eco_a1_free.txt]
+set freed {}
+if {[file readable $free_list]} {
+  set channel [open $free_list]
+  foreach name [split [read $channel] \n] {
+    set net [expr {$name eq "" ? "NULL" : [$block findNet $name]}]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $routing $name]} continue
+    dict set routing $name $net
+    lappend freed $name
+  }
+  close $channel
+}
+puts "eco_a1: [llength $freed] held nets freed by earlier sessions"
+
+# New mcon vias stay inside the li1 of their pins
+set held_routing::via_in_pin {-via_in_pin_bottom_layer li1 -via_in_pin_top_layer li1}
+
+# Antenna guards on the loads of the changed nets that lie away from their
+# drivers, since a diode would be a new cell. A branch of 20 um on met3 stays
+# under the rule without the driver's diffusion. Freed nets keep open loads,
+# as in A0.
+set guard_reach [setting ECO_GUARD_REACH 20.0]
+set guarded {}
+set open_cells {}
+foreach net [dict values $routing] {
+  set source [driver $net]
+  if {$source eq "NULL"} continue
+  foreach pin [input_loads $net] {
+    if {[distance [centre [$source getInst]] [centre [$pin getInst]]] <= $guard_reach} continue
+    if {[dict exists $touched [$net getName]]} {
+      lappend guarded $pin
+    } else {
+      lappend open_cells [$source getInst]
+    }
+  }
+}
+set held_routing::open_cells [lsort -unique $open_cells]
+set held_routing::guarded $guarded
+set old_pins [dict create]
+foreach {key name} $pins_before {
+  if {[dict exists $routing $name]} {
+    set split [string last / $key]
+    dict lappend old_pins $name [[$block findInst [string range $key 0 $split-1]] findITerm [string range $key $split+1 end]]
+  }
+}
+set old_vias [held_routing::outside_vias $block [dict values $routing] $old_pins]
+
 set wires_before [wire_signature]
 set drc_report $::env(REPORTS_DIR)/6_eco_a1_drc.rpt
-lassign [held_routing::route $block $touched $drc_report 1 5] drc_count
-puts "eco_a1: detailed route left $drc_count violations"
-
-# New antenna violations get jumpers to a higher layer, since a diode would
-# be a new cell
+lassign [held_routing::route $block $routing $drc_report 1 [setting ECO_ROUTE_ITERATIONS 10]] drc_count
+set restored [held_routing::restore_li1 $block $old_vias]
+puts "eco_a1: li1 of $restored of [llength $old_vias] old vias past their pins kept"
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_a1_antennas.log]
-if {$antennas > $antennas_before} {
-  puts "eco_a1: $antennas nets over the antenna rule against $antennas_before in A0, jumpers added"
-  set held [held_routing::hold $block $touched]
-  repair_antennas -jumper_only
-  detailed_route -output_drc $drc_report -droute_end_iter 5 -verbose 1
-  held_routing::release $held
-  set drc_count [lindex [held_routing::violations $block $drc_report $touched] 0]
-  set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_a1_antennas.log]
-}
 
-# Only the changed nets may differ
+# Held nets in the way, for the next session. A named net is freed if it
+# has at most 128 pins, which takes in the scan enable leaves of 65 pins.
+# Clock nets stay held.
+set held_routing::free_pins 128
+set in_way $freed
+foreach name [dict keys [lindex [held_routing::violations $block $drc_report $routing] 1]] {
+  if {![dict exists $routing $name]} {
+    lappend in_way $name
+  }
+}
+set channel [open $::env(REPORTS_DIR)/6_eco_a1_free.txt w]
+puts $channel [join $in_way \n]
+close $channel
+
+# Only the routed nets may differ
 set wires_after [wire_signature]
 set changed_wires {}
 dict for {name signature} $wires_before {
-  if {![dict exists $touched $name] && (![dict exists $wires_after $name] || [dict get $wires_after $name] ne $signature)} {
+  if {![dict exists $routing $name] && (![dict exists $wires_after $name] || [dict get $wires_after $name] ne $signature)} {
     lappend changed_wires [plain $name]
   }
 }
 puts "eco_a1: detailed route left $drc_count violations, $antennas nets over the antenna rule ($antennas_before in A0)"
-puts "eco_a1: [dict size $touched] changed nets routed, [llength $changed_wires] other nets changed"
+puts "eco_a1: [dict size $touched] changed nets and [llength $freed] freed nets routed, [llength $changed_wires] other nets changed"
+puts "eco_a1: [expr {[llength $in_way] - [llength $freed]}] more held nets in the way"
 if {$drc_count} {
   problem "detailed route left $drc_count violations"
 }
@@ -950,9 +1002,12 @@ compare_cells "after routing" [lindex [snapshot] 0]
 # result once the timing has passed
 global_connect
 write_db $::env(RESULTS_DIR)/6_eco_a1_routed.odb
+if {[llength $problems]} {
+  stop "[llength $problems] problems after routing, first: [lindex $problems 0]"
+}
 
 set channel [open $::env(REPORTS_DIR)/6_eco_a1_nets.txt w]
-foreach name [lsort [dict keys $touched]] {
+foreach name [lsort [dict keys $routing]] {
   puts $channel [plain $name]
 }
 close $channel
@@ -969,7 +1024,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 # The extractor takes the names as one string, since a Tcl list braces every
 # name that holds an escaped bracket
 set changed_spef $::env(RESULTS_DIR)/6_eco_a1_changed.spef
-write_spef -nets [join [dict keys $touched] " "] $changed_spef
+write_spef -nets [join [dict keys $routing] " "] $changed_spef
 foreach {scene corner} $spef_corners {
   read_spef -corner $scene [file join $a0_spef_dir $corner.spef]
   read_spef -corner $scene $changed_spef

@@ -2,7 +2,12 @@
 # held_routing.tcl          Routing of changed nets with the rest held
 # ==============================================================================
 
-namespace eval held_routing {}
+namespace eval held_routing {
+  variable via_in_pin {}
+  variable guarded    {}
+  variable open_cells {}
+  variable free_pins  16
+}
 
 # The stock incremental route left shorts between new wires and routed nets
 # that the router would not move, and stopped on DRT-1010 after an
@@ -55,8 +60,8 @@ proc held_routing::release {held} {
   }
 }
 
-# Nets that the router's report names, less supply and clock nets and nets of
-# more than 16 pins, which stay held
+# Nets that the router's report names, less supply and clock nets and nets
+# of more than free_pins pins, which stay held
 proc held_routing::violations {block path routing} {
   set nets [dict create]
   if {![file exists $path]} {
@@ -68,11 +73,24 @@ proc held_routing::violations {block path routing} {
   foreach {found name} [regexp -all -inline {net:(\S+)} $text] {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
-    if {[dict exists $routing $name] || ([$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] <= 16)} {
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {[dict exists $routing $name] || ([$net getSigType] eq "SIGNAL" && $pins <= $held_routing::free_pins
+        && ![held_routing::is_clock $net])} {
       dict set nets $name $net
     }
   }
   return [list [regexp -all -line {^\s*violation type} $text] $nets]
+}
+
+proc held_routing::is_clock {net} {
+  foreach pin [$net getITerms] {
+    set mterm [$pin getMTerm]
+    if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] in {CLK CLK_N GATE GATE_N}
+        || [regexp {__(clk|dlclkp|sdlclkp)} [[[$pin getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Routes the nets of the dict (name to net) in up to the given rounds, each
@@ -111,8 +129,12 @@ proc held_routing::route {block routing drc_report rounds iterations} {
 
     set held [held_routing::hold $block $routing]
     puts "held_routing: round $round, [dict size $routing] nets routed, [llength $held] held"
+    set guards [held_routing::guard $block $held_routing::guarded $routing]
     global_route -allow_congestion
-    detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
+    detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1 {*}$held_routing::via_in_pin
+    foreach guard $guards {
+      odb::dbObstruction_destroy $guard
+    }
     held_routing::release $held
     lassign [held_routing::violations $block $drc_report $routing] count routing
     puts "held_routing: round $round left $count violations on [dict size $routing] nets"
@@ -125,4 +147,217 @@ proc held_routing::route {block routing drc_report rounds iterations} {
     }
   }
   return [list $count $rerouted]
+}
+
+# ------------------------------------------------------------------------------
+# li1 of the access vias
+# ------------------------------------------------------------------------------
+
+# The li1 of an mcon via is the size of its cut, and the router may place it
+# a few nm past the li1 of the pin. Such li1 is part of the base layers, so a
+# rerouted pin keeps the li1 of its old via, and new vias are held inside the
+# pins (via_in_pin).
+proc held_routing::pin_boxes {pin layer} {
+  set inst   [$pin getInst]
+  lassign [$inst getLocation] x y
+  set width  [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set boxes {}
+  foreach mpin [[$pin getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] ne $layer} continue
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      switch [$inst getOrient] {
+        R0   {lappend boxes [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]}
+        MX   {lappend boxes [list [expr {$x + $x0}] [expr {$y + $height - $y1}] [expr {$x + $x1}] [expr {$y + $height - $y0}]]}
+        MY   {lappend boxes [list [expr {$x + $width - $x1}] [expr {$y + $y0}] [expr {$x + $width - $x0}] [expr {$y + $y1}]]}
+        R180 {lappend boxes [list [expr {$x + $width - $x1}] [expr {$y + $height - $y1}] [expr {$x + $width - $x0}] [expr {$y + $height - $y0}]]}
+        default {return {}}
+      }
+    }
+  }
+  return $boxes
+}
+
+proc held_routing::overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+proc held_routing::inside {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 >= $bx0 && $ay0 >= $by0 && $ax1 <= $bx1 && $ay1 <= $by1}]
+}
+
+# li1 boxes of the mcon vias in a net's wire
+proc held_routing::via_boxes {net layer} {
+  set boxes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $boxes
+  }
+  set path   [odb::dbWirePath]
+  set shape  [odb::dbWirePathShape]
+  set walker [odb::dbWirePathItr]
+  $walker begin $wire
+  while {[$walker getNextPath $path]} {
+    while {[$walker getNextShape $shape]} {
+      set box [$shape cget -shape]
+      if {![$box isVia]} continue
+      set via [$box getTechVia]
+      if {$via eq "NULL"} continue
+      set point [$shape cget -point]
+      foreach part [$via getBoxes] {
+        if {[$part getTechLayer] eq $layer} {
+          lappend boxes [list [expr {[$point x] + [$part xMin]}] [expr {[$point y] + [$part yMin]}] \
+                              [expr {[$point x] + [$part xMax]}] [expr {[$point y] + [$part yMax]}]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+# Pin and li1 box of every access via of the nets that reach past the pin.
+# The dict gives a net's pins before an edit, since a via stays where the
+# pin lies after the pin has moved to another net.
+proc held_routing::outside_vias {block nets {old_pins {}}} {
+  set layer [[$block getTech] findLayer li1]
+  set found {}
+  foreach net $nets {
+    set pins [$net getITerms]
+    if {[dict exists $old_pins [$net getName]]} {
+      set pins [lsort -unique [concat $pins [dict get $old_pins [$net getName]]]]
+    }
+    foreach box [held_routing::via_boxes $net $layer] {
+      foreach pin $pins {
+        set shapes [held_routing::pin_boxes $pin $layer]
+        set touching 0
+        set within 0
+        foreach shape $shapes {
+          if {[held_routing::overlaps $box $shape]} {
+            set touching 1
+          }
+          if {[held_routing::inside $box $shape]} {
+            set within 1
+          }
+        }
+        if {$touching && !$within} {
+          lappend found [list [[$pin getInst] getName] [[$pin getMTerm] getName] $box]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Puts back the li1 of old vias that no via of the pin's net now covers
+proc held_routing::restore_li1 {block vias} {
+  set layer [[$block getTech] findLayer li1]
+  set restored 0
+  foreach item $vias {
+    lassign $item inst_name mterm_name box
+    set pin [[$block findInst $inst_name] findITerm $mterm_name]
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      puts "held_routing: no wire on $inst_name/$mterm_name for the li1 of its old via"
+      continue
+    }
+    if {$box in [held_routing::via_boxes $net $layer]} continue
+    lassign $box x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    set encoder [odb::dbWireEncoder]
+    $encoder append [$net getWire]
+    $encoder newPath $layer ROUTED
+    $encoder addPoint $x $y
+    $encoder addRect [expr {$x0 - $x}] [expr {$y0 - $y}] [expr {$x1 - $x}] [expr {$y1 - $y}]
+    $encoder end
+    incr restored
+  }
+  return $restored
+}
+
+# ------------------------------------------------------------------------------
+# Antenna guards
+# ------------------------------------------------------------------------------
+
+# A long wire that reaches a small gate on one layer breaks the antenna rule
+# on that layer, and the router drops the jumpers of the global route. Each
+# guarded pin is therefore ringed by blockages on every routing layer below
+# the top one, so that its wire enters the ring on the top layer, which is
+# made last. A ring grows over any cell with a routed pin under it, to keep
+# that pin reachable. A ring that would enclose the driver of a net with
+# open loads far away is dropped, because those loads would lose the
+# driver's diffusion on the lower layers. The blockages are removed after
+# detailed routing.
+proc held_routing::guard {block pins routing {margin 2.0} {width 1.0}} {
+  set guards {}
+  if {![llength $pins]} {
+    return $guards
+  }
+  set tech   [$block getTech]
+  set dbu    [$block getDefUnits]
+  set margin [expr {round($margin * $dbu)}]
+  set width  [expr {round($width * $dbu)}]
+  set layers {}
+  set bottom [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+  set top    [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $bottom && [$layer getRoutingLevel] < $top} {
+      lappend layers $layer
+    }
+  }
+  set cells {}
+  foreach net [dict values $routing] {
+    foreach pin [$net getITerms] {
+      lappend cells [$pin getInst]
+    }
+  }
+  set cells [lsort -unique $cells]
+
+  set dropped 0
+  foreach pin $pins {
+    set box [[$pin getInst] getBBox]
+    set hole [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                   [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    for {set pass 0} {$pass < 8} {incr pass} {
+      lassign $hole x0 y0 x1 y1
+      set ring [list [expr {$x0 - $width}] [expr {$y0 - $width}] [expr {$x1 + $width}] [expr {$y1 + $width}]]
+      set grown 0
+      foreach cell $cells {
+        set box [$cell getBBox]
+        set cell_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[held_routing::overlaps $cell_box $ring] && ![held_routing::inside $cell_box $hole]} {
+          if {$cell in $held_routing::open_cells} {
+            set hole {}
+            break
+          }
+          set hole [list [expr {min($x0, [$box xMin] - $margin)}] [expr {min($y0, [$box yMin] - $margin)}] \
+                         [expr {max($x1, [$box xMax] + $margin)}] [expr {max($y1, [$box yMax] + $margin)}]]
+          lassign $hole x0 y0 x1 y1
+          set grown 1
+        }
+      }
+      if {!$grown || $hole eq ""} break
+    }
+    if {$hole eq ""} {
+      puts "held_routing: no guard on [[$pin getInst] getName]/[[$pin getMTerm] getName], beside an open driver"
+      incr dropped
+      continue
+    }
+    lassign $hole x0 y0 x1 y1
+    foreach layer $layers {
+      foreach {a b c d} [list [expr {$x0 - $width}] [expr {$y0 - $width}] [expr {$x1 + $width}] $y0 \
+                              [expr {$x0 - $width}] $y1 [expr {$x1 + $width}] [expr {$y1 + $width}] \
+                              [expr {$x0 - $width}] $y0 $x0 $y1 \
+                              $x1 $y0 [expr {$x1 + $width}] $y1] {
+        lappend guards [odb::dbObstruction_create $block $layer $a $b $c $d]
+      }
+    }
+  }
+  puts "held_routing: [expr {[llength $pins] - $dropped}] pins guarded by [llength $guards] blockages, $dropped left open"
+  return $guards
 }

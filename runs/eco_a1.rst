@@ -190,15 +190,89 @@ reaches past the li1 of its pin.
    gds_xor: li1.drawing              67/20   4378647   4378681        0        0     26     0.0257    81
    gds_xor: FAIL 1 finding on 34 layers below mcon, 613 s
 
-6 Open Items
+6 Trials on Run J's Database
+============================
+
+The stage was then tried on run J's final database with its sign-off
+parasitics, at 4 threads, by the copies of the stage that led to the
+current ``flow/eco_a1.tcl`` and ``flow/held_routing.tcl``. Every trial
+connected 2 and 30 spare cells with no cell added, removed, resized or
+moved. Later sessions were stood in for by seeding a trial with the list of
+held nets that the previous one found in the way. The trials are listed
+below.
+
+===== ================================================== ========== ======== ============
+Trial Change                                             Violations Antenna  li1 XOR
+===== ================================================== ========== ======== ============
+t1    stage as committed                                 21, then   8        not run
+                                                         35 after
+                                                         jumpers
+t2    new vias held inside the pin's li1, old vias past  22, then 6 8, 7     14 polygons,
+      their pins given back their li1, jumpers,          in a                all from A0
+      sessions freeing the held nets in the way          second
+                                                         session
+t3    old vias matched by A0's pins, 9 nets freed        6          7        pass
+t4    no jumpers, nets of up to 64 pins freed, the far   4          2        not run
+      loads of changed nets ringed by met1 to met3
+      blockages during detailed routing
+t5b   up to 128 pins (``scan_enable_4_0`` freed), rings  0          2        not run
+      beyond 150 um
+t6    rings beyond 20 um, a ring dropped where it would  0          0        pass
+      enclose the driver of a freed net with far loads
+===== ================================================== ========== ======== ============
+
+The li1 differences of the first XOR were of two kinds. New mcon vias were
+placed up to 30 nm past the li1 of their pins, which the router's
+``-via_in_pin_bottom_layer li1 -via_in_pin_top_layer li1`` now prevents,
+and A0's own router had left vias 5 nm past some pins, whose li1 went with
+them when their nets were routed again. The stage now records those vias
+before routing and writes their li1 back on the pin's net afterwards.
+
+The antenna nets are new nets where a spare buf_4 drives 800 to 1,100 um
+into one small gate. Every routing layer has the same side-area rule here,
+so a long run on met4 with a short drop fails as a long met3 run does.
+What passes is the long run below and a short hop on a higher layer at the
+gate. The global router's jumpers give that shape, but the detailed router
+mostly did not keep them, so each load of a changed net more than 20 um
+from its driver is ringed by temporary blockages on met1 to met3 while the
+detailed router runs, which makes the last connection come down from met4.
+The rings are removed after routing. No net is named in the stage.
+
+Sign-off of t6 (``--only routing,antenna,drc,lvs,frozen,goals``) gave the
+following outcome.
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 378 s
+   FAIL  frozen       7 of 8 items passed, 650 s
+           fail layer/li1: 9 changes: _011987_ (L1M1_PR_MR new at 247.515 717.23), ...
+   FAIL  routing      4 of 7 items passed, 1340 s
+           fail rules/Short/met1: 1 ...: eco2_rx3_RX_EN_r1 and gen_slice[2].u_slice.gen_lane[4].u_lane.sum_i[11]
+           fail rules/Metal_Spacing/met1: 1 ...: gen_slice[2].u_slice.stage_i[6] and spare_018_low
+   FAIL  lvs          9 of 10 items passed, 2140 s
+           fail shorts: 1 shorts: gen_slice[2].u_slice.gen_lane[4].u_lane.sum_i[11] with eco2_rx3_RX_EN_r1
+
+The router's own report of t6 had no violation, so the short and the
+spacing error lie outside what the detailed router checks on the held
+shapes. The cause was not traced. The ``frozen`` check counts nine new
+li1 vias on nets that the sessions freed, which are not in its list of
+exceptions, although the XOR finds no li1 difference. In t6 the new logic
+met timing (worst setup 5.218 ns at ss, hold 0.338 ns at ff), the worst
+slew on a changed net was 1.281 ns, and the worst functional hold slack of
+the design fell from 0.082 to 0.016 ns, which was not traced. Shift timing
+of the rerouted scan enable net was not checked, and ``make -f flow/a1.mk
+a1`` was not run whole.
+
+7 Open Items
 ============
 
-The routing violations, the antenna nets and the new li1 area below mcon
-remain, so the stage ends in FAIL and keeps its database as
-``6_eco_a1_routed.odb``. The last trial of section 3 points to freeing the
-held neighbours that a first route names, in a second session, where the
-global router sees them from the start. The clock-pin slew miss is A0's, and
-``runs/signoff.csv`` needs a row for ``rcb_a1`` from a run with ``--record``.
+On t6 one met1 short and one met1 spacing error remain at sign-off, with
+no violation in the router's report, and ``frozen`` needs the nets that
+the sessions free in its exceptions or their old vias kept. The hold
+slack of 0.016 ns after the change was not traced. A1 has not been built
+from the final A0 database, the ECO 2 list has not been derived again on
+it, and ``runs/signoff.csv`` needs a row for ``rcb_a1`` from a run with
+``--record``.
 
 In the run that wrote the sign-off database the extractor was given
 timing-graph nets in place of names, found none of them and wrote every net.
