@@ -300,5 +300,19 @@ outcome where the run has been made. Runs not yet made are marked planned.
        the held neighbours that block a pad's nets.
      - Stage at a9c9931 on run J's routes: 30 pads, skew 0.665 ns at ss and
        0.271 ns at ff, capture and port registers pass (``make check-clocks``
-       on a new extraction, ``runs/route.rst``, section 6). Aim of 0.55 ns
-       missed
+       on a new extraction, ``runs/route.rst``, section 6). Run K at a9c9931
+       repeats those pads, but its sign-off fails on what they brought (R24).
+       Open, aim of 0.55 ns missed
+   * - R24
+     - The pad step times each candidate with the leaf net's extraction
+       detached, since the leaf's driver changes, so pads on sparse leaves
+       were timed against pin loads alone. Held routing also left a spacing
+       error that the router did not report.
+     - High
+     - Time each pad with the leaf's wire load (pad ahead of the leaf buffer,
+       or the leaf annotated again), judge clock slew at tt, and check each
+       routing round with ``drt::check_drc`` in a session with every net in
+       place.
+     - Open: sign-off of run K at a9c9931 fails on clock-pin slew at tt
+       (338.8 ps on 89 pins), hold at ff (-0.034 ns, ``scan_in[0]`` to
+       ``spare_155_flop/SCD``) and one met1 spacing error

@@ -271,30 +271,33 @@ recorded in ``runs/signoff.rst``, section 11.
 The figures of each tree are given in the table below. All use placement
 parasitics.
 
-============================= =========== ============== ================ ================
-Figure                        Run E       Run F          Run G            Run I
-============================= =========== ============== ================ ================
-Setup WNS, slow (ns)          +1.468      -0.427         +0.194           +1.912
-Setup TNS, slow (ns)          0.0         -1.658         0.0              0.0
-Hold WNS, fast (ns)           +0.047      -0.019         +0.034           +0.100
-Shift hold, fast (ns)         not checked -0.019         +0.034           +0.100
-Insertion, ss (ns)            ideal       6.301 to 7.582 5.039 to 5.616   5.025 to 5.492
-Skew with SRAM pins, ss (ns)  ideal       1.281          0.577            0.467
-Skew with SRAM pins, ff (ns)  ideal       0.490          0.276            0.208
-Capture against clk1, ss (ns) ideal       up to +0.366   -0.011 to +0.001 -0.065 to -0.002
-Port registers, ss (ns)       ideal       -0.207, +0.213 -0.118, +0.138   -0.143, +0.138
-Cells                         121,125     124,437        123,713          124,198
-Cell area (um2)               766,573     818,879        810,208          833,287
-Clock buffers and pads        none        1,214          1,204 and 79     1,340 and 94
-Dummy loads (cells)           none        not counted    960              1,082
-Dummy load area (um2)         none        not counted    not measured     10,810
-Hold buffers                  none        1,086          324              217 and 16
-Stage time (s)                661         175 and 72     226 and 89       433 and 79
-============================= =========== ============== ================ ================
+============================= =========== ============== ================ ================ ================
+Figure                        Run E       Run F          Run G            Run I            Run K
+============================= =========== ============== ================ ================ ================
+Setup WNS, slow (ns)          +1.468      -0.427         +0.194           +1.912           +1.914
+Setup TNS, slow (ns)          0.0         -1.658         0.0              0.0              0.0
+Hold WNS, fast (ns)           +0.047      -0.019         +0.034           +0.100           +0.100
+Shift hold, fast (ns)         not checked -0.019         +0.034           +0.100           +0.100
+Insertion, ss (ns)            ideal       6.301 to 7.582 5.039 to 5.616   5.025 to 5.492   5.003 to 5.489
+Skew with SRAM pins, ss (ns)  ideal       1.281          0.577            0.467            0.486
+Skew with SRAM pins, ff (ns)  ideal       0.490          0.276            0.208            0.228
+Capture against clk1, ss (ns) ideal       up to +0.366   -0.011 to +0.001 -0.065 to -0.002 -0.035 to -0.002
+Port registers, ss (ns)       ideal       -0.207, +0.213 -0.118, +0.138   -0.143, +0.138   -0.145, +0.138
+Cells                         121,125     124,437        123,713          124,198          124,214
+Cell area (um2)               766,573     818,879        810,208          833,287          833,569
+Clock buffers and pads        none        1,214          1,204 and 79     1,340 and 94     1,340 and 93
+Dummy loads (cells)           none        not counted    960              1,082            1,082
+Dummy load area (um2)         none        not counted    not measured     10,810           10,810
+Hold buffers                  none        1,086          324              217 and 16       226 and 16
+Stage time (s)                661         175 and 72     226 and 89       433 and 79       549 and 111
+============================= =========== ============== ================ ================ ================
 
 Run G ran at 8 threads on the placement rebuilt from the current SDC, which
 came out equal to run E's in its report figures. Run I ran at 8 threads on
-a placement made in an empty build folder.
+a placement made in an empty build folder, and so did runs J and K, whose
+trees are identical. Routing moved run K's skew to 0.737 ns at ss, and the
+clock pads of the repair stage brought it back (``runs/route.rst``,
+section 6).
 
 6 Open Items
 ============

@@ -323,8 +323,48 @@ capture leaves and on leaves behind the split buffers
 stands at y = 560 um and three of the four loads traced lie at y = 489 um, so that
 branch runs about 900 um down and back.
 
+6.1 Run K
+---------
+
+Run K's routed database came out byte for byte equal to run J's, so its
+repair stage met the same pads as the trial above: 30 pads, 66 nets routed
+at 8 threads with 6 violations, then 9 nets in a second session with 0
+violations and no antenna net (extraction 194 s, repair 789 s, second
+session 167 s). Sign-off then found three misses that the stage had not
+seen (``runs/signoff.rst``, section 13).
+
+The stage chooses each cell with the leaf net's extracted parasitics
+detached, because the net's driver changes from the leaf buffer to the pad
+and the SPEF network of the net names the old driver. The pad was thus
+timed against its pin loads alone, and both its delay and its output slew
+came out short. On leaves of three or four far-apart spare flip-flops,
+which also carry a dummy load, a clkbuf_2 pad gave 0.53 ns of slew at ss
+and 338.8 ps at tt, and its extra delay at ff took ``scan_in[0]`` to
+``spare_155_flop/SCD`` 0.034 ns under hold, as a session on sign-off's
+parasitics showed.
+
+.. code-block:: text
+
+   spare_124_flop clock net clknet_leaf_139_clock_slice_0 pins 5 driver clock_pad3286 sky130_fd_sc_hd__clkbuf_2
+     slew_max property 0.531549
+
+The held routing also left one met1 spacing error between the rerouted
+leaf ``clknet_leaf_96_clock_slice_3`` and the held net ``net248`` that the
+router's own report did not show. The cause was not traced, and the A1
+stage met the same kind of error (``runs/eco_a1.rst``, section 6). In a new session with
+every net in place, ``drt::check_drc`` over a 40 um box around it found the
+error in 13 s.
+
 7 Open Items
 ============
+
+The pad step must time each candidate with the leaf's wire load, either by
+placing the pad ahead of the leaf buffer so that the leaf net keeps its
+extraction, or by annotating the leaf net again, and it must judge slew at
+tt. Each routing round of the repair stage must be checked with
+``drt::check_drc`` around the nets it routed in a session where every net
+is in place. The aim of 0.55 ns of skew needs the late end of slice 1's
+branch moved at the tree stage (section 6).
 
 The stage reports of the flow were skipped, so the timing of the routed
 databases is known only from the sign-off runs (``runs/signoff.rst``). The

@@ -9,8 +9,10 @@ Sign-off Runs of the Correlator Bank
 Sections 1 to 5 record the first complete sign-off, on run H. Section 6
 records the sign-off of run I, which closed every class of miss but one.
 Sections 9 to 12 record run J, whose repaired layout gave SIGNOFF PASS at
-commit a5e0b93 while the project's skew check failed.
-``runs/signoff.csv`` holds the figures of the latest run (run J at a5e0b93).
+commit a5e0b93 while the project's skew check failed. Sections 13 to 15
+record run K, whose clock pads met the skew limit while sign-off failed on
+three misses that they brought. ``runs/signoff.csv`` holds the figures of
+the latest run that passed (run J at a5e0b93).
 
 1 Run
 =====
@@ -438,3 +440,72 @@ parasitics were tried on a copy of run J's routes (``runs/route.rst``,
 section 5) and are not in the flow. The SRAM figures remain estimates from
 its typical view, metal density was not checked, and the dummy loads of the
 tree builder (1,082 cells) were kept.
+
+13 Run K
+========
+
+Run K was built by one ``make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record``
+from an empty build folder in a separate worktree. It was launched at
+595c193. Before its repair stage began, the worktree was moved to 6eae3c7
+and then to a9c9931, which change only ``flow/route_repair.tcl`` and
+``flow/route_mend.tcl``, so every stage read a9c9931's files. The stages
+took the times below at 8 threads, on a host that other jobs shared.
+
+======================== ========
+Stage                    Time (s)
+======================== ========
+Synthesis                181
+Floorplan                42
+Global placement         164
+Placement and repair     1,444
+Tree and shift session   549 and 111
+Global route             1,873
+Detailed route           8,061
+Extraction               194
+Repair and clock pads    789
+Second routing session   167
+======================== ========
+
+The routed database before the repair stage (``5_3_fillcell.odb``) is byte
+for byte equal to run J's. The repair stage put 30 clock pads on the early
+leaves and routed them to 0 violations in two sessions (``runs/route.rst``,
+section 6.1). The command took 3,975 s at 12 jobs, most of it in the DRC
+deck, and gave SIGNOFF FAIL with 24 checks passed and routing, drc, slack
+and clocks failed, as below. The command reported lock as not applicable
+in the worktree, so the locked limits were not compared in this run.
+
+.. code-block:: text
+
+   FAIL  slack        38 of 42 items passed, 524 s
+           fail hold/func/ff_n40C_1v95: -0.03398 ns (at least 0), scan_in[0] to spare_155_flop/SCD; 1 of 22269 endpoints miss
+           fail hold/shift/ff_n40C_1v95: -0.03398 ns (at least 0), scan_in[0] to spare_155_flop/SCD; 1 of 32808 endpoints miss
+           fail hold/func/tt_025C_1v80: -0.006684 ns (at least 0), scan_in[0] to spare_155_flop/SCD
+   FAIL  clocks       14 of 16 items passed, 852 s
+           fail slew/func/tt_025C_1v80: 338.8 ps (at most 150), spare_124_flop/CLK; 89 of 10025 pins over
+   FAIL  routing      5 of 6 items passed, 1260 s
+           fail rules/Metal_Spacing/met1: 1 in .../routing/violations.txt: clknet_leaf_96_clock_slice_3 and net248 at 4003.523 66.810 um
+   FAIL  drc          3 of 4 items passed, 3975 s
+           fail rule/m1.2: 1 of 'm1.2 : min. m1 spacing : 0.14um' at (4003.52, 66.74) in rcb
+
+Each miss comes from the pads. The slew and hold misses lie on leaves of
+three or four spare flip-flops whose clkbuf_2 pads were timed without the
+leaf's wire load, and the spacing error lies where a padded leaf was
+routed past a held net. The causes are in ``runs/route.rst``, section 6.1.
+The figures are listed below against run J at a5e0b93.
+
+=================================== ================================ ================================
+Figure                              Run J at a5e0b93                 Run K at a9c9931
+=================================== ================================ ================================
+Verdict                             SIGNOFF PASS, 29 passed          SIGNOFF FAIL, 24 passed
+Functional setup, ss                +1.988 ns                        +1.984 ns
+Functional hold, ff                 +0.083 ns                        -0.034 ns
+Shift setup, ss                     +22.498 ns                       +22.498 ns
+Shift hold, ff                      +0.083 ns                        -0.034 ns
+Clock-pin slew, tt                  131.0 ps, none over              338.8 ps, 89 pins over
+Power, tt                           188.7 mW                         188.8 mW
+Static IR drop, VDD                 2.39 percent                     2.39 percent
+Placed cells and area               86,915 and 796,378 um2           86,945 and 796,548 um2
+Wire and vias                       4,207,996 um and 619,136         4,208,197 um and 619,283
+DRC and LVS                         clean                            one m1.2 spacing, LVS clean
+=================================== ================================ ================================
+

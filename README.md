@@ -18,40 +18,38 @@ with the logic band above them. `doc/rcb_placed.png` shows the placed cells.
 
 ## Status
 
-The design is **not signed off**: the sign-off command passes, but the
-project's clock skew check does not. The RTL is frozen at commit c0c0329
-(Specification, section 6.3). Run J was built by `make signoff` from an
-empty build folder at commit b51da97. Its sign-off failed on two nets
-that the detailed router's antenna diodes had taken over the slew and
-capacitance limits at ss, and on a pending row with nothing left under it,
-since clock-pin slew at tt now passes (131.0 ps). Commit a5e0b93 adds a
-repair stage on the extracted routes, and `make signoff` at a5e0b93 on run
-J's build folder repaired the two drivers, rebuilt the final database and
-gave **SIGNOFF PASS** with 29 checks passed, in both modes at every corner
-(`runs/signoff.rst`, sections 9 to 11). That run is not from an empty
-build folder, since the flow ran from empty at b51da97.
+The design is **not signed off**. The RTL is frozen at commit c0c0329
+(Specification, section 6.3). Run J, built from an empty build folder at
+b51da97 with its repair stage and sign-off at a5e0b93, gave **SIGNOFF
+PASS** with 29 checks, but the project's clock check failed on skew: 0.742
+ns at ss with the SRAM clock pins, against the limit of 0.7 ns (aim 0.55
+ns). Routing had moved the sparse leaves of the slice branches up to 0.3 ns
+earlier than the tree stage priced them (`runs/route.rst`, section 4.1).
 
-In the same make run every project check but one passed. The clock check
-fails on skew: 0.742 ns at ss with the SRAM clock pins, against the limit
-of 0.7 ns (aim 0.55 ns). The tree stage gave 0.486 ns on placement
-parasitics, and routing moved the sparse leaves of the slice branches up to
-0.3 ns earlier than the tree stage priced them, since the estimate takes
-every clock wire as met3 (`runs/route.rst`, section 4.1). Clock pads chosen
-on the extracted parasitics were tried on a copy of run J's routes: 31 pads
-routed with no violation but left three nets over the antenna rule, and
-148 pads left 23 shorts with held nets (`runs/route.rst`, section 5). They
-are not in the flow. The capture check and the scan checks of run J pass.
+The repair stage now pads the early leaves on the extracted routes
+(`runs/route.rst`, section 6). Run K was built by one `make signoff` from an
+empty build folder. It was launched at 595c193, and before its repair stage
+began the checkout was moved to a9c9931, whose changes touch only that
+stage's scripts, so every stage ran on a9c9931's files. Its routed database
+equals run J's byte for byte. The stage put in 30 pads and routed them
+clean, but sign-off found three misses that the pad step had not seen:
+clock-pin slew at tt (338.8 ps against 150 on 89 pins), hold at ff
+(-0.034 ns from `scan_in[0]` to a spare flip-flop whose leaf was padded)
+and one met1 spacing error left by the held routing (`runs/signoff.rst`,
+section 13). The pads were timed with the leaf net's extraction detached,
+and the causes and fixes are listed in design review R24. The targets table
+below gives run J's figures, which are the latest that passed sign-off.
 
 Revision A1 has its RTL and testbench patches (`eco/`), which pass the bench
 and mutants on a patched copy. Its metal-only stage (`make -f flow/a1.mk
-a1`) connects 2 and 30 spare cells on run I's database with no cell added,
-moved or resized, and sign-off finds it equivalent to the patched RTL. The
-route still leaves two shorts and six spacing errors at spare pins and eight
-nets over the antenna rule, and the layer XOR finds 26 small li1 shapes
-where new via enclosures reach past their pins (`runs/eco_a1.rst`), so A1
-is not signed off and has not been built from run J. The layer XOR itself
-(`scripts/gds_xor.py`) passes A0 against itself and fails on copies with
-one cell moved or one li1 shape changed. No release has been made.
+a1`) connects 2 and 30 spare cells with no cell added, moved or resized.
+Tried on run J's database, the stage now routes with no violation in the
+router's report and no antenna net, and the layer XOR (`scripts/gds_xor.py`)
+finds no difference below mcon, li1 included. Sign-off of that trial still
+finds one met1 short and one spacing error, and nine li1 vias on nets that
+the stage freed are outside the frozen check's exceptions (`runs/eco_a1.rst`,
+section 6). A1 has not been built from a signed-off A0, and no release has
+been made.
 
 The planned size of about 37,000 placed cells is missed. The gate count is at
 the smallest value the specification accepts (48), and the synthesized design
@@ -80,7 +78,7 @@ extracted parasitics.
 | Outline | die at most 4,873,000 um2, aspect 4.9 to 5.1 | 4,872,473 um2 (4,894.40 x 995.52 um), aspect 4.916 | sign-off, run J |
 | Spare groups | 2 to 3% of cell area | 193 groups, 2.24% of the routed cell area | check-spares, run J |
 | Spare flip-flop within 120 um of every cell | <= 120 um | 109.6 um worst | check-spares, run J |
-| Core clock skew, SRAM clock pins included | <= 0.7 ns (aim 0.55) | 0.742 ns at ss (misses), 0.277 ns at ff | check-clocks, run J |
+| Core clock skew, SRAM clock pins included | <= 0.7 ns (aim 0.55) | 0.742 ns at ss (misses), 0.277 ns at ff; with clock pads 0.675 ns at ss and 0.277 ns at ff, but sign-off fails (see above) | check-clocks, runs J and K |
 | Port-path registers around their mean arrival | within 0.25 ns | 0.189 ns at ss, 0.073 ns at ff | check-clocks, run J |
 | SRAM port 1 capture registers against clk1 | no later than +0.1 ns | -0.003 to +0.000 ns | check-clocks, run J |
 | Clock-pin slew at tt | <= 150 ps | 131.0 ps, none over | sign-off, run J |
@@ -107,7 +105,7 @@ accepts exclusive clock groups only behind a clock multiplexer
 | doc/specification.rst | The plan: function, clocking, memories, budgets, floorplan, respin provisions |
 | doc/interface.rst | Ports, registers and every outcome seen at them, the reference for verification |
 | doc/integration.rst | The block as the chip sees it: pins, power, clocks, resets, port budgets, scan and revisions |
-| doc/design_review.rst | Review findings R1 to R23 with their fixes and covering runs |
+| doc/design_review.rst | Review findings R1 to R24 with their fixes and covering runs |
 | runs/ | Run table and records of the runs that decided something |
 
 ## Use
@@ -123,7 +121,7 @@ Yosys with read_slang, Verilator, Icarus Verilog, KLayout, the sky130A PDK
 | `make test` | Model tests, the check that the committed cases equal the generator's output, `signoff run signoff/rcb.toml --only lock,design,bench,coverage,mutants`, and the four-state reset simulation |
 | `make place` | Synthesis, floorplan, global and detailed placement under `build/flow/` |
 | `make cts` | The clock tree with its trunk, SRAM leaves and balancing, then setup and hold repair in both modes |
-| `make grt`, `make route`, `make repair`, `make finish` | Global route with repair and antenna repair; detailed route and fill cells; design repair on the extracted routes with only the changed nets routed again; then the final database and the merged GDS |
+| `make grt`, `make route`, `make repair`, `make finish` | Global route with repair and antenna repair; detailed route and fill cells; design repair and clock pads on the extracted routes with only the changed nets routed again, in up to four sessions; then the final database and the merged GDS |
 | `make signoff` | Everything above as needed, `signoff run signoff/rcb.toml`, then the project's checks below, with a summary in `build/signoff/make_signoff.txt` |
 | `make check-clocks`, `make check-spares` | Skew with the SRAM pins, port-register spread and capture registers against clk1; spare share and reach |
 | `make scan-sim`, `make eco-lists` | Trace and flush of the eight scan chains; the ECO 1 and ECO 2 gate lists, on the final database |
@@ -135,9 +133,11 @@ Each stage is redone when the content of its inputs changes, so `make
 signoff` in a clean checkout rebuilds every result from the committed files.
 On this machine run J took about 2.4 hours from the sources to the routed
 database at 8 threads (synthesis to placement 20 minutes, the tree 8, global
-routing 21 and detailed routing with its antenna rounds 97), the repair
-stage about 5 minutes, and the final stage, the sign-off command at 14 jobs
-(most of it in DRC) and the project checks 68 minutes.
+routing 21 and detailed routing with its antenna rounds 97), and the final
+stage, the sign-off command at 14 jobs (most of it in DRC) and the project
+checks 68 minutes. Run K, on a host shared with other jobs, took 3.5 hours
+to the routed database, 19 minutes for the repair stage with its clock pads
+and 66 minutes for the sign-off command at 12 jobs.
 
 Generated files are committed with their generators: `tests/cases/` from
 `model/gen_cases.py`, `doc/rcb_placed.png` from `flow/picture.py` and
