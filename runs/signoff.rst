@@ -509,3 +509,51 @@ Wire and vias                       4,207,996 um and 619,136         4,208,197 u
 DRC and LVS                         clean                            one m1.2 spacing, LVS clean
 =================================== ================================ ================================
 
+14 Project Checks of Run K
+==========================
+
+The project's checks ran in the same make run on sign-off's parasitics,
+and all passed.
+
+.. code-block:: text
+
+   FAIL  signoff run signoff/rcb.toml --out build/signoff/rcb -j 12 --record
+   PASS  make --no-print-directory check-clocks CHECK_SPEF='slow=... fast=...'
+   PASS  make --no-print-directory check-spares
+   PASS  make --no-print-directory scan-sim
+   PASS  make --no-print-directory eco-lists
+   PASS  make --no-print-directory capture-sta CAPTURE_SPEF='slow=... fast=...'
+   PASS  make --no-print-directory lockup-paths LOCKUP_SPEF=.../ff_n40C_1v95.spef
+   PASS  scripts/reset_sim.sh netlist build/flow/results/sky130hd/rcb/base/6_final.v
+
+Their figures are listed below against run J.
+
+================================== ============================== ==============================
+Check                              Run J at a5e0b93               Run K at a9c9931
+================================== ============================== ==============================
+Clock skew with the SRAM pins      0.742 ns at ss (fail),         0.675 ns at ss, 0.277 ns at ff
+                                   0.277 ns at ff                 (pass)
+Insertion at ss                    4.893 to 5.636 ns              4.961 to 5.636 ns
+Port registers around their mean   0.189 and 0.073 ns             0.189 and 0.073 ns
+Capture registers against clk1     -0.003 to +0.000 ns            -0.003 to +0.000 ns
+Spare share and reach              2.24 percent, 109.6 um         2.24 percent, 109.6 um
+Scan shift simulation              8 chains of 1,253 flops        8 chains of 1,253 flops
+ECO gate lists                     2 and 30 cells                 2 and 30 cells
+Lockup latch, shift hold at ff     0.455 ns                       0.455 ns
+Scan capture, hold at ff           +0.085 (clk), +0.181 (pclk)    +0.007 (clk), +0.181 (pclk)
+Four-state reset simulation        pass                           pass
+================================== ============================== ==============================
+
+The capture-mode hold with ``clk`` fell to +0.007 ns for the same reason as
+the functional hold miss, a pad timed without its leaf's wire load.
+
+15 Not Checked on Run K
+=======================
+
+Run K is one make run from an empty build folder, but the checkout moved
+from 595c193 to a9c9931 while it ran, before the first stage whose inputs
+differ. Its sign-off failed, so ``runs/signoff.csv`` keeps run J's figures.
+The locked limits were not compared in the worktree. The SRAM figures
+remain estimates from its typical view, metal density was not checked, and
+the dummy loads of the tree builder (1,082 cells) were kept.
+
