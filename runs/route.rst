@@ -355,6 +355,22 @@ stage met the same kind of error (``runs/eco_a1.rst``, section 6). In a new sess
 every net in place, ``drt::check_drc`` over a 40 um box around it found the
 error in 13 s.
 
+6.2 Pads Ahead of the Leaf Buffer
+---------------------------------
+
+A trial copy of the stage put each pad ahead of the leaf buffer instead,
+so that the leaf net keeps its driver and its extraction, and checked each
+round with ``drt::check_drc`` around the routed nets in a new session. On
+run J's routes at 8 threads it chose 30 pads (29 clkbuf_1, one clkbuf_2
+where the hold guard refused the smaller cell), with the functional hold at
+ff at 0.081 ns on the stage's estimate, and 42 nets to route, the branch
+nets above the pads among them. The first round left 7 violations and 3
+antenna nets in the router's report. The check in the next session found
+8 more, met1 shorts between the rerouted branch nets and held nets, which
+the router had not reported, and the round that routed the 9 named nets
+started at 261 violations and still had 158 after ten iterations, when
+the trial was stopped. The trial is not in the flow.
+
 7 Open Items
 ============
 
