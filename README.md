@@ -31,8 +31,10 @@ The repair stage now pads the early leaves on the extracted routes
 empty build folder. It was launched at 595c193, and before its repair stage
 began the checkout was moved to a9c9931, whose changes touch only that
 stage's scripts, so every stage ran on a9c9931's files. Its routed database
-equals run J's byte for byte. The stage put in 30 pads and routed them
-clean, but sign-off found three misses that the pad step had not seen:
+before the repair stage equals run J's byte for byte. The stage put in 30
+pads and routed them with no violation in the router's report, and the
+clock check passed at 0.675 ns of skew at ss, but sign-off found three
+misses that the pad step had not seen:
 clock-pin slew at tt (338.8 ps against 150 on 89 pins), hold at ff
 (-0.034 ns from `scan_in[0]` to a spare flip-flop whose leaf was padded)
 and one met1 spacing error left by the held routing (`runs/signoff.rst`,
