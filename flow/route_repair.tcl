@@ -186,16 +186,25 @@ dict for {net pins} $leaves {
   set low  [expr {$floor - $first}]
   set high [expr {$latest - $last}]
 
+  # The leaf's extraction belongs to its old driver, so once the pad drives
+  # the leaf, its wire is put back as a lumped load, the larger of the two
+  # corners' wire capacitance. Without it, run K timed its pads on pin loads
+  # alone and sign-off found 0.53 ns of slew at ss behind a clkbuf_2 pad.
+  set wire_cap 0
+  foreach scene [list $slow $fast] {
+    set wire_cap [expr {max($wire_cap, [$sta_net wire_capacitance $scene max])}]
+  }
   lassign [[$driver getInst] getLocation] x y
   insert_buffer -buffer_cell sky130_fd_sc_hd__[lindex $cells 0] -net $sta_net \
     -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
     -buffer_name clock_pad -net_name clock_pad_net
   set pad_net [sta::sta_to_db_net [get_nets -of_objects $probe]]
   set pad [[$pad_net getFirstOutput] getInst]
-  if {$pad eq [$driver getInst]} {
+  if {$pad eq [$driver getInst] || [$pad_net getName] ne $net} {
     puts "route_repair: FAIL the pad on $net went ahead of its driver"
     exit 1
   }
+  set_load [expr {$wire_cap * 1e12}] [get_nets [sta_name $net]]
 
   set best ""
   set best_gain 0
@@ -234,8 +243,9 @@ dict for {net pins} $leaves {
     }
   }
 
+  # Taken out again, the pad leaves the leaf without its extraction, which
+  # the timer drops once the net changes, so the lumped wire stays on it
   if {$best eq ""} {
-    puts "route_repair: $net from [ns $first] ns, no pad meets the margins ([join $refusals {, }])"
 
     # The buffer takes the leaf's net on its output and a new net from the
     # driver on its input
@@ -246,6 +256,8 @@ dict for {net pins} $leaves {
     $driver connect $pad_net
     odb::dbInst_destroy $pad
     odb::dbNet_destroy $feed
+    puts "route_repair: $net from [ns $first] ns, no pad meets the margins ([join $refusals {, }]),\
+      [ns [clock_arrival $probe slow]] ns on its lumped wire"
     continue
   }
   replace_cell [get_cells [sta_name [$pad getName]]] sky130_fd_sc_hd__$best
@@ -308,12 +320,14 @@ global_connect
 # Routing
 # ------------------------------------------------------------------------------
 
-# A round that leaves violations writes its database for a round in a new
-# session, since a second round in this one stops on DRT-0218 (a guide not
-# connected to its net)
+# A second round in this session stops on DRT-0218 (a guide not connected
+# to its net), and the router's report judged the held nets as fixed shapes
+# and missed a met1 spacing error to one of them that sign-off found on run
+# K. The database therefore always goes to route_check.tcl, which checks the
+# routed nets again in a new session, and route_mend.tcl routes what it finds.
 set report $::env(REPORTS_DIR)/5_route_repair_drc.rpt
 file delete $report
-set violations 0
+set routed [dict create]
 if {[dict size $routing]} {
   lassign [held_routing::route $block $routing $report 1 30] violations routed
   puts "route_repair: [dict size $routed] nets routed, $violations routing violations left"
@@ -321,12 +335,11 @@ if {[dict size $routing]} {
 set antennas_after [check_antennas -report_file $::env(REPORTS_DIR)/5_route_repair_antenna.rpt]
 puts "route_repair: $antennas_after nets over the antenna rule, $antennas_before before"
 
-if {$violations || $antennas_after > $antennas_before} {
-  orfs_write_db $::env(RESULTS_DIR)/5_5_route_repair.odb
-  set channel [open $::env(RESULTS_DIR)/5_5_route_repair.antennas w]
-  puts $channel $antennas_before
-  close $channel
-} else {
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-}
+orfs_write_db $::env(RESULTS_DIR)/5_5_route_repair.odb
+set channel [open $::env(RESULTS_DIR)/5_5_route_repair.antennas w]
+puts $channel $antennas_before
+close $channel
+set channel [open $::env(RESULTS_DIR)/5_5_route_repair.nets w]
+puts $channel [join [lsort [dict keys $routed]] \n]
+close $channel
 puts "route_repair: done"

@@ -1,0 +1,103 @@
+# ==============================================================================
+# route_check.tcl           Check of the repair stage's routing
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_5_route_repair.odb 5_route.sdc
+set block [ord::get_db_block]
+set report $::env(REPORTS_DIR)/5_route_repair_drc.rpt
+set channel [open $::env(RESULTS_DIR)/5_5_route_repair.antennas]
+set antennas_before [string trim [read $channel]]
+close $channel
+set channel [open $::env(RESULTS_DIR)/5_5_route_repair.nets]
+set stage_nets [split [string trim [read $channel]] \n]
+close $channel
+
+# ------------------------------------------------------------------------------
+# Check
+# ------------------------------------------------------------------------------
+
+# The router judges a routing round against the held nets as fixed shapes
+# and missed a met1 spacing error to one of them that sign-off found. The
+# nets that the stage routed are checked again here with every net in
+# place, in boxes around their pins. The check loads the design into the
+# router, which then no longer sees the held nets as fixed, so a routing
+# round after it gave 158 violations where it should give a few. Check and
+# routing therefore run in sessions of their own, and this one writes no
+# database.
+set margin [expr {10 * [$block getDbUnitsPerMicron]}]
+set boxes {}
+foreach name $stage_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set box {}
+  foreach term [$net getITerms] {
+    set pin [$term getBBox]
+    if {![llength $box]} {
+      set box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+    } else {
+      lassign $box x0 y0 x1 y1
+      set box [list [expr {min($x0, [$pin xMin])}] [expr {min($y0, [$pin yMin])}] \
+                    [expr {max($x1, [$pin xMax])}] [expr {max($y1, [$pin yMax])}]]
+    }
+  }
+  if {![llength $box]} continue
+  lassign $box x0 y0 x1 y1
+  lappend boxes [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+}
+
+# Overlapping boxes merged
+set merged 1
+while {$merged} {
+  set merged 0
+  set result {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set index 0
+    foreach other $result {
+      lassign $other a0 b0 a1 b1
+      if {$x0 <= $a1 && $a0 <= $x1 && $y0 <= $b1 && $b0 <= $y1} {
+        lset result $index [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
+        set merged 1
+        break
+      }
+      incr index
+    }
+    if {$index == [llength $result]} { lappend result $box }
+  }
+  set boxes $result
+}
+
+set text ""
+if {[file exists $report]} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+}
+set index 0
+foreach box $boxes {
+  set file $::env(REPORTS_DIR)/5_route_check_$index.rpt
+  file delete $file
+  drt::check_drc -box $box -output_file $file -marker_name route_check_$index
+  if {[file exists $file]} {
+    set channel [open $file]
+    append text \n [read $channel]
+    close $channel
+  }
+  incr index
+}
+set violations [regexp -all -line {^\s*violation type} $text]
+puts "route_check: $violations violations in the last round's report and [llength $boxes] checked boxes"
+
+set antenna_report $::env(REPORTS_DIR)/5_route_repair_antenna.rpt
+set antennas [check_antennas -report_file $antenna_report]
+puts "route_check: $antennas nets over the antenna rule, $antennas_before before"
+
+set channel [open $::env(REPORTS_DIR)/5_route_check.rpt w]
+puts $channel $text
+close $channel
+if {!$violations && $antennas <= $antennas_before} {
+  puts "route_check: clean"
+} else {
+  puts "route_check: done, another round needed"
+}
