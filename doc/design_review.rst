@@ -309,10 +309,13 @@ outcome where the run has been made. Runs not yet made are marked planned.
        were timed against pin loads alone. Held routing also left a spacing
        error that the router did not report.
      - High
-     - Time each pad with the leaf's wire load (pad ahead of the leaf buffer,
-       or the leaf annotated again), judge clock slew at tt, and check each
-       routing round with ``drt::check_drc`` in a session with every net in
-       place.
-     - Open: sign-off of run K at a9c9931 fails on clock-pin slew at tt
-       (338.8 ps on 89 pins), hold at ff (-0.034 ns, ``scan_in[0]`` to
-       ``spare_155_flop/SCD``) and one met1 spacing error
+     - Each pad drives the leaf's extracted wire capacitance as a lumped
+       load while it is chosen. Each routing round is checked with
+       ``drt::check_drc`` around the routed nets in a session of its own,
+       and the nets it names are routed in the next.
+     - Stage at f9808ec on a copy of run K's routes, extracted again: skew
+       0.666 ns ss, tt clock-pin slew 139.9 ps worst, hold at ff +0.063
+       func and +0.055 shift, one spacing error found by the check and
+       mended (``runs/route.rst``, section 6.3). Run K at a9c9931 had failed
+       sign-off on slew at tt (338.8 ps on 89 pins), hold at ff (-0.034 ns)
+       and one met1 spacing error. Open until run M's sign-off

@@ -369,18 +369,72 @@ antenna nets in the router's report. The check in the next session found
 8 more, met1 shorts between the rerouted branch nets and held nets, which
 the router had not reported, and the round that routed the 9 named nets
 started at 261 violations and still had 158 after ten iterations, when
-the trial was stopped. The trial is not in the flow.
+the trial was stopped. The trial is not in the flow. Section 6.3 found the
+cause of the 158: the check and the routing round ran in one session, and
+once ``drt::check_drc`` has loaded the design the router no longer treats
+the held nets as fixed.
+
+6.3 Pads Timed with the Leaf's Wire
+-----------------------------------
+
+The stage now keeps the pads after the leaf driver and puts the leaf's
+extracted wire capacitance back on the leaf net as a lumped load once the
+pad drives it (the larger of the two corners' figures, 21.9 fF on
+``clknet_leaf_96_clock_slice_3``). A pad that is refused is taken out and
+the lumped load stays, since the timer drops the leaf's extraction once the
+net changes. Routing ends in a database that ``flow/route_check.tcl``
+checks in a new session with ``drt::check_drc`` around every net the stage
+routed, and ``flow/route_mend.tcl`` routes the nets it names in another
+session, for up to four rounds. Check and routing are kept apart because a
+routing round after the check in one session gave 158 violations.
+
+The stage was tried at f9808ec's scripts on a copy of run K's routed
+database (equal to run J's) with run K's extraction, at 6 threads. The
+pads are larger than in run K, because the leaf wire now counts against
+the slew guard.
+
+============================ ======================== ======================
+Figure                       Run K (pin loads only)   Trial (lumped wire)
+============================ ======================== ======================
+Pads                         30: 1 clkbuf_1, 21       29: 2 clkbuf_2, 12
+                             clkbuf_2, 6 clkbuf_4, 1  clkbuf_4, 14 clkbuf_8,
+                             clkbuf_8, 1 more         1 clkbuf_16
+Leaves refused               1 (capture leaf, slice   2 (capture leaf and
+                             3)                       leaf 12, slice 3)
+Nets routed                  66                       64
+Router's report, round 1     6                        6 (met1 spacing)
+Found by the check           not run                  1 (met1 spacing,
+                                                      ``net2643`` and
+                                                      ``clock_pad_net3264``)
+Second routing round         0 violations             2 nets, 0 violations
+Check after it               not run                  0 in 19 boxes
+============================ ======================== ======================
+
+The routed copy was extracted again with the kit's OpenRCX rules and timed
+by ``scripts/check_clocks.tcl``, by a tt session with the nominal rules, and
+in both modes at ff.
+
+================================= =================== ===================
+Figure                            Run K, sign-off     Trial, own extraction
+================================= =================== ===================
+clk skew at ss / ff (ns)          0.675 / 0.277       0.666 / 0.271
+Clock-pin slew at tt, worst (ps)  338.8, 89 pins over 139.9, none over
+Hold at ff, func / shift (ns)     -0.034 / -0.034     +0.063 / +0.055
+Setup at ss, func (ns)            +1.984              +1.976
+================================= =================== ===================
+
+The worst tt slew of the trial is on the clk1 pin of slice 3's second SRAM,
+whose capture leaf has no pad, and the worst shift hold is the run K path
+from ``scan_in[0]`` into ``spare_155_flop/SCD``. The 0.055 ns lies 5 ps under
+the stage's 0.06 ns guard, which is the error of the lumped wire. The trial
+figures come from the project's own sessions, not from sign-off.
 
 7 Open Items
 ============
 
-The pad step must time each candidate with the leaf's wire load, either by
-placing the pad ahead of the leaf buffer so that the leaf net keeps its
-extraction, or by annotating the leaf net again, and it must judge slew at
-tt. Each routing round of the repair stage must be checked with
-``drt::check_drc`` around the nets it routed in a session where every net
-is in place. The aim of 0.55 ns of skew needs the late end of slice 1's
-branch moved at the tree stage (section 6).
+The aim of 0.55 ns of skew needs the late end of slice 1's branch moved at
+the tree stage (section 6). The lumped wire of section 6.3 leaves out the
+wire's resistance, which cost 5 ps of the hold guard in the trial.
 
 The stage reports of the flow were skipped, so the timing of the routed
 databases is known only from the sign-off runs (``runs/signoff.rst``). The
