@@ -19,8 +19,8 @@ A1_RESULTS   = $(FLOW_DIR)/results/sky130hd/rcb/a1
 A1_REPORTS   = $(FLOW_DIR)/reports/sky130hd/rcb/a1
 A1_MAKE      = $(MAKE) --no-print-directory -f flow/a1.mk VARIANT=a1 RTL_FILES="$(A1_RTL)"
 
-ECO_INPUTS = $(A0_DB) $(basename $(A0_DB)).sdc $(A0_SPEFS) flow/eco_a1.tcl flow/held_routing.tcl scripts/fan_in.tcl \
-  flow/final.tcl
+ECO_INPUTS = $(A0_DB) $(basename $(A0_DB)).sdc $(A0_SPEFS) flow/eco_a1.tcl flow/eco_a1_check.tcl flow/held_routing.tcl \
+  scripts/fan_in.tcl scripts/spef_merge.py flow/final.tcl
 
 # ------------------------------------------------------------------------------
 # Revision A1
@@ -43,23 +43,32 @@ $(FLOW_DIR)/stamps/a1/eco.key: FORCE
 	$(call write_key,$(ECO_INPUTS),$(abspath $(A0_DB)) $(abspath $(A0_SPEF_DIR)),Design Corners Routing)
 
 # Each session of the stage starts from A0 and routes, with the change, the
-# held nets that earlier sessions found in the way. It stops once a session
-# passes or finds no new net in the way.
-ECO_SESSIONS ?= 1 2 3 4
+# held nets that earlier sessions found in the way, and drops the guard rings
+# that their wires ran into. A session that passes is checked by the
+# router's checker in a new session, which frees the held nets beside its
+# markers. The loop stops once the check passes or a session finds nothing
+# new in the way. On run J's database a clean check came after seven
+# sessions, counted across trials that passed their lists on.
+ECO_SESSIONS ?= 1 2 3 4 5 6 7 8
 $(A1_RESULTS)/6_final.odb: $(FLOW_DIR)/stamps/a1/eco.key
-	rm -f $(A1_RESULTS)/6_* $(A1_REPORTS)/6_eco_a1_*
+	rm -f $(A1_RESULTS)/6_* $(A1_REPORTS)/6_eco_a1_* $(LOGS)/6_eco_a1*.log
 	mkdir -p $(A1_REPORTS)
 	for session in $(ECO_SESSIONS); do \
-	  freed=$$(cat $(A1_REPORTS)/6_eco_a1_free.txt 2>/dev/null | grep -c . || true); \
+	  freed=$$(cat $(A1_REPORTS)/6_eco_a1_free.txt $(A1_REPORTS)/6_eco_a1_unguarded.txt 2>/dev/null | grep -c . || true); \
 	  A0_DB=$(abspath $(A0_DB)) A0_SPEF_DIR=$(abspath $(A0_SPEF_DIR)) \
 	    $(TIMED) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_a1.tcl RUN_LOG_NAME_STEM=6_eco_a1_$$session || true; \
 	  $(call LOG_TIME,eco $$session); \
 	  cp $(LOGS)/6_eco_a1_$$session.log $(LOGS)/6_eco_a1.log; \
 	  cp $(A1_REPORTS)/6_eco_a1_drc.rpt $(A1_REPORTS)/6_eco_a1_drc_$$session.rpt 2>/dev/null || true; \
-	  grep -q '^eco_a1: PASS' $(LOGS)/6_eco_a1.log && break; \
-	  test "$$(cat $(A1_REPORTS)/6_eco_a1_free.txt 2>/dev/null | grep -c . || true)" -gt "$$freed" || break; \
+	  if grep -q '^eco_a1: PASS' $(LOGS)/6_eco_a1.log; then \
+	    $(TIMED) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_a1_check.tcl RUN_LOG_NAME_STEM=6_eco_a1_check_$$session || true; \
+	    $(call LOG_TIME,eco check $$session); \
+	    cp $(LOGS)/6_eco_a1_check_$$session.log $(LOGS)/6_eco_a1_check.log; \
+	    grep -q '^eco_a1_check: PASS' $(LOGS)/6_eco_a1_check.log && break; \
+	  fi; \
+	  test "$$(cat $(A1_REPORTS)/6_eco_a1_free.txt $(A1_REPORTS)/6_eco_a1_unguarded.txt 2>/dev/null | grep -c . || true)" -gt "$$freed" || break; \
 	done
-	grep -q '^eco_a1: PASS' $(LOGS)/6_eco_a1.log
+	grep -q '^eco_a1_check: PASS' $(LOGS)/6_eco_a1_check.log
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=6_final
 	grep -q '^final: done' $(LOGS)/6_final.log

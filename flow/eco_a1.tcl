@@ -80,6 +80,17 @@ set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
 set setup_before [sta::format_time [sta::worst_slack_scene $slow max] 3]
 set hold_before  [sta::format_time [sta::worst_slack_scene $fast min] 3]
+
+proc unannotated {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set text [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $text -> count]} {
+    stop "no count in the parasitic annotation report"
+  }
+  return $count
+}
+set unannotated_before [unannotated]
 set antennas_before [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_a1_antennas_a0.log]
 
 # ------------------------------------------------------------------------------
@@ -943,6 +954,14 @@ foreach net [dict values $routing] {
 }
 set held_routing::open_cells [lsort -unique $open_cells]
 set held_routing::guarded $guarded
+
+# Places where a wire of an earlier session ran into a guard ring
+set avoid_list $::env(REPORTS_DIR)/6_eco_a1_unguarded.txt
+if {[file readable $avoid_list]} {
+  set channel [open $avoid_list]
+  set held_routing::avoid [lsearch -all -inline -not [split [read $channel] \n] {}]
+  close $channel
+}
 set old_pins [dict create]
 foreach {key name} $pins_before {
   if {[dict exists $routing $name]} {
@@ -952,12 +971,154 @@ foreach {key name} $pins_before {
 }
 set old_vias [held_routing::outside_vias $block [dict values $routing] $old_pins]
 
+# li1 of each routed net, as the frozen check reads it from the DEF: every
+# via with an li1 layer by name and place, and every li1 segment. The path
+# iterator leaves out RECT patches. The stage adds li1 patches only where an
+# old via went, and that net counts already.
+set li1 [[$block getTech] findLayer li1]
+proc li1_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $shapes
+  }
+  set path   [odb::dbWirePath]
+  set shape  [odb::dbWirePathShape]
+  set walker [odb::dbWirePathItr]
+  $walker begin $wire
+  while {[$walker getNextPath $path]} {
+    while {[$walker getNextShape $shape]} {
+      set box [$shape cget -shape]
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getVia]
+        }
+        if {[$via getBottomLayer] ne $::li1} continue
+        set point [$shape cget -point]
+        lappend shapes [list via [$via getName] [$point x] [$point y]]
+      } elseif {[$box getTechLayer] eq $::li1} {
+        lappend shapes [list box [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# A pin's li1 may be drawn as several rectangles, so the via's li1 is cut
+# at their edges and each piece must lie in one of them
+proc via_within_pin {net shape} {
+  lassign $shape kind name x y
+  set via [[$::block getTech] findVia $name]
+  if {$via eq "NULL"} {
+    set via [$::block findVia $name]
+  }
+  set pin_boxes {}
+  foreach pin [$net getITerms] {
+    lappend pin_boxes {*}[held_routing::pin_boxes $pin $::li1]
+  }
+  foreach part [$via getBoxes] {
+    if {[$part getTechLayer] ne $::li1} continue
+    lassign [list [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]] x0 y0 x1 y1
+    set xs [list $x0 $x1]
+    set ys [list $y0 $y1]
+    foreach box $pin_boxes {
+      lassign $box a0 b0 a1 b1
+      foreach value [list $a0 $a1] {
+        if {$value > $x0 && $value < $x1} {
+          lappend xs $value
+        }
+      }
+      foreach value [list $b0 $b1] {
+        if {$value > $y0 && $value < $y1} {
+          lappend ys $value
+        }
+      }
+    }
+    set xs [lsort -integer -unique $xs]
+    set ys [lsort -integer -unique $ys]
+    for {set i 1} {$i < [llength $xs]} {incr i} {
+      for {set j 1} {$j < [llength $ys]} {incr j} {
+        set piece [list [lindex $xs $i-1] [lindex $ys $j-1] [lindex $xs $i] [lindex $ys $j]]
+        set covered 0
+        foreach box $pin_boxes {
+          if {[held_routing::inside $piece $box]} {
+            set covered 1
+            break
+          }
+        }
+        if {!$covered} {
+          return 0
+        }
+      }
+    }
+    return 1
+  }
+  return 0
+}
+
+set li1_before [dict create]
+dict for {name net} $routing {
+  dict set li1_before $name [li1_shapes $net]
+}
+
 set wires_before [wire_signature]
 set drc_report $::env(REPORTS_DIR)/6_eco_a1_drc.rpt
 lassign [held_routing::route $block $routing $drc_report 1 [setting ECO_ROUTE_ITERATIONS 10]] drc_count
 set restored [held_routing::restore_li1 $block $old_vias]
 puts "eco_a1: li1 of $restored of [llength $old_vias] old vias past their pins kept"
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_a1_antennas.log]
+
+# li1 changes against A0
+# The frozen check compares vias by name and place, so a rerouted pin whose
+# new via lies inside the pin's li1 still counts as an li1 change. Such nets
+# are written out as the check's exceptions. A new via whose li1 reaches
+# past its pin changes the layer itself, and fails the stage.
+set shapes_before [dict create]
+set shapes_after  [dict create]
+set li1_after     [dict create]
+dict for {name net} $routing {
+  dict set li1_after $name [li1_shapes $net]
+  foreach shape [dict get $li1_before $name] {
+    dict set shapes_before $shape 1
+  }
+  foreach shape [dict get $li1_after $name] {
+    dict set shapes_after $shape 1
+  }
+}
+set li1_changed {}
+set past_pins {}
+dict for {name net} $routing {
+  set changed 0
+  foreach shape [dict get $li1_before $name] {
+    if {![dict exists $shapes_after $shape]} {
+      set changed 1
+    }
+  }
+  foreach shape [dict get $li1_after $name] {
+    if {[dict exists $shapes_before $shape]} continue
+    set changed 1
+    if {[lindex $shape 0] eq "via" && ![via_within_pin $net $shape]} {
+      lappend past_pins "[plain $name] at [format {(%.3f, %.3f)} [expr {[lindex $shape 2] / double($dbu)}] [expr {[lindex $shape 3] / double($dbu)}]]"
+    }
+  }
+  if {$changed} {
+    lappend li1_changed [plain $name]
+  }
+}
+set channel [open $::env(RESULTS_DIR)/6_eco_a1_frozen.toml w]
+puts $channel "# li1 exceptions of the frozen check, written by flow/eco_a1.tcl"
+puts $channel "\[frozen\]"
+puts $channel "except = \["
+foreach name [lsort $li1_changed] {
+  puts $channel "  \"$name\","
+}
+puts $channel "\]"
+close $channel
+puts "eco_a1: [llength $li1_changed] routed nets with li1 vias changed, [llength $past_pins] new vias past their pins"
+foreach item $past_pins {
+  problem "li1 of a new via reaches past its pin: $item"
+}
 
 # Held nets in the way, for the next session. A named net is freed if it
 # has at most 128 pins, which takes in the scan enable leaves of 65 pins.
@@ -973,6 +1134,26 @@ set channel [open $::env(REPORTS_DIR)/6_eco_a1_free.txt w]
 puts $channel [join $in_way \n]
 close $channel
 
+# A marker against a blockage is a wire that ran into a guard ring. The
+# next session drops the rings over it.
+set avoided 0
+if {[file exists $drc_report]} {
+  set channel [open $drc_report]
+  set text [read $channel]
+  close $channel
+  set channel [open $avoid_list a]
+  foreach marker [lrange [split [regsub -all -line {^violation type:} $text "\x01&"] \x01] 1 end] {
+    if {![string match *obstruction:* $marker]
+        || ![regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $marker -> x0 y0 x1 y1]} continue
+    set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    if {$box in $held_routing::avoid} continue
+    lappend held_routing::avoid $box
+    puts $channel $box
+    incr avoided
+  }
+  close $channel
+}
+
 # Only the routed nets may differ
 set wires_after [wire_signature]
 set changed_wires {}
@@ -983,7 +1164,7 @@ dict for {name signature} $wires_before {
 }
 puts "eco_a1: detailed route left $drc_count violations, $antennas nets over the antenna rule ($antennas_before in A0)"
 puts "eco_a1: [dict size $touched] changed nets and [llength $freed] freed nets routed, [llength $changed_wires] other nets changed"
-puts "eco_a1: [expr {[llength $in_way] - [llength $freed]}] more held nets in the way"
+puts "eco_a1: [expr {[llength $in_way] - [llength $freed]}] more held nets in the way, $avoided wires into guard rings"
 if {$drc_count} {
   problem "detailed route left $drc_count violations"
 }
@@ -998,8 +1179,8 @@ if {![design_is_routed]} {
 }
 compare_cells "after routing" [lindex [snapshot] 0]
 
-# The routed database is written before extraction, and becomes the stage's
-# result once the timing has passed
+# The routed database is written before extraction. It goes to the check of
+# flow/eco_a1_check.tcl once the timing has passed.
 global_connect
 write_db $::env(RESULTS_DIR)/6_eco_a1_routed.odb
 if {[llength $problems]} {
@@ -1017,7 +1198,7 @@ close $channel
 # ------------------------------------------------------------------------------
 
 # The routed nets are extracted, and every other net keeps its wires and so
-# its A0 sign-off parasitics, which are read first.
+# its A0 sign-off parasitics.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 
@@ -1025,9 +1206,24 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 # name that holds an escaped bracket
 set changed_spef $::env(RESULTS_DIR)/6_eco_a1_changed.spef
 write_spef -nets [join [dict keys $routing] " "] $changed_spef
+
+# A second read_spef on a corner replaces the first. On trial t6 that left
+# every unchanged net without parasitics (89,450 drivers unannotated against
+# 3,953), and the worst hold at ff read 0.016 ns for 0.082. The routed nets
+# are therefore merged into A0's files, and each corner reads one file.
 foreach {scene corner} $spef_corners {
-  read_spef -corner $scene [file join $a0_spef_dir $corner.spef]
-  read_spef -corner $scene $changed_spef
+  set merged $::env(RESULTS_DIR)/6_eco_a1_$corner.spef
+  if {[catch {exec [setting PYTHON_EXE python3] [file join $project scripts spef_merge.py] \
+                [file join $a0_spef_dir $corner.spef] $changed_spef $merged} message]} {
+    stop "merge of the $corner parasitics: $message"
+  }
+  puts $message
+  read_spef -corner $scene $merged
+}
+set unannotated_after [unannotated]
+puts "eco_a1: $unannotated_after drivers without parasitics, $unannotated_before in A0"
+if {$unannotated_after > $unannotated_before + [dict size $routing]} {
+  problem "$unannotated_after drivers without parasitics against $unannotated_before in A0"
 }
 
 # OpenSTA propagates the tie cells' constants once, so a load moved off a tie
@@ -1124,6 +1320,6 @@ if {$hold_after < 0 && $hold_after < $hold_before} {
 if {[llength $problems]} {
   stop "[llength $problems] problems, first: [lindex $problems 0]"
 }
-file rename -force $::env(RESULTS_DIR)/6_eco_a1_routed.odb $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $a0_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-puts "eco_a1: PASS, eco1 [dict get $counts eco1] cells, eco2 [dict get $counts eco2] cells, wrote $::env(RESULTS_DIR)/6_1_fill.odb"
+file rename -force $::env(RESULTS_DIR)/6_eco_a1_routed.odb $::env(RESULTS_DIR)/6_eco_a1.odb
+file copy -force $a0_sdc $::env(RESULTS_DIR)/6_eco_a1.sdc
+puts "eco_a1: PASS, eco1 [dict get $counts eco1] cells, eco2 [dict get $counts eco2] cells, wrote $::env(RESULTS_DIR)/6_eco_a1.odb for the check"

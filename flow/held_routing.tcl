@@ -7,6 +7,7 @@ namespace eval held_routing {
   variable guarded    {}
   variable open_cells {}
   variable free_pins  16
+  variable avoid      {}
 }
 
 # The stock incremental route left shorts between new wires and routed nets
@@ -82,9 +83,12 @@ proc held_routing::violations {block path routing} {
   return [list [regexp -all -line {^\s*violation type} $text] $nets]
 }
 
+# Only the loads decide, because the scan enable leaves are driven by clkbuf
+# cells as well and would otherwise stay held
 proc held_routing::is_clock {net} {
   foreach pin [$net getITerms] {
     set mterm [$pin getMTerm]
+    if {[$mterm getIoType] ne "INPUT"} continue
     if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] in {CLK CLK_N GATE GATE_N}
         || [regexp {__(clk|dlclkp|sdlclkp)} [[[$pin getInst] getMaster] getName]]} {
       return 1
@@ -291,8 +295,9 @@ proc held_routing::restore_li1 {block vias} {
 # made last. A ring grows over any cell with a routed pin under it, to keep
 # that pin reachable. A ring that would enclose the driver of a net with
 # open loads far away is dropped, because those loads would lose the
-# driver's diffusion on the lower layers. The blockages are removed after
-# detailed routing.
+# driver's diffusion on the lower layers. A ring over one of the avoid boxes
+# (places where a wire ran into a ring in an earlier session) is dropped as
+# well. The blockages are removed after detailed routing.
 proc held_routing::guard {block pins routing {margin 2.0} {width 1.0}} {
   set guards {}
   if {![llength $pins]} {
@@ -349,6 +354,18 @@ proc held_routing::guard {block pins routing {margin 2.0} {width 1.0}} {
       continue
     }
     lassign $hole x0 y0 x1 y1
+    set ring [list [expr {$x0 - $width}] [expr {$y0 - $width}] [expr {$x1 + $width}] [expr {$y1 + $width}]]
+    set blocked 0
+    foreach box $held_routing::avoid {
+      if {[held_routing::overlaps $box $ring] && ![held_routing::inside $box $hole]} {
+        set blocked 1
+      }
+    }
+    if {$blocked} {
+      puts "held_routing: no guard on [[$pin getInst] getName]/[[$pin getMTerm] getName], a wire ran into its ring before"
+      incr dropped
+      continue
+    }
     foreach layer $layers {
       foreach {a b c d} [list [expr {$x0 - $width}] [expr {$y0 - $width}] [expr {$x1 + $width}] $y0 \
                               [expr {$x0 - $width}] $y1 [expr {$x1 + $width}] [expr {$y1 + $width}] \

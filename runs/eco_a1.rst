@@ -14,9 +14,10 @@ its SDC and the ss and ff parasitics of its sign-off) by ``make -f flow/a1.mk
 a1``, a fragment that includes the project's Makefile. The target applies
 the patches to a copy of the sources with ``eco/apply.sh``, synthesizes the
 copy under the flow's settings as variant ``a1`` for the equivalence check,
-and runs the stage ``flow/eco_a1.tcl``, then ``flow/final.tcl`` and the GDS
-merge. ``A0_DB``, ``A0_SPEF_DIR`` and ``A1_DIR`` name the inputs where they
-do not lie in ``build/``. For this record the synthesis and the stage were
+and runs the stage ``flow/eco_a1.tcl`` and its check
+``flow/eco_a1_check.tcl``, then ``flow/final.tcl`` and the GDS merge.
+``A0_DB``, ``A0_SPEF_DIR`` and ``A1_DIR`` name the inputs where they do not
+lie in ``build/``. For this record the synthesis and the stage were
 run as targets of their own, and the final database and GDS were written by
 hand from the stage's routed database, since the stage failed.
 
@@ -108,11 +109,12 @@ a scan enable net. It left seven spacing errors, three of them between
 4 Timing
 ========
 
-The stage extracts the routed nets with the platform's rules and reads them
-over A0's sign-off parasitics, which still hold for every other net, since
-their wires are unchanged. The new logic was timed at ss for setup and at ff
-for hold in the final run of the script, and every path through it met, as
-below.
+The stage extracts the routed nets with the platform's rules and merges
+them into A0's sign-off parasitics, which still hold for every other net,
+since their wires are unchanged. The figures of this section were taken
+with the routed nets read over A0's files, which drops A0's parasitics
+(section 7). The new logic was timed at ss for setup and at ff for hold in
+the final run of the script, and every path through it met, as below.
 
 ========================================= ======== =======
 Path end                                  Setup ns Hold ns
@@ -263,19 +265,114 @@ the design fell from 0.082 to 0.016 ns, which was not traced. Shift timing
 of the rerouted scan enable net was not checked, and ``make -f flow/a1.mk
 a1`` was not run whole.
 
-7 Open Items
+7 Check, li1 Exceptions and Parasitics
+======================================
+
+Three faults of t6 were traced on run J's database, and the stage was
+changed as follows.
+
+The short and the spacing error of t6 lie at the ends of A0's met1 patches
+(``RECT ( 0 -70 340 70 )`` at the pins of ``sum_i[11]`` and ``stage_i[6]``).
+The stage holds the unchanged nets as special wiring copied through the
+wire path iterator, which leaves such patches out, so the detailed router
+did not see them. The routed database now goes to a new session
+(``flow/eco_a1_check.tcl``), which runs the router's checker with every
+net in place over boxes around the pins of every routed net, with a margin
+of 10 um. On t6's database it gave exactly the two markers of sign-off, and
+three NS Metal markers on li1 of held nets, which A0 has as well. Markers
+that name no routed net are ignored. The held nets that the markers name
+are freed for the next session by the stage's rule, and only a clean check
+writes ``6_1_fill.odb``.
+
+The ``frozen`` check reads each via of the DEF that has an li1 layer as the
+via's name and place, and compares those between the two databases. A new
+via whose li1 lies wholly inside its pin therefore counts as an li1 change,
+while the layer XOR finds none. Of the nine nets of t6, eight were freed
+nets and one (``net1936``) was a changed net, absent from the list because
+the list held run I's names. The stage now compares the li1 vias of every
+routed net before and after routing, as the check does, and writes the nets
+whose vias moved to ``6_eco_a1_frozen.toml`` in its results, which
+``signoff/rcb_a1.toml`` includes. It fails if the li1 of a new via is not
+covered by its pin's li1.
+
+The hold slack of 0.016 ns was the stage's reading, not the design's. A
+second ``read_spef`` on a corner replaces the first, so the routed nets'
+file left every other net without parasitics. The driver count without
+parasitics rose from 3,953 to 89,450, the clock arrival at ff of
+``spare_045_flop`` fell from 2.082 to 1.008 ns, and its removal check
+became the worst at 0.016 ns. With A0's parasitics that check has
+0.082 ns, as in A0, and the setup reading of 3.169 ns was of the same
+cause. The stage now merges the routed nets into A0's files
+(``scripts/spef_merge.py``) and reads one file per corner, and it fails if
+more drivers lack parasitics than in A0 plus the routed nets.
+
+Two faults of the session loop were found on the way. The rule that keeps
+clock nets held took ``scan_enable_4_0`` for one because its driver is a
+clkbuf_8, so no session freed it, and it now looks at the loads only. A
+wire of a freed net ran into a guard ring in two trials, and the next
+session now drops a ring over any place where that happened.
+
+The stage was tried again on run J's database at 4 threads. A run from A0
+alone with the final scripts freed 8, 2 and 1 held nets in its first three
+sessions, and still had two violations in the router's report when it was
+stopped to free the machine for sign-off. Trial t8 started from the 11
+nets that earlier trials had passed on and ran three sessions of 893, 839
+and 1,036 s, each followed by the check (147, 178 and 136 s). The checks
+found the two markers of t6, then a met1 short of ``spare_018_flop_scan_q``
+with the patch of ``stage_i[0]``, and then none. The last session gave
+these lines.
+
+.. code-block:: text
+
+   eco_a1: 85 routed nets with li1 vias changed, 0 new vias past their pins
+   eco_a1: detailed route left 0 violations, 0 nets over the antenna rule (0 in A0)
+   eco_a1: 79 changed nets and 14 freed nets routed, 0 other nets changed
+   eco_a1: 3924 drivers without parasitics, 3953 in A0
+   eco_a1: worst hold at ff 0.082 ns before, 0.082 ns after
+   eco_a1_check: 1 boxes, 0 markers on routed nets, 3 on held nets alone
+
+The two trials on run J's database compare as follows.
+
+================================= ======================= =======================
+Item                              t6                      t8
+================================= ======================= =======================
+Router violations                 0                       0
+Check with every net in place     not run                 0 markers
+Antenna nets                      0                       0
+Cells added or changed            0                       0
+Nets freed                        12                      14
+Drivers without parasitics        89,450                  3,924 (A0 3,953)
+Design worst setup at ss, ns      3.169                   1.973 (A0 1.973)
+Design worst hold at ff, ns       0.016                   0.082 (A0 0.082)
+New logic, setup and hold, ns     5.218 and 0.338         5.270 and 0.355
+Worst slew on a changed net, ns   1.281                   1.282
+Sign-off antenna                  pass                    pass
+Sign-off frozen                   fail, 9 li1 changes     pass, 85 exceptions
+Sign-off routing                  fail, 1 short and 1     pass
+                                  spacing error
+Sign-off lvs                      fail, 1 short           pass
+Layer XOR below mcon              pass                    pass
+================================= ======================= =======================
+
+The worst new-logic paths of t8 end at the sticky flag (setup from
+receiver 0's detect, hold 0.355 ns at ``spare_063_flop/D``).
+
+8 Open Items
 ============
 
-On t6 one met1 short and one met1 spacing error remain at sign-off, with
-no violation in the router's report, and ``frozen`` needs the nets that
-the sessions free in its exceptions or their old vias kept. The hold
-slack of 0.016 ns after the change was not traced. A1 has not been built
-from the final A0 database, the ECO 2 list has not been derived again on
-it, and ``runs/signoff.csv`` needs a row for ``rcb_a1`` from a run with
-``--record``.
+The stage has not reached a clean check from A0 alone within one run of
+the loop, and ``make -f flow/a1.mk a1`` and ``signoff-a1`` have not been
+run as a whole. The loop now allows eight sessions. The held wiring
+still lacks A0's RECT patches, which the check makes up for at the cost
+of a session for each patch found. Sign-off of t8 ran ``antenna``,
+``frozen``, ``routing`` and ``lvs`` alone, so ``drc``, ``goals``, the
+timing checks and the function checks are still to be run on it, and the
+shift timing of the rerouted scan enable net was not checked. A1 has not
+been built from the final A0 database, the ECO 2 list has not been
+derived again on it, and ``runs/signoff.csv`` needs a row for ``rcb_a1``
+from a run with ``--record``.
 
 In the run that wrote the sign-off database the extractor was given
 timing-graph nets in place of names, found none of them and wrote every net.
 Given the names as a Tcl list, it missed the 23 with escaped brackets. The
 final script passes them as one string, and 77 of the 79 nets were written.
-``make -f flow/a1.mk a1`` and ``signoff-a1`` were not run as a whole.

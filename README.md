@@ -44,14 +44,14 @@ below gives run J's figures, which are the latest that passed sign-off.
 
 Revision A1 has its RTL and testbench patches (`eco/`), which pass the bench
 and mutants on a patched copy. Its metal-only stage (`make -f flow/a1.mk
-a1`) connects 2 and 30 spare cells with no cell added, moved or resized.
-Tried on run J's database, the stage now routes with no violation in the
-router's report and no antenna net, and the layer XOR (`scripts/gds_xor.py`)
-finds no difference below mcon, li1 included. Sign-off of that trial still
-finds one met1 short and one spacing error, and nine li1 vias on nets that
-the stage freed are outside the frozen check's exceptions (`runs/eco_a1.rst`,
-section 6). A1 has not been built from a signed-off A0, and no release has
-been made.
+a1`) connects 2 and 30 spare cells with no cell added, moved or resized,
+and each routing session is checked again in a new session with every net
+in place. On run J's database the trial t8 passed that check, and sign-off
+passed `antenna`, `frozen`, `routing` and `lvs`, with no difference
+below mcon in the layer XOR (`scripts/gds_xor.py`). The worst hold slack at
+ff stays at A0's 0.082 ns, and the 0.016 ns of an earlier trial came from
+the stage's own parasitics (Metal Change of Revision A1, section 7). A1 has
+not been built from a signed-off A0, and no release has been made.
 
 The planned size of about 37,000 placed cells is missed. The gate count is at
 the smallest value the specification accepts (48), and the synthesized design
