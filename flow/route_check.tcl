@@ -68,12 +68,22 @@ while {$merged} {
   set boxes $result
 }
 
+# A marker whose sources are all nets that the stage did not route lies in
+# A0's own wiring and is listed apart. On run M the check named an li1 NS
+# Metal marker at a pin of a held net, which sign-off's decks do not flag
+# and which routing that net again left in place.
+set stage [dict create]
+foreach name $stage_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { dict set stage $net 1 }
+}
 set text ""
 if {[file exists $report]} {
   set channel [open $report]
   set text [read $channel]
   close $channel
 }
+set held_text ""
 set index 0
 foreach box $boxes {
   set file $::env(REPORTS_DIR)/5_route_check_$index.rpt
@@ -81,13 +91,34 @@ foreach box $boxes {
   drt::check_drc -box $box -output_file $file -marker_name route_check_$index
   if {[file exists $file]} {
     set channel [open $file]
-    append text \n [read $channel]
+    set markers [read $channel]
     close $channel
+    foreach marker [lrange [split [regsub -all -line {^(\s*violation type)} $markers "\x01\\1"] \x01] 1 end] {
+      set ours 1
+      set names [regexp -all -inline {net:\S+} $marker]
+      if {[llength $names]} {
+        set ours 0
+        foreach name $names {
+          set net [$block findNet [string range $name 4 end]]
+          if {$net ne "NULL" && [dict exists $stage $net]} { set ours 1 }
+        }
+      }
+      if {$ours} {
+        append text \n $marker
+      } else {
+        append held_text \n $marker
+      }
+    }
   }
   incr index
 }
 set violations [regexp -all -line {^\s*violation type} $text]
-puts "route_check: $violations violations in the last round's report and [llength $boxes] checked boxes"
+set held [regexp -all -line {^\s*violation type} $held_text]
+puts "route_check: $violations violations in the last round's report and [llength $boxes] checked boxes,\
+  $held more on nets that the stage did not route"
+set channel [open $::env(REPORTS_DIR)/5_route_check_held.rpt w]
+puts $channel $held_text
+close $channel
 
 set antenna_report $::env(REPORTS_DIR)/5_route_repair_antenna.rpt
 set antennas [check_antennas -report_file $antenna_report]
