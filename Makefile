@@ -260,9 +260,11 @@ lockup-paths:
 	grep -q '^lockup_paths: PASS' $(LOGS)/6_lockup_paths.log
 
 # Everything from the sources to GDS, the sign-off command, then the project's
-# own checks, which read sign-off's extracted parasitics. Each step runs even
-# if an earlier one failed, and the summary lists every outcome. SIGNOFF_ARGS
-# passes options such as --record to the command.
+# own checks, which read sign-off's extracted parasitics, and last revision
+# A1 on this database: its metal change, its sign-off, the layer XOR and its
+# scan flush (flow/a1.mk). Each step runs even if an earlier one failed, and
+# the summary lists every outcome. SIGNOFF_ARGS passes options such as
+# --record to the command at both levels.
 SIGNOFF_OUT = build/signoff/rcb
 SIGNOFF_LOG = build/signoff/make_signoff.txt
 signoff:
@@ -276,7 +278,8 @@ signoff:
 	    "$(MAKE) --no-print-directory eco-lists" \
 	    "$(MAKE) --no-print-directory capture-sta CAPTURE_SPEF='slow=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef fast=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef'" \
 	    "$(MAKE) --no-print-directory lockup-paths LOCKUP_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef" \
-	    "scripts/reset_sim.sh netlist $(RESULTS)/6_final.v"; do \
+	    "scripts/reset_sim.sh netlist $(RESULTS)/6_final.v" \
+	    "$(MAKE) --no-print-directory -f flow/a1.mk signoff-a1"; do \
 	  if bash -c "$$step"; then echo "PASS  $$step" >> $(SIGNOFF_LOG); else echo "FAIL  $$step" >> $(SIGNOFF_LOG); fi; \
 	done
 	cat $(SIGNOFF_LOG)

@@ -19,7 +19,7 @@ A1_RESULTS   = $(FLOW_DIR)/results/sky130hd/rcb/a1
 A1_REPORTS   = $(FLOW_DIR)/reports/sky130hd/rcb/a1
 A1_MAKE      = $(MAKE) --no-print-directory -f flow/a1.mk VARIANT=a1 RTL_FILES="$(A1_RTL)"
 
-ECO_INPUTS = $(A0_DB) $(basename $(A0_DB)).sdc $(A0_SPEFS) flow/eco_a1.tcl flow/eco_a1_check.tcl flow/held_routing.tcl \
+ECO_INPUTS = $(A0_DB) $(basename $(A0_DB)).sdc $(A0_SPEFS) flow/eco_a1.tcl flow/eco_a1_check.tcl flow/held_routing.tcl flow/held_patches.tcl \
   scripts/fan_in.tcl scripts/spef_merge.py flow/final.tcl
 
 # ------------------------------------------------------------------------------

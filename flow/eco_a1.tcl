@@ -8,6 +8,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set project [file normalize [file join [file dirname [info script]] ..]]
 source [file join $project scripts fan_in.tcl]
 source [file join $project flow held_routing.tcl]
+source [file join $project flow held_patches.tcl]
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {

@@ -124,11 +124,11 @@ Yosys with read_slang, Verilator, Icarus Verilog, KLayout, the sky130A PDK
 | `make place` | Synthesis, floorplan, global and detailed placement under `build/flow/` |
 | `make cts` | The clock tree with its trunk, SRAM leaves and balancing, then setup and hold repair in both modes |
 | `make grt`, `make route`, `make repair`, `make finish` | Global route with repair and antenna repair; detailed route and fill cells; design repair and clock pads on the extracted routes with only the changed nets routed again, in up to four sessions; then the final database and the merged GDS |
-| `make signoff` | Everything above as needed, `signoff run signoff/rcb.toml`, then the project's checks below, with a summary in `build/signoff/make_signoff.txt` |
+| `make signoff` | Everything above as needed, `signoff run signoff/rcb.toml`, the project's checks below, then revision A1 on that database (`signoff-a1` below), with a summary in `build/signoff/make_signoff.txt` |
 | `make check-clocks`, `make check-spares` | Skew with the SRAM pins, port-register spread and capture registers against clk1; spare share and reach |
 | `make scan-sim`, `make eco-lists` | Trace and flush of the eight scan chains; the ECO 1 and ECO 2 gate lists, on the final database |
 | `make lockup-paths`, `make capture-sta` | Shift hold through the lockup latch at ff; scan capture with `clk` or `pclk` pulsed alone, setup at ss and hold at ff |
-| `make -f flow/a1.mk a1`, `make -f flow/a1.mk signoff-a1` | Revision A1: the patched sources, their synthesis, the metal-only stage on A0's final database, the final database and GDS; then its sign-off, the layer XOR against A0 and its scan flush (not yet run as whole targets) |
+| `make -f flow/a1.mk a1`, `make -f flow/a1.mk signoff-a1` | Revision A1: the patched sources, their synthesis, the metal-only stage on A0's final database, the final database and GDS; then its sign-off, the layer XOR against A0 and its scan flush |
 | `make views` | Hand-off views of the final layout (GDS, LEF, Liberty per corner, netlists, SPEF per corner, standalone SDC per mode), each read back once, in `build/handoff/` |
 
 Each stage is redone when the content of its inputs changes, so `make
