@@ -194,7 +194,7 @@ outcome where the run has been made. Runs not yet made are marked planned.
        section 6.4, and the capture mode is timed with one clock at a time.
      - Project check ``scripts/capture_sta.sh`` (``make capture-sta``): four
        sessions, ``clk`` or ``pclk`` pulsed alone at 50 ns, setup at ss and
-       hold at ff (on run I with sign-off's SPEF: setup +23.698 ns with ``clk`` and +22.497 ns with ``pclk`` at ss, hold +0.069 and +0.183 ns at ff, passes). Capture patterns are not generated yet
+       hold at ff (on run I with sign-off's SPEF: setup +23.698 ns with ``clk`` and +22.497 ns with ``pclk`` at ss, hold +0.069 and +0.183 ns at ff, passes; on run M: +23.697 and +22.498 ns, hold +0.087 and +0.181 ns, passes). Capture patterns are not generated yet
    * - R14
      - The shift constraints kept the functional crossing bound and the false
        hold paths between ``clk`` and ``pclk``, although the tester drives
@@ -209,7 +209,7 @@ outcome where the run has been made. Runs not yet made are marked planned.
        tree is padded to the ``clk`` mean, and shift hold across the domains is
        repaired in the shift session (16 hold buffers on run I).
      - Sign-off of run I in ``shift`` (shift setup +22.46 ns at ss and hold +0.041 ns at ff, passes); hold through the lockup
-       latch at ff by ``make lockup-paths`` (0.455 ns into the latch and 25.185 ns out of it, passes)
+       latch at ff by ``make lockup-paths`` (0.455 ns into the latch and 25.185 ns out of it, passes). Sign-off of run M: shift setup +22.498 ns at ss, hold +0.050 ns at ff, lockup latch 0.455 ns, passes
    * - R15
      - In shift the test bypass carried ``rst_n`` to every spare flip-flop,
        all released by slice 0's stage across the strip (-4.585 ns recovery
@@ -219,7 +219,7 @@ outcome where the run has been made. Runs not yet made are marked planned.
      - Case analysis holds ``rst_n`` and ``presetn`` at 1 in shift, with the
        reason in the SDC, and each spare flip-flop takes the reset stage of
        the nearest slice.
-     - Sign-off of run I, recovery in both modes (no recovery path in shift, functional recovery +5.633 ns at ss, passes)
+     - Sign-off of run I, recovery in both modes (no recovery path in shift, functional recovery +5.633 ns at ss, passes); run M: +5.490 ns at ss, passes
    * - R16
      - ``scan_en`` reached its 160 enable buffers straight from the pin, with
        33.1 ns of slew at ss, because the flow repaired with ``scan_en`` and
@@ -230,7 +230,7 @@ outcome where the run has been made. Runs not yet made are marked planned.
        slice region, placed by position, and design repair with both pins
        free after placement and after global route. ``scan_en`` is free in
        the shift mode, so its 40 percent budget is timed.
-     - Sign-off of run I, electrical and shift setup (no slew or capacitance miss, scan_en timed in shift, passes)
+     - Sign-off of run I, electrical and shift setup (no slew or capacitance miss, scan_en timed in shift, passes); run M the same
    * - R17
      - Antenna diodes went in after design repair and overloaded drivers (168
        at ss on run H, up to 237.5 fF on 190.4). SRAM ``dout1`` reached
@@ -242,13 +242,13 @@ outcome where the run has been made. Runs not yet made are marked planned.
        the buffers between ``dout1`` and its register are removed when the
        register moves (159 on run I), so the register takes ``dout1``
        directly with no buffer in the port 1 read path.
-     - Sign-off of run I, electrical (no capacitance miss at any corner, passes)
+     - Sign-off of run I, electrical (no capacitance miss at any corner, passes); run M: worst 153.8 fF against 154.7 at ss, ``dout1`` 4.691 fF against 27.56 at ff, passes
    * - R18
      - The eight ``scan_out`` ports were driven straight by the last flop of
        each chain.
      - Low
      - A ``buf_4`` beside each ``scan_out`` pin, as at every other port.
-     - Sign-off of run I, port buffers (passes)
+     - Sign-off of runs I and M, port buffers (passes)
    * - R19
      - Clock-pin slew at tt reached 257 ps (limit 150) on a builder leaf and
        203 to 223 ps on the eight SRAM capture leaves, which also drive
@@ -258,7 +258,7 @@ outcome where the run has been made. Runs not yet made are marked planned.
        crowded builder nets with more than 0.45 ns at ss are split, and leaf
        buffers over 0.25 ns at ss move to the centre of their sinks or are
        upsized or split, which leaves room for the ECO flip-flops.
-     - Sign-off of run J at a5e0b93, clock slew (131.0 ps at tt, none over, passes). Run I had 237.85 ps on 74 pins, from two leaves overloaded by the register moves and four capture halves, which a second repair pass after the moves now splits
+     - Sign-off of run J at a5e0b93, clock slew (131.0 ps at tt, none over, passes). Run I had 237.85 ps on 74 pins, from two leaves overloaded by the register moves and four capture halves, which a second repair pass after the moves now splits. Run M: 131.0 ps at tt, none over, passes
    * - R20
      - The builder placed branch buffers in the SRAM channels, 430 registers
        arrived 0.4 ns late, no slice had a branch point, and skew stood at
@@ -268,14 +268,14 @@ outcome where the run has been made. Runs not yet made are marked planned.
        symmetry from the band centre, with the balancing steps of R19 and
        outlying registers moved to leaves near the mean.
      - Run I: 0.467 ns at ss with placement parasitics, 0.695 ns at ss and 0.260 ns at ff after extraction. Run J: 0.486 ns at the tree,
-       0.742 ns at ss and 0.277 ns at ff after extraction (``make check-clocks``, misses the 0.7 ns limit, see R23)
+       0.742 ns at ss and 0.277 ns at ff after extraction (``make check-clocks``, misses the 0.7 ns limit, see R23). Run M with the clock pads of R23: 0.675 ns at ss and 0.277 ns at ff, passes
    * - R21
      - Hold at ff stood at +0.016 ns at sign-off in both modes, under the
        flow's 0.05 ns margin.
      - Low
      - The flow repairs hold to 0.1 ns, so that routing leaves at least
        0.05 ns.
-     - Sign-off of run J at a5e0b93 (func +0.083 ns and shift +0.083 ns at ff, passes; run I had shift +0.041 ns, under the 0.05 ns aim)
+     - Sign-off of run J at a5e0b93 (func +0.083 ns and shift +0.083 ns at ff, passes; run I had shift +0.041 ns, under the 0.05 ns aim). Sign-off of run M at 569e130: +0.050 ns at ff in both modes after the clock pads, at the 0.05 ns margin
    * - R22
      - The detailed router's antenna rounds add diodes after the last design
        repair. On run J they took two nand2_2 outputs, with 11 and 22
@@ -302,7 +302,9 @@ outcome where the run has been made. Runs not yet made are marked planned.
        0.271 ns at ff, capture and port registers pass (``make check-clocks``
        on a new extraction, ``runs/route.rst``, section 6). Run K at a9c9931
        repeats those pads, but its sign-off fails on what they brought (R24).
-       Open, aim of 0.55 ns missed
+       Run M at 569e130: 0.675 ns at ss and 0.277 ns at ff on sign-off's
+       parasitics, limit met; aim of 0.55 ns missed (``runs/signoff.rst``,
+       section 18)
    * - R24
      - The pad step times each candidate with the leaf net's extraction
        detached, since the leaf's driver changes, so pads on sparse leaves
@@ -318,4 +320,7 @@ outcome where the run has been made. Runs not yet made are marked planned.
        func and +0.055 shift, one spacing error found by the check and
        mended (``runs/route.rst``, section 6.3). Run K at a9c9931 had failed
        sign-off on slew at tt (338.8 ps on 89 pins), hold at ff (-0.034 ns)
-       and one met1 spacing error. Open until run M's sign-off
+       and one met1 spacing error. Run M at 569e130 (one ``make signoff``
+       from an empty build folder): SIGNOFF PASS, clock-pin slew 131.0 ps at
+       tt, hold +0.050 ns at ff in both modes, routing and DRC clean after one
+       mend session (``runs/signoff.rst``, sections 16 and 17)

@@ -429,6 +429,40 @@ from ``scan_in[0]`` into ``spare_155_flop/SCD``. The 0.055 ns lies 5 ps under
 the stage's 0.06 ns guard, which is the error of the lumped wire. The trial
 figures come from the project's own sessions, not from sign-off.
 
+6.4 Run M
+---------
+
+Run M (``runs/signoff.rst``, section 16) ran the stage at 569e130 and 8
+threads in one ``make signoff`` from an empty build folder. On the
+extracted routes it read this before any pad.
+
+.. code-block:: text
+
+   route_repair: clk skew at ss 0.737 ns, 4.881 to 5.618 ns, clock pin slew at ss up to 0.212 ns
+   route_extract: shift hold at ff 0.082 ns
+
+It put in 29 pads (2 clkbuf_2, 11 clkbuf_4, 15 clkbuf_8, one clkbuf_16), one
+clkbuf_4 and one clkbuf_8 apart from the trial of section 6.3, which ran at 6
+threads on run K's extraction. It refused the capture leaf of slice 3
+(``clock_capture_7``) and ``clknet_leaf_12_clock_slice_3``, as the trial did,
+and routed 64 nets with 6 violations in the router's report. The rounds
+then ran as below.
+
+.. code-block:: text
+
+   route_check: 7 violations in the last round's report and 23 checked boxes, 0 more on nets that the stage did not route
+   route_check: done, another round needed
+   route_mend: 9 nets routed, 0 routing violations left
+   route_check: 0 violations in the last round's report and 9 checked boxes, 1 more on nets that the stage did not route
+   route_check: clean
+
+The marker listed apart is an li1 NS Metal marker at a pin of a held net,
+which an earlier try of the loop met as well and which routing that net
+again did not remove; sign-off's routing and DRC checks passed on the
+result. Sign-off's extraction then gave 0.675 ns of skew at ss and 0.277 ns
+at ff with the SRAM pins (``make check-clocks``), 131.0 ps of clock-pin slew
+at tt and +0.050 ns of hold at ff in both modes.
+
 7 Open Items
 ============
 

@@ -1,17 +1,17 @@
 name,figure,value
 rcb,bench_result_latency_cycles,825
 rcb,bench_results_per_gate_frame,16
-rcb,cell_area_um2,796378
+rcb,cell_area_um2,796702
 rcb,core_area_um2,4.74626e+06
 rcb,die_area_um2,4.87247e+06
 rcb,die_aspect,4.91643
 rcb,excepted_endpoints,2218
 rcb,exceptions,13
-rcb,hold_slack_ns,0.082
+rcb,hold_slack_ns,0.050179
 rcb,max_delays_ns,12.121
 rcb,period_ns,12.121
-rcb,power_mw,188.682
-rcb,setup_slack_ns,1.9882
+rcb,power_mw,188.873
+rcb,setup_slack_ns,1.98527
 rcb,synth_cells,76883
 rcb,timed_endpoints,57021
-rcb,wire_length_um,4.208e+06
+rcb,wire_length_um,4.20824e+06

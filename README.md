@@ -12,35 +12,26 @@ the DSP subsystem.
 
 ![Routed design](doc/rcb_routed.png)
 
-The picture shows the metal layers of the routed GDS (`make finish`, then
-`make route-picture`). The eight SRAMs sit in one row along the south edge,
+The picture shows the metal layers of run M's routed GDS (`make finish`,
+then `make route-picture`). The eight SRAMs sit in one row along the south edge,
 with the logic band above them. `doc/rcb_placed.png` shows the placed cells.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit c0c0329
-(Specification, section 6.3). Run J, built from an empty build folder at
-b51da97 with its repair stage and sign-off at a5e0b93, gave **SIGNOFF
-PASS** with 29 checks, but the project's clock check failed on skew: 0.742
-ns at ss with the SRAM clock pins, against the limit of 0.7 ns (aim 0.55
-ns). Routing had moved the sparse leaves of the slice branches up to 0.3 ns
-earlier than the tree stage priced them (`runs/route.rst`, section 4.1).
-
-The repair stage now pads the early leaves on the extracted routes
-(`runs/route.rst`, section 6). Run K was built by one `make signoff` from an
-empty build folder. It was launched at 595c193, and before its repair stage
-began the checkout was moved to a9c9931, whose changes touch only that
-stage's scripts, so every stage ran on a9c9931's files. Its routed database
-before the repair stage equals run J's byte for byte. The stage put in 30
-pads and routed them with no violation in the router's report, and the
-clock check passed at 0.675 ns of skew at ss, but sign-off found three
-misses that the pad step had not seen:
-clock-pin slew at tt (338.8 ps against 150 on 89 pins), hold at ff
-(-0.034 ns from `scan_in[0]` to a spare flip-flop whose leaf was padded)
-and one met1 spacing error left by the held routing (`runs/signoff.rst`,
-section 13). The pads were timed with the leaf net's extraction detached,
-and the causes and fixes are listed in design review R24. The targets table
-below gives run J's figures, which are the latest that passed sign-off.
+Revision A0 is **signed off**. Run M, built by one `make signoff` from an
+empty build folder at commit 569e130, gave **SIGNOFF PASS** for
+`signoff/rcb.toml` (28 checks passed; lock, frozen, rebuilt, levels,
+faults and record not applicable) and passed every project check, in
+13,695 s at 8 threads and 12 sign-off jobs (`runs/signoff.rst`, sections
+16 to 19). The RTL is frozen at commit c0c0329 (Specification, section
+6.3). The lock was not compared inside the worktree that ran it; the
+command's lock check passed on the same commit in the main checkout. What
+is still short of the plan: the skew aim of 0.55 ns is missed (0.675 ns at
+ss against the 0.7 ns limit), hold at ff meets the flow's 0.05 ns margin
+by 0.2 ps, the tree builder's 1,082 dummy loads are kept, the SRAM timing
+is estimated from its typical view, and metal density is not part of the
+sign-off configuration (the kit's density deck on run M's GDS is recorded
+in `runs/signoff.rst`, section 20).
 
 Revision A1 has its RTL and testbench patches (`eco/`), which pass the bench
 and mutants on a patched copy. Its metal-only stage (`make -f flow/a1.mk
@@ -63,33 +54,33 @@ section 6.4).
 The targets of the specification are shown below against what has been
 measured. Each figure names the run that gave it. Bench, coverage and mutant
 figures come from `signoff run signoff/rcb.toml`, and the routed, sign-off and
-project check figures from run J and its sign-off at commit a5e0b93
-(`runs/signoff.rst`, sections 9 to 11), with the clock checks on sign-off's
-extracted parasitics.
+project check figures from run M at commit 569e130 (`runs/signoff.rst`,
+sections 16 to 18), with the clock checks on sign-off's extracted
+parasitics.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at ss 1.60 V 100 C, 5% OCV, 0.36 ns clk and 0.6 ns pclk uncertainty | WNS >= 0 | func +1.988 ns; shift +22.498 ns | sign-off, run J |
-| Hold at ff 1.95 V -40 C, 50 ps uncertainty | >= 0 | func +0.083 ns; shift +0.083 ns | sign-off, run J |
-| Scan capture, one clock pulsed at 50 ns | >= 0 | setup +23.697 ns (clk), +22.498 ns (pclk) at ss; hold +0.085 and +0.181 ns at ff | capture-sta, run J |
+| Setup at ss 1.60 V 100 C, 5% OCV, 0.36 ns clk and 0.6 ns pclk uncertainty | WNS >= 0 | func +1.985 ns; shift +22.498 ns | sign-off, run M |
+| Hold at ff 1.95 V -40 C, 50 ps uncertainty | >= 0 | func +0.050 ns; shift +0.050 ns (flow margin 0.05 ns) | sign-off, run M |
+| Scan capture, one clock pulsed at 50 ns | >= 0 | setup +23.697 ns (clk), +22.498 ns (pclk) at ss; hold +0.087 and +0.181 ns at ff | capture-sta, run M |
 | Results per gate and frame | >= 16 | 16 | bench, workload |
 | Latency from a frame's last sample to its last result | <= 1,100 cycles | 825 | bench, workload |
 | Gate count G (48 to 64, count nearest 37,000 cells) | | 48: 94,363 cells synthesized at 64, 76,891 at 48 | runs A and E |
-| Placed cells | about 37,000 planned | 86,915 cells and 796,378 um2 without fill, decap and taps | sign-off, run J |
-| Starting utilization | 46% | 46.0% at the floorplan, 50.0% routed (sign-off's figure) | run J |
-| Outline | die at most 4,873,000 um2, aspect 4.9 to 5.1 | 4,872,473 um2 (4,894.40 x 995.52 um), aspect 4.916 | sign-off, run J |
-| Spare groups | 2 to 3% of cell area | 193 groups, 2.24% of the routed cell area | check-spares, run J |
-| Spare flip-flop within 120 um of every cell | <= 120 um | 109.6 um worst | check-spares, run J |
-| Core clock skew, SRAM clock pins included | <= 0.7 ns (aim 0.55) | 0.742 ns at ss (misses), 0.277 ns at ff; with clock pads 0.675 ns at ss and 0.277 ns at ff, but sign-off fails (see above) | check-clocks, runs J and K |
-| Port-path registers around their mean arrival | within 0.25 ns | 0.189 ns at ss, 0.073 ns at ff | check-clocks, run J |
-| SRAM port 1 capture registers against clk1 | no later than +0.1 ns | -0.003 to +0.000 ns | check-clocks, run J |
-| Clock-pin slew at tt | <= 150 ps | 131.0 ps, none over | sign-off, run J |
-| Slew and capacitance limits | none over | none over | sign-off, run J |
-| Static IR drop per rail, 5 mW per SRAM, west-edge feed | <= 3% | 2.39% on VDD, 2.24% on VSS at 188.7 mW | sign-off, run J |
-| Global route overflow, detailed route violations, antennas | 0 | 0, 0 and 0 | run J |
-| DRC and LVS | clean | clean (the SRAMs as the kit's black boxes, density not checked) | sign-off, run J |
-| Equivalence, gate simulation, crossings, structure | pass | pass | sign-off, run J |
-| ECO 1 and ECO 2 gate lists | <= 30 cells each | 2 and 30 | eco-lists, run J |
+| Placed cells | about 37,000 planned | 86,944 cells and 796,702 um2 without fill, decap and taps | sign-off, run M |
+| Starting utilization | 46% | 46.0% at the floorplan, 50.0% routed (sign-off's figure) | run M |
+| Outline | die at most 4,873,000 um2, aspect 4.9 to 5.1 | 4,872,473 um2 (4,894.40 x 995.52 um), aspect 4.916 | sign-off, run M |
+| Spare groups | 2 to 3% of cell area | 193 groups, 2.24% of the routed cell area | check-spares, run M |
+| Spare flip-flop within 120 um of every cell | <= 120 um | 109.6 um worst | check-spares, run M |
+| Core clock skew, SRAM clock pins included | <= 0.7 ns (aim 0.55) | 0.675 ns at ss, 0.277 ns at ff (aim missed) | check-clocks, run M |
+| Port-path registers around their mean arrival | within 0.25 ns | 0.189 ns at ss, 0.073 ns at ff | check-clocks, run M |
+| SRAM port 1 capture registers against clk1 | no later than +0.1 ns | -0.003 to +0.000 ns | check-clocks, run M |
+| Clock-pin slew at tt | <= 150 ps | 131.0 ps, none over | sign-off, run M |
+| Slew and capacitance limits | none over | none over | sign-off, run M |
+| Static IR drop per rail, 5 mW per SRAM, west-edge feed | <= 3% | 2.39% on VDD, 2.24% on VSS at 188.9 mW | sign-off, run M |
+| Global route overflow, detailed route violations, antennas | 0 | 0, 0 and 0 | run M |
+| DRC and LVS | clean | clean (the SRAMs as the kit's black boxes; density see section 20 of `runs/signoff.rst`) | sign-off, run M |
+| Equivalence, gate simulation, crossings, structure | pass | pass | sign-off, run M |
+| ECO 1 and ECO 2 gate lists | <= 30 cells each | 2 and 30 | eco-lists, run M |
 | Line and branch coverage | >= 90% | 98.4% and 97.5% | coverage |
 | Mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | mutants |
 
@@ -133,13 +124,13 @@ Yosys with read_slang, Verilator, Icarus Verilog, KLayout, the sky130A PDK
 
 Each stage is redone when the content of its inputs changes, so `make
 signoff` in a clean checkout rebuilds every result from the committed files.
-On this machine run J took about 2.4 hours from the sources to the routed
-database at 8 threads (synthesis to placement 20 minutes, the tree 8, global
-routing 21 and detailed routing with its antenna rounds 97), and the final
-stage, the sign-off command at 14 jobs (most of it in DRC) and the project
-checks 68 minutes. Run K, on a host shared with other jobs, took 3.5 hours
-to the routed database, 19 minutes for the repair stage with its clock pads
-and 66 minutes for the sign-off command at 12 jobs.
+On this machine run M took 3.8 hours in all at 8 threads: 2.4 hours from
+the sources to the routed database (synthesis to placement 20 minutes, the
+tree 9, global routing 19 and detailed routing with its antenna rounds 97),
+18 minutes for extraction and the repair stage with its clock pads and
+checks, 50 minutes for the sign-off command at 12 jobs (most of it in DRC)
+and 12 minutes for the project checks. Revision A1 then adds its stage and
+its own sign-off.
 
 Generated files are committed with their generators: `tests/cases/` from
 `model/gen_cases.py`, `doc/rcb_placed.png` from `flow/picture.py` and
