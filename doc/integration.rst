@@ -18,28 +18,25 @@ enters at the west edge alone, and the east edge has no pins. Revisions A0
 and A1 have the same outline, pins and clock tree, since A1 changes metal
 from mcon upwards only.
 
-The outline is listed below. The figures are those of run I, the latest
-layout taken through sign-off.
+The outline is listed below, as read from the final database of run M.
 
 ======================= ================================== =======
 Item                    Value                              Run
 ======================= ================================== =======
-Die                     4,894.40 x 995.52 um (4.872 mm2)   run I
-Core                    4,874.16 x 973.76 um               run I
-Die origin              Lower-left corner at (0, 0)        run I
-SRAM row                y = 78.88 to 476.38 um             run I
-Signal routing layers   met1 to met4                       run I
-Supply straps           met5, across the whole block       run I
+Die                     4,894.40 x 995.52 um (4.872 mm2)   run M
+Core                    4,874.16 x 973.76 um               run M
+Die origin              Lower-left corner at (0, 0)        run M
+SRAM row                y = 78.88 to 476.38 um             run M
+Signal routing layers   met1 to met4                       run M
+Supply straps           met5, across the whole block       run M
 ======================= ================================== =======
 
-The sign-off of run I ended in SIGNOFF FAIL on clock-pin slew at tt
-(section 4.3). Run J, a later layout with the same outline, pins and grid,
-gave SIGNOFF PASS after a repair of two drivers, with clock-pin slew at
-131.0 ps, but its skew after extraction is 0.742 ns at ss against the
-block's limit of 0.7 ns (0.277 ns at ff, insertion 4.893 to 5.636 ns at ss
-and 1.823 to 2.100 ns at ff). The timing, power and physical figures below
-are run I's unless a row names run J. They can be used for planning, but
-the block is not signed off.
+Run M, built at commit 569e130, is the signed-off layout of revision A0.
+Its sign-off gave SIGNOFF PASS for the A0 configuration, and every check of
+the project passed on the same database (Sign-off Runs of the Correlator
+Bank, sections 16 to 18). The timing, power and physical figures of this
+document are those of run M. Where run M's reports do not give a figure,
+the text says so.
 
 2 Pins
 ======
@@ -58,38 +55,38 @@ first and last pin along the edge, in um from the die origin, which is y on
 the west edge and x on the others. Across the edge, west pins are centred at
 x = 1.00 um (met3) and 5.00 um (met5), south pins at y = 1.00 um and north
 pins at y = 994.52 um. The positions were read from the final database of
-run I.
+run M.
 
 ===== ===== ============================================ ===== ========== ========= =====
 Edge  Layer Pins                                         Count First (um) Last (um) Run
 ===== ===== ============================================ ===== ========== ========= =====
-West  met3  ``clk``                                      1     699.38               run I
-West  met3  ``rst_n``                                    1     702.10               run I
-West  met3  ``pclk``                                     1     704.82               run I
-West  met3  ``presetn``                                  1     707.54               run I
-West  met3  ``test_mode``                                1     710.26               run I
-West  met3  ``scan_en``                                  1     712.98               run I
-West  met3  ``scan_in[0:7]``                             8     715.70     734.74    run I
-West  met3  ``scan_out[0:7]``                            8     737.46     756.50    run I
-West  met3  ``seq_frame``                                1     759.22               run I
-West  met3  ``seq_frame_active``                         1     761.94               run I
-West  met5  ``VSS``                                      15    22.11      930.71    run I
-West  met5  ``VDD``                                      15    54.56      963.16    run I
-South met2  ``adc_rx0_i[0:5]``, ``adc_rx0_q[0:5]``       12    757.85     778.09    run I
-South met2  ``adc_rx1_i[0:5]``, ``adc_rx1_q[0:5]``       12    1,877.49   1,897.73  run I
-South met2  ``adc_rx2_i[0:5]``, ``adc_rx2_q[0:5]``       12    2,997.13   3,017.37  run I
-South met2  ``adc_rx3_i[0:5]``, ``adc_rx3_q[0:5]``       12    4,116.77   4,137.01  run I
-North met2  ``psel``, ``penable``, ``pwrite``            3     30.13      33.81     run I
-North met2  ``paddr[0:11]``                              12    35.65      55.89     run I
-North met2  ``pwdata[0:31]``                             32    57.73      114.77    run I
-North met2  ``prdata[0:31]``                             32    116.61     173.65    run I
-North met2  ``pready``, ``pslverr``                      2     175.49     177.33    run I
-North met2  ``res_valid``, ``res_ready``, ``res_frame``, 4     2,401.89   2,407.41  run I
+West  met3  ``clk``                                      1     699.38               run M
+West  met3  ``rst_n``                                    1     702.10               run M
+West  met3  ``pclk``                                     1     704.82               run M
+West  met3  ``presetn``                                  1     707.54               run M
+West  met3  ``test_mode``                                1     710.26               run M
+West  met3  ``scan_en``                                  1     712.98               run M
+West  met3  ``scan_in[0:7]``                             8     715.70     734.74    run M
+West  met3  ``scan_out[0:7]``                            8     737.46     756.50    run M
+West  met3  ``seq_frame``                                1     759.22               run M
+West  met3  ``seq_frame_active``                         1     761.94               run M
+West  met5  ``VSS``                                      15    22.11      930.71    run M
+West  met5  ``VDD``                                      15    54.56      963.16    run M
+South met2  ``adc_rx0_i[0:5]``, ``adc_rx0_q[0:5]``       12    757.85     778.09    run M
+South met2  ``adc_rx1_i[0:5]``, ``adc_rx1_q[0:5]``       12    1,877.49   1,897.73  run M
+South met2  ``adc_rx2_i[0:5]``, ``adc_rx2_q[0:5]``       12    2,997.13   3,017.37  run M
+South met2  ``adc_rx3_i[0:5]``, ``adc_rx3_q[0:5]``       12    4,116.77   4,137.01  run M
+North met2  ``psel``, ``penable``, ``pwrite``            3     30.13      33.81     run M
+North met2  ``paddr[0:11]``                              12    35.65      55.89     run M
+North met2  ``pwdata[0:31]``                             32    57.73      114.77    run M
+North met2  ``prdata[0:31]``                             32    116.61     173.65    run M
+North met2  ``pready``, ``pslverr``                      2     175.49     177.33    run M
+North met2  ``res_valid``, ``res_ready``, ``res_frame``, 4     2,401.89   2,407.41  run M
             ``res_last``
-North met2  ``res_gate[0:5]``                            6     2,409.25   2,418.45  run I
-North met2  ``res_rx[0:1]``, ``res_tx[0:1]``             4     2,420.29   2,425.81  run I
-North met2  ``res_i[0:17]``                              18    2,427.65   2,458.93  run I
-North met2  ``res_q[0:17]``                              18    2,460.77   2,492.05  run I
+North met2  ``res_gate[0:5]``                            6     2,409.25   2,418.45  run M
+North met2  ``res_rx[0:1]``, ``res_tx[0:1]``             4     2,420.29   2,425.81  run M
+North met2  ``res_i[0:17]``                              18    2,427.65   2,458.93  run M
+North met2  ``res_q[0:17]``                              18    2,460.77   2,492.05  run M
 East        None                                         0
 ===== ===== ============================================ ===== ========== ========= =====
 
@@ -98,27 +95,27 @@ groups of one interface follow each other without a gap. The supply pins
 are 64.90 um apart (section 3.1). Each receiver's twelve ADC pins (I, then Q)
 are centred under the channel between its two SRAMs, so a receive channel
 enters below its own slice. The 203 signal pins and the two supply ports
-make the 205 ports that LVS compared on run I.
+make the 205 ports that LVS compared on run M.
 
 2.2 Pin cells
 -------------
 
 Every data port is registered inside the block, and each signal pin enters
 or leaves through a cell placed beside it. The cells seen from the pins of
-run I are listed below.
+run M are listed below.
 
 =============================================== ======================================== =====
 Pins                                            Cell at the pin                          Run
 =============================================== ======================================== =====
-``clk``                                         clkbuf_16 (clock root), about 15 um away run I
-``pclk``                                        clkbuf_4, about 30 um away               run I
-``rst_n``, ``presetn``, ``res_ready``           buf_4                                    run I
-``scan_en``                                     buf_16 (root of the scan enable tree)    run I
-``test_mode``                                   buf_16, nand2_1 and inv_8                run I
-ADC, sequencer, APB and ``scan_in[1:7]`` inputs dlygate4sd3_1 (hold delay)               run I
-``scan_in[0]``                                  buf_4                                    run I
-``paddr[1:0]``                                  None (not read)                          run I
-Every output                                    buf_4                                    run I
+``clk``                                         clkbuf_16 (clock root), about 15 um away run M
+``pclk``                                        clkbuf_4, about 30 um away               run M
+``rst_n``, ``presetn``, ``res_ready``           buf_4                                    run M
+``scan_en``                                     buf_16 (root of the scan enable tree)    run M
+``test_mode``                                   buf_16, nand2_1 and inv_8                run M
+ADC, sequencer, APB and ``scan_in[1:7]`` inputs dlygate4sd3_1 (hold delay)               run M
+``scan_in[0]``                                  buf_4                                    run M
+``paddr[1:0]``                                  None (not read)                          run M
+Every output                                    buf_4                                    run M
 =============================================== ======================================== =====
 
 Sign-off timed every input, clocks included, as driven by a
@@ -151,21 +148,23 @@ sky130 has no metal above met5, so nothing can feed the grid from above.
 --------------------
 
 The current per rail follows from the sign-off power figure at the typical
-corner, since sign-off computes power and drop there. Power comes from the
-testbench's workload run (back-to-back frames with ``res_ready`` high) with
-5 mW added for each SRAM. The figures are listed below.
+corner, since sign-off computes power and drop there. It is the power
+divided by the 1.8 V supply, and the current per pin is that current shared
+over the 15 pins of each net. Power comes from the testbench's workload run
+(back-to-back frames with ``res_ready`` high) with 5 mW added for each SRAM.
+The figures are listed below.
 
 =================================================== ============================== =====
 Figure                                              Value                          Run
 =================================================== ============================== =====
-Power, tt 1.80 V 25 C, workload                     188.5 mW                       run I
-Of which the eight SRAMs                            65.4 mW                        run I
-Of which the clock network                          45.2 mW                        run I
-Current per rail (VDD in, VSS out)                  104.7 mA                       run I
-Current per supply pin, average over 15             7.0 mA                         run I
-Largest current in one grid segment, VDD and VSS    9.0 mA and 16.3 mA             run I
-Static drop, VDD (limit 3 percent)                  42.9 mV, 2.39 percent          run I
-Static drop, VSS (limit 3 percent)                  40.2 mV, 2.23 percent          run I
+Power, tt 1.80 V 25 C, workload                     188.9 mW                       run M
+Of which the eight SRAMs                            65.4 mW                        run M
+Of which the clock network                          45.6 mW                        run M
+Current per rail (VDD in, VSS out)                  104.9 mA                       run M
+Current per supply pin, average over 15             7.0 mA                         run M
+Largest current in one grid segment, VDD and VSS    9.0 mA and 16.3 mA             run M
+Static drop, VDD (limit 3 percent)                  43.0 mV, 2.39 percent          run M
+Static drop, VSS (limit 3 percent)                  40.3 mV, 2.24 percent          run M
 =================================================== ============================== =====
 
 The worst drop is at the east end of the block, at x = 4,538 um on VDD and
@@ -200,29 +199,33 @@ Insertion delay is counted from the clock pin of the block to the clock pin
 of each register and SRAM, midway between the early and the late arrival, as
 the port budgets count it. Skew is the spread of these arrivals. The
 ``clk`` figures cover 9,891 register pins and the 16 SRAM clock pins. The
-figures of run I are listed below, all on sign-off's extracted parasitics.
+figures of run M are listed below, all on sign-off's extracted parasitics.
 
 =============================== ============== ============== ============== =====
 Figure (ns)                     ss 1.60 V 100C tt 1.80 V 25C  ff 1.95 V -40C Run
 =============================== ============== ============== ============== =====
-``clk`` insertion, least        4.786          2.714          1.787          run I
-``clk`` insertion, mean         5.106          2.880          1.884          run I
-``clk`` insertion, largest      5.481          3.132          2.047          run I
-``clk`` skew (limit 0.7)        0.695          0.418          0.260          run I
-SRAM clock pins                 4.885 to 5.481 2.771 to 3.132 1.821 to 2.047 run I
-Port registers off the mean     0.147          not measured   0.048          run I
-``pclk`` insertion, least       5.431          2.929          1.929          run I
-``pclk`` insertion, mean        5.445          2.938          1.935          run I
-``pclk`` insertion, largest     5.465          2.948          1.944          run I
-``pclk`` skew                   0.034          0.019          0.015          run I
+``clk`` insertion, least        4.961          2.796          1.823          run M
+``clk`` insertion, mean         5.173          2.921          1.909          run M
+``clk`` insertion, largest      5.636          3.211          2.100          run M
+``clk`` skew (limit 0.7)        0.675          0.415          0.277          run M
+SRAM clock pins                 5.007 to 5.636 not measured   1.871 to 2.100 run M
+Port registers off the mean     0.189          not measured   0.073          run M
+``pclk`` insertion, least       5.410          2.918          1.923          run M
+``pclk`` insertion, mean        5.424          2.927          1.929          run M
+``pclk`` insertion, largest     5.444          2.938          1.937          run M
+``pclk`` skew                   0.034          0.019          0.014          run M
 =============================== ============== ============== ============== =====
 
-The ss and ff figures of ``clk`` are those of the clock check of the
-sign-off run. The tt figures and the ``pclk`` figures were measured on the
-same database and parasitics with the same method. The ``pclk`` tree is
-padded to arrive close to the ``clk`` mean, 0.34 ns after it at ss and
-0.05 ns after it at ff, because scan shift drives both clocks from one
-source.
+The ss and ff figures of ``clk`` are those of the project's clock check,
+which runs at those two corners only and used sign-off's parasitics in the
+same make run. The tt figures of ``clk`` and every ``pclk`` figure are taken
+from the arrivals that sign-off's timing lists for each register clock pin,
+counted the same way. That list leaves out the SRAM clock pins, so at tt the
+``clk`` figures cover the register pins alone, and the SRAM clock pins were
+not measured at tt on run M. The ``pclk`` figures cover its 133 flip-flops
+and leave out the lockup latch. The ``pclk`` tree is padded to arrive close
+to the ``clk`` mean, 0.25 ns after it at ss and 0.02 ns after it at ff,
+because scan shift drives both clocks from one source.
 
 The port budgets of section 6 count from the mean insertion delay. The chip
 therefore sees each clock pin as a sink whose latency is the mean above, and
@@ -231,11 +234,11 @@ balances its own registers on ``rcb``'s ports against it at each corner.
 4.3 Clock-pin slew
 ------------------
 
-Sign-off limits clock-pin slew to 150 ps at tt. Run I reached 237.85 ps on
-74 of 10,025 clock pins, from two overloaded leaves and four halves of SRAM
-capture leaves. This is the one miss of run I (Sign-off Runs of the
-Correlator Bank, section 6). A repair of those leaves is committed but not
-yet routed, so the figures of this section will change with the next run.
+Sign-off limits clock-pin slew to 150 ps at tt. On run M the worst of the
+10,025 register clock pins is 131.0 ps (``spare_062_flop/CLK``), and none is
+over the limit. The 16 SRAM clock pins are not part of this check. Their
+worst slew at tt is 139.9 ps, on
+``gen_slice[3].u_slice.u_bank.u_sram1.u_macro/clk1``.
 
 5 Resets and Start-up
 =====================
@@ -315,8 +318,8 @@ to one ``clk`` period (12.121 ns) from its pin, without a hold check. The
 paths between ``clk`` and ``pclk`` stay inside the block and need nothing
 from the chip.
 
-On run I the functional mode met setup with +2.052 ns at ss and hold with
-+0.069 ns at ff, port paths included.
+On run M the functional mode met setup with +1.985 ns at ss and hold with
++0.050 ns at ff, port paths included.
 
 7 Frame-Active Input
 ====================
@@ -382,13 +385,13 @@ clock figures are those of A0 until A1 has been signed off.
 ----------
 
 Every flip-flop, spares included, is a scan flip-flop on one of eight
-chains. The chains of run I are listed below.
+chains. The chains of run M are listed below.
 
 ===== ================= ================== ============================================ ======= =====
 Chain Input             Output             Clock domains, in shift order                Flops   Run
 ===== ================= ================== ============================================ ======= =====
-0-6   ``scan_in[n]``    ``scan_out[n]``    ``clk``                                      1,253   run I
-7     ``scan_in[7]``    ``scan_out[7]``    133 ``pclk`` flops, the lockup latch         1,253   run I
+0-6   ``scan_in[n]``    ``scan_out[n]``    ``clk``                                      1,253   run M
+7     ``scan_in[7]``    ``scan_out[7]``    133 ``pclk`` flops, the lockup latch         1,253   run M
                                            ``scan_lockup_7``, then ``clk`` flops
 ===== ================= ================== ============================================ ======= =====
 
@@ -420,23 +423,23 @@ Other inputs           Any level                           Pattern values, 20 ns
 Every capture cycle must pulse either ``clk`` or ``pclk``, never both. The
 ``clk`` tree spans the 4.9 mm block and the ``pclk`` tree is small, so a
 capture with both pulsed would race between them, and nothing times it. No
-capture patterns have been generated. The timing of both phases on run I is
+capture patterns have been generated. The timing of both phases on run M is
 listed below.
 
 ========================================= ============================== =====
 Check                                     Worst slack                    Run
 ========================================= ============================== =====
-Shift setup, ss                           +22.46 ns                      run I
-Shift hold, ff                            +0.041 ns                      run I
-Shift hold through the lockup latch, ff   +0.455 ns in, +25.185 ns out   run I
-Capture setup, ss (``clk``, ``pclk``)     +23.698 ns, +22.497 ns         run I
-Capture hold, ff (``clk``, ``pclk``)      +0.069 ns, +0.183 ns           run I
+Shift setup, ss                           +22.498 ns                     run M
+Shift hold, ff                            +0.050 ns                      run M
+Shift hold through the lockup latch, ff   +0.455 ns in, +25.133 ns out   run M
+Capture setup, ss (``clk``, ``pclk``)     +23.697 ns, +22.498 ns         run M
+Capture hold, ff (``clk``, ``pclk``)      +0.087 ns, +0.181 ns           run M
 ========================================= ============================== =====
 
 10 Not Checked
 ==============
 
-The following were not checked on run I and are left to the chip or to
+The following were not checked on run M and are left to the chip or to
 later work.
 
 - DRC and LVS treat the eight SRAMs as the kit's black boxes, so nothing
@@ -451,9 +454,8 @@ later work.
 - Current density in the supply grid was not judged. Section 3.2 gives the
   largest segment currents for the chip's own check.
 - Power comes from a simulation without cell delays and leaves out glitches.
-- Clock-pin slew misses its limit (section 4.3).
-- Revision A1 has not been laid out or signed off, and the layer XOR
-  against A0 has not been made.
+- Revision A1 is not covered by run M. Its sign-off and the layer XOR
+  against A0 are not reported in this document.
 
 11 Rebuilding
 =============
@@ -462,23 +464,28 @@ Each revision is rebuilt from the committed files with the make targets
 listed below. Every stage is redone when the content of its inputs changes,
 so a clean checkout rebuilds everything.
 
-======== ========================================= =====================================================
-Revision Command                                   Result
-======== ========================================= =====================================================
-A0       ``make signoff``                          Synthesis to GDS, the sign-off command on
-                                                   ``signoff/rcb.toml`` and the project's checks, with a
-                                                   summary in ``build/signoff/make_signoff.txt``
-A0       ``make views``                            GDS, LEF, Liberty per corner, netlists, SPEF per
-                                                   corner and SDC per mode, each read back, in
-                                                   ``build/handoff/``
-A0       ``make place``, ``make cts``,             The stages alone, up to the final database and the
-         ``make grt``, ``make route``,             merged GDS
-         ``make finish``
-A1       ``make signoff`` (targets being added)    Both revisions: A0 as above, then the A1 sources
-                                                   patched in a copy, the metal change on A0's final
-                                                   database and the sign-off on ``signoff/rcb_a1.toml``
-======== ========================================= =====================================================
+======== ============================================ ==================================================
+Revision Command                                      Result
+======== ============================================ ==================================================
+A0       ``make signoff``                             Synthesis to GDS, the sign-off command on
+                                                      ``signoff/rcb.toml`` and the project's checks,
+                                                      then revision A1 as below, with a summary in
+                                                      ``build/signoff/make_signoff.txt``
+A0       ``make views``                               GDS, LEF, Liberty per corner, netlists, SPEF per
+                                                      corner and SDC per mode, each read back, in
+                                                      ``build/handoff/base``
+A0       ``make place``, ``make cts``,                The stages alone, up to the final database and
+         ``make grt``, ``make route``,                the merged GDS
+         ``make repair``, ``make finish``
+A1       ``make -f flow/a1.mk a1``                    The A1 sources patched in a copy, their
+                                                      synthesis, the metal change on A0's final
+                                                      database, A1's final database and GDS
+A1       ``make -f flow/a1.mk signoff-a1``            The sign-off command on ``signoff/rcb_a1.toml``,
+                                                      the layer XOR against A0 below mcon and the scan
+                                                      flush of A1
+A1       ``make views HANDOFF_VARIANT=a1``            A1's views, as for A0, in ``build/handoff/a1``
+         ``HANDOFF_SIGNOFF=build/signoff/rcb_a1``
+======== ============================================ ==================================================
 
-The A1 targets are not in the Makefile yet, so the A1 row describes the
-intended command. On the build machine run I took about 2.9 hours from the
-sources to GDS at 8 threads, and the sign-off command 62 minutes at 14 jobs.
+On the build machine run M took about 2.8 hours from the
+sources to GDS at 8 threads, and the sign-off command 50 minutes at 12 jobs.
