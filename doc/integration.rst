@@ -376,7 +376,8 @@ sample on receiver *r*'s pins in cycle *c* sets the flag at the end of cycle
 receiver 0 up to 9 cycles for receiver 3 (Interface Specification, section
 5.3). A1 adds no pin, moves no cell and keeps the clock tree, so the pins and
 budgets of this document apply to both revisions. The timing, power and
-clock figures are those of A0 until A1 has been signed off.
+clock figures are A0's. A1's sign-off on run M's database gave setup and
+hold within 4 ps of them, 0.676 ns of skew at ss and 183.8 mW at tt.
 
 9 Scan Test
 ===========
@@ -454,8 +455,10 @@ later work.
 - Current density in the supply grid was not judged. Section 3.2 gives the
   largest segment currents for the chip's own check.
 - Power comes from a simulation without cell delays and leaves out glitches.
-- Revision A1 is not covered by run M. Its sign-off and the layer XOR
-  against A0 are not reported in this document.
+- The figures of this document are A0's. Revision A1, built on run M's
+  database, passed its own sign-off and the layer XOR below mcon, with
+  setup, hold, skew and slew within a few picoseconds of A0's and 183.8 mW
+  at tt (Metal Change of Revision A1, section 8).
 
 11 Rebuilding
 =============

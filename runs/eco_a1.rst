@@ -9,7 +9,9 @@ Metal Change of Revision A1
 1 Method
 ========
 
-Revision A1 is made from the final database of run I (``6_final.odb``, with
+Sections 1 to 5 record the first build of A1, on run I's database, and
+section 8 the build on run M, the signed-off A0 layout, which gave SIGNOFF
+PASS. Revision A1 is made from the final database of run I (``6_final.odb``, with
 its SDC and the ss and ff parasitics of its sign-off) by ``make -f flow/a1.mk
 a1``, a fragment that includes the project's Makefile. The target applies
 the patches to a copy of the sources with ``eco/apply.sh``, synthesizes the
@@ -357,20 +359,116 @@ Layer XOR below mcon              pass                    pass
 The worst new-logic paths of t8 end at the sticky flag (setup from
 receiver 0's detect, hold 0.355 ns at ``spare_063_flop/D``).
 
-8 Open Items
+8 Build on Run M
+================
+
+A1 was built on run M, the signed-off A0 layout (``runs/signoff.rst``,
+section 16), by ``make -f flow/a1.mk signoff-a1`` at 0a5a6af with
+``A0_DB`` and ``A0_SPEF_DIR`` naming run M's final database and sign-off
+parasitics, 8 threads and 6 sign-off jobs, from a build folder that held
+only the patched sources' synthesis. This is the A1 step that ``make
+signoff`` now runs last. Commit 0a5a6af adds ``flow/held_patches.tcl``,
+sourced by the A1 stage alone, which reads the router's patches (the RECT
+entries of each held net's wire) and holds them as fixed shapes beside the
+net's paths and vias. On a routed copy of the flow's gcd example it
+decoded the 17 patches that the DEF lists as RECT statements, and the
+wiring written again after release equalled the original byte for byte.
+
+The loop reached a clean check in four sessions of 480 to 520 s, each
+routing the held nets that the previous one found in the way.
+
+=========== =============== =================== ===========================
+Session     Nets freed      Router's report     Outcome
+=========== =============== =================== ===========================
+1           0               12 violations       8 held nets in the way
+2           8               6 violations        2 more, 2 wires into rings
+3           10              2 violations        1 more
+4           11              0 violations        check passed (69 s)
+=========== =============== =================== ===========================
+
+.. code-block:: text
+
+   held_patches: 6188 router patches of 4136 nets held
+   eco_a1: 79 changed nets and 11 freed nets routed, 0 other nets changed
+   eco_a1: 3924 drivers without parasitics, 3953 in A0
+   eco_a1: worst setup at ss 1.973 ns before, 1.973 ns after
+   eco_a1: worst hold at ff 0.062 ns before, 0.062 ns after
+   eco_a1_check: 1 boxes, 0 markers on routed nets, 3 on held nets alone
+
+The trial on run J's database without the patches had freed 8, 2 and 1
+nets in the same way and still had two violations in its fourth session,
+and trial t8's check found a met1 short with a patch. Here the check after
+the fourth session found no marker on a routed net. The ECO 2 list was
+derived on run M's database by ``make eco-lists`` (2 and 30 cells) and the
+stage connected the same counts. With routed parasitics its new logic has
+at least 5.301 ns of setup slack at ss (the sticky flag's input) and
+0.351 ns of hold at ff, so the OR chain fits within its 30 cells.
+
+Sign-off of A1 took 3,110 s at 6 jobs and gave SIGNOFF PASS. The layer XOR
+against run M's GDS and the scan flush of A1 followed in the same make run.
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 548 s
+   PASS  slack        42 of 42 items passed, 738 s
+   PASS  routing      6 of 6 items passed, 1145 s
+   PASS  lvs          10 of 10 items passed, 1698 s
+   PASS  drc          3 of 3 items passed, 3107 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS rcb_a1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   gds_xor: li1.drawing              67/20   4379655   4379745        0        0      0     0.0000    83
+   gds_xor: PASS 34 layers below mcon equal, 516 s
+
+The li1 shape count rises by 90 while the XOR area is zero, because the
+new vias' li1 lies inside the li1 of their pins. The figures are listed
+below against A0.
+
+=================================== ======================== ========================
+Figure                              A0, run M                A1 on run M
+=================================== ======================== ========================
+Verdict                             SIGNOFF PASS, 28 passed  SIGNOFF PASS, 29 passed
+Functional setup, ss (ns)           +1.985                   +1.989
+Hold at ff, both modes (ns)         +0.050                   +0.051
+Shift setup, ss (ns)                +22.498                  +22.497
+Clock skew, sign-off (ns)           0.673                    0.676
+Clock-pin slew, tt (ps)             131.0                    131.0
+Power, tt (mW)                      188.9                    183.8
+Static drop, worst rail (%)         2.39                     2.32
+Placed cells and area (um2)         86,944 and 796,702       86,944 and 796,702
+Wire (um) and vias                  4,208,242 and 619,285    4,221,030 and 620,270
+Synthesized cells                   76,883                   77,000
+Equivalence (equiv, rtl)            pass                     pass, 9,863 and 9,891
+                                                             registers proved
+frozen                              not applicable           pass, 0 changes on every
+                                                             item
+=================================== ======================== ========================
+
+The power falls by 5.0 mW because ECO 1 stops the lanes between frames.
+
+The make run took 6,155 s, and the scan flush of A1 passed in it (eight
+chains of 1,253 flip-flops, no mismatch). The hand-off views of A0 (run M)
+and of A1 were then built by ``make views`` and its A1 twin (``make views
+HANDOFF_VARIANT=a1 HANDOFF_SIGNOFF=build/signoff/rcb_a1``), and each
+revision's 11 read-backs passed.
+
+.. code-block:: text
+
+   read_views: 11 passed, 0 failed
+   read_views: PASS
+
+9 Open Items
 ============
 
-The stage has not reached a clean check from A0 alone within one run of
-the loop, and ``make -f flow/a1.mk a1`` and ``signoff-a1`` have not been
-run as a whole. The loop now allows eight sessions. The held wiring
-still lacks A0's RECT patches, which the check makes up for at the cost
-of a session for each patch found. Sign-off of t8 ran ``antenna``,
-``frozen``, ``routing`` and ``lvs`` alone, so ``drc``, ``goals``, the
-timing checks and the function checks are still to be run on it, and the
-shift timing of the rerouted scan enable net was not checked. A1 has not
-been built from the final A0 database, the ECO 2 list has not been
-derived again on it, and ``runs/signoff.csv`` needs a row for ``rcb_a1``
-from a run with ``--record``.
+``make signoff`` runs this step after A0's checks, but it has not yet been
+run as one make run from an empty build folder with both revisions. A1's
+sign-off ran in a worktree without the locked files, so lock was not
+compared there. No release run (``signoff run --release``) has been made
+at either level. The held wiring copies patches from the raw wire entries,
+since neither the decoder's rectangle call nor the shape iterator can be
+used from Tcl. The shift timing of the rerouted scan enable net was judged
+only by sign-off's shift mode. The check's box-merging code repeats that of
+A0's repair check, which was left unchanged so that A0's stage inputs stay
+as run M built them.
 
 In the run that wrote the sign-off database the extractor was given
 timing-graph nets in place of names, found none of them and wrote every net.

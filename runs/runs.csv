@@ -11,3 +11,4 @@ I,2026-12-20,e65c412,GDS and sign-off,2.052,0.000,0.041,0,0,86724,795617,48.9,tr
 J,2026-12-20,a5e0b93,GDS and sign-off,1.988,0.000,0.083,0,0,86915,796378,50.0,flow from an empty build folder at b51da97 (leaf slew repair after the register moves); repair stage and sign-off at a5e0b93 on that build; SIGNOFF PASS (29 checks); figures from sign-off (func setup at ss; hold is the worse mode at ff); clock-pin slew 131.0 ps at tt; skew 0.742 ns at ss on SPEF misses the 0.7 ns limit (check-clocks FAIL); utilization is sign-off figure; DRC and LVS clean; 8 threads
 K,2026-12-21,a9c9931,GDS and sign-off,1.984,0.000,-0.034,0,1,86945,796548,50.0,one make signoff from an empty build folder launched at 595c193; worktree moved to a9c9931 (repair stage scripts only) before the repair stage; routed database before repair equal to run J's; 30 clock pads; SIGNOFF FAIL (24 passed): hold -0.034 ns at ff on scan_in[0] to spare_155_flop/SCD; clock-pin slew 338.8 ps at tt on 89 pins; one met1 spacing (routing and drc); skew 0.675 ns at ss on SPEF (check-clocks PASS); LVS clean; 8 threads
 M,2026-12-21,569e130,GDS and sign-off,1.985,0.000,0.050,0,0,86944,796702,50.0,one make signoff from an empty build folder at 569e130 (13695 s); 29 clock pads with the leaf wire as a lumped load; routing check and mend in sessions of their own (one mend); SIGNOFF PASS (28 passed; lock N/A in the worktree and passed in the main checkout); all 8 project checks PASS; skew 0.675 ns at ss and 0.277 at ff on SPEF (aim 0.55 missed); hold +0.050 ns at ff both modes; clock-pin slew 131.0 ps at tt; DRC and LVS clean; 8 threads
+A1,2026-12-21,0a5a6af,A1 metal change and sign-off,1.989,0.000,0.051,0,0,86944,796702,50.0,make -f flow/a1.mk signoff-a1 on run M final database and sign-off parasitics (6155 s); held patches; clean check after 4 ECO sessions; 2 and 30 spare cells; SIGNOFF PASS for rcb_a1 (29 passed; lock N/A in the worktree); layer XOR 34 layers below mcon equal; scan flush PASS; power 183.8 mW; 8 threads and 6 sign-off jobs

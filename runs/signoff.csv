@@ -15,3 +15,19 @@ rcb,setup_slack_ns,1.98527
 rcb,synth_cells,76883
 rcb,timed_endpoints,57021
 rcb,wire_length_um,4.20824e+06
+rcb_a1,bench_result_latency_cycles,825
+rcb_a1,bench_results_per_gate_frame,16
+rcb_a1,cell_area_um2,796702
+rcb_a1,core_area_um2,4.74626e+06
+rcb_a1,die_area_um2,4.87247e+06
+rcb_a1,die_aspect,4.91643
+rcb_a1,excepted_endpoints,2220
+rcb_a1,exceptions,13
+rcb_a1,hold_slack_ns,0.050789
+rcb_a1,max_delays_ns,12.121
+rcb_a1,period_ns,12.121
+rcb_a1,power_mw,183.85
+rcb_a1,setup_slack_ns,1.98902
+rcb_a1,synth_cells,77000
+rcb_a1,timed_endpoints,57029
+rcb_a1,wire_length_um,4.22103e+06

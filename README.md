@@ -33,16 +33,20 @@ is estimated from its typical view, and metal density is not part of the
 sign-off configuration (the kit's density deck on run M's GDS is recorded
 in `runs/signoff.rst`, section 20).
 
-Revision A1 has its RTL and testbench patches (`eco/`), which pass the bench
-and mutants on a patched copy. Its metal-only stage (`make -f flow/a1.mk
-a1`) connects 2 and 30 spare cells with no cell added, moved or resized,
-and each routing session is checked again in a new session with every net
-in place. On run J's database the trial t8 passed that check, and sign-off
-passed `antenna`, `frozen`, `routing` and `lvs`, with no difference
-below mcon in the layer XOR (`scripts/gds_xor.py`). The worst hold slack at
-ff stays at A0's 0.082 ns, and the 0.016 ns of an earlier trial came from
-the stage's own parasitics (Metal Change of Revision A1, section 7). A1 has
-not been built from a signed-off A0, and no release has been made.
+Revision A1 is **signed off** on run M's database. `make -f flow/a1.mk
+signoff-a1` at commit 0a5a6af applied the RTL and testbench patches of
+`eco/` to a copy, connected 2 and 30 spare cells by metal only, with no cell
+added, removed, resized or moved, and routed them in four sessions to a
+clean check. Its sign-off on `signoff/rcb_a1.toml` gave **SIGNOFF PASS**
+(29 checks passed; lock, rebuilt, levels, faults and record not
+applicable), with `frozen`, `equiv` and `rtl` passing, and the layer XOR
+against run M's GDS (`scripts/gds_xor.py`) found all 34 layers below mcon
+equal (Metal Change of Revision A1, section 8). The scan flush of A1 passed
+in the same make run, which took 6,155 s. The hand-off views of both revisions were built by `make
+views` and each of their 11 read-backs passed. Release 1.0 has not been
+made: no `signoff run --release` has run at either level, and `make
+signoff` has not yet been run from an empty build folder with its new A1
+step.
 
 The planned size of about 37,000 placed cells is missed. The gate count is at
 the smallest value the specification accepts (48), and the synthesized design
@@ -83,6 +87,12 @@ parasitics.
 | ECO 1 and ECO 2 gate lists | <= 30 cells each | 2 and 30 | eco-lists, run M |
 | Line and branch coverage | >= 90% | 98.4% and 97.5% | coverage |
 | Mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | mutants |
+| A1: setup at ss and hold at ff, both modes | >= 0 | func +1.989 ns, shift +22.497 ns; hold +0.051 ns | sign-off of A1 on run M |
+| A1: cells added, removed, resized or moved | 0 | 0 | sign-off of A1 (goals, frozen) |
+| A1: ECO 1 and ECO 2 spare cells connected | <= 30 each | 2 and 30 | A1 stage on run M |
+| A1: layers below mcon against A0 | no difference | 34 layers equal | layer XOR, A1 on run M |
+| A1: equivalence to the patched RTL and its synthesis | pass | pass (rtl and equiv) | sign-off of A1 |
+| A1: power, tt | | 183.8 mW (A0 188.9 mW) | sign-off of A1 |
 
 The ECO 2 list stands exactly at its limit of 30 cells, with estimated
 delays. The survivors of the mutant check, with the reason each one cannot
