@@ -450,8 +450,9 @@ later work.
   setup, 0.11 ns of hold uncertainty on the clock pins), and their power is
   their Liberty figure with 5 mW added for each. Every timing, power,
   current and drop figure that involves the SRAMs is therefore an estimate.
-- Metal density was not checked. Fill and the density check are left to the
-  chip.
+- The kit's density deck, which bounds each metal from above over the whole
+  die, passed on run M's GDS. Minimum and windowed density and fill are left
+  to the chip.
 - Current density in the supply grid was not judged. Section 3.2 gives the
   largest segment currents for the chip's own check.
 - Power comes from a simulation without cell delays and leaves out glitches.

@@ -11,7 +11,7 @@ records the sign-off of run I, which closed every class of miss but one.
 Sections 9 to 12 record run J, whose repaired layout gave SIGNOFF PASS at
 commit a5e0b93 while the project's skew check failed. Sections 13 to 15
 record run K, whose clock pads met the skew limit while sign-off failed on
-three misses that they brought. Sections 16 to 19 record run M, built by
+three misses that they brought. Sections 16 to 20 record run M, built by
 one ``make signoff`` from an empty build folder at 569e130, which gave
 SIGNOFF PASS and passed every project check. ``runs/signoff.csv`` holds
 run M's figures, written by that run with ``--record``.
@@ -709,3 +709,24 @@ interiors are the kit's black boxes in DRC and LVS. The skew aim of
 kept. The repair stage's lumped wire leaves out the wire's resistance
 (``runs/route.rst``, section 7).
 
+
+20 Metal Density on Run M
+=========================
+
+The kit's density deck was run on run M's GDS after the deciding run, by
+``signoff run`` on a copy of ``signoff/rcb.toml`` with ``[decks] density =
+true`` added, ``--only drc`` and 3 jobs. The drc check passed (3 of 3 items,
+2,531 s), with the whole DRC deck and the density deck together.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2531 s
+           note: the kit's density deck bounds each metal from above, over the whole die; it has no minimum and no windows
+
+The deck's own log gives the clear (unmetalled) share of the die for each
+layer. The metal shares are 16.3 percent on li1, 22.2 on met1, 10.2 on
+met2, 8.2 on met3, 6.3 on met4 and 30.1 on met5, and the report holds no
+marker. The deck checks only a maximum over the whole die, so minimum and
+windowed density, and fill, are left to the chip. The density setting is not
+part of the committed sign-off configuration, since it was added after run
+M had been launched.

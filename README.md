@@ -30,8 +30,9 @@ is still short of the plan: the skew aim of 0.55 ns is missed (0.675 ns at
 ss against the 0.7 ns limit), hold at ff meets the flow's 0.05 ns margin
 by 0.2 ps, the tree builder's 1,082 dummy loads are kept, the SRAM timing
 is estimated from its typical view, and metal density is not part of the
-sign-off configuration (the kit's density deck on run M's GDS is recorded
-in `runs/signoff.rst`, section 20).
+sign-off configuration. The kit's density deck passed on run M's GDS in a
+drc-only run of its own (`runs/signoff.rst`, section 20), and it checks a
+whole-die maximum only.
 
 Revision A1 is **signed off** on run M's database. `make -f flow/a1.mk
 signoff-a1` at commit 0a5a6af applied the RTL and testbench patches of
@@ -82,7 +83,7 @@ parasitics.
 | Slew and capacitance limits | none over | none over | sign-off, run M |
 | Static IR drop per rail, 5 mW per SRAM, west-edge feed | <= 3% | 2.39% on VDD, 2.24% on VSS at 188.9 mW | sign-off, run M |
 | Global route overflow, detailed route violations, antennas | 0 | 0, 0 and 0 | run M |
-| DRC and LVS | clean | clean (the SRAMs as the kit's black boxes; density see section 20 of `runs/signoff.rst`) | sign-off, run M |
+| DRC and LVS | clean | clean (the SRAMs as the kit's black boxes); the kit's density deck, a whole-die maximum only, passes | sign-off and a drc-only run with density, run M |
 | Equivalence, gate simulation, crossings, structure | pass | pass | sign-off, run M |
 | ECO 1 and ECO 2 gate lists | <= 30 cells each | 2 and 30 | eco-lists, run M |
 | Line and branch coverage | >= 90% | 98.4% and 97.5% | coverage |
