@@ -730,3 +730,25 @@ marker. The deck checks only a maximum over the whole die, so minimum and
 windowed density, and fill, are left to the chip. The density setting is not
 part of the committed sign-off configuration, since it was added after run
 M had been launched.
+
+21 Release 1.0
+==============
+
+Both levels were run with ``signoff run --release`` from the main checkout
+at 7f99326, with ``build/`` pointing to run M's build folder and A1's
+results of ``runs/eco_a1.rst``, section 8. The runs took about 3,300 s each
+at 6 jobs, side by side, and compared the locked limits and the recorded
+figures.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rcb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rcb_a1: 31 passed; not applicable: rebuilt, levels, faults
+
+The release runs gave the same slack as the deciding runs (setup +1.985 and
++1.989 ns at ss, hold +0.050 and +0.051 ns at ff). Metal density is not part
+of either configuration (section 20).

@@ -44,10 +44,16 @@ applicable), with `frozen`, `equiv` and `rtl` passing, and the layer XOR
 against run M's GDS (`scripts/gds_xor.py`) found all 34 layers below mcon
 equal (Metal Change of Revision A1, section 8). The scan flush of A1 passed
 in the same make run, which took 6,155 s. The hand-off views of both revisions were built by `make
-views` and each of their 11 read-backs passed. Release 1.0 has not been
-made: no `signoff run --release` has run at either level, and `make
-signoff` has not yet been run from an empty build folder with its new A1
-step.
+views` and each of their 11 read-backs passed.
+
+**Release 1.0** is A0 from run M and A1 built on it, with the sources and
+sign-off configurations of commit 7f99326 (later commits change documents
+only). `signoff run --release` from the main checkout on those layouts gave
+SIGNOFF PASS at both levels: `rcb` with 30 checks passed, lock and record
+among them, and `rcb_a1` with 31 (`runs/signoff.rst`, section 21). `make
+signoff` now runs both levels, but has not yet been run as one make run from
+an empty build folder with its A1 step; the two levels were built by the
+runs named above.
 
 The planned size of about 37,000 placed cells is missed. The gate count is at
 the smallest value the specification accepts (48), and the synthesized design
