@@ -14,6 +14,13 @@ ABC_AREA   ?= 1
 SYNTH_ARGS ?= -noabc
 VARIANT    ?= base
 
+# Any value in place of the empty default drops the flow's Kogge-Stone carry
+# map, and yosys maps carries with its own Brent-Kung one
+SYNTH_OPERATIONS_ARGS ?=
+
+# The flow configuration and the files that a variant adds to it
+FLOW_CONFIGS ?= flow/config.mk
+
 FLOW_DIR = build/flow
 RESULTS  = $(FLOW_DIR)/results/sky130hd/rcb/$(VARIANT)
 REPORTS  = $(FLOW_DIR)/reports/sky130hd/rcb/$(VARIANT)
@@ -27,9 +34,9 @@ KIT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 export TMPDIR = /tmp
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
+  DESIGN_CONFIG=$(CURDIR)/$(lastword $(FLOW_CONFIGS)) WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
   NUM_CORES=$(THREADS) FLOW_VARIANT=$(VARIANT) RTL_FILES="$(RTL_FILES)" \
-  ABC_AREA=$(ABC_AREA) SYNTH_ARGS="$(SYNTH_ARGS)"
+  ABC_AREA=$(ABC_AREA) SYNTH_ARGS="$(SYNTH_ARGS)" SYNTH_OPERATIONS_ARGS="$(SYNTH_OPERATIONS_ARGS)"
 
 # Stage wall times go to build/flow/stage_times.txt
 TIMED = /usr/bin/time -f "%e" -o $(FLOW_DIR)/.elapsed.$(VARIANT)
@@ -51,7 +58,7 @@ define write_key
 	@mkdir -p $(@D)
 	@new=$@.$$$$.new; \
 	{ sha256sum $(1) | cut -c1-64; echo '$(2)'; \
-	  $(foreach section,$(3),awk '/^# [A-Z][a-z]+$$/ {on = ($$0 == "# $(section)")} on' flow/config.mk;) \
+	  $(foreach section,$(3),awk 'FNR == 1 {on = 0} /^# [A-Z][a-z]+$$/ {on = ($$0 == "# $(section)")} on' $(FLOW_CONFIGS);) \
 	} | sha256sum > $$new; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "key $(@F): inputs changed"; fi
 endef
@@ -77,7 +84,7 @@ $(FLOW_DIR)/stamps/views.key: FORCE
 	$(call write_key,flow/setup.tcl $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef)
 
 $(STAMPS)/synth.key: $(VIEWS)/$(SRAM).lef FORCE
-	$(call write_key,$(SYNTH_INPUTS),$(RTL_FILES) $(ABC_AREA) $(SYNTH_ARGS),Design Corners Synthesis)
+	$(call write_key,$(SYNTH_INPUTS),$(strip $(RTL_FILES) $(ABC_AREA) $(SYNTH_ARGS) $(SYNTH_OPERATIONS_ARGS)),Design Corners Synthesis)
 
 $(STAMPS)/floorplan.key: $(RESULTS)/1_synth.odb FORCE
 	$(call write_key,$(FLOORPLAN_INPUTS),,Design Corners Floorplan)
@@ -234,7 +241,7 @@ congestion: $(RESULTS)/3_place.odb
 
 # Clock skew, port registers and capture registers, and spare reach, on the
 # routed result unless CHECK_DB, CHECK_SDC or CHECK_SPEF name other inputs
-.PHONY: check-clocks check-spares scan-sim eco-lists capture-sta lockup-paths signoff
+.PHONY: check-clocks check-spares check-pins scan-sim eco-lists capture-sta lockup-paths signoff
 check-clocks:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clocks.tcl RUN_LOG_NAME_STEM=6_check_clocks
 	grep -q '^check_clocks: PASS' $(LOGS)/6_check_clocks.log
@@ -242,6 +249,14 @@ check-clocks:
 check-spares:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_spares.tcl RUN_LOG_NAME_STEM=6_check_spares
 	grep -q '^check_spares: PASS' $(LOGS)/6_check_spares.log
+
+# Pins, their order and the outline against the pin plan of A0, and against
+# A0's database when CHECK_PINS_A0 names it
+check-pins:
+	mkdir -p $(LOGS)
+	CHECK_PINS_DB=$(abspath $(RESULTS))/6_final.odb $(if $(CHECK_PINS_A0),CHECK_PINS_A0=$(CHECK_PINS_A0)) \
+	  openroad -no_init -no_splash -exit scripts/check_pins.tcl 2>&1 | tee $(LOGS)/6_check_pins.log
+	grep -q '^check_pins: PASS' $(LOGS)/6_check_pins.log
 
 scan-sim:
 	scripts/scan_sim.sh $(RESULTS)/6_final.odb
@@ -260,30 +275,49 @@ lockup-paths:
 	grep -q '^lockup_paths: PASS' $(LOGS)/6_lockup_paths.log
 
 # Everything from the sources to GDS, the sign-off command, then the project's
-# own checks, which read sign-off's extracted parasitics, and last revision
-# A1 on this database: its metal change, its sign-off, the layer XOR and its
-# scan flush (flow/a1.mk). Each step runs even if an earlier one failed, and
-# the summary lists every outcome. SIGNOFF_ARGS passes options such as
-# --record to the command at both levels.
-SIGNOFF_OUT = build/signoff/rcb
-SIGNOFF_LOG = build/signoff/make_signoff.txt
-signoff:
+# own checks, which read sign-off's extracted parasitics. Each step runs even
+# if an earlier one failed, and the summary lists every outcome. A sign-off
+# step passes only on the verdict PASS. SIGNOFF_ARGS passes options such as
+# --record to the command at every level.
+SIGNOFF_OUT    = build/signoff/rcb
+SIGNOFF_LOG    = build/signoff/make_signoff.txt
+SIGNOFF_A1_LOG = build/signoff/make_signoff_a1.txt
+SIGNOFF_B0_LOG = build/signoff/make_signoff_b0.txt
+SIGNOFF_SPEF   = $(CURDIR)/$(SIGNOFF_OUT)/parasitics
+
+.PHONY: signoff-a0 signoff-a0-a1 signoff-b0-stream
+signoff-a0:
 	$(MAKE) --no-print-directory finish
+	scripts/run_steps.sh $(SIGNOFF_LOG) \
+	  "signoff run signoff/rcb.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); scripts/signoff_verdict.py $(SIGNOFF_OUT)" \
+	  "$(MAKE) --no-print-directory check-clocks CHECK_SPEF='slow=$(SIGNOFF_SPEF)/ss_100C_1v60.spef fast=$(SIGNOFF_SPEF)/ff_n40C_1v95.spef'" \
+	  "$(MAKE) --no-print-directory check-spares" \
+	  "$(MAKE) --no-print-directory scan-sim" \
+	  "$(MAKE) --no-print-directory eco-lists" \
+	  "$(MAKE) --no-print-directory capture-sta CAPTURE_SPEF='slow=$(SIGNOFF_SPEF)/ss_100C_1v60.spef fast=$(SIGNOFF_SPEF)/ff_n40C_1v95.spef'" \
+	  "$(MAKE) --no-print-directory lockup-paths LOCKUP_SPEF=$(SIGNOFF_SPEF)/ff_n40C_1v95.spef" \
+	  "scripts/reset_sim.sh netlist $(RESULTS)/6_final.v"
+
+# A0 and then its metal change A1 in one stream, and B0 in another beside it,
+# each at THREADS flow threads and SIGNOFF_JOBS sign-off jobs of its own
+B0_THREADS ?= 7
+signoff-a0-a1:
+	$(MAKE) --no-print-directory signoff-a0 > build/signoff/stream_a0_a1.log 2>&1 || true
+	$(MAKE) --no-print-directory -f flow/a1.mk signoff-a1 >> build/signoff/stream_a0_a1.log 2>&1 || true
+
+signoff-b0-stream:
+	$(MAKE) --no-print-directory -f flow/b0.mk signoff-b0 THREADS=$(B0_THREADS) > build/signoff/stream_b0.log 2>&1 || true
+
+signoff:
 	mkdir -p build/signoff
-	: > $(SIGNOFF_LOG)
-	for step in "signoff run signoff/rcb.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)" \
-	    "$(MAKE) --no-print-directory check-clocks CHECK_SPEF='slow=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef fast=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef'" \
-	    "$(MAKE) --no-print-directory check-spares" \
-	    "$(MAKE) --no-print-directory scan-sim" \
-	    "$(MAKE) --no-print-directory eco-lists" \
-	    "$(MAKE) --no-print-directory capture-sta CAPTURE_SPEF='slow=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef fast=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef'" \
-	    "$(MAKE) --no-print-directory lockup-paths LOCKUP_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef" \
-	    "scripts/reset_sim.sh netlist $(RESULTS)/6_final.v" \
-	    "$(MAKE) --no-print-directory -f flow/a1.mk signoff-a1"; do \
-	  if bash -c "$$step"; then echo "PASS  $$step" >> $(SIGNOFF_LOG); else echo "FAIL  $$step" >> $(SIGNOFF_LOG); fi; \
+	rm -f $(SIGNOFF_LOG) $(SIGNOFF_A1_LOG) $(SIGNOFF_B0_LOG)
+	$(MAKE) --no-print-directory signoff-a0-a1 & \
+	$(MAKE) --no-print-directory signoff-b0-stream & \
+	wait
+	for summary in $(SIGNOFF_LOG) $(SIGNOFF_A1_LOG) $(SIGNOFF_B0_LOG); do \
+	  echo "== $$summary"; cat $$summary || echo "FAIL  no summary, see build/signoff/stream_*.log" | tee $$summary; \
 	done
-	cat $(SIGNOFF_LOG)
-	! grep -q '^FAIL' $(SIGNOFF_LOG)
+	! grep -qv '^PASS' $(SIGNOFF_LOG) $(SIGNOFF_A1_LOG) $(SIGNOFF_B0_LOG)
 
 # ------------------------------------------------------------------------------
 # Hand-off views

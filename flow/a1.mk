@@ -81,14 +81,8 @@ $(A1_RESULTS)/6_final.odb: $(FLOW_DIR)/stamps/a1/eco.key
 # The sign-off command on A1, then the layer XOR against A0 below mcon and
 # the scan flush of A1, each run even if an earlier one failed
 SIGNOFF_A1_OUT = build/signoff/rcb_a1
-SIGNOFF_A1_LOG = build/signoff/make_signoff_a1.txt
 signoff-a1: a1
-	mkdir -p $(dir $(SIGNOFF_A1_LOG))
-	: > $(SIGNOFF_A1_LOG)
-	for step in "signoff run signoff/rcb_a1.toml --out $(SIGNOFF_A1_OUT) -j $(SIGNOFF_JOBS) -D a1=$(A1_DIR) -D results=$(A1_RESULTS) -D a0=$(A0_DB) $(SIGNOFF_ARGS)" \
-	    "$(PYTHON) scripts/gds_xor.py $(dir $(A0_DB))6_final.gds $(A1_RESULTS)/6_final.gds" \
-	    "SCAN_SIM_WORK=$(abspath $(dir $(SIGNOFF_A1_LOG)))/scan_sim_a1 scripts/scan_sim.sh $(A1_RESULTS)/6_final.odb"; do \
-	  if bash -c "$$step"; then echo "PASS  $$step" >> $(SIGNOFF_A1_LOG); else echo "FAIL  $$step" >> $(SIGNOFF_A1_LOG); fi; \
-	done
-	cat $(SIGNOFF_A1_LOG)
-	! grep -q '^FAIL' $(SIGNOFF_A1_LOG)
+	scripts/run_steps.sh $(SIGNOFF_A1_LOG) \
+	  "signoff run signoff/rcb_a1.toml --out $(SIGNOFF_A1_OUT) -j $(SIGNOFF_JOBS) -D a1=$(A1_DIR) -D results=$(A1_RESULTS) -D a0=$(A0_DB) $(SIGNOFF_ARGS); scripts/signoff_verdict.py $(SIGNOFF_A1_OUT)" \
+	  "$(PYTHON) scripts/gds_xor.py $(dir $(A0_DB))6_final.gds $(A1_RESULTS)/6_final.gds" \
+	  "SCAN_SIM_WORK=$(abspath $(dir $(SIGNOFF_A1_LOG)))/scan_sim_a1 scripts/scan_sim.sh $(A1_RESULTS)/6_final.odb"

@@ -209,4 +209,7 @@ foreach iterm $gate_pins {
   lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
 }
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -balance_levels -clk_nets [join $tree_nets " "]]
+if {[info exists ::env(CTS_EXTRA_ARGS)]} {
+  lappend ::env(CTS_ARGS) {*}$::env(CTS_EXTRA_ARGS)
+}
 utl::info FLW 922 "tree nets: [llength $tree_nets]"

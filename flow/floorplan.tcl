@@ -42,6 +42,14 @@ set core_area   [expr {($cell_area + $macro_area) / $utilization}]
 set core_width  [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
 set core_height [expr {$row_height * round($core_width / $aspect / $row_height)}]
 
+# A drop-in revision keeps the outline of the slot that A0 was built for, so
+# its core is given rather than sized from its own cells
+if {[info exists ::env(CORE_SIZE)]} {
+  lassign $::env(CORE_SIZE) core_width core_height
+  set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+  set aspect      [expr {$core_width / $core_height}]
+}
+
 # The macro row needs eight SRAMs with at least 60 um channels, and the logic
 # band above it at least 300 um.
 set sram_width  479.78

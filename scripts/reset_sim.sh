@@ -6,12 +6,13 @@
 # scripts/reset_sim.sh [rtl [DIR]]     RTL of design.json, read from DIR if given
 # scripts/reset_sim.sh netlist FILE    Synthesized or final netlist
 #
-# Work files go to build/reset_sim/. The exit status is zero only on a pass.
+# Work files go to build/reset_sim/, or to RESET_SIM_WORK. The exit status is
+# zero only on a pass.
 
 set -euo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
-work=$root/build/reset_sim
+work=${RESET_SIM_WORK:-$root/build/reset_sim}
 mode=${1:-rtl}
 start=$SECONDS
 
