@@ -72,7 +72,7 @@ PLACE_INPUTS     = $(RESULTS)/3_3_place_gp.odb $(RESULTS)/2_floorplan.sdc flow/r
   flow/report_place.tcl
 CTS_INPUTS       = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc constraints/rcb.sdc constraints/rcb_func.sdc \
   constraints/rcb_shift.sdc /opt/signoff/sdc.tcl flow/detail_place.tcl flow/scan_ports.tcl flow/clock_tree.tcl \
-  flow/clock_balance.tcl flow/cts_repair.tcl flow/cts_shift.tcl
+  flow/clock_balance.tcl flow/clock_wire.tcl flow/cts_repair.tcl flow/cts_shift.tcl flow/cts_report.tcl
 GRT_INPUTS       = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/global_route.tcl flow/antennas.tcl flow/detail_place.tcl
 ROUTE_INPUTS     = $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/detail_place.tcl
 REPAIR_INPUTS    = $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc flow/route_extract.tcl flow/route_repair.tcl \
@@ -382,7 +382,7 @@ clean:
 PYTHON      ?= /usr/bin/python3
 SIGNOFF_JOBS ?= 6
 
-.PHONY: test ci model-test cases-check bench reset-sim early
+.PHONY: test ci model-test cases-check bench bench-b0 reset-sim early
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
@@ -397,6 +397,13 @@ cases-check:
 bench:
 	signoff run signoff/rcb.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
 
+# The same for revision B0, on a copy of its sources of its own, since the
+# flow of flow/b0.mk reads build/b0
+bench-b0:
+	b0/apply.sh build/b0_bench
+	signoff run b0/rcb_b0_bench.toml --only lock,design,bench,coverage,mutants -D b0=build/b0_bench -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/ci_bench_b0
+
 reset-sim:
 	scripts/reset_sim.sh rtl
 
@@ -405,27 +412,28 @@ test:
 	$(MAKE) --no-print-directory -j 1 model-test
 	$(MAKE) --no-print-directory -j 1 cases-check
 	$(MAKE) --no-print-directory -j 1 bench
+	$(MAKE) --no-print-directory -j 1 bench-b0
 	$(MAKE) --no-print-directory -j 1 reset-sim
 
 # Constraints and taps on the database of the global placement
 early: $(RESULTS)/3_3_place_gp.odb
 	signoff run signoff/rcb.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/ci_early
 
-# The tests and the flow run side by side. Each step writes its outcome, and
-# the summary counts those lines, so a step that never ran fails the count.
+# The tests and the flow run side by side, and the two benches beside each
+# other once the case check has rewritten the files that both read. Each step
+# writes its outcome, and the summary counts those lines, so a step that
+# never ran fails the count.
 CI_SUMMARY = build/ci_summary.txt
-CI_STEPS   = model-test cases-check bench reset-sim ci-flow early
+CI_STEPS   = model-test cases-check bench bench-b0 reset-sim ci-flow early
+ci_step    = if $(MAKE) --no-print-directory $(1); then echo "PASS  $(1)" >> $(CI_SUMMARY); \
+  else echo "FAIL  $(1)" >> $(CI_SUMMARY); fi
 ci:
 	mkdir -p build
 	: > $(CI_SUMMARY)
-	( for step in model-test cases-check bench reset-sim; do \
-	    if $(MAKE) --no-print-directory $$step; then echo "PASS  $$step" >> $(CI_SUMMARY); \
-	    else echo "FAIL  $$step" >> $(CI_SUMMARY); fi; \
-	  done ) & \
-	( for step in ci-flow early; do \
-	    if $(MAKE) --no-print-directory $$step; then echo "PASS  $$step" >> $(CI_SUMMARY); \
-	    else echo "FAIL  $$step" >> $(CI_SUMMARY); fi; \
-	  done ) & \
+	( $(call ci_step,model-test); $(call ci_step,cases-check); \
+	  ( $(call ci_step,bench) ) & ( $(call ci_step,bench-b0) ) & wait; \
+	  $(call ci_step,reset-sim) ) & \
+	( $(call ci_step,ci-flow); $(call ci_step,early) ) & \
 	wait
 	cat $(CI_SUMMARY)
 	@echo "ci: $$(grep -c '^PASS' $(CI_SUMMARY)) passed, $$(grep -c '^FAIL' $(CI_SUMMARY)) failed of $(words $(CI_STEPS)) steps"

@@ -16,8 +16,13 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # A 30% margin leaves room for the detailed router's own wiring. The SRAM
 # input pins carry gate area in the run-time LEF, so nets into them count.
 # Design repair cannot follow the diodes here, since the estimator refuses
-# the routes that antenna repair has changed (EST-0104), so the 30% cap and
-# slew margins of design repair stand in for them.
+# the routes that antenna repair has changed (EST-0104), so the cap and slew
+# margins of design repair stand in for them. Where a variant sets
+# ANTENNA_JUMPERS, layer jumps come first and diodes go only where a jump
+# did not serve.
+if {[info exists ::env(ANTENNA_JUMPERS)] && $::env(ANTENNA_JUMPERS)} {
+  repair_antennas -jumper_only -iterations 5 -ratio_margin 30
+}
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

@@ -6,7 +6,12 @@
 # own additions to the flow settings
 VARIANT      ?= b0
 FLOW_CONFIGS  = flow/config.mk flow/config_b0.mk
-SYNTH_ARGS   ?=
+
+# Carries take yosys's own Brent-Kung map in place of the flow's Kogge-Stone
+# one, with no ABC in the generic pass. Any value of SYNTH_OPERATIONS_ARGS
+# drops the Kogge-Stone map, and -flatten repeats what flat synthesis does.
+SYNTH_ARGS            ?= -noabc
+SYNTH_OPERATIONS_ARGS ?= -flatten
 
 include Makefile
 

@@ -410,37 +410,92 @@ dict for {gate times} $groups {
 # buffer drives few short wires. A clock buffer ahead of each leaf buffer
 # whose registers arrive more than 0.12 ns before the mean of all clk
 # registers brings them back to the middle. Late leaves are left alone.
-set leaves {}
-set everything {}
-foreach {term time} [register_arrivals clk] {
-  set net [$term getNet]
-  if {$net eq "NULL"} continue
-  dict lappend leaves [$net getName] $time
-  lappend everything $time
+#
+# A register on an inner net of the builder makes that net a leaf too, and a
+# pad ahead of its driver delays every leaf below it. In one pass such a leaf
+# was padded twice, once through its parent, and came 0.5 ns late. Where a
+# variant sets CLOCK_PAD_ROUNDS, each round pads only the early leaves with
+# no early leaf above them, and the next round times the rest again. A net
+# that also feeds clock buffers is never padded there, since the pad would
+# delay its whole subtree, and its registers are left to the outlier moves
+# below.
+proc clock_ancestors {inst} {
+  set result {}
+  set input [$inst findITerm A]
+  while {$input ne "NULL" && [$input getNet] ne "NULL"} {
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    lappend result $inst
+    set input [$inst findITerm A]
+  }
+  return $result
 }
-set middle [mean $everything]
+
+proc feeds_clock_buffers {net} {
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal] && [string match *clkbuf* [[[$term getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
+set pad_rounds [expr {[info exists ::env(CLOCK_PAD_ROUNDS)] ? $::env(CLOCK_PAD_ROUNDS) : 1}]
 set early_pads 0
-set padded {}
-dict for {name times} $leaves {
-  if {[mean $times] > $middle - 0.12e-9} continue
-  set driver ""
-  foreach term [[$block findNet $name] getITerms] {
-    if {[$term isOutputSignal]} { set driver [$term getInst] }
+for {set round 0} {$round < $pad_rounds} {incr round} {
+  set leaves {}
+  set everything {}
+  foreach {term time} [register_arrivals clk] {
+    set net [$term getNet]
+    if {$net eq "NULL"} continue
+    dict lappend leaves [$net getName] $time
+    lappend everything $time
   }
-  if {$driver eq "" || ![string match *clkbuf* [[$driver getMaster] getName]] || $driver in $padded} continue
-  set load_pins [sta_pin $driver A]
-  set position [lsearch -exact $capture_pairs $driver]
-  if {$position >= 0} {
-    set partner [lindex $capture_pairs [expr {$position ^ 1}]]
-    lappend load_pins [sta_pin $partner A]
-    lappend padded $partner
+  if {$round == 0} {
+    set middle [mean $everything]
   }
-  set location [$driver getLocation]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins $load_pins \
-    -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
-    -buffer_name clock_pad_$pads -net_name clock_pad_net_$pads
-  incr pads
-  incr early_pads
+  set drivers {}
+  dict for {name times} $leaves {
+    if {[mean $times] > $middle - 0.12e-9} continue
+    set driver ""
+    foreach term [[$block findNet $name] getITerms] {
+      if {[$term isOutputSignal]} { set driver [$term getInst] }
+    }
+    if {$driver eq "" || ![string match *clkbuf* [[$driver getMaster] getName]]} continue
+    if {$pad_rounds > 1 && [feeds_clock_buffers [$block findNet $name]]} continue
+    lappend drivers $driver
+  }
+  if {$pad_rounds > 1} {
+    set drivers [lmap driver $drivers {
+      set above 0
+      foreach ancestor [clock_ancestors $driver] {
+        if {$ancestor in $drivers} { set above 1 }
+      }
+      if {$above} continue
+      set driver
+    }]
+  }
+  set padded {}
+  foreach driver $drivers {
+    if {$driver in $padded} continue
+    set load_pins [sta_pin $driver A]
+    set position [lsearch -exact $capture_pairs $driver]
+    if {$position >= 0} {
+      set partner [lindex $capture_pairs [expr {$position ^ 1}]]
+      lappend load_pins [sta_pin $partner A]
+      lappend padded $partner
+    }
+    set location [$driver getLocation]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins $load_pins \
+      -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
+      -buffer_name clock_pad_$pads -net_name clock_pad_net_$pads
+    incr pads
+    incr early_pads
+  }
+  if {$pad_rounds > 1} {
+    estimate_parasitics -placement
+    utl::info FLW 952 "early leaf round $round: [llength $drivers] leaves padded"
+    if {![llength $drivers]} break
+  }
 }
 utl::info FLW 938 [format "%d early leaves padded, mean of all clk registers %.3f ns" $early_pads [expr {$middle * 1e9}]]
 

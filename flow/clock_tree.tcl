@@ -7,6 +7,7 @@ global block dbu buffer_master core_x0 core_x1
 
 source [file join [file dirname [info script]] detail_place.tcl]
 source [file join [file dirname [info script]] scan_ports.tcl]
+source [file join [file dirname [info script]] clock_wire.tcl]
 
 set block [ord::get_db_block]
 set db    [ord::get_db]

@@ -4,6 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
+source [file join [file dirname [info script]] clock_wire.tcl]
 estimate_parasitics -placement
 source /opt/signoff/sdc.tcl
 

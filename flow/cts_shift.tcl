@@ -6,6 +6,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_1_cts.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] clock_wire.tcl]
 
 # The SDC places its port delays at the mean register arrival, so the
 # parasitics come first
