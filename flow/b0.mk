@@ -24,7 +24,7 @@ B0_RTL  = $(B0_DIR)/rtl/rcb_pkg.sv $(filter-out $(B0_DIR)/rtl/rcb_pkg.sv,$(sort 
 B0_MAKE = $(MAKE) --no-print-directory -f flow/b0.mk VARIANT=$(VARIANT) RTL_FILES="$(B0_RTL)" \
   SYNTH_ARGS="$(SYNTH_ARGS)" SYNTH_OPERATIONS_ARGS="$(SYNTH_OPERATIONS_ARGS)"
 
-.PHONY: b0-sources b0-place b0-cts b0
+.PHONY: b0-sources b0-place b0-cts b0 b0-ci-flow b0-early
 b0-sources:
 	b0/apply.sh $(B0_DIR)
 
@@ -37,6 +37,16 @@ b0-cts: b0-sources
 b0: b0-sources
 	$(B0_MAKE) finish
 
+# CI: the flow through global placement with its checks, then the command's
+# early check on that database
+b0-ci-flow: b0-sources
+	$(B0_MAKE) ci-flow CHECK_FLOORPLAN_LEVEL=rcb_b0
+
+b0-early: b0-sources
+	$(B0_MAKE) $(RESULTS)/3_3_place_gp.odb
+	signoff run signoff/rcb_b0.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/ci_early_b0 \
+	  -D b0=$(B0_DIR) -D results=$(RESULTS)
+
 # ------------------------------------------------------------------------------
 # Sign-off of B0
 # ------------------------------------------------------------------------------
@@ -47,15 +57,16 @@ b0: b0-sources
 SIGNOFF_B0_OUT  = build/signoff/rcb_b0
 SIGNOFF_B0_SPEF = $(CURDIR)/$(SIGNOFF_B0_OUT)/parasitics
 A0_FINAL       ?= $(FLOW_DIR)/results/sky130hd/rcb/base/6_final.odb
+B0_CHECK        = $(MAKE) --no-print-directory -f flow/b0.mk VARIANT=$(VARIANT)
 
 .PHONY: signoff-b0
 signoff-b0: b0
 	scripts/run_steps.sh $(SIGNOFF_B0_LOG) \
 	  "signoff run signoff/rcb_b0.toml --out $(SIGNOFF_B0_OUT) -j $(SIGNOFF_JOBS) -D b0=$(B0_DIR) -D results=$(RESULTS) $(SIGNOFF_ARGS); scripts/signoff_verdict.py $(SIGNOFF_B0_OUT)" \
-	  "$(B0_MAKE) check-clocks CHECK_SPEF='slow=$(SIGNOFF_B0_SPEF)/ss_100C_1v60.spef fast=$(SIGNOFF_B0_SPEF)/ff_n40C_1v95.spef'" \
-	  "$(B0_MAKE) check-spares" \
-	  "$(B0_MAKE) check-pins CHECK_PINS_A0=$(if $(wildcard $(A0_FINAL)),$(abspath $(A0_FINAL)))" \
+	  "$(B0_CHECK) check-clocks CHECK_SPEF='slow=$(SIGNOFF_B0_SPEF)/ss_100C_1v60.spef fast=$(SIGNOFF_B0_SPEF)/ff_n40C_1v95.spef'" \
+	  "$(B0_CHECK) check-spares" \
+	  "$(B0_CHECK) check-pins CHECK_PINS_A0=$(if $(wildcard $(A0_FINAL)),$(abspath $(A0_FINAL)))" \
 	  "SCAN_SIM_WORK=$(CURDIR)/build/signoff/scan_sim_b0 scripts/scan_sim.sh $(RESULTS)/6_final.odb" \
 	  "CAPTURE_STA_WORK=$(CURDIR)/build/signoff/capture_sta_b0 scripts/capture_sta.sh $(RESULTS)/6_final.odb slow=$(SIGNOFF_B0_SPEF)/ss_100C_1v60.spef fast=$(SIGNOFF_B0_SPEF)/ff_n40C_1v95.spef" \
-	  "$(B0_MAKE) lockup-paths LOCKUP_SPEF=$(SIGNOFF_B0_SPEF)/ff_n40C_1v95.spef" \
+	  "$(B0_CHECK) lockup-paths LOCKUP_SPEF=$(SIGNOFF_B0_SPEF)/ff_n40C_1v95.spef" \
 	  "RESET_SIM_WORK=$(CURDIR)/build/signoff/reset_sim_b0 scripts/reset_sim.sh netlist $(RESULTS)/6_final.v"

@@ -24,6 +24,23 @@ export CAP_MARGIN  = 15
 export SLEW_MARGIN = 15
 
 # ------------------------------------------------------------------------------
+# Clock
+# ------------------------------------------------------------------------------
+
+# Clock wire priced as the trunks and branches that the estimator prices
+# with it extracted on run M (0.640 ohm and 0.1934 fF per um, against the
+# platform's met3 at 0.157 and 0.215). The leaves are priced as signal wire
+# by the estimator, which matched their extraction within 2%.
+export CLOCK_WIRE_RC = 6.40e-04 1.934e-04
+
+# A tree-only trial on B0's placement held the skew without the builder's
+# dummy loads (0.436 ns at ss with the SRAM pins, against 0.592 with them),
+# so none are inserted. The early leaf pads go in rounds, never on a net that
+# feeds clock buffers.
+export CTS_EXTRA_ARGS   = -dont_use_dummy_load
+export CLOCK_PAD_ROUNDS = 3
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 

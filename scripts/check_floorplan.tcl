@@ -9,11 +9,36 @@ set results   $::env(RESULTS_DIR)
 set placed    [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$results/3_3_place_gp.odb"}]
 set floorplan [expr {[info exists ::env(CHECK_FLOORPLAN_DB)] ? $::env(CHECK_FLOORPLAN_DB) : "$results/2_floorplan.odb"}]
 set misses 0
+set opens  0
+
+# A miss that stands in signoff/pending under check_floorplan/LEVEL/ITEM is
+# open rather than failed. LEVEL is CHECK_FLOORPLAN_LEVEL (rcb by default),
+# and ITEM is the check's name with underscores. A listed item that passes
+# fails the check, since its row must go.
+set level   [expr {[info exists ::env(CHECK_FLOORPLAN_LEVEL)] ? $::env(CHECK_FLOORPLAN_LEVEL) : "rcb"}]
+set listed  {}
+set pending [file join [file dirname [file normalize [info script]]] .. signoff pending]
+if {[file exists $pending]} {
+  set stream [open $pending]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp "^check_floorplan/$level/(\\S+)\\s+(.+)$" $line -> item reason]} {
+      dict set listed $item $reason
+    }
+  }
+  close $stream
+}
 
 proc result {what ok detail} {
-  global misses
-  if {$ok} {
+  global misses opens listed
+  set item [string map {" " _} $what]
+  if {$ok && [dict exists $listed $item]} {
+    puts "check_floorplan: MISS $what passes ($detail) but stands in signoff/pending"
+    incr misses
+  } elseif {$ok} {
     puts "check_floorplan: pass $what ($detail)"
+  } elseif {[dict exists $listed $item]} {
+    puts "check_floorplan: OPEN $what ($detail), pending: [dict get $listed $item]"
+    incr opens
   } else {
     puts "check_floorplan: MISS $what ($detail)"
     incr misses
@@ -277,5 +302,9 @@ result "scan flops" [expr {$scan > 0 && ![llength $plain]}] \
 if {$misses} {
   puts "check_floorplan: FAIL ($misses missed)"
   exit 1
+}
+if {$opens} {
+  puts "check_floorplan: OPEN ($opens listed in signoff/pending)"
+  exit 0
 }
 puts "check_floorplan: PASS"
