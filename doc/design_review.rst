@@ -324,3 +324,74 @@ outcome where the run has been made. Runs not yet made are marked planned.
        from an empty build folder): SIGNOFF PASS, clock-pin slew 131.0 ps at
        tt, hold +0.050 ns at ff in both modes, routing and DRC clean after one
        mend session (``runs/signoff.rst``, sections 16 and 17)
+
+2 Revision B0
+=============
+
+The plan's section on revision B0 was reviewed in the same way, and the
+findings below were fixed in it before B0's sources and flow were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - A0's tree reached 0.467 to 0.486 ns at the tree step and 0.695 to
+       0.737 ns on extracted routes without pads, and run M needed 29 clock
+       pads for 0.675 ns. A plan that drops the dummy loads and every pad
+       after routing leaves B0 over the 0.7 ns limit.
+     - High
+     - Level balancing and the repair stage's clock pads stay unless a
+       tree-only trial shows the skew held without them. The targets do not
+       count on the tree's cells.
+     - Tree-only trials on B0's placement (``runs/b0.rst``, section 4):
+       0.592 ns at ss with the dummy loads and 0.436 ns without them, so B0
+       drops them and keeps the repair stage's pads. Extracted skew of run
+       B0-1 in ``runs/b0.rst``, section 7
+   * - B2
+     - The Brent-Kung map alone takes A0 to about 68,000 cells and
+       746,000 um2. Only Kogge-Stone with ABC in the generic pass reaches the
+       targets on paper, and it was never placed, lost 42 unnamed flip-flops
+       and had no known lane-loop slack.
+     - High
+     - Ripple carries are struck, the candidates are placed through the tree
+       and timed at ss before one is chosen, and a merged register is kept
+       only where it is named and shown equal.
+     - Candidates through the tree (``runs/b0.rst``, section 2): Brent-Kung
+       +0.879 ns, Kogge-Stone with ABC -3.858 ns (lanes -0.198 ns), so B0
+       takes Brent-Kung. The 42 merges are named and proved in section 3
+   * - B3
+     - A0 starts at 46.05 percent in a 4,746,238 um2 core. At the recovered
+       area B0 starts at 44 to 45 percent in the same core, so the floorplan
+       check of 46 plus or minus 1 fails.
+     - Medium
+     - The check keeps its rule for B0, and the miss stands in
+       ``signoff/pending`` with its figure and the reason (the slot is
+       fixed).
+     - ``scripts/check_floorplan.tcl`` on B0: 44.8 percent, listed as open
+       under ``check_floorplan/rcb_b0``. The check fails on a listed item
+       that passes
+   * - B4
+     - A locked testbench without a locked pending list counts as an empty
+       list, so a B0 row in ``tb/pending`` would fail the lock check at every
+       level, the release runs of A0 and A1 included.
+     - Low
+     - The pending list is locked with the testbench as the one row ``*``.
+     - ``signoff lock`` passes with the locked list. B0's bench, coverage and
+       mutants pass with the same 53 mutant verdicts as A1's (``make
+       bench-b0``)
+   * - B5
+     - The sign-off target marked a step PASS when it exited 0, and SIGNOFF
+       OPEN exits 0, so a level left open with its misses pending would pass
+       ``make signoff``.
+     - Medium
+     - A level's sign-off step reads the verdict of its report, and only PASS
+       passes. OPEN is recorded as OPEN and fails the target.
+     - ``scripts/run_steps.sh`` with ``scripts/signoff_verdict.py``: a report
+       with the verdict OPEN is recorded as OPEN and the steps exit 1, one
+       with PASS passes

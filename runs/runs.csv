@@ -12,3 +12,14 @@ J,2026-12-20,a5e0b93,GDS and sign-off,1.988,0.000,0.083,0,0,86915,796378,50.0,fl
 K,2026-12-21,a9c9931,GDS and sign-off,1.984,0.000,-0.034,0,1,86945,796548,50.0,one make signoff from an empty build folder launched at 595c193; worktree moved to a9c9931 (repair stage scripts only) before the repair stage; routed database before repair equal to run J's; 30 clock pads; SIGNOFF FAIL (24 passed): hold -0.034 ns at ff on scan_in[0] to spare_155_flop/SCD; clock-pin slew 338.8 ps at tt on 89 pins; one met1 spacing (routing and drc); skew 0.675 ns at ss on SPEF (check-clocks PASS); LVS clean; 8 threads
 M,2026-12-21,569e130,GDS and sign-off,1.985,0.000,0.050,0,0,86944,796702,50.0,one make signoff from an empty build folder at 569e130 (13695 s); 29 clock pads with the leaf wire as a lumped load; routing check and mend in sessions of their own (one mend); SIGNOFF PASS (28 passed; lock N/A in the worktree and passed in the main checkout); all 8 project checks PASS; skew 0.675 ns at ss and 0.277 at ff on SPEF (aim 0.55 missed); hold +0.050 ns at ff both modes; clock-pin slew 131.0 ps at tt; DRC and LVS clean; 8 threads
 A1,2026-12-21,0a5a6af,A1 metal change and sign-off,1.989,0.000,0.051,0,0,86944,796702,50.0,make -f flow/a1.mk signoff-a1 on run M final database and sign-off parasitics (6155 s); held patches; clean check after 4 ECO sessions; 2 and 30 spare cells; SIGNOFF PASS for rcb_a1 (29 passed; lock N/A in the worktree); layer XOR 34 layers below mcon equal; scan flush PASS; power 183.8 mW; 8 threads and 6 sign-off jobs
+b0_bk,2026-12-21,a864def,clock tree,0.879,0.000,0.101,not run,not run,105940,788350,48.8,B0 candidate: Brent-Kung map without ABC in the generic pass; A0's tree settings; skew 0.764 ns at ss with the SRAM pins at the tree; lanes +2.435 ns; cells and area with taps; 5 threads
+b0_ksabc,2026-12-21,a864def,clock tree,-3.858,-647.192,0.100,not run,not run,99148,758369,48.1,B0 candidate: Kogge-Stone map with ABC in the generic pass; adders become full adder ripple chains; lanes -0.198 ns; result FIFOs -3.858 ns; cells and area with taps; 5 threads
+b0_bkabc,2026-12-21,a864def,clock tree,-4.212,-2328.704,0.100,not run,not run,96115,752166,48.0,B0 candidate: Brent-Kung map with ABC in the generic pass; lanes -2.920 ns; cells and area with taps; 5 threads
+b0_abc_nofa,2026-12-21,a864def,detailed placement,0.279,0.000,0.024,not run,not run,109270,696458,46.9,B0 candidate: Kogge-Stone with ABC in the generic pass and no full adder cell map; 67352 placed cells without taps against 60775 for Brent-Kung; 4 threads
+b0_t1,2026-12-21,d79f543,clock tree,0.927,0.000,0.100,not run,not run,105565,784748,48.7,tree trial on b0_bk's placement: fitted clock wire; skew 0.772 ns at ss; 1071 dummy loads; 175 pads; 3 threads
+b0_t2,2026-12-21,d79f543,clock tree,0.537,0.000,0.100,not run,not run,104647,776024,48.5,tree trial: fitted clock wire and no dummy loads; skew 1.000 ns at ss; 209 pads; 3 threads
+b0_t3,2026-12-21,d79f543,clock tree,0.550,0.000,0.100,not run,not run,105553,784470,48.7,tree trial: as t1 with early-leaf pads in rounds; skew 0.945 ns at ss; 220 pads; 3 threads
+b0_t4,2026-12-21,d79f543,clock tree,0.542,0.000,0.101,not run,not run,104640,775822,48.5,tree trial: as t2 with pads in rounds; skew 0.950 ns at ss; 244 pads; 3 threads
+b0_t5,2026-12-21,d79f543,clock tree,0.387,0.000,0.101,not run,not run,105585,777463,48.5,tree trial on B0's 15% placement: rounds that skip nets feeding clock buffers; skew 0.592 ns at ss; 1060 dummy loads; 120 pads; 3 threads
+b0_t6,2026-12-21,d79f543,clock tree,0.404,0.000,0.101,not run,not run,104588,768448,48.3,tree trial: as t5 without dummy loads; skew 0.436 ns at ss and 0.191 at ff; 0 dummy loads; 180 pads; taken by B0; 3 threads
+b0_t7,2026-12-21,b50af90,clock tree,0.439,0.000,0.100,not run,not run,105781,767704,48.3,tree trial: as t6 with clkbuf_4 and clkbuf_8 in the builder; skew 0.828 ns at ss; 2012 tree buffers and 359 pads; not taken; 2 threads

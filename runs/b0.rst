@@ -1,0 +1,207 @@
+.. ============================================================================
+.. b0.rst                        Revision B0 trials and runs
+.. ============================================================================
+
+=============================
+Revision B0: Trials and Runs
+=============================
+
+1 Case
+======
+
+Revision B0 carries A1's function in A0's slot and must come in at no more
+than 62,000 placed cells, 700,000 um2 of cell area and 170 mW, with every
+limit of A0 still met. Run M's A0 has 86,944 cells and 796,702 um2, and A1
+draws 183.8 mW. Most of the area is in the 192 lanes, whose adders carry the
+platform's Kogge-Stone prefix trees. B0's sources are A1's with the ID
+revision field at 0xB0 (``b0/apply.sh``), and B0 is built as the flow
+variant ``b0`` (``flow/b0.mk``, ``flow/config_b0.mk``) in A0's core of
+4,874.16 by 973.76 um.
+
+2 Netlist Candidates
+====================
+
+Each candidate was synthesized from B0's sources with the flow's passes and
+placed through the clock tree in a variant of its own (``b0_bk``,
+``b0_ksabc``, ``b0_bkabc``) at commit a864def's flow settings, five threads
+each. A fourth, Kogge-Stone with ABC in the generic pass and no full adder
+cell map (``b0_abc_nofa``), was placed only. The figures are given below.
+Placed cells and area leave out taps, as the size record counts them
+(``scripts/size_placed.tcl``), and the slack comes from
+``scripts/unit_slack.tcl`` on the tree database at ss with propagated clocks,
+scan flip-flops, clock gates, 5 percent OCV and 0.36 ns uncertainty.
+
+=============================== ========= ========= ========= =========== =========
+Figure                          A0, run M BK        KS + ABC  BK + ABC    KS + ABC,
+                                (KS map)                                  no FA map
+=============================== ========= ========= ========= =========== =========
+Synthesized cells               76,891    58,138    51,081    48,049      64,555
+Synthesized area (um2)          598,199   548,055   506,223   503,387     509,136
+Flip-flops                      9,843     9,845     9,805     9,805       9,805
+Placed cells                    79,619    60,775    53,788    50,943      67,352
+Placed area (um2)               733,021   683,646   646,071   644,617     644,010
+WNS at placement, ss (ns)       +2.177    +1.673    -3.909    -4.088      +0.279
+WNS after the tree, ss (ns)     +1.914    +0.879    -3.858    -4.212      not run
+Lanes after the tree (ns)       +3.156    +2.435    -0.198    -2.920
+Bank update (ns)                +3.549    +2.579    -1.136    -3.172
+Butterflies (ns)                +2.590    +0.879    -3.523    -4.156
+Result FIFOs (ns)               +3.899    +2.833    -3.858    -4.212
+=============================== ========= ========= ========= =========== =========
+
+The A0 column is run M, whose RTL holds 4 flip-flops fewer than A1's. With
+ABC in the generic pass the adders come out as ripple chains, which the
+flow's adder map then builds from full adder cells of about
+0.8 ns each at ss. The worst path of ``b0_ksabc`` runs through 16 of them,
+from a butterfly register into a result FIFO entry.
+
+.. code-block:: text
+
+   gen_slice[2].u_slice.u_butterfly.high_sum_q[0]$_DFFE_PP_/Q  0.912
+   _80742_/COUT (sky130_fd_sc_hd__ha_4)                          1.493
+   _78926_/COUT (sky130_fd_sc_hd__fa_2)                          2.294
+   ...                      (fourteen more fa_2 carries)
+   gen_slice[2].u_slice.u_result_fifo.entry[3][16]$_DFFE_PP_/D 14.750
+   slack (VIOLATED)                                             -3.909
+
+Without the full adder map the same netlist meets at placement, but ABC's
+small gates give it 6,600 more cells than Brent-Kung, against the 62,000
+cell target. B0 therefore takes the Brent-Kung map with no ABC in the
+generic pass everywhere. Every unit meets at the tree with it, the
+butterflies by the least, so no delay map is kept on any path.
+
+3 Merged Registers
+==================
+
+Flat synthesis merges registers whose inputs become the same net. The two
+ABC candidates hold 9,805 flip-flops, 42 fewer than A1's 9,847. The flow's
+synthesis was run again by hand with every merge logged (``yosys -g``), and
+each rerun wrote a netlist equal byte for byte to the flow's. All 42 are
+least significant bits of a sum and a difference of the same operands,
+which are equal (both are a XOR b).
+
+========================================================= ==================================
+Registers merged by the ABC candidates alone               Survivor
+========================================================= ==================================
+``u_butterfly.low_difference_{i,q}[0]``, slices 2 and 3    ``low_sum_{i,q}[0]``
+``u_butterfly.high_difference_{i,q}[0]``, slices 2 and 3   ``high_sum_{i,q}[0]``
+``u_result_fifo.entry[1..3][0,18]``, slices 0 to 2         ``entry[0][0,18]``
+``u_result_fifo.entry[5..7][0,18]``, every slice           ``entry[4][0,18]``
+``u_result_fifo.entry[0..2][0,18]``, slice 3               ``entry[3][0,18]``
+========================================================= ==================================
+
+A1 itself merges 22 registers of the same kind, and the Brent-Kung netlist
+of B0 merges 24, which are the 2 flip-flops it has fewer than A1. The butterfly
+pairs and the FIFO entries written in one push were proved equal by
+k-induction (SymbiYosys with yices) on B0's RTL, and a deliberately false
+property failed at the first step. The FIFO entries of the two halves of a
+butterfly output agree once both butterfly stages have loaded, which holds
+because the control unit issues a gate's four reads in period order. That
+condition rests on reading the RTL, not on a proof. The proof scripts were
+run in a scratch folder and are not part of the project.
+
+A merged register leaves the scan chains one cell shorter, and its survivor
+drives both fanouts, so no logic becomes unobservable. No fault simulation
+was run. Since B0 keeps the Brent-Kung netlist, the 42 ABC merges are not in
+B0, and B0's own 24 are covered by sign-off's equivalence check of the
+netlist against the RTL.
+
+4 Clock Tree
+============
+
+The tree step was tried alone on ``b0_bk``'s placement, each variant in a
+folder of its own at three threads, with the figures of ``4_cts.rpt`` on
+placement parasitics. A0's tree settings gave 0.764 ns of skew at ss on
+B0's placement. The late pins were SRAM clock pins and capture registers
+whose leaves had two or three pads in series. The early-leaf step timed
+every leaf once and padded each early one, so a register on one of the
+builder's inner nets made that net a leaf, and its pad delayed every leaf
+below it, which was padded as well.
+
+The clock wire estimate was fitted on run M. Of its 1,501 clock nets the
+placement estimator prices only the 291 trunk, branch and pad nets with the
+clock wire setting, and the leaves with the signal setting (met1), whose
+capacitance came within 2 percent of extraction. On the nets that the setting
+reaches, extraction gave 0.640 ohm and 0.1934 fF per um against the
+platform's 0.157 and 0.215, and timing run M's tree with the fitted values
+moved the estimated skew from 0.486 to 0.476 ns and narrowed the drift to
+extraction from 0.459 to 0.436 ns.
+
+===== ==================================================== ======= ====== ====== ======= ================
+Trial Settings                                             Skew ss Skew ff Pads  Dummy   Port registers,
+                                                           (ns)    (ns)          loads   ss (ns)
+===== ==================================================== ======= ====== ====== ======= ================
+b0_bk A0's                                                 0.764   0.335  204    1,139   -0.269, +0.156
+t1    fitted clock wire                                    0.772   0.320  175    1,071   -0.313, +0.272
+t2    fitted clock wire, no dummy loads                    1.000   0.427  209    0       -0.310, +0.279
+t3    as t1, pads in rounds                                0.945   0.350  220    1,071   -0.115, +0.083
+t4    as t2, pads in rounds                                0.950   0.427  244    0       -0.230, +0.138
+t5    as t3, no pad on a net that feeds clock buffers      0.592   0.242  120    1,060   -0.083, +0.087
+t6    as t5, no dummy loads                                0.436   0.191  180    0       -0.114, +0.101
+t7    as t6, clkbuf_4 and clkbuf_8 in the builder          0.828   0.316  359    0       -0.211, +0.160
+===== ==================================================== ======= ====== ====== ======= ================
+
+Trials t5 and t6 ran on a placement made again with B0's 15 percent repair
+margins, the others on the 30 percent placement of ``b0_bk``. In rounds
+(``CLOCK_PAD_ROUNDS``), each round pads only the early leaves with no early
+leaf above them and times the rest again, and a net that also feeds clock
+buffers is left to the register moves that follow. With that rule the
+builder's dummy loads only widened the spread, so B0 builds its tree with
+``-dont_use_dummy_load``. Smaller tree buffers (t7) gave 2,012 builder
+buffers in place of 1,323 and twice the pads for the same cell area, so the
+builder keeps its clkbuf_16. The repair stage's clock pads after routing stay,
+as in A0. A0 keeps its own settings, and its results do not change: A0's
+floorplan and tree stages, run again at 8 threads from run M's placement
+with the changed scripts, gave databases equal byte for byte to run M's
+(``2_floorplan.odb``, ``4_1_cts.odb``, ``4_cts.odb``).
+
+5 Repair Margins and Antennas
+=============================
+
+A0 repairs to 30 percent under every capacitance and slew limit, to leave
+room for the antenna diodes that come after the last repair. On run M's
+global route database ``scripts/antenna_loads.py`` found 4,241 diodes on 696
+nets, each diode 0.981 fF, and their load was at most 13.3 percent of the
+driver's capacitance limit (median 0.9 percent, 95th percentile 7.4
+percent).
+
+.. code-block:: text
+
+   13.3%   25 diodes  sky130_fd_sc_hd__nand2_2/Y       _049317_
+   12.5%   14 diodes  sky130_fd_sc_hd__ha_1/SUM        gen_slice\[2\].u_slice.update_q\[0\]
+   11.8%   41 diodes  sky130_fd_sc_hd__sdfxtp_4/Q      gen_slice\[3\].u_slice.u_bank.u_sram0.write_data\[12\]
+
+B0 sets both margins to 15 percent, and the repair stage after routing
+mends whatever the diodes push over on extracted parasitics. Up to 41
+diodes sat on one net into an SRAM data pin, so B0 runs the antenna repair
+with layer jumps first (``ANTENNA_JUMPERS``) and places diodes only where a
+jump did not serve. The margins are checked again on B0's own routed nets in
+section 7.
+
+6 Lane Adder Study
+==================
+
+Rewrites of ``rcb_lane`` were synthesized alone and in a top of eight lanes
+with the flow's passes, and each was proved equal to the current lane
+(yosys ``equiv_induct`` and a SAT miter). The best, a 7-bit add of the low
+bits with an increment or decrement of the upper six, saved 66 to 107 um2
+per lane (3.6 to 5.9 percent) but added 16 to 19 cells per lane, about 3,000
+over the block, and gave up 0.64 ns of lane slack. Another form saved 58 to
+68 um2 and one cell per lane. Neither was placed, and a change of the lane's
+RTL text redraws its mutants, where the bench catches 26 of 30 at a bar of
+26, so B0 keeps A1's lane.
+
+7 Run B0-1
+==========
+
+Run B0-1 takes the placement and tree of trial t6 (commit d79f543's flow,
+three threads, inputs equal to those of variant ``b0``) and routes them at
+eight threads in variant ``b0``. Its figures are recorded below once the run
+ends.
+
+8 Open Items
+============
+
+The lane rewrite of section 6 and the clock gating of the FIFO and butterfly
+registers, which are enable flip-flops today, are the next levers for area
+and power if B0-1 misses its targets. The ABC merges were proved in a
+scratch folder whose scripts are not kept.
