@@ -299,8 +299,9 @@ signoff-a0:
 	  "scripts/reset_sim.sh netlist $(RESULTS)/6_final.v"
 
 # A0 and then its metal change A1 in one stream, and B0 in another beside it,
-# each at THREADS flow threads and SIGNOFF_JOBS sign-off jobs of its own. B0's
-# pins are compared with A0's database once both are built.
+# each at THREADS flow threads and SIGNOFF_JOBS sign-off jobs of its own. The
+# SRAM views that both read are made first, and B0's pins are compared with
+# A0's database once both are built.
 B0_THREADS ?= 7
 signoff-a0-a1:
 	$(MAKE) --no-print-directory signoff-a0 > build/signoff/stream_a0_a1.log 2>&1 || true
@@ -312,6 +313,7 @@ signoff-b0-stream:
 signoff:
 	mkdir -p build/signoff
 	rm -f $(SIGNOFF_LOG) $(SIGNOFF_A1_LOG) $(SIGNOFF_B0_LOG)
+	$(MAKE) --no-print-directory sram-views
 	$(MAKE) --no-print-directory signoff-a0-a1 & \
 	$(MAKE) --no-print-directory signoff-b0-stream & \
 	wait
