@@ -152,7 +152,10 @@ builder keeps its clkbuf_16. The repair stage's clock pads after routing stay,
 as in A0. A0 keeps its own settings, and its results do not change: A0's
 floorplan and tree stages, run again at 8 threads from run M's placement
 with the changed scripts, gave databases equal byte for byte to run M's
-(``2_floorplan.odb``, ``4_1_cts.odb``, ``4_cts.odb``).
+(``2_floorplan.odb``, ``4_1_cts.odb``, ``4_cts.odb``). Its global route
+stage, run the same way, gave the same diode, jumper, repair and wire
+length lines in its log as run M, a DEF equal to run M's and the same
+676,624 route guides, although the two database files differ in bytes.
 
 5 Repair Margins and Antennas
 =============================
