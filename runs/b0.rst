@@ -180,6 +180,17 @@ with layer jumps first (``ANTENNA_JUMPERS``) and places diodes only where a
 jump did not serve. The margins are checked again on B0's own routed nets in
 section 7.
 
+The antenna repair at global route keeps A0's ratio margin of 30 percent.
+On B0's tree the jumps came first (423 jumps) and 3,758 diodes followed, on
+429 nets, against 4,243 on run M. Of those, 1,479 sit on 50 nets with 20 or
+more each, mostly the buffered sample and code nets that reach every lane
+of a slice, where a diode goes beside each gate, and 269 on 12 nets into
+SRAM pins (up to 58 on one). A trial of the global route step alone with a
+10 percent ratio margin (variant ``b0_g1``, five threads) placed 2,029
+diodes and 240 jumps with no overflow, so about 1,700 cells could go if the
+detailed router's own antenna rounds absorb what the smaller margin leaves.
+B0-1 keeps 30 percent.
+
 6 Lane Adder Study
 ==================
 

@@ -23,3 +23,4 @@ b0_t4,2026-12-21,d79f543,clock tree,0.542,0.000,0.101,not run,not run,104640,775
 b0_t5,2026-12-21,d79f543,clock tree,0.387,0.000,0.101,not run,not run,105585,777463,48.5,tree trial on B0's 15% placement: rounds that skip nets feeding clock buffers; skew 0.592 ns at ss; 1060 dummy loads; 120 pads; 3 threads
 b0_t6,2026-12-21,d79f543,clock tree,0.404,0.000,0.101,not run,not run,104588,768448,48.3,tree trial: as t5 without dummy loads; skew 0.436 ns at ss and 0.191 at ff; 0 dummy loads; 180 pads; taken by B0; 3 threads
 b0_t7,2026-12-21,b50af90,clock tree,0.439,0.000,0.100,not run,not run,105781,767704,48.3,tree trial: as t6 with clkbuf_4 and clkbuf_8 in the builder; skew 0.828 ns at ss; 2012 tree buffers and 359 pads; not taken; 2 threads
+b0_g1,2026-12-21,873d393,global route,not run,not run,not run,0,not run,not run,not run,not run,global route trial on B0-1's tree: antenna ratio margin 10 with jumps first; 2029 diodes and 240 jumps against 3758 and 423 at margin 30; 5 threads
