@@ -69,4 +69,4 @@ signoff-b0: b0
 	  "SCAN_SIM_WORK=$(CURDIR)/build/signoff/scan_sim_b0 scripts/scan_sim.sh $(RESULTS)/6_final.odb" \
 	  "CAPTURE_STA_WORK=$(CURDIR)/build/signoff/capture_sta_b0 scripts/capture_sta.sh $(RESULTS)/6_final.odb slow=$(SIGNOFF_B0_SPEF)/ss_100C_1v60.spef fast=$(SIGNOFF_B0_SPEF)/ff_n40C_1v95.spef" \
 	  "$(B0_CHECK) lockup-paths LOCKUP_SPEF=$(SIGNOFF_B0_SPEF)/ff_n40C_1v95.spef" \
-	  "RESET_SIM_WORK=$(CURDIR)/build/signoff/reset_sim_b0 scripts/reset_sim.sh netlist $(RESULTS)/6_final.v"
+	  "RESET_SIM_WORK=$(CURDIR)/build/signoff/reset_sim_b0 RESET_SIM_ID=524342B0 scripts/reset_sim.sh netlist $(RESULTS)/6_final.v"

@@ -207,10 +207,186 @@ RTL text redraws its mutants, where the bench catches 26 of 30 at a bar of
 7 Run B0-1
 ==========
 
-Run B0-1 takes the placement and tree of trial t6 (commit d79f543's flow,
-three threads, inputs equal to those of variant ``b0``) and routes them at
-eight threads in variant ``b0``. Its figures are recorded below once the run
-ends.
+7.1 Build
+---------
+
+Run B0-1 is the first B0 layout. It takes the placement and tree of trial
+t6, whose tree settings were given on the command line and equal those of
+``flow/config_b0.mk`` at commit b50af90, on a placement made at three
+threads from inputs equal to variant ``b0``'s. From global route on it ran
+in variant ``b0`` at eight threads with the flow of commit b50af90. The
+stage times are listed below.
+
+================================ ========= =========
+Stage                            Threads   Time (s)
+================================ ========= =========
+Synthesis                        8         101
+Floorplan, global placement      3         149
+Placement                        3         707
+Clock tree and shift hold        3         559
+Global route and antennas        8         1,071
+Detailed route and antennas      8         4,079
+Extraction and repair            8         436
+Route check, mend, check         8         159
+Final database and GDS           8         6
+================================ ========= =========
+
+Detailed routing took 17 iterations over three antenna rounds, against
+run M's 97 minutes, with the violations below. The antenna rounds added
+158, 6 and 3 diodes.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 24160.
+   [INFO DRT-0199]   Number of violations = 9279.
+   [INFO DRT-0199]   Number of violations = 7029.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+
+The repair stage found the routed tree already inside the pad goal, so it
+added no clock pad, and it resized 4 cells and added 8 buffers for 14 slew
+and 6 capacitance misses on its own extraction. Its routes passed the
+router's check after one mend session.
+
+.. code-block:: text
+
+   route_repair: clk skew at ss 0.429 ns, 4.677 to 5.106 ns, clock pin slew at ss up to 0.216 ns
+   route_repair: 0 clock pads
+   route_repair: 12 cells added or resized, 35 nets to route
+
+7.2 Cells and area
+------------------
+
+The routed database is split by kind below with ``scripts/size_placed.tcl``,
+beside run M's. Fill, decap and taps are left out, as the targets count.
+
+====================================== ====== ========== ====== ==========
+Kind                                   Run M  Area (um2) B0-1   Area (um2)
+====================================== ====== ========== ====== ==========
+Synthesized gates                      64,699    378,019 45,970    324,843
+Synthesized registers (scan)            9,831    291,093  9,833    290,215
+Spare cells                             2,123     17,874  2,123     17,870
+Clock tree buffers and inverters        1,525     36,131  1,549     35,609
+Clock tree dummy loads                  1,082     10,810      0          0
+Antenna diodes                          4,479     11,208  3,925      9,822
+Hold buffers                              255      2,552    335      3,353
+Repair buffers                          2,516     44,377  2,623     43,730
+Other (gates, ties, latch, port cells)    434      4,638    433      4,090
+Total                                  86,944    796,702 66,791    729,532
+Target of B0                                             62,000    700,000
+====================================== ====== ========== ====== ==========
+
+The synthesized gates and registers came down by 18,727 cells and
+54,054 um2, and the dummy loads and 554 diodes went, but B0-1 still holds
+4,791 cells and 29,532 um2 more than its targets. The repair buffers did not fall with the 15 percent
+margins, since most of them are the resizer's long-wire buffers
+(``wire*``, 1,340 cells).
+
+7.3 Sign-off
+------------
+
+``signoff run signoff/rcb_b0.toml -j 12`` on B0-1 gave SIGNOFF FAIL with 24
+checks passed, frozen, rebuilt, levels and faults not applicable, in 41
+minutes, most of it in DRC with the density deck. The failed checks were
+routing, lvs, slack, electrical, goals and record.
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed
+         fail slew/func/ss_100C_1v60: 3 pins over; worst gen_slice[0].u_slice.u_bank.u_sram1.u_macro/addr0[6] 1.595 ns (at most 1.5)
+   FAIL  slack        41 of 42 items passed
+         fail hold/shift/ss_100C_1v60: -0.02424 ns (at least 0), u_regs.read_data[18]$_SDFFCE_PP0P_/Q to u_apb.prdata[18]$_DFF_PN0_/D; 3 of 32812 endpoints miss
+   FAIL  routing      5 of 6 items passed
+         fail rules/Short/met1: 3 ... gen_slice[1].u_slice.update_q[6] and inst:_85455_ at 1964.430 485.010 um
+   FAIL  lvs          9 of 10 items passed
+         fail shorts: 1 shorts: gen_slice[1].u_slice.update_q[6] ... with the inside of _85455_
+   FAIL  goals        6 of 8 items passed
+         fail placed_cells: 66791 (at most 62000)
+         fail cell_area_um2: 7.2953e+05 (at most 7e+05)
+   ERROR record       runs/signoff.csv has no row for rcb_b0
+
+The four misses besides the goals have causes of their own, found from the
+reports.
+
+- Slew. The net into ``addr0[6]`` of slice 0's second SRAM carries 69
+  antenna diodes, 58 from global route and 11 from the detailed router's
+  rounds, on a ``sdfxtp_4`` that drives both SRAMs of the pair. The repair
+  stage's own extraction showed the pin at 1.60 ns and repair left it
+  there. A0 kept these nets under the limit with its 30 percent margin.
+- Hold. In shift, ``clk`` and ``pclk`` come from one source, and the
+  ``pclk`` tree was padded to the ``clk`` mean on placement parasitics.
+  Extracted, B0's ``clk`` tree came 0.3 ns earlier than estimated and the
+  chain of 20 ``pclk`` pads a little later, so three ``clk`` to ``pclk``
+  paths of the register read data miss by up to 24 ps at ss. Hold at ff
+  holds, at +0.005 ns in shift and +0.072 ns in func.
+- Short. The repair stage resized ``_85455_`` for a slew miss, and the
+  larger cell lies under a held met1 wire of ``update_q[6]``, which it did
+  not route again. Its own check, around the nets it routed, did not look
+  there. This is the hazard that the stage's comment names for a repair
+  margin, met here at no margin.
+- Record. The record check needs a row of B0's figures in
+  ``runs/signoff.csv``, which only the deciding run writes (``--record``).
+
+The figures that passed are listed below against run M.
+
+=============================================== ============== ==============
+Figure                                          Run M (A0)     B0-1
+=============================================== ============== ==============
+Setup, func, ss (ns)                            +1.985         +0.735
+Setup, shift, ss (ns)                           +22.498        +21.484
+Hold, func, ff (ns)                             +0.050         +0.072
+Hold, shift, ff (ns)                            +0.050         +0.005
+Hold, shift, ss (ns)                            +0.246         -0.024
+Clock skew, sign-off (ns)                       0.673          0.428
+Clock-pin slew at tt (ps)                       131.0          106.9
+Power at tt, workload (mW)                      188.9          167.4
+Of which SRAMs, clock, sequential, logic (mW)   65.4, 45.6,    65.4, 35.7,
+                                                42.3, 35.6     38.9, 27.4
+Static drop, VDD and VSS (percent)              2.39, 2.24     2.13, 1.94
+Placed cells                                    86,944         66,791
+Cell area (um2)                                 796,702        729,532
+Utilization, routed (percent)                   50.0           48.6
+DRC, with the density deck on B0                clean          clean
+=============================================== ============== ==============
+
+The worst setup path of B0-1 runs from a drain enable register into a
+butterfly register of slice 0, where the Brent-Kung carries leave 0.735 ns.
+
+7.4 Project Checks
+------------------
+
+Every project check that A0 has, the ECO gate lists aside, ran on B0-1 with
+sign-off's parasitics, and so did the pin check.
+
+=============================== ======================================================= ======
+Check                           Result                                                  Verdict
+=============================== ======================================================= ======
+check-clocks                    skew 0.429 ns at ss and 0.162 ns at ff with the SRAM    PASS
+                                pins, port registers 0.103 and 0.049 ns off their
+                                mean, capture registers -0.004 to +0.001 ns of clk1
+check-spares                    193 groups, 17,870 um2, 2.45 percent of the cell area,  PASS
+                                farthest cell 112.3 um from a spare flip-flop
+check-pins                      205 pins and 233 shapes equal to the pin plan and to    PASS
+                                run M's database
+scan-sim                        eight chains of 1,253 and 1,254 flops, traced and      PASS
+                                flushed
+capture-sta                     setup +23.566 ns (clk) and +21.484 ns (pclk) at ss,      PASS
+                                hold +0.107 and +0.173 ns at ff
+lockup-paths                    shift hold into the lockup latch 0.814 ns at ff,         PASS
+                                25.240 ns out of it
+reset-sim, netlist              no unknown control output after reset, ID 0x524342B0    PASS
+                                read (see below)
+=============================== ======================================================= ======
+
+The netlist reset simulation first failed on B0-1, since its testbench
+expected A0's ID (``ID read 524342b0 ... expected 524342a0``). The
+testbench now takes the expected ID as ``+id``, which ``scripts/reset_sim.sh``
+passes from ``RESET_SIM_ID``, and B0's step gives 524342B0. Run again so on
+B0-1's netlist it passed in 18 s, and the RTL run of A0 still passes with
+A0's ID.
+
+The hand-off views of B0-1 were built by ``make views HANDOFF_VARIANT=b0
+HANDOFF_SIGNOFF=build/signoff/rcb_b0`` and read back.
 
 8 Open Items
 ============

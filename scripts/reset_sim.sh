@@ -6,8 +6,8 @@
 # scripts/reset_sim.sh [rtl [DIR]]     RTL of design.json, read from DIR if given
 # scripts/reset_sim.sh netlist FILE    Synthesized or final netlist
 #
-# Work files go to build/reset_sim/, or to RESET_SIM_WORK. The exit status is
-# zero only on a pass.
+# Work files go to build/reset_sim/, or to RESET_SIM_WORK. RESET_SIM_ID gives
+# another revision's expected ID. The exit status is zero only on a pass.
 
 set -euo pipefail
 
@@ -115,6 +115,11 @@ plusargs=()
 if [[ $mode == netlist ]] && grep -q 'sky130_fd_sc_hd__sdf' "$design"; then
   plusargs+=(+scan_inserted)
   echo "reset_sim: scan flops in the netlist, scan_out left out"
+fi
+
+# Another revision's ID, as eight hex digits
+if [[ -n ${RESET_SIM_ID:-} ]]; then
+  plusargs+=(+id=$RESET_SIM_ID)
 fi
 
 status=0

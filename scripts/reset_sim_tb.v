@@ -15,7 +15,12 @@ module reset_sim_tb;
   localparam [9:0]   ALL_OUTPUTS  = 10'b11_1111_1111;
   localparam [9:0]   APB_OUTPUTS  = 10'b00_0010_1100;
   localparam [11:0]  ADDR_ID      = 12'h000;
-  localparam [31:0]  ID_VALUE     = 32'h5243_42A0;
+
+  // A0's ID unless +id=HEX names another revision's
+  reg [31:0] id_value = 32'h5243_42A0;
+  initial begin
+    if ($value$plusargs("id=%h", id_value)) $display("reset_sim_tb: expected ID %h", id_value);
+  end
 
   // ==========================================================================
   // Clocks
@@ -281,8 +286,8 @@ module reset_sim_tb;
     if (!read_done) begin
       $display("reset_sim_tb: ID read did not complete within %0d pclk cycles", APB_TIMEOUT);
     end else begin
-      read_ok = (read_error === 1'b0) && (read_data === ID_VALUE);
-      $display("reset_sim_tb: ID read %h, pslverr %b, expected %h and 0", read_data, read_error, ID_VALUE);
+      read_ok = (read_error === 1'b0) && (read_data === id_value);
+      $display("reset_sim_tb: ID read %h, pslverr %b, expected %h and 0", read_data, read_error, id_value);
     end
 
     if (failures == 0 && read_ok && first_cycle == CHECK_FROM && last_cycle >= RUN_CYCLES && apb_samples > 0) begin
