@@ -16,7 +16,8 @@ between the receive front end to the south and the DSP subsystem to the
 north. Its signal pins are on the west, south and north edges, its supply
 enters at the west edge alone, and the east edge has no pins. Revisions A0
 and A1 have the same outline, pins and clock tree, since A1 changes metal
-from mcon upwards only.
+from mcon upwards only. Revision B0 keeps that outline and those pins with a
+layout of its own (section 8.3).
 
 The outline is listed below, as read from the final database of run M.
 
@@ -366,6 +367,8 @@ Offset  Register  A0             A1             Field
 0x008   STATUS    bit 2 reads 0  OVER_RANGE     [2] sticky, cleared by writing 1
 ======= ========= ============== ============== ==================================
 
+Revision B0 reads 0x524342B0 from ID and has A1's STATUS.
+
 8.2 Changes in A1
 -----------------
 
@@ -378,6 +381,50 @@ receiver 0 up to 9 cycles for receiver 3 (Interface Specification, section
 budgets of this document apply to both revisions. The timing, power and
 clock figures are A0's. A1's sign-off on run M's database gave setup and
 hold within 4 ps of them, 0.676 ns of skew at ss and 183.8 mW at tt.
+
+8.3 Revision B0
+---------------
+
+B0 is an all-layer revision with A1's function, built for the same slot.
+Its outline, SRAM row, signal pins with their layers, places and order, and
+its supply pins equal A0's, as the project's pin check compares on every B0
+layout against the pin plan and A0's database. Its clocks, modes, port
+budgets and constraints are A0's, so sections 2 to 7 and 9 apply to B0 as
+written, with the figures below in place of run M's. B0 is not signed off
+(section 10), and the figures are those of its first layout, run B0-1.
+
+=============================================== ======================== ======================== =======
+Figure                                          A0, run M                B0, run B0-1             Run
+=============================================== ======================== ======================== =======
+ID register                                     0x524342A0               0x524342B0               RTL
+Setup slack at ss, func and shift (ns)          +1.985, +22.498          +0.735, +21.484          sign-off
+Hold slack at ff, func and shift (ns)           +0.050, +0.050           +0.072, +0.005           sign-off
+Hold slack at ss, shift (ns)                    +0.246                   -0.024                   sign-off
+``clk`` insertion at ss, least to largest (ns)  4.961 to 5.636           4.681 to 5.110           check-clocks
+``clk`` insertion at ss, mean (ns)              5.173                    4.932                    check-clocks
+``clk`` insertion at ff, least to largest (ns)  1.823 to 2.100           1.757 to 1.919           check-clocks
+``clk`` insertion at ff, mean (ns)              1.909                    1.837                    check-clocks
+``clk`` skew at ss and ff (ns)                  0.675, 0.277             0.429, 0.162             check-clocks
+Port registers off the mean, ss and ff (ns)     0.189, 0.073             0.103, 0.049             check-clocks
+Clock-pin slew at tt, worst (ps)                131.0                    106.9                    sign-off
+Power, tt 1.80 V 25 C, workload (mW)            188.9                    167.4                    sign-off
+Of which the clock network (mW)                 45.6                     35.7                     sign-off
+Current per rail, VDD in and VSS out (mA)       104.9                    93.0                     sign-off
+Current per supply pin, average over 15 (mA)    7.0                      6.2                      sign-off
+Static drop, VDD and VSS (percent)              2.39, 2.24               2.13, 1.94               sign-off
+Spare groups, share of cell area                193, 2.24 percent        193, 2.45 percent        check-spares
+Farthest cell from a spare flip-flop (um)       109.6                    112.3                    check-spares
+Scan chain lengths (flops)                      1,253                    1,253 and 1,254          scan-sim
+=============================================== ======================== ======================== =======
+
+The chip's registers on ``rcb``'s ports see B0's mean insertion, about
+0.24 ns earlier than A0's at ss and 0.07 ns at ff, and must be balanced
+against B0's figure where B0 is used. The ``clk`` insertion at tt was not
+measured on B0-1. B0's spare groups have A0's cells and mix, and their
+centres lie within 2 um of A0's in half of the 193 groups and within 215 um
+in every group, since legalization places them afresh. The scan chains
+differ from A0's in length and order, because B0's netlist has its own
+flip-flops, so B0 needs patterns of its own.
 
 9 Scan Test
 ===========
@@ -460,6 +507,12 @@ later work.
   database, passed its own sign-off and the layer XOR below mcon, with
   setup, hold, skew and slew within a few picoseconds of A0's and 183.8 mW
   at tt (Metal Change of Revision A1, section 8).
+- Revision B0 is not signed off. Its first layout, run B0-1, failed
+  sign-off on three SRAM input slews at ss (1.595 ns against 1.5), shift
+  hold at ss on three ``clk`` to ``pclk`` paths (-0.024 ns), one short
+  under a cell that the repair stage resized, and its cell count and area
+  targets (66,791 cells and 729,532 um2 against 62,000 and 700,000). Its
+  figures in section 8.3 are therefore those of an unreleased layout.
 
 11 Rebuilding
 =============
@@ -473,8 +526,9 @@ Revision Command                                      Result
 ======== ============================================ ==================================================
 A0       ``make signoff``                             Synthesis to GDS, the sign-off command on
                                                       ``signoff/rcb.toml`` and the project's checks,
-                                                      then revision A1 as below, with a summary in
-                                                      ``build/signoff/make_signoff.txt``
+                                                      then revision A1, and beside them revision B0,
+                                                      as below, with summaries in
+                                                      ``build/signoff/make_signoff*.txt``
 A0       ``make views``                               GDS, LEF, Liberty per corner, netlists, SPEF per
                                                       corner and SDC per mode, each read back, in
                                                       ``build/handoff/base``
@@ -489,6 +543,14 @@ A1       ``make -f flow/a1.mk signoff-a1``            The sign-off command on ``
                                                       flush of A1
 A1       ``make views HANDOFF_VARIANT=a1``            A1's views, as for A0, in ``build/handoff/a1``
          ``HANDOFF_SIGNOFF=build/signoff/rcb_a1``
+B0       ``make -f flow/b0.mk b0``                    B0's sources from A1's with the ID at 0xB0, and
+                                                      its own flow from synthesis to GDS in A0's
+                                                      outline
+B0       ``make -f flow/b0.mk signoff-b0``            The sign-off command on ``signoff/rcb_b0.toml``
+                                                      and the project's checks, the pin check among
+                                                      them
+B0       ``make views HANDOFF_VARIANT=b0``            B0's views, as for A0, in ``build/handoff/b0``
+         ``HANDOFF_SIGNOFF=build/signoff/rcb_b0``
 ======== ============================================ ==================================================
 
 On the build machine run M took about 2.8 hours from the

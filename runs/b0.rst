@@ -386,12 +386,33 @@ B0-1's netlist it passed in 18 s, and the RTL run of A0 still passes with
 A0's ID.
 
 The hand-off views of B0-1 were built by ``make views HANDOFF_VARIANT=b0
-HANDOFF_SIGNOFF=build/signoff/rcb_b0`` and read back.
+HANDOFF_SIGNOFF=build/signoff/rcb_b0``, and all 11 read-backs passed
+(``read_views: 11 passed, 0 failed``).
 
 8 Open Items
 ============
 
-The lane rewrite of section 6 and the clock gating of the FIFO and butterfly
-registers, which are enable flip-flops today, are the next levers for area
-and power if B0-1 misses its targets. The ABC merges were proved in a
-scratch folder whose scripts are not kept.
+B0 is not signed off, and release 1.1 was not made. B0-1 is the first of
+the three attempts that a missed target allows. Its misses stand in
+``signoff/pending``, and each has a cause that the next attempt can act on.
+
+- Cells and area. The global route trial at a 10 percent antenna ratio margin
+  takes about 1,700 diodes out (section 5). The 1,340 long-wire repair
+  buffers and the 2,521 enable flip-flops of the FIFOs, butterflies and SEQ
+  registers, whose multiplexers clock gating would remove (about 25,000 um2
+  at 10 um2 each), are the next levers. The lane rewrite of section 6 waits
+  for the mutant draw it would bring.
+- SRAM pin slew. The nets into the SRAM pins carry up to 69 diodes. They
+  need a repair margin of their own, or layer jumps near the pins, so that
+  the repair stage does not meet them at the limit.
+- Shift hold at ss. The ``pclk`` pads are set on placement parasitics. The
+  repair stage can time them again on the extracted routes and add hold
+  buffers on the ``clk`` to ``pclk`` paths that miss.
+- Short. The repair stage must route again every held net whose wires lie
+  over a cell that it resizes, or resize only within the footprint.
+
+``make signoff`` builds all three levels, with A0 and B0 side by side, but
+no single make run of it has been made. A0's stages up to global route were
+shown to reproduce run M with the changed scripts (section 4), and A1's
+stage was not run again. The ABC merges were proved in a scratch folder
+whose scripts are not kept.

@@ -24,3 +24,4 @@ b0_t5,2026-12-21,d79f543,clock tree,0.387,0.000,0.101,not run,not run,105585,777
 b0_t6,2026-12-21,d79f543,clock tree,0.404,0.000,0.101,not run,not run,104588,768448,48.3,tree trial: as t5 without dummy loads; skew 0.436 ns at ss and 0.191 at ff; 0 dummy loads; 180 pads; taken by B0; 3 threads
 b0_t7,2026-12-21,b50af90,clock tree,0.439,0.000,0.100,not run,not run,105781,767704,48.3,tree trial: as t6 with clkbuf_4 and clkbuf_8 in the builder; skew 0.828 ns at ss; 2012 tree buffers and 359 pads; not taken; 2 threads
 b0_g1,2026-12-21,873d393,global route,not run,not run,not run,0,not run,not run,not run,not run,global route trial on B0-1's tree: antenna ratio margin 10 with jumps first; 2029 diodes and 240 jumps against 3758 and 423 at margin 30; 5 threads
+B0-1,2026-12-22,b50af90,GDS and sign-off,0.735,0.000,-0.024,0,3,66791,729532,48.6,revision B0: t6 placement and tree (3 threads) then global route to GDS at 8 threads (5751 s); 0 dummy loads; 0 clock pads; skew 0.428 ns at ss on SPEF (aim met); 167.4 mW; SIGNOFF FAIL (24 passed) on 3 SRAM pin slews (1.595 ns); shift hold at ss (-0.024 ns on 3 clk to pclk paths); 3 met1 shorts and 1 LVS short under a resized cell; placed cells and area goals; record row; DRC clean with the density deck; every project check PASS; 12 sign-off jobs

@@ -8,13 +8,16 @@ sky130_sram_1kbyte_1rw1r_32x256_8 macros, and decodes four Walsh-coded
 transmitters into 16 results per gate and frame on a valid/ready stream. The
 registers are reached over APB3 on an asynchronous 50 MHz clock. The block is
 implemented flat in sky130hd as a 5:1 strip between the receive front end and
-the DSP subsystem.
+the DSP subsystem. Revision A0 and its metal-only respin A1 form release 1.0,
+and B0 is an all-layer revision for the same slot with A1's function and less
+area and power.
 
 ![Routed design](doc/rcb_routed.png)
 
 The picture shows the metal layers of run M's routed GDS (`make finish`,
 then `make route-picture`). The eight SRAMs sit in one row along the south edge,
-with the logic band above them. `doc/rcb_placed.png` shows the placed cells.
+with the logic band above them. `doc/rcb_placed.png` shows the placed cells,
+and `doc/rcb_b0_routed.png` run B0-1's routed GDS of revision B0.
 
 ## Status
 
@@ -55,6 +58,26 @@ signoff` now runs both levels, but has not yet been run as one make run from
 an empty build folder with its A1 step; the two levels were built by the
 runs named above.
 
+Revision B0 is **not signed off and not released**. Its sources are A1's
+with the ID revision field at 0xB0 (`b0/apply.sh`), built as the flow variant
+of `flow/b0.mk` in A0's outline with Brent-Kung carries in place of
+Kogge-Stone ones, a tree without the builder's dummy loads, 15 percent repair
+margins and antenna jumps ahead of diodes (`runs/b0.rst`). Run B0-1, the
+first of the three attempts that a missed target allows, was routed with the
+flow of commit b50af90 on the placement and tree of its trial t6, and its
+sign-off on `signoff/rcb_b0.toml` at commit 5897014 gave **SIGNOFF FAIL** with
+24 checks passed. It meets the power target (167.4 mW against 170) and the
+skew aim (0.428 ns against 0.55), but misses placed cells (66,791 against
+62,000) and cell area (729,532 um2 against 700,000), three SRAM pin slews at
+ss (1.595 ns against 1.5), shift hold at ss on three `clk` to `pclk` paths
+(-0.024 ns) and one short where the repair stage resized a cell under a held
+wire. Every miss stands in `signoff/pending` with its figure and cause. Every
+project check passed on B0-1, the new pin check against the pin plan and
+A0's database among them. B0's starting utilization is 44.8 percent, because
+the slot fixes its outline, and that miss of the 46 percent floorplan rule is
+listed as well. `make signoff` now builds and signs off A0, A1 and B0, with
+A0 and B0 side by side, and has not yet been run as one make run.
+
 The planned size of about 37,000 placed cells is missed. The gate count is at
 the smallest value the specification accepts (48), and the synthesized design
 still has 76,883 logic and buffer cells, because each gate costs about 1,215
@@ -63,43 +86,45 @@ and the tap lines), against the plan's estimate of 740 (Specification,
 section 6.4).
 
 The targets of the specification are shown below against what has been
-measured. Each figure names the run that gave it. Bench, coverage and mutant
-figures come from `signoff run signoff/rcb.toml`, and the routed, sign-off and
-project check figures from run M at commit 569e130 (`runs/signoff.rst`,
-sections 16 to 18), with the clock checks on sign-off's extracted
-parasitics.
+measured on each revision. A0's figures come from run M at commit 569e130
+(`runs/signoff.rst`, sections 16 to 18), A1's from its sign-off on run M's
+database at commit 0a5a6af, and B0's from run B0-1 (flow of commit b50af90,
+sign-off at 5897014, `runs/b0.rst`, section 7). Sign-off figures come from
+`signoff run`, and the clock, spare, pin and capture figures from the
+project's checks on sign-off's extracted parasitics. Bench, coverage and
+mutant figures come from `make bench` and `make bench-b0`.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Setup at ss 1.60 V 100 C, 5% OCV, 0.36 ns clk and 0.6 ns pclk uncertainty | WNS >= 0 | func +1.985 ns; shift +22.498 ns | sign-off, run M |
-| Hold at ff 1.95 V -40 C, 50 ps uncertainty | >= 0 | func +0.050 ns; shift +0.050 ns (flow margin 0.05 ns) | sign-off, run M |
-| Scan capture, one clock pulsed at 50 ns | >= 0 | setup +23.697 ns (clk), +22.498 ns (pclk) at ss; hold +0.087 and +0.181 ns at ff | capture-sta, run M |
-| Results per gate and frame | >= 16 | 16 | bench, workload |
-| Latency from a frame's last sample to its last result | <= 1,100 cycles | 825 | bench, workload |
-| Gate count G (48 to 64, count nearest 37,000 cells) | | 48: 94,363 cells synthesized at 64, 76,891 at 48 | runs A and E |
-| Placed cells | about 37,000 planned | 86,944 cells and 796,702 um2 without fill, decap and taps | sign-off, run M |
-| Starting utilization | 46% | 46.0% at the floorplan, 50.0% routed (sign-off's figure) | run M |
-| Outline | die at most 4,873,000 um2, aspect 4.9 to 5.1 | 4,872,473 um2 (4,894.40 x 995.52 um), aspect 4.916 | sign-off, run M |
-| Spare groups | 2 to 3% of cell area | 193 groups, 2.24% of the routed cell area | check-spares, run M |
-| Spare flip-flop within 120 um of every cell | <= 120 um | 109.6 um worst | check-spares, run M |
-| Core clock skew, SRAM clock pins included | <= 0.7 ns (aim 0.55) | 0.675 ns at ss, 0.277 ns at ff (aim missed) | check-clocks, run M |
-| Port-path registers around their mean arrival | within 0.25 ns | 0.189 ns at ss, 0.073 ns at ff | check-clocks, run M |
-| SRAM port 1 capture registers against clk1 | no later than +0.1 ns | -0.003 to +0.000 ns | check-clocks, run M |
-| Clock-pin slew at tt | <= 150 ps | 131.0 ps, none over | sign-off, run M |
-| Slew and capacitance limits | none over | none over | sign-off, run M |
-| Static IR drop per rail, 5 mW per SRAM, west-edge feed | <= 3% | 2.39% on VDD, 2.24% on VSS at 188.9 mW | sign-off, run M |
-| Global route overflow, detailed route violations, antennas | 0 | 0, 0 and 0 | run M |
-| DRC and LVS | clean | clean (the SRAMs as the kit's black boxes); the kit's density deck, a whole-die maximum only, passes | sign-off and a drc-only run with density, run M |
-| Equivalence, gate simulation, crossings, structure | pass | pass | sign-off, run M |
-| ECO 1 and ECO 2 gate lists | <= 30 cells each | 2 and 30 | eco-lists, run M |
-| Line and branch coverage | >= 90% | 98.4% and 97.5% | coverage |
-| Mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | mutants |
-| A1: setup at ss and hold at ff, both modes | >= 0 | func +1.989 ns, shift +22.497 ns; hold +0.051 ns | sign-off of A1 on run M |
-| A1: cells added, removed, resized or moved | 0 | 0 | sign-off of A1 (goals, frozen) |
-| A1: ECO 1 and ECO 2 spare cells connected | <= 30 each | 2 and 30 | A1 stage on run M |
-| A1: layers below mcon against A0 | no difference | 34 layers equal | layer XOR, A1 on run M |
-| A1: equivalence to the patched RTL and its synthesis | pass | pass (rtl and equiv) | sign-off of A1 |
-| A1: power, tt | | 183.8 mW (A0 188.9 mW) | sign-off of A1 |
+| Target | Limit | A0, run M | A1, on run M | B0, run B0-1 |
+|---|---|---|---|---|
+| Setup at ss 1.60 V 100 C, 5% OCV, 0.36 ns clk and 0.6 ns pclk uncertainty | WNS >= 0 | func +1.985 ns; shift +22.498 ns | func +1.989 ns; shift +22.497 ns | func +0.735 ns; shift +21.484 ns |
+| Hold at ff 1.95 V -40 C, 50 ps uncertainty | >= 0 | func +0.050 ns; shift +0.050 ns | +0.051 ns | func +0.072 ns; shift +0.005 ns |
+| Hold at ss and tt, both modes | >= 0 | pass (shift at ss +0.246 ns) | pass | **shift at ss -0.024 ns** (pending) |
+| Scan capture, one clock pulsed at 50 ns | >= 0 | setup +23.697 ns (clk), +22.498 ns (pclk); hold +0.087 and +0.181 ns | not run | setup +23.566 and +21.484 ns; hold +0.107 and +0.173 ns |
+| Results per gate and frame | >= 16 | 16 | 16 | 16 |
+| Latency from a frame's last sample to its last result | <= 1,100 cycles | 825 | 825 | 825 |
+| Gate count G (48 to 64, count nearest 37,000 cells) | | 48 (94,363 cells synthesized at 64, 76,891 at 48) | 48 | 48 (58,130 cells synthesized) |
+| Placed cells without fill, decap and taps | about 37,000 planned; B0 at most 62,000 | 86,944 | 86,944 | **66,791** (pending) |
+| Cell area | B0 at most 700,000 um2 | 796,702 um2 | 796,702 um2 | **729,532 um2** (pending) |
+| Power at tt on the workload, 5 mW per SRAM | B0 at most 170 mW | 188.9 mW | 183.8 mW | 167.4 mW |
+| Starting utilization | 46% | 46.0% at the floorplan, 50.0% routed | as A0 | **44.8%** at the floorplan (pending, fixed slot), 48.6% routed |
+| Outline | die at most 4,873,000 um2, aspect 4.9 to 5.1 | 4,872,473 um2 (4,894.40 x 995.52 um), aspect 4.916 | as A0 | as A0 |
+| Pins, pin order, outline and supply pins against A0 | equal | the pin plan (`flow/pin_plan.txt`) | equal | equal to the plan and to run M (check-pins) |
+| Spare groups | 2 to 3% of cell area | 193 groups, 2.24% | as A0 | 193 groups, 2.45% |
+| Spare flip-flop within 120 um of every cell | <= 120 um | 109.6 um | as A0 | 112.3 um |
+| Core clock skew, SRAM clock pins included | <= 0.7 ns (aim 0.55) | 0.675 ns at ss, 0.277 ns at ff (aim missed) | 0.676 ns | 0.429 ns at ss, 0.162 ns at ff (aim met) |
+| Clock tree dummy loads and clock pads after routing | | 1,082 loads, 29 pads | as A0 | 0 loads, 0 pads |
+| Port-path registers around their mean arrival | within 0.25 ns | 0.189 ns at ss, 0.073 ns at ff | as A0 | 0.103 ns at ss, 0.049 ns at ff |
+| SRAM port 1 capture registers against clk1 | no later than +0.1 ns | -0.003 to +0.000 ns | as A0 | -0.004 to +0.001 ns |
+| Clock-pin slew at tt | <= 150 ps | 131.0 ps | pass | 106.9 ps |
+| Slew and capacitance limits | none over | none over | none over | **3 SRAM input pins at ss, 1.595 ns** (pending) |
+| Static IR drop per rail, 5 mW per SRAM, west-edge feed | <= 3% | 2.39% VDD, 2.24% VSS | pass | 2.13% VDD, 1.94% VSS |
+| Global route overflow, detailed route violations, antennas | 0 | 0, 0 and 0 | 0 | 0, 0 and 0 before the repair stage; **3 met1 shorts** after it (pending) |
+| DRC and LVS | clean | clean (SRAMs as the kit's black boxes); density deck passes in a drc-only run | clean | DRC clean with the density deck; **LVS one short** (pending) |
+| Equivalence, gate simulation, crossings, structure | pass | pass | pass | pass |
+| ECO 1 and ECO 2 gate lists | <= 30 cells each | 2 and 30 | 2 and 30 connected | in the RTL |
+| A1: cells added, removed, resized or moved; layers below mcon against A0 | 0; no difference | | 0; 34 layers equal | |
+| Line and branch coverage | >= 90% | 98.4% and 97.5% | 98.4% and 97.5% | 98.4% and 97.5% |
+| Mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 |
 
 The ECO 2 list stands exactly at its limit of 30 cells, with estimated
 delays. The survivors of the mutant check, with the reason each one cannot
@@ -115,8 +140,8 @@ accepts exclusive clock groups only behind a clock multiplexer
 | doc/specification.rst | The plan: function, clocking, memories, budgets, floorplan, respin provisions |
 | doc/interface.rst | Ports, registers and every outcome seen at them, the reference for verification |
 | doc/integration.rst | The block as the chip sees it: pins, power, clocks, resets, port budgets, scan and revisions |
-| doc/design_review.rst | Review findings R1 to R24 with their fixes and covering runs |
-| runs/ | Run table and records of the runs that decided something |
+| doc/design_review.rst | Review findings R1 to R24 and, for revision B0, B1 to B5, with their fixes and covering runs |
+| runs/ | Run table and records of the runs that decided something; `runs/b0.rst` for revision B0 |
 
 ## Use
 
@@ -127,17 +152,19 @@ Yosys with read_slang, Verilator, Icarus Verilog, KLayout, the sky130A PDK
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of continuous integration: `make test`, the flow through global placement with its checks, and `signoff run --early` on that database |
-| `make test` | Model tests, the check that the committed cases equal the generator's output, `signoff run signoff/rcb.toml --only lock,design,bench,coverage,mutants`, and the four-state reset simulation |
+| `make ci` | The test command of continuous integration: `make test` with B0's bench beside A0's, the flow through global placement with its checks and `signoff run --early` on that database, for A0 and for B0 |
+| `make test` | Model tests, the check that the committed cases equal the generator's output, `signoff run --only lock,design,bench,coverage,mutants` for A0 and B0 (`make bench`, `make bench-b0`), and the four-state reset simulation |
 | `make place` | Synthesis, floorplan, global and detailed placement under `build/flow/` |
 | `make cts` | The clock tree with its trunk, SRAM leaves and balancing, then setup and hold repair in both modes |
 | `make grt`, `make route`, `make repair`, `make finish` | Global route with repair and antenna repair; detailed route and fill cells; design repair and clock pads on the extracted routes with only the changed nets routed again, in up to four sessions; then the final database and the merged GDS |
-| `make signoff` | Everything above as needed, `signoff run signoff/rcb.toml`, the project's checks below, then revision A1 on that database (`signoff-a1` below), with a summary in `build/signoff/make_signoff.txt` |
+| `make signoff` | A0 with everything above as needed, `signoff run signoff/rcb.toml` and the project's checks below, then revision A1 on that database (`signoff-a1` below), and beside them revision B0 (`signoff-b0` below); a level passes only on the verdict PASS, and the summaries are in `build/signoff/make_signoff*.txt` |
 | `make check-clocks`, `make check-spares` | Skew with the SRAM pins, port-register spread and capture registers against clk1; spare share and reach |
 | `make scan-sim`, `make eco-lists` | Trace and flush of the eight scan chains; the ECO 1 and ECO 2 gate lists, on the final database |
 | `make lockup-paths`, `make capture-sta` | Shift hold through the lockup latch at ff; scan capture with `clk` or `pclk` pulsed alone, setup at ss and hold at ff |
 | `make -f flow/a1.mk a1`, `make -f flow/a1.mk signoff-a1` | Revision A1: the patched sources, their synthesis, the metal-only stage on A0's final database, the final database and GDS; then its sign-off, the layer XOR against A0 and its scan flush |
-| `make views` | Hand-off views of the final layout (GDS, LEF, Liberty per corner, netlists, SPEF per corner, standalone SDC per mode), each read back once, in `build/handoff/` |
+| `make -f flow/b0.mk b0`, `make -f flow/b0.mk signoff-b0` | Revision B0: its sources from A1's, its own flow variant from synthesis to GDS in A0's outline; then its sign-off on `signoff/rcb_b0.toml` and every project check of A0 but the ECO gate lists, with the pin check |
+| `make check-pins` | Pins, their order, supply pins and outline against `flow/pin_plan.txt` and, with `CHECK_PINS_A0`, against A0's database |
+| `make views` | Hand-off views of the final layout (GDS, LEF, Liberty per corner, netlists, SPEF per corner, standalone SDC per mode), each read back once, in `build/handoff/`; B0's with `HANDOFF_VARIANT=b0 HANDOFF_SIGNOFF=build/signoff/rcb_b0` |
 
 Each stage is redone when the content of its inputs changes, so `make
 signoff` in a clean checkout rebuilds every result from the committed files.
@@ -147,8 +174,12 @@ tree 9, global routing 19 and detailed routing with its antenna rounds 97),
 18 minutes for extraction and the repair stage with its clock pads and
 checks, 50 minutes for the sign-off command at 12 jobs (most of it in DRC)
 and 12 minutes for the project checks. Revision A1 then adds its stage and
-its own sign-off.
+its own sign-off, about 1.7 hours. Run B0-1 took 1.7 hours from global route
+to GDS at 8 threads and 41 minutes for its sign-off at 12 jobs (section 7 of
+`runs/b0.rst`), so `make signoff` is bounded by the A0 and A1 stream, which
+runs M and its A1 stage put at about 5.5 hours.
 
 Generated files are committed with their generators: `tests/cases/` from
 `model/gen_cases.py`, `doc/rcb_placed.png` from `flow/picture.py` and
-`doc/rcb_routed.png` from `flow/route_picture.py`.
+`doc/rcb_routed.png` and `doc/rcb_b0_routed.png` from `flow/route_picture.py`,
+and `flow/pin_plan.txt` from `scripts/pin_plan.tcl`.
