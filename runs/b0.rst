@@ -191,6 +191,13 @@ diodes and 240 jumps with no overflow, so about 1,700 cells could go if the
 detailed router's own antenna rounds absorb what the smaller margin leaves.
 B0-1 keeps 30 percent.
 
+On B0's own global route database, after its antenna repair, the diodes
+added at most 22.6 percent of a driver's capacitance limit (``update_q[4]``
+of slice 2, a ``fa_1`` output with 23 diodes), with a median of 0.6 percent
+and a 95th percentile of 10.8 percent, so the 15 percent margin covers all
+but the worst few nets. The repair stage is there for those, and section 7
+shows where it fell short.
+
 6 Lane Adder Study
 ==================
 
@@ -352,6 +359,10 @@ DRC, with the density deck on B0                clean          clean
 The worst setup path of B0-1 runs from a drain enable register into a
 butterfly register of slice 0, where the Brent-Kung carries leave 0.735 ns.
 
+The tree step of B0-1 (trial t6) padded 180 early leaves, against 93 in
+run M's tree step, and the repair stage after routing added none, against
+run M's 29. The clock network drew 35.7 mW at tt against run M's 45.6 mW.
+
 7.4 Project Checks
 ------------------
 
@@ -377,6 +388,13 @@ lockup-paths                    shift hold into the lockup latch 0.814 ns at ff,
 reset-sim, netlist              no unknown control output after reset, ID 0x524342B0    PASS
                                 read (see below)
 =============================== ======================================================= ======
+
+The pin check (``scripts/check_pins.tcl``) was seen to fail on bad inputs
+before it was used: a copy of the pin plan with ``adc_rx1_i[2]`` moved by
+one track and ``pclk`` and ``presetn`` swapped (5 differences), a plan line
+that cannot be parsed, an A0 database that is missing, and a copy of run M's
+database with ``res_valid`` moved by 0.46 um. Each ended in ``check_pins:
+FAIL``, and run M and A1 passed against the plan and each other.
 
 The netlist reset simulation first failed on B0-1, since its testbench
 expected A0's ID (``ID read 524342b0 ... expected 524342a0``). The
