@@ -126,19 +126,19 @@ platform's 0.157 and 0.215, and timing run M's tree with the fitted values
 moved the estimated skew from 0.486 to 0.476 ns and narrowed the drift to
 extraction from 0.459 to 0.436 ns.
 
-===== ==================================================== ======= ====== ====== ======= ================
-Trial Settings                                             Skew ss Skew ff Pads  Dummy   Port registers,
-                                                           (ns)    (ns)          loads   ss (ns)
-===== ==================================================== ======= ====== ====== ======= ================
-b0_bk A0's                                                 0.764   0.335  204    1,139   -0.269, +0.156
-t1    fitted clock wire                                    0.772   0.320  175    1,071   -0.313, +0.272
-t2    fitted clock wire, no dummy loads                    1.000   0.427  209    0       -0.310, +0.279
-t3    as t1, pads in rounds                                0.945   0.350  220    1,071   -0.115, +0.083
-t4    as t2, pads in rounds                                0.950   0.427  244    0       -0.230, +0.138
-t5    as t3, no pad on a net that feeds clock buffers      0.592   0.242  120    1,060   -0.083, +0.087
-t6    as t5, no dummy loads                                0.436   0.191  180    0       -0.114, +0.101
-t7    as t6, clkbuf_4 and clkbuf_8 in the builder          0.828   0.316  359    0       -0.211, +0.160
-===== ==================================================== ======= ====== ====== ======= ================
+===== ==================================================== ======= ======= ====== ======= ================
+Trial Settings                                             Skew ss Skew ff Pads   Dummy   Port registers,
+                                                           (ns)    (ns)           loads   ss (ns)
+===== ==================================================== ======= ======= ====== ======= ================
+b0_bk A0's                                                 0.764    0.335  204    1,139   -0.269, +0.156
+t1    fitted clock wire                                    0.772    0.320  175    1,071   -0.313, +0.272
+t2    fitted clock wire, no dummy loads                    1.000    0.427  209    0       -0.310, +0.279
+t3    as t1, pads in rounds                                0.945    0.350  220    1,071   -0.115, +0.083
+t4    as t2, pads in rounds                                0.950    0.427  244    0       -0.230, +0.138
+t5    as t3, no pad on a net that feeds clock buffers      0.592    0.242  120    1,060   -0.083, +0.087
+t6    as t5, no dummy loads                                0.436    0.191  180    0       -0.114, +0.101
+t7    as t6, clkbuf_4 and clkbuf_8 in the builder          0.828    0.316  359    0       -0.211, +0.160
+===== ==================================================== ======= ======= ====== ======= ================
 
 Trials t5 and t6 ran on a placement made again with B0's 15 percent repair
 margins, the others on the 30 percent placement of ``b0_bk``. In rounds
@@ -369,9 +369,9 @@ run M's 29. The clock network drew 35.7 mW at tt against run M's 45.6 mW.
 Every project check that A0 has, the ECO gate lists aside, ran on B0-1 with
 sign-off's parasitics, and so did the pin check.
 
-=============================== ======================================================= ======
+=============================== ======================================================= =======
 Check                           Result                                                  Verdict
-=============================== ======================================================= ======
+=============================== ======================================================= =======
 check-clocks                    skew 0.429 ns at ss and 0.162 ns at ff with the SRAM    PASS
                                 pins, port registers 0.103 and 0.049 ns off their
                                 mean, capture registers -0.004 to +0.001 ns of clk1
@@ -379,15 +379,15 @@ check-spares                    193 groups, 17,870 um2, 2.45 percent of the cell
                                 farthest cell 112.3 um from a spare flip-flop
 check-pins                      205 pins and 233 shapes equal to the pin plan and to    PASS
                                 run M's database
-scan-sim                        eight chains of 1,253 and 1,254 flops, traced and      PASS
+scan-sim                        eight chains of 1,253 and 1,254 flops, traced and       PASS
                                 flushed
-capture-sta                     setup +23.566 ns (clk) and +21.484 ns (pclk) at ss,      PASS
+capture-sta                     setup +23.566 ns (clk) and +21.484 ns (pclk) at ss,     PASS
                                 hold +0.107 and +0.173 ns at ff
-lockup-paths                    shift hold into the lockup latch 0.814 ns at ff,         PASS
+lockup-paths                    shift hold into the lockup latch 0.814 ns at ff,        PASS
                                 25.240 ns out of it
 reset-sim, netlist              no unknown control output after reset, ID 0x524342B0    PASS
                                 read (see below)
-=============================== ======================================================= ======
+=============================== ======================================================= =======
 
 The pin check (``scripts/check_pins.tcl``) was seen to fail on bad inputs
 before it was used: a copy of the pin plan with ``adc_rx1_i[2]`` moved by

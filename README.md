@@ -76,7 +76,8 @@ project check passed on B0-1, the new pin check against the pin plan and
 A0's database among them. B0's starting utilization is 44.8 percent, because
 the slot fixes its outline, and that miss of the 46 percent floorplan rule is
 listed as well. `make signoff` now builds and signs off A0, A1 and B0, with
-A0 and B0 side by side, and has not yet been run as one make run.
+A0 and B0 side by side, and has not yet been run as one make run. Release
+1.1 has not been made.
 
 The planned size of about 37,000 placed cells is missed. The gate count is at
 the smallest value the specification accepts (48), and the synthesized design
