@@ -211,6 +211,32 @@ over the block, and gave up 0.64 ns of lane slack. Another form saved 58 to
 RTL text redraws its mutants, where the bench catches 26 of 30 at a bar of
 26, so B0 keeps A1's lane.
 
+6.1 Clock Gating Trial
+----------------------
+
+B0's synthesis keeps 2,521 enable flip-flops (``edfxtp``, scanned as
+``sedfxtp``), 10 um2 each larger than a plain scan flip-flop. In a scratch
+copy of B0's sources, the FIFO storage halves, the three butterfly register
+groups and each SEQ word were clocked through the project's clock gate
+wrapper instead (36 more ``sdlclkp_4`` cells, forced on by ``test_mode``).
+The bench passed on that copy (``--only design,bench``, 16 of 16 items), and
+the copy was synthesized and placed in variant ``b0_gate`` at eight threads.
+
+============================== ============ ============
+Figure                         B0 (t6)      Gated trial
+============================== ============ ============
+Enable flip-flops              2,521        209
+Clock gates                    12           48
+Synthesized area (um2)         548,055      525,848
+Placed cells                   60,905       60,704
+Placed area (um2)              677,951      651,534
+WNS at placement, ss (ns)      +0.912       +1.735
+============================== ============ ============
+
+The trial takes 26,417 um2 and 201 cells out at placement. It was not taken
+through the tree, so the balancing of 36 more gated branches and the power
+saved are not known. Its sources were a scratch copy and are not kept.
+
 7 Run B0-1
 ==========
 
@@ -414,12 +440,15 @@ B0 is not signed off, and release 1.1 was not made. B0-1 is the first of
 the three attempts that a missed target allows. Its misses stand in
 ``signoff/pending``, and each has a cause that the next attempt can act on.
 
-- Cells and area. The global route trial at a 10 percent antenna ratio margin
-  takes about 1,700 diodes out (section 5). The 1,340 long-wire repair
-  buffers and the 2,521 enable flip-flops of the FIFOs, butterflies and SEQ
-  registers, whose multiplexers clock gating would remove (about 25,000 um2
-  at 10 um2 each), are the next levers. The lane rewrite of section 6 waits
-  for the mutant draw it would bring.
+- Cells and area. Clock gating of the enable flip-flops took 26,417 um2
+  out at placement (section 6.1), and the global route trial at a 10
+  percent antenna ratio margin about 1,700 diodes (section 5). Together they
+  would bring B0-1 to about 699,000 um2 and 64,900 cells, so area would come
+  just under its target and the cell count would still be about 2,900
+  over. The
+  1,340 long-wire repair buffers and the 335 hold buffers are the next
+  levers for cells. The lane rewrite of section 6 waits for the mutant draw
+  it would bring.
 - SRAM pin slew. The nets into the SRAM pins carry up to 69 diodes. They
   need a repair margin of their own, or layer jumps near the pins, so that
   the repair stage does not meet them at the limit.

@@ -25,3 +25,4 @@ b0_t6,2026-12-21,d79f543,clock tree,0.404,0.000,0.101,not run,not run,104588,768
 b0_t7,2026-12-21,b50af90,clock tree,0.439,0.000,0.100,not run,not run,105781,767704,48.3,tree trial: as t6 with clkbuf_4 and clkbuf_8 in the builder; skew 0.828 ns at ss; 2012 tree buffers and 359 pads; not taken; 2 threads
 b0_g1,2026-12-21,873d393,global route,not run,not run,not run,0,not run,not run,not run,not run,global route trial on B0-1's tree: antenna ratio margin 10 with jumps first; 2029 diodes and 240 jumps against 3758 and 423 at margin 30; 5 threads
 B0-1,2026-12-22,b50af90,GDS and sign-off,0.735,0.000,-0.024,0,3,66791,729532,48.6,revision B0: t6 placement and tree (3 threads) then global route to GDS at 8 threads (5751 s); 0 dummy loads; 0 clock pads; skew 0.428 ns at ss on SPEF (aim met); 167.4 mW; SIGNOFF FAIL (24 passed) on 3 SRAM pin slews (1.595 ns); shift hold at ss (-0.024 ns on 3 clk to pclk paths); 3 met1 shorts and 1 LVS short under a resized cell; placed cells and area goals; record row; DRC clean with the density deck; every project check PASS; 12 sign-off jobs
+b0_gate,2026-12-22,68597c5,detailed placement,1.735,0.000,0.029,not run,not run,102622,703981,47.0,trial: enable flip-flops of FIFOs and butterflies and SEQ words on 36 more clock gates in a scratch copy of the sources (not kept); 60704 placed cells and 651534 um2 without taps against 60905 and 677951; bench 16 of 16; 8 threads
