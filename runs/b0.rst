@@ -447,7 +447,11 @@ the three attempts that a missed target allows. Its misses stand in
   just under its target and the cell count would still be about 2,900
   over. The
   1,340 long-wire repair buffers and the 335 hold buffers are the next
-  levers for cells. The lane rewrite of section 6 waits for the mutant draw
+  levers for cells, and so are the lanes themselves: with ABC in the
+  generic pass they held 153 cells each against Brent-Kung's 180 (about
+  5,200 fewer over 192 lanes) at -0.198 ns of lane slack after the tree,
+  so ABC for the lanes alone, with a carry that keeps its depth, would
+  reach the count if the lane loop can be closed. The lane rewrite of section 6 waits for the mutant draw
   it would bring.
 - SRAM pin slew. The nets into the SRAM pins carry up to 69 diodes. They
   need a repair margin of their own, or layer jumps near the pins, so that
