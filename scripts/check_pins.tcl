@@ -6,6 +6,8 @@
 # the database to check. CHECK_PINS_PLAN names another plan than
 # flow/pin_plan.txt, and CHECK_PINS_A0 names A0's database to compare with too.
 
+source [file join [file dirname [file normalize [info script]]] pin_edge.tcl]
+
 set shown_limit 20
 set edges       {west south north east inside}
 
@@ -47,22 +49,7 @@ proc pin_table {block} {
       foreach box [$bpin getBoxes] {
         set layer [$box getTechLayer]
         set layer [expr {$layer eq "NULL" ? "none" : [$layer getName]}]
-        if {[$box xMin] <= [$die xMin]} {
-          set edge west
-        } elseif {[$box xMax] >= [$die xMax]} {
-          set edge east
-        } elseif {[$box yMin] <= [$die yMin]} {
-          set edge south
-        } elseif {[$box yMax] >= [$die yMax]} {
-          set edge north
-        } else {
-          set edge inside
-        }
-        if {$edge in {west east}} {
-          set centre [expr {[$box yMin] + [$box yMax]}]
-        } else {
-          set centre [expr {[$box xMin] + [$box xMax]}]
-        }
+        lassign [pin_edge $box $die] edge centre
         dict lappend shapes $name [list $edge $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         dict lappend along $edge [list $centre $name]
       }

@@ -6,6 +6,8 @@
 # the database and PIN_PLAN_OUT the table to write. PIN_PLAN_SOURCE names the
 # database in the header, in place of its path.
 
+source [file join [file dirname [file normalize [info script]]] pin_edge.tcl]
+
 proc give_up {reason} {
   puts "pin_plan: FAIL ($reason)"
   exit 1
@@ -33,31 +35,15 @@ set core [$block getCoreArea]
 # Pin shapes by edge
 # ------------------------------------------------------------------------------
 
-# A shape that touches the die edge belongs to that edge, and any other is
-# inside. Along an edge, shapes are ordered by their centre from the west
-# end or the south end, with supply shapes in the same sequence.
+# Along an edge, shapes are ordered by their centre from the west end or the
+# south end, with supply shapes in the same sequence.
 set shapes {}
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [$box getTechLayer]
       set layer [expr {$layer eq "NULL" ? "none" : [$layer getName]}]
-      if {[$box xMin] <= [$die xMin]} {
-        set edge west
-      } elseif {[$box xMax] >= [$die xMax]} {
-        set edge east
-      } elseif {[$box yMin] <= [$die yMin]} {
-        set edge south
-      } elseif {[$box yMax] >= [$die yMax]} {
-        set edge north
-      } else {
-        set edge inside
-      }
-      if {$edge in {west east}} {
-        set centre [expr {[$box yMin] + [$box yMax]}]
-      } else {
-        set centre [expr {[$box xMin] + [$box xMax]}]
-      }
+      lassign [pin_edge $box $die] edge centre
       lappend shapes [list $edge $centre [$bterm getName] [$bterm getIoType] [$bterm getSigType] \
         $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
