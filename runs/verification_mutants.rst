@@ -77,3 +77,40 @@ No.   Mutant                                        Reason
 The same-cycle case of a STATUS write of 1 and a hardware set is checked only in
 its weaker form (the bit reads 1 afterwards), because the bench cannot align a
 hardware set with the core-side register load from the ports.
+
+4 Revisions A1 and B0
+=====================
+
+The bench, coverage and mutant checks of B0 (``make bench-b0``) and of A1
+(``eco/rcb_a1_bench.toml``) were run on the same day with ``-j 4``. Both
+drew the same 53 mutants with the same verdicts. Each catches 26 of 30 over
+all modules and 19 of 20 in control logic, and the survivors are 5, 15, 16,
+18 and 90. Probes of those survivors, each a netlist with one mutant
+simulated under a scratch testbench of its own that is not part of the
+project, showed that four of them can be seen at the ports of A1 and B0
+under stimuli that the bench does not drive. The reasons of section 3 do not
+hold in full for them on these revisions.
+
+===== ================================================================================
+Id    What shows the mutant on A1 and B0
+===== ================================================================================
+5     With ``test_mode`` high, a core reset with ``clk`` stopped while a finished
+      frame waits for its drain leaves ``pend_valid`` set, and 768 results come out
+      where the unmutated netlist gives none
+15    With ``seq_frame_active`` rising 17, 41 or 49 cycles late, lane 15 of slice 3
+      misses its restart and its four results are off by 4,096 in I
+16    Not seen at any port: the sweep that it starts is cancelled at gate 1, and its
+      only effect is an SRAM read that nothing uses
+18    With ``seq_frame_active`` rising 41, 48 or 49 cycles late, lane 40 of slice 0
+      misses its restart and its results differ by 80 in Q
+90    With ``test_mode`` high, a CTRL write cut by a core reset with ``clk`` stopped
+      reads back its value for more steps than on the unmutated netlist
+===== ================================================================================
+
+Better tests would drive a test-mode core reset with the clocks stopped,
+and a ``seq_frame_active`` window that rises 41 or 49 cycles late with the
+frame's results checked exactly. The testbench is locked for B0, so these
+tests wait for the lock to be lifted. The survivors cannot stand in a
+pending list in the meantime, since the mutant check passes its bars, and
+the sign-off command fails a pending row under which nothing fails.
+

@@ -11,14 +11,16 @@ set floorplan [expr {[info exists ::env(CHECK_FLOORPLAN_DB)] ? $::env(CHECK_FLOO
 set misses 0
 set opens  0
 
-# A miss that stands in signoff/pending under check_floorplan/LEVEL/ITEM is
-# open rather than failed. LEVEL is CHECK_FLOORPLAN_LEVEL (rcb by default),
-# and ITEM is the check's name with underscores. A listed item that passes
-# fails the check, since its row must go.
+# A miss that stands in the pending list (signoff/pending or tb/pending, as
+# the project keeps it) under check_floorplan/LEVEL/ITEM is open rather than
+# failed. LEVEL is CHECK_FLOORPLAN_LEVEL (rcb by default), and ITEM is the
+# check's name with underscores. A listed item that passes fails the check,
+# since its row must go.
 set level   [expr {[info exists ::env(CHECK_FLOORPLAN_LEVEL)] ? $::env(CHECK_FLOORPLAN_LEVEL) : "rcb"}]
 set listed  {}
-set pending [file join [file dirname [file normalize [info script]]] .. signoff pending]
-if {[file exists $pending]} {
+set root [file join [file dirname [file normalize [info script]]] ..]
+foreach pending [list [file join $root signoff pending] [file join $root tb pending]] {
+  if {![file exists $pending]} continue
   set stream [open $pending]
   foreach line [split [read $stream] "\n"] {
     if {[regexp "^check_floorplan/$level/(\\S+)\\s+(.+)$" $line -> item reason]} {
@@ -32,7 +34,7 @@ proc result {what ok detail} {
   global misses opens listed
   set item [string map {" " _} $what]
   if {$ok && [dict exists $listed $item]} {
-    puts "check_floorplan: MISS $what passes ($detail) but stands in signoff/pending"
+    puts "check_floorplan: MISS $what passes ($detail) but stands in the pending list"
     incr misses
   } elseif {$ok} {
     puts "check_floorplan: pass $what ($detail)"
@@ -304,7 +306,7 @@ if {$misses} {
   exit 1
 }
 if {$opens} {
-  puts "check_floorplan: OPEN ($opens listed in signoff/pending)"
+  puts "check_floorplan: OPEN ($opens listed as pending)"
   exit 0
 }
 puts "check_floorplan: PASS"
