@@ -93,7 +93,8 @@ database at commit 0a5a6af, and B0's from run B0-1 (flow of commit b50af90,
 sign-off at 5897014, `runs/b0.rst`, section 7). Sign-off figures come from
 `signoff run`, and the clock, spare, pin and capture figures from the
 project's checks on sign-off's extracted parasitics. Bench, coverage and
-mutant figures come from `make bench` and `make bench-b0`.
+mutant figures come from `make bench`, `make bench-b0` and, for A1,
+`signoff run eco/rcb_a1_bench.toml`.
 
 | Target | Limit | A0, run M | A1, on run M | B0, run B0-1 |
 |---|---|---|---|---|
