@@ -63,7 +63,7 @@ define write_key
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "key $(@F): inputs changed"; fi
 endef
 
-SYNTH_INPUTS     = $(RTL_FILES) $(VIEWS)/$(SRAM).lef $(VIEWS)/$(SRAM).lib
+SYNTH_INPUTS     = $(RTL_FILES) $(VIEWS)/$(SRAM).lef $(VIEWS)/$(SRAM).lib $(SYNTH_EXTRA_INPUTS)
 FLOORPLAN_INPUTS = $(RESULTS)/1_synth.odb constraints/rcb.sdc constraints/rcb_func.sdc flow/floorplan.tcl flow/macros.tcl \
   flow/pins.tcl flow/scan.tcl flow/tapcell.tcl flow/pdn.tcl flow/supply_pins.tcl
 GPLACE_INPUTS    = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/global_place.tcl \

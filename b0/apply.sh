@@ -16,7 +16,7 @@ fi
 "$root/eco/apply.sh" "$1" >/dev/null
 target="$(cd "$1" && pwd)"
 
-for name in revision_rtl tb; do
+for name in revision_rtl clock_gating_rtl tb; do
   if ! patch -d "$target" -p1 --forward --fuzz=0 --no-backup-if-mismatch -s < "$root/b0/$name.patch"; then
     echo "apply: b0/$name.patch does not apply" >&2
     exit 1

@@ -928,3 +928,66 @@ Probe runs passed                                   2 of 2
 The survivors are the same five in both revisions. One mutant of the draw
 falls in the ECO logic (the I detect of slice 0 inverted), and the
 ``over_range`` run catches it.
+
+13 Revision B0
+==============
+
+13.1 Changes
+------------
+
+Revision B0 is an all-layer revision for the same slot of the chip. It
+carries A1's function, register map and testbench, keeps A0's outline, pins,
+pin order, supply pins, SRAM row, slices, clocks, modes and constraints, and
+recovers area and power. It reads 0xB0 in the ID revision field. Its sources
+are A1's as ``eco/apply.sh`` writes them, with three more patches applied by
+``b0/apply.sh``: the revision field, the clock gates of section 13.2, and the
+testbench's expected ID. The testbench is otherwise A1's, unchanged.
+
+====== ================================================================
+Change RTL
+====== ================================================================
+ID     The ID revision field's tie cells read 0xB0
+Gates  Enable registers of the butterflies, the result FIFOs and the
+       base sequence load through clock gates (section 13.2)
+====== ================================================================
+
+The lanes keep A1's RTL. Their adders are mapped differently in synthesis
+(section 13.3), which changes no function.
+
+13.2 Clock gates of the enable registers
+----------------------------------------
+
+A register that loads on an enable is an enable scan flip-flop (``sedfxtp``)
+in the flat netlist, about 10 um2 larger than a plain scan flip-flop. B0
+clocks each group of registers that shares one enable through the project's
+clock gate wrapper of section 4.3 instead, so that each bit is a plain scan
+flip-flop and the group has one gate. Every such gate, like the lane gates,
+is a ``sdlclkp`` with its SCE pin on ``test_mode``, so that it is open in
+test mode and the scan chains shift through its registers.
+
+========================================= ========== =================================
+Group                                     Gates      Enable
+========================================= ========== =================================
+Butterfly hold registers, each slice      1          Word valid at an even period
+Butterfly low pair sums and differences   1          Word valid at period 1
+Butterfly high pair sums and differences  1          Word valid at period 3
+Result FIFO entries 0 to 3, each slice    1          Push with write pointer bit 0 low
+Result FIFO entries 4 to 7, each slice    1          Push with write pointer bit 0 high
+Base sequence words SEQ0 to SEQ15         16         Register write to that word
+========================================= ========== =================================
+
+The block gains 36 gates (five in each slice and 16 in the register file),
+and the registers behind them hold their values in every cycle that the
+enable is low, exactly as the enable flip-flops did. The enables are the
+same signals as before, so every result, read and timing budget of the
+function is unchanged. The bench of A1 with B0's ID passes on B0 with the
+same mutant verdicts as A1.
+
+13.3 Lane adders
+----------------
+
+The lanes' 13-bit adders hold most of the block's cells. B0 maps them through
+ABC in the generic pass of synthesis, which gives each adder a short chain of
+full-adder cells, and keeps the Brent-Kung carries without ABC everywhere
+else, since ABC's chains left the butterflies and result FIFOs over 3 ns short
+of the cycle at ss. The lane loop is timed at ss like every other path.

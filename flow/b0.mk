@@ -13,6 +13,10 @@ FLOW_CONFIGS  = flow/config.mk flow/config_b0.mk
 SYNTH_ARGS            ?= -noabc
 SYNTH_OPERATIONS_ARGS ?= -flatten
 
+# The canonicalization hook of flow/config_b0.mk, which the synthesis key
+# must cover
+SYNTH_EXTRA_INPUTS = flow/synth_modules.tcl
+
 include Makefile
 
 # ------------------------------------------------------------------------------

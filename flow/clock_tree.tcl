@@ -176,8 +176,23 @@ foreach iterm $register_pins {
   $iterm disconnect
   $iterm connect $net
 }
+# Gates of other register groups (B0's butterfly, result FIFO and base
+# sequence gates) have small trees of their own. On the lane gates' buffer
+# they tripled its load and made the lane branches late, so they take a
+# buffer of their own beside it, made only where such a gate exists.
 foreach iterm $gate_pins {
-  set net [$block findNet clock_gates_[region_of [$iterm getInst]]]
+  set region [region_of [$iterm getInst]]
+  if {[string match *gen_clock_gate* [[$iterm getInst] getName]]} {
+    set net [$block findNet clock_gates_$region]
+  } else {
+    set net [$block findNet clock_groups_$region]
+    if {$net eq "NULL"} {
+      set net [add_net clock_groups_$region]
+      set slice_x [expr {$core_x0 + (2 * $region + 1) * $width / 8}]
+      add_buffer clock_groups_buffer_$region $slice_x [expr {$band_y + [um 8.16]}] \
+        [$block findNet clock_quarter_[expr {$region / 2}]] $net
+    }
+  }
   $iterm disconnect
   $iterm connect $net
 }

@@ -14,6 +14,15 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC_FILE)
 
+# In shift both clocks come from the tester's one source, and the pclk tree
+# is padded to the clk tree's mean on placement parasitics. Where a variant
+# sets SHIFT_CROSSING_HOLD_MARGIN (ns), the clk to pclk paths are repaired to
+# that much more hold, for the error of the clk tree's estimate.
+if {[info exists ::env(SHIFT_CROSSING_HOLD_MARGIN)]} {
+  set_clock_uncertainty -hold [expr {0.05 + $::env(SHIFT_CROSSING_HOLD_MARGIN)}] \
+    -from [get_clocks clk] -to [get_clocks pclk]
+}
+
 set fast [sta::find_scene fast]
 puts "shift_hold_before_fast_ns   [sta::format_time [sta::worst_slack_scene $fast min] 3]"
 

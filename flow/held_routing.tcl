@@ -378,3 +378,95 @@ proc held_routing::guard {block pins routing {margin 2.0} {width 1.0}} {
   puts "held_routing: [expr {[llength $pins] - $dropped}] pins guarded by [llength $guards] blockages, $dropped left open"
   return $guards
 }
+
+# ------------------------------------------------------------------------------
+# Wires under changed cells
+# ------------------------------------------------------------------------------
+
+# Boxes of a placed cell's pins and obstructions on one layer, in the
+# design's coordinates
+proc held_routing::cell_boxes {inst layer} {
+  set master [$inst getMaster]
+  lassign [$inst getLocation] x y
+  set width  [$master getWidth]
+  set height [$master getHeight]
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend shapes {*}[$mpin getGeometry]
+    }
+  }
+  lappend shapes {*}[$master getObstructions]
+  set boxes {}
+  foreach box $shapes {
+    if {[$box getTechLayer] ne $layer} continue
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    switch [$inst getOrient] {
+      R0   {lappend boxes [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]}
+      MX   {lappend boxes [list [expr {$x + $x0}] [expr {$y + $height - $y1}] [expr {$x + $x1}] [expr {$y + $height - $y0}]]}
+      MY   {lappend boxes [list [expr {$x + $width - $x1}] [expr {$y + $y0}] [expr {$x + $width - $x0}] [expr {$y + $y1}]]}
+      R180 {lappend boxes [list [expr {$x + $width - $x1}] [expr {$y + $height - $y1}] [expr {$x + $width - $x0}] [expr {$y + $height - $y0}]]}
+      default {error "held_routing: [$inst getName] has orientation [$inst getOrient]"}
+    }
+  }
+  return $boxes
+}
+
+# Nets outside the routing dict whose wires on the layer come within the
+# layer's spacing of a pin or obstruction of the given cells. A cell that
+# repair has resized or added can lie under such a held wire, which the
+# router would leave in place as a short (run B0-1, met1 under a resized
+# driver). Returns a dict of name to net.
+proc held_routing::covered {block insts routing {layer_name met1}} {
+  set layer   [[$block getTech] findLayer $layer_name]
+  set spacing [$layer getSpacing]
+  set targets {}
+  foreach inst $insts {
+    foreach box [held_routing::cell_boxes $inst $layer] {
+      lassign $box x0 y0 x1 y1
+      lappend targets [list [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]
+    }
+  }
+  set found [dict create]
+  if {![llength $targets]} {
+    return $found
+  }
+  set path   [odb::dbWirePath]
+  set shape  [odb::dbWirePathShape]
+  set walker [odb::dbWirePathItr]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $routing [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set boxes {}
+    $walker begin $wire
+    while {[$walker getNextPath $path]} {
+      while {[$walker getNextShape $shape]} {
+        set box [$shape cget -shape]
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} continue
+          set point [$shape cget -point]
+          foreach part [$via getBoxes] {
+            if {[$part getTechLayer] eq $layer} {
+              lappend boxes [list [expr {[$point x] + [$part xMin]}] [expr {[$point y] + [$part yMin]}] \
+                                  [expr {[$point x] + [$part xMax]}] [expr {[$point y] + [$part yMax]}]]
+            }
+          }
+        } elseif {[$box getTechLayer] eq $layer} {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach box $boxes {
+      foreach target $targets {
+        if {[held_routing::overlaps $box $target]} {
+          dict set found [$net getName] $net
+          break
+        }
+      }
+      if {[dict exists $found [$net getName]]} break
+    }
+  }
+  return $found
+}

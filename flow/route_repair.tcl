@@ -296,6 +296,16 @@ foreach inst $changed {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set routing [$net getName] $net }
   }
 }
+
+# Where a variant sets REPAIR_REROUTE_COVERED, the held nets whose met1 lies
+# on or beside a pin or obstruction of a changed cell are routed as well
+if {[info exists ::env(REPAIR_REROUTE_COVERED)] && $::env(REPAIR_REROUTE_COVERED)} {
+  set covered [held_routing::covered $block $changed $routing]
+  foreach name [lsort [dict keys $covered]] {
+    puts "route_repair: $name lies on a changed cell, routed again"
+  }
+  set routing [dict merge $routing $covered]
+}
 puts "route_repair: [llength $changed] cells added or resized, [dict size $routing] nets to route"
 
 # ------------------------------------------------------------------------------

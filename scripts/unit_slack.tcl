@@ -14,7 +14,7 @@ set units {
   dump        *.u_slice.dump_*
   update      *.u_slice.write_data*
   butterfly   *.u_butterfly.*
-  fifo        *.u_result_fifo.entry*
+  fifo        *.u_result_fifo.*entry*
   merge       u_merge.*
 }
 set missing 0
