@@ -433,10 +433,10 @@ The hand-off views of B0-1 were built by ``make views HANDOFF_VARIANT=b0
 HANDOFF_SIGNOFF=build/signoff/rcb_b0``, and all 11 read-backs passed
 (``read_views: 11 passed, 0 failed``).
 
-8 Open Items
-============
+8 Open Items after B0-1
+=======================
 
-B0 is not signed off, and release 1.1 was not made. B0-1 is the first of
+B0-1 is the first of
 the three attempts that a missed target allows. Its misses stand in
 ``signoff/pending``, and each has a cause that the next attempt can act on.
 
@@ -467,3 +467,118 @@ no single make run of it has been made. A0's stages up to global route were
 shown to reproduce run M with the changed scripts (section 4), and A1's
 stage was not run again. The ABC merges were proved in a scratch folder
 whose scripts are not kept.
+
+9 Attempt 2
+===========
+
+The second attempt acts on every item of section 8. Its sources, flow and
+settings are those of commit 58638e4, and its layout is built by the one
+``make signoff`` that builds all three levels (section 10).
+
+9.1 Lanes through ABC alone
+---------------------------
+
+``flow/synth_modules.tcl`` is sourced by the flow's canonicalization step
+(``SYNTH_CANONICALIZE_TCL``). It runs yosys's coarse and fine generic passes
+on the modules that ``SYNTH_ABC_MODULES`` names, with the flow's
+Kogge-Stone carry map and ABC in the generic pass as ``synth`` runs it, and
+fails if a pattern matches no module or leaves an arithmetic cell behind.
+B0 names ``rcb_lane*``, so the 192 lanes reach the flat synthesis as
+generic gates, whose full adders it finds and maps, and every other unit
+keeps the Brent-Kung carries without ABC. No register is merged in a lane,
+since each of its 26 flip-flops holds its own bit. Sign-off's equivalence
+check covers the mapping like any other.
+
+On B0's sources with the clock gates of section 9.2, synthesis went from
+58,182 cells (trial ``b0_gate``) to 52,583, 29.2 fewer a lane. Placed in
+trial ``b0_lg`` (eight threads), the block held 54,960 cells and
+622,065 um2 without taps, against 60,704 and 651,534 for ``b0_gate`` and
+60,905 and 677,951 for B0-1's placement.
+
+.. code-block:: text
+
+   Kind                                    Cells   Area (um2)
+   Synthesized gates                       40360       295505
+   Synthesized registers (scan)             9833       266939
+   Lane clock gates                           48         1081
+   Resizer, load_slew*                       749        17900
+   Resizer, wire*                           1391        18010
+   Total without taps, fill and decap      54960       622065
+
+The lane loop is now the block's worst path. After the tree it missed by
+0.022 ns on ``b0_lg`` and by 0.017 ns on the tree of section 9.3, from a
+stage register of the slice through the operand buffers (about 1.1 ns)
+and a chain of six full adders (about 1.1 ns each at ss) into the lane
+register:
+
+.. code-block:: text
+
+   5.543 ^ gen_slice[2].u_slice.stage_i[12]$_DFF_P_/CLK (sky130_fd_sc_hd__sdfxtp_4)
+   6.321 v gen_slice[2].u_slice.stage_i[12]$_DFF_P_/Q
+   ...     wire and load_slew buffers, ha_1, six fa_1 carries, nand3, ha_1, a211o, xor2
+  17.091 ^ gen_slice[2].u_slice.gen_lane[44].u_lane.total_i[11]$_DFF_P_/CLK
+  -0.017   slack (VIOLATED)
+
+B0-1's worst path gained 0.3 ns from the tree step to extraction (+0.404
+to +0.710 ns), so the repairs after the tree and at global route aim at
+0.1 ns above the cycle (``SETUP_SLACK_MARGIN``) rather than at zero.
+
+9.2 Clock gates of the enable registers
+---------------------------------------
+
+``b0/clock_gating_rtl.patch`` gives the butterfly hold, low and high groups,
+the two halves of each result FIFO and each base sequence word a clock gate
+of the project's wrapper (Specification, section 13.2), the change that
+trial ``b0_gate`` placed in section 6.1. ``make bench-b0`` on the patched
+sources passed every item: 16 of 16 bench items, coverage, and the mutants
+at 26 of 30 and 19 of 20 with the same five survivors (5, 15, 16, 18 and 90)
+as A1 and B0-1.
+
+9.3 Tree with the new gates
+---------------------------
+
+On ``b0_lg`` the 36 new gates hung on each slice's lane gate buffer beside
+the lane gates. That buffer's load tripled, its nets were split, the quarter
+nets carried 0.79 ns of slew, and the lane branches came late:
+
+.. code-block:: text
+
+   b0_lg    sinks_slow  9909 pins, insertion 5.084 to 5.859 ns, skew 0.775 ns
+   b0_lg1   sinks_slow  9909 pins, insertion 4.985 to 5.480 ns, skew 0.495 ns
+   b0_lg2   sinks_slow  9909 pins, insertion 4.955 to 5.480 ns, skew 0.525 ns
+
+In ``b0_lg1`` the gates other than the lane gates take a buffer of their own
+beside the lane gate buffer of their region (``flow/clock_tree.tcl``, made
+only where such a gate exists, so A0's tree is unchanged). Skew came to
+0.495 ns at ss and 0.268 ns at ff, the port registers to -0.174 to +0.119 ns
+of their mean, and every gated group to within 5.02 to 5.33 ns. ``b0_lg2``
+balanced each slice's lane gates to that slice's free registers instead of
+all free registers, since slice 2's branch came 0.2 ns after the others. It
+gave 0.525 ns of skew, port registers to -0.231 ns and a worse lane loop,
+because the loop's stage registers sit on a leaf 0.2 ns after their own
+slice's mean, so it was not kept.
+
+9.4 Repair margins, antennas and the repair stage
+-------------------------------------------------
+
+- Margins. The capacitance and slew margins go to 25 percent, from B0's own
+  worst nets: its diodes took up to 22.6 percent of a driver's capacitance
+  limit at global route, and B0-1's SRAM address pin came 0.32 ns (21.3
+  percent of the 1.5 ns limit) over the 1.275 ns that 15 percent repairs to.
+  The 15 percent margin had saved no repair buffers against A0's 30.
+- Antennas. The ratio margin at global route goes to 10 percent (trial
+  ``b0_g1``: 2,029 diodes against 3,758), with jumps first as before.
+- Shift hold at ss. In B0's shift-mode hold repair after the tree the clk
+  to pclk paths carry 0.3 ns more hold uncertainty
+  (``SHIFT_CROSSING_HOLD_MARGIN``), the error of the clk tree's estimate
+  on B0-1. On ``b0_lg1`` the repair then met 70 endpoints under the goal,
+  against 29 on B0-1, and added 55 buffers, against 24.
+- Short. Where a variant sets ``REPAIR_REROUTE_COVERED``, the repair stage
+  routes again each held net whose met1 lies on or within the layer's
+  spacing of a pin or obstruction of a cell that it added or resized
+  (``held_routing::covered``). On B0-1's final database, with ``_85455_`` as
+  the changed cell, it found ``gen_slice[1].u_slice.update_q[6]``, the net
+  of the short, and ``gen_slice[1].u_slice.dump_q[5]`` beside it, in 41 s.
+  On B0-1's database before the repair stage, where ``_85455_`` was still
+  an ``fa_1`` in another orientation, it found none.
+

@@ -26,3 +26,6 @@ b0_t7,2026-12-21,b50af90,clock tree,0.439,0.000,0.100,not run,not run,105781,767
 b0_g1,2026-12-21,873d393,global route,not run,not run,not run,0,not run,not run,not run,not run,global route trial on B0-1's tree: antenna ratio margin 10 with jumps first; 2029 diodes and 240 jumps against 3758 and 423 at margin 30; 5 threads
 B0-1,2026-12-22,b50af90,GDS and sign-off,0.735,0.000,-0.024,0,3,66791,729532,48.6,revision B0: t6 placement and tree (3 threads) then global route to GDS at 8 threads (5751 s); 0 dummy loads; 0 clock pads; skew 0.428 ns at ss on SPEF (aim met); 167.4 mW; SIGNOFF FAIL (24 passed) on 3 SRAM pin slews (1.595 ns); shift hold at ss (-0.024 ns on 3 clk to pclk paths); 3 met1 shorts and 1 LVS short under a resized cell; placed cells and area goals; record row; DRC clean with the density deck; every project check PASS; 12 sign-off jobs
 b0_gate,2026-12-22,68597c5,detailed placement,1.735,0.000,0.029,not run,not run,102622,703981,47.0,trial: enable flip-flops of FIFOs and butterflies and SEQ words on 36 more clock gates in a scratch copy of the sources (not kept); 60704 placed cells and 651534 um2 without taps against 60905 and 677951; bench 16 of 16; 8 threads
+b0_lg,2026-12-22,58638e4,clock tree,-0.022,-0.145,0.100,not run,not run,99604,723088,47.4,trial: B0 sources with the clock gating patch and ABC for the lanes alone; flow as 58638e4 but 15% margins and no setup margin with every gate on the lane gates' buffer; 54960 placed cells and 622065 um2 without taps at placement; skew 0.775 ns at ss; lanes -0.022 ns; 8 threads
+b0_lg1,2026-12-22,58638e4,clock tree,-0.017,-0.039,0.100,not run,not run,98974,716787,47.2,tree trial on b0_lg's placement: gates other than the lane gates on a buffer of their own; skew 0.495 ns at ss and 0.268 at ff; port registers -0.174 to +0.119 ns; worst path a lane loop; taken; 8 threads
+b0_lg2,2026-12-22,58638e4,clock tree,-0.023,-0.077,0.100,not run,not run,99019,717150,47.3,tree trial: as b0_lg1 with each slice's lane gates balanced to that slice's free registers; skew 0.525 ns at ss; port registers -0.231 to +0.155 ns; not taken; 8 threads
