@@ -114,3 +114,11 @@ tests wait for the lock to be lifted. The survivors cannot stand in a
 pending list in the meantime, since the mutant check passes its bars, and
 the sign-off command fails a pending row under which nothing fails.
 
+
+B0's sources at commit 58638e4 carry the clock gates of the Specification,
+section 13.2, which change the RTL of the butterflies, the result FIFOs and
+the register file. ``make bench-b0`` on those sources (``-j 6``) passed 16
+of 16 bench items and the coverage bars, and the mutants caught 26 of 30
+over all modules and 19 of 20 in control logic, with the same five
+survivors, 5, 15, 16, 18 and 90, at the same lines as before. The probes
+above were not repeated on the gated sources.
