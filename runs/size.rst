@@ -254,40 +254,44 @@ The G = 64 figures come from a copy of ``rtl`` and ``scripts`` with
 7 Revision B0
 =============
 
-B0 is A1's RTL with the ID revision field at 0xB0, synthesized with yosys's
-Brent-Kung carry map in place of the platform's Kogge-Stone one and no ABC
-in the generic pass (``runs/b0.rst``, section 2). Its netlist
-(``1_2_yosys.v`` of variant ``b0``, commit d79f543's flow) is split by unit
-below with ``scripts/size_breakdown.py --netlist``, beside A0's flow netlist
-of section 3.
+B0 is A1's RTL with the ID revision field at 0xB0. Its first netlist, B0-1
+(``1_2_yosys.v`` of variant ``b0``, commit d79f543's flow), was synthesized
+with yosys's Brent-Kung carry map in place of the platform's Kogge-Stone one
+and no ABC in the generic pass (``runs/b0.rst``, section 2). The second,
+B0-2 (commit 087c64b, from the ``make signoff`` of ``runs/b0.rst``, section
+10), adds the clock gates of the enable registers (Specification, section
+13.2) and takes the lanes alone through ABC in the generic pass
+(``runs/b0.rst``, section 9.1). Both are split by unit below with
+``scripts/size_breakdown.py --netlist``, beside A0's flow netlist of
+section 3.
 
-=========================== ====== ======= ======= ======= =========== ===========
-Unit                        A0     B0      A0      B0      A0 area     B0 area
-                            cells  cells   flops   flops   (um2)       (um2)
-=========================== ====== ======= ======= ======= =========== ===========
-Input stage                    961     956     288     288       8,553       8,605
-Tap lines                    3,131   3,290     956     956      31,298      31,903
-Lanes                       49,881  34,634   4,992   4,992     355,311     314,499
-Lane clock gates                16      16       0       0         295         295
-Dump selects                 5,241   4,941     108     108      28,451      27,908
-Update sequence                490     492     164     164       5,395       5,502
-Update adders and muxes      1,373     980     168     168      10,361       9,104
-Bank port select                92      92       0       0         435         435
-Port 1 capture registers       256     256     256     256       5,125       5,125
-Drain word select              112     108      40      40       1,111       1,096
-Butterflies                  7,755   5,265     668     672      63,269      55,824
-Result FIFOs                 3,367   3,056   1,162   1,156      44,647      43,762
-Stream pass registers          187     186      81      81       2,160       2,162
-Merge                          790     753     120     120       6,294       6,324
-Control                      1,579   1,445     140     140      10,426      10,255
-SEQ registers                  597     595     512     512      15,694      15,686
-Registers                      700     706      45      46       4,918       4,997
-APB completer                  305     306     129     129       3,930       3,948
-Reset synchronizers             32      31      14      14         418         414
-Top level                        8      14       0       3          60         156
-Shared between units            10       8       0       0          48          55
-Total                       76,883  58,130   9,843   9,845     598,199     548,054
-=========================== ====== ======= ======= ======= =========== ===========
+=========================== ====== ====== ====== ====== ====== =========== =========== ===========
+Unit                        A0     B0-1   B0-2   B0-1   B0-2   A0 area     B0-1 area   B0-2 area
+                            cells  cells  cells  flops  flops  (um2)       (um2)       (um2)
+=========================== ====== ====== ====== ====== ====== =========== =========== ===========
+Input stage                    961    956    984    288    288       8,553       8,605       8,728
+Tap lines                    3,131  3,290  3,132    956    956      31,298      31,903      31,326
+Lanes                       49,881 34,634 29,332  4,992  4,992     355,311     314,499     286,157
+Lane clock gates                16     16     16      0      0         295         295         295
+Dump selects                 5,241  4,941  4,840    108    108      28,451      27,908      27,654
+Update sequence                490    492    489    164    164       5,395       5,502       5,532
+Update adders and muxes      1,373    980    980    168    168      10,361       9,104       9,104
+Bank port select                92     92     96      0      0         435         435         450
+Port 1 capture registers       256    256    256    256    256       5,125       5,125       5,125
+Drain word select              112    108    108     40     40       1,111       1,096       1,096
+Butterflies                  7,755  5,265  5,275    672    666      63,269      55,824      49,372
+Result FIFOs                 3,367  3,056  3,079  1,156  1,162      44,647      43,762      32,796
+Stream pass registers          187    186    184     81     81       2,160       2,162       2,152
+Merge                          790    753    752    120    120       6,294       6,324       6,352
+Control                      1,579  1,445  1,400    140    140      10,426      10,255      10,147
+SEQ registers                  597    595    560    512    512      15,694      15,686      10,430
+Registers                      700    706    730     46     46       4,918       4,997       5,416
+APB completer                  305    306    308    129    129       3,930       3,948       3,969
+Reset synchronizers             32     31     32     14     14         418         414         418
+Top level                        8     14     14      3      3          60         156         156
+Shared between units            10      8      8      0      0          48          55          60
+Total                       76,883 58,130 52,575  9,845  9,845     598,199     548,054     496,738
+=========================== ====== ====== ====== ====== ====== =========== =========== ===========
 
 The lanes hold 15,247 cells and 40,812 um2 less, 180 cells a lane against
 260, and the butterflies 2,490 cells less, because each Brent-Kung carry tree
@@ -295,6 +299,14 @@ is sparser than a Kogge-Stone one. B0's three extra top-level flip-flops are
 the over-range pipeline of ECO 2, which A1 builds from spare cells and B0
 from its RTL, and its one extra register of ``rcb_regs`` is the over-range
 flag. The placed and routed cells of B0 by kind are given in ``runs/b0.rst``.
+
+In B0-2 the lanes come to 153 cells a lane, 5,302 cells and 28,342 um2
+fewer than B0-1's, since ABC maps each adder to a chain of full adder cells.
+The result FIFOs, butterflies and SEQ registers lose 10,966, 6,452 and
+5,256 um2 with their enable flip-flops, which become plain scan flip-flops
+behind one gate a group (the 36 new gates are counted in their units). The
+flip-flop total is unchanged at 9,845; synthesis merges six fewer in the
+result FIFOs and six more in the butterflies than for B0-1.
 
 8 Open Items
 ============
