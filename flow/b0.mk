@@ -57,7 +57,10 @@ b0-early: b0-sources
 
 # The sign-off command on B0, then every project check that A0 has but the
 # ECO gate lists, since B0's changes are in its sources, and the pin check
-# against the pin plan and, where it is built, A0's database
+# against the pin plan and, where it is built, A0's database. An empty
+# CHECK_PINS_A0 fails the check, so the variable is left out where A0's
+# database is not built yet, as in make signoff's B0 stream; make signoff
+# checks B0 against A0 once both streams are done.
 SIGNOFF_B0_OUT  = build/signoff/rcb_b0
 SIGNOFF_B0_SPEF = $(CURDIR)/$(SIGNOFF_B0_OUT)/parasitics
 A0_FINAL       ?= $(FLOW_DIR)/results/sky130hd/rcb/base/6_final.odb
@@ -69,7 +72,7 @@ signoff-b0: b0
 	  "signoff run signoff/rcb_b0.toml --out $(SIGNOFF_B0_OUT) -j $(SIGNOFF_JOBS) -D b0=$(B0_DIR) -D results=$(RESULTS) $(SIGNOFF_ARGS); scripts/signoff_verdict.py $(SIGNOFF_B0_OUT)" \
 	  "$(B0_CHECK) check-clocks CHECK_SPEF='slow=$(SIGNOFF_B0_SPEF)/ss_100C_1v60.spef fast=$(SIGNOFF_B0_SPEF)/ff_n40C_1v95.spef'" \
 	  "$(B0_CHECK) check-spares" \
-	  "$(B0_CHECK) check-pins CHECK_PINS_A0=$(if $(wildcard $(A0_FINAL)),$(abspath $(A0_FINAL)))" \
+	  "$(B0_CHECK) check-pins $(if $(wildcard $(A0_FINAL)),CHECK_PINS_A0=$(abspath $(A0_FINAL)))" \
 	  "SCAN_SIM_WORK=$(CURDIR)/build/signoff/scan_sim_b0 scripts/scan_sim.sh $(RESULTS)/6_final.odb" \
 	  "CAPTURE_STA_WORK=$(CURDIR)/build/signoff/capture_sta_b0 scripts/capture_sta.sh $(RESULTS)/6_final.odb slow=$(SIGNOFF_B0_SPEF)/ss_100C_1v60.spef fast=$(SIGNOFF_B0_SPEF)/ff_n40C_1v95.spef" \
 	  "$(B0_CHECK) lockup-paths LOCKUP_SPEF=$(SIGNOFF_B0_SPEF)/ff_n40C_1v95.spef" \
