@@ -582,3 +582,164 @@ slice's mean, so it was not kept.
   On B0-1's database before the repair stage, where ``_85455_`` was still
   an ``fa_1`` in another orientation, it found none.
 
+
+10 Run B0-2
+===========
+
+10.1 Build
+----------
+
+Run B0-2 is the B0 stream of one ``make signoff`` (``SIGNOFF_ARGS=--record``)
+from an empty build folder, in a clean clone of commit 087c64b with an empty
+``HOME``, beside the A0 and A1 stream. B0 ran at seven threads and its
+sign-off at six jobs. The stage times are listed below.
+
+================================ ========= =========
+Stage                            Threads   Time (s)
+================================ ========= =========
+Synthesis                        7         141
+Floorplan                        7         29
+Global placement                 7         89
+Placement                        7         515
+Clock tree and shift hold        7         478
+Global route and antennas        7         1,671
+Detailed route and antennas      7         3,726
+Extraction and repair            7         237
+Route check                      7         23
+Final database and GDS           7         6
+Sign-off (``signoff run``)       6 jobs    2,750
+================================ ========= =========
+
+After the tree the worst setup slack was +0.027 ns and the skew 0.455 ns
+at ss. Global route had no overflow. Its timing repair, aiming 0.1 ns above
+the cycle, met 369 endpoints under that goal, resized 426 cells, added 122
+buffers and 23 hold buffers, and ended at +0.100 ns. The antenna repair
+placed 245 jumps and 2,649 diodes, against 3,758 diodes on B0-1. Detailed
+routing reached no violations after 11 iterations, and its three antenna
+rounds added 134, 3 and 1 diodes.
+
+The repair stage found no slew or capacitance miss on its extraction, so it
+changed no cell and routed no net, and added no clock pad, since the
+routed tree came within its 0.66 ns goal.
+
+.. code-block:: text
+
+   route_repair: clk skew at ss 0.633 ns, 4.543 to 5.176 ns, clock pin slew at ss up to 0.236 ns
+   route_repair: 0 clock pads
+   worst slack max 0.255
+   worst slack min 0.075
+   route_repair: 0 cells added or resized, 0 nets to route
+
+10.2 Cells and area
+-------------------
+
+================================ ====== ========== ====== ========== ====== ==========
+Kind                             Run M  Area (um2) B0-1   Area (um2) B0-2   Area (um2)
+================================ ====== ========== ====== ========== ====== ==========
+Synthesized gates                64,699    378,019 45,970    324,843 40,360    300,090
+Synthesized registers (scan)      9,831    291,093  9,833    290,215  9,833    267,540
+Spare cells                       2,123     17,874  2,123     17,870  2,123     17,871
+Clock tree buffers and inverters  1,525     36,131  1,549     35,609  1,751     38,089
+Clock tree dummy loads            1,082     10,810      0          0      0          0
+Antenna diodes                    4,479     11,208  3,925      9,822  2,787      6,974
+Hold buffers                        255      2,552    335      3,353    435      4,354
+Repair buffers                    2,516     44,377  2,623     43,730  2,715     41,265
+Other (gates, ties, latch, ports)   434      4,638    433      4,090    289      3,976
+Total                            86,944    796,702 66,791    729,532 60,293    680,159
+Target of B0                                        62,000    700,000 62,000    700,000
+================================ ====== ========== ====== ========== ====== ==========
+
+B0-2's other cells are the 48 clock gates (12 lane gates and the 36 of
+section 9.2, which ``scripts/size_placed.tcl`` lists under its label "Lane
+clock gates"), 55 ties, the lockup latch, 184 scan enable and port buffers
+and one buffer. Its repair buffers are the resizer's ``wire`` (1,514),
+``load_slew`` (822), ``rebuffer`` (131), ``input`` (98), ``output`` (83),
+``max_cap`` (31), ``clone`` (25) and ``split`` (11) cells.
+
+10.3 Sign-off
+-------------
+
+``signoff run signoff/rcb_b0.toml --record`` in the make run gave **SIGNOFF
+PASS** with 28 checks passed, and lock, frozen, rebuilt, levels, faults and
+record not applicable. The lock was not compared there, since the clone has
+no lock beside it, and the record was written, not compared.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed, 2750 s
+   PASS  goals        8 of 8 items passed
+         placed_cells 60293 (at most 62000); cell_area_um2 6.8016e+05 (at most 7e+05); power_mw 149.55 (at most 170)
+   SIGNOFF PASS rcb_b0: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+=============================================== ============== ============== ==============
+Figure                                          Run M (A0)     B0-1           B0-2
+=============================================== ============== ============== ==============
+Setup, func, ss (ns)                            +1.985         +0.735         +0.254
+Setup, shift, ss (ns)                           +22.498        +21.484        +21.726
+Hold, func, ff (ns)                             +0.050         +0.072         +0.076
+Hold, shift, ff (ns)                            +0.050         +0.005         +0.076
+Hold, shift, ss (ns)                            +0.246         -0.024         +0.373
+Clock skew, sign-off (ns)                       0.673          0.428          0.625
+Clock-pin slew at tt (ps)                       131.0          106.9          149.9
+Worst SRAM pin slew at ss (ns)                                 1.595          1.309
+Power at tt, workload (mW)                      188.9          167.4          149.5
+Of which SRAMs, clock, sequential, logic (mW)   65.4, 45.6,    65.4, 35.7,    65.4, 29.3,
+                                                42.3, 35.6     38.9, 27.4     29.6, 25.1
+Static drop, VDD and VSS (percent)              2.39, 2.24     2.13, 1.94     1.95, 1.70
+Placed cells                                    86,944         66,791         60,293
+Cell area (um2)                                 796,702        729,532        680,159
+Utilization, routed (percent)                   50.0           48.6           46.5
+DRC, with the density deck on B0                clean          clean          clean
+=============================================== ============== ============== ==============
+
+The worst setup path is a lane loop of slice 3, from the stage register
+``stage_i[18]`` to ``gen_lane[43].total_i[11]``. The worst clock pin slew at
+tt, 149.87 ps on ``spare_174_flop/CLK``, passes the 150 ps limit by
+0.13 ps, the smallest margin of the run. The skew of 0.625 ns meets the
+0.7 ns limit and misses the 0.55 ns aim, where B0-1 met it (section 10.5).
+
+10.4 Project checks
+-------------------
+
+=============================== ======================================================= =======
+Check                           Result                                                  Verdict
+=============================== ======================================================= =======
+check-clocks                    skew 0.625 ns at ss and 0.212 ns at ff with the SRAM    PASS
+                                pins, port registers 0.158 and 0.059 ns off their
+                                mean, capture registers -0.003 to -0.000 ns of clk1
+check-spares                    193 groups, 2.63 percent of the cell area, farthest     PASS
+                                cell 102.3 um from a spare flip-flop
+check-pins                      in the make run: FAIL before any comparison, on an      FAIL,
+                                empty ``CHECK_PINS_A0``; run again by hand on the same  then
+                                database: 205 pins and 233 shapes, 0 differences from   PASS
+                                the pin plan
+scan-sim                        eight chains of 1,253 and 1,254 flops, traced and       PASS
+                                flushed
+capture-sta                     setup +23.642 ns (clk) and +21.726 ns (pclk) at ss,     PASS
+                                hold +0.114 and +0.201 ns at ff
+lockup-paths                    worst shift hold through the lockup latch 0.748 ns      PASS
+reset-sim, netlist              ID 0x524342B0 read, no unknown control output           PASS
+=============================== ======================================================= =======
+
+The pin check failed in the make run because B0's stream started before A0's
+database existed, and ``flow/b0.mk`` then passed ``CHECK_PINS_A0`` empty,
+which the check refuses (``check_pins: FAIL (CHECK_PINS_A0 is set but
+empty)``). Commit 7cd3e12 leaves the variable out in that case. The same
+check run by hand in the clone, without the variable, passed against the pin
+plan. The make run ends with the pin check of B0 against A0's database once
+both streams are done.
+
+10.5 Against the targets
+------------------------
+
+B0-2 meets the three targets of B0: 60,293 placed cells against 62,000,
+680,159 um2 against 700,000 and 149.5 mW against 170. Against B0-1 the
+lanes gave 5,302 cells and 28,342 um2 at synthesis, the clock gates about
+22,700 um2 of flip-flop area, and the antenna margin 1,138 diodes. The cost
+is in the tree: 202 more clock buffers for the 36 gated groups, and a skew
+of 0.625 ns where B0-1 had 0.428. The repair stage's clock pads aim at
+A0's 0.66 ns goal, so they did not act on B0-2's 0.633 ns.

@@ -31,3 +31,19 @@ rcb_a1,setup_slack_ns,1.98902
 rcb_a1,synth_cells,77000
 rcb_a1,timed_endpoints,57029
 rcb_a1,wire_length_um,4.22103e+06
+rcb_b0,bench_result_latency_cycles,825
+rcb_b0,bench_results_per_gate_frame,16
+rcb_b0,cell_area_um2,680159
+rcb_b0,core_area_um2,4.74626e+06
+rcb_b0,die_area_um2,4.87247e+06
+rcb_b0,die_aspect,4.91643
+rcb_b0,excepted_endpoints,1228
+rcb_b0,exceptions,13
+rcb_b0,hold_slack_ns,0.075617
+rcb_b0,max_delays_ns,12.121
+rcb_b0,period_ns,12.121
+rcb_b0,power_mw,149.55
+rcb_b0,setup_slack_ns,0.254344
+rcb_b0,synth_cells,52575
+rcb_b0,timed_endpoints,52479
+rcb_b0,wire_length_um,3.28909e+06

@@ -17,7 +17,7 @@ area and power.
 The picture shows the metal layers of run M's routed GDS (`make finish`,
 then `make route-picture`). The eight SRAMs sit in one row along the south edge,
 with the logic band above them. `doc/rcb_placed.png` shows the placed cells,
-and `doc/rcb_b0_routed.png` run B0-1's routed GDS of revision B0.
+and `doc/rcb_b0_routed.png` run B0-2's routed GDS of revision B0.
 
 ## Status
 
@@ -58,26 +58,31 @@ signoff` now runs both levels, but has not yet been run as one make run from
 an empty build folder with its A1 step; the two levels were built by the
 runs named above.
 
-Revision B0 is **not signed off and not released**. Its sources are A1's
-with the ID revision field at 0xB0 (`b0/apply.sh`), built as the flow variant
-of `flow/b0.mk` in A0's outline with Brent-Kung carries in place of
-Kogge-Stone ones, a tree without the builder's dummy loads, 15 percent repair
-margins and antenna jumps ahead of diodes (`runs/b0.rst`). Run B0-1, the
-first of the three attempts that a missed target allows, was routed with the
-flow of commit b50af90 on the placement and tree of its trial t6, and its
-sign-off on `signoff/rcb_b0.toml` at commit 5897014 gave **SIGNOFF FAIL** with
-24 checks passed. It meets the power target (167.4 mW against 170) and the
-skew aim (0.428 ns against 0.55), but misses placed cells (66,791 against
-62,000) and cell area (729,532 um2 against 700,000), three SRAM pin slews at
-ss (1.595 ns against 1.5), shift hold at ss on three `clk` to `pclk` paths
-(-0.024 ns) and one short where the repair stage resized a cell under a held
-wire. Every miss stands in `signoff/pending` with its figure and cause. Every
-project check passed on B0-1, the new pin check against the pin plan and
-A0's database among them. B0's starting utilization is 44.8 percent, because
-the slot fixes its outline, and that miss of the 46 percent floorplan rule is
-listed as well. `make signoff` now builds and signs off A0, A1 and B0, with
-A0 and B0 side by side, and has not yet been run as one make run. Release
-1.1 has not been made.
+Revision B0 is **signed off, not yet released**. Its sources are A1's with
+the ID revision field at 0xB0 and clock gates on the enable registers of the
+butterflies, result FIFOs and base sequence (`b0/apply.sh`, Specification,
+section 13), built as the flow variant of `flow/b0.mk` in A0's outline, with
+Brent-Kung carries, the lanes alone through ABC in the generic pass
+(`flow/synth_modules.tcl`), a tree without the builder's dummy loads and
+with the new gates on buffers of their own, 25 percent repair margins, a
+10 percent antenna ratio margin with jumps first, and a repair stage that
+routes again any held net under a cell it changes (`runs/b0.rst`). Run B0-2,
+the second of the three attempts that a missed target allows, is the B0
+stream of one `make signoff` from an empty build folder at commit 087c64b.
+Its sign-off on `signoff/rcb_b0.toml` gave **SIGNOFF PASS** (28 checks
+passed; lock, frozen, rebuilt, levels, faults and record not applicable)
+and met all three targets: 60,293 placed cells against 62,000, 680,159 um2
+against 700,000 and 149.5 mW against 170. Every project check passed on
+B0-2 but one step of the make run: the pin check failed before comparing
+anything, because B0's stream passed it an empty `CHECK_PINS_A0` while A0's
+database was not yet built. Commit 7cd3e12 fixes the step, and the same
+check run by hand on B0-2 passed against the pin plan. So the make run at
+087c64b does not count as the clean `make signoff` that release 1.1 needs,
+and release 1.1 has not been made. B0-2's skew (0.625 ns at ss) meets the
+0.7 ns limit but misses the 0.55 ns aim that B0-1 met, and its clock-pin
+slew at tt passes the 150 ps limit by 0.13 ps. B0's starting utilization is
+43.7 percent at the floorplan, because the slot fixes its outline, and that
+miss of the 46 percent floorplan rule is listed in `signoff/pending`.
 
 The planned size of about 37,000 placed cells is missed. The gate count is at
 the smallest value the specification accepts (48), and the synthesized design
@@ -89,43 +94,43 @@ section 6.4).
 The targets of the specification are shown below against what has been
 measured on each revision. A0's figures come from run M at commit 569e130
 (`runs/signoff.rst`, sections 16 to 18), A1's from its sign-off on run M's
-database at commit 0a5a6af, and B0's from run B0-1 (flow of commit b50af90,
-sign-off at 5897014, `runs/b0.rst`, section 7). Sign-off figures come from
+database at commit 0a5a6af, and B0's from run B0-2 (the B0 stream of `make
+signoff` at commit 087c64b, `runs/b0.rst`, section 10). Sign-off figures come from
 `signoff run`, and the clock, spare, pin and capture figures from the
 project's checks on sign-off's extracted parasitics. Bench, coverage and
 mutant figures come from `make bench`, `make bench-b0` and, for A1,
 `signoff run eco/rcb_a1_bench.toml`.
 
-| Target | Limit | A0, run M | A1, on run M | B0, run B0-1 |
+| Target | Limit | A0, run M | A1, on run M | B0, run B0-2 |
 |---|---|---|---|---|
-| Setup at ss 1.60 V 100 C, 5% OCV, 0.36 ns clk and 0.6 ns pclk uncertainty | WNS >= 0 | func +1.985 ns; shift +22.498 ns | func +1.989 ns; shift +22.497 ns | func +0.735 ns; shift +21.484 ns |
-| Hold at ff 1.95 V -40 C, 50 ps uncertainty | >= 0 | func +0.050 ns; shift +0.050 ns | +0.051 ns | func +0.072 ns; shift +0.005 ns |
-| Hold at ss and tt, both modes | >= 0 | pass (shift at ss +0.246 ns) | pass | **shift at ss -0.024 ns** (pending) |
-| Scan capture, one clock pulsed at 50 ns | >= 0 | setup +23.697 ns (clk), +22.498 ns (pclk); hold +0.087 and +0.181 ns | not run | setup +23.566 and +21.484 ns; hold +0.107 and +0.173 ns |
+| Setup at ss 1.60 V 100 C, 5% OCV, 0.36 ns clk and 0.6 ns pclk uncertainty | WNS >= 0 | func +1.985 ns; shift +22.498 ns | func +1.989 ns; shift +22.497 ns | func +0.254 ns; shift +21.726 ns |
+| Hold at ff 1.95 V -40 C, 50 ps uncertainty | >= 0 | func +0.050 ns; shift +0.050 ns | +0.051 ns | func +0.076 ns; shift +0.076 ns |
+| Hold at ss and tt, both modes | >= 0 | pass (shift at ss +0.246 ns) | pass | pass (shift at ss +0.373 ns) |
+| Scan capture, one clock pulsed at 50 ns | >= 0 | setup +23.697 ns (clk), +22.498 ns (pclk); hold +0.087 and +0.181 ns | not run | setup +23.642 and +21.726 ns; hold +0.114 and +0.201 ns |
 | Results per gate and frame | >= 16 | 16 | 16 | 16 |
 | Latency from a frame's last sample to its last result | <= 1,100 cycles | 825 | 825 | 825 |
-| Gate count G (48 to 64, count nearest 37,000 cells) | | 48 (94,363 cells synthesized at 64, 76,891 at 48) | 48 | 48 (58,130 cells synthesized) |
-| Placed cells without fill, decap and taps | about 37,000 planned; B0 at most 62,000 | 86,944 | 86,944 | **66,791** (pending) |
-| Cell area | B0 at most 700,000 um2 | 796,702 um2 | 796,702 um2 | **729,532 um2** (pending) |
-| Power at tt on the workload, 5 mW per SRAM | B0 at most 170 mW | 188.9 mW | 183.8 mW | 167.4 mW |
-| Starting utilization | 46% | 46.0% at the floorplan, 50.0% routed | as A0 | **44.8%** at the floorplan (pending, fixed slot), 48.6% routed |
+| Gate count G (48 to 64, count nearest 37,000 cells) | | 48 (94,363 cells synthesized at 64, 76,891 at 48) | 48 | 48 (52,575 cells synthesized) |
+| Placed cells without fill, decap and taps | about 37,000 planned; B0 at most 62,000 | 86,944 | 86,944 | 60,293 |
+| Cell area | B0 at most 700,000 um2 | 796,702 um2 | 796,702 um2 | 680,159 um2 |
+| Power at tt on the workload, 5 mW per SRAM | B0 at most 170 mW | 188.9 mW | 183.8 mW | 149.5 mW |
+| Starting utilization | 46% | 46.0% at the floorplan, 50.0% routed | as A0 | **43.7%** at the floorplan (pending, fixed slot), 46.5% routed |
 | Outline | die at most 4,873,000 um2, aspect 4.9 to 5.1 | 4,872,473 um2 (4,894.40 x 995.52 um), aspect 4.916 | as A0 | as A0 |
-| Pins, pin order, outline and supply pins against A0 | equal | the pin plan (`flow/pin_plan.txt`) | equal | equal to the plan and to run M (check-pins) |
-| Spare groups | 2 to 3% of cell area | 193 groups, 2.24% | as A0 | 193 groups, 2.45% |
-| Spare flip-flop within 120 um of every cell | <= 120 um | 109.6 um | as A0 | 112.3 um |
-| Core clock skew, SRAM clock pins included | <= 0.7 ns (aim 0.55) | 0.675 ns at ss, 0.277 ns at ff (aim missed) | 0.676 ns | 0.429 ns at ss, 0.162 ns at ff (aim met) |
+| Pins, pin order, outline and supply pins against A0 | equal | the pin plan (`flow/pin_plan.txt`) | equal | equal to the plan (check-pins by hand; the make run's step failed on an empty variable, fixed in 7cd3e12) |
+| Spare groups | 2 to 3% of cell area | 193 groups, 2.24% | as A0 | 193 groups, 2.63% |
+| Spare flip-flop within 120 um of every cell | <= 120 um | 109.6 um | as A0 | 102.3 um |
+| Core clock skew, SRAM clock pins included | <= 0.7 ns (aim 0.55) | 0.675 ns at ss, 0.277 ns at ff (aim missed) | 0.676 ns | 0.625 ns at ss, 0.212 ns at ff (aim missed) |
 | Clock tree dummy loads and clock pads after routing | | 1,082 loads, 29 pads | as A0 | 0 loads, 0 pads |
-| Port-path registers around their mean arrival | within 0.25 ns | 0.189 ns at ss, 0.073 ns at ff | as A0 | 0.103 ns at ss, 0.049 ns at ff |
-| SRAM port 1 capture registers against clk1 | no later than +0.1 ns | -0.003 to +0.000 ns | as A0 | -0.004 to +0.001 ns |
-| Clock-pin slew at tt | <= 150 ps | 131.0 ps | pass | 106.9 ps |
-| Slew and capacitance limits | none over | none over | none over | **3 SRAM input pins at ss, 1.595 ns** (pending) |
-| Static IR drop per rail, 5 mW per SRAM, west-edge feed | <= 3% | 2.39% VDD, 2.24% VSS | pass | 2.13% VDD, 1.94% VSS |
-| Global route overflow, detailed route violations, antennas | 0 | 0, 0 and 0 | 0 | 0, 0 and 0 before the repair stage; **3 met1 shorts** after it (pending) |
-| DRC and LVS | clean | clean (SRAMs as the kit's black boxes); density deck passes in a drc-only run | clean | DRC clean with the density deck; **LVS one short** (pending) |
+| Port-path registers around their mean arrival | within 0.25 ns | 0.189 ns at ss, 0.073 ns at ff | as A0 | 0.158 ns at ss, 0.059 ns at ff |
+| SRAM port 1 capture registers against clk1 | no later than +0.1 ns | -0.003 to +0.000 ns | as A0 | -0.003 to -0.000 ns |
+| Clock-pin slew at tt | <= 150 ps | 131.0 ps | pass | 149.9 ps (0.13 ps under the limit) |
+| Slew and capacitance limits | none over | none over | none over | none over (SRAM pins at most 1.309 ns at ss) |
+| Static IR drop per rail, 5 mW per SRAM, west-edge feed | <= 3% | 2.39% VDD, 2.24% VSS | pass | 1.95% VDD, 1.70% VSS |
+| Global route overflow, detailed route violations, antennas | 0 | 0, 0 and 0 | 0 | 0, 0 and 0 |
+| DRC and LVS | clean | clean (SRAMs as the kit's black boxes); density deck passes in a drc-only run | clean | DRC clean with the density deck; LVS clean |
 | Equivalence, gate simulation, crossings, structure | pass | pass | pass | pass |
 | ECO 1 and ECO 2 gate lists | <= 30 cells each | 2 and 30 | 2 and 30 connected | in the RTL |
 | A1: cells added, removed, resized or moved; layers below mcon against A0 | 0; no difference | | 0; 34 layers equal | |
-| Line and branch coverage | >= 90% | 98.4% and 97.5% | 98.4% and 97.5% | 98.4% and 97.5% |
+| Line and branch coverage | >= 90% | 98.4% and 97.5% | 98.4% and 97.5% | 98.4% and 97.4% |
 | Mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 |
 
 The ECO 2 list stands exactly at its limit of 30 cells, with estimated
@@ -176,10 +181,11 @@ tree 9, global routing 19 and detailed routing with its antenna rounds 97),
 18 minutes for extraction and the repair stage with its clock pads and
 checks, 50 minutes for the sign-off command at 12 jobs (most of it in DRC)
 and 12 minutes for the project checks. Revision A1 then adds its stage and
-its own sign-off, about 1.7 hours. Run B0-1 took 1.7 hours from global route
-to GDS at 8 threads and 41 minutes for its sign-off at 12 jobs (section 7 of
-`runs/b0.rst`), so `make signoff` is bounded by the A0 and A1 stream, which
-runs M and its A1 stage put at about 5.5 hours.
+its own sign-off, about 1.7 hours. In the `make signoff` at commit 087c64b,
+B0's stream took 1.9 hours in its timed stages to GDS at 7 threads (global route 28 minutes,
+detailed route 62) and 46 minutes for its sign-off at 6 jobs, beside the A0
+stream (`runs/b0.rst`, section 10), so `make signoff` is bounded by the A0
+and A1 stream.
 
 Generated files are committed with their generators: `tests/cases/` from
 `model/gen_cases.py`, `doc/rcb_placed.png` from `flow/picture.py` and
