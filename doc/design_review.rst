@@ -353,7 +353,10 @@ findings below were fixed in it before B0's sources and flow were written.
        0.592 ns at ss with the dummy loads and 0.436 ns without them, so B0
        drops them and keeps the repair stage's pads. Run B0-1 on sign-off's
        parasitics: 0.429 ns at ss and 0.162 ns at ff with the SRAM pins,
-       0 dummy loads, and no pad needed (check-clocks passes, section 7)
+       0 dummy loads, and no pad needed (check-clocks passes, section 7).
+       Run B0-2, whose 36 more clock gates take buffers of their own: 0.625
+       ns at ss and 0.212 ns at ff (limit met, aim missed), 0 dummy loads and
+       no pad (``runs/b0.rst``, sections 9.3 and 10)
    * - B2
      - The Brent-Kung map alone takes A0 to about 68,000 cells and
        746,000 um2. Only Kogge-Stone with ABC in the generic pass reaches the
@@ -366,8 +369,11 @@ findings below were fixed in it before B0's sources and flow were written.
      - Candidates through the tree (``runs/b0.rst``, section 2): Brent-Kung
        +0.879 ns, Kogge-Stone with ABC -3.858 ns (lanes -0.198 ns), so B0
        takes Brent-Kung. The 42 merges are named and proved in section 3.
-       Run B0-1 misses the targets at 66,791 cells and 729,532 um2 (listed
-       in ``signoff/pending``) and meets power at 167.4 mW
+       Run B0-1 missed the targets at 66,791 cells and 729,532 um2. Run
+       B0-2 takes the lanes alone through ABC (153 cells a lane) and clock
+       gates for the enable registers, and passes sign-off at 60,293 cells,
+       680,159 um2 and 149.5 mW, with the lane loop at +0.254 ns
+       (``runs/b0.rst``, sections 9 and 10)
    * - B3
      - A0 starts at 46.05 percent in a 4,746,238 um2 core. At the recovered
        area B0 starts at 44 to 45 percent in the same core, so the floorplan
@@ -376,10 +382,11 @@ findings below were fixed in it before B0's sources and flow were written.
      - The check keeps its rule for B0, and the miss stands in
        ``signoff/pending`` with its figure and the reason (the slot is
        fixed).
-     - ``scripts/check_floorplan.tcl`` on B0: 44.8 percent, listed as open
-       under ``check_floorplan/rcb_b0``, in CI (``make ci-flow-b0``). The
-       check fails on a listed item that passes. The pin check passes on
-       run B0-1 against the pin plan and run M
+     - ``scripts/check_floorplan.tcl`` on B0: 44.8 percent on B0-1's sources
+       and 43.7 percent on B0-2's, listed as open under
+       ``check_floorplan/rcb_b0``, in CI (``make ci-flow-b0``). The check
+       fails on a listed item that passes. The pin check passes on run B0-1
+       against the pin plan and run M, and on run B0-2 against the pin plan
    * - B4
      - A locked testbench without a locked pending list counts as an empty
        list, so a B0 row in ``tb/pending`` would fail the lock check at every

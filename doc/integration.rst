@@ -390,41 +390,44 @@ Its outline, SRAM row, signal pins with their layers, places and order, and
 its supply pins equal A0's, as the project's pin check compares on every B0
 layout against the pin plan and A0's database. Its clocks, modes, port
 budgets and constraints are A0's, so sections 2 to 7 and 9 apply to B0 as
-written, with the figures below in place of run M's. B0 is not signed off
-(section 10), and the figures are those of its first layout, run B0-1.
+written, with the figures below in place of run M's. The figures are those
+of run B0-2, which passed sign-off in the ``make signoff`` at commit 087c64b
+(``runs/b0.rst``, section 10). B0 is not yet released (section 10).
 
 =============================================== ======================== ======================== =======
-Figure                                          A0, run M                B0, run B0-1             Run
+Figure                                          A0, run M                B0, run B0-2             Run
 =============================================== ======================== ======================== =======
 ID register                                     0x524342A0               0x524342B0               RTL
-Setup slack at ss, func and shift (ns)          +1.985, +22.498          +0.735, +21.484          sign-off
-Hold slack at ff, func and shift (ns)           +0.050, +0.050           +0.072, +0.005           sign-off
-Hold slack at ss, shift (ns)                    +0.246                   -0.024                   sign-off
-``clk`` insertion at ss, least to largest (ns)  4.961 to 5.636           4.681 to 5.110           check-clocks
-``clk`` insertion at ss, mean (ns)              5.173                    4.932                    check-clocks
-``clk`` insertion at ff, least to largest (ns)  1.823 to 2.100           1.757 to 1.919           check-clocks
-``clk`` insertion at ff, mean (ns)              1.909                    1.837                    check-clocks
-``clk`` skew at ss and ff (ns)                  0.675, 0.277             0.429, 0.162             check-clocks
-Port registers off the mean, ss and ff (ns)     0.189, 0.073             0.103, 0.049             check-clocks
-Clock-pin slew at tt, worst (ps)                131.0                    106.9                    sign-off
-Power, tt 1.80 V 25 C, workload (mW)            188.9                    167.4                    sign-off
-Of which the clock network (mW)                 45.6                     35.7                     sign-off
-Current per rail, VDD in and VSS out (mA)       104.9                    93.0                     sign-off
-Current per supply pin, average over 15 (mA)    7.0                      6.2                      sign-off
-Static drop, VDD and VSS (percent)              2.39, 2.24               2.13, 1.94               sign-off
-Spare groups, share of cell area                193, 2.24 percent        193, 2.45 percent        check-spares
-Farthest cell from a spare flip-flop (um)       109.6                    112.3                    check-spares
+Setup slack at ss, func and shift (ns)          +1.985, +22.498          +0.254, +21.726          sign-off
+Hold slack at ff, func and shift (ns)           +0.050, +0.050           +0.076, +0.076           sign-off
+Hold slack at ss, shift (ns)                    +0.246                   +0.373                   sign-off
+``clk`` insertion at ss, least to largest (ns)  4.961 to 5.636           4.553 to 5.178           check-clocks
+``clk`` insertion at ss, mean (ns)              5.173                    4.865                    check-clocks
+``clk`` insertion at tt, mean (ns)                                       2.739                    sign-off
+``clk`` insertion at ff, least to largest (ns)  1.823 to 2.100           1.714 to 1.926           check-clocks
+``clk`` insertion at ff, mean (ns)              1.909                    1.798                    check-clocks
+``pclk`` insertion at ss, tt and ff, mean (ns)                           5.362, 2.893, 1.906      sign-off
+``clk`` skew at ss and ff (ns)                  0.675, 0.277             0.625, 0.212             check-clocks
+Port registers off the mean, ss and ff (ns)     0.189, 0.073             0.158, 0.059             check-clocks
+Clock-pin slew at tt, worst (ps)                131.0                    149.9                    sign-off
+Power, tt 1.80 V 25 C, workload (mW)            188.9                    149.5                    sign-off
+Of which the clock network (mW)                 45.6                     29.3                     sign-off
+Current per rail, VDD in and VSS out (mA)       104.9                    83.1                     sign-off
+Current per supply pin, average over 15 (mA)    7.0                      5.5                      sign-off
+Static drop, VDD and VSS (percent)              2.39, 2.24               1.95, 1.70               sign-off
+Spare groups, share of cell area                193, 2.24 percent        193, 2.63 percent        check-spares
+Farthest cell from a spare flip-flop (um)       109.6                    102.3                    check-spares
 Scan chain lengths (flops)                      1,253                    1,253 and 1,254          scan-sim
 =============================================== ======================== ======================== =======
 
 The chip's registers on ``rcb``'s ports see B0's mean insertion, about
-0.24 ns earlier than A0's at ss and 0.07 ns at ff, and must be balanced
-against B0's figure where B0 is used. The ``clk`` insertion at tt was not
-measured on B0-1. B0's spare groups have A0's cells and mix, and their
-centres lie within 2 um of A0's in half of the 193 groups and within 215 um
-in every group, since legalization places them afresh. The scan chains
-differ from A0's in length and order, because B0's netlist has its own
-flip-flops, so B0 needs patterns of its own.
+0.31 ns earlier than A0's at ss and 0.11 ns at ff, and must be balanced
+against B0's figure where B0 is used. The current per rail is the power
+divided by 1.8 V. B0's spare groups have A0's cells and mix, placed afresh
+by legalization. The scan chains differ from A0's in length and order,
+because B0's netlist has its own flip-flops, so B0 needs patterns of its
+own. In test mode every clock gate of B0, the 36 gates of its enable
+registers included, is open, so the chains shift as in A0.
 
 9 Scan Test
 ===========
@@ -507,12 +510,13 @@ later work.
   database, passed its own sign-off and the layer XOR below mcon, with
   setup, hold, skew and slew within a few picoseconds of A0's and 183.8 mW
   at tt (Metal Change of Revision A1, section 8).
-- Revision B0 is not signed off. Its first layout, run B0-1, failed
-  sign-off on three SRAM input slews at ss (1.595 ns against 1.5), shift
-  hold at ss on three ``clk`` to ``pclk`` paths (-0.024 ns), one short
-  under a cell that the repair stage resized, and its cell count and area
-  targets (66,791 cells and 729,532 um2 against 62,000 and 700,000). Its
-  figures in section 8.3 are therefore those of an unreleased layout.
+- Revision B0's run B0-2 passed sign-off, but B0 is not yet released: the
+  ``make signoff`` that built it ended with one failed step, B0's pin check,
+  which refused an empty setting before comparing anything (run again by
+  hand on B0-2, it passed against the pin plan). Release 1.1 waits for a
+  ``make signoff`` with the step fixed. B0-2's clock-pin slew at tt passes
+  its 150 ps limit by 0.13 ps, and its skew misses the 0.55 ns aim
+  (0.625 ns at ss).
 
 11 Rebuilding
 =============
