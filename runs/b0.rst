@@ -743,3 +743,21 @@ lanes gave 5,302 cells and 28,342 um2 at synthesis, the clock gates about
 is in the tree: 202 more clock buffers for the 36 gated groups, and a skew
 of 0.625 ns where B0-1 had 0.428. The repair stage's clock pads aim at
 A0's 0.66 ns goal, so they did not act on B0-2's 0.633 ns.
+
+11 Open Items
+=============
+
+- Release 1.1 is not made. The ``make signoff`` at 087c64b signed B0 off,
+  but its B0 stream ended with the failed pin check step of section 10.4,
+  so it is not the clean run that the release needs. The next ``make
+  signoff`` from an empty build folder, at a commit with 7cd3e12's fix,
+  decides the release, and ``signoff run --release`` for ``rcb_b0`` then
+  runs on its build.
+- Skew. B0-2's 0.625 ns at ss meets the limit and misses the 0.55 ns aim.
+  The repair stage's clock pads aim at A0's 0.66 ns goal
+  (``CLOCK_PAD_GOAL``); a goal of its own for B0 was not tried.
+- Clock-pin slew at tt. 149.87 ps on ``spare_174_flop/CLK`` against a limit
+  of 150 ps leaves 0.13 ps. The leaf was not examined.
+- Mutant survivors 5, 15, 16, 18 and 90 stand as in
+  ``runs/verification_mutants.rst``, section 4, and their better tests wait
+  for the testbench's lock to be lifted.
