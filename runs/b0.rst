@@ -755,7 +755,12 @@ A0's 0.66 ns goal, so they did not act on B0-2's 0.633 ns.
   runs on its build.
 - Skew. B0-2's 0.625 ns at ss meets the limit and misses the 0.55 ns aim.
   The repair stage's clock pads aim at A0's 0.66 ns goal
-  (``CLOCK_PAD_GOAL``); a goal of its own for B0 was not tried.
+  (``CLOCK_PAD_GOAL``). A trial of the repair stage alone on B0-2's routed
+  database with a 0.5 ns goal (variant ``b0_pad``, three threads) padded
+  five early leaves and then stopped on its own check, ``FAIL the pad on
+  clknet_4_5_0_gen_slice[2].u_slice.u_result_fifo.u_high_gate.gated_clk
+  went ahead of its driver``, on a leaf behind one of the new gates. The
+  pad step must handle such leaves before B0 can take a goal of its own.
 - Clock-pin slew at tt. 149.87 ps on ``spare_174_flop/CLK`` against a limit
   of 150 ps leaves 0.13 ps. The leaf was not examined.
 - Mutant survivors 5, 15, 16, 18 and 90 stand as in
