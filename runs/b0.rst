@@ -759,8 +759,13 @@ A0's 0.66 ns goal, so they did not act on B0-2's 0.633 ns.
   database with a 0.5 ns goal (variant ``b0_pad``, three threads) padded
   five early leaves and then stopped on its own check, ``FAIL the pad on
   clknet_4_5_0_gen_slice[2].u_slice.u_result_fifo.u_high_gate.gated_clk
-  went ahead of its driver``, on a leaf behind one of the new gates. The
-  pad step must handle such leaves before B0 can take a goal of its own.
+  went ahead of its driver``, on a leaf behind one of the new gates. By a
+  reading of ``flow/route_repair.tcl``, the check compares the leaf's name
+  as the timer gives it, ``gen_slice[2]...``, with the database's name,
+  which escapes the brackets, so it fires on any padded leaf whose name
+  holds a bracket. No leaf of A0 or B0-2 was padded so. The check must
+  compare like names before B0 can take a goal of its own; it is not
+  changed yet.
 - Clock-pin slew at tt. 149.87 ps on ``spare_174_flop/CLK`` against a limit
   of 150 ps leaves 0.13 ps. The leaf was not examined.
 - Mutant survivors 5, 15, 16, 18 and 90 stand as in
