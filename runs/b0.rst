@@ -733,6 +733,10 @@ check run by hand in the clone, without the variable, passed against the pin
 plan. The make run ends with the pin check of B0 against A0's database once
 both streams are done.
 
+The hand-off views of B0-2 were built in the clone by ``make views
+HANDOFF_VARIANT=b0 HANDOFF_SIGNOFF=build/signoff/rcb_b0``, and all 11
+read-backs passed (``read_views: 11 passed, 0 failed``).
+
 10.5 Against the targets
 ------------------------
 
