@@ -737,6 +737,18 @@ The hand-off views of B0-2 were built in the clone by ``make views
 HANDOFF_VARIANT=b0 HANDOFF_SIGNOFF=build/signoff/rcb_b0``, and all 11
 read-backs passed (``read_views: 11 passed, 0 failed``).
 
+``signoff run signoff/rcb_b0.toml --release -j 5`` from the main checkout,
+whose sign-off files were those of 087c64b with B0-2's record rows added to
+``runs/signoff.csv`` (committed in 7137bee), on B0-2's build named by ``-D b0``
+and ``-D results``, gave **SIGNOFF
+PASS** with 30 checks passed, lock and record among them, and frozen,
+rebuilt, levels and faults not applicable. The release bars therefore pass
+on B0-2's build, but the release waits for the clean make run of section 11.
+
+In the same make run the A0 stream gave SIGNOFF PASS for ``rcb`` (28
+checks passed) and passed every project check, and its recorded figures
+equal run M's rows of ``runs/signoff.csv`` to the digit.
+
 10.5 Against the targets
 ------------------------
 
