@@ -783,7 +783,14 @@ A0's 0.66 ns goal, so they did not act on B0-2's 0.633 ns.
   compare like names before B0 can take a goal of its own; it is not
   changed yet.
 - Clock-pin slew at tt. 149.87 ps on ``spare_174_flop/CLK`` against a limit
-  of 150 ps leaves 0.13 ps. The leaf was not examined.
+  of 150 ps leaves 0.13 ps. Read from B0-2's final database, the flop hangs
+  on ``clock_split_22``, the net of a twin buffer that the tree step's split
+  of a crowded net made (``clock_split_buffer_22``, a ``clkbuf_16``). It
+  drives 28 registers of slice 2 directly, the spare flip-flop 175.5 um from
+  it. The tree step's leaf slew repair holds leaves to 0.20 ns at ss on
+  placement parasitics; extracted, the worst clock pin came to 0.236 ns at
+  ss in the repair stage and 149.87 ps at tt in sign-off. A tighter leaf
+  goal for B0 was not tried.
 - Mutant survivors 5, 15, 16, 18 and 90 stand as in
   ``runs/verification_mutants.rst``, section 4, and their better tests wait
   for the testbench's lock to be lifted.
