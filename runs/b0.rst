@@ -747,7 +747,13 @@ on B0-2's build, but the release waits for the clean make run of section 11.
 
 In the same make run the A0 stream gave SIGNOFF PASS for ``rcb`` (28
 checks passed) and passed every project check, and its recorded figures
-equal run M's rows of ``runs/signoff.csv`` to the digit.
+equal run M's rows of ``runs/signoff.csv`` to the digit. A1's metal-only
+stage routed clean in four sessions, as on run M, and gave SIGNOFF PASS for
+``rcb_a1`` (29 checks passed), with the layer XOR and A1's scan flush
+passing and its recorded figures equal to its rows. The last step, B0's pin
+check against A0's database, passed (205 pins, 233 shapes, 0 differences).
+The make target still ended in error, on the one failed step of section
+10.4.
 
 10.5 Against the targets
 ------------------------

@@ -80,9 +80,10 @@ check run by hand on B0-2 passed against the pin plan. So the make run at
 087c64b does not count as the clean `make signoff` that release 1.1 needs,
 and release 1.1 has not been made, although `signoff run --release` on
 B0-2's build from the main checkout gave SIGNOFF PASS with 30 checks
-passed, lock and record among them. In the same make run the A0 stream
-passed sign-off and every project check with figures equal to run M's
-record. B0-2's skew (0.625 ns at ss) meets the
+passed, lock and record among them. In the same make run A0 and A1 passed
+sign-off and every project check with figures equal to their records, and
+B0's pin check against A0's database passed; the target ended in error only
+on the failed pin check step. B0-2's skew (0.625 ns at ss) meets the
 0.7 ns limit but misses the 0.55 ns aim that B0-1 met, and its clock-pin
 slew at tt passes the 150 ps limit by 0.13 ps. B0's starting utilization is
 43.7 percent at the floorplan, because the slot fixes its outline, and that
