@@ -386,7 +386,8 @@ findings below were fixed in it before B0's sources and flow were written.
        and 43.7 percent on B0-2's, listed as open under
        ``check_floorplan/rcb_b0``, in CI (``make ci-flow-b0``). The check
        fails on a listed item that passes. The pin check passes on run B0-1
-       against the pin plan and run M, and on run B0-2 against the pin plan
+       against the pin plan and run M, on run B0-2 against the pin plan, and in
+       run N's ``make signoff`` against the pin plan and A0's database.
    * - B4
      - A locked testbench without a locked pending list counts as an empty
        list, so a B0 row in ``tb/pending`` would fail the lock check at every
@@ -405,4 +406,5 @@ findings below were fixed in it before B0's sources and flow were written.
        passes. OPEN is recorded as OPEN and fails the target.
      - ``scripts/run_steps.sh`` with ``scripts/signoff_verdict.py``: a report
        with the verdict OPEN is recorded as OPEN and the steps exit 1, one
-       with PASS passes
+       with PASS passes; in run N's ``make signoff`` at
+       commit 48b10d0 each level's step read the verdict PASS.

@@ -391,11 +391,12 @@ its supply pins equal A0's, as the project's pin check compares on every B0
 layout against the pin plan and A0's database. Its clocks, modes, port
 budgets and constraints are A0's, so sections 2 to 7 and 9 apply to B0 as
 written, with the figures below in place of run M's. The figures are those
-of run B0-2, which passed sign-off in the ``make signoff`` at commit 087c64b
-(``runs/b0.rst``, section 10). B0 is not yet released (section 10).
+of run N, the ``make signoff`` at commit 48b10d0 whose B0 is release 1.1,
+and equal those of run B0-2 at commit 087c64b (``runs/b0.rst``, sections 10
+and 11).
 
 =============================================== ======================== ======================== =======
-Figure                                          A0, run M                B0, run B0-2             Run
+Figure                                          A0, run M                B0, run N                Run
 =============================================== ======================== ======================== =======
 ID register                                     0x524342A0               0x524342B0               RTL
 Setup slack at ss, func and shift (ns)          +1.985, +22.498          +0.254, +21.726          sign-off
@@ -510,11 +511,9 @@ later work.
   database, passed its own sign-off and the layer XOR below mcon, with
   setup, hold, skew and slew within a few picoseconds of A0's and 183.8 mW
   at tt (Metal Change of Revision A1, section 8).
-- Revision B0's run B0-2 passed sign-off, but B0 is not yet released: the
-  ``make signoff`` that built it ended with one failed step, B0's pin check,
-  which refused an empty setting before comparing anything (run again by
-  hand on B0-2, it passed against the pin plan). Release 1.1 waits for a
-  ``make signoff`` with the step fixed. B0-2's clock-pin slew at tt passes
+- Revision B0 is release 1.1, from run N's ``make signoff`` at commit
+  48b10d0, which signed off A0, A1 and B0 with every project check passing.
+  B0's clock-pin slew at tt passes
   its 150 ps limit by 0.13 ps, and its skew misses the 0.55 ns aim
   (0.625 ns at ss).
 

@@ -766,15 +766,78 @@ is in the tree: 202 more clock buffers for the 36 gated groups, and a skew
 of 0.625 ns where B0-1 had 0.428. The repair stage's clock pads aim at
 A0's 0.66 ns goal, so they did not act on B0-2's 0.633 ns.
 
-11 Open Items
+11 Run N and Release 1.1
+========================
+
+Run N is one ``make signoff SIGNOFF_ARGS=--record`` from an empty build
+folder, in a clean clone of commit 48b10d0 with an empty ``HOME``. It built
+and signed off A0, A1 and B0: the A0 and A1 stream at eight threads and the
+B0 stream beside it at seven, with six sign-off jobs each. It started at
+10:34 and ended at 16:19, 20,705 s in all. The B0 stream took 11,190 s
+(GDS after 7,686 s); the A0 stream reached its GDS after 9,900 s, and A1's
+metal-only stage routed clean in four sessions. Every line of the three
+summaries (``build/signoff/make_signoff.txt``, ``make_signoff_a1.txt`` and
+``make_signoff_b0.txt``) reads PASS, and the target ended without error.
+
+=============================== =============================================== =======
+Step                            Result                                          Verdict
+=============================== =============================================== =======
+``rcb`` sign-off                28 checks passed                                PASS
+A0 project checks               check-clocks, check-spares, scan-sim,           PASS
+                                eco-lists, capture-sta, lockup-paths,
+                                reset-sim on the netlist
+``rcb_a1`` sign-off             29 checks passed                                PASS
+A1 layer XOR                    34 layers below mcon equal                      PASS
+A1 scan flush                   eight chains                                    PASS
+``rcb_b0`` sign-off             28 checks passed                                PASS
+B0 project checks               check-clocks, check-spares, check-pins against  PASS
+                                the plan, scan-sim, capture-sta, lockup-paths,
+                                reset-sim on the netlist (ID 0x524342B0)
+B0 pins against A0's database   205 pins, 233 shapes, 0 differences             PASS
+=============================== =============================================== =======
+
+B0 came out as B0-2: the repair stage printed the same lines (skew 0.633 ns
+at ss, 0 clock pads, worst slack +0.255 and +0.075 ns, 0 cells changed), and
+the figures that ``--record`` wrote for ``rcb_b0`` and ``rcb`` equal the
+committed rows of ``runs/signoff.csv`` to the digit. check-clocks gave
+0.625 and 0.212 ns of skew and 0.158 and 0.059 ns of port-register spread,
+check-spares 2.63 percent and 102.3 um, the lockup path 0.748 ns. The
+figures of section 10 therefore stand for run N. Three of A1's recorded
+figures moved in the last digits, since its routing sessions are not
+repeated exactly: setup +1.98904 against +1.98902 ns, hold +0.050771
+against +0.050789 ns and wire length 4,221,140 against 4,221,030 um. The
+rows written by run N are committed.
+
+The B0 stage times were 161 s synthesis, 28 s floorplan, 78 s global
+placement, 590 s placement, 404 s tree and shift hold, 1,709 s global
+route, 4,307 s detailed route, 297 s extraction, repair and route check,
+and 3,504 s for sign-off and the project checks.
+
+``make views HANDOFF_VARIANT=b0 HANDOFF_SIGNOFF=build/signoff/rcb_b0`` in
+the clone built B0's hand-off views, and all 11 read-backs passed
+(``read_views: 11 passed, 0 failed``).
+
+**Release 1.1** is B0 from run N. ``signoff run signoff/rcb_b0.toml
+--release -j 6`` from the main checkout at 48b10d0, with run N's build
+named by ``-D b0`` and ``-D results`` and reached through links in the
+checkout's build folder, gave **SIGNOFF PASS** with 30 checks passed, lock
+and record among them (18 of 18 recorded figures), and frozen, rebuilt,
+levels and faults not applicable. A first try with only ``-D`` set failed
+19 passed, because the configuration reads B0's sources, bench and SRAM
+views from the checkout's own build folder, which was empty; that try is
+not counted.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 3 s
+   PASS  drc          3 of 3 items passed, 3147 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rcb_b0: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+12 Open Items
 =============
 
-- Release 1.1 is not made. The ``make signoff`` at 087c64b signed B0 off,
-  but its B0 stream ended with the failed pin check step of section 10.4,
-  so it is not the clean run that the release needs. The next ``make
-  signoff`` from an empty build folder, at a commit with 7cd3e12's fix,
-  decides the release, and ``signoff run --release`` for ``rcb_b0`` then
-  runs on its build.
 - Skew. B0-2's 0.625 ns at ss meets the limit and misses the 0.55 ns aim.
   The repair stage's clock pads aim at A0's 0.66 ns goal
   (``CLOCK_PAD_GOAL``). A trial of the repair stage alone on B0-2's routed

@@ -23,14 +23,14 @@ rcb_a1,die_area_um2,4.87247e+06
 rcb_a1,die_aspect,4.91643
 rcb_a1,excepted_endpoints,2220
 rcb_a1,exceptions,13
-rcb_a1,hold_slack_ns,0.050789
+rcb_a1,hold_slack_ns,0.050771
 rcb_a1,max_delays_ns,12.121
 rcb_a1,period_ns,12.121
 rcb_a1,power_mw,183.85
-rcb_a1,setup_slack_ns,1.98902
+rcb_a1,setup_slack_ns,1.98904
 rcb_a1,synth_cells,77000
 rcb_a1,timed_endpoints,57029
-rcb_a1,wire_length_um,4.22103e+06
+rcb_a1,wire_length_um,4.22114e+06
 rcb_b0,bench_result_latency_cycles,825
 rcb_b0,bench_results_per_gate_frame,16
 rcb_b0,cell_area_um2,680159

@@ -53,37 +53,39 @@ views` and each of their 11 read-backs passed.
 sign-off configurations of commit 7f99326 (later commits change documents
 only). `signoff run --release` from the main checkout on those layouts gave
 SIGNOFF PASS at both levels: `rcb` with 30 checks passed, lock and record
-among them, and `rcb_a1` with 31 (`runs/signoff.rst`, section 21). `make
-signoff` now runs both levels, but has not yet been run as one make run from
-an empty build folder with its A1 step; the two levels were built by the
-runs named above.
+among them, and `rcb_a1` with 31 (`runs/signoff.rst`, section 21). Run N
+below rebuilt both levels with `make signoff` from an empty build folder:
+A0's recorded figures came out equal to run M's, and A1's within the last
+digits of setup, hold and wire length.
 
-Revision B0 is **signed off, not yet released**. Its sources are A1's with
-the ID revision field at 0xB0 and clock gates on the enable registers of the
-butterflies, result FIFOs and base sequence (`b0/apply.sh`, Specification,
-section 13), built as the flow variant of `flow/b0.mk` in A0's outline, with
-Brent-Kung carries, the lanes alone through ABC in the generic pass
-(`flow/synth_modules.tcl`), a tree without the builder's dummy loads and
-with the new gates on buffers of their own, 25 percent repair margins, a
-10 percent antenna ratio margin with jumps first, and a repair stage that
-routes again any held net under a cell it changes (`runs/b0.rst`). Run B0-2,
-the second of the three attempts that a missed target allows, is the B0
-stream of one `make signoff` from an empty build folder at commit 087c64b.
-Its sign-off on `signoff/rcb_b0.toml` gave **SIGNOFF PASS** (28 checks
-passed; lock, frozen, rebuilt, levels, faults and record not applicable)
-and met all three targets: 60,293 placed cells against 62,000, 680,159 um2
-against 700,000 and 149.5 mW against 170. Every project check passed on
-B0-2 but one step of the make run: the pin check failed before comparing
-anything, because B0's stream passed it an empty `CHECK_PINS_A0` while A0's
-database was not yet built. Commit 7cd3e12 fixes the step, and the same
-check run by hand on B0-2 passed against the pin plan. So the make run at
-087c64b does not count as the clean `make signoff` that release 1.1 needs,
-and release 1.1 has not been made, although `signoff run --release` on
-B0-2's build from the main checkout gave SIGNOFF PASS with 30 checks
-passed, lock and record among them. In the same make run A0 and A1 passed
-sign-off and every project check with figures equal to their records, and
-B0's pin check against A0's database passed; the target ended in error only
-on the failed pin check step. B0-2's skew (0.625 ns at ss) meets the
+Revision B0 is **signed off and released as release 1.1**. Its sources are
+A1's with the ID revision field at 0xB0 and clock gates on the enable
+registers of the butterflies, result FIFOs and base sequence (`b0/apply.sh`,
+Specification, section 13), built as the flow variant of `flow/b0.mk` in
+A0's outline, with Brent-Kung carries, the lanes alone through ABC in the
+generic pass (`flow/synth_modules.tcl`), a tree without the builder's dummy
+loads and with the new gates on buffers of their own, 25 percent repair
+margins, a 10 percent antenna ratio margin with jumps first, and a repair
+stage that routes again any held net under a cell it changes
+(`runs/b0.rst`). Run N, one `make signoff SIGNOFF_ARGS=--record` from an
+empty build folder at commit 48b10d0, built and signed off all three levels
+in 20,705 s, with every step of its summaries passing: **SIGNOFF PASS** for
+`rcb` (28 checks passed), `rcb_a1` (29, with the layer XOR and A1's scan
+flush) and `rcb_b0` (28), every project check of A0 and of B0, and B0's
+pin check against the pin plan and A0's database (`runs/b0.rst`, section
+11). B0 came out equal to run B0-2 of commit 087c64b, the second of the
+three attempts that a missed target allows, to the last digit of its
+recorded figures, and met all three targets: 60,293 placed cells against
+62,000, 680,159 um2 against 700,000 and 149.5 mW against 170.
+
+**Release 1.1** is B0 from run N, with the sources and sign-off
+configuration of commit 48b10d0 (later commits change documents and the
+record only). `signoff run signoff/rcb_b0.toml --release` from the main
+checkout on run N's build gave SIGNOFF PASS with 30 checks passed, lock and
+record among them. The hand-off views of B0 were built by `make views` on
+run N and all 11 read-backs passed.
+
+B0's skew in run N (0.625 ns at ss) meets the
 0.7 ns limit but misses the 0.55 ns aim that B0-1 met, and its clock-pin
 slew at tt passes the 150 ps limit by 0.13 ps. B0's starting utilization is
 43.7 percent at the floorplan, because the slot fixes its outline, and that
@@ -99,14 +101,15 @@ section 6.4).
 The targets of the specification are shown below against what has been
 measured on each revision. A0's figures come from run M at commit 569e130
 (`runs/signoff.rst`, sections 16 to 18), A1's from its sign-off on run M's
-database at commit 0a5a6af, and B0's from run B0-2 (the B0 stream of `make
-signoff` at commit 087c64b, `runs/b0.rst`, section 10). Sign-off figures come from
+database at commit 0a5a6af, and B0's from run N (`make signoff` at commit 48b10d0,
+`runs/b0.rst`, section 11), whose B0 equals run B0-2 of commit 087c64b
+(section 10). Sign-off figures come from
 `signoff run`, and the clock, spare, pin and capture figures from the
 project's checks on sign-off's extracted parasitics. Bench, coverage and
 mutant figures come from `make bench`, `make bench-b0` and, for A1,
 `signoff run eco/rcb_a1_bench.toml`.
 
-| Target | Limit | A0, run M | A1, on run M | B0, run B0-2 |
+| Target | Limit | A0, run M | A1, on run M | B0, run N |
 |---|---|---|---|---|
 | Setup at ss 1.60 V 100 C, 5% OCV, 0.36 ns clk and 0.6 ns pclk uncertainty | WNS >= 0 | func +1.985 ns; shift +22.498 ns | func +1.989 ns; shift +22.497 ns | func +0.254 ns; shift +21.726 ns |
 | Hold at ff 1.95 V -40 C, 50 ps uncertainty | >= 0 | func +0.050 ns; shift +0.050 ns | +0.051 ns | func +0.076 ns; shift +0.076 ns |
@@ -120,7 +123,7 @@ mutant figures come from `make bench`, `make bench-b0` and, for A1,
 | Power at tt on the workload, 5 mW per SRAM | B0 at most 170 mW | 188.9 mW | 183.8 mW | 149.5 mW |
 | Starting utilization | 46% | 46.0% at the floorplan, 50.0% routed | as A0 | **43.7%** at the floorplan (pending, fixed slot), 46.5% routed |
 | Outline | die at most 4,873,000 um2, aspect 4.9 to 5.1 | 4,872,473 um2 (4,894.40 x 995.52 um), aspect 4.916 | as A0 | as A0 |
-| Pins, pin order, outline and supply pins against A0 | equal | the pin plan (`flow/pin_plan.txt`) | equal | equal to the plan (check-pins by hand; the make run's step failed on an empty variable, fixed in 7cd3e12) |
+| Pins, pin order, outline and supply pins against A0 | equal | the pin plan (`flow/pin_plan.txt`) | equal | equal to the plan and to A0's database (check-pins in run N) |
 | Spare groups | 2 to 3% of cell area | 193 groups, 2.24% | as A0 | 193 groups, 2.63% |
 | Spare flip-flop within 120 um of every cell | <= 120 um | 109.6 um | as A0 | 102.3 um |
 | Core clock skew, SRAM clock pins included | <= 0.7 ns (aim 0.55) | 0.675 ns at ss, 0.277 ns at ff (aim missed) | 0.676 ns | 0.625 ns at ss, 0.212 ns at ff (aim missed) |
