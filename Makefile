@@ -42,7 +42,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TIMED = /usr/bin/time -f "%e" -o $(FLOW_DIR)/.elapsed.$(VARIANT)
 LOG_TIME = echo "$(VARIANT) $(1) $$(cat $(FLOW_DIR)/.elapsed.$(VARIANT)) s" | tee -a $(FLOW_DIR)/stage_times.txt
 
-.PHONY: all sram-views synth floorplan global_place place cts grt route repair finish congestion picture route-picture ci-flow clean
+.PHONY: all sram-views synth floorplan global_place place cts grt route repair finish congestion picture route-picture unit-slack \
+  ci-flow clean
 all: place
 
 # ------------------------------------------------------------------------------
@@ -235,6 +236,13 @@ congestion: $(RESULTS)/3_place.odb
 	grep -q '^congestion: done' $(LOGS)/3_congestion.log
 	grep -A 10 'Final congestion report' $(LOGS)/3_congestion.log
 
+# Worst setup slack by unit on the tree database, at ss with placement
+# parasitics
+unit-slack: $(RESULTS)/4_cts.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/unit_slack.tcl RUN_LOG_NAME_STEM=4_unit_slack
+	grep '^unit_slack: ' $(LOGS)/4_unit_slack.log
+	grep -q '^unit_slack: done' $(LOGS)/4_unit_slack.log
+
 # ------------------------------------------------------------------------------
 # Project checks on the layout
 # ------------------------------------------------------------------------------
@@ -285,7 +293,7 @@ SIGNOFF_A1_LOG = build/signoff/make_signoff_a1.txt
 SIGNOFF_B0_LOG = build/signoff/make_signoff_b0.txt
 SIGNOFF_SPEF   = $(CURDIR)/$(SIGNOFF_OUT)/parasitics
 
-.PHONY: signoff-a0 signoff-a0-a1 signoff-b0-stream
+.PHONY: signoff-a0
 signoff-a0:
 	$(MAKE) --no-print-directory finish
 	scripts/run_steps.sh $(SIGNOFF_LOG) \
@@ -298,32 +306,48 @@ signoff-a0:
 	  "$(MAKE) --no-print-directory lockup-paths LOCKUP_SPEF=$(SIGNOFF_SPEF)/ff_n40C_1v95.spef" \
 	  "scripts/reset_sim.sh netlist $(RESULTS)/6_final.v"
 
-# A0 and then its metal change A1 in one stream, and B0 in another beside it,
-# each at THREADS flow threads and SIGNOFF_JOBS sign-off jobs of its own. The
-# SRAM views that both read are made first, and B0's pins are compared with
-# A0's database once both are built.
-B0_THREADS ?= 7
-signoff-a0-a1:
+# One release a run, chosen by RELEASE, since the four levels together do not
+# fit a working day of this machine: 1.0 is A0 and then its metal change A1,
+# 1.1 is B0 and 1.2 is C0. Each level runs at the thread count its release
+# was built with, so that a rebuild repeats the released layout. The SRAM
+# views are made first. The summary names the release and its levels, and
+# the target fails unless every line of it reads PASS.
+RELEASE         ?= 1.2
+B0_THREADS      ?= 7
+C0_THREADS      ?= 8
+SIGNOFF_C0_LOG   = build/signoff/make_signoff_c0.txt
+SIGNOFF_SUMMARY  = build/signoff/make_signoff_release.txt
+
+RELEASE_LEVELS_1.0 = rcb rcb_a1
+RELEASE_LEVELS_1.1 = rcb_b0
+RELEASE_LEVELS_1.2 = rcb_c0
+RELEASE_LOGS_1.0   = $(SIGNOFF_LOG) $(SIGNOFF_A1_LOG)
+RELEASE_LOGS_1.1   = $(SIGNOFF_B0_LOG)
+RELEASE_LOGS_1.2   = $(SIGNOFF_C0_LOG)
+
+.PHONY: signoff-release-1.0 signoff-release-1.1 signoff-release-1.2
+signoff-release-1.0:
 	$(MAKE) --no-print-directory signoff-a0 > build/signoff/stream_a0_a1.log 2>&1 || true
 	$(MAKE) --no-print-directory -f flow/a1.mk signoff-a1 >> build/signoff/stream_a0_a1.log 2>&1 || true
 
-signoff-b0-stream:
+signoff-release-1.1:
 	$(MAKE) --no-print-directory -f flow/b0.mk signoff-b0 THREADS=$(B0_THREADS) > build/signoff/stream_b0.log 2>&1 || true
 
+signoff-release-1.2:
+	$(MAKE) --no-print-directory -f flow/c0.mk signoff-c0 THREADS=$(C0_THREADS) > build/signoff/stream_c0.log 2>&1 || true
+
 signoff:
+	@test -n "$(RELEASE_LEVELS_$(RELEASE))" || { echo "signoff: RELEASE is 1.0, 1.1 or 1.2, not '$(RELEASE)'"; exit 2; }
 	mkdir -p build/signoff
-	rm -f $(SIGNOFF_LOG) $(SIGNOFF_A1_LOG) $(SIGNOFF_B0_LOG)
+	rm -f $(RELEASE_LOGS_$(RELEASE)) $(SIGNOFF_SUMMARY)
 	$(MAKE) --no-print-directory sram-views
-	$(MAKE) --no-print-directory signoff-a0-a1 & \
-	$(MAKE) --no-print-directory signoff-b0-stream & \
-	wait
-	step="$(MAKE) --no-print-directory -f flow/b0.mk check-pins CHECK_PINS_A0=$(abspath $(RESULTS))/6_final.odb"; \
-	  if bash -c "$$step" > build/signoff/check_pins_a0_b0.log 2>&1; then echo "PASS  $$step" >> $(SIGNOFF_B0_LOG); \
-	  else echo "FAIL  $$step" >> $(SIGNOFF_B0_LOG); fi
-	for summary in $(SIGNOFF_LOG) $(SIGNOFF_A1_LOG) $(SIGNOFF_B0_LOG); do \
-	  echo "== $$summary"; cat $$summary || echo "FAIL  no summary, see build/signoff/stream_*.log" | tee $$summary; \
-	done
-	! grep -qv '^PASS' $(SIGNOFF_LOG) $(SIGNOFF_A1_LOG) $(SIGNOFF_B0_LOG)
+	$(MAKE) --no-print-directory signoff-release-$(RELEASE)
+	{ echo "release $(RELEASE): levels $(RELEASE_LEVELS_$(RELEASE)), commit $$(git describe --always --dirty)"; \
+	  for summary in $(RELEASE_LOGS_$(RELEASE)); do \
+	    echo "== $$summary"; cat $$summary 2>/dev/null || echo "FAIL  no summary, see build/signoff/stream_*.log"; \
+	  done; } | tee $(SIGNOFF_SUMMARY)
+	! grep -v '^release \|^== ' $(SIGNOFF_SUMMARY) | grep -qv '^PASS'
+	test "$$(grep -c '^PASS' $(SIGNOFF_SUMMARY))" -gt 0
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -388,16 +412,18 @@ clean:
 PYTHON      ?= /usr/bin/python3
 SIGNOFF_JOBS ?= 6
 
-.PHONY: test ci model-test cases-check bench bench-b0 reset-sim early
+.PHONY: test ci model-test cases-check bench bench-b0 bench-c0 reset-sim early
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
 
-# The committed cases must be what the generator writes
+# The committed cases must be what the generator writes, for the released
+# set at the package's 48 gates and for revision C0's set at 64
 cases-check:
 	$(PYTHON) model/gen_cases.py
-	git diff --exit-code --stat -- tests/cases
-	test -z "$$(git status --porcelain -- tests/cases)"
+	$(PYTHON) model/gen_cases.py --gates 64 --out tests/cases_c0
+	git diff --exit-code --stat -- tests/cases tests/cases_c0
+	test -z "$$(git status --porcelain -- tests/cases tests/cases_c0)"
 
 # Lock, design.json, every bench run on the RTL, coverage and the mutants
 bench:
@@ -410,6 +436,12 @@ bench-b0:
 	signoff run b0/rcb_b0_bench.toml --only lock,design,bench,coverage,mutants -D b0=build/b0_bench -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/ci_bench_b0
 
+# The same for revision C0, at 64 gates with its own case set
+bench-c0:
+	c0/apply.sh build/c0_bench
+	signoff run c0/rcb_c0_bench.toml --only lock,design,bench,coverage,mutants -D c0=build/c0_bench -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/ci_bench_c0
+
 reset-sim:
 	scripts/reset_sim.sh rtl
 
@@ -419,38 +451,50 @@ test:
 	$(MAKE) --no-print-directory -j 1 cases-check
 	$(MAKE) --no-print-directory -j 1 bench
 	$(MAKE) --no-print-directory -j 1 bench-b0
+	$(MAKE) --no-print-directory -j 1 bench-c0
 	$(MAKE) --no-print-directory -j 1 reset-sim
 
 # Constraints and taps on the database of the global placement
 early: $(RESULTS)/3_3_place_gp.odb
 	signoff run signoff/rcb.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/ci_early
 
-# The same two for revision B0, whose floorplan misses are read from
-# signoff/pending under its own level
-.PHONY: ci-flow-b0 early-b0
+# The same two for revisions B0 and C0, whose floorplan misses are read from
+# signoff/pending under their own levels
+.PHONY: ci-flow-b0 early-b0 ci-flow-c0 early-c0
 ci-flow-b0:
-	$(MAKE) --no-print-directory -f flow/b0.mk b0-ci-flow THREADS=$(B0_CI_THREADS)
+	$(MAKE) --no-print-directory -f flow/b0.mk b0-ci-flow THREADS=$(REV_CI_THREADS)
 
 early-b0:
-	$(MAKE) --no-print-directory -f flow/b0.mk b0-early THREADS=$(B0_CI_THREADS)
+	$(MAKE) --no-print-directory -f flow/b0.mk b0-early THREADS=$(REV_CI_THREADS)
 
-# The tests and the flow run side by side, and the two benches beside each
-# other once the case check has rewritten the files that both read. Each step
-# writes its outcome, and the summary counts those lines, so a step that
-# never ran fails the count.
+ci-flow-c0:
+	$(MAKE) --no-print-directory -f flow/c0.mk c0-ci-flow THREADS=$(REV_CI_THREADS)
+
+early-c0:
+	$(MAKE) --no-print-directory -f flow/c0.mk c0-early THREADS=$(REV_CI_THREADS)
+
+# The tests and the flows run side by side, and the three benches beside
+# each other once the case check has rewritten the files that they read.
+# Each step writes its outcome, and the summary counts those lines, so a
+# step that never ran fails the count.
 CI_SUMMARY = build/ci_summary.txt
-CI_STEPS   = model-test cases-check bench bench-b0 reset-sim ci-flow early ci-flow-b0 early-b0
-B0_CI_THREADS ?= 4
+CI_STEPS   = model-test cases-check bench bench-b0 bench-c0 reset-sim ci-flow early ci-flow-b0 early-b0 ci-flow-c0 \
+  early-c0
+CI_THREADS     ?= 4
+REV_CI_THREADS ?= 3
+CI_JOBS        ?= 2
 ci_step    = if $(MAKE) --no-print-directory $(1); then echo "PASS  $(1)" >> $(CI_SUMMARY); \
   else echo "FAIL  $(1)" >> $(CI_SUMMARY); fi
 ci:
 	mkdir -p build
 	: > $(CI_SUMMARY)
 	( $(call ci_step,model-test); $(call ci_step,cases-check); \
-	  ( $(call ci_step,bench) ) & ( $(call ci_step,bench-b0) ) & wait; \
+	  ( $(call ci_step,bench SIGNOFF_JOBS=$(CI_JOBS)) ) & ( $(call ci_step,bench-b0 SIGNOFF_JOBS=$(CI_JOBS)) ) & \
+	  ( $(call ci_step,bench-c0 SIGNOFF_JOBS=$(CI_JOBS)) ) & wait; \
 	  $(call ci_step,reset-sim) ) & \
-	( $(call ci_step,ci-flow); $(call ci_step,early) ) & \
+	( $(call ci_step,ci-flow THREADS=$(CI_THREADS)); $(call ci_step,early THREADS=$(CI_THREADS)) ) & \
 	( $(call ci_step,ci-flow-b0); $(call ci_step,early-b0) ) & \
+	( $(call ci_step,ci-flow-c0); $(call ci_step,early-c0) ) & \
 	wait
 	cat $(CI_SUMMARY)
 	@echo "ci: $$(grep -c '^PASS' $(CI_SUMMARY)) passed, $$(grep -c '^FAIL' $(CI_SUMMARY)) failed of $(words $(CI_STEPS)) steps"

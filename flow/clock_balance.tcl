@@ -272,9 +272,10 @@ utl::info FLW 949 "[llength $crowded] crowded clock nets split"
 # ------------------------------------------------------------------------------
 
 # Leaves are nets that feed registers, latches, gates or SRAM clock pins. A
-# leaf whose sinks see more than 0.20 ns of slew at the slow corner with
-# placement parasitics has its buffer moved to the centre of its sinks, clk1
-# included, and then upsized or split if that was not enough. A net that also
+# leaf whose sinks see more slew than the goal at the slow corner with
+# placement parasitics (CLOCK_LEAF_SLEW, 0.20 ns unless a variant sets it)
+# has its buffer moved to the centre of its sinks, clk1 included, and then
+# upsized or split if that was not enough. A net that also
 # feeds clock buffers keeps its place. At 0.25 ns, run I's routed leaves still
 # reached 152 to 169 ps at typical on the farthest pin of four leaves, against
 # the 150 ps limit, and the margin leaves room for the flip-flops that a
@@ -361,8 +362,9 @@ proc repair_leaf_slew {limit split_capture} {
   estimate_parasitics -placement
 }
 
+set leaf_slew [expr {[info exists ::env(CLOCK_LEAF_SLEW)] ? $::env(CLOCK_LEAF_SLEW) : 0.20}]
 set_propagated_clock [all_clocks]
-repair_leaf_slew 0.20 0
+repair_leaf_slew $leaf_slew 0
 
 # ------------------------------------------------------------------------------
 # Capture pairs
@@ -599,7 +601,7 @@ utl::info FLW 951 "$outliers outlying registers moved"
 
 # The moves loaded two leaves of run I with 35 and 40 registers, which
 # reached 238 and 163 ps at typical, so the leaf slew repair runs again
-repair_leaf_slew 0.20 1
+repair_leaf_slew $leaf_slew 1
 
 # ------------------------------------------------------------------------------
 # APB clock

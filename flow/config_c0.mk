@@ -1,0 +1,18 @@
+# ==============================================================================
+# config_c0.mk              Flow settings of revision C0
+# ==============================================================================
+
+# C0 is B0 at 64 range gates in the same slot, so it starts from B0's
+# settings: the lanes alone through ABC, A0's core, the tree without dummy
+# loads, 25 percent repair margins and a 10 percent antenna ratio margin
+include $(dir $(lastword $(MAKEFILE_LIST)))config_b0.mk
+
+# ------------------------------------------------------------------------------
+# Clock
+# ------------------------------------------------------------------------------
+
+# B0's leaf goal of 0.20 ns at ss on placement parasitics came to 0.236 ns
+# extracted and 149.87 ps at tt on its worst clock pin, against the 150 ps
+# limit. Scaled by the same ratios, 0.18 ns puts the worst pin near 135 ps
+# at tt, under the 140 ps aim with room for the larger tree of 64 gates.
+export CLOCK_LEAF_SLEW = 0.18
