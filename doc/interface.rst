@@ -14,8 +14,10 @@ each of four receivers, correlates it against a 512-chip base sequence over G
 range gates, and decodes four Walsh-coded transmitters. Every frame of 2,048
 chips gives 16G results on a valid/ready stream. G is the design parameter
 ``GATES``, 48 to 64. This document gives everything that is seen at the ports
-and registers, and is the reference for verification. It covers revisions A0
-and A1, which differ only where a section says so.
+and registers, and is the reference for verification. It covers revisions A0,
+A1, B0 and C0, which differ only where a section says so. B0 and C0 have the
+function of A1, and what a section states for A1 holds for them as well. G is
+48 in A0, A1 and B0, and 64 in C0.
 
 Times are counted in cycles of ``clk`` unless stated. Cycle *c* is the clock
 period that ends at rising edge *c*, so a value driven in cycle *c* is sampled
@@ -116,7 +118,21 @@ With ``res_ready`` held high, the last result of a frame is transferred at most
 1,100 cycles after the frame's last sample, which is in cycle *T* + 2,047.
 Frames may follow back to back (a strobe every 2,048 cycles), and the stream
 then carries 16G results per 2,048 cycles. The drain keeps up with a
-``res_ready`` duty of one half without overrun.
+``res_ready`` duty of one half without overrun. The stream figures of each
+revision are listed below.
+
+======================================== ============== ==============
+Figure                                   A0, A1 and B0  C0
+======================================== ============== ==============
+Results per frame (16G)                  768            1,024
+``res_gate``                             0 to 47        0 to 63
+Cycles with a result, back to back       768 of 2,048   1,024 of 2,048
+======================================== ============== ==============
+
+In C0 back-to-back frames fill half of the cycles with results, so a
+``res_ready`` duty of one half is also the least that avoids overrun. At a
+lower duty the results of back-to-back frames are made faster than they are
+transferred, and frames are cut as overruns (section 4.2).
 
 4 Frame Control
 ===============
@@ -212,6 +228,8 @@ Offset  Name      Access Reset        Contents
 ======= ========= ====== ============ ======================================================
 0x000   ID        RO     0x524342A0   [31:8] block code 0x524342, [7:0] revision (0xA0 in A0)
                          0x524342A1   The same with revision 0xA1 in A1
+                         0x524342B0   The same with revision 0xB0 in B0
+                         0x524342C0   The same with revision 0xC0 in C0 (64 gates)
 0x004   CTRL      RW     0x00000000   [0] ENABLE, [7:4] RX_EN
 0x008   STATUS    RW1C   0x00000000   [0] OVERRUN, [1] FRAME_ERR, [2] reserved in A0 and
                                       OVER_RANGE in A1 (W1C, reset 0), [8] BUSY,
@@ -224,11 +242,12 @@ Offset  Name      Access Reset        Contents
 
 Unlisted bits read zero. ``STATUS`` bit 2 reads zero in revision A0 and is
 ``OVER_RANGE`` in revision A1. Software tells the revisions apart by the
-revision field ``ID[7:0]``, which reads 0xA0 in A0 and 0xA1 in A1. ``BUSY``
-and ``FRAME_ACTIVE`` are read-only. ``BUSY`` is 1 from an accepted strobe until
-every result of every started frame has been transferred, dropped or abandoned.
-The ``SEQ`` registers have no reset and keep their contents through either
-reset.
+revision field ``ID[7:0]``, which reads 0xA0 in A0, 0xA1 in A1, 0xB0 in B0
+and 0xC0 in C0. The field also gives G, which is 64 where it reads 0xC0 and 48
+in the other revisions. ``BUSY`` and ``FRAME_ACTIVE`` are read-only.
+``BUSY`` is 1 from an accepted strobe until every result of every started frame
+has been transferred, dropped or abandoned. The ``SEQ`` registers have no reset
+and keep their contents through either reset.
 
 5.3 Status bits
 ---------------

@@ -991,3 +991,135 @@ ABC in the generic pass of synthesis, which gives each adder a short chain of
 full-adder cells, and keeps the Brent-Kung carries without ABC everywhere
 else, since ABC's chains left the butterflies and result FIFOs over 3 ns short
 of the cycle at ss. The lane loop is timed at ss like every other path.
+
+14 Revision C0
+==============
+
+14.1 Changes
+------------
+
+Revision C0 is an all-layer revision for the same slot of the chip. It is
+revision B0 with G = 64 in place of 48 (``GATES`` in ``rtl/rcb_pkg.sv``), and
+it reads 0xC0 in the ID revision field, which tells software the gate count.
+Its pins, outline, supplies, clocks, modes, register map and constraints are
+B0's, and so are its netlist methods (Brent-Kung carries, the lanes alone
+through ABC, and the clock gates of section 13.2). Its sources are B0's as
+``b0/apply.sh`` writes them, with four more patches applied by
+``c0/apply.sh``: the gate count, the revision field, the lane stage copies
+and the testbench's additions. The testbench reads a case set at 64 gates, and the set at 48
+gates is kept as released. The RTL changes are listed below.
+
+====== ================================================================
+Change RTL
+====== ================================================================
+Gates  ``GATES`` is 64, which adds gates 48 to 63 to every slice
+ID     The ID revision field's tie cells read 0xC0
+Stage  The slice's last input stage is one copy per lane clock group
+====== ================================================================
+
+In B0 one register of the slice's last input stage drives the operands of
+every lane, and its buffer tree took about 1.1 ns of the lane loop. A slice
+of 64 lanes spans a third more of the strip, so C0 loads that stage as four
+copies, one for each group of 16 lanes behind a lane clock gate. Each copy
+takes the same input, so the copies add no cycle to any budget below. Flat
+synthesis merges registers with equal inputs, so the copies carry a keep
+attribute, and the flip-flop count of the size record shows that they
+survive.
+
+The parts that section 6.4 counts per gate grow with G, and the rest of the
+block keeps its size. A slice holds 64 lanes behind four lane clock gates
+(16 in the block against 12), a code delay line of 67 taps and a 64-way dump
+select. The stream carries gates 48 to 63 as well, so a frame gives 1,024
+results in place of 768, and the Doppler processing of the DSP subsystem
+takes 1,024 results per 2,048-cycle frame. Back-to-back frames therefore
+hold the result port at a duty of one half.
+
+14.2 Cycle budgets
+------------------
+
+Section 6.1 expects every cycle budget to be tightest at G = 64. The budgets
+of sections 2.2, 5 and 7.1 are counted from their formulas below at both gate
+counts. Frame *f* is the frame being drained, and the chips of the port 1
+rows are those of frame *f* + 2 at the stream source.
+
+================================================ ===================== ====== ======
+Budget and term                                  Formula               G = 48 G = 64
+================================================ ===================== ====== ======
+Latency, section 7.1
+Input stages before the lanes of slice 0         2                     2      2
+Stagger of the last lane                         G - 1                 47     63
+Last read-modify-write read before the drain     1                     1      1
+First drain read of bank 0 to first result       8                     8      8
+Results after the first                          16G - 1               767    1,023
+Last sample to last result, limit 1,100          17G + 9               825    1,097
+Cycles left of 1,100                             1,091 - 17G           275    3
+Port 1 schedule and deadline, section 5
+Latest first read of gate G - 1, chip            56 + (G - 1)          103    119
+Latest last drain read, chip                     59 + (G - 1)          106    122
+First update read of frame *f* + 2, chip         127                   127    127
+Margin on port 1                                 69 - G                21     5
+Held drain, section 5
+Pins to the stream source                        2                     2      2
+Deadline of gate G - 1 at the stream source      56 + (G - 1)          103    119
+Results of gate G - 3 before gate G - 1 is read  16                    16     16
+Last release after frame *f* + 2's strobe        G + 41                89     105
+Bank address map, section 2.2
+Words used, address {*p*, *g*}                   4G                    192    256
+Words free of 256                                256 - 4G              64     0
+Port 0 write rate, section 5
+Writes per 64 cycles, one per lane               G                     48     64
+Cycles without a write per 64                    64 - G                16     0
+================================================ ===================== ====== ======
+
+C0 keeps 3 cycles of the latency limit and 5 cycles of port 1 margin. Its
+banks have no free word, and the dumps of each segment now adjoin those of the
+next, so port 0 writes in every cycle from a frame's first dump to its last.
+Any pipeline stage added later for timing must first be counted in these
+budgets. A stage between the pins and ``res_valid`` takes a cycle of latency,
+and a stage that delays the drain reads against the update reads takes a
+cycle of port 1 margin.
+
+With ``res_ready`` at half duty, section 7.2 leaves about 90 cycles before the
+last gate's deadline at G = 64, so a duty of one half avoids overrun. The
+stream then carries a result in every other cycle, and no lower duty keeps up
+with back-to-back frames. The runs of section 11.2 follow G. The
+``late_drain`` run releases its held drain 105 cycles after the strobe of
+frame *f* + 2, and the workload run's latency, counted above at 1,097 cycles,
+must stay within 1,100.
+
+14.3 Planned size
+-----------------
+
+The sizes of C0 are listed below as the plan's estimates. They are not
+measured figures.
+
+====================================== =================
+Figure                                 Planned estimate
+====================================== =================
+Synthesized cells                      About 65,000
+Flip-flops                             About 11,800
+Placed cells                           About 74,000
+Placed standard-cell area              About 810,000 um2
+Utilization at the floorplan, A0 core  About 46 percent
+====================================== =================
+
+At about 46 percent, C0 starts at the utilization from which A0's outline was
+derived (section 8.1). The spare groups' 17,870 um2 are about 2.2 percent of
+810,000 um2, within the range of section 8.5, so C0 keeps A0's spare mix.
+
+14.4 Sign-off configuration
+---------------------------
+
+C0 is signed off with ``signoff/rcb_c0.toml`` on the sources that
+``c0/apply.sh`` writes. Its configuration holds every limit of A0 and adds the
+two goals listed below.
+
+============================================== ===============
+Goal                                           Limit
+============================================== ===============
+Results per frame, measured by the testbench   At least 1,024
+Power at tt on the workload run, 5 mW per SRAM At most 189 mW
+============================================== ===============
+
+The power limit is A0's 188.9 mW on the same run, rounded up (Integration
+Guide, section 8.3).

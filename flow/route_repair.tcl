@@ -2,6 +2,36 @@
 # route_repair.tcl          Repair and clock pads on the routed database
 # ==============================================================================
 
+# ------------------------------------------------------------------------------
+# Clock pad check
+# ------------------------------------------------------------------------------
+
+# Why a pad on a leaf is misplaced, or an empty string where it lies between
+# the leaf's driver and its pins. The leaf is given by its database name from
+# before the pad, and compared with database names alone, because the timer
+# prints brackets that the database escapes.
+proc clock_pad_fault {driver leaf sinks} {
+  if {[$sinks getName] ne $leaf} {
+    return "its pins are on [$sinks getName]"
+  }
+  set output [$sinks getFirstOutput]
+  if {$output eq "NULL"} {
+    return "its pins have no driver"
+  }
+  set pad [$output getInst]
+  if {$pad eq [$driver getInst]} {
+    return "it went ahead of its driver"
+  }
+  set feed [$driver getNet]
+  foreach term [$pad getITerms] {
+    if {$feed ne "NULL" && [$term isInputSignal] && [$term getNet] eq $feed} { return "" }
+  }
+  return "[$driver getName] does not drive it"
+}
+
+# Where ::route_repair_procs_only is set, the file is sourced for the check alone
+if {[info exists ::route_repair_procs_only]} return
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 source [file join [file dirname [info script]] held_routing.tcl]
@@ -194,16 +224,18 @@ dict for {net pins} $leaves {
   foreach scene [list $slow $fast] {
     set wire_cap [expr {max($wire_cap, [$sta_net wire_capacitance $scene max])}]
   }
+  set leaf_name [$dbnet getName]
   lassign [[$driver getInst] getLocation] x y
   insert_buffer -buffer_cell sky130_fd_sc_hd__[lindex $cells 0] -net $sta_net \
     -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
     -buffer_name clock_pad -net_name clock_pad_net
   set pad_net [sta::sta_to_db_net [get_nets -of_objects $probe]]
-  set pad [[$pad_net getFirstOutput] getInst]
-  if {$pad eq [$driver getInst] || [$pad_net getName] ne $net} {
-    puts "route_repair: FAIL the pad on $net went ahead of its driver"
+  set fault [clock_pad_fault $driver $leaf_name $pad_net]
+  if {$fault ne ""} {
+    puts "route_repair: FAIL the pad on $net, $fault"
     exit 1
   }
+  set pad [[$pad_net getFirstOutput] getInst]
   set_load [expr {$wire_cap * 1e12}] [get_nets [sta_name $net]]
 
   set best ""
