@@ -16,3 +16,14 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config_b0.mk
 # limit. Scaled by the same ratios, 0.18 ns puts the worst pin near 135 ps
 # at tt, under the 140 ps aim with room for the larger tree of 64 gates.
 export CLOCK_LEAF_SLEW = 0.18
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# C0's tree came to 0.501 ns of skew at ss on placement parasitics, and B0's
+# grew by 0.19 ns once extracted, which would leave C0 near the 0.7 ns
+# limit. Pads after routing bring the early leaves within 0.5 ns of the
+# latest clk pin, under the 0.55 ns aim. The pad check now compares database
+# names, so bracketed leaves can take a pad.
+export CLOCK_PAD_GOAL = 0.5
