@@ -32,3 +32,5 @@ b0_lg2,2026-12-22,58638e4,clock tree,-0.023,-0.077,0.100,not run,not run,99019,7
 B0-2,2026-12-22,087c64b,GDS and sign-off,0.254,0.000,0.076,0,0,60293,680159,46.5,revision B0 attempt 2: B0 stream of make signoff from an empty build folder at 7 threads beside the A0 and A1 stream; lanes through ABC alone and 36 more clock gates; skew 0.625 ns at ss (aim missed); 0 dummy loads and 0 clock pads; 2787 diodes; 149.5 mW; SIGNOFF PASS (28 passed) with --record; every project check PASS but the pin check step of the make run (empty CHECK_PINS_A0; PASS by hand against the pin plan); 6 sign-off jobs
 b0_pad,2026-12-22,7cd3e12,repair stage,not run,not run,not run,not run,not run,not run,not run,not run,repair-stage trial on B0-2's routed database with CLOCK_PAD_GOAL 0.5: five leaves padded then the stage stopped on its check that a pad went ahead of its driver on a leaf behind a result FIFO gate; not taken; 3 threads
 N,2026-12-22,48b10d0,GDS and sign-off of A0 A1 and B0,0.254,0.000,0.076,0,0,60293,680159,46.5,make signoff with --record from an empty build folder: A0 and A1 at 8 threads beside B0 at 7; 20705 s; every summary line PASS; B0 equal to B0-2 (record rows to the digit); rcb SIGNOFF PASS (28); rcb_a1 SIGNOFF PASS (29) with layer XOR and scan flush; rcb_b0 SIGNOFF PASS (28) and every project check with the pin check against the plan and A0; signoff run --release for rcb_b0 from the main checkout SIGNOFF PASS (30 with lock and record): release 1.1; figures of B0 columns are run N's
+C0-t1,2026-12-22,d5c641d,clock tree,0.073,0.000,0.100,not run,not run,112866,873254,50.5,revision C0 at 64 gates with B0's settings: sources of d5c641d without the lane stage copies and leaf slew goal 0.20 ns; 65747 cells synthesized; 46.6% at the floorplan; skew 0.470 ns at ss and 0.261 at ff; 0 dummy loads; worst paths lane loops from the one lane stage register a slice; 8 threads
+C0-t2,2026-12-22,d5c641d,global route,0.016,not read,0.083,0,not run,113102,884592,50.8,lane stage copies per lane clock group (12328 flops) and leaf slew goal 0.18 ns; tree: skew 0.501 ns at ss and 0.291 at ff; setup after the tree +0.060 ns; global route without overflow (met1 43.05%); WNS and hold are the global route repair's final lines; cells and area are the tree report's; 8 threads

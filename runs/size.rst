@@ -318,3 +318,56 @@ as the resizer named them, and the eight ``scan_out`` buffers are counted
 with the scan enable buffers. The eight-lane experiments of section 3 were run from scratch sources that are
 not kept. The rule of section 2 counts a gate that serves two units with one
 of them, and 10 gates fed from several units and feeding several stay apart.
+
+9 Revision C0
+=============
+
+C0 is B0-2's RTL at 64 gates with the ID revision field at 0xC0 and one
+copy of each slice's last input stage for each lane clock group
+(``c0/apply.sh``, Specification, section 14.1). Its netlist is the
+``1_2_yosys.v`` of variant ``c0`` at commit d5c641d (run C0-t2 of
+``runs/c0.rst``), split by unit with ``scripts/size_breakdown.py --netlist
+... --gates 64`` beside B0-2's. The unit rule of section 2 now also counts
+the slices' delay registers under ``gen_delay`` with the input stage.
+
+=========================== ====== ====== ====== ====== =========== ===========
+Unit                        B0-2   C0     B0-2   C0     B0-2 area   C0 area
+                            cells  cells  flops  flops  (um2)       (um2)
+=========================== ====== ====== ====== ====== =========== ===========
+Input stage                    984  1,586    288    608       8,728      16,171
+Tap lines                    3,132  4,458    956  1,276      31,326      42,826
+Lanes                       29,332 38,589  4,992  6,656     286,157     380,920
+Lane clock gates                16     20      0      0         295         385
+Dump selects                 4,840  6,977    108    108      27,654      37,649
+Update sequence                489    494    164    164       5,532       5,535
+Update adders and muxes        980    980    168    168       9,104       9,104
+Bank port select                96     98      0      0         450         458
+Port 1 capture registers       256    256    256    256       5,125       5,125
+Drain word select              108    108     40     40       1,096       1,096
+Butterflies                  5,275  5,291    666    662      49,372      49,420
+Result FIFOs                 3,079  3,070  1,162  1,164      32,796      32,794
+Stream pass registers          184    183     81     81       2,152       2,148
+Merge                          752    759    120    120       6,352       6,446
+Control                      1,400  1,396    140    140      10,147      10,186
+SEQ registers                  560    559    512    512      10,430      10,426
+Registers                      730    711     46     46       5,416       5,383
+APB completer                  308    302    129    129       3,969       3,928
+Reset synchronizers             32     31     14     14         418         414
+Top level                       14     14      3      3         156         158
+Shared between units             8      9      0      0          60          63
+Total                       52,575 65,891  9,845 12,147     496,738     620,634
+=========================== ====== ====== ====== ====== =========== ===========
+
+C0 holds 65,891 cells (65,899 with the SRAMs) and 620,634 um2, against the
+plan's estimate of about 65,000 cells. The lanes come to 603 cells and
+5,952 um2 a gate, 150.7 cells a lane against B0-2's 152.8. The sixteen more
+gates add 13,316 cells, 832 a gate with the tap lines (69.7) and dump
+selects (109.0). The units that do not scale with G are within 20 cells
+of B0-2's.
+
+The flip-flop count is 12,147, against the plan's 11,800. The lanes, taps
+and input stage add 1,664, 320 and 320. Of the input stage's 320, 312 are
+the lane stage copies: three more copies of 26 bits in each of the four
+slices. The netlist holds all four copies in every slice (24 ``stage_i``, 24
+``stage_q``, 28 ``stage_negated_i`` and 28 ``stage_negated_q`` flip-flops a
+slice), so the keep attribute held them apart.

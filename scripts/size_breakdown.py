@@ -55,7 +55,7 @@ OWNERS = [
     (r"\.u_butterfly\.", "butterflies"),
     (r"\.u_result_fifo\.", "fifos"),
     (r"u_slice\.slot_out\[", "stream"),
-    (r"u_slice\.(gen_delay\.)?stage_|^sample_", "input"),
+    (r"u_slice\.(gen_delay\.)?(stage_|delayed_)|^sample_", "input"),
     (r"^u_\w*reset\w*_sync\.|u_reset_stage\.", "resets"),
     (r"^u_merge\.", "merge"),
     (r"^(u_ctrl\.|seq_frame)", "control"),
