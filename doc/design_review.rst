@@ -408,3 +408,75 @@ findings below were fixed in it before B0's sources and flow were written.
        with the verdict OPEN is recorded as OPEN and the steps exit 1, one
        with PASS passes; in run N's ``make signoff`` at
        commit 48b10d0 each level's step read the verdict PASS.
+
+3 Revision C0
+=============
+
+The plan's section on revision C0 was reviewed in the same way, and the
+findings below were fixed in it before C0's sources and flow were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - B0's worst path runs from the slice's one lane stage register to a
+       lane accumulator with about 1.1 ns of operand buffers. Copies of that
+       register per lane group have the same input, so flat synthesis
+       merges them back into one register that drives 64 lanes.
+     - Medium
+     - Each copy carries a keep attribute, and the slice's flip-flop count
+       in the size record shows that the copies survived.
+     - ``c0/stage_copies_rtl.patch``. The size record of C0 holds all four
+       copies of 26 bits in every slice (``runs/size.rst``, section 9), and
+       trial C0-t2 shows no stage path among the worst lane paths
+       (``runs/c0.rst``, section 2.1)
+   * - C2
+     - The bench loads its cases from a fixed folder and takes G from the
+       case files, which are locked at G = 48, so a C0 bench with only the
+       ID changed expects 768 results a frame, and a G = 64 set written into
+       the same folder fails the lock.
+     - High
+     - The case writer takes the gate count and the output folder, C0's set
+       lies in ``tests/cases_c0``, the bench takes the folder at run time
+       (``+cases``), and the case check covers both sets.
+     - ``make cases-check`` (both sets) and ``make bench-c0`` in CI
+   * - C3
+     - New runs in the base bench change the lines that A1's patch edits,
+       and the apply scripts patch with no fuzz, so A1 and B0 stop building
+       and releases 1.0 and 1.1 can no longer be rebuilt.
+     - High
+     - The released benches stay as locked. C0's additions are a patch of
+       its own on B0's bench (``c0/tb.patch``), with better tests for
+       mutants 5, 15, 18 and 90. Mutant 16 stays listed with its reason.
+     - ``signoff lock``, ``make bench``, ``make bench-b0`` and ``make
+       bench-c0`` in CI, and the mutant record
+       (``runs/verification_mutants.rst``)
+   * - C4
+     - With one default release, ``make signoff`` from a clean checkout
+       builds only C0, and four levels take about 12 hours, more than a
+       session.
+     - Medium
+     - ``make signoff`` signs off one release chosen by ``RELEASE`` (1.0 for
+       A0 and A1, 1.1 for B0, 1.2 for C0, the default), at the thread count
+       the release was built with. Its summary names the release, its levels
+       and the commit, and fails unless every line reads PASS.
+     - The summary ``build/signoff/make_signoff_release.txt``. The README
+       lists the command, run and commit of each release
+   * - C5
+     - B0 passed the 150 ps clock-pin slew limit by 0.13 ps after a leaf
+       goal of 0.20 ns at ss came to 0.236 ns extracted, and C0 adds about
+       2,000 sinks in the same band.
+     - Medium
+     - A tree-only trial at G = 64 first. The leaf goal is a setting of the
+       variant, 0.18 ns for C0. The tree keeps no dummy loads, and the
+       repair stage's pad check, now comparing database names, lets C0 take
+       a pad goal of 0.5 ns.
+     - Trials C0-t1 and C0-t2 (0.470 and 0.501 ns of skew at ss at the tree,
+       no dummy loads) and the pad check's cases (``runs/c0.rst``, sections
+       2.2 and 3)
