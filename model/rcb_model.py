@@ -57,6 +57,14 @@ BUSY      = 0x100
 # strobes. FIFO_ALLOWANCE bounds how far the drain can read ahead of the
 # port, and DRAIN_SLACK covers pipeline delay in the drain estimate.
 #
+# DRAIN_DELAY is the part of the first result's delay that does not grow with
+# G: the first result of a frame leaves G + DRAIN_DELAY cycles after the
+# frame's last sample at the latest (two input stages, the stagger of the last
+# lane, the last read-modify-write read and at most eight cycles to the first
+# result). The drain is taken to start SEGMENT cycles after the last sample, or
+# at that bound where it is later, so that the results counted as transferred
+# before a cut are never more than the block can have sent.
+#
 # READ_AHEAD is the number of results the drain is taken to have read from
 # the bank ahead of the port. A frame with no more than this left at the port
 # when frame f + 2 starts writing is treated as read in full, so it is not
@@ -66,6 +74,7 @@ REGISTER_WINDOW = 40
 CTRL_GUARD      = 64
 STROBE_GUARD    = 8
 DRAIN_LATENCY   = 1100
+DRAIN_DELAY     = 10
 DRAIN_SLACK     = 150
 FIFO_ALLOWANCE  = 512
 READ_AHEAD      = 32
@@ -394,7 +403,7 @@ class Model:
             frame.number = number
             number += 1
 
-            first = max(frame.last_chip + SEGMENT, previous_done)
+            first = max(frame.last_chip + max(SEGMENT, self.gates + DRAIN_DELAY), previous_done)
             frame.drain_start = first
             finish = self.ready.finish(first, results_per_frame)
             frame.drain_done = finish

@@ -12,7 +12,7 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import gen_cases
-from rcb_model import (BUSY, CHIPS, CORE_RESET, CTRL, FRAME_ERR, OVERRUN, READ_AHEAD, READY, READY_HALF,
+from rcb_model import (BUSY, CHIPS, CORE_RESET, CTRL, DRAIN_DELAY, FRAME_ERR, OVERRUN, READ_AHEAD, READY, READY_HALF,
                        READY_HIGH, READY_LOW, SEGMENT, STROBE, Event, ReadyPattern, Model, chips_from_seq, check_range, frame_results, hadamard, lane_sums, pack_sample,
                        period_words, read_gates, sample_columns, seq_from_chips, to_unsigned, unpack_sample)
 
@@ -202,8 +202,8 @@ def test_extremes_of_lane_word_and_result():
     assert coded[(0, 0, 0)] == (1024, 0)
 
 
-def test_stream_order_and_tags():
-    gates = read_gates(PACKAGE)
+@pytest.mark.parametrize("gates", [read_gates(PACKAGE), 64])
+def test_stream_order_and_tags(gates):
     columns = sample_columns(stream(10), START + CHIPS + gates)
     results = frame_results([0] * 512, columns, START, 0xF, gates)
     assert len(results) == 16 * gates
@@ -367,9 +367,35 @@ def test_drain_after_a_cut_frame_waits_for_the_earlier_frame():
     assert frames[2].drain_start >= frames[0].drain_done
 
 
-def test_overrun_case_stalls_frame_0_with_10_to_30_results_left(tmp_path, monkeypatch):
+@pytest.mark.parametrize("gates, delay", [(48, SEGMENT), (54, SEGMENT), (56, 56 + DRAIN_DELAY), (64, 64 + DRAIN_DELAY)])
+def test_drain_estimate_starts_no_earlier_than_the_first_result(gates, delay):
+    # The first result leaves at most G + 10 cycles after the last sample, so
+    # from G = 55 on the estimate follows that bound in place of SEGMENT
+    events = [enable(), Event(START, STROBE)]
+    frame = Model(ALL_ZEROS, stream(10), events, gates, results=False).drained()[0]
+    assert frame.drain_start - frame.last_chip == delay
+    assert frame.drain_start - frame.last_chip >= gates + DRAIN_DELAY
+
+
+@pytest.mark.parametrize("left, cut", [(READ_AHEAD, False), (READ_AHEAD + 1, True)])
+def test_stall_counted_from_the_first_result_at_64_gates(left, cut):
+    # At G = 64 the first result leaves 74 cycles after the last sample. A
+    # stall that leaves READ_AHEAD + 1 results counted from there is an
+    # overrun; counted from SEGMENT cycles it would leave only 23 and pass.
+    gates = 64
+    first = START + CHIPS - 1 + gates + DRAIN_DELAY
+    low = first + 16 * gates - left
+    events = [enable()] + [Event(START + index * CHIPS, STROBE) for index in range(4)]
+    events += [Event(low, READY, READY_LOW), Event(START + 3 * CHIPS + 300, READY, READY_HIGH)]
+    frames = Model(ALL_ZEROS, stream(10), events, gates, results=False).drained()
+    assert frames[0].drain_start == first
+    assert frames[0].may_cut == cut
+    assert frames[1].may_cut and frames[1].cut_reason == "overrun"
+
+
+@pytest.mark.parametrize("gates", [48, 64])
+def test_overrun_case_stalls_frame_0_with_10_to_30_results_left(tmp_path, monkeypatch, gates):
     monkeypatch.setattr(gen_cases, "CASES", tmp_path)
-    gates = read_gates(PACKAGE)
     case = gen_cases.Case("overrun", 3, gates)
     gen_cases.overrun(case)
     case.build()
@@ -377,20 +403,29 @@ def test_overrun_case_stalls_frame_0_with_10_to_30_results_left(tmp_path, monkey
     low = min(event.cycle for event in case.events if event.kind == READY and event.arg == READY_LOW)
     left = 16 * gates - case.model.ready.transfers(frames[0].drain_start, low)
     assert 10 <= left <= 30
+    # Counted from the latest first result, the stall leaves 21 results at
+    # every gate count, within the two gates that the merge holds
+    assert 16 * gates - (low - gen_cases.first_result(case, frames[0].start)) == 21
     assert [frame.may_cut for frame in frames] == [False, True, False, True, False, False]
     assert [frame.bank for frame in frames] == [0, 1, 0, 1, 0, 1]
 
+    # Frame 5 cuts frame 3: OVERRUN is read after the latest cycle of its set
+    threat = frames[5].start + SEGMENT - 1
+    reads = [event.cycle for event in case.events if event.kind == 0x06 and event.arg >> 12 & OVERRUN]
+    assert any(threat + gates + 16 < cycle < threat + gates + 60 for cycle in reads)
 
-def late_drain_case(tmp_path, monkeypatch):
+
+def late_drain_case(tmp_path, monkeypatch, gates=None):
     monkeypatch.setattr(gen_cases, "CASES", tmp_path)
-    case = gen_cases.Case("late_drain", 10, read_gates(PACKAGE))
+    case = gen_cases.Case("late_drain", 10, read_gates(PACKAGE) if gates is None else gates)
     gen_cases.late_drain(case)
     case.build()
     return case
 
 
-def test_late_drain_case_stalls_each_frame_past_frame_f_plus_2(tmp_path, monkeypatch):
-    case = late_drain_case(tmp_path, monkeypatch)
+@pytest.mark.parametrize("gates", [48, 56, 64])
+def test_late_drain_case_stalls_each_frame_past_frame_f_plus_2(tmp_path, monkeypatch, gates):
+    case = late_drain_case(tmp_path, monkeypatch, gates)
     per_frame = 16 * case.gates
     frames = case.model.drained()
     lows = [event.cycle for event in case.events if event.kind == READY and event.arg == READY_LOW]
@@ -399,7 +434,7 @@ def test_late_drain_case_stalls_each_frame_past_frame_f_plus_2(tmp_path, monkeyp
     assert len(lows) == len(highs) == len(gen_cases.LATE_SWEEP)
 
     offsets = []
-    for index, (low, high, (left, offset)) in enumerate(zip(lows, highs, gen_cases.LATE_SWEEP)):
+    for index, (low, high, (left, _, _)) in enumerate(zip(lows, highs, gen_cases.LATE_SWEEP)):
         frame, later = frames[index], frames[index + 2]
         assert later.start == frame.start + 2 * CHIPS and later.bank == frame.bank
         assert (frame.rx_en ^ later.rx_en) & 1
@@ -407,8 +442,24 @@ def test_late_drain_case_stalls_each_frame_past_frame_f_plus_2(tmp_path, monkeyp
         assert per_frame - case.model.ready.transfers(frame.drain_start, low) == left
         assert case.model.ready.transfers(frame.drain_start, later.start) < per_frame
         offsets.append(high - later.start)
-    assert offsets == [offset for _, offset in gen_cases.LATE_SWEEP]
+    assert offsets == case.releases
     assert min(offsets) < 0 < max(offsets) and max(offsets) >= SEGMENT - 1 + case.gates
+    if gates == 48:
+        assert offsets == [0, -200, 24, 70, 48, -120, 100, 112]
+
+    # Releases tied to the deadline move with G, and the edge entries put the
+    # drain's read of gate G - 1 in the last cycle allowed and one cycle after
+    last = gates + gen_cases.DEADLINE_RELEASE
+    for index, (left, anchor, offset) in enumerate(gen_cases.LATE_SWEEP):
+        if anchor == "strobe":
+            assert offsets[index] == offset
+        elif anchor == "deadline":
+            assert offsets[index] == last + offset
+        else:
+            port_left = case.port_left[index]
+            assert offsets[index] + port_left == last + gen_cases.HELD_RESULTS + offset
+    edges = [offset for _, anchor, offset in gen_cases.LATE_SWEEP if anchor == "edge"]
+    assert edges == [0, 1]
 
     # Frames 0 and 2 have at most READ_AHEAD results left when frame f + 2
     # writes its first word, so they must arrive whole
@@ -425,6 +476,20 @@ def test_late_drain_check_rejects_a_zero_result(tmp_path, monkeypatch):
     frame.results[-16] = (gate, rx, tx, 0, y_q)
     with pytest.raises(ValueError):
         gen_cases.check_late_drain(case)
+
+
+@pytest.mark.parametrize("gates", [56, 64])
+def test_every_scenario_builds_at_more_gates(tmp_path, monkeypatch, gates):
+    monkeypatch.setattr(gen_cases, "CASES", tmp_path)
+    for name, seed, scenario in gen_cases.SCENARIOS:
+        case = gen_cases.Case(name, seed, gates)
+        scenario(case)
+        case.build()
+        if name in gen_cases.CHECKS:
+            gen_cases.CHECKS[name](case)
+        frames = case.model.drained()
+        assert frames and all(len(frame.results) == 16 * gates for frame in frames)
+        assert case.model.last_activity() + gen_cases.DRAIN_SLACK <= case.length
 
 
 def test_ready_transfers():
