@@ -1123,3 +1123,33 @@ Power at tt on the workload run, 5 mW per SRAM At most 189 mW
 
 The power limit is A0's 188.9 mW on the same run, rounded up (Integration
 Guide, section 8.3).
+
+14.5 Testbench of C0
+--------------------
+
+C0's testbench is B0's with the changes below. It reads its cases from the
+folder that ``+cases`` names (``tests/cases_c0`` for C0, written by the case
+writer at 64 gates), and the released set at 48 gates stays as it was. The
+runs of section 11.2 and 12.5 keep their purpose, with the times that follow
+a drain's length or the deadline of section 14.2 moved with G.
+
+============= =====================================================================================================
+Run           Added stimulus and checks
+============= =====================================================================================================
+workload      Prints ``FIGURE results_per_frame``, the fewest results of a whole frame counted at the port, from a
+              result of gate 0, receiver 0 and transmitter 0 to the next ``res_last``, and fails below 16G
+core_reset    A frame that waits for its drain behind a stalled one is ended by a core reset in test mode with
+              ``clk`` stopped, and no result follows for 1,100 cycles. Eight CTRL writes are cut by such a reset at
+              successive ``clk`` edges. Each completes with PSLVERR, and a write stopped at most two ``clk`` edges
+              after its request could first rise does not land
+frame_active  Two more frames with ``seq_frame_active`` rising 41 and 49 cycles late, checked result by result. A
+              lane of a gate below the delay misses its restart and adds its first segment to the sum it held
+              from the frame before. FRAMES reads 7 at the end
+============= =====================================================================================================
+
+In test mode the reset synchronizers are bypassed, so the core leaves reset
+as ``rst_n`` rises. A CTRL write whose load strobe was already set when
+``clk`` stopped three or more edges after the request loads on the first
+edge after the restart, although it completed with PSLVERR. Test mode is not
+a functional mode, so the testbench checks only the stops that cannot find
+the load strobe set.
