@@ -309,12 +309,13 @@ signoff-a0:
 # One release a run, chosen by RELEASE, since the four levels together do not
 # fit a working day of this machine: 1.0 is A0 and then its metal change A1,
 # 1.1 is B0 and 1.2 is C0. Each level runs at the thread count its release
-# was built with, so that a rebuild repeats the released layout. The SRAM
+# was built with, so that a rebuild repeats the released layout. C0 runs
+# alone on the machine's 15 cores. The SRAM
 # views are made first. The summary names the release and its levels, and
 # the target fails unless every line of it reads PASS.
 RELEASE         ?= 1.2
 B0_THREADS      ?= 7
-C0_THREADS      ?= 8
+C0_THREADS      ?= 14
 SIGNOFF_C0_LOG   = build/signoff/make_signoff_c0.txt
 SIGNOFF_SUMMARY  = build/signoff/make_signoff_release.txt
 

@@ -4,9 +4,9 @@
 
 include = ["signoff/rcb_c0.limits.toml", "c0/bench.toml"]
 
-# 124,000 placed instances on a 4.9 mm strip: each tool gets four times the
-# stock time-out
-patience = 4
+# About 155,000 placed instances with taps on a 4.9 mm strip, a quarter more
+# than B0's: each tool gets five times the stock time-out
+patience = 5
 
 # The patched copy that c0/apply.sh fills, and the C0 results of the flow
 [vars]
