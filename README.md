@@ -9,8 +9,9 @@ transmitters into 16 results per gate and frame on a valid/ready stream. The
 registers are reached over APB3 on an asynchronous 50 MHz clock. The block is
 implemented flat in sky130hd as a 5:1 strip between the receive front end and
 the DSP subsystem. Revision A0 and its metal-only respin A1 form release 1.0,
-and B0 is an all-layer revision for the same slot with A1's function and less
-area and power.
+B0 is an all-layer revision for the same slot with A1's function and less
+area and power (release 1.1), and C0 is B0 at the 64 range gates that the
+specification planned, with 1,024 results per frame, in the same slot.
 
 ![Routed design](doc/rcb_routed.png)
 
@@ -155,8 +156,8 @@ accepts exclusive clock groups only behind a clock multiplexer
 | doc/specification.rst | The plan: function, clocking, memories, budgets, floorplan, respin provisions |
 | doc/interface.rst | Ports, registers and every outcome seen at them, the reference for verification |
 | doc/integration.rst | The block as the chip sees it: pins, power, clocks, resets, port budgets, scan and revisions |
-| doc/design_review.rst | Review findings R1 to R24 and, for revision B0, B1 to B5, with their fixes and covering runs |
-| runs/ | Run table and records of the runs that decided something; `runs/b0.rst` for revision B0 |
+| doc/design_review.rst | Review findings R1 to R24, for revision B0 B1 to B5 and for revision C0 C1 to C5, with their fixes and covering runs |
+| runs/ | Run table and records of the runs that decided something; `runs/b0.rst` for revision B0, `runs/c0.rst` for revision C0 |
 
 ## Use
 
@@ -167,17 +168,19 @@ Yosys with read_slang, Verilator, Icarus Verilog, KLayout, the sky130A PDK
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of continuous integration: `make test` with B0's bench beside A0's, the flow through global placement with its checks and `signoff run --early` on that database, for A0 and for B0 |
-| `make test` | Model tests, the check that the committed cases equal the generator's output, `signoff run --only lock,design,bench,coverage,mutants` for A0 and B0 (`make bench`, `make bench-b0`), and the four-state reset simulation |
+| `make ci` | The test command of continuous integration: `make test` with the three benches side by side, the flow through global placement with its checks and `signoff run --early` on that database, for A0, B0 and C0 |
+| `make test` | Model tests, the check that both committed case sets equal the generator's output, `signoff run --only lock,design,bench,coverage,mutants` for A0, B0 and C0 (`make bench`, `make bench-b0`, `make bench-c0`), and the four-state reset simulation |
 | `make place` | Synthesis, floorplan, global and detailed placement under `build/flow/` |
 | `make cts` | The clock tree with its trunk, SRAM leaves and balancing, then setup and hold repair in both modes |
 | `make grt`, `make route`, `make repair`, `make finish` | Global route with repair and antenna repair; detailed route and fill cells; design repair and clock pads on the extracted routes with only the changed nets routed again, in up to four sessions; then the final database and the merged GDS |
-| `make signoff` | A0 with everything above as needed, `signoff run signoff/rcb.toml` and the project's checks below, then revision A1 on that database (`signoff-a1` below), and beside them revision B0 (`signoff-b0` below); a level passes only on the verdict PASS, and the summaries are in `build/signoff/make_signoff*.txt` |
+| `make signoff RELEASE=1.0`, `1.1` or `1.2` | One release from the sources to GDS, the sign-off command and the project's checks: 1.0 is A0 (`signoff run signoff/rcb.toml` and the checks below) and then A1 on its database (`signoff-a1` below), 1.1 is B0 (`signoff-b0` below) and 1.2, the default, is C0 (`signoff-c0` below); a level passes only on the verdict PASS, and the summary in `build/signoff/make_signoff_release.txt` names the release, its levels and the commit |
 | `make check-clocks`, `make check-spares` | Skew with the SRAM pins, port-register spread and capture registers against clk1; spare share and reach |
 | `make scan-sim`, `make eco-lists` | Trace and flush of the eight scan chains; the ECO 1 and ECO 2 gate lists, on the final database |
 | `make lockup-paths`, `make capture-sta` | Shift hold through the lockup latch at ff; scan capture with `clk` or `pclk` pulsed alone, setup at ss and hold at ff |
 | `make -f flow/a1.mk a1`, `make -f flow/a1.mk signoff-a1` | Revision A1: the patched sources, their synthesis, the metal-only stage on A0's final database, the final database and GDS; then its sign-off, the layer XOR against A0 and its scan flush |
 | `make -f flow/b0.mk b0`, `make -f flow/b0.mk signoff-b0` | Revision B0: its sources from A1's, its own flow variant from synthesis to GDS in A0's outline; then its sign-off on `signoff/rcb_b0.toml` and every project check of A0 but the ECO gate lists, with the pin check |
+| `make -f flow/c0.mk c0`, `make -f flow/c0.mk signoff-c0` | Revision C0: its sources from B0's (`c0/apply.sh`), its own flow variant from synthesis to GDS in A0's outline; then its sign-off on `signoff/rcb_c0.toml` with the same project checks as B0 |
+| `make -f flow/c0.mk unit-slack` | Worst setup slack by unit on a variant's tree database at ss |
 | `make check-pins` | Pins, their order, supply pins and outline against `flow/pin_plan.txt` and, with `CHECK_PINS_A0`, against A0's database |
 | `make views` | Hand-off views of the final layout (GDS, LEF, Liberty per corner, netlists, SPEF per corner, standalone SDC per mode), each read back once, in `build/handoff/`; B0's with `HANDOFF_VARIANT=b0 HANDOFF_SIGNOFF=build/signoff/rcb_b0` |
 
@@ -196,6 +199,7 @@ stream (`runs/b0.rst`, section 10), so `make signoff` is bounded by the A0
 and A1 stream.
 
 Generated files are committed with their generators: `tests/cases/` from
-`model/gen_cases.py`, `doc/rcb_placed.png` from `flow/picture.py` and
+`model/gen_cases.py` and `tests/cases_c0/` from `model/gen_cases.py --gates
+64 --out tests/cases_c0`, `doc/rcb_placed.png` from `flow/picture.py` and
 `doc/rcb_routed.png` and `doc/rcb_b0_routed.png` from `flow/route_picture.py`,
 and `flow/pin_plan.txt` from `scripts/pin_plan.tcl`.
