@@ -226,9 +226,11 @@ picture: $(RESULTS)/3_place.odb
 	klayout -zz -r flow/picture.py -rd def=$(CURDIR)/$(RESULTS)/3_place.def \
 	  -rd lefs="$(KIT_LEFS) $(CURDIR)/$(VIEWS)/$(SRAM).lef" -rd png=doc/rcb_placed.png -rd width=1600
 
-# Picture of the routed design, metal layers only
+# Picture of the routed design, metal layers only, for the variant's own
+# file (ROUTE_PICTURE)
+ROUTE_PICTURE ?= doc/rcb_routed.png
 route-picture: $(RESULTS)/6_final.gds
-	klayout -zz -r flow/route_picture.py -rd gds=$(CURDIR)/$(RESULTS)/6_final.gds -rd png=doc/rcb_routed.png -rd width=2400
+	klayout -zz -r flow/route_picture.py -rd gds=$(CURDIR)/$(RESULTS)/6_final.gds -rd png=$(ROUTE_PICTURE) -rd width=2400
 
 # Trial global route of the placed design, for its overflow and where it lies
 congestion: $(RESULTS)/3_place.odb
