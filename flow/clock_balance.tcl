@@ -245,27 +245,31 @@ proc output_slew {inst} {
   get_property [sta_pin $inst X] slew_max
 }
 
+proc split_crowded_nets {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set crowded {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getITermCount] < 7} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} continue
+    set slew [output_slew [$driver getInst]]
+    if {$slew > 0.45} {
+      lappend crowded [list $net [$driver getInst] $slew]
+    }
+  }
+  foreach entry $crowded {
+    lassign $entry net driver slew
+    set loads [expr {[$net getITermCount] - 1}]
+    split_clock_net $net $driver
+    utl::info FLW 948 [format "%s: %d loads, %.3f ns at the slow corner, split in two" [$net getName] $loads $slew]
+  }
+  utl::info FLW 949 "[llength $crowded] crowded clock nets split"
+}
+
 set splits 0
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-set crowded {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getITermCount] < 7} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} continue
-  set slew [output_slew [$driver getInst]]
-  if {$slew > 0.45} {
-    lappend crowded [list $net [$driver getInst] $slew]
-  }
-}
-foreach entry $crowded {
-  lassign $entry net driver slew
-  set loads [expr {[$net getITermCount] - 1}]
-  split_clock_net $net $driver
-  utl::info FLW 948 [format "%s: %d loads, %.3f ns at the slow corner, split in two" [$net getName] $loads $slew]
-}
-utl::info FLW 949 "[llength $crowded] crowded clock nets split"
+split_crowded_nets
 
 # ------------------------------------------------------------------------------
 # Leaf slew
@@ -365,6 +369,14 @@ proc repair_leaf_slew {limit split_capture} {
 set leaf_slew [expr {[info exists ::env(CLOCK_LEAF_SLEW)] ? $::env(CLOCK_LEAF_SLEW) : 0.20}]
 set_propagated_clock [all_clocks]
 repair_leaf_slew $leaf_slew 0
+
+# A split leaf hangs its twin on the net above it. Where that net is a trunk
+# net, the twins of split gate leaves can crowd it after its own check, as
+# they did to the east quarter net of C0 (8 loads, 0.81 ns of slew at ss), so
+# a variant may check the crowded nets once more (CLOCK_SPLIT_AGAIN).
+if {[info exists ::env(CLOCK_SPLIT_AGAIN)] && $::env(CLOCK_SPLIT_AGAIN)} {
+  split_crowded_nets
+}
 
 # ------------------------------------------------------------------------------
 # Capture pairs

@@ -17,6 +17,12 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config_b0.mk
 # at tt, under the 140 ps aim with room for the larger tree of 64 gates.
 export CLOCK_LEAF_SLEW = 0.18
 
+# The leaf slew repair split the lane gate and group buffers' nets, whose
+# twins loaded the east quarter net to 8 loads and 0.81 ns of slew at ss
+# after its crowding check, and slices 2 and 3 came 0.2 to 0.5 ns late. The
+# crowding check runs again after the leaf slew repair.
+export CLOCK_SPLIT_AGAIN = 1
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
