@@ -32,28 +32,28 @@ from ``4_cts.rpt`` on placement parasitics, and the slack by unit from
 ``make -f flow/c0.mk unit-slack`` at ss with propagated clocks, scan
 flip-flops, clock gates, 5 percent OCV and 0.36 ns uncertainty.
 
-================================ ============ ============
-Figure                           C0-t1        C0-t2
-================================ ============ ============
-Synthesized cells                65,747       65,899
-Flip-flops at scan insertion     12,010       12,328
-Utilization at the floorplan     46.6%        46.8%
-Spare share at placement         2.57%        2.54%
-Scan chain length (flops)        1,501-1,502  1,541
-Cells at placement (with taps)   110,365      110,620
-Cell area at placement (um2)     822,882      834,050
-WNS at placement, ss (ns)        +0.024       -0.008
-WNS after the tree, ss (ns)      +0.073       +0.060
-Lanes (ns)                       +0.073       +0.060
-Butterflies (ns)                 +0.769       +0.192
-Update (ns)                      +2.098       +1.473
-Merge (ns)                       +1.602       +1.898
-Skew at ss, SRAM pins (ns)       0.470        0.501
-Skew at ff (ns)                  0.261        0.291
-Port registers at ss (ns)        -0.160/+0.179 -0.244/+0.206
-Clock buffers                    1,592        1,620
-Dummy loads                      0            0
-================================ ============ ============
+================================ =========================== ============
+Figure                           C0-t1                       C0-t2
+================================ =========================== ============
+Synthesized cells                65,747                      65,899
+Flip-flops at scan insertion     12,010                      12,328
+Utilization at the floorplan     46.6%                       46.8%
+Spare share at placement         2.57%                       2.54%
+Scan chain length (flops)        1,501-1,502                 1,541
+Cells at placement (with taps)   110,365                     110,620
+Cell area at placement (um2)     822,882                     834,050
+WNS at placement, ss (ns)        +0.024                      -0.008
+WNS after the tree, ss (ns)      +0.073                      +0.060
+Lanes (ns)                       +0.073                      +0.060
+Butterflies (ns)                 +0.769                      +0.192
+Update (ns)                      +2.098                      +1.473
+Merge (ns)                       +1.602                      +1.898
+Skew at ss, SRAM pins (ns)       0.470                       0.501
+Skew at ff (ns)                  0.261                       0.291
+Port registers at ss (ns)        -0.160/+0.179               -0.244/+0.206
+Clock buffers                    1,592                       1,620
+Dummy loads                      0                           0
+================================ =========================== ============
 
 Both trials meet setup after the tree. C0-t2's eight chains hold 12,328
 flops, 1,541 each, as ``flow/scan_chains.tcl`` logged them. Split by kind
@@ -137,15 +137,15 @@ Each case inserted a clkbuf_1 and evaluated the old check, copied from
 commit d5c641d, and the new procedure, sourced from the repository. The
 outcomes are listed below.
 
-========= ============================================================== ========= =========
+========= ============================================================== =================== =========
 Case      Pad                                                            Old check New check
-========= ============================================================== ========= =========
-right     ``insert_buffer -net`` on the leaf, as the stage inserts it    FAIL      pass
-loads     ``insert_buffer -load_pins`` on the leaf's pins                FAIL      FAIL
-feed      as right, then the pad's input moved to the driver's input     FAIL      FAIL
-ahead     ``insert_buffer -load_pins`` on the driver's input pin A       FAIL      FAIL
-plain     as right, on ``clknet_leaf_0_clock_slice_0`` (no brackets)    pass      pass
-========= ============================================================== ========= =========
+========= ============================================================== =================== =========
+right     ``insert_buffer -net`` on the leaf, as the stage inserts it    FAIL                pass
+loads     ``insert_buffer -load_pins`` on the leaf's pins                FAIL                FAIL
+feed      as right, then the pad's input moved to the driver's input     FAIL                FAIL
+ahead     ``insert_buffer -load_pins`` on the driver's input pin A       FAIL                FAIL
+plain     as right, on ``clknet_leaf_0_clock_slice_0`` (no brackets)     pass                pass
+========= ============================================================== =================== =========
 
 The three misplaced pads each failed the new check with their own reason.
 
@@ -182,3 +182,113 @@ cycle, started from a worst slack of -0.691 ns on 682 lane endpoints. It
 resized 848 cells, inserted 446 buffers and ended at +0.016 ns, with 5
 endpoints still inside its margin. Design repair before it fixed 654 slew and 61 capacitance
 violations.
+
+5 Run C0-R1
+===========
+
+5.1 Build
+---------
+
+Run C0-R1 was the first ``make signoff RELEASE=1.2 SIGNOFF_ARGS=--record
+SIGNOFF_JOBS=12``, from an empty build folder in a clean clone of commit
+c09e3d6, at 14 flow threads. Its stages and their times are listed below.
+
+==================== ================================== ==============================================
+Stage                Time (s)                           Outcome
+==================== ================================== ==============================================
+Synthesis            119                                65,899 cells, as C0-t2
+Floorplan            17                                 46.8 percent starting utilization
+Global place         39
+Place                450
+Tree                 241                                ``4_cts.rpt`` equal to C0-t2's at 8 threads
+Shift hold           31
+Global route         1,298                              the same repair and antenna lines as C0-t2
+Detailed route 1,733 0 violations, 0 antenna violations
+Extraction           81
+Repair stage         stopped                            after 90 pads, see below
+==================== ================================== ==============================================
+
+The tree report and the global route's repair lines came out equal to
+those of C0-t2, which ran the same inputs at 8 threads. The detailed route
+ended with 4,763,215 um of wire, 593,423 vias, no violation and no antenna
+violation.
+
+5.2 Skew on the extracted routes
+--------------------------------
+
+The repair stage read 0.809 ns of skew at ss on the extracted routes, from
+5.119 to 5.928 ns, against 0.501 ns at the tree. The clock pins' slew at ss
+was at most 0.173 ns. The arrivals of every clk pin
+(``scripts/clock_arrivals.tcl`` on ``5_3_fillcell.odb`` with the stage's
+SPEF) are split by branch below.
+
+================== ====== =============== ========= =========
+Branch             Pins   Mean (ns) Least Largest
+================== ====== =============== ========= =========
+``clock_slice_0``  760    5.435           5.219     5.698
+``clock_slice_1``  865    5.271           5.119     5.613
+``clock_slice_2``  720    5.749           5.549     5.928
+``clock_slice_3``  682    5.518           5.307     5.647
+Lane gates, 0      1,664  5.529           5.398     5.590
+Lane gates, 1      1,664  5.304           5.173     5.420
+Lane gates, 2      1,664  5.420           5.231     5.577
+Lane gates, 3      1,664  5.371           5.269     5.507
+Other gated groups 2,528  5.389           5.169     5.810
+================== ====== =============== ========= =========
+
+The whole of slice 2's free register branch is late, and slice 1's early.
+At the tree the slice means had been 5.110, 5.138, 5.370 and 5.259 ns, so
+slice 2 was already 0.26 ns behind slices 0 and 1. The clock path to a
+slice 2 register shows the cause, a slow east quarter net.
+
+.. code-block:: text
+
+   clock_half_buffer_1/X      (clkbuf_16), fanout 1                  2.17
+   clock_quarter_buffer_1/X   (clkbuf_16), fanout 8, 0.54 pF, 0.81   3.18
+   clock_slice_buffer_2/X     (clkbuf_16)                            3.81
+   ...
+   gen_slice[1] path: clock_half_buffer_0/X 2.23, clock_split_buffer_0/X 3.15,
+                      clock_slice_buffer_1/X 3.55
+
+The tree step's check of crowded clock nets had split the west quarter net
+(``clock_quarter_0``, 6 loads, 0.581 ns), while the east one was then under
+its 0.45 ns threshold. The leaf slew repair that follows it then split the
+nets of the lane gate buffers (4 gates a slice at 64 gates, 0.30 ns) and of
+two group buffers, and hung their twins on the quarter nets, so the east
+quarter net ended with 8 loads spread over 1.75 mm and 0.81 ns of slew. Its
+delay grew most once extracted.
+
+The repair stage pads early leaves up to 0.5 ns of the latest pin. Of the
+640 early leaves it had timed when the run was stopped, 90 took a pad and
+550 were refused, 275 of them because a pad took the design's hold at ff
+under the margin and 273 because it took a shift-mode path into the leaf
+under the margin, which is the case for slice 1's leaves. The skew would
+therefore have stayed near 0.8 ns, over the 0.7 ns limit of the project's
+clock check, so the run was stopped in its repair stage and not signed off.
+No sign-off figure of C0 comes from it.
+
+6 Trial C0-t3
+=============
+
+The tree step now runs its crowded net check again after the leaf slew
+repair, where a variant sets ``CLOCK_SPLIT_AGAIN`` (C0 only, so A0's and B0's
+trees are built as released). On C0-t2's placement at commit 84b263a it
+split the east quarter net (``clock_quarter_1: 8 loads, 0.815 ns``), and the
+tree came out as below.
+
+============================== =========================== ============
+Figure at the tree, ss         C0-t2                       C0-t3
+============================== =========================== ============
+Skew, SRAM pins included (ns)  0.501                       0.390
+Skew at ff (ns)                0.291                       0.235
+Insertion (ns)                 5.011-5.512                 4.845-5.235
+Slice means (ns)               5.110, 5.138                5.031, 5.014
+                               5.370, 5.259                4.977, 5.039
+Port registers (ns)            -0.244/+0.206               -0.187/+0.061
+WNS after the tree (ns)        +0.060                      +0.001
+============================== =========================== ============
+
+The slice means now lie within 0.062 ns of each other. The worst slack after
+the tree fell to +0.001 ns, inside the repair's 0.1 ns margin, which the
+repair at global route aims to restore.
+

@@ -34,3 +34,5 @@ b0_pad,2026-12-22,7cd3e12,repair stage,not run,not run,not run,not run,not run,n
 N,2026-12-22,48b10d0,GDS and sign-off of A0 A1 and B0,0.254,0.000,0.076,0,0,60293,680159,46.5,make signoff with --record from an empty build folder: A0 and A1 at 8 threads beside B0 at 7; 20705 s; every summary line PASS; B0 equal to B0-2 (record rows to the digit); rcb SIGNOFF PASS (28); rcb_a1 SIGNOFF PASS (29) with layer XOR and scan flush; rcb_b0 SIGNOFF PASS (28) and every project check with the pin check against the plan and A0; signoff run --release for rcb_b0 from the main checkout SIGNOFF PASS (30 with lock and record): release 1.1; figures of B0 columns are run N's
 C0-t1,2026-12-22,d5c641d,clock tree,0.073,0.000,0.100,not run,not run,112866,873254,50.5,revision C0 at 64 gates with B0's settings: sources of d5c641d without the lane stage copies and leaf slew goal 0.20 ns; 65747 cells synthesized; 46.6% at the floorplan; skew 0.470 ns at ss and 0.261 at ff; 0 dummy loads; worst paths lane loops from the one lane stage register a slice; 8 threads
 C0-t2,2026-12-22,d5c641d,global route,0.016,not read,0.083,0,not run,113102,884592,50.8,lane stage copies per lane clock group (12328 flops) and leaf slew goal 0.18 ns; tree: skew 0.501 ns at ss and 0.291 at ff; setup after the tree +0.060 ns; global route without overflow (met1 43.05%); WNS and hold are the global route repair's final lines; cells and area are the tree report's; 8 threads
+C0-R1,2026-12-22,c09e3d6,repair stage (stopped),not run,not run,not run,0,0,not read,not read,not read,first make signoff RELEASE=1.2 from an empty build folder at 14 threads; equal to C0-t2 through global route; detailed route 0 violations and 0 antenna violations; 4763215 um; extracted skew 0.809 ns at ss (5.119 to 5.928) with slice 2 late behind an east quarter net of 8 loads and 0.81 ns slew; pads refused on 550 of 640 early leaves for hold; stopped in the repair stage; not signed off
+C0-t3,2026-12-22,84b263a,clock tree,0.001,0.000,0.100,not run,not run,112756,881295,50.7,tree trial on C0-t2's placement with the crowded net check run again after the leaf slew repair (east quarter net split); skew 0.390 ns at ss and 0.235 at ff; slice means 4.977 to 5.039 ns; port registers -0.187 to +0.061 ns; 8 threads
