@@ -367,7 +367,8 @@ Offset  Register  A0             A1             Field
 0x008   STATUS    bit 2 reads 0  OVER_RANGE     [2] sticky, cleared by writing 1
 ======= ========= ============== ============== ==================================
 
-Revision B0 reads 0x524342B0 from ID and has A1's STATUS.
+Revisions B0 and C0 read 0x524342B0 and 0x524342C0 from ID and have A1's
+STATUS.
 
 8.2 Changes in A1
 -----------------
@@ -429,6 +430,33 @@ by legalization. The scan chains differ from A0's in length and order,
 because B0's netlist has its own flip-flops, so B0 needs patterns of its
 own. In test mode every clock gate of B0, the 36 gates of its enable
 registers included, is open, so the chains shift as in A0.
+
+8.4 Revision C0
+---------------
+
+C0 is B0 at 64 range gates, built for the same slot. Its outline, SRAM row,
+pins with their layers, places and order, supply pins, clocks, modes, port
+budgets and constraints are A0's, so sections 2 to 7 and 9 apply to C0 as
+written. What the chip sees differently is listed below.
+
+=============================================== ======================== ========================
+Figure                                          B0                       C0
+=============================================== ======================== ========================
+ID register                                     0x524342B0               0x524342C0
+Range gates, ``res_gate`` values                48, 0 to 47              64, 0 to 63
+Results per 2,048-cycle frame                   768                      1,024
+Duty of the result port, back-to-back frames    3/8                      1/2
+Last sample to last result (cycles)             825                      1,097
+=============================================== ======================== ========================
+
+The Doppler block takes 1,024 results per frame from C0, one in every other
+cycle with back-to-back frames, and must hold ``res_ready`` high for at
+least half of the cycles on average to avoid overrun (Interface
+Specification, section 3.4). C0's latency leaves 3 cycles of the 1,100-cycle
+limit. C0 has not yet passed sign-off, so its timing, insertion delay,
+power, current per rail and spare map are not given here. C0's first run
+routed without violations but missed the skew limit (``runs/c0.rst``). Until C0 is signed off, sections 4, 8.3 and 9 give the
+figures of the released revisions.
 
 9 Scan Test
 ===========
