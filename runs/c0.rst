@@ -292,3 +292,59 @@ The slice means now lie within 0.062 ns of each other. The worst slack after
 the tree fell to +0.001 ns, inside the repair's 0.1 ns margin, which the
 repair at global route aims to restore.
 
+
+7 Trial C0-t4
+=============
+
+C0-t3's tree was taken through global route, detailed route and the repair
+stage in the working build at commit 84b263a and 14 threads, to see the
+extracted skew before a second ``make signoff`` run. Its figures are given
+below beside run C0-R1's.
+
+=============================================== ============== ==============
+Figure                                          C0-R1          C0-t4
+=============================================== ============== ==============
+Global route time (s)                           1,298          544
+Worst slack at global route, repair's estimate  +0.016 ns      -0.049 ns
+Detailed route time (s)                         1,733          1,642
+Route violations, antenna violations            0, 0           0, 0
+Setup at ss, extracted, before pads             not read       +0.131 ns
+Hold at ff, extracted, before pads              not read       +0.048 ns
+Skew at ss, extracted, before pads (ns)         0.809          0.715
+Least and largest clk arrival at ss (ns)        5.119, 5.928   4.907, 5.622
+Early leaves padded, refused                    90, 550 (stop) 101, 138
+=============================================== ============== ==============
+
+The branches drift apart from the tree to the extracted routes by different
+amounts, as the arrivals of every clk pin show below
+(``scripts/clock_arrivals.tcl`` on ``5_3_fillcell.odb`` with the repair
+stage's SPEF).
+
+================= ====== ========= ========= ========= ==============
+Branch            Pins   Mean (ns) Least     Largest   Tree mean (ns)
+================= ====== ========= ========= ========= ==============
+``clock_slice_0``    743     5.454     5.303     5.622          5.031
+``clock_slice_1``    874     5.360     5.181     5.533          5.014
+``clock_slice_2``    728     5.106     4.907     5.314          4.977
+``clock_slice_3``    679     5.274     5.071     5.422          5.039
+================= ====== ========= ========= ========= ==============
+
+The west branches grew by 0.35 to 0.42 ns and the east ones by 0.13 to 0.24
+ns, so slice 2 is now the early one and slice 0 the late one. The repair
+stage padded 101 of the 239 leaves that were more than 0.5 ns ahead of the
+latest pin and refused 138: 104 because a pad took a shift-mode path into
+the leaf under the hold margin, 20 for hold at ff, 12 for setup and 1 for
+slew. The earliest leaf without a pad starts at 4.932 ns, so the skew after
+the pads is about 0.69 ns on the stage's own timing, at the 0.7 ns limit
+and over the 0.55 ns aim. The repair stage's route check found 133
+violations after its first round, and its mend rounds were running when
+this record was written. Neither the sign-off command nor the project's
+clock check has run on C0-t4.
+
+Two causes remain. The scan paths into an early leaf come from flip-flops
+on other leaves, so a pad costs their shift hold, which hold buffers on
+those paths would restore. The uneven drift points at the clock wire
+estimate, which was fitted on run M's trunk and may price the west trunk
+low against its extraction, but the trunk nets' extracted delays were not
+compared with their estimates. Both are the next work on C0's tree and
+repair stage, ahead of the second ``make signoff RELEASE=1.2``.
