@@ -117,7 +117,11 @@ against the 0.7 ns limit, because the tree step's east quarter net ended
 with 8 loads and 0.81 ns of slew, so the run was stopped in its repair stage
 (`runs/c0.rst`, section 5). The tree step now checks crowded nets again
 after its leaf slew repair, which gave 0.390 ns at the tree in trial C0-t3
-(section 6). The next `make signoff RELEASE=1.2` is C0's second attempt.
+(section 6). Taken to the repair stage as trial C0-t4, that tree came to
+0.715 ns extracted, with setup at +0.131 ns, and the repair stage's pads
+brought it to about 0.69 ns, since 104 early leaves could take no pad
+without breaking shift-mode hold (section 7). Sign-off has not run on C0.
+The next `make signoff RELEASE=1.2` is C0's second attempt.
 
 The planned size of about 37,000 placed cells is missed. The gate count is at
 the smallest value the specification accepts (48), and the synthesized design
@@ -139,8 +143,8 @@ mutant figures come from `make bench`, `make bench-b0` and, for A1,
 
 | Target | Limit | A0, run M | A1, on run M | B0, run N | C0, run C0-R1 and trials (not signed off) |
 |---|---|---|---|---|---|
-| Setup at ss 1.60 V 100 C, 5% OCV, 0.36 ns clk and 0.6 ns pclk uncertainty | WNS >= 0 | func +1.985 ns; shift +22.498 ns | func +1.989 ns; shift +22.497 ns | func +0.254 ns; shift +21.726 ns | not signed off; +0.016 ns func at global route (repair's estimate, C0-R1) |
-| Hold at ff 1.95 V -40 C, 50 ps uncertainty | >= 0 | func +0.050 ns; shift +0.050 ns | +0.051 ns | func +0.076 ns; shift +0.076 ns | not signed off |
+| Setup at ss 1.60 V 100 C, 5% OCV, 0.36 ns clk and 0.6 ns pclk uncertainty | WNS >= 0 | func +1.985 ns; shift +22.498 ns | func +1.989 ns; shift +22.497 ns | func +0.254 ns; shift +21.726 ns | not signed off; +0.131 ns func extracted in the repair stage (C0-t4) |
+| Hold at ff 1.95 V -40 C, 50 ps uncertainty | >= 0 | func +0.050 ns; shift +0.050 ns | +0.051 ns | func +0.076 ns; shift +0.076 ns | not signed off; +0.048 ns extracted in the repair stage (C0-t4) |
 | Hold at ss and tt, both modes | >= 0 | pass (shift at ss +0.246 ns) | pass | pass (shift at ss +0.373 ns) | not signed off |
 | Scan capture, one clock pulsed at 50 ns | >= 0 | setup +23.697 ns (clk), +22.498 ns (pclk); hold +0.087 and +0.181 ns | not run | setup +23.642 and +21.726 ns; hold +0.114 and +0.201 ns | not run |
 | Results per gate and frame | >= 16 | 16 | 16 | 16 | 16 (`make bench-c0`) |
@@ -155,7 +159,7 @@ mutant figures come from `make bench`, `make bench-b0` and, for A1,
 | Pins, pin order, outline and supply pins against A0 | equal | the pin plan (`flow/pin_plan.txt`) | equal | equal to the plan and to A0's database (check-pins in run N) | not run on a routed C0 |
 | Spare groups | 2 to 3% of cell area | 193 groups, 2.24% | as A0 | 193 groups, 2.63% | 193 groups, 2.54% at placement |
 | Spare flip-flop within 120 um of every cell | <= 120 um | 109.6 um | as A0 | 102.3 um | not run |
-| Core clock skew, SRAM clock pins included | <= 0.7 ns (aim 0.55) | 0.675 ns at ss, 0.277 ns at ff (aim missed) | 0.676 ns | 0.625 ns at ss, 0.212 ns at ff (aim missed) | **0.809 ns** at ss extracted before pads (C0-R1, slow east trunk); 0.390 ns at the tree after the fix (C0-t3) |
+| Core clock skew, SRAM clock pins included | <= 0.7 ns (aim 0.55) | 0.675 ns at ss, 0.277 ns at ff (aim missed) | 0.676 ns | 0.625 ns at ss, 0.212 ns at ff (aim missed) | **0.809 ns** at ss extracted before pads (C0-R1, slow east trunk); 0.390 ns at the tree after the fix (C0-t3), 0.715 ns extracted before pads and about 0.69 ns after them (C0-t4, not checked by the clock check) |
 | Clock tree dummy loads and clock pads after routing | | 1,082 loads, 29 pads | as A0 | 0 loads, 0 pads | 0 loads; pads not finished |
 | Port-path registers around their mean arrival | within 0.25 ns | 0.189 ns at ss, 0.073 ns at ff | as A0 | 0.158 ns at ss, 0.059 ns at ff | 0.244 ns at ss at the tree (C0-t2); 0.187 ns (C0-t3) |
 | SRAM port 1 capture registers against clk1 | no later than +0.1 ns | -0.003 to +0.000 ns | as A0 | -0.003 to -0.000 ns | not run |
