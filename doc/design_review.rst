@@ -479,4 +479,6 @@ findings below were fixed in it before C0's sources and flow were written.
        a pad goal of 0.5 ns.
      - Trials C0-t1 and C0-t2 (0.470 and 0.501 ns of skew at ss at the tree,
        no dummy loads) and the pad check's cases (``runs/c0.rst``, sections
-       2.2 and 3)
+       2.2 and 3). Not closed: extracted, run C0-R1 came to 0.809 ns and
+       trial C0-t4 to 0.715 ns before pads (sections 5 and 7), and the
+       clock-pin slew at tt has not been measured on C0
