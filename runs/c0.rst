@@ -336,15 +336,19 @@ latest pin and refused 138: 104 because a pad took a shift-mode path into
 the leaf under the hold margin, 20 for hold at ff, 12 for setup and 1 for
 slew. The earliest leaf without a pad starts at 4.932 ns, so the skew after
 the pads is about 0.69 ns on the stage's own timing, at the 0.7 ns limit
-and over the 0.55 ns aim. The repair stage's route check found 133
-violations after its first round, and its mend rounds were running when
-this record was written. Neither the sign-off command nor the project's
-clock check has run on C0-t4.
+and over the 0.55 ns aim. The repair stage's route check then found 133, 19, 2 and 1 violations in
+its four rounds, and the stage failed on the last one, a met1 spacing
+violation between ``scan_enable_2_17`` and the pad-driven leaf
+``clknet_leaf_7_gen_slice[2].u_slice.gen_clock_gate[0].u_clock_gate.gated_clk``
+at (2721.06, 629.65) um, which the mend rounds did not clear. Neither the
+sign-off command nor the project's clock check has run on C0-t4.
 
-Two causes remain. The scan paths into an early leaf come from flip-flops
+Three causes remain. The last mend round leaves one spacing fault beside a
+new pad, so the stage needs another way to clear a fault that the held nets
+keep in place. The scan paths into an early leaf come from flip-flops
 on other leaves, so a pad costs their shift hold, which hold buffers on
 those paths would restore. The uneven drift points at the clock wire
 estimate, which was fitted on run M's trunk and may price the west trunk
 low against its extraction, but the trunk nets' extracted delays were not
-compared with their estimates. Both are the next work on C0's tree and
+compared with their estimates. These are the next work on C0's tree and
 repair stage, ahead of the second ``make signoff RELEASE=1.2``.

@@ -36,4 +36,4 @@ C0-t1,2026-12-22,d5c641d,clock tree,0.073,0.000,0.100,not run,not run,112866,873
 C0-t2,2026-12-22,d5c641d,global route,0.016,not read,0.083,0,not run,113102,884592,50.8,lane stage copies per lane clock group (12328 flops) and leaf slew goal 0.18 ns; tree: skew 0.501 ns at ss and 0.291 at ff; setup after the tree +0.060 ns; global route without overflow (met1 43.05%); WNS and hold are the global route repair's final lines; cells and area are the tree report's; 8 threads
 C0-R1,2026-12-22,c09e3d6,repair stage (stopped),not run,not run,not run,0,0,not read,not read,not read,first make signoff RELEASE=1.2 from an empty build folder at 14 threads; equal to C0-t2 through global route; detailed route 0 violations and 0 antenna violations; 4763215 um; extracted skew 0.809 ns at ss (5.119 to 5.928) with slice 2 late behind an east quarter net of 8 loads and 0.81 ns slew; pads refused on 550 of 640 early leaves for hold; stopped in the repair stage; not signed off
 C0-t3,2026-12-22,84b263a,clock tree,0.001,0.000,0.100,not run,not run,112756,881295,50.7,tree trial on C0-t2's placement with the crowded net check run again after the leaf slew repair (east quarter net split); skew 0.390 ns at ss and 0.235 at ff; slice means 4.977 to 5.039 ns; port registers -0.187 to +0.061 ns; 8 threads
-C0-t4,2026-12-22,84b263a,repair stage,0.131,not read,0.048,0,0,not read,not read,not read,C0-t3's tree through global route (-0.049 ns on its estimate) and detailed route (0 violations and 0 antenna violations) at 14 threads; WNS and hold are the repair stage's extracted lines before pads; skew 0.715 ns at ss before pads with slice 2 early and slice 0 late; 101 pads and 138 leaves refused (104 for shift hold); about 0.69 ns after pads on the stage's timing; sign-off and the clock check not run
+C0-t4,2026-12-22,84b263a,repair stage (failed),0.131,not read,0.048,0,1,not read,not read,not read,C0-t3's tree through global route (-0.049 ns on its estimate) and detailed route (0 violations and 0 antenna violations) at 14 threads; WNS and hold are the repair stage's extracted lines before pads; skew 0.715 ns at ss before pads with slice 2 early and slice 0 late; 101 pads and 138 leaves refused (104 for shift hold); about 0.69 ns after pads on the stage's timing; route check rounds 133 19 2 1 and the stage failed on one met1 spacing fault between scan_enable_2_17 and a padded lane-gate leaf; sign-off and the clock check not run

@@ -120,7 +120,9 @@ after its leaf slew repair, which gave 0.390 ns at the tree in trial C0-t3
 (section 6). Taken to the repair stage as trial C0-t4, that tree came to
 0.715 ns extracted, with setup at +0.131 ns, and the repair stage's pads
 brought it to about 0.69 ns, since 104 early leaves could take no pad
-without breaking shift-mode hold (section 7). Sign-off has not run on C0.
+without breaking shift-mode hold. The stage then failed on one met1 spacing
+fault beside a new pad that its four mend rounds left (section 7). Sign-off
+has not run on C0.
 The next `make signoff RELEASE=1.2` is C0's second attempt.
 
 The planned size of about 37,000 placed cells is missed. The gate count is at
