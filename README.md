@@ -18,7 +18,9 @@ specification planned, with 1,024 results per frame, in the same slot.
 The picture shows the metal layers of run M's routed GDS (`make finish`,
 then `make route-picture`). The eight SRAMs sit in one row along the south edge,
 with the logic band above them. `doc/rcb_placed.png` shows the placed cells,
-and `doc/rcb_b0_routed.png` run B0-2's routed GDS of revision B0.
+`doc/rcb_b0_routed.png` run B0-2's routed GDS of revision B0, and
+`doc/rcb_c0_placed.png` the placed cells of revision C0 in trial C0-t2, four
+slices of 64 lanes over their SRAM pairs.
 
 ## Status
 
@@ -234,6 +236,7 @@ and A1 stream.
 
 Generated files are committed with their generators: `tests/cases/` from
 `model/gen_cases.py` and `tests/cases_c0/` from `model/gen_cases.py --gates
-64 --out tests/cases_c0`, `doc/rcb_placed.png` from `flow/picture.py` and
+64 --out tests/cases_c0`, `doc/rcb_placed.png` and `doc/rcb_c0_placed.png`
+from `flow/picture.py` and
 `doc/rcb_routed.png` and `doc/rcb_b0_routed.png` from `flow/route_picture.py`,
 and `flow/pin_plan.txt` from `scripts/pin_plan.tcl`.
