@@ -76,7 +76,7 @@ CTS_INPUTS       = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc constraints/rcb
   flow/clock_balance.tcl flow/clock_wire.tcl flow/cts_repair.tcl flow/cts_shift.tcl flow/cts_report.tcl
 GRT_INPUTS       = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/global_route.tcl flow/antennas.tcl flow/detail_place.tcl
 ROUTE_INPUTS     = $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/detail_place.tcl
-REPAIR_INPUTS    = $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc flow/route_extract.tcl flow/route_repair.tcl \
+REPAIR_INPUTS    = $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc flow/route_trunk.tcl flow/route_extract.tcl flow/route_repair.tcl \
   flow/route_check.tcl flow/route_mend.tcl flow/held_routing.tcl scripts/check_clocks.tcl constraints/rcb.sdc constraints/rcb_shift.sdc \
   /opt/signoff/sdc.tcl
 FINISH_INPUTS    = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/final.tcl
@@ -186,23 +186,26 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.key
 # router's antenna diodes add after the last repair, and clock pads on the
 # leaves that routing made early. Only the changed nets are routed again,
 # then checked in a session of their own, and routed again where the check
-# finds errors, in up to four rounds.
+# finds errors, in up to six rounds.
 repair: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/repair.key
-	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_5_* $(RESULTS)/5_route_slow.spef $(RESULTS)/5_route_fast.spef \
+	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_4_* $(RESULTS)/5_5_* $(RESULTS)/5_route_slow.spef $(RESULTS)/5_route_fast.spef \
 	  $(RESULTS)/5_route_shift_hold.txt $(LOGS)/5_6_* $(LOGS)/5_7_*
+	$(TIMED) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_trunk.tcl RUN_LOG_NAME_STEM=5_4_route_trunk
+	@$(call LOG_TIME,route_trunk)
+	grep -q '^route_trunk: done' $(LOGS)/5_4_route_trunk.log
 	$(TIMED) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_4_route_extract
 	@$(call LOG_TIME,route_extract)
 	grep -q '^route_extract: done' $(LOGS)/5_4_route_extract.log
 	$(TIMED) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_5_route_repair
 	@$(call LOG_TIME,route_repair)
 	grep -q '^route_repair: done' $(LOGS)/5_5_route_repair.log
-	for round in 1 2 3 4; do \
+	for round in 1 2 3 4 5 6; do \
 	  $(TIMED) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_check.tcl RUN_LOG_NAME_STEM=5_6_route_check_$$round; \
 	  $(call LOG_TIME,route_check_$$round); \
 	  grep -q '^route_check: clean' $(LOGS)/5_6_route_check_$$round.log && break; \
 	  grep -q '^route_check: done' $(LOGS)/5_6_route_check_$$round.log || exit 1; \
-	  test $$round = 4 && break; \
+	  test $$round = 6 && break; \
 	  $(TIMED) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_mend.tcl RUN_LOG_NAME_STEM=5_7_route_mend_$$round; \
 	  $(call LOG_TIME,route_mend_$$round); \
 	  grep -q '^route_mend: done' $(LOGS)/5_7_route_mend_$$round.log || exit 1; \

@@ -33,3 +33,19 @@ export CLOCK_SPLIT_AGAIN = 1
 # latest clk pin, under the 0.55 ns aim. The pad check now compares database
 # names, so bracketed leaves can take a pad.
 export CLOCK_PAD_GOAL = 0.5
+
+# On C0-t4, 104 early leaves took no pad because it would take shift-mode
+# paths into them under the hold margin, by 0.01 to 0.12 ns on most. Such a
+# pad is now taken with a delay cell before each such register's scan data
+# pin, for shortfalls of up to 0.30 ns; the largest cell gives 0.39 ns at ff.
+export SCAN_DELAY_CAP = 0.30
+
+
+# On C0-t4 the global router put 1,022 um of the west half net on met1 and
+# 492 um on met2, at 0.89 ohm per um against 0.157 on met3 and met4, and the
+# west branches came about 0.35 ns after the east ones once extracted; its
+# clock layer range did not move them. The trunk nets are routed again on
+# met3 and met4 ahead of the stage's extraction (flow/route_trunk.tcl). On
+# C0-t4's routes that brought the extracted skew at ss from 0.715 ns to
+# 0.472 ns, with the branch means within 0.22 ns of each other.
+export CLOCK_TRUNK_LAYERS = met3-met4

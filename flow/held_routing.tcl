@@ -8,6 +8,7 @@ namespace eval held_routing {
   variable open_cells {}
   variable free_pins  16
   variable avoid      {}
+  variable layers     {}
 }
 
 # The stock incremental route left shorts between new wires and routed nets
@@ -109,8 +110,12 @@ proc held_routing::route {block routing drc_report rounds iterations} {
   }
 
   # The held wires already take their share of each layer, and met1 is kept
-  # for pin access
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  # for pin access. A caller may give its own layer range in layers.
+  if {$held_routing::layers ne ""} {
+    set_routing_layers -signal $held_routing::layers
+  } else {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  }
   set_global_routing_layer_adjustment met1 0.9
   set_global_routing_layer_adjustment met2 0.2
   set_global_routing_layer_adjustment met3 0.0

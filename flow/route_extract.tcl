@@ -4,7 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+read_db $::env(RESULTS_DIR)/5_4_route_trunk.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The kit's OpenRCX rules, so that the repair after routing sees the loads

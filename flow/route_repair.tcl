@@ -33,7 +33,7 @@ proc clock_pad_fault {driver leaf sinks} {
 if {[info exists ::route_repair_procs_only]} return
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design 5_4_route_trunk.odb 5_route.sdc
 source [file join [file dirname [info script]] held_routing.tcl]
 source /opt/signoff/sdc.tcl
 set ::clock_check_procs_only 1
@@ -48,7 +48,17 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_route_$corner.spef
 }
 report_check_types -max_slew -max_capacitance -violators
-set antennas_before [check_antennas]
+# The count before route_trunk.tcl routed the trunk again, where it wrote one
+set antennas_file $::env(RESULTS_DIR)/5_4_route_trunk.antennas
+if {[file exists $antennas_file]} {
+  set channel [open $antennas_file]
+  set antennas_before [string trim [read $channel]]
+  close $channel
+  puts "route_repair: $antennas_before nets over the antenna rule before the trunk was routed again,\
+    [check_antennas] now"
+} else {
+  set antennas_before [check_antennas]
+}
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -93,6 +103,16 @@ repair_design -slew_margin 0 -cap_margin 0
 # than 0.08 ns after its clk1 pin (limit 0.1 ns). The functional margins
 # count every check, removal and clock gating included, and drop to the
 # design's own worst slack where that is lower.
+#
+# Where a variant sets SCAN_DELAY_CAP (ns), a pad that takes shift-mode
+# paths into the leaf under the hold margin is taken all the same if a delay
+# cell before the scan data pin (SCD) of each such register can make up at
+# most that much, with SCAN_DELAY_GUARD (ns, 0.02 unless set) to spare. The
+# delay cell drives the one SCD pin alone, and functional mode, with scan_en
+# held low, does not time that pin. The shift hold of each register is read
+# from the routed database's shift-mode timing (5_route_shift_hold.txt). On
+# C0-t4, 104 of the 138 early leaves that took no pad were refused for shift
+# hold alone, most by 0.01 to 0.12 ns.
 
 proc ns {seconds} { format %.3f [expr {$seconds * 1e9}] }
 
@@ -161,8 +181,81 @@ set goal         [expr {$::env(CLOCK_PAD_GOAL) * 1e-9}]
 set hold_margin  [expr {min(0.06e-9, [sta::worst_slack_scene $fast min])}]
 set setup_margin [expr {min(0.2e-9, [sta::worst_slack_scene $slow max])}]
 set capture_margin 0.08e-9
+set scan_delay_cap [expr {[info exists ::env(SCAN_DELAY_CAP)] ? $::env(SCAN_DELAY_CAP) * 1e-9 : 0}]
+set scan_delay_guard [expr {[info exists ::env(SCAN_DELAY_GUARD)] ? $::env(SCAN_DELAY_GUARD) * 1e-9 : 0.02e-9}]
+
+# Delay cells by their ff delay at a light load (0.14, 0.15 and 0.39 ns),
+# the smallest that makes up the shortfall is taken, and its delay in place
+# is read back from the timer's least arrival at the SCD pin
+set scan_delay_cells {dlygate4sd1_1 dlygate4sd2_1 dlygate4sd3_1}
+set scan_delays 0
+
+# The registers of a leaf whose shift hold would fall under the margin with
+# the pad's ff delay, each with its shortfall; an empty name list where one
+# of them has no SCD pin
+proc scan_shortfalls {cells gain_fast} {
+  set shortfalls {}
+  foreach cell $cells {
+    set name [get_full_name $cell]
+    if {![dict exists $::shift_hold $name]} continue
+    set slack [expr {[dict get $::shift_hold $name] - $gain_fast}]
+    if {$slack >= $::hold_margin} continue
+    if {[llength [get_pins -quiet [sta_name $name]/SCD]] != 1} { return [list 0 {}] }
+    dict set shortfalls $name [expr {$::hold_margin + $::scan_delay_guard - $slack}]
+  }
+  return [list 1 $shortfalls]
+}
+
+# Least arrival at a pin over both edges (ns), or an empty string where the
+# timer gives none
+proc least_arrival {pin} {
+  set least ""
+  foreach edge {rise fall} {
+    set value [get_property $pin arrival_min_$edge]
+    if {![string is double -strict $value] || abs($value) > 1e6} { return "" }
+    set least [expr {$least eq "" ? $value : min($least, $value)}]
+  }
+  return $least
+}
+
+# A delay cell before the SCD pin of each register, grown until it makes up
+# the register's shortfall at its least arrival. Returns the cells added, or
+# FAIL and the register where the largest cell falls short.
+proc add_scan_delays {shortfalls} {
+  set added {}
+  dict for {name shortfall} $shortfalls {
+    set scd [get_pins [sta_name $name]/SCD]
+    set before [least_arrival $scd]
+    if {$before eq ""} {
+      return [list FAIL $name "no arrival, so no" [ns $shortfall]]
+    }
+    set dbterm [sta::sta_to_db_pin $scd]
+    set inst [$dbterm getInst]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__[lindex $::scan_delay_cells 0] -load_pins $scd \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name scan_delay -net_name scan_delay_net
+    set delay_inst [[[$dbterm getNet] getFirstOutput] getInst]
+    set made 0
+    foreach cell $::scan_delay_cells {
+      replace_cell [get_cells [sta_name [$delay_inst getName]]] sky130_fd_sc_hd__$cell
+      set after [least_arrival $scd]
+      if {$after eq ""} break
+      set made [expr {($after - $before) * 1e-9}]
+      if {$made >= $shortfall} break
+    }
+    lappend added [$delay_inst getName]
+    dict set ::shift_hold $name [expr {[dict get $::shift_hold $name] + $made}]
+    if {$made < $shortfall} {
+      return [list FAIL $name [ns $made] [ns $shortfall]]
+    }
+  }
+  return $added
+}
 set floor [expr {$latest - $goal}]
 set cells {clkbuf_1 clkbuf_2 clkbuf_4 clkdlybuf4s15_1 clkdlybuf4s15_2 clkdlybuf4s25_1 clkdlybuf4s25_2 clkbuf_8 clkbuf_16}
+
+
 set pads 0
 dict for {net pins} $leaves {
   set times [lmap pin $pins { dict get $sinks $pin slow }]
@@ -240,6 +333,7 @@ dict for {net pins} $leaves {
 
   set best ""
   set best_gain 0
+  set best_shortfalls {}
   set refusals {}
   foreach cell $cells {
     replace_cell [get_cells [sta_name [$pad getName]]] sky130_fd_sc_hd__$cell
@@ -247,10 +341,16 @@ dict for {net pins} $leaves {
     set gain_fast [expr {[clock_arrival $probe fast] - $start_fast}]
     set hold [sta::worst_slack_scene $fast min]
     set reason ""
-    if {$gain > $high} {
+    set shortfalls {}
+    if {$shift_worst - $gain_fast < $hold_margin} {
+      lassign [scan_shortfalls $sink_cells $gain_fast] fixable shortfalls
+      if {!$scan_delay_cap || !$fixable || [tcl::mathfunc::max {*}[dict values $shortfalls]] > $scan_delay_cap} {
+        set reason "shift hold [ns [expr {$shift_worst - $gain_fast}]]"
+      }
+    }
+    if {$reason ne ""} {
+    } elseif {$gain > $high} {
       set reason "past the latest pin"
-    } elseif {$shift_worst - $gain_fast < $hold_margin} {
-      set reason "shift hold [ns [expr {$shift_worst - $gain_fast}]]"
     } elseif {$hold < $hold_margin} {
       set reason "hold [ns $hold]"
     } elseif {[sta::worst_slack_scene $slow max] < $setup_margin} {
@@ -267,11 +367,13 @@ dict for {net pins} $leaves {
     if {$gain >= $low} {
       set best $cell
       set best_gain $gain
+      set best_shortfalls $shortfalls
       break
     }
     if {$best eq "" || $gain > $best_gain} {
       set best $cell
       set best_gain $gain
+      set best_shortfalls $shortfalls
     }
   }
 
@@ -295,14 +397,32 @@ dict for {net pins} $leaves {
   replace_cell [get_cells [sta_name [$pad getName]]] sky130_fd_sc_hd__$best
   incr pads
   puts "route_repair: $net, [llength $pins] pins from [ns $first] ns, [$pad getName] $best of [ns $best_gain] ns, [ns $low] wanted"
+
+  # Delay cells before the SCD pins whose shift hold the pad would take
+  # under the margin. A shortfall that the largest cell does not make up
+  # stops the stage, since shift hold would then fail at sign-off.
+  if {[dict size $best_shortfalls]} {
+    set added [add_scan_delays $best_shortfalls]
+    if {[lindex $added 0] eq "FAIL"} {
+      puts "route_repair: FAIL the delay cells before [lindex $added 1]/SCD make up [lindex $added 2] ns of [lindex $added 3] ns"
+      exit 1
+    }
+    incr scan_delays [llength $added]
+    puts "route_repair: $net, [llength $added] delay cells before SCD pins for shift hold"
+  }
 }
-puts "route_repair: $pads clock pads"
+puts "route_repair: $pads clock pads, $scan_delays delay cells before SCD pins"
 set after [::clock_check::sinks clk]
 if {[dict size [dict get $after arrival]] != [dict size $sinks] || [llength [dict get $after unclocked]]} {
   puts "route_repair: FAIL the clk sinks changed from [dict size $sinks] to [dict size [dict get $after arrival]],\
     [llength [dict get $after unclocked]] unclocked"
   exit 1
 }
+set after_times [lmap {pin times} [dict get $after arrival] { dict get $times slow }]
+set after_fast [lmap {pin times} [dict get $after arrival] { dict get $times fast }]
+puts "route_repair: after the pads clk skew at ss [ns [expr {[tcl::mathfunc::max {*}$after_times] - [tcl::mathfunc::min {*}$after_times]}]] ns,\
+  [ns [tcl::mathfunc::min {*}$after_times]] to [ns [tcl::mathfunc::max {*}$after_times]] ns, at ff\
+  [ns [expr {[tcl::mathfunc::max {*}$after_fast] - [tcl::mathfunc::min {*}$after_fast]}]] ns"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -381,7 +501,11 @@ orfs_write_db $::env(RESULTS_DIR)/5_5_route_repair.odb
 set channel [open $::env(RESULTS_DIR)/5_5_route_repair.antennas w]
 puts $channel $antennas_before
 close $channel
+# The trunk nets that route_trunk.tcl routed are checked with the stage's own
+set channel [open $::env(RESULTS_DIR)/5_4_route_trunk.nets]
+set trunk_nets [split [string trim [read $channel]] \n]
+close $channel
 set channel [open $::env(RESULTS_DIR)/5_5_route_repair.nets w]
-puts $channel [join [lsort [dict keys $routed]] \n]
+puts $channel [join [lsort -unique [concat [dict keys $routed] $trunk_nets]] \n]
 close $channel
 puts "route_repair: done"

@@ -352,3 +352,124 @@ estimate, which was fitted on run M's trunk and may price the west trunk
 low against its extraction, but the trunk nets' extracted delays were not
 compared with their estimates. These are the next work on C0's tree and
 repair stage, ahead of the second ``make signoff RELEASE=1.2``.
+
+
+8 Trials C0-t5 to C0-t7: the repair stage on C0-t4's routes
+============================================================
+
+These trials ran the repair stage alone, by hand in the working build at 14
+threads, on C0-t4's routed database (``5_3_fillcell.odb``, from commit
+84b263a's flow through detailed route), with the stage's scripts as
+committed after 466b41f.
+
+8.1 The last spacing fault
+--------------------------
+
+``scan_enable_2_17`` has 65 pins, and ``flow/route_mend.tcl`` held every
+net of more than 64 pins, so the router could move only the padded leaf
+beside it and left the fault in place for three rounds. The mend rounds now
+hold clock nets of more than 64 pins and other nets of more than 128. A
+fourth mend round on C0-t4's failed database, with that limit, routed the
+two nets with no violation left, and the route check after it was clean.
+The stage now runs up to six checks and five mend rounds.
+
+8.2 The router's clock layer range
+----------------------------------
+
+The platform sets the global router's clock layer range to met3 and met4 at
+the floorplan (``MIN_CLK_ROUTING_LAYER``), and the router reports 1,966
+clock nets, yet C0-t4's trunk ran on met1 and met2. A global route with the
+range set again in the hook before global routing, and with every clock net
+but the trunk's marked SIGNAL, gave guides on the clock nets equal to
+C0-t4's to the micron on every layer, and a session that set the range and
+routed again showed 1,474 um of guides on met1 for ``clock_half_0``. The
+range does not reach these nets, and the change was taken out again.
+
+The trunk's drift was read net by net with the slow corner's arrivals on
+C0-t4's tree database (placement parasitics, the tree's clock wire
+estimate) and on its routed database with the repair stage's extraction:
+
+==================== ========= ========= =================================
+Net                  Tree (ns) Extracted Routed wire (um)
+==================== ========= ========= =================================
+``clock_half_0``     2.263     2.410     met1 1,022, met2 492, met3 786,
+  at quarter buffer                      met4 42
+``clock_quarter_0``  3.071     3.496     met3 708, met4 214, met2 204,
+  at its driver                          met1 49
+``clock_half_1``     2.203     2.170     met1 892, met3 648, met4 492,
+  at quarter buffer                      met2 171
+``clock_quarter_1``  2.863     2.908     met4 670, met3 666, met2 9
+  at its driver
+==================== ========= ========= =================================
+
+The west quarter buffer came 0.15 ns late on its input and took 0.28 ns
+more behind the slow edge of the met1 wire, so the whole west quarter
+started 0.43 ns after its tree estimate and the east quarter 0.05 ns after
+it. The branches below the quarter buffers drifted by no more than 0.06 ns.
+
+8.3 C0-t5: delay cells for shift hold
+-------------------------------------
+
+With ``SCAN_DELAY_CAP`` = 0.30 ns, a pad that takes shift-mode paths into
+its leaf under the hold margin is taken with a delay cell before the SCD pin
+of each such register. On C0-t4's routes the stage then made 103 pads and
+5 delay cells, and refused 135 leaves: 77 for hold at ff alone, 32 for hold
+and shift hold, 16 for hold and setup, 6 for hold, setup and shift hold, 2
+for setup, 1 for setup and shift hold and 1 for capture, hold and slew. The
+earliest leaf without a pad arrived at 4.906 ns, 0.716 ns before the latest
+clk pin. Shift hold was not the margin that bound; functional hold at ff
+was, since a pad moves a leaf's registers later than the registers that
+feed them. Its route check came clean in the fourth round (133, 20, 1 and
+0 violations).
+
+8.4 Pads on whole branches (not kept)
+-------------------------------------
+
+A pad after a branch buffer (``clock_slice_``, ``_gates_``, ``_groups_``
+and ``_split_buffer_*``) would move a branch's registers together. On
+C0-t4's routes no branch took one: the smallest pad on the gate branches
+gave 0.196 ns at ss against 0.14 wanted, and the pads that fitted on the
+east quarter's branches took hold at ff under the margin (-0.009 ns with
+``clkbuf_2`` on ``clock_slice_buffer_2``, -0.074 ns with ``clkbuf_4`` on
+``clock_gates_buffer_2``), since the lane-gate and free branches of one
+slice would then part. A refused pad also left its net on a lumped load,
+which on the long split nets dropped the wire's resistance and made the
+branch below 0.47 ns early on the stage's timing, and the skew read 0.765
+ns after the branch step. The code was taken out.
+
+8.5 C0-t6: the trunk routed again on met3 and met4
+--------------------------------------------------
+
+``flow/route_trunk.tcl`` routes the trunk nets again with every other net
+held, on ``CLOCK_TRUNK_LAYERS`` (met3 to met4 for C0), ahead of the
+stage's extraction. On C0-t4's routes every one of the 37 trunk and split
+nets then lay on met3 and met4 alone (``clock_half_0``: met3 1,811 um and
+met4 462 um), with 560 routing violations left against held nets for the
+stage's check, and the extracted branch means at ss came within 0.22 ns of
+each other:
+
+============================ ====== ========= ========= =========
+Branch buffer                Pins   Least     Mean      Largest
+============================ ====== ========= ========= =========
+``clock_slice_buffer_0``     795    5.237     5.393     5.556
+``clock_slice_buffer_1``     926    5.291     5.479     5.648
+``clock_slice_buffer_2``     793    5.205     5.409     5.668
+``clock_slice_buffer_3``     731    5.196     5.404     5.595
+``clock_gates_buffer_0``     832    5.287     5.354     5.394
+``clock_gates_buffer_1``     832    5.345     5.437     5.531
+``clock_gates_buffer_2``     832    5.251     5.365     5.412
+``clock_gates_buffer_3``     832    5.375     5.475     5.536
+``clock_groups_buffer_0``    512    5.263     5.320     5.357
+``clock_groups_buffer_1``    450    5.390     5.464     5.540
+``clock_groups_buffer_2``    450    5.221     5.257     5.342
+============================ ====== ========= ========= =========
+
+The stage's own reading was 0.472 ns of skew at ss (5.196 to 5.668 ns) and
+0.192 ns at ff, under the 0.55 ns aim before any pad, so it made no pad,
+and its worst clock pin slew at ss was 0.194 ns. Three split nets
+(``clock_split_14`` on the east quarter net, and ``_23`` and ``_26`` of the
+leaf level) then broke the antenna rule's side-area ratio of 400 (405.6 to
+589.8). The route check's
+first round found 544 violations, and the first mend round left 18 on the
+177 neighbours that it routed. The trial was stopped there for the next
+change.
