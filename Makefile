@@ -206,9 +206,12 @@ $(RESULTS)/5_route.odb: $(STAMPS)/repair.key
 	  grep -q '^route_check: clean' $(LOGS)/5_6_route_check_$$round.log && break; \
 	  grep -q '^route_check: done' $(LOGS)/5_6_route_check_$$round.log || exit 1; \
 	  test $$round = 6 && break; \
-	  $(TIMED) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_mend.tcl RUN_LOG_NAME_STEM=5_7_route_mend_$$round; \
+	  MEND_PART=other $(TIMED) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_mend.tcl RUN_LOG_NAME_STEM=5_7_route_mend_$$round; \
 	  $(call LOG_TIME,route_mend_$$round); \
 	  grep -q '^route_mend: done' $(LOGS)/5_7_route_mend_$$round.log || exit 1; \
+	  MEND_PART=trunk $(TIMED) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_mend.tcl RUN_LOG_NAME_STEM=5_7_route_mend_trunk_$$round; \
+	  $(call LOG_TIME,route_mend_trunk_$$round); \
+	  grep -q '^route_mend: done' $(LOGS)/5_7_route_mend_trunk_$$round.log || exit 1; \
 	done
 	cat $(LOGS)/5_6_route_check_*.log | grep -q '^route_check: clean'
 	cp $(RESULTS)/5_5_route_repair.odb $@

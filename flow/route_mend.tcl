@@ -36,14 +36,11 @@ foreach {found name} [regexp -all -inline {net:(\S+)} $text] {
   if {$pins > 128 || ($pins > 64 && [held_routing::is_clock $net])} continue
   dict set routing $name $net
 }
-puts "route_mend: [dict size $routing] nets to route"
-if {![dict size $routing]} {
-  puts "route_mend: FAIL the check names no net that can be routed"
-  exit 1
-}
-
 # Trunk nets that route_trunk.tcl put on the variant's trunk layers are
-# routed again on those layers, in a round of their own after the others
+# routed again on those layers. The router stops on DRT-0218 (a guide not
+# connected to its net) in a second round of one session, so the other nets
+# and the trunk nets take a session each: MEND_PART is other or trunk.
+set part [expr {[info exists ::env(MEND_PART)] ? $::env(MEND_PART) : "other"}]
 set trunk [dict create]
 if {[info exists ::env(CLOCK_TRUNK_LAYERS)] && $::env(CLOCK_TRUNK_LAYERS) ne ""} {
   set channel [open $::env(RESULTS_DIR)/5_4_route_trunk.nets]
@@ -56,20 +53,30 @@ if {[info exists ::env(CLOCK_TRUNK_LAYERS)] && $::env(CLOCK_TRUNK_LAYERS) ne ""}
     }
   }
 }
-file delete $report
-set left 0
-set routed [dict create]
-if {[dict size $routing]} {
-  lassign [held_routing::route $block $routing $report 1 30] left routed
+if {$part eq "trunk"} {
+  set routing $trunk
+  set held_routing::layers $::env(CLOCK_TRUNK_LAYERS)
+} elseif {$part ne "other"} {
+  puts "route_mend: FAIL MEND_PART is '$part', not other or trunk"
+  exit 1
 }
-if {[dict size $trunk]} {
+puts "route_mend: [dict size $routing] $part nets to route"
+if {$part eq "other"} {
+  file delete $report
+}
+if {![dict size $routing]} {
+  puts "route_mend: done"
+  exit 0
+}
+
+# The other nets' session starts the round's report, and the trunk session
+# adds its own to it
+if {$part eq "other"} {
+  lassign [held_routing::route $block $routing $report 1 30] left routed
+} else {
   set trunk_report $::env(REPORTS_DIR)/5_route_repair_drc_trunk.rpt
   file delete $trunk_report
-  set held_routing::layers $::env(CLOCK_TRUNK_LAYERS)
-  lassign [held_routing::route $block $trunk $trunk_report 1 30] trunk_left trunk_routed
-  set held_routing::layers {}
-  set left [expr {$left + $trunk_left}]
-  set routed [dict merge $routed $trunk_routed]
+  lassign [held_routing::route $block $routing $trunk_report 1 30] left routed
   if {[file exists $trunk_report]} {
     set channel [open $trunk_report]
     set text [read $channel]
@@ -78,9 +85,8 @@ if {[dict size $trunk]} {
     puts $channel $text
     close $channel
   }
-  puts "route_mend: [dict size $trunk_routed] trunk nets routed on $::env(CLOCK_TRUNK_LAYERS)"
 }
-puts "route_mend: [dict size $routed] nets routed, $left routing violations left"
+puts "route_mend: [dict size $routed] $part nets routed, $left routing violations left"
 
 orfs_write_db $::env(RESULTS_DIR)/5_5_route_repair.odb
 set channel [open $::env(RESULTS_DIR)/5_5_route_repair.nets w]

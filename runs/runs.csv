@@ -37,3 +37,5 @@ C0-t2,2026-12-22,d5c641d,global route,0.016,not read,0.083,0,not run,113102,8845
 C0-R1,2026-12-22,c09e3d6,repair stage (stopped),not run,not run,not run,0,0,not read,not read,not read,first make signoff RELEASE=1.2 from an empty build folder at 14 threads; equal to C0-t2 through global route; detailed route 0 violations and 0 antenna violations; 4763215 um; extracted skew 0.809 ns at ss (5.119 to 5.928) with slice 2 late behind an east quarter net of 8 loads and 0.81 ns slew; pads refused on 550 of 640 early leaves for hold; stopped in the repair stage; not signed off
 C0-t3,2026-12-22,84b263a,clock tree,0.001,0.000,0.100,not run,not run,112756,881295,50.7,tree trial on C0-t2's placement with the crowded net check run again after the leaf slew repair (east quarter net split); skew 0.390 ns at ss and 0.235 at ff; slice means 4.977 to 5.039 ns; port registers -0.187 to +0.061 ns; 8 threads
 C0-t4,2026-12-22,84b263a,repair stage (failed),0.131,not read,0.048,0,1,not read,not read,not read,C0-t3's tree through global route (-0.049 ns on its estimate) and detailed route (0 violations and 0 antenna violations) at 14 threads; WNS and hold are the repair stage's extracted lines before pads; skew 0.715 ns at ss before pads with slice 2 early and slice 0 late; 101 pads and 138 leaves refused (104 for shift hold); about 0.69 ns after pads on the stage's timing; route check rounds 133 19 2 1 and the stage failed on one met1 spacing fault between scan_enable_2_17 and a padded lane-gate leaf; sign-off and the clock check not run
+C0-t5,2026-12-23,bd6ad1b,repair stage,0.131,not read,0.048,0,0,not read,not read,not read,repair stage alone on C0-t4's routed database at 14 threads with the mend limit of 128 pins and delay cells before SCD pins (SCAN_DELAY_CAP 0.30 ns); 103 pads and 5 delay cells; 135 leaves refused (77 for hold at ff alone); earliest unpadded leaf 4.906 ns against 5.622 ns so about 0.716 ns of skew at ss; route check rounds 133 20 1 0 (clean); WNS and hold are the stage's lines before pads; scripts of bd6ad1b less the trunk routing
+C0-t6,2026-12-23,bd6ad1b,repair stage (stopped),not read,not read,not read,0,not run,not read,not read,not read,repair stage alone on C0-t4's routed database at 14 threads with all 37 trunk and split nets routed again on met3 and met4 first; extracted skew 0.472 ns at ss (5.196 to 5.668) and 0.192 ns at ff with no pad; 3 split nets over the antenna rule; route check 544 violations then 18 after the first mend round; stopped for the diodes and the narrower net set of bd6ad1b
