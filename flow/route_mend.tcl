@@ -69,6 +69,50 @@ if {![dict size $routing]} {
   exit 0
 }
 
+# A net of this session's part that is over the antenna rule takes a diode
+# at each of its loads, up to eight, before it is routed again. In trial
+# C0-t7 a signal net routed again beside the trunk stayed over the rule
+# through three rounds without one.
+set channel [open $::env(REPORTS_DIR)/5_route_repair_antenna.rpt]
+set antenna_text [read $channel]
+close $channel
+set diodes {}
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+foreach {found name} [regexp -all -inline -line {^Net: (\S+)} $antenna_text] {
+  if {![dict exists $routing $name]} continue
+  set net [dict get $routing $name]
+  set count 0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal] || [[[$term getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} continue
+    if {[incr count] > 8} break
+    set index 0
+    while {[$block findInst mend_diode_$index] ne "NULL"} { incr index }
+    set inst [odb::dbInst_create $block $diode_master mend_diode_$index]
+    lassign [[$term getInst] getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm DIODE] connect $net
+    lappend diodes $inst
+  }
+  puts "route_mend: $name is over the antenna rule, diodes at [expr {min($count, 8)}] of its loads"
+}
+if {[llength $diodes]} {
+  global_connect
+  remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $diodes} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+}
+
 # The other nets' session starts the round's report, and the trunk session
 # adds its own to it
 if {$part eq "other"} {
