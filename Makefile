@@ -186,7 +186,7 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.key
 # router's antenna diodes add after the last repair, and clock pads on the
 # leaves that routing made early. Only the changed nets are routed again,
 # then checked in a session of their own, and routed again where the check
-# finds errors, in up to six rounds.
+# finds errors, in up to ten rounds.
 repair: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/repair.key
 	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_4_* $(RESULTS)/5_5_* $(RESULTS)/5_route_slow.spef $(RESULTS)/5_route_fast.spef \
@@ -200,12 +200,12 @@ $(RESULTS)/5_route.odb: $(STAMPS)/repair.key
 	$(TIMED) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_5_route_repair
 	@$(call LOG_TIME,route_repair)
 	grep -q '^route_repair: done' $(LOGS)/5_5_route_repair.log
-	for round in 1 2 3 4 5 6; do \
+	for round in 1 2 3 4 5 6 7 8 9 10; do \
 	  $(TIMED) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_check.tcl RUN_LOG_NAME_STEM=5_6_route_check_$$round; \
 	  $(call LOG_TIME,route_check_$$round); \
 	  grep -q '^route_check: clean' $(LOGS)/5_6_route_check_$$round.log && break; \
 	  grep -q '^route_check: done' $(LOGS)/5_6_route_check_$$round.log || exit 1; \
-	  test $$round = 6 && break; \
+	  test $$round = 10 && break; \
 	  MEND_PART=other $(TIMED) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_mend.tcl RUN_LOG_NAME_STEM=5_7_route_mend_$$round; \
 	  $(call LOG_TIME,route_mend_$$round); \
 	  grep -q '^route_mend: done' $(LOGS)/5_7_route_mend_$$round.log || exit 1; \

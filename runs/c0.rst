@@ -371,7 +371,7 @@ beside it and left the fault in place for three rounds. The mend rounds now
 hold clock nets of more than 64 pins and other nets of more than 128. A
 fourth mend round on C0-t4's failed database, with that limit, routed the
 two nets with no violation left, and the route check after it was clean.
-The stage now runs up to six checks and five mend rounds.
+The stage now runs up to ten checks and nine mend rounds.
 
 8.2 The router's clock layer range
 ----------------------------------

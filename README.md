@@ -208,7 +208,7 @@ Yosys with read_slang, Verilator, Icarus Verilog, KLayout, the sky130A PDK
 | `make test` | Model tests, the check that both committed case sets equal the generator's output, `signoff run --only lock,design,bench,coverage,mutants` for A0, B0 and C0 (`make bench`, `make bench-b0`, `make bench-c0`), and the four-state reset simulation |
 | `make place` | Synthesis, floorplan, global and detailed placement under `build/flow/` |
 | `make cts` | The clock tree with its trunk, SRAM leaves and balancing, then setup and hold repair in both modes |
-| `make grt`, `make route`, `make repair`, `make finish` | Global route with repair and antenna repair; detailed route and fill cells; design repair and clock pads on the extracted routes, after the trunk nets are routed again on a variant's own layers (C0: met3 and met4), with only the changed nets routed again, in up to six check sessions; then the final database and the merged GDS |
+| `make grt`, `make route`, `make repair`, `make finish` | Global route with repair and antenna repair; detailed route and fill cells; design repair and clock pads on the extracted routes, after the trunk nets are routed again on a variant's own layers (C0: met3 and met4), with only the changed nets routed again, in up to ten check sessions; then the final database and the merged GDS |
 | `make signoff RELEASE=1.0`, `1.1` or `1.2` | One release from the sources to GDS, the sign-off command and the project's checks: 1.0 is A0 (`signoff run signoff/rcb.toml` and the checks below) and then A1 on its database (`signoff-a1` below), 1.1 is B0 (`signoff-b0` below) and 1.2, the default, is C0 (`signoff-c0` below); a level passes only on the verdict PASS, and the summary in `build/signoff/make_signoff_release.txt` names the release, its levels and the commit |
 | `make check-clocks`, `make check-spares` | Skew with the SRAM pins, port-register spread and capture registers against clk1; spare share and reach |
 | `make scan-sim`, `make eco-lists` | Trace and flush of the eight scan chains; the ECO 1 and ECO 2 gate lists, on the final database |
