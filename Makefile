@@ -213,7 +213,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/repair.key
 	  $(call LOG_TIME,route_mend_trunk_$$round); \
 	  grep -q '^route_mend: done' $(LOGS)/5_7_route_mend_trunk_$$round.log || exit 1; \
 	done
-	cat $(LOGS)/5_6_route_check_*.log | grep -q '^route_check: clean'
+	grep -q '^route_check: clean' $(LOGS)/5_6_route_check_*.log
 	cp $(RESULTS)/5_5_route_repair.odb $@
 
 # Metal fill, the final database, netlist and DEF, then the merged GDS. The
@@ -355,7 +355,7 @@ signoff:
 	  for summary in $(RELEASE_LOGS_$(RELEASE)); do \
 	    echo "== $$summary"; cat $$summary 2>/dev/null || echo "FAIL  no summary, see build/signoff/stream_*.log"; \
 	  done; } | tee $(SIGNOFF_SUMMARY)
-	! grep -v '^release \|^== ' $(SIGNOFF_SUMMARY) | grep -qv '^PASS'
+	test -z "$$(grep -v '^release \|^== ' $(SIGNOFF_SUMMARY) | grep -v '^PASS' || true)"
 	test "$$(grep -c '^PASS' $(SIGNOFF_SUMMARY))" -gt 0
 
 # ------------------------------------------------------------------------------

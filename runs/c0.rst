@@ -473,3 +473,31 @@ leaf level) then broke the antenna rule's side-area ratio of 400 (405.6 to
 first round found 544 violations, and the first mend round left 18 on the
 177 neighbours that it routed. The trial was stopped there for the next
 change.
+
+8.6 C0-t7: the trunk alone, diodes, and mend sessions of their own
+------------------------------------------------------------------
+
+``flow/route_trunk.tcl`` now takes the trunk, half and quarter nets and the
+split nets hung on them or on one another (15 nets; the splits of the
+builder's own nets keep their routes), and puts a diode at each load of a
+trunk net that then breaks the antenna rule before routing it once more.
+On C0-t4's routes it left 106 routing violations for the check, put 5
+diodes on ``clock_split_14`` and ended with no net over the antenna rule.
+The stage then read 0.496 ns of skew at ss (5.196 to 5.692 ns) and 0.190
+ns at ff, made no pad and no delay cell, and gave +0.143 ns of setup at ss
+and +0.078 ns of hold at ff on its extraction. The project's clock check on
+that database, with the stage's extraction, passed: skew 0.496 and 0.190
+ns against 0.7, the 148 port registers within 0.177 and 0.063 ns of their
+mean against 0.25.
+
+Its first mend round stopped on DRT-0218 (a guide not connected to its
+net) when the trunk nets were routed in a second round of the session that
+had routed the other nets, as the repair stage's own routing had met
+before. Each mend round now runs two sessions, the other nets and then the
+trunk nets on their layers (``MEND_PART``). A signal net routed again
+beside the trunk (``net2290``) then stayed over the antenna rule for three
+rounds, so a mend session now puts a diode at each load, up to eight, of a
+net of its part that is over the rule. With both, the route check went
+108, 8, 2, 4, 2, 1 and 0 violations over seven checks (the run was
+stopped and resumed once between the third and the fourth), so the stage
+now allows ten checks.
