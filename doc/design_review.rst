@@ -476,9 +476,14 @@ findings below were fixed in it before C0's sources and flow were written.
      - A tree-only trial at G = 64 first. The leaf goal is a setting of the
        variant, 0.18 ns for C0. The tree keeps no dummy loads, and the
        repair stage's pad check, now comparing database names, lets C0 take
-       a pad goal of 0.5 ns.
+       a pad goal of 0.5 ns. The tree checks crowded nets again after its
+       leaf slew repair, and the repair stage routes the trunk again on met3
+       and met4 before it extracts, since the global router had put the west
+       half net on met1.
      - Trials C0-t1 and C0-t2 (0.470 and 0.501 ns of skew at ss at the tree,
        no dummy loads) and the pad check's cases (``runs/c0.rst``, sections
-       2.2 and 3). Not closed: extracted, run C0-R1 came to 0.809 ns and
-       trial C0-t4 to 0.715 ns before pads (sections 5 and 7), and the
-       clock-pin slew at tt has not been measured on C0
+       2.2 and 3); run C0-R1 (0.809 ns extracted) and trial C0-t4 (0.715 ns)
+       before the trunk fix (sections 5 and 7); trials C0-t6 and C0-t7
+       (section 8). Run C0-R2 (section 9): skew 0.495 ns at ss and 0.188 ns
+       at ff, no clock pad after routing, and 107.95 ps of clock-pin slew at
+       tt, spare flip-flops included, against the 140 ps aim

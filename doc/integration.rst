@@ -437,26 +437,57 @@ registers included, is open, so the chains shift as in A0.
 C0 is B0 at 64 range gates, built for the same slot. Its outline, SRAM row,
 pins with their layers, places and order, supply pins, clocks, modes, port
 budgets and constraints are A0's, so sections 2 to 7 and 9 apply to C0 as
-written. What the chip sees differently is listed below.
+written, with the figures below in place of run M's. The pin check compared
+C0's layout with the pin plan; A0's database was not in C0's build folder,
+so the comparison with A0's layout itself was not run for C0. C0's figures
+are those of run C0-R2, ``make signoff RELEASE=1.2`` from an empty build
+folder at commit 3308a5d, resumed at c0478c9 after a fault in the Makefile's
+own check line (``runs/c0.rst``, section 9). C0 is signed off there, but
+release 1.2 is not yet made, since that run was not one uninterrupted
+``make signoff``.
 
-=============================================== ======================== ========================
-Figure                                          B0                       C0
-=============================================== ======================== ========================
-ID register                                     0x524342B0               0x524342C0
-Range gates, ``res_gate`` values                48, 0 to 47              64, 0 to 63
-Results per 2,048-cycle frame                   768                      1,024
-Duty of the result port, back-to-back frames    3/8                      1/2
-Last sample to last result (cycles)             825                      1,097
-=============================================== ======================== ========================
+=============================================== ======================== ======================== ============
+Figure                                          B0, run N                C0, run C0-R2            Run
+=============================================== ======================== ======================== ============
+ID register                                     0x524342B0               0x524342C0               RTL
+Range gates, ``res_gate`` values                48, 0 to 47              64, 0 to 63              RTL
+Results per 2,048-cycle frame                   768                      1,024                    bench
+Duty of the result port, back-to-back frames    3/8                      1/2                      bench
+Last sample to last result (cycles)             825                      1,097                    bench
+Setup slack at ss, func and shift (ns)          +0.254, +21.726          +0.151, +22.388          sign-off
+Hold slack at ff, func and shift (ns)           +0.076, +0.076           +0.082, +0.082           sign-off
+Hold slack at ss, shift (ns)                    +0.373                   +0.372                   sign-off
+``clk`` insertion at ss, least to largest (ns)  4.553 to 5.178           5.187 to 5.682           check-clocks
+``clk`` insertion at ss, mean (ns)              4.865                    5.444                    check-clocks
+``clk`` insertion at tt, mean (ns)              2.739                    3.041                    sign-off
+``clk`` insertion at ff, least to largest (ns)  1.714 to 1.926           1.883 to 2.071           check-clocks
+``clk`` insertion at ff, mean (ns)              1.798                    1.972                    check-clocks
+``pclk`` insertion at ss, tt and ff, mean (ns)  5.362, 2.893, 1.906      5.162, 2.792, 1.843      sign-off
+``clk`` skew at ss and ff (ns)                  0.625, 0.212             0.495, 0.188             check-clocks
+Port registers off the mean, ss and ff (ns)     0.158, 0.059             0.186, 0.045             check-clocks
+Clock-pin slew at tt, worst (ps)                149.9                    107.95                   sign-off
+Power, tt 1.80 V 25 C, workload (mW)            149.5                    177.3                    sign-off
+Of which the clock network (mW)                 29.3                     35.8                     sign-off
+Current per rail, VDD in and VSS out (mA)       83.1                     98.5                     sign-off
+Current per supply pin, average over 15 (mA)    5.5                      6.6                      sign-off
+Static drop, VDD and VSS (percent)              1.95, 1.70               2.26, 2.12               sign-off
+Spare groups, share of cell area                193, 2.63 percent        193, 2.11 percent        check-spares
+Farthest cell from a spare flip-flop (um)       102.3                    110.7                    check-spares
+Scan chain lengths (flops)                      1,253 and 1,254          1,541                    scan-sim
+=============================================== ======================== ======================== ============
 
 The Doppler block takes 1,024 results per frame from C0, one in every other
 cycle with back-to-back frames, and must hold ``res_ready`` high for at
 least half of the cycles on average to avoid overrun (Interface
 Specification, section 3.4). C0's latency leaves 3 cycles of the 1,100-cycle
-limit. C0 has not yet passed sign-off, so its timing, insertion delay,
-power, current per rail and spare map are not given here. C0's first run
-routed without violations but missed the skew limit (``runs/c0.rst``). Until C0 is signed off, sections 4, 8.3 and 9 give the
-figures of the released revisions.
+limit. The chip's registers on ``rcb``'s ports see C0's mean insertion,
+about 0.58 ns later than B0's at ss and 0.17 ns at ff, and must be balanced
+against C0's figure where C0 is used. The current per rail is the power
+divided by 1.8 V. C0's spare groups have A0's cells and mix, placed afresh
+by legalization over C0's own cells, and cover 2.11 percent of its larger
+cell area. C0's eight chains of 1,541 flops each differ from A0's and B0's,
+so C0 needs patterns of its own; chain 7 keeps the lockup latch between the
+``pclk`` and ``clk`` flops.
 
 9 Scan Test
 ===========

@@ -501,3 +501,112 @@ net of its part that is over the rule. With both, the route check went
 108, 8, 2, 4, 2, 1 and 0 violations over seven checks (the run was
 stopped and resumed once between the third and the fourth), so the stage
 now allows ten checks.
+
+
+9 Run C0-R2
+===========
+
+9.1 The run
+-----------
+
+Run C0-R2 was ``make signoff RELEASE=1.2 SIGNOFF_ARGS=--record
+SIGNOFF_JOBS=12`` in a fresh clone of main at commit 3308a5d, with an empty
+build folder under ``/var/cache``, at 14 threads. It started at 04:19 UTC
+and built C0 from the sources through detailed route, equal to C0-t4 to
+the reported figures (the tree's database was equal byte for byte), then the
+repair stage: the trunk routed again (106 violations left, 5 diodes on
+``clock_split_14``, no net over the antenna rule), the extraction, the
+repair session (0.496 ns of skew at ss and 0.190 ns at ff, no pad, no delay
+cell) and ten check rounds. The route check went 103, 16 (and 2 nets over
+the antenna rule, which the mend's diodes cleared), 5, 4, 2, 4, 2, 2, 1 and
+0 violations. Rounds 3 to 6 routed only the trunk nets again, each time
+after the first session had moved the neighbours that the check named, and
+each new trunk route met other neighbours.
+
+The tenth check was clean at 05:57, but the recipe's next line, ``cat
+.../5_6_route_check_*.log | grep -q '^route_check: clean'``, ended with
+status 141: ``grep -q`` left at the first match, ``cat`` met a closed pipe
+with ten logs still to write, and ``pipefail`` failed the line. The repair
+stage's last line, the copy of ``5_5_route_repair.odb`` to
+``5_route.odb``, therefore did not run, and the level failed with no
+sign-off.
+
+The line now hands the logs to ``grep`` directly, and the release summary's
+check, which had the same form, no longer pipes into ``grep -q`` (commit
+c0478c9). Since no stage input changed with that commit, the copy that the
+failed line would have made was made by hand in C0-R2's build folder, and
+``make signoff RELEASE=1.2 SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`` was run
+again in the same clone at c0478c9. Every stage key was unchanged, so the
+make went on from the finish stage. The run is therefore not one
+uninterrupted ``make signoff`` from an empty build folder: its stages
+through the repair stage come from the run at 3308a5d, and one file copy
+was made by hand. Synthesis to the clean route check took 98 minutes; the
+finish stage, sign-off and the project checks took about 50 more.
+
+9.2 Results
+-----------
+
+``signoff run signoff/rcb_c0.toml`` gave **SIGNOFF PASS rcb_c0: 29
+passed; not applicable: frozen, rebuilt, levels, faults, record**, and every
+project check passed: check-clocks, check-spares, check-pins (against the
+pin plan; A0's database is not built in this build folder), scan-sim,
+capture-sta, lockup-paths and the netlist reset simulation.
+
+========================================= ===================== =====================
+Figure                                    C0, run C0-R2         Source
+========================================= ===================== =====================
+Setup at ss, func and shift (ns)          +0.151, +22.388       sign-off
+Hold at ff, func and shift (ns)           +0.082, +0.082        sign-off
+Hold at ss and tt, func (ns)              +0.321, +0.147        sign-off
+Hold at ss, shift (ns)                    +0.372                sign-off
+Scan capture, setup clk and pclk (ns)     +23.759, +23.298      capture-sta
+Scan capture, hold clk and pclk (ns)      +0.099, +0.185        capture-sta
+clk insertion at ss, least to largest     5.187 to 5.682 ns     check-clocks
+clk insertion at ss, mean                 5.444 ns              check-clocks
+clk insertion at tt, mean                 3.041 ns              sign-off
+clk insertion at ff, least to largest     1.883 to 2.071 ns     check-clocks
+pclk insertion at ss, tt and ff, mean     5.162, 2.792, 1.843   sign-off
+Skew at ss and ff                         0.495, 0.188 ns       check-clocks
+Port registers off their mean, ss and ff  0.186, 0.045 ns       check-clocks
+SRAM capture against clk1                 -0.002 to +0.003 ns   check-clocks
+Clock-pin slew at tt, worst               107.95 ps             sign-off
+Power at tt on the workload               177.3 mW              sign-off
+Of which clock, sequential, combinational 35.8, 39.4, 36.7 mW   sign-off
+Of which the SRAMs (5 mW each by rule)    65.4 mW               sign-off
+Static drop, VDD and VSS                  2.26, 2.12 percent    sign-off
+Placed cells, without fill, taps, decap   74,165                size_placed.tcl
+Cell area                                 846,710 um2           size_placed.tcl
+Utilization, routed                       51.1 percent          sign-off
+Wire length, vias                         4,750,424 um, 591,611 sign-off
+DRC, LVS, antennas, router violations     clean, clean, 0, 0    sign-off
+Spare groups, share, farthest cell        193, 2.11 percent,    check-spares
+                                          110.7 um
+Scan chains                               8 of 1,541 flops      scan-sim
+========================================= ===================== =====================
+
+The routed cells by kind, from ``scripts/size_placed.tcl`` on
+``6_final.odb``:
+
+====================================== ====== ==========
+Kind                                   Cells  Area (um2)
+====================================== ====== ==========
+Synthesized gates                      50,752    382,209
+Synthesized registers (scan)           12,135    330,125
+Lane clock gates, ties, lockup latch      108      1,392
+Scan enable and port buffers              224      3,166
+Spare flip-flops, gates and ties        2,123     17,871
+Clock tree buffers and inverters        1,912     43,852
+Antenna diodes                          2,643      6,614
+Hold buffers (``hold*``)                  507      5,075
+Repair buffers (``wire*`` 1,990,        3,760     56,394
+``load_slew*`` 1,081, ``rebuffer*``
+450, port, ``max_cap*``, ``split*``
+and ``clone*``)
+Other                                       1         11
+Total                                  74,165    846,710
+====================================== ====== ==========
+
+The repair stage made no clock pad after routing. The tree step's own pads
+on the lane-gate and group branches (228 ``clock_pad*`` cells, balanced on
+placement parasitics) are among the clock tree's cells. Of the diodes, 5
+came from the trunk routing and 4 from the mend rounds.

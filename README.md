@@ -20,7 +20,8 @@ then `make route-picture`). The eight SRAMs sit in one row along the south edge,
 with the logic band above them. `doc/rcb_placed.png` shows the placed cells,
 `doc/rcb_b0_routed.png` run B0-2's routed GDS of revision B0, and
 `doc/rcb_c0_placed.png` the placed cells of revision C0 in trial C0-t2, four
-slices of 64 lanes over their SRAM pairs.
+slices of 64 lanes over their SRAM pairs, and `doc/rcb_c0_routed.png` the
+metal layers of C0's routed GDS from run C0-R2.
 
 ## Status
 
@@ -35,7 +36,7 @@ levels; the per-release target of the current Makefile was not run for them.
 |---|---|---|---|---|
 | 1.0 | `rcb` (A0), `rcb_a1` (A1) | run M and A1 on it; rebuilt by run N | 7f99326; run N at 48b10d0 | `git checkout 48b10d0 && make signoff` |
 | 1.1 | `rcb_b0` (B0) | run N | 48b10d0 | `git checkout 48b10d0 && make signoff` |
-| 1.2 | `rcb_c0` (C0) | none yet: run C0-R1 was stopped at 0.809 ns of skew | | `make signoff RELEASE=1.2` |
+| 1.2 | `rcb_c0` (C0) | not made: run C0-R2 signed C0 off, but it was resumed once by hand (below) | 3308a5d, resumed at c0478c9 | `make signoff RELEASE=1.2` |
 
 Revision A0 is **signed off**. Run M, built by one `make signoff` from an
 empty build folder at commit 569e130, gave **SIGNOFF PASS** for
@@ -107,25 +108,41 @@ slew at tt passes the 150 ps limit by 0.13 ps. B0's starting utilization is
 43.7 percent at the floorplan, because the slot fixes its outline, and that
 miss of the 46 percent floorplan rule is listed in `signoff/pending`.
 
-Revision C0 is **not signed off** and release 1.2 is not made. Its sources
+Revision C0 is **signed off**, and release 1.2 is **not made**. Its sources
 are B0's at 64 gates with the ID revision field at 0xC0 and one copy of each
 slice's lane stage per lane clock group (`c0/apply.sh`, Specification,
 section 14). Its bench passes every run with 1,024 results per frame, a
 latency of 1,097 cycles, 98.5 and 97.9 percent coverage and 29 of 30 and
-20 of 20 mutants (`make bench-c0`). Run C0-R1, the first `make signoff
-RELEASE=1.2` from an empty build folder at commit c09e3d6, routed C0 with
-no violation and no antenna fault, but its extracted skew at ss was 0.809 ns
-against the 0.7 ns limit, because the tree step's east quarter net ended
-with 8 loads and 0.81 ns of slew, so the run was stopped in its repair stage
-(`runs/c0.rst`, section 5). The tree step now checks crowded nets again
-after its leaf slew repair, which gave 0.390 ns at the tree in trial C0-t3
-(section 6). Taken to the repair stage as trial C0-t4, that tree came to
-0.715 ns extracted, with setup at +0.131 ns, and the repair stage's pads
-brought it to about 0.69 ns, since 104 early leaves could take no pad
-without breaking shift-mode hold. The stage then failed on one met1 spacing
-fault beside a new pad that its four mend rounds left (section 7). Sign-off
-has not run on C0.
-The next `make signoff RELEASE=1.2` is C0's second attempt.
+20 of 20 mutants (`make bench-c0`). Run C0-R2, `make signoff RELEASE=1.2
+SIGNOFF_ARGS=--record` from an empty build folder at commit 3308a5d, built
+C0 through routing and its repair stage to a clean route check, and then
+failed on the Makefile's own line after that check, a `cat | grep -q`
+pipe that ended with SIGPIPE (status 141). That line was fixed at commit
+c0478c9, which changes no stage input; the one file copy that the failed
+line would have made was made by hand, and `make signoff RELEASE=1.2` was
+run again at c0478c9 in the same build folder, where every stage key was
+unchanged. It gave **SIGNOFF PASS** for `signoff/rcb_c0.toml` (29 checks
+passed; frozen, rebuilt, levels, faults and record not applicable) and
+every project check passed: check-clocks, check-spares, check-pins (against
+the pin plan only, since A0's database is not built there), scan-sim,
+capture-sta, lockup-paths and the netlist reset simulation
+(`runs/c0.rst`, section 9). Because that is not one uninterrupted `make
+signoff` from an empty build folder, release 1.2 is not named; one such run
+at c0478c9 or later is what it still needs.
+
+C0 met its skew after two fixes found on the way (`runs/c0.rst`, sections 5
+to 8). The tree step checks crowded nets again after its leaf slew repair,
+and the repair stage routes the clock trunk again on met3 and met4 before it
+extracts (`flow/route_trunk.tcl`), since the global router had put 1,022 um
+of the west half net on met1 and the west quarter had come 0.43 ns late.
+Skew at ss went from 0.809 ns in run C0-R1 to 0.495 ns in run C0-R2, under
+the 0.55 ns aim, with no clock pad after routing. What is still short for C0:
+release 1.2 itself (above); the pin check against A0's own database, which
+needs A0 built in the same folder; the repair stage's mend rounds, which
+took ten checks in run C0-R2 because the trunk nets were routed again in
+rounds where the check had also named neighbours that could move; and the
+test-mode CTRL write that still lands after PSLVERR when clk stops three
+or more edges after the request (Specification, section 14.5).
 
 The planned size of about 37,000 placed cells is missed. The gate count is at
 the smallest value the specification accepts (48), and the synthesized design
@@ -139,40 +156,42 @@ measured on each revision. A0's figures come from run M at commit 569e130
 (`runs/signoff.rst`, sections 16 to 18), A1's from its sign-off on run M's
 database at commit 0a5a6af, and B0's from run N (`make signoff` at commit 48b10d0,
 `runs/b0.rst`, section 11), whose B0 equals run B0-2 of commit 087c64b
-(section 10). Sign-off figures come from
+(section 10), and C0's from run C0-R2 (`make signoff RELEASE=1.2`
+from an empty build folder at commit 3308a5d, resumed at c0478c9,
+`runs/c0.rst`, section 9). Sign-off figures come from
 `signoff run`, and the clock, spare, pin and capture figures from the
 project's checks on sign-off's extracted parasitics. Bench, coverage and
-mutant figures come from `make bench`, `make bench-b0` and, for A1,
+mutant figures come from `make bench`, `make bench-b0`, `make bench-c0` and, for A1,
 `signoff run eco/rcb_a1_bench.toml`.
 
-| Target | Limit | A0, run M | A1, on run M | B0, run N | C0, run C0-R1 and trials (not signed off) |
+| Target | Limit | A0, run M | A1, on run M | B0, run N | C0, run C0-R2 (signed off, release not made) |
 |---|---|---|---|---|---|
-| Setup at ss 1.60 V 100 C, 5% OCV, 0.36 ns clk and 0.6 ns pclk uncertainty | WNS >= 0 | func +1.985 ns; shift +22.498 ns | func +1.989 ns; shift +22.497 ns | func +0.254 ns; shift +21.726 ns | not signed off; +0.131 ns func extracted in the repair stage (C0-t4) |
-| Hold at ff 1.95 V -40 C, 50 ps uncertainty | >= 0 | func +0.050 ns; shift +0.050 ns | +0.051 ns | func +0.076 ns; shift +0.076 ns | not signed off; +0.048 ns extracted in the repair stage (C0-t4) |
-| Hold at ss and tt, both modes | >= 0 | pass (shift at ss +0.246 ns) | pass | pass (shift at ss +0.373 ns) | not signed off |
-| Scan capture, one clock pulsed at 50 ns | >= 0 | setup +23.697 ns (clk), +22.498 ns (pclk); hold +0.087 and +0.181 ns | not run | setup +23.642 and +21.726 ns; hold +0.114 and +0.201 ns | not run |
+| Setup at ss 1.60 V 100 C, 5% OCV, 0.36 ns clk and 0.6 ns pclk uncertainty | WNS >= 0 | func +1.985 ns; shift +22.498 ns | func +1.989 ns; shift +22.497 ns | func +0.254 ns; shift +21.726 ns | func +0.151 ns; shift +22.388 ns |
+| Hold at ff 1.95 V -40 C, 50 ps uncertainty | >= 0 | func +0.050 ns; shift +0.050 ns | +0.051 ns | func +0.076 ns; shift +0.076 ns | func +0.082 ns; shift +0.082 ns |
+| Hold at ss and tt, both modes | >= 0 | pass (shift at ss +0.246 ns) | pass | pass (shift at ss +0.373 ns) | pass (shift at ss +0.372 ns) |
+| Scan capture, one clock pulsed at 50 ns | >= 0 | setup +23.697 ns (clk), +22.498 ns (pclk); hold +0.087 and +0.181 ns | not run | setup +23.642 and +21.726 ns; hold +0.114 and +0.201 ns | setup +23.759 and +23.298 ns; hold +0.099 and +0.185 ns |
 | Results per gate and frame | >= 16 | 16 | 16 | 16 | 16 (`make bench-c0`) |
 | Results per frame, fewest of the workload run | C0 at least 1,024 | 768 (16 a gate, 48 gates) | as A0 | as A0 | 1,024 (`make bench-c0`) |
 | Latency from a frame's last sample to its last result | <= 1,100 cycles | 825 | 825 | 825 | 1,097 (`make bench-c0`) |
 | Gate count G (48 to 64, count nearest 37,000 cells) | | 48 (94,363 cells synthesized at 64, 76,891 at 48) | 48 | 48 (52,575 cells synthesized) | 64 (65,891 cells synthesized) |
-| Placed cells without fill, decap and taps | about 37,000 planned; B0 at most 62,000 | 86,944 | 86,944 | 60,293 | 68,702 at placement (C0-t2); routed not read |
-| Cell area | B0 at most 700,000 um2 | 796,702 um2 | 796,702 um2 | 680,159 um2 | 781,602 um2 at placement (C0-t2) |
-| Power at tt on the workload, 5 mW per SRAM | B0 at most 170 mW, C0 at most 189 mW | 188.9 mW | 183.8 mW | 149.5 mW | not measured |
-| Starting utilization | 46% | 46.0% at the floorplan, 50.0% routed | as A0 | **43.7%** at the floorplan (pending, fixed slot), 46.5% routed | 46.8% at the floorplan (check passes) |
+| Placed cells without fill, decap and taps | about 37,000 planned; B0 at most 62,000 | 86,944 | 86,944 | 60,293 | 74,165 |
+| Cell area | B0 at most 700,000 um2 | 796,702 um2 | 796,702 um2 | 680,159 um2 | 846,710 um2 |
+| Power at tt on the workload, 5 mW per SRAM | B0 at most 170 mW, C0 at most 189 mW | 188.9 mW | 183.8 mW | 149.5 mW | 177.3 mW |
+| Starting utilization | 46% | 46.0% at the floorplan, 50.0% routed | as A0 | **43.7%** at the floorplan (pending, fixed slot), 46.5% routed | 46.8% at the floorplan, 51.1% routed |
 | Outline | die at most 4,873,000 um2, aspect 4.9 to 5.1 | 4,872,473 um2 (4,894.40 x 995.52 um), aspect 4.916 | as A0 | as A0 | as A0 |
-| Pins, pin order, outline and supply pins against A0 | equal | the pin plan (`flow/pin_plan.txt`) | equal | equal to the plan and to A0's database (check-pins in run N) | not run on a routed C0 |
-| Spare groups | 2 to 3% of cell area | 193 groups, 2.24% | as A0 | 193 groups, 2.63% | 193 groups, 2.54% at placement |
-| Spare flip-flop within 120 um of every cell | <= 120 um | 109.6 um | as A0 | 102.3 um | not run |
-| Core clock skew, SRAM clock pins included | <= 0.7 ns (aim 0.55) | 0.675 ns at ss, 0.277 ns at ff (aim missed) | 0.676 ns | 0.625 ns at ss, 0.212 ns at ff (aim missed) | **0.809 ns** at ss extracted before pads (C0-R1, slow east trunk); 0.390 ns at the tree after the fix (C0-t3), 0.715 ns extracted before pads and about 0.69 ns after them (C0-t4, not checked by the clock check) |
-| Clock tree dummy loads and clock pads after routing | | 1,082 loads, 29 pads | as A0 | 0 loads, 0 pads | 0 loads; pads not finished |
-| Port-path registers around their mean arrival | within 0.25 ns | 0.189 ns at ss, 0.073 ns at ff | as A0 | 0.158 ns at ss, 0.059 ns at ff | 0.244 ns at ss at the tree (C0-t2); 0.187 ns (C0-t3) |
-| SRAM port 1 capture registers against clk1 | no later than +0.1 ns | -0.003 to +0.000 ns | as A0 | -0.003 to -0.000 ns | not run |
-| Clock-pin slew at tt | <= 150 ps | 131.0 ps | pass | 149.9 ps (0.13 ps under the limit) | not measured (at ss at most 0.173 ns extracted, C0-R1) |
-| Slew and capacitance limits | none over | none over | none over | none over (SRAM pins at most 1.309 ns at ss) | not run |
-| Static IR drop per rail, 5 mW per SRAM, west-edge feed | <= 3% | 2.39% VDD, 2.24% VSS | pass | 1.95% VDD, 1.70% VSS | not run |
-| Global route overflow, detailed route violations, antennas | 0 | 0, 0 and 0 | 0 | 0, 0 and 0 | 0, 0 and 0 (C0-R1) |
-| DRC and LVS | clean | clean (SRAMs as the kit's black boxes); density deck passes in a drc-only run | clean | DRC clean with the density deck; LVS clean | not run |
-| Equivalence, gate simulation, crossings, structure | pass | pass | pass | pass | not run |
+| Pins, pin order, outline and supply pins against A0 | equal | the pin plan (`flow/pin_plan.txt`) | equal | equal to the plan and to A0's database (check-pins in run N) | equal to the plan (check-pins in run C0-R2); A0's database not compared |
+| Spare groups | 2 to 3% of cell area | 193 groups, 2.24% | as A0 | 193 groups, 2.63% | 193 groups, 2.11% |
+| Spare flip-flop within 120 um of every cell | <= 120 um | 109.6 um | as A0 | 102.3 um | 110.7 um |
+| Core clock skew, SRAM clock pins included | <= 0.7 ns (aim 0.55) | 0.675 ns at ss, 0.277 ns at ff (aim missed) | 0.676 ns | 0.625 ns at ss, 0.212 ns at ff (aim missed) | 0.495 ns at ss, 0.188 ns at ff (aim met) |
+| Clock tree dummy loads and clock pads after routing | | 1,082 loads, 29 pads | as A0 | 0 loads, 0 pads | 0 loads, 0 pads after routing |
+| Port-path registers around their mean arrival | within 0.25 ns | 0.189 ns at ss, 0.073 ns at ff | as A0 | 0.158 ns at ss, 0.059 ns at ff | 0.186 ns at ss, 0.045 ns at ff |
+| SRAM port 1 capture registers against clk1 | no later than +0.1 ns | -0.003 to +0.000 ns | as A0 | -0.003 to -0.000 ns | -0.002 to +0.003 ns |
+| Clock-pin slew at tt | <= 150 ps | 131.0 ps | pass | 149.9 ps (0.13 ps under the limit) | 107.95 ps |
+| Slew and capacitance limits | none over | none over | none over | none over (SRAM pins at most 1.309 ns at ss) | none over |
+| Static IR drop per rail, 5 mW per SRAM, west-edge feed | <= 3% | 2.39% VDD, 2.24% VSS | pass | 1.95% VDD, 1.70% VSS | 2.26% VDD, 2.12% VSS |
+| Global route overflow, detailed route violations, antennas | 0 | 0, 0 and 0 | 0 | 0, 0 and 0 | 0, 0 and 0 |
+| DRC and LVS | clean | clean (SRAMs as the kit's black boxes); density deck passes in a drc-only run | clean | DRC clean with the density deck; LVS clean | DRC clean with the density deck; LVS clean |
+| Equivalence, gate simulation, crossings, structure | pass | pass | pass | pass | pass |
 | ECO 1 and ECO 2 gate lists | <= 30 cells each | 2 and 30 | 2 and 30 connected | in the RTL | in the RTL |
 | A1: cells added, removed, resized or moved; layers below mcon against A0 | 0; no difference | | 0; 34 layers equal | |  |
 | Line and branch coverage | >= 90% | 98.4% and 97.5% | 98.4% and 97.5% | 98.4% and 97.4% | 98.5% and 97.9% |
