@@ -610,3 +610,17 @@ The repair stage made no clock pad after routing. The tree step's own pads
 on the lane-gate and group branches (228 ``clock_pad*`` cells, balanced on
 placement parasitics) are among the clock tree's cells. Of the diodes, 5
 came from the trunk routing and 4 from the mend rounds.
+
+9.3 Hand-off views
+------------------
+
+``make views HANDOFF_VARIANT=c0 HANDOFF_SIGNOFF=build/signoff/rcb_c0`` ran
+in run C0-R2's clone at c0478c9 on its final database and sign-off
+parasitics. It wrote the three corners' SPEF (copied from sign-off), the
+func and shift SDC (clk referenced at
+``gen_slice[2].u_slice.gen_lane[24].u_lane.total_i[1]$_DFF_P_/CLK``, 2.7 ps
+off the mean), a Liberty timing model for each corner in a session of its
+own in mode func, the GDS, an abstract LEF, and the netlist with and without
+supply pins. All 11 read-backs of ``scripts/read_views.sh`` passed (files,
+standalone SDC, GDS, models, both netlists, both SDC and the three SPEF).
+The views stay in the build folder, outside the repository.

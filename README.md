@@ -126,7 +126,8 @@ passed; frozen, rebuilt, levels, faults and record not applicable) and
 every project check passed: check-clocks, check-spares, check-pins (against
 the pin plan only, since A0's database is not built there), scan-sim,
 capture-sta, lockup-paths and the netlist reset simulation
-(`runs/c0.rst`, section 9). Because that is not one uninterrupted `make
+(`runs/c0.rst`, section 9). `make views` on that build wrote C0's hand-off
+views and all 11 read-backs passed. Because that is not one uninterrupted `make
 signoff` from an empty build folder, release 1.2 is not named; one such run
 at c0478c9 or later is what it still needs.
 
