@@ -371,3 +371,11 @@ the lane stage copies: three more copies of 26 bits in each of the four
 slices. The netlist holds all four copies in every slice (24 ``stage_i``, 24
 ``stage_q``, 28 ``stage_negated_i`` and 28 ``stage_negated_q`` flip-flops a
 slice), so the keep attribute held them apart.
+
+Routed in run C0-R2 (``runs/c0.rst``, section 9), C0 holds 74,165 cells and
+846,710 um2 without fill, taps and decap, against the plan's estimate of
+74,000 placed cells and 810,000 um2, and 51.1 percent of the core. Beside
+the synthesized gates and registers (62,887 cells), the routed database
+adds 1,912 clock tree buffers and inverters, 3,760 repair buffers (1,990
+of them the resizer's long-wire ``wire*`` buffers), 507 hold buffers,
+2,643 antenna diodes and the 2,123 spare cells.
