@@ -624,3 +624,19 @@ own in mode func, the GDS, an abstract LEF, and the netlist with and without
 supply pins. All 11 read-backs of ``scripts/read_views.sh`` passed (files,
 standalone SDC, GDS, models, both netlists, both SDC and the three SPEF).
 The views stay in the build folder, outside the repository.
+
+9.4 The release bars
+--------------------
+
+``signoff run signoff/rcb_c0.toml --release --out
+build/signoff/rcb_c0_release -j 8`` ran from the main checkout at ca2e803,
+which holds run C0-R2's record rows, with ``build/`` pointing to run
+C0-R2's build folder. It took about 37 minutes and gave **SIGNOFF PASS
+rcb_c0: 30 passed; not applicable: frozen, rebuilt, levels, faults**, with
+the lock (3 of 3) and the record (19 of 19 figures within 2 percent of
+``runs/signoff.csv``) among the passed checks. The release bars therefore
+pass on C0's layout. Release 1.2 is still not named, since the build that
+they judged came from a ``make signoff`` that was resumed once by hand
+(section 9.1); one uninterrupted ``make signoff RELEASE=1.2`` from an
+empty build folder at c0478c9 or later, and ``--release`` on its build,
+remain to be run.

@@ -127,7 +127,9 @@ every project check passed: check-clocks, check-spares, check-pins (against
 the pin plan only, since A0's database is not built there), scan-sim,
 capture-sta, lockup-paths and the netlist reset simulation
 (`runs/c0.rst`, section 9). `make views` on that build wrote C0's hand-off
-views and all 11 read-backs passed. Because that is not one uninterrupted `make
+views and all 11 read-backs passed, and `signoff run signoff/rcb_c0.toml
+--release` on that build gave SIGNOFF PASS with 30 checks passed, the lock and
+the record among them (section 9.4). Because that is not one uninterrupted `make
 signoff` from an empty build folder, release 1.2 is not named; one such run
 at c0478c9 or later is what it still needs.
 
