@@ -640,3 +640,15 @@ they judged came from a ``make signoff`` that was resumed once by hand
 (section 9.1); one uninterrupted ``make signoff RELEASE=1.2`` from an
 empty build folder at c0478c9 or later, and ``--release`` on its build,
 remain to be run.
+
+9.5 The new checks on bad input
+-------------------------------
+
+The release summary's new check was run by hand on a summary with one
+``FAIL`` line and on one with ``PASS`` lines only: it failed on the first
+(status 1) and passed on the second. ``flow/route_mend.tcl`` with
+``MEND_PART=bogus`` on trial C0-t7's database stopped with ``route_mend:
+FAIL MEND_PART is 'bogus', not other or trunk``. Not seen failing yet:
+``flow/route_trunk.tcl``'s stop when ``CLOCK_TRUNK_LAYERS`` is set and no
+trunk net is found, and the repair stage's stop when a delay cell before
+an SCD pin falls short of its shortfall; no run has met either case.
