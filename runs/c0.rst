@@ -540,7 +540,9 @@ again in the same clone at c0478c9. Every stage key was unchanged, so the
 make went on from the finish stage. The run is therefore not one
 uninterrupted ``make signoff`` from an empty build folder: its stages
 through the repair stage come from the run at 3308a5d, and one file copy
-was made by hand. Synthesis to the clean route check took 98 minutes; the
+was made by hand. Its summary names commit ``c0478c9-dirty``: the only
+change in the clone was the 17 rows that ``--record`` had just written to
+``runs/signoff.csv``. Synthesis to the clean route check took 98 minutes; the
 finish stage, sign-off and the project checks took about 50 more.
 
 9.2 Results
