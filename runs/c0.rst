@@ -650,7 +650,18 @@ The release summary's new check was run by hand on a summary with one
 ``FAIL`` line and on one with ``PASS`` lines only: it failed on the first
 (status 1) and passed on the second. ``flow/route_mend.tcl`` with
 ``MEND_PART=bogus`` on trial C0-t7's database stopped with ``route_mend:
-FAIL MEND_PART is 'bogus', not other or trunk``. Not seen failing yet:
-``flow/route_trunk.tcl``'s stop when ``CLOCK_TRUNK_LAYERS`` is set and no
-trunk net is found, and the repair stage's stop when a delay cell before
-an SCD pin falls short of its shortfall; no run has met either case.
+FAIL MEND_PART is 'bogus', not other or trunk``.
+
+The two stops that no run had met were then driven by hand on trial
+C0-t7's database, each in a scratch work folder outside the build. With
+the seven ``clock_trunk_*``, ``clock_half_*`` and ``clock_quarter_*`` nets
+of ``5_3_fillcell.odb`` renamed and ``CLOCK_TRUNK_LAYERS`` at met3-met4,
+``flow/route_trunk.tcl`` stopped with ``route_trunk: FAIL
+CLOCK_TRUNK_LAYERS is set but no trunk net was found`` (status 2 from
+make). ``flow/route_repair.tcl`` on the trial's trunk database and
+extraction, with ``CLOCK_PAD_GOAL`` at 0.3, ``SCAN_DELAY_CAP`` at 5 and
+``SCAN_DELAY_GUARD`` at 1.0 ns, a guard that no delay cell can make up,
+padded 49 leaves, refused 11, and then stopped with ``route_repair: FAIL the delay
+cells before gen_slice[0].u_slice.gen_lane[31].u_lane.total_q[1]$_DFF_P_/SCD
+make up 0.328 ns of 1.022 ns``. With the variant's own settings the same
+session made no pad and passed.
