@@ -437,17 +437,16 @@ registers included, is open, so the chains shift as in A0.
 C0 is B0 at 64 range gates, built for the same slot. Its outline, SRAM row,
 pins with their layers, places and order, supply pins, clocks, modes, port
 budgets and constraints are A0's, so sections 2 to 7 and 9 apply to C0 as
-written, with the figures below in place of run M's. The pin check compared
-C0's layout with the pin plan; A0's database was not in C0's build folder,
-so the comparison with A0's layout itself was not run for C0. C0's figures
-are those of run C0-R2, ``make signoff RELEASE=1.2`` from an empty build
-folder at commit 3308a5d, resumed at c0478c9 after a fault in the Makefile's
-own check line (``runs/c0.rst``, section 9). C0 is signed off there, but
-release 1.2 is not yet made, since that run was not one uninterrupted
-``make signoff``.
+written, with the figures below in place of run M's. C0's layout has the
+pins, order, outline and supply pins of the pin plan and of A0's floorplan
+database, which was built from A0's sources for the comparison; A0's routed
+database was not compared. C0's figures are those of release 1.2, run
+C0-R3, ``make signoff RELEASE=1.2`` from an empty build folder at commit
+2ac1afa (``runs/c0.rst``, section 10), and equal those of the earlier run
+C0-R2 (section 9).
 
 =============================================== ======================== ======================== ============
-Figure                                          B0, run N                C0, run C0-R2            Run
+Figure                                          B0, run N                C0, run C0-R3            Run
 =============================================== ======================== ======================== ============
 ID register                                     0x524342B0               0x524342C0               RTL
 Range gates, ``res_gate`` values                48, 0 to 47              64, 0 to 63              RTL

@@ -665,3 +665,80 @@ padded 49 leaves, refused 11, and then stopped with ``route_repair: FAIL the del
 cells before gen_slice[0].u_slice.gen_lane[31].u_lane.total_q[1]$_DFF_P_/SCD
 make up 0.328 ns of 1.022 ns``. With the variant's own settings the same
 session made no pad and passed.
+
+10 Run C0-R3 and release 1.2
+============================
+
+10.1 The run
+------------
+
+Run C0-R3 was ``make signoff RELEASE=1.2 SIGNOFF_ARGS=--record
+SIGNOFF_JOBS=12`` in a fresh clone of main at commit 2ac1afa, with an empty
+build folder under ``/var/cache``, at 14 threads. It started at 07:45 UTC on
+2026-12-23 and ended at 09:59 with no step failed and nothing done by hand,
+8,010 s in all. The stages from synthesis to the finish took 5,752 s, of
+which the ten check and mend rounds of the repair stage took 1,764 s.
+
+The run repeated run C0-R2 step for step. The trunk was routed again with
+106 violations left and 5 diodes on ``clock_split_14``, the repair session
+read 0.496 ns of skew at ss and 0.190 ns at ff and made no pad, and the
+route check went 103, 16, 5, 4, 2, 4, 2, 2, 1 and 0 violations. The 17
+figures that ``--record`` wrote to ``runs/signoff.csv`` equal run C0-R2's
+rows, so the file was rewritten unchanged. The routed picture drawn from
+C0-R3's GDS equals ``doc/rcb_c0_routed.png`` byte for byte.
+
+10.2 Results
+------------
+
+The release summary ``build/signoff/make_signoff_release.txt`` reads
+``release 1.2: levels rcb_c0, commit 2ac1afa`` and lists eight steps, all
+``PASS``. The sign-off command's verdict was::
+
+    PASS  lvs          10 of 10 items passed, 810 s
+    PASS  drc          3 of 3 items passed, 1719 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rcb_c0: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The figures compared below equal run C0-R2's (section 9.2).
+
+========================================== =====================
+Figure                                     Run C0-R3
+========================================== =====================
+Setup at ss, func                          +0.151 ns
+Hold at ff, func                           +0.082 ns
+Clock skew at ss and ff (check-clocks)     0.495 and 0.188 ns
+Insertion at ss, least to largest          5.187 to 5.682 ns
+Clock-pin slew at tt                       107.95 ps
+Power at tt on the workload                177.3 mW
+Clock, sequential, combinational, SRAM     35.8, 39.4, 36.7, 65.4 mW
+Static IR drop, VDD                        2.26 percent
+Scan capture setup, clk and pclk           +23.759 and +23.298 ns
+Scan capture hold at ff, clk               +0.099 ns
+Cell area                                  846,710 um2
+Synthesized cells                          65,891
+========================================== =====================
+
+10.3 Release bars, views and the pin check against A0
+-----------------------------------------------------
+
+``signoff run signoff/rcb_c0.toml --release --out
+build/signoff/rcb_c0_release -j 8`` in the same clone at 2ac1afa, on
+C0-R3's build, took about 70 minutes and gave **SIGNOFF PASS rcb_c0: 30
+passed; not applicable: frozen, rebuilt, levels, faults**, with the lock
+(3 of 3) and the record (19 of 19) among the passed checks. ``make views
+HANDOFF_VARIANT=c0 HANDOFF_SIGNOFF=build/signoff/rcb_c0`` on the same build
+wrote C0's hand-off views, and all 11 read-backs passed.
+
+The pin check of the release run compared C0 with the pin plan only, since
+A0 is not built in C0's build folder. A0 was then built from main's sources
+through the floorplan, where its pins and outline are placed, with ``make
+floorplan THREADS=1`` in the main checkout's build folder, and
+``scripts/check_pins.tcl`` was run on C0-R3's ``6_final.odb`` with
+``CHECK_PINS_A0`` naming that ``2_floorplan.odb``::
+
+    against plan   205 pins, 233 shapes (west 54, south 48, north 131), 0 differences  pass
+    against A0     205 pins, 233 shapes (west 54, south 48, north 131), 0 differences  pass
+    check_pins: PASS
+
+A0's routed database was not compared, because A0 was not routed for this
+record. Release 1.2 is made from run C0-R3 at commit 2ac1afa.

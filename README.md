@@ -21,7 +21,7 @@ with the logic band above them. `doc/rcb_placed.png` shows the placed cells,
 `doc/rcb_b0_routed.png` run B0-2's routed GDS of revision B0, and
 `doc/rcb_c0_placed.png` the placed cells of revision C0 in trial C0-t2, four
 slices of 64 lanes over their SRAM pairs, and `doc/rcb_c0_routed.png` the
-metal layers of C0's routed GDS from run C0-R2.
+metal layers of C0's routed GDS from run C0-R3 (equal to run C0-R2's).
 
 ## Status
 
@@ -36,7 +36,7 @@ levels; the per-release target of the current Makefile was not run for them.
 |---|---|---|---|---|
 | 1.0 | `rcb` (A0), `rcb_a1` (A1) | run M and A1 on it; rebuilt by run N | 7f99326; run N at 48b10d0 | `git checkout 48b10d0 && make signoff` |
 | 1.1 | `rcb_b0` (B0) | run N | 48b10d0 | `git checkout 48b10d0 && make signoff` |
-| 1.2 | `rcb_c0` (C0) | not made: run C0-R2 signed C0 off, but it was resumed once by hand (below) | 3308a5d, resumed at c0478c9 | `make signoff RELEASE=1.2` |
+| 1.2 | `rcb_c0` (C0) | run C0-R3 | 2ac1afa | `git checkout 2ac1afa && make signoff RELEASE=1.2` |
 
 Revision A0 is **signed off**. Run M, built by one `make signoff` from an
 empty build folder at commit 569e130, gave **SIGNOFF PASS** for
@@ -108,30 +108,27 @@ slew at tt passes the 150 ps limit by 0.13 ps. B0's starting utilization is
 43.7 percent at the floorplan, because the slot fixes its outline, and that
 miss of the 46 percent floorplan rule is listed in `signoff/pending`.
 
-Revision C0 is **signed off**, and release 1.2 is **not made**. Its sources
+Revision C0 is **signed off**, and it is **release 1.2**. Its sources
 are B0's at 64 gates with the ID revision field at 0xC0 and one copy of each
 slice's lane stage per lane clock group (`c0/apply.sh`, Specification,
 section 14). Its bench passes every run with 1,024 results per frame, a
 latency of 1,097 cycles, 98.5 and 97.9 percent coverage and 29 of 30 and
-20 of 20 mutants (`make bench-c0`). Run C0-R2, `make signoff RELEASE=1.2
-SIGNOFF_ARGS=--record` from an empty build folder at commit 3308a5d, built
-C0 through routing and its repair stage to a clean route check, and then
-failed on the Makefile's own line after that check, a `cat | grep -q`
-pipe that ended with SIGPIPE (status 141). That line was fixed at commit
-c0478c9, which changes no stage input; the one file copy that the failed
-line would have made was made by hand, and `make signoff RELEASE=1.2` was
-run again at c0478c9 in the same build folder, where every stage key was
-unchanged. It gave **SIGNOFF PASS** for `signoff/rcb_c0.toml` (29 checks
-passed; frozen, rebuilt, levels, faults and record not applicable) and
-every project check passed: check-clocks, check-spares, check-pins (against
-the pin plan only, since A0's database is not built there), scan-sim,
-capture-sta, lockup-paths and the netlist reset simulation
-(`runs/c0.rst`, section 9). `make views` on that build wrote C0's hand-off
-views and all 11 read-backs passed, and `signoff run signoff/rcb_c0.toml
---release` on that build gave SIGNOFF PASS with 30 checks passed, the lock and
-the record among them (section 9.4). Because that is not one uninterrupted `make
-signoff` from an empty build folder, release 1.2 is not named; one such run
-at c0478c9 or later is what it still needs.
+20 of 20 mutants (`make bench-c0`). Run C0-R3, one `make signoff
+RELEASE=1.2 SIGNOFF_ARGS=--record` from an empty build folder at commit
+2ac1afa, ran without a failed step in 8,010 s at 14 threads and gave
+**SIGNOFF PASS** for `signoff/rcb_c0.toml` (29 checks passed; frozen,
+rebuilt, levels, faults and record not applicable). Every project check
+passed: check-clocks, check-spares, check-pins, scan-sim, capture-sta,
+lockup-paths and the netlist reset simulation (`runs/c0.rst`, section 10).
+`signoff run signoff/rcb_c0.toml --release` on that build gave SIGNOFF PASS
+with 30 checks passed, the lock and the record among them, and `make views`
+on it wrote C0's hand-off views, with all 11 read-backs passed. The release
+run's pin check compares C0 with the pin plan only; run on C0-R3's database
+against A0's floorplan database, built from the same sources, it found no
+difference either. Run C0-R3 repeated run C0-R2 (`runs/c0.rst`, section 9)
+step for step, and its record rows equal C0-R2's. C0-R2 had passed the same
+checks but was resumed once by hand after a fault in the Makefile, now
+fixed, so it did not count as the release run.
 
 C0 met its skew after two fixes found on the way (`runs/c0.rst`, sections 5
 to 8). The tree step checks crowded nets again after its leaf slew repair,
@@ -140,9 +137,9 @@ extracts (`flow/route_trunk.tcl`), since the global router had put 1,022 um
 of the west half net on met1 and the west quarter had come 0.43 ns late.
 Skew at ss went from 0.809 ns in run C0-R1 to 0.495 ns in run C0-R2, under
 the 0.55 ns aim, with no clock pad after routing. What is still short for C0:
-release 1.2 itself (above); the pin check against A0's own database, which
-needs A0 built in the same folder; the repair stage's mend rounds, which
-took ten checks in run C0-R2 because the trunk nets were routed again in
+the pin check against A0's routed database, since A0 was not routed in the
+same build folder; the repair stage's mend rounds, which took ten checks in
+runs C0-R2 and C0-R3 because the trunk nets were routed again in
 rounds where the check had also named neighbours that could move; and the
 test-mode CTRL write that still lands after PSLVERR when clk stops three
 or more edges after the request (Specification, section 14.5).
@@ -159,15 +156,15 @@ measured on each revision. A0's figures come from run M at commit 569e130
 (`runs/signoff.rst`, sections 16 to 18), A1's from its sign-off on run M's
 database at commit 0a5a6af, and B0's from run N (`make signoff` at commit 48b10d0,
 `runs/b0.rst`, section 11), whose B0 equals run B0-2 of commit 087c64b
-(section 10), and C0's from run C0-R2 (`make signoff RELEASE=1.2`
-from an empty build folder at commit 3308a5d, resumed at c0478c9,
-`runs/c0.rst`, section 9). Sign-off figures come from
+(section 10), and C0's from run C0-R3 (`make signoff RELEASE=1.2`
+from an empty build folder at commit 2ac1afa, `runs/c0.rst`, section 10),
+whose figures equal those of run C0-R2 (section 9). Sign-off figures come from
 `signoff run`, and the clock, spare, pin and capture figures from the
 project's checks on sign-off's extracted parasitics. Bench, coverage and
 mutant figures come from `make bench`, `make bench-b0`, `make bench-c0` and, for A1,
 `signoff run eco/rcb_a1_bench.toml`.
 
-| Target | Limit | A0, run M | A1, on run M | B0, run N | C0, run C0-R2 (signed off, release not made) |
+| Target | Limit | A0, run M | A1, on run M | B0, run N | C0, run C0-R3 (release 1.2) |
 |---|---|---|---|---|---|
 | Setup at ss 1.60 V 100 C, 5% OCV, 0.36 ns clk and 0.6 ns pclk uncertainty | WNS >= 0 | func +1.985 ns; shift +22.498 ns | func +1.989 ns; shift +22.497 ns | func +0.254 ns; shift +21.726 ns | func +0.151 ns; shift +22.388 ns |
 | Hold at ff 1.95 V -40 C, 50 ps uncertainty | >= 0 | func +0.050 ns; shift +0.050 ns | +0.051 ns | func +0.076 ns; shift +0.076 ns | func +0.082 ns; shift +0.082 ns |
@@ -182,7 +179,7 @@ mutant figures come from `make bench`, `make bench-b0`, `make bench-c0` and, for
 | Power at tt on the workload, 5 mW per SRAM | B0 at most 170 mW, C0 at most 189 mW | 188.9 mW | 183.8 mW | 149.5 mW | 177.3 mW |
 | Starting utilization | 46% | 46.0% at the floorplan, 50.0% routed | as A0 | **43.7%** at the floorplan (pending, fixed slot), 46.5% routed | 46.8% at the floorplan, 51.1% routed |
 | Outline | die at most 4,873,000 um2, aspect 4.9 to 5.1 | 4,872,473 um2 (4,894.40 x 995.52 um), aspect 4.916 | as A0 | as A0 | as A0 |
-| Pins, pin order, outline and supply pins against A0 | equal | the pin plan (`flow/pin_plan.txt`) | equal | equal to the plan and to A0's database (check-pins in run N) | equal to the plan (check-pins in run C0-R2); A0's database not compared |
+| Pins, pin order, outline and supply pins against A0 | equal | the pin plan (`flow/pin_plan.txt`) | equal | equal to the plan and to A0's database (check-pins in run N) | equal to the plan (check-pins in run C0-R3) and to A0's floorplan database |
 | Spare groups | 2 to 3% of cell area | 193 groups, 2.24% | as A0 | 193 groups, 2.63% | 193 groups, 2.11% |
 | Spare flip-flop within 120 um of every cell | <= 120 um | 109.6 um | as A0 | 102.3 um | 110.7 um |
 | Core clock skew, SRAM clock pins included | <= 0.7 ns (aim 0.55) | 0.675 ns at ss, 0.277 ns at ff (aim missed) | 0.676 ns | 0.625 ns at ss, 0.212 ns at ff (aim missed) | 0.495 ns at ss, 0.188 ns at ff (aim met) |
