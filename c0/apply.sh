@@ -16,7 +16,7 @@ fi
 "$root/b0/apply.sh" "$1" >/dev/null
 target="$(cd "$1" && pwd)"
 
-for name in gates_rtl revision_rtl stage_copies_rtl tb; do
+for name in gates_rtl revision_rtl stage_copies_rtl repair_rtl tb; do
   if ! patch -d "$target" -p1 --forward --fuzz=0 --no-backup-if-mismatch -s < "$root/c0/$name.patch"; then
     echo "apply: c0/$name.patch does not apply" >&2
     exit 1

@@ -66,8 +66,9 @@ set_timing_derate -early 0.59 -cell_delay $sram_cell
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# The SRAM view keeps its 0.5 ns default on every pin. This design-wide limit
-# stands in for the 0.04 ns pin limit removed from the run-time view.
+# Design-wide slew limit, the cells' own. A limit here can name only the
+# design, ports and clocks, so the SRAM's data and control inputs are held
+# to 0.5 ns by the flow's run-time view of the macro instead.
 set_max_transition 1.5 [current_design]
 
 # ------------------------------------------------------------------------------

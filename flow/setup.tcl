@@ -48,13 +48,32 @@ write_file $out_dir/$macro.lef [join $lef_lines "\n"]
 # ------------------------------------------------------------------------------
 
 # The 0.04 ns slew limit on the address and mask pins is met by no cell and
-# stops repair at the slow corner. It is dropped here, and the SDC sets the
-# limit instead.
+# stops repair at the slow corner. Those pins take 0.5 ns here, the view's
+# default, and so do the other data and control inputs, which the timer
+# would otherwise hold to the SDC's design-wide limit, since the SDC can
+# limit only the design, ports and clocks.
 set lib_text [read_file $kit/lib/${macro}_TT_1p8V_25C.lib]
-set removed [regsub -all {\n\s*max_transition\s*:\s*0\.04\s*;} $lib_text "" lib_text]
-if {$removed != 3} {
-  error "expected 3 pin slew limits in the $macro view, found $removed"
+set eased [regsub -all {(\n\s*max_transition\s*:\s*)0\.04(\s*;)} $lib_text {\10.5\2} lib_text]
+if {$eased != 3} {
+  error "expected 3 pin slew limits in the $macro view, found $eased"
 }
-write_file $out_dir/$macro.lib $lib_text
 
-puts "setup: $input_count antenna gate areas, $removed pin slew limits removed, views in $out_dir"
+set lib_lines {}
+set group ""
+set limited 0
+foreach line [split $lib_text "\n"] {
+  lappend lib_lines $line
+  if {[regexp {^    (?:pin|bus)\((\w+)\)} $line -> name]} {
+    set group $name
+  }
+  if {$group in {din0 csb0 web0 csb1} && [regexp {^\s*direction\s*:\s*input\s*;} $line]} {
+    lappend lib_lines "        max_transition       : 0.5;"
+    incr limited
+  }
+}
+if {$limited != 4} {
+  error "expected 4 unlimited data and control inputs in the $macro view, found $limited"
+}
+write_file $out_dir/$macro.lib [join $lib_lines "\n"]
+
+puts "setup: $input_count antenna gate areas, [expr {$eased + $limited}] input slew limits at 0.5 ns, views in $out_dir"

@@ -306,6 +306,37 @@ foreach macro $macros {
 }
 
 # ------------------------------------------------------------------------------
+# SRAM input slew
+# ------------------------------------------------------------------------------
+
+# The SRAM view's timing tables end at 0.04 ns of input slew. Every input but
+# the clocks is held to 0.5 ns, the view's own default, which the SDC cannot
+# set on a pin, so the largest slew is checked here at both corners.
+set sram_slew_limit [setting CHECK_SRAM_SLEW 0.5]
+set sram_slew_worst 0.0
+set sram_slew_pin   none
+set sram_slew_count 0
+foreach macro $macros {
+  foreach pin [get_pins $macro/*] {
+    if {[get_property $pin direction] ne "input"} continue
+    if {[string match clk* [get_property $pin lib_pin_name]]} continue
+    incr sram_slew_count
+    set slew [get_property $pin slew_max]
+    if {$slew > $sram_slew_worst} {
+      set sram_slew_worst $slew
+      set sram_slew_pin   [get_full_name $pin]
+    }
+  }
+}
+set ok [expr {$sram_slew_count > 0 && $sram_slew_worst <= $sram_slew_limit}]
+row "sram_input_slew_${sram_slew_count}_pins_ns" [list [format %.3f $sram_slew_worst] ""] [format %.3f $sram_slew_limit] [verdict $ok]
+puts "  largest  $sram_slew_pin"
+if {!$sram_slew_count} { lappend problems "no SRAM input pin" }
+if {$sram_slew_worst > $sram_slew_limit} {
+  lappend problems "SRAM input slew [format %.3f $sram_slew_worst] ns at $sram_slew_pin"
+}
+
+# ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
 

@@ -48,7 +48,7 @@ lef  = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
 name   = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the SRAM Liberty limits these pins to 0.04 ns of slew, which no cell meets; the SDC holds them to the design's max transition"
+reason = "the SRAM Liberty limits these pins to 0.04 ns of slew, where its setup and hold tables end, and no cell meets that. An SDC slew limit names only the design, ports and clocks, so sign-off holds them to the design's 1.5 ns. Releases 1.0 and 1.1 were laid out to that 1.5 ns, so their SRAM setup and hold at these pins are extrapolated past the tables"
 
 # ------------------------------------------------------------------------------
 # Test insertion
@@ -99,7 +99,7 @@ reason = "held stable by the core from its load until the request falls, and tak
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "asserts at once and is released through two-flop synchronizers, one on clk for the core and one on pclk for the APB side's view of the core reset"
+reason = "asserts at once and is released through two-flop synchronizers, one on clk for the core and one on pclk for the APB side's view of the core reset. The completer's transfer control reads that pclk copy, and the request and acknowledge that it clears, in the next state of registers that only presetn resets, so a fall of rst_n close to a pclk edge can reach them in different cycles, a fault of this revision that C0 repairs"
 
 [[crossing]]
 scheme = "reset"

@@ -45,7 +45,7 @@ lef  = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
 name   = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the SRAM Liberty limits these pins to 0.04 ns of slew, which no cell meets; the SDC holds them to the design's max transition"
+reason = "the SRAM Liberty limits these pins to 0.04 ns of slew, where its setup and hold tables end, and no cell meets that. An SDC slew limit names only the design, ports and clocks, so sign-off holds them to the design's 1.5 ns. The flow's run-time view holds every SRAM data and control input to 0.5 ns, the view's own default, and check-clocks fails any of them above 0.5 ns at ss or ff"
 
 # ------------------------------------------------------------------------------
 # Test insertion
@@ -94,7 +94,7 @@ reason = "held stable by the core from its load until the request falls, and tak
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "asserts at once and is released through two-flop synchronizers, one on clk for the core and one on pclk for the APB side's view of the core reset"
+reason = "asserts at once and is released through two-flop synchronizers, one on clk for the core and one on pclk that clears the completer's request. The completer's transfer control reads that pclk copy only through an AND with a two-flop pclk synchronizer of it, which rises two pclk edges after rst_n falls, and the acknowledge through a two-flop synchronizer with no reset, so none of its registers takes a D input that changes when rst_n falls"
 
 [[crossing]]
 scheme = "reset"
