@@ -422,7 +422,7 @@ clean:
 PYTHON      ?= /usr/bin/python3
 SIGNOFF_JOBS ?= 6
 
-.PHONY: test ci model-test cases-check bench bench-b0 bench-c0 reset-sim early
+.PHONY: test ci model-test cases-check bench bench-b0 bench-c0 reset-sim apb-skew early
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
@@ -455,6 +455,16 @@ bench-c0:
 reset-sim:
 	scripts/reset_sim.sh rtl
 
+# The completer against a core reset that reaches its registers at different
+# times. A0's completer, which B0 shares, carries the fault that C0 repairs,
+# so its run must end in the bench's failure verdict (status 1), never in an
+# error of the bench itself (status 2).
+apb-skew:
+	c0/apply.sh build/apb_skew/c0
+	status=0; tests/apb_skew/run.sh rtl || status=$$?; \
+	  test $$status -eq 1 || { echo "apb-skew: A0's completer gave status $$status, not the failure it carries"; exit 1; }
+	tests/apb_skew/run.sh build/apb_skew/c0/rtl
+
 # One after the other: the case check rewrites the files that the bench reads
 test:
 	$(MAKE) --no-print-directory -j 1 model-test
@@ -463,6 +473,7 @@ test:
 	$(MAKE) --no-print-directory -j 1 bench-b0
 	$(MAKE) --no-print-directory -j 1 bench-c0
 	$(MAKE) --no-print-directory -j 1 reset-sim
+	$(MAKE) --no-print-directory -j 1 apb-skew
 
 # Constraints and taps on the database of the global placement
 early: $(RESULTS)/3_3_place_gp.odb
@@ -488,8 +499,8 @@ early-c0:
 # Each step writes its outcome, and the summary counts those lines, so a
 # step that never ran fails the count.
 CI_SUMMARY = build/ci_summary.txt
-CI_STEPS   = model-test cases-check bench bench-b0 bench-c0 reset-sim ci-flow early ci-flow-b0 early-b0 ci-flow-c0 \
-  early-c0
+CI_STEPS   = model-test cases-check bench bench-b0 bench-c0 reset-sim apb-skew ci-flow early ci-flow-b0 early-b0 \
+  ci-flow-c0 early-c0
 CI_THREADS     ?= 4
 REV_CI_THREADS ?= 3
 CI_JOBS        ?= 2
@@ -502,6 +513,7 @@ ci:
 	  ( $(call ci_step,bench SIGNOFF_JOBS=$(CI_JOBS)) ) & ( $(call ci_step,bench-b0 SIGNOFF_JOBS=$(CI_JOBS)) ) & \
 	  ( $(call ci_step,bench-c0 SIGNOFF_JOBS=$(CI_JOBS)) ) & wait; \
 	  $(call ci_step,reset-sim) ) & \
+	( $(call ci_step,apb-skew) ) & \
 	( $(call ci_step,ci-flow THREADS=$(CI_THREADS)); $(call ci_step,early THREADS=$(CI_THREADS)) ) & \
 	( $(call ci_step,ci-flow-b0); $(call ci_step,early-b0) ) & \
 	( $(call ci_step,ci-flow-c0); $(call ci_step,early-c0) ) & \

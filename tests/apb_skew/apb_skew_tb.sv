@@ -1,0 +1,580 @@
+// ============================================================================
+// apb_skew_tb.sv            Core reset skew across the APB completer
+// ============================================================================
+`timescale 1ns/1ps
+
+module apb_skew_tb;
+
+  import apb_skew_pkg::*;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+
+  localparam real PCLK_PERIOD  = 20.0;
+  localparam real CLK_HIGH     = 6.060;
+  localparam real CLK_LOW      = 6.061;
+  localparam real SKEW         = 0.1;
+  localparam real RELEASE_AT   = 5.0;
+  localparam int  PHASES       = 4;
+  localparam int  OPERATIONS   = 3;
+  localparam int  LEARN_EDGE   = 6;
+  localparam int  START_EDGE   = 20;
+  localparam int  FOLLOW_DELAY = 7;
+  localparam int  RESET_CYCLES = 4;
+  localparam int  AFTER_EDGES  = 3;
+
+  // Mixed items, one bit each in a subset
+  localparam int  STATE        = 0;
+  localparam int  FRESH        = 1;
+  localparam int  PREADY       = 2;
+  localparam int  PSLVERR      = 3;
+  localparam int  PRDATA_EVEN  = 4;
+  localparam int  PRDATA_ODD   = 5;
+  localparam int  LAUNCH       = 6;
+  localparam int  ITEMS        = 7;
+  localparam int  SUBSETS      = 1 << ITEMS;
+
+  localparam logic [31:0] EVEN_BITS = 32'h5555_5555;
+  localparam logic [31:0] ODD_BITS  = 32'hAAAA_AAAA;
+
+  int bound = 32;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  logic pclk    = 1'b0;
+  logic clk     = 1'b0;
+  logic clk_run = 1'b0;
+  real  clk_delay;
+  event clk_go;
+
+  always #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+
+  // clk is stopped between trials and restarted at a set offset from edge 0
+  // of pclk, so each phase relation repeats exactly from trial to trial.
+  initial begin
+    forever begin
+      @(clk_go);
+      #(clk_delay);
+      while (clk_run) begin
+        clk = 1'b1;
+        #(CLK_HIGH);
+        clk = 1'b0;
+        #(CLK_LOW);
+      end
+    end
+  end
+
+  // Edge count, taken at the falling edge so that it is stable at the rising one
+  int pclk_edges = 0;
+  int base_edge  = 0;
+  int edge_number;
+
+  always @(negedge pclk) begin
+    pclk_edges++;
+  end
+
+  assign edge_number = pclk_edges - base_edge;
+
+  // ==========================================================================
+  // Stimulus shared by every copy
+  // ==========================================================================
+
+  logic        presetn     = 1'b0;
+  logic        rst_n_early = 1'b0;
+  logic        rst_n_late  = 1'b0;
+  logic        trial_go    = 1'b0;
+  logic        op_write    = 1'b0;
+  logic [11:0] op_address  = 12'h000;
+  logic [31:0] op_data     = 32'h0;
+  logic [31:0] op_readback = 32'h0;
+  int          reset_edge  = -1;
+  event        mix;
+  int          mix_faults  = 0;
+
+  // ==========================================================================
+  // Copy L, whose reset falls just after the chosen edge
+  // ==========================================================================
+
+  logic             late_psel;
+  logic             late_penable;
+  logic             late_pwrite;
+  logic [11:0]      late_paddr;
+  logic [31:0]      late_pwdata;
+  logic [31:0]      late_prdata;
+  logic             late_pready;
+  logic             late_pslverr;
+  logic             late_done;
+  logic [KINDS-1:0] late_failures;
+  int               late_latency;
+  logic             late_error;
+  logic [31:0]      late_data;
+
+  apb_skew_top u_late (
+    .clk     (clk),
+    .pclk    (pclk),
+    .rst_n   (rst_n_late),
+    .presetn (presetn),
+    .psel    (late_psel),
+    .penable (late_penable),
+    .pwrite  (late_pwrite),
+    .paddr   (late_paddr),
+    .pwdata  (late_pwdata),
+    .prdata  (late_prdata),
+    .pready  (late_pready),
+    .pslverr (late_pslverr)
+  );
+
+  apb_skew_master #(
+    .LEARN_EDGE   (LEARN_EDGE),
+    .START_EDGE   (START_EDGE),
+    .FOLLOW_DELAY (FOLLOW_DELAY)
+  ) u_late_master (
+    .pclk        (pclk),
+    .edge_number (edge_number),
+    .trial_go    (trial_go),
+    .op_write    (op_write),
+    .op_address  (op_address),
+    .op_data     (op_data),
+    .op_readback (op_readback),
+    .reset_edge  (reset_edge),
+    .bound       (bound),
+    .psel        (late_psel),
+    .penable     (late_penable),
+    .pwrite      (late_pwrite),
+    .paddr       (late_paddr),
+    .pwdata      (late_pwdata),
+    .prdata      (late_prdata),
+    .pready      (late_pready),
+    .pslverr     (late_pslverr),
+    .done        (late_done),
+    .failures    (late_failures),
+    .latency     (late_latency),
+    .trial_error (late_error),
+    .trial_data  (late_data)
+  );
+
+  // ==========================================================================
+  // Copies E, one per subset of mixed items
+  // ==========================================================================
+
+  logic [SUBSETS-1:0]       early_done;
+  logic [SUBSETS*KINDS-1:0] early_failures;
+  logic [SUBSETS*32-1:0]    early_latency;
+  logic [SUBSETS*32-1:0]    early_data;
+  logic [SUBSETS-1:0]       early_error;
+
+  for (genvar s = 0; s < SUBSETS; s++) begin : gen_early
+    localparam logic [ITEMS-1:0] OLD = ITEMS'(s);
+
+    logic             psel;
+    logic             penable;
+    logic             pwrite;
+    logic [11:0]      paddr;
+    logic [31:0]      pwdata;
+    logic [31:0]      prdata;
+    logic             pready;
+    logic             pslverr;
+    logic             done;
+    logic [KINDS-1:0] failures;
+    int               latency;
+    logic             error;
+    logic [31:0]      data;
+    logic [31:0]      prdata_mixed;
+
+    apb_skew_top u_top (
+      .clk     (clk),
+      .pclk    (pclk),
+      .rst_n   (rst_n_early),
+      .presetn (presetn),
+      .psel    (psel),
+      .penable (penable),
+      .pwrite  (pwrite),
+      .paddr   (paddr),
+      .pwdata  (pwdata),
+      .prdata  (prdata),
+      .pready  (pready),
+      .pslverr (pslverr)
+    );
+
+    apb_skew_master #(
+      .LEARN_EDGE   (LEARN_EDGE),
+      .START_EDGE   (START_EDGE),
+      .FOLLOW_DELAY (FOLLOW_DELAY)
+    ) u_master (
+      .pclk        (pclk),
+      .edge_number (edge_number),
+      .trial_go    (trial_go),
+      .op_write    (op_write),
+      .op_address  (op_address),
+      .op_data     (op_data),
+      .op_readback (op_readback),
+      .reset_edge  (reset_edge),
+      .bound       (bound),
+      .psel        (psel),
+      .penable     (penable),
+      .pwrite      (pwrite),
+      .paddr       (paddr),
+      .pwdata      (pwdata),
+      .prdata      (prdata),
+      .pready      (pready),
+      .pslverr     (pslverr),
+      .done        (done),
+      .failures    (failures),
+      .latency     (latency),
+      .trial_error (error),
+      .trial_data  (data)
+    );
+
+    assign early_done[s]                    = done;
+    assign early_failures[s*KINDS +: KINDS] = failures;
+    assign early_latency[s*32 +: 32]        = latency;
+    assign early_data[s*32 +: 32]           = data;
+    assign early_error[s]                   = error;
+
+    // Items in OLD take the value that copy L's registers took at the edge.
+    // A forced variable keeps the forced value after release until its
+    // process next assigns it, which is the following pclk edge.
+    always @(mix) begin
+      prdata_mixed = u_top.\u_apb.prdata ;
+      if (OLD[PRDATA_EVEN]) begin
+        prdata_mixed = (prdata_mixed & ~EVEN_BITS) | (u_late.\u_apb.prdata & EVEN_BITS);
+      end
+      if (OLD[PRDATA_ODD]) begin
+        prdata_mixed = (prdata_mixed & ~ODD_BITS) | (u_late.\u_apb.prdata & ODD_BITS);
+      end
+
+      if (OLD[STATE]) begin
+        force u_top.\u_apb.state = u_late.\u_apb.state ;
+        release u_top.\u_apb.state ;
+      end
+      if (OLD[FRESH]) begin
+        force u_top.\u_apb.fresh = u_late.\u_apb.fresh ;
+        release u_top.\u_apb.fresh ;
+      end
+      if (OLD[PREADY]) begin
+        force u_top.\u_apb.pready = u_late.\u_apb.pready ;
+        release u_top.\u_apb.pready ;
+      end
+      if (OLD[PSLVERR]) begin
+        force u_top.\u_apb.pslverr = u_late.\u_apb.pslverr ;
+        release u_top.\u_apb.pslverr ;
+      end
+      if (OLD[PRDATA_EVEN] || OLD[PRDATA_ODD]) begin
+        force u_top.\u_apb.prdata = prdata_mixed;
+        release u_top.\u_apb.prdata ;
+      end
+      if (OLD[LAUNCH]) begin
+        force u_top.\u_apb.address = u_late.\u_apb.address ;
+        release u_top.\u_apb.address ;
+        force u_top.\u_apb.write = u_late.\u_apb.write ;
+        release u_top.\u_apb.write ;
+        force u_top.\u_apb.write_data = u_late.\u_apb.write_data ;
+        release u_top.\u_apb.write_data ;
+      end
+
+      // Mixing must have taken, or the trial proves nothing
+      if ((OLD[STATE]   && u_top.\u_apb.state   !== u_late.\u_apb.state )   ||
+          (OLD[FRESH]   && u_top.\u_apb.fresh   !== u_late.\u_apb.fresh )   ||
+          (OLD[PREADY]  && u_top.\u_apb.pready  !== u_late.\u_apb.pready )  ||
+          (OLD[PSLVERR] && u_top.\u_apb.pslverr !== u_late.\u_apb.pslverr ) ||
+          (OLD[LAUNCH]  && {u_top.\u_apb.address , u_top.\u_apb.write , u_top.\u_apb.write_data } !==
+                           {u_late.\u_apb.address , u_late.\u_apb.write , u_late.\u_apb.write_data }) ||
+          u_top.\u_apb.prdata !== prdata_mixed) begin
+        mix_faults++;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Names
+  // ==========================================================================
+
+  function automatic string item_name(int item);
+    case (item)
+      STATE:       return "state";
+      FRESH:       return "fresh";
+      PREADY:      return "pready";
+      PSLVERR:     return "pslverr";
+      PRDATA_EVEN: return "prdata_even";
+      PRDATA_ODD:  return "prdata_odd";
+      LAUNCH:      return "launch";
+      default:     return "unknown";
+    endcase
+  endfunction
+
+  function automatic string item_list(logic [ITEMS-1:0] items);
+    string text = "";
+    for (int i = 0; i < ITEMS; i++) begin
+      if (items[i] && text == "") begin
+        text = item_name(i);
+      end else if (items[i]) begin
+        text = {text, "+", item_name(i)};
+      end
+    end
+    if (text == "") begin
+      text = "none";
+    end
+    return text;
+  endfunction
+
+  function automatic string kind_list(logic [KINDS-1:0] kinds);
+    string text = "";
+    for (int i = 0; i < KINDS; i++) begin
+      if (kinds[i] && text == "") begin
+        text = kind_name(i);
+      end else if (kinds[i]) begin
+        text = {text, " ", kind_name(i)};
+      end
+    end
+    return text;
+  endfunction
+
+  // ==========================================================================
+  // Operations
+  // ==========================================================================
+
+  string       op_name;
+  logic [31:0] op_mask;
+  logic [31:0] op_known;
+
+  // STATUS reads 0x300 with BUSY and FRAME_ACTIVE held high. Only the block
+  // code of ID is checked, since the revision field differs.
+  task automatic set_operation(input int op);
+    case (op)
+      0: begin
+        op_name     = "read STATUS";
+        op_write    = 1'b0;
+        op_address  = 12'h008;
+        op_data     = 32'h0;
+        op_readback = 32'h0;
+        op_mask     = 32'hFFFF_FFFF;
+        op_known    = 32'h0000_0300;
+      end
+      1: begin
+        op_name     = "read ID";
+        op_write    = 1'b0;
+        op_address  = 12'h000;
+        op_data     = 32'h0;
+        op_readback = 32'h0;
+        op_mask     = 32'hFFFF_FF00;
+        op_known    = 32'h5243_4200;
+      end
+      default: begin
+        op_name     = "write CTRL";
+        op_write    = 1'b1;
+        op_address  = 12'h004;
+        op_data     = 32'hFFFF_FFF1;
+        op_readback = 32'h0000_00F1;
+        op_mask     = 32'hFFFF_FFFF;
+        op_known    = 32'h0000_0000;
+      end
+    endcase
+  endtask
+
+  // ==========================================================================
+  // Trial
+  // ==========================================================================
+
+  real              t_zero;
+  logic [ITEMS-1:0] differ;
+  int               trial_limit;
+  int               timeouts = 0;
+
+  // Copy E's reset falls SKEW before the chosen edge and copy L's SKEW after
+  // it, and E's registers are mixed between the two.
+  task automatic inject(input int reset_at);
+    differ = '0;
+    if (reset_at < 0) begin
+      return;
+    end
+    #(t_zero + reset_at * PCLK_PERIOD - SKEW - $realtime);
+    rst_n_early = 1'b0;
+    #(1.5 * SKEW);
+
+    differ[STATE]       = gen_early[0].u_top.\u_apb.state   !== u_late.\u_apb.state ;
+    differ[FRESH]       = gen_early[0].u_top.\u_apb.fresh   !== u_late.\u_apb.fresh ;
+    differ[PREADY]      = gen_early[0].u_top.\u_apb.pready  !== u_late.\u_apb.pready ;
+    differ[PSLVERR]     = gen_early[0].u_top.\u_apb.pslverr !== u_late.\u_apb.pslverr ;
+    differ[PRDATA_EVEN] = ((gen_early[0].u_top.\u_apb.prdata ^ u_late.\u_apb.prdata ) & EVEN_BITS) !== 32'h0;
+    differ[PRDATA_ODD]  = ((gen_early[0].u_top.\u_apb.prdata ^ u_late.\u_apb.prdata ) & ODD_BITS) !== 32'h0;
+    differ[LAUNCH]      = {gen_early[0].u_top.\u_apb.address , gen_early[0].u_top.\u_apb.write ,
+                           gen_early[0].u_top.\u_apb.write_data } !==
+                          {u_late.\u_apb.address , u_late.\u_apb.write , u_late.\u_apb.write_data };
+    -> mix;
+    #(0.5 * SKEW);
+
+    rst_n_late = 1'b0;
+    #(RESET_CYCLES * PCLK_PERIOD - 2.0 * SKEW);
+    rst_n_early = 1'b1;
+    #(2.0 * SKEW);
+    rst_n_late = 1'b1;
+  endtask
+
+  task automatic await_copies();
+    while (!(&early_done && late_done) && edge_number < trial_limit) begin
+      @(posedge pclk);
+    end
+    if (!(&early_done && late_done)) begin
+      timeouts++;
+    end
+  endtask
+
+  task automatic run_trial(input real phase, input int reset_at);
+    clk_run     = 1'b0;
+    presetn     = 1'b0;
+    rst_n_early = 1'b0;
+    rst_n_late  = 1'b0;
+    reset_edge  = reset_at;
+    repeat (3) @(posedge pclk);
+
+    // Edge 0 is the next rising edge of pclk
+    #1;
+    base_edge = pclk_edges + 1;
+    t_zero    = $realtime - 1.0 + PCLK_PERIOD;
+    clk_delay = t_zero + phase - $realtime;
+    clk_run   = 1'b1;
+    -> clk_go;
+    trial_go  = ~trial_go;
+
+    #(t_zero + 2 * PCLK_PERIOD + RELEASE_AT - $realtime);
+    presetn     = 1'b1;
+    rst_n_early = 1'b1;
+    rst_n_late  = 1'b1;
+
+    fork
+      inject(reset_at);
+      await_copies();
+    join
+  endtask
+
+  // ==========================================================================
+  // Sweep
+  // ==========================================================================
+
+  int               trials       = 0;
+  int               combinations = 0;
+  int               failing      = 0;
+  int               differing    = 0;
+  int               longest      = 0;
+  int               cut          = 0;
+  int               normal       = 0;
+  int               bench_errors = 0;
+  int               only_operation = -1;
+  int               only_phase     = -1;
+  int               kind_count [KINDS];
+  int               edge_count [KINDS];
+  int               edge_failing;
+  int               completion;
+  real              phase;
+  logic [KINDS-1:0] kinds;
+  string            text;
+
+  initial begin
+    void'($value$plusargs("bound=%d", bound));
+    void'($value$plusargs("operation=%d", only_operation));
+    void'($value$plusargs("phase=%d", only_phase));
+    trial_limit = START_EDGE + 3 * bound + 40;
+    foreach (kind_count[i]) begin
+      kind_count[i] = 0;
+    end
+
+    for (int op = 0; op < OPERATIONS; op++) begin
+      set_operation(op);
+      for (int p = 0; p < PHASES; p++) begin
+        if ((only_operation >= 0 && op != only_operation) || (only_phase >= 0 && p != only_phase)) begin
+          continue;
+        end
+        phase = 0.5 + 3.0 * p;
+
+        // Reference without a core reset
+        run_trial(phase, -1);
+        if (early_failures !== '0 || late_failures !== '0 ||
+            (early_data[31:0] & op_mask) !== op_known || early_error[0]) begin
+          $display("apb_skew_tb: ERROR %s at phase %.1f ns fails without a reset (%s, PRDATA %h)",
+                   op_name, phase, kind_list(early_failures[KINDS-1:0]), early_data[31:0]);
+          bench_errors++;
+          continue;
+        end
+        completion = START_EDGE + 1 + early_latency[31:0];
+        $display("apb_skew_tb: %s at phase %.1f ns completes at edge %0d", op_name, phase,
+                 completion - START_EDGE);
+
+        // Core reset at each edge from the setup phase to after completion
+        for (int k = START_EDGE; k <= completion + AFTER_EDGES; k++) begin
+          run_trial(phase, k);
+          trials++;
+          if (differ != '0) begin
+            differing++;
+            $display("apb_skew_tb: %s  phase %.1f ns  edge %0d  L differs in %s", op_name, phase,
+                     k - START_EDGE, item_list(differ));
+          end
+
+          edge_failing = 0;
+          foreach (edge_count[i]) begin
+            edge_count[i] = 0;
+          end
+          for (int s = 0; s < SUBSETS; s++) begin
+            combinations++;
+            kinds = early_failures[s*KINDS +: KINDS];
+            if (kinds[LEARN]) begin
+              bench_errors++;
+            end
+            if (!kinds[HANG]) begin
+              cut    += early_error[s];
+              normal += !early_error[s];
+              if (early_latency[s*32 +: 32] > longest) begin
+                longest = early_latency[s*32 +: 32];
+              end
+            end
+            if (kinds != '0) begin
+              edge_failing++;
+              for (int i = 0; i < KINDS; i++) begin
+                edge_count[i] += kinds[i];
+              end
+              $display("apb_skew_tb: fail  %s  phase %.1f ns  edge %0d  old %s  %s", op_name, phase,
+                       k - START_EDGE, item_list(ITEMS'(s)), kind_list(kinds));
+            end
+          end
+
+          if (edge_failing != 0) begin
+            text = "";
+            for (int i = 0; i < KINDS; i++) begin
+              if (edge_count[i] != 0) begin
+                text = {text, $sformatf(" %s %0d", kind_name(i), edge_count[i])};
+              end
+              kind_count[i] += edge_count[i];
+            end
+            $display("apb_skew_tb: %s  phase %.1f ns  edge %0d  %0d of %0d subsets fail:%s", op_name,
+                     phase, k - START_EDGE, edge_failing, SUBSETS, text);
+          end
+          failing += edge_failing;
+        end
+      end
+    end
+
+    // Summary
+    $display("apb_skew_tb: %0d trials, %0d combinations, E and L differ after the edge in %0d trials",
+             trials, combinations, differing);
+    $display("apb_skew_tb: transfers under test completed with PSLVERR %0d, without %0d", cut, normal);
+    $display("apb_skew_tb: longest completed access phase %0d cycles, bound %0d", longest, bound);
+    for (int i = 0; i < KINDS; i++) begin
+      $display("apb_skew_tb: %-14s %0d", kind_name(i), kind_count[i]);
+    end
+
+    // A sweep in which no transfer was cut has not tested the reset
+    if (mix_faults != 0 || timeouts != 0 || bench_errors != 0 || trials == 0 || cut == 0) begin
+      $display("apb_skew_tb: ERROR mixing faults %0d, trial time-outs %0d, bench errors %0d, trials %0d",
+               mix_faults, timeouts, bench_errors, trials);
+      $display("apb_skew_tb: ERROR transfers cut by the reset %0d", cut);
+    end else if (failing != 0) begin
+      $display("apb_skew_tb: RESULT FAIL %0d of %0d combinations", failing, combinations);
+    end else begin
+      $display("apb_skew_tb: RESULT PASS %0d combinations", combinations);
+    end
+    $finish;
+  end
+
+endmodule
