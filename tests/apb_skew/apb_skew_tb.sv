@@ -22,6 +22,7 @@ module apb_skew_tb;
   localparam int  START_EDGE   = 20;
   localparam int  FOLLOW_DELAY = 7;
   localparam int  RESET_CYCLES = 4;
+  localparam real SHORT_RESET  = 10.0;
   localparam int  AFTER_EDGES  = 3;
 
   // Mixed items, one bit each in a subset
@@ -384,10 +385,24 @@ module apb_skew_tb;
   int               timeouts = 0;
 
   // Copy E's reset falls SKEW before the chosen edge and copy L's SKEW after
-  // it, and E's registers are mixed between the two.
+  // it, and E's registers are mixed between the two. A short reset falls
+  // after the edge in every copy and rises before the next one, so no pclk
+  // edge samples it low.
+  bit short_reset = 1'b0;
+
   task automatic inject(input int reset_at);
     differ = '0;
     if (reset_at < 0) begin
+      return;
+    end
+    if (short_reset) begin
+      #(t_zero + reset_at * PCLK_PERIOD + SKEW - $realtime);
+      rst_n_early = 1'b0;
+      rst_n_late  = 1'b0;
+      -> mix;
+      #(SHORT_RESET);
+      rst_n_early = 1'b1;
+      rst_n_late  = 1'b1;
       return;
     end
     #(t_zero + reset_at * PCLK_PERIOD - SKEW - $realtime);
@@ -502,8 +517,12 @@ module apb_skew_tb;
         $display("apb_skew_tb: %s at phase %.1f ns completes at edge %0d", op_name, phase,
                  completion - START_EDGE);
 
-        // Core reset at each edge from the setup phase to after completion
-        for (int k = START_EDGE; k <= completion + AFTER_EDGES; k++) begin
+        // Core reset at each edge from the setup phase to after completion,
+        // held for RESET_CYCLES and then as a short pulse between two edges
+        for (int trial = 0; trial < 2 * (completion + AFTER_EDGES - START_EDGE + 1); trial++) begin
+          int k;
+          k           = START_EDGE + trial % (completion + AFTER_EDGES - START_EDGE + 1);
+          short_reset = trial > completion + AFTER_EDGES - START_EDGE;
           run_trial(phase, k);
           trials++;
           if (differ != '0) begin
@@ -534,8 +553,8 @@ module apb_skew_tb;
               for (int i = 0; i < KINDS; i++) begin
                 edge_count[i] += kinds[i];
               end
-              $display("apb_skew_tb: fail  %s  phase %.1f ns  edge %0d  old %s  %s", op_name, phase,
-                       k - START_EDGE, item_list(ITEMS'(s)), kind_list(kinds));
+              $display("apb_skew_tb: fail  %s  phase %.1f ns  edge %0d%s  old %s  %s", op_name, phase,
+                       k - START_EDGE, short_reset ? " short" : "", item_list(ITEMS'(s)), kind_list(kinds));
             end
           end
 
@@ -547,8 +566,8 @@ module apb_skew_tb;
               end
               kind_count[i] += edge_count[i];
             end
-            $display("apb_skew_tb: %s  phase %.1f ns  edge %0d  %0d of %0d subsets fail:%s", op_name,
-                     phase, k - START_EDGE, edge_failing, SUBSETS, text);
+            $display("apb_skew_tb: %s  phase %.1f ns  edge %0d%s  %0d of %0d subsets fail:%s", op_name,
+                     phase, k - START_EDGE, short_reset ? " short" : "", edge_failing, SUBSETS, text);
           end
           failing += edge_failing;
         end
