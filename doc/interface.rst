@@ -117,9 +117,9 @@ depends on ``res_ready`` in the same cycle.
 With ``res_ready`` held high, the last result of a frame is transferred at most
 1,100 cycles after the frame's last sample, which is in cycle *T* + 2,047.
 Frames may follow back to back (a strobe every 2,048 cycles), and the stream
-then carries 16G results per 2,048 cycles. The drain keeps up with a
-``res_ready`` duty of one half without overrun. The stream figures of each
-revision are listed below.
+then carries 16G results per 2,048 cycles. The drain keeps up without overrun
+while ``res_ready`` is high in at least 64 of every 128 consecutive cycles.
+The stream figures of each revision are listed below.
 
 ======================================== ============== ==============
 Figure                                   A0, A1 and B0  C0
@@ -129,10 +129,11 @@ Results per frame (16G)                  768            1,024
 Cycles with a result, back to back       768 of 2,048   1,024 of 2,048
 ======================================== ============== ==============
 
-In C0 back-to-back frames fill half of the cycles with results, so a
-``res_ready`` duty of one half is also the least that avoids overrun. At a
-lower duty the results of back-to-back frames are made faster than they are
-transferred, and frames are cut as overruns (section 4.2).
+In C0 back-to-back frames fill half of the cycles with results, so
+``res_ready`` has no cycles to spare. A ``res_ready`` that is high in half of
+the cycles only on average lets the backlog drift, and at a lower duty the
+results are made faster than they are transferred. Frames are then cut as
+overruns (section 4.2).
 
 4 Frame Control
 ===============
@@ -151,8 +152,8 @@ Event                                                Outcome
 ==================================================== ==========================================================================
 Strobe, no frame in progress                         A frame starts in the current bank
 Strobe in the cycle after chip 2,047 (back to back)  A frame starts in the other bank; the previous frame is drained
-Strobe while a frame is in progress (before its      The frame is abandoned and not drained, ``STATUS.FRAME_ERR`` sets, and a
-chip 2,047)                                          new frame starts at chip 0 in the same bank
+Strobe while a frame is in progress (up to the       The frame is abandoned and not drained, ``STATUS.FRAME_ERR`` sets, and a
+cycle of its chip 2,047)                             new frame starts at chip 0 in the same bank
 Strobe within the 63-cycle tail of a frame           A normal new frame; the tail of the previous frame is unaffected
 No strobe after a frame                              The lanes finish the tail, the frame is drained, and the block waits
 Strobe while ``CTRL.ENABLE`` is 0                    Ignored, no status change
@@ -176,8 +177,18 @@ never presented, and the stream continues with frame *f* + 1.
 
 Frame *f* + 2 writes the first period word of gate *g* about 63 + *g* cycles
 after its strobe. The overrun decision is made a few cycles ahead of that write,
-so a drain that is a few cycles from reading a gate in time can be cut; with
-``res_ready`` at a duty of one half or more it is never cut.
+so a drain that is a few cycles from reading a gate in time can be cut. A drain
+is never cut while ``res_ready`` is high in at least 64 of every 128
+consecutive cycles.
+
+Frame *f* + 2 can end early, abandoned by a strobe or by clearing
+``CTRL.ENABLE``. Once its chip 63 has been generated, the chips already in the
+slices still end its first segment, and it writes the first period word of
+every gate in the cycles in which it would have written them had it gone on.
+Its overrun decisions therefore stand as well, and the drain of frame *f* is
+cut at the first gate that frame *f* + 2 wrote before the drain read it. In A0,
+A1 and B0 the drain loses track of such a frame and can deliver results of
+frame *f* that frame *f* + 2 overwrote (Integration Guide, section 8.5).
 
 4.3 Frame-active input
 ----------------------
@@ -207,11 +218,14 @@ with the input driven as required are exact.
 ----------
 
 The registers are in the core domain and reached from APB through a four-phase
-request and acknowledge handshake. Every transfer has wait states and completes
-within 12 ``pclk`` cycles of its access phase while both clocks run. ``PREADY``
-is high for exactly one cycle per transfer. ``PRDATA`` carries the read data in
-the completion cycle of a read and is zero at all other times. Bits [1:0] of
-``PADDR`` are ignored.
+request and acknowledge handshake. Every transfer has wait states. At the rated
+clocks a transfer completes within 12 ``pclk`` cycles of its access phase, or
+24 where it waits for a handshake that an APB reset cut (section 6.3). At other
+clock ratios it completes within 5 ``pclk`` cycles plus 7 ``clk`` cycles, or 11
+``pclk`` cycles plus 11 ``clk`` cycles where it waits for such a handshake.
+These bounds hold while both clocks run. ``PREADY`` is high for exactly one
+cycle per transfer. ``PRDATA`` carries the read data in the completion cycle of
+a read and is zero at all other times. Bits [1:0] of ``PADDR`` are ignored.
 
 A transfer to an address that is not in the map completes with ``PSLVERR``, and
 reads zero. Writes to read-only registers and fields are ignored without error.
@@ -246,8 +260,12 @@ revision field ``ID[7:0]``, which reads 0xA0 in A0, 0xA1 in A1, 0xB0 in B0
 and 0xC0 in C0. The field also gives G, which is 64 where it reads 0xC0 and 48
 in the other revisions. ``BUSY`` and ``FRAME_ACTIVE`` are read-only.
 ``BUSY`` is 1 from an accepted strobe until every result of every started frame
-has been transferred, dropped or abandoned. The ``SEQ`` registers have no reset
-and keep their contents through either reset.
+has been transferred, dropped or abandoned. For an accepted strobe in cycle
+*T*, ``BUSY`` is set at the end of cycle *T* + 2, and so is ``FRAME_ERR`` if
+the strobe abandons a frame. ``FRAMES`` counts the frame at the end of cycle
+*T* + 2,048. ``BUSY`` clears at the end of the cycle after the last result is
+transferred or dropped. The ``SEQ`` registers have no reset and keep their
+contents through either reset.
 
 5.3 Status bits
 ---------------
@@ -276,14 +294,17 @@ a set of ``OVER_RANGE`` that falls in that cycle leaves the bit set.
 ----------
 
 ``clk`` runs the whole datapath and the registers. ``pclk`` runs only the APB
-completer. The two are asynchronous, and either may run faster.
+completer. The two are asynchronous, and either may run faster. ``pclk`` may
+stop at any time, and ``clk`` while ``BUSY`` is 0. A transfer in progress then
+waits until both clocks run.
 
 6.2 Core reset
 --------------
 
 ``rst_n`` is asserted asynchronously and released through a two-flop
 synchronizer, so the core leaves reset at the second rising edge of ``clk``
-after ``rst_n`` rises. Its effects are listed below.
+after ``rst_n`` rises. It must stay low for at least two ``pclk`` cycles. Its
+effects are listed below.
 
 =============================== ======================================================================
 Item                            State during and after a core reset
@@ -297,15 +318,30 @@ APB transfer                    See below
 =============================== ======================================================================
 
 The APB completer keeps a copy of the core reset, which is set asynchronously
-when ``rst_n`` falls and cleared at the second rising edge of ``pclk`` after
-``rst_n`` rises. A transfer that would complete while the copy is set, or
-whose handshake was cut by the core reset, completes with ``PSLVERR`` and reads
-zero. A transfer whose setup phase is sampled at that second edge or later is
-carried out normally, and one whose setup phase is sampled earlier completes
-with ``PSLVERR``. A write cut by a core reset either lands whole or not at all,
-so a ``SEQ`` register then holds either its old or its new word. It never
-lands after a core reset that lasts at least two ``pclk`` cycles, so a cut
-``CTRL`` write leaves ``CTRL`` cleared.
+when ``rst_n`` falls, clears the completer's request at once and is cleared at
+the second rising edge of ``pclk`` after ``rst_n`` rises. In C0 the transfer
+control of the completer sees the copy through a register on ``pclk``, from the
+first rising edge of ``pclk`` after ``rst_n`` falls. In A0, A1 and B0 it sees
+the copy at once (Integration Guide, section 8.5). A transfer that would
+complete while the transfer control sees the copy set, or whose handshake was
+cut by the core reset, completes with ``PSLVERR`` and reads zero. A transfer
+whose ``PREADY`` is already high when ``rst_n`` falls completes normally. In C0
+a transfer that the core had acknowledged can also complete normally at the
+first rising edge of ``pclk`` after ``rst_n`` falls, and it took effect before
+the reset. A transfer whose setup phase is sampled at the second edge after
+``rst_n`` rises or later is carried out normally, and one whose setup phase is
+sampled earlier completes with ``PSLVERR``.
+
+A write cut by a core reset either lands whole or not at all, so a ``SEQ``
+register then holds either its old or its new word. A cut ``CTRL`` write never
+lands after the reset, so it leaves ``CTRL`` cleared, except in test mode in
+A0, A1 and B0 (Integration Guide, section 8.5). A cut ``SEQ`` write never
+lands after a core reset that lasts at least two ``pclk`` cycles and meets a
+rising edge of ``clk``. If ``clk`` has no rising edge while ``rst_n`` is low, a
+``SEQ`` write whose load the core had already begun lands at the first ``clk``
+edge after the reset, and a ``SEQ`` register that a later transfer addresses
+before that edge takes the later transfer's write data. After such a reset, no
+transfer to a ``SEQ`` register may start until ``clk`` has run for a cycle.
 
 After a core reset, the first frame can start in the cycle after the
 completion cycle of the ``CTRL`` write that sets ``ENABLE`` (that is, when
@@ -315,20 +351,24 @@ completion cycle of the ``CTRL`` write that sets ``ENABLE`` (that is, when
 -------------
 
 ``presetn`` is asserted asynchronously and released through a two-flop
-synchronizer on ``pclk``. While it is asserted the completer holds ``PREADY``
-and ``PSLVERR`` low, and a transfer in progress is abandoned. The core
-registers, the frames and the result stream are not affected. A transfer may
-start in the first ``pclk`` cycle after ``presetn`` rises: it is held in wait
-states until the completer is out of reset and the core side of the handshake
-is idle, and is then carried out normally.
+synchronizer on ``pclk``, and must stay low for at least one ``pclk`` cycle.
+While it is asserted the completer holds ``PREADY`` and ``PSLVERR`` low, and a
+transfer in progress is abandoned. The core registers, the frames and the
+result stream are not affected. A transfer may start in the first ``pclk``
+cycle after ``presetn`` rises: it is held in wait states until the completer is
+out of reset and the core side of the handshake is idle, and is then carried
+out normally.
 
 6.4 Test mode
 -------------
 
 With ``test_mode`` high the reset synchronizers are bypassed, so that ``rst_n``
-and ``presetn`` reach every reset directly, and every clock gate is open. In
-scan shift (``test_mode`` and ``scan_en`` high) both clocks run at 20 MHz in
-phase and the eight chains shift.
+and ``presetn`` reach every reset directly, and every clock gate is open. In B0
+and C0 every SEQ word loads through a clock gate, so while ``test_mode`` is high
+each SEQ word takes the write data of the latest APB transfer in every ``clk``
+cycle, and SEQ must be written again afterwards. In scan shift (``test_mode``
+and ``scan_en`` high) both clocks run at 20 MHz in phase and the eight chains
+shift.
 
 Revision A0 supports scan shift only, and no capture patterns are provided.
 Capture patterns must pulse either ``clk`` or ``pclk`` in each capture cycle,

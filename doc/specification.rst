@@ -351,7 +351,17 @@ one gate per 32 cycles, so gate *g* of frame *f* is read by about
 *T* + 2,112 + 32\ *g*, and the slice FIFOs only let the reads run earlier. Frame
 *f* + 2 starts at *T* + 4,096, and the control unit must have issued the reads
 of gate *g* by *T* + 4,157 + *g*. The margin is smallest at the last gate, about
-90 cycles, so a half duty never causes an overrun.
+90 cycles.
+
+At G = 64 back-to-back frames load the port to exactly one half, so
+``res_ready`` must keep up over every stretch of time and not only on average.
+The condition is that it is high in at least 64 of every 128 consecutive
+cycles. Any *r* < 128 consecutive cycles lie within such a window, so they hold
+at least *r* - 64 high cycles, and any *n* consecutive cycles hold at least
+*n* / 2 - 32. The port then falls at most 32 results behind a strict half duty,
+which delays the reads of a gate by at most 64 cycles, within the margin of
+about 90. A ``res_ready`` that is high in half of the cycles only on average
+has no such bound, and its backlog can drift until a frame is cut.
 
 7.3 Path budgets
 ----------------
@@ -381,6 +391,17 @@ clock tree database of run F the worst port 1 read keeps 3.607 ns of slack at
 ss with the scaling, against 4.179 ns before (run record Corner Scaling of the
 SRAM, section 5). The view's access time is itself OpenRAM's estimate and no
 ss or ff view of the macro exists, so every SRAM figure remains an estimate.
+
+The view's setup and hold tables end at 0.04 ns of input slew, and it limits
+the address and mask pins to that slew, which no cell meets. The flow's
+run-time view holds every data and control input of the SRAM to 0.5 ns, the
+view's default for its other pins, and the project's clock check fails any of
+them above 0.5 ns at ss or ff. The SDC keeps its design-wide limit of 1.5 ns,
+because an SDC slew limit can name only the design, ports and clocks, so the
+sign-off command holds these pins to 1.5 ns. Setup and hold at these pins are
+therefore extrapolated beyond the tables, to as much as 12 times their last
+index. Releases 1.0 and 1.1 were laid out before the 0.5 ns limit, and B0
+reached 1.309 ns on an SRAM address pin at ss.
 
 The setup budgets are shown below.
 
@@ -1004,18 +1025,23 @@ it reads 0xC0 in the ID revision field, which tells software the gate count.
 Its pins, outline, supplies, clocks, modes, register map and constraints are
 B0's, and so are its netlist methods (Brent-Kung carries, the lanes alone
 through ABC, and the clock gates of section 13.2). Its sources are B0's as
-``b0/apply.sh`` writes them, with four more patches applied by
-``c0/apply.sh``: the gate count, the revision field, the lane stage copies
-and the testbench's additions. The testbench reads a case set at 64 gates, and the set at 48
-gates is kept as released. The RTL changes are listed below.
+``b0/apply.sh`` writes them, with five more patches applied by
+``c0/apply.sh``: the gate count, the revision field, the lane stage copies,
+the repairs and the testbench's additions. The testbench reads a case set at
+64 gates, and the set at 48 gates is kept as released. The RTL changes are
+listed below.
 
-====== ================================================================
-Change RTL
-====== ================================================================
-Gates  ``GATES`` is 64, which adds gates 48 to 63 to every slice
-ID     The ID revision field's tie cells read 0xC0
-Stage  The slice's last input stage is one copy per lane clock group
-====== ================================================================
+========== ================================================================
+Change     RTL
+========== ================================================================
+Gates      ``GATES`` is 64, which adds gates 48 to 63 to every slice
+ID         The ID revision field's tie cells read 0xC0
+Stage      The slice's last input stage is one copy per lane clock group
+Deadline   A frame that ends early after its chip 63 keeps the drain deadline
+Completer  The transfer control sees the core reset and the acknowledge
+           through registers on ``pclk``
+CTRL load  CTRL and the STATUS clears load only while the access flag is set
+========== ================================================================
 
 In B0 one register of the slice's last input stage drives the operands of
 every lane, and its buffer tree took about 1.1 ns of the lane loop. A slice
@@ -1025,6 +1051,25 @@ takes the same input, so the copies add no cycle to any budget below. Flat
 synthesis merges registers with equal inputs, so the copies carry a keep
 attribute, and the flip-flop count of the size record shows that they
 survive.
+
+The other three changes repair hazards that A0, A1 and B0 keep (Integration
+Guide, section 8.5). A frame that ends early, by a strobe or an ENABLE clear,
+after its chip 63 still writes the first period word of every gate from the
+chips in the slices' tap lines. The control unit then keeps a count that goes
+on from that frame's next chip index and holds at the deadline of the last
+gate until the next drain starts, and the drain's deadline follows whichever
+of that count and the frame at the stream source comes first. The
+completer's transfer control sees the core reset as its copy qualified by a
+register that samples the copy, and the acknowledge through a two-flop
+synchronizer without a reset, and keeps its own record of the request. None
+of its registers then takes a D input that changes when ``rst_n`` falls, and
+the sampling register still sees a reset pulse that no ``pclk`` edge met,
+because the copy holds until the second edge after ``rst_n`` rises. CTRL and
+the STATUS clears load only while the access flag, which the core reset
+clears, is set, so a load strobe that a reset left set with ``clk`` stopped
+cannot load CTRL afterwards. The SEQ words keep the load strobe without a
+reset, so that a reset at the edge of an access cannot change their load
+enable inside its window (Design Review, finding R6).
 
 The parts that section 6.4 counts per gate grow with G, and the rest of the
 block keeps its size. A slice holds 64 lanes behind four lane clock gates
@@ -1079,10 +1124,10 @@ budgets. A stage between the pins and ``res_valid`` takes a cycle of latency,
 and a stage that delays the drain reads against the update reads takes a
 cycle of port 1 margin.
 
-With ``res_ready`` at half duty, section 7.2 leaves about 90 cycles before the
-last gate's deadline at G = 64, so a duty of one half avoids overrun. The
-stream then carries a result in every other cycle, and no lower duty keeps up
-with back-to-back frames. The runs of section 11.2 follow G. The
+With ``res_ready`` high in at least 64 of every 128 consecutive cycles, the
+margin of section 7.2 avoids overrun at G = 64. The stream then carries a
+result in every other cycle on average, and no lower duty keeps up with
+back-to-back frames. The runs of section 11.2 follow G. The
 ``late_drain`` run releases its held drain 105 cycles after the strobe of
 frame *f* + 2, and the workload run's latency, counted above at 1,097 cycles,
 must stay within 1,100.
@@ -1140,16 +1185,17 @@ workload      Prints ``FIGURE results_per_frame``, the fewest results of a whole
               result of gate 0, receiver 0 and transmitter 0 to the next ``res_last``, and fails below 16G
 core_reset    A frame that waits for its drain behind a stalled one is ended by a core reset in test mode with
               ``clk`` stopped, and no result follows for 1,100 cycles. Eight CTRL writes are cut by such a reset at
-              successive ``clk`` edges. Each completes with PSLVERR, and a write stopped at most two ``clk`` edges
-              after its request could first rise does not land
+              successive ``clk`` edges, and each completes with PSLVERR. Writes of 0x000000A1 over CTRL =
+              0x00000050 are then cut in test mode with ``clk`` stopped 1 to 7 of its edges after the request
+              could first rise and ``rst_n`` low for four ``pclk`` cycles. CTRL must read 0 after each, a write
+              still open at a stop within 3 edges must complete with PSLVERR, and at least one stop 3 to 5 edges
+              after the request must find the write open at the reset
+late_drain    Frames *f*, *f* + 1 and *f* + 2 back to back, with the drain of frame *f* held from its first result
+              of gate 32, and frame *f* + 2 abandoned by an ENABLE clear that loads at chip 62, 63, 66, 70 or 74,
+              or by a strobe at chip 74. From chip 63 on, a result of frame *f* from gate 34 on fails the run,
+              OVERRUN must set, and the frames that follow must be exact. At chip 62, frame *f* must finish exact
+              with STATUS at 0
 frame_active  Two more frames with ``seq_frame_active`` rising 41 and 49 cycles late, checked result by result. A
               lane of a gate below the delay misses its restart and adds its first segment to the sum it held
               from the frame before. FRAMES reads 7 at the end
 ============= =====================================================================================================
-
-In test mode the reset synchronizers are bypassed, so the core leaves reset
-as ``rst_n`` rises. A CTRL write whose load strobe was already set when
-``clk`` stopped three or more edges after the request loads on the first
-edge after the restart, although it completed with PSLVERR. Test mode is not
-a functional mode, so the testbench checks only the stops that cannot find
-the load strobe set.
