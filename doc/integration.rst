@@ -443,7 +443,10 @@ database, which was built from A0's sources for the comparison; A0's routed
 database was not compared. C0's figures are those of release 1.2, run
 C0-R3, ``make signoff RELEASE=1.2`` from an empty build folder at commit
 2ac1afa (``runs/c0.rst``, section 10), and equal those of the earlier run
-C0-R2 (section 9).
+C0-R2 (section 9). C0 with the repairs of section 8.5 has the same pins,
+clocks and budgets. Its layout, run C0-R5 at commit a771230, is not signed
+off, since its clk skew at ss came to 0.832 ns after the repair stage's pads,
+over the 0.7 ns limit (``runs/c0.rst``, section 11.4).
 
 =============================================== ======================== ======================== ============
 Figure                                          B0, run N                C0, run C0-R3            Run
@@ -476,17 +479,64 @@ Scan chain lengths (flops)                      1,253 and 1,254          1,541  
 =============================================== ======================== ======================== ============
 
 The Doppler block takes 1,024 results per frame from C0, one in every other
-cycle with back-to-back frames, and must hold ``res_ready`` high for at
-least half of the cycles on average to avoid overrun (Interface
-Specification, section 3.4). C0's latency leaves 3 cycles of the 1,100-cycle
-limit. The chip's registers on ``rcb``'s ports see C0's mean insertion,
-about 0.58 ns later than B0's at ss and 0.17 ns at ff, and must be balanced
-against C0's figure where C0 is used. The current per rail is the power
-divided by 1.8 V. C0's spare groups have A0's cells and mix, placed afresh
-by legalization over C0's own cells, and cover 2.11 percent of its larger
-cell area. C0's eight chains of 1,541 flops each differ from A0's and B0's,
-so C0 needs patterns of its own; chain 7 keeps the lockup latch between the
-``pclk`` and ``clk`` flops.
+cycle with back-to-back frames, and must hold ``res_ready`` high in at least
+64 of every 128 consecutive cycles to avoid overrun (Interface Specification,
+section 3.4). Half of the cycles on average is not enough. C0's latency
+leaves 3 cycles of the 1,100-cycle limit. The chip's registers on ``rcb``'s
+ports see C0's mean insertion, about 0.58 ns later than B0's at ss and
+0.17 ns at ff, and must be balanced against C0's figure where C0 is used. The
+current per rail is the power divided by 1.8 V. C0's spare groups have A0's
+cells and mix, placed afresh by legalization over C0's own cells, and cover
+2.11 percent of its larger cell area. C0's eight chains of 1,541 flops each
+differ from A0's and B0's, so C0 needs patterns of its own; chain 7 keeps the
+lockup latch between the ``pclk`` and ``clk`` flops.
+
+8.5 Faults by revision
+----------------------
+
+The releases and the faults that each carries are listed below. The sources
+of releases 1.0, 1.1 and 1.2 stay as released so that each rebuilds at its
+own commit, and only the sources of release 1.3, which is not yet signed
+off, carry the repairs (Specification, section 14.1).
+
+== ======================================================== ============= ============= ============= =============
+#  Fault                                                    1.0: A0, A1   1.1: B0       1.2: C0       1.3: C0
+== ======================================================== ============= ============= ============= =============
+1  A frame that ends early after its chip 63 overwrites     Carries       Carries       Carries       Repaired
+   a held drain's bank, and the drain delivers the
+   overwritten results without OVERRUN
+2  ``rst_n`` falling close to a ``pclk`` edge reaches the   Carries       Carries       Carries       Repaired
+   completer's registers in different cycles, so a
+   transfer can stay open until ``presetn``, or a read
+   can complete without PSLVERR and PRDATA partly zero
+3  In test mode, a CTRL write that a core reset cut with    Carries       Carries       Carries       Repaired
+   ``clk`` stopped after the core's load strobe was set
+   lands at the first ``clk`` edge after the reset
+4  SRAM data and control inputs laid out to the SDC's       Carries       Carries,      Carries       Held to
+   1.5 ns slew limit, past the view's tables, which end                   1.309 ns at                 0.5 ns by
+   at 0.04 ns                                                             ss                          the flow
+5  With ``clk`` stopped through a core reset, a SEQ write   Carries       Carries       Carries       Carries
+   whose load had begun lands after the reset, and a SEQ
+   register addressed before the first ``clk`` edge takes
+   that transfer's write data
+6  While ``presetn`` is low, a master that holds ``PSEL``   Carries       Carries       Carries       Carries
+   and ``PENABLE`` high can still start handshakes, since
+   the request and the launched address and data are not
+   on the APB reset, so its transfer can be carried out,
+   more than once
+== ======================================================== ============= ============= ============= =============
+
+A chip that uses an earlier release avoids the faults as follows. Fault 1
+needs a drain held behind its deadline while frame *f* + 2 is abandoned, so
+it cannot occur while ``res_ready`` is high in at least 64 of every 128
+consecutive cycles (Interface Specification, section 3.4), or while no frame
+is abandoned. Fault 2 needs ``rst_n`` to fall while a transfer is open, so
+the chip asserts ``rst_n`` between transfers, and ``presetn`` closes a
+transfer that stayed open. Fault 3 occurs only in test mode. Fault 5 is
+avoided by the rule of the Interface Specification, section 6.2, that no
+transfer to a SEQ register starts after such a reset until ``clk`` has run
+for a cycle, and by writing no SEQ register while ``rst_n`` may fall. Fault 6
+is avoided by a master that drops ``PSEL`` while ``presetn`` is low.
 
 9 Scan Test
 ===========
@@ -574,45 +624,52 @@ later work.
   B0's clock-pin slew at tt passes
   its 150 ps limit by 0.13 ps, and its skew misses the 0.55 ns aim
   (0.625 ns at ss).
+- Faults 5 and 6 of section 8.5 are repaired in no release. They were found
+  by simulation of the top at other clock ratios and by reading the RTL, and
+  no testbench run checks them.
+- In release 1.3 the completer samples its copy of the core reset in one
+  register, whose output settles within the rest of the ``pclk`` cycle. Its
+  mean time between failures was not computed. The testbench of the
+  completer's reset skew (``tests/apb_skew``) moves the fall of ``rst_n``
+  against the completer's registers, and places short resets between two
+  ``pclk`` edges. It does not cover a release of ``rst_n`` close to an edge,
+  skew inside the core's registers, ``presetn`` or test mode.
 
 11 Rebuilding
 =============
 
-Each revision is rebuilt from the committed files with the make targets
-listed below. Every stage is redone when the content of its inputs changes,
-so a clean checkout rebuilds everything.
+Each release is rebuilt from the committed files by one ``make signoff`` run,
+chosen by ``RELEASE``, and every stage is redone when the content of its
+inputs changes, so a clean checkout rebuilds everything. Releases 1.0 and 1.1
+are rebuilt at commit 48b10d0 and release 1.2 at commit 2ac1afa, as the
+README lists, and the current sources build releases 1.0, 1.1 and 1.3. The
+targets are listed below.
 
 ======== ============================================ ==================================================
 Revision Command                                      Result
 ======== ============================================ ==================================================
-A0       ``make signoff``                             Synthesis to GDS, the sign-off command on
+A0, A1   ``make signoff RELEASE=1.0``                 A0 from synthesis to GDS, the sign-off command on
                                                       ``signoff/rcb.toml`` and the project's checks,
-                                                      then revision A1, and beside them revision B0,
-                                                      as below, with summaries in
-                                                      ``build/signoff/make_signoff*.txt``
+                                                      then A1 on A0's final database with its own
+                                                      sign-off, the layer XOR below mcon and its scan
+                                                      flush
+B0       ``make signoff RELEASE=1.1``                 B0's sources from A1's, its own flow from
+                                                      synthesis to GDS in A0's outline, the sign-off
+                                                      command on ``signoff/rcb_b0.toml`` and the
+                                                      project's checks, the pin check among them
+C0       ``make signoff RELEASE=1.3``                 C0's sources from B0's, its own flow from
+                                                      synthesis to GDS in A0's outline, the sign-off
+                                                      command on ``signoff/rcb_c0.toml`` and the
+                                                      project's checks
 A0       ``make views``                               GDS, LEF, Liberty per corner, netlists, SPEF per
                                                       corner and SDC per mode, each read back, in
                                                       ``build/handoff/base``
+A1, B0,  ``make views HANDOFF_VARIANT=c0``            The same views of another revision, here C0, in
+C0       ``HANDOFF_SIGNOFF=build/signoff/rcb_c0``     ``build/handoff/c0``
 A0       ``make place``, ``make cts``,                The stages alone, up to the final database and
          ``make grt``, ``make route``,                the merged GDS
          ``make repair``, ``make finish``
-A1       ``make -f flow/a1.mk a1``                    The A1 sources patched in a copy, their
-                                                      synthesis, the metal change on A0's final
-                                                      database, A1's final database and GDS
-A1       ``make -f flow/a1.mk signoff-a1``            The sign-off command on ``signoff/rcb_a1.toml``,
-                                                      the layer XOR against A0 below mcon and the scan
-                                                      flush of A1
-A1       ``make views HANDOFF_VARIANT=a1``            A1's views, as for A0, in ``build/handoff/a1``
-         ``HANDOFF_SIGNOFF=build/signoff/rcb_a1``
-B0       ``make -f flow/b0.mk b0``                    B0's sources from A1's with the ID at 0xB0, and
-                                                      its own flow from synthesis to GDS in A0's
-                                                      outline
-B0       ``make -f flow/b0.mk signoff-b0``            The sign-off command on ``signoff/rcb_b0.toml``
-                                                      and the project's checks, the pin check among
-                                                      them
-B0       ``make views HANDOFF_VARIANT=b0``            B0's views, as for A0, in ``build/handoff/b0``
-         ``HANDOFF_SIGNOFF=build/signoff/rcb_b0``
 ======== ============================================ ==================================================
 
-On the build machine run M took about 2.8 hours from the
-sources to GDS at 8 threads, and the sign-off command 50 minutes at 12 jobs.
+Each summary is written to ``build/signoff/make_signoff_release.txt``, which
+names the release, its levels and the commit.

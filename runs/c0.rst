@@ -742,3 +742,167 @@ floorplan THREADS=1`` in the main checkout's build folder, and
 
 A0's routed database was not compared, because A0 was not routed for this
 record. Release 1.2 is made from run C0-R3 at commit 2ac1afa.
+
+11 Repairs of C0 and runs C0-R4 and C0-R5
+=========================================
+
+11.1 Repairs
+------------
+
+Three faults of the RTL and one eased limit were repaired together in
+``c0/repair_rtl.patch``, the SRAM's run-time view and the sign-off
+configurations, at commits dd9c860 and a771230. Releases 1.0 to 1.2 keep
+them (Integration Guide, section 8.5).
+
+- **Late drain after an abandoned frame.** The drain's deadline followed the
+  frame at the stream source, so a frame *f* + 2 abandoned after its chip 63,
+  whose chips still ended segment 0 in every lane and wrote period word 0 of
+  every gate, left the deadline behind: after an ENABLE clear the source went
+  idle, and after a strobe the new frame restarted at chip 0. The control
+  unit now keeps a count that goes on from such a frame's next chip index,
+  holds at the last gate's deadline and clears when the next drain starts.
+  Chip 63 is the threshold because an end chip that does not follow chip 62
+  cancels the update sweep, so a frame stopped at chip 62 writes nothing.
+- **Core reset near a pclk edge.** The completer's next state read its copy
+  of the core reset and the request and acknowledge that the copy clears, so
+  ``state`` and ``pready`` could take different sides of the fall and leave
+  the access phase open. The transfer control now sees the copy ANDed with a
+  register that samples it, the acknowledge through a reset-free two-flop
+  synchronizer, and a record of its own request. A first version at dd9c860
+  sampled the copy with two flops, and a core reset pulse that no ``pclk``
+  edge met was then never seen, because the copy releases at the second edge
+  after ``rst_n`` rises: an open transfer waited for good, where A0 and B0
+  recover. One sampling register (a771230) sees such a pulse at the first
+  edge after ``rst_n`` rises.
+- **Test-mode CTRL write.** The core's load strobe has no reset, so in test
+  mode, where the core leaves reset as ``rst_n`` rises, a strobe that a reset
+  left set with ``clk`` stopped loaded CTRL at the restart. CTRL and the
+  STATUS clears now load only while the access flag, which the core reset
+  clears, is set. The SEQ words keep the reset-free strobe (Design Review,
+  finding R6).
+- **SRAM input slew.** The run-time view held no limit on the SRAM's inputs
+  once the 0.04 ns limit was dropped, so the SDC's design-wide 1.5 ns applied
+  and B0 signed off with 1.309 ns on an address pin at ss. A design-wide
+  0.5 ns in the SDC added 8,929 buffers at the floorplan's repair of C0
+  (12,418 against 3,489, +8.2 percent of area, stopped there), so the SDC
+  keeps 1.5 ns and the view holds all 55 data and control inputs of each SRAM
+  to 0.5 ns. check-clocks reports the largest of the 440 and fails above
+  0.5 ns. On C0-R4's tree database it read 0.372 ns (``addr0[7]`` of slice 2's
+  first SRAM), and with ``CHECK_SRAM_SLEW=0.1`` it failed on that pin.
+
+11.2 Tests
+----------
+
+C0's bench adds an abandoned-frame drain to the ``late_drain`` run and a
+test-mode cut CTRL write to the ``core_reset`` run (Specification, section
+14.5), since the design check allows 12 runs. On the sources without the
+repair both runs fail::
+
+    BENCH FAIL: abandoned frame, ENABLE cleared at chip 63: frame f was not cut and delivered
+      gate 34 rx 0 tx 0 after frame f + 2 wrote that gate, ... which is frame f's result with
+      period word 0 taken from frame f + 2
+    BENCH FAIL: CTRL reads 000000a1 after a core reset in test mode cut a write of 000000a1
+      with clk stopped 3 edges after its request, expected 00000000
+
+``make bench-c0`` on the repaired sources passed the bench (16 of 16), lines
+98.5 percent, branches 98.0 percent, and 29 of 30 and 20 of 20 mutants, with
+the latency of 1,097 cycles kept.
+
+``tests/apb_skew`` runs 129 copies of the completer with ``rcb_regs``. In 128
+the core reset falls 0.1 ns before a ``pclk`` edge and each takes, for one
+subset of ``state``, ``fresh``, ``pready``, ``pslverr``, the two halves of
+``prdata`` and the launch fields, the values of the copy in which it falls
+0.1 ns after. Each edge of a read of STATUS, a read of ID and a write of CTRL
+is swept at four ``clk`` phases, and again with a 10 ns reset between two
+``pclk`` edges. The three completers gave the results below (282 trials,
+36,096 combinations each).
+
+=========================================== ============ ============ ============
+Quantity                                    A0           C0, dd9c860  C0, a771230
+=========================================== ============ ============ ============
+Trials where the mixed registers differ     69           0            0
+Access phase open after 32 cycles           1,824        7,296        0
+PREADY outside an access phase              1,824        0            0
+PSLVERR with data, or read value wrong      1,984        0            0
+Failing combinations                        5,024        7,296        0
+=========================================== ============ ============ ============
+
+A run of one transfer and phase of A0 with a bound of 2,000 cycles found the
+same 160 access phases still open. ``make apb-skew`` requires A0's run to end
+in the bench's failure status and C0's to pass.
+
+11.3 Run C0-R4
+--------------
+
+Run C0-R4 was ``make signoff RELEASE=1.3 SIGNOFF_ARGS=--record
+SIGNOFF_JOBS=12`` in a fresh clone of main at commit dd9c860, with an empty
+build folder, at 14 threads, from 22:13 UTC. Its tree came to 0.695 ns of
+skew at ss on placement parasitics (4.661 to 5.356 ns), against 0.390 ns in
+trial C0-t3, and the tree report's setup slack at ss fell to -0.992 ns. The
+scan shift hold repair after the tree had put a delay cell of 1.25 ns at the
+output of ``gen_slice[2].u_slice.slot_out[26]``, which also drives slice 3's
+lane 0 operands in functional mode::
+
+    gen_slice[2].u_slice.slot_out[26]$_DFF_PN0_/Q   0.884   6.165 v
+    hold4736/X (sky130_fd_sc_hd__dlygate4sd3_1)     1.252   7.417 v
+    ...
+    gen_slice[3].u_slice.gen_lane[0].u_lane.total_q[11]$_DFF_P_/D   17.286
+                                                    -1.041   slack (VIOLATED)
+
+The same path had +0.184 ns on the database before the shift repair. The
+repair at global route brought the worst slack back to +0.099 ns. The run
+was stopped in detailed route, at 23:18, when the two-flop view of the core
+reset was found to miss a reset pulse that no ``pclk`` edge met (section
+11.1), and its build folder was not kept.
+
+11.4 Run C0-R5
+--------------
+
+Run C0-R5 was the same command at commit a771230, from 23:21 UTC. The stages
+took the times below.
+
+========================= ===========
+Stage                     Time (s)
+========================= ===========
+Synthesis                 119
+Floorplan                 23
+Global placement          165
+Placement and repair      724
+Tree                      329
+Scan shift hold repair    45
+Global route and repair   706
+Detailed route            1,770
+========================= ===========
+
+The tree came to 0.567 ns of skew at ss and 0.270 ns at ff on placement
+parasitics, with the worst setup slack at +0.050 ns after the shift repair,
+and the repair at global route left +0.055 ns. Detailed route ended with 0
+violations and 4,350,674 um of wire. The trunk was routed again with 106
+violations left, and the repair stage's extraction read 0.813 ns of skew at
+ss (5.065 to 5.878 ns). Its pads brought the early leaves no closer: 247
+leaves took a pad, 211 were refused for the hold, shift hold or setup
+margins, and the skew after the pads was 0.832 ns at ss (5.046 to 5.878 ns)
+and 0.329 ns at ff, over the 0.7 ns limit. The route check then found 449
+violations, and 71 after the first mend round.
+
+The latest clk pins (5.70 to 5.878 ns at ss, ``scripts/clock_arrivals.tcl``
+on the trunk's database with the stage's SPEF) lie on nets of slice 2's
+branch behind pads that the tree step placed to balance on placement
+parasitics, ``clock_pad_1643923``, ``clock_pad_1653924``,
+``clock_pad_2594018`` and ``clock_pad_1943953`` (``clkbuf_4``, 0.24 to
+0.47 ns each at ss). The latest of them::
+
+    clock_split_39   (5 loads)  <- clock_split_buffer_39  clkbuf_16
+    clock_pad_net_1643922       <- clock_pad_1643923      clkbuf_4
+    clknet_3_0__leaf_clock_slice_2  <- clkbuf_3_0__f_clock_slice_2
+
+Once routed, that branch came late, so the pads lengthen the latest paths
+instead of balancing them. Where the pins behind them would fall without
+the pads was not timed.
+The early side is made of slice 0's leaves that no pad could take, the
+earliest at 5.126 ns. The repair stage pads only early leaves, and has no
+step that removes a tree pad that routing has made late.
+
+The run had reached the third mend round (36 violations at the third
+check) when this record was written, and the finish stage, the sign-off
+command and the project checks had not run.

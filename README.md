@@ -11,7 +11,9 @@ implemented flat in sky130hd as a 5:1 strip between the receive front end and
 the DSP subsystem. Revision A0 and its metal-only respin A1 form release 1.0,
 B0 is an all-layer revision for the same slot with A1's function and less
 area and power (release 1.1), and C0 is B0 at the 64 range gates that the
-specification planned, with 1,024 results per frame, in the same slot.
+specification planned, with 1,024 results per frame, in the same slot
+(release 1.2). C0 with three RTL repairs and its SRAM inputs held to 0.5 ns
+of slew is meant as release 1.3, and is laid out but not signed off.
 
 ![Routed design](doc/rcb_routed.png)
 
@@ -136,13 +138,45 @@ and the repair stage routes the clock trunk again on met3 and met4 before it
 extracts (`flow/route_trunk.tcl`), since the global router had put 1,022 um
 of the west half net on met1 and the west quarter had come 0.43 ns late.
 Skew at ss went from 0.809 ns in run C0-R1 to 0.495 ns in run C0-R2, under
-the 0.55 ns aim, with no clock pad after routing. What is still short for C0:
-the pin check against A0's routed database, since A0 was not routed in the
-same build folder; the repair stage's mend rounds, which took ten checks in
-runs C0-R2 and C0-R3 because the trunk nets were routed again in
-rounds where the check had also named neighbours that could move; and the
-test-mode CTRL write that still lands after PSLVERR when clk stops three
-or more edges after the request (Specification, section 14.5).
+the 0.55 ns aim, with no clock pad after routing. What is still short for
+release 1.2: the pin check against A0's routed database, since A0 was not
+routed in the same build folder, and the repair stage's mend rounds, which
+took ten checks in runs C0-R2 and C0-R3 because the trunk nets were routed
+again in rounds where the check had also named neighbours that could move.
+
+C0 with its repairs, meant as release 1.3, is **not signed off**. Its sources
+are release 1.2's with three RTL repairs in `c0/repair_rtl.patch`
+(Specification, section 14.1): a frame abandoned after its chip 63 keeps the
+drain's deadline, so a held drain no longer delivers results that the
+abandoned frame overwrote; the APB completer's transfer control sees the core
+reset and the acknowledge only through registers on `pclk`, so a fall of
+`rst_n` close to a `pclk` edge can no longer leave a transfer open; and CTRL
+loads only while the access flag is set, so a CTRL write that a core reset
+cut in test mode no longer lands. The SRAM's data and control inputs are held
+to 0.5 ns of slew by the flow's run-time view, and check-clocks fails any of
+them above it, because an SDC slew limit names only the design, ports and
+clocks (Specification, section 7.3). C0's bench has a run for the first and
+third repair that fails without them, and `tests/apb_skew` models the core
+reset reaching the completer's registers at different times (`make
+apb-skew`): A0's completer fails 5,024 of 36,096 combinations, 1,824 of them
+hangs, and C0's passes all (`runs/c0.rst`, section 11).
+Run C0-R5, one `make signoff RELEASE=1.3 SIGNOFF_ARGS=--record` from an empty
+build folder at commit a771230 and 14 threads, built it through detailed
+route with no violation, but the repair stage read 0.813 ns of clk skew at ss
+on the extracted routes and 0.832 ns after its pads, over the 0.7 ns limit
+of check-clocks. The latest pins lie behind pads that the tree step placed in
+slice 2's branch to balance on placement parasitics, which routing made
+late, and the repair stage pads early leaves but removes no tree pad
+(`runs/c0.rst`, section 11.4). The miss stands in `signoff/pending`.
+The run had reached the repair stage's third mend round when this was
+written, and the sign-off command has not run on it.
+
+Releases 1.0, 1.1 and 1.2 keep their sources as released and carry these
+faults, and all releases carry two more that were found by simulation and
+are not repaired: a SEQ write or SEQ address around a core reset with `clk`
+stopped, and handshakes started while `presetn` is low. The Integration
+Guide, section 8.5, lists which release carries which fault and how a chip
+avoids each.
 
 The planned size of about 37,000 placed cells is missed. The gate count is at
 the smallest value the specification accepts (48), and the synthesized design
@@ -224,11 +258,11 @@ Yosys with read_slang, Verilator, Icarus Verilog, KLayout, the sky130A PDK
 | Command | What it does |
 |---|---|
 | `make ci` | The test command of continuous integration: `make test` with the three benches side by side, the flow through global placement with its checks and `signoff run --early` on that database, for A0, B0 and C0 |
-| `make test` | Model tests, the check that both committed case sets equal the generator's output, `signoff run --only lock,design,bench,coverage,mutants` for A0, B0 and C0 (`make bench`, `make bench-b0`, `make bench-c0`), and the four-state reset simulation |
+| `make test` | Model tests, the check that both committed case sets equal the generator's output, `signoff run --only lock,design,bench,coverage,mutants` for A0, B0 and C0 (`make bench`, `make bench-b0`, `make bench-c0`), the four-state reset simulation and the completer's reset skew testbench (`make apb-skew`, which requires A0's completer to fail and C0's to pass) |
 | `make place` | Synthesis, floorplan, global and detailed placement under `build/flow/` |
 | `make cts` | The clock tree with its trunk, SRAM leaves and balancing, then setup and hold repair in both modes |
 | `make grt`, `make route`, `make repair`, `make finish` | Global route with repair and antenna repair; detailed route and fill cells; design repair and clock pads on the extracted routes, after the trunk nets are routed again on a variant's own layers (C0: met3 and met4), with only the changed nets routed again, in up to ten check sessions; then the final database and the merged GDS |
-| `make signoff RELEASE=1.0`, `1.1` or `1.2` | One release from the sources to GDS, the sign-off command and the project's checks: 1.0 is A0 (`signoff run signoff/rcb.toml` and the checks below) and then A1 on its database (`signoff-a1` below), 1.1 is B0 (`signoff-b0` below) and 1.2, the default, is C0 (`signoff-c0` below); a level passes only on the verdict PASS, and the summary in `build/signoff/make_signoff_release.txt` names the release, its levels and the commit |
+| `make signoff RELEASE=1.0`, `1.1` or `1.3` | One release from the sources to GDS, the sign-off command and the project's checks: 1.0 is A0 (`signoff run signoff/rcb.toml` and the checks below) and then A1 on its database (`signoff-a1` below), 1.1 is B0 (`signoff-b0` below) and 1.3, the default, is C0 with its repairs (`signoff-c0` below); release 1.2 is rebuilt at its own commit; a level passes only on the verdict PASS, and the summary in `build/signoff/make_signoff_release.txt` names the release, its levels and the commit |
 | `make check-clocks`, `make check-spares` | Skew with the SRAM pins, port-register spread and capture registers against clk1; spare share and reach |
 | `make scan-sim`, `make eco-lists` | Trace and flush of the eight scan chains; the ECO 1 and ECO 2 gate lists, on the final database |
 | `make lockup-paths`, `make capture-sta` | Shift hold through the lockup latch at ff; scan capture with `clk` or `pclk` pulsed alone, setup at ss and hold at ff |
