@@ -160,6 +160,7 @@ third repair that fails without them, and `tests/apb_skew` models the core
 reset reaching the completer's registers at different times (`make
 apb-skew`): A0's completer fails 5,024 of 36,096 combinations, 1,824 of them
 hangs, and C0's passes all (`runs/c0.rst`, section 11).
+
 Run C0-R5, one `make signoff RELEASE=1.3 SIGNOFF_ARGS=--record` from an empty
 build folder at commit a771230 and 14 threads, built it through detailed
 route with no violation, but the repair stage read 0.813 ns of clk skew at ss
@@ -263,7 +264,7 @@ Yosys with read_slang, Verilator, Icarus Verilog, KLayout, the sky130A PDK
 | `make cts` | The clock tree with its trunk, SRAM leaves and balancing, then setup and hold repair in both modes |
 | `make grt`, `make route`, `make repair`, `make finish` | Global route with repair and antenna repair; detailed route and fill cells; design repair and clock pads on the extracted routes, after the trunk nets are routed again on a variant's own layers (C0: met3 and met4), with only the changed nets routed again, in up to ten check sessions; then the final database and the merged GDS |
 | `make signoff RELEASE=1.0`, `1.1` or `1.3` | One release from the sources to GDS, the sign-off command and the project's checks: 1.0 is A0 (`signoff run signoff/rcb.toml` and the checks below) and then A1 on its database (`signoff-a1` below), 1.1 is B0 (`signoff-b0` below) and 1.3, the default, is C0 with its repairs (`signoff-c0` below); release 1.2 is rebuilt at its own commit; a level passes only on the verdict PASS, and the summary in `build/signoff/make_signoff_release.txt` names the release, its levels and the commit |
-| `make check-clocks`, `make check-spares` | Skew with the SRAM pins, port-register spread and capture registers against clk1; spare share and reach |
+| `make check-clocks`, `make check-spares` | Skew with the SRAM pins, port-register spread, capture registers against clk1 and the largest SRAM input slew (0.5 ns); spare share and reach |
 | `make scan-sim`, `make eco-lists` | Trace and flush of the eight scan chains; the ECO 1 and ECO 2 gate lists, on the final database |
 | `make lockup-paths`, `make capture-sta` | Shift hold through the lockup latch at ff; scan capture with `clk` or `pclk` pulsed alone, setup at ss and hold at ff |
 | `make -f flow/a1.mk a1`, `make -f flow/a1.mk signoff-a1` | Revision A1: the patched sources, their synthesis, the metal-only stage on A0's final database, the final database and GDS; then its sign-off, the layer XOR against A0 and its scan flush |
