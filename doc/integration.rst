@@ -445,8 +445,10 @@ C0-R3, ``make signoff RELEASE=1.2`` from an empty build folder at commit
 2ac1afa (``runs/c0.rst``, section 10), and equal those of the earlier run
 C0-R2 (section 9). C0 with the repairs of section 8.5 has the same pins,
 clocks and budgets. Its layout, run C0-R5 at commit a771230, is not signed
-off, since its clk skew at ss came to 0.832 ns after the repair stage's pads,
-over the 0.7 ns limit (``runs/c0.rst``, section 11.4).
+off. Its clk skew at ss came to 0.832 ns after the repair stage's pads, over
+the 0.7 ns limit, and the stage's route check kept one met1 short after ten
+rounds, so the sign-off command did not run (``runs/c0.rst``, section
+11.4).
 
 =============================================== ======================== ======================== ============
 Figure                                          B0, run N                C0, run C0-R3            Run

@@ -43,4 +43,4 @@ C0-t7,2026-12-23,3308a5d,repair stage,0.143,not read,0.078,0,0,not read,not read
 C0-R2,2026-12-23,3308a5d and c0478c9,sign-off,0.151,0.000,0.082,0,0,74165,846710,51.1,make signoff RELEASE=1.2 SIGNOFF_ARGS=--record from an empty build folder at 3308a5d and 14 threads; trunk routed again on met3 and met4 (15 nets and 5 diodes); repair stage clean at the tenth check with no pad; the next Makefile line (cat into grep -q) failed with SIGPIPE 141; fixed at c0478c9 with no stage input changed; the stage's last copy made by hand and make signoff RELEASE=1.2 run again in the same folder; SIGNOFF PASS rcb_c0 (29 passed) and every project check passed; skew 0.495 ns at ss and 0.188 at ff; clock-pin slew 107.95 ps at tt; 177.3 mW; drop 2.26% VDD; not one uninterrupted run so release 1.2 not made
 C0-R3,2026-12-23,2ac1afa,sign-off,0.151,0.000,0.082,0,0,74165,846710,51.1,make signoff RELEASE=1.2 SIGNOFF_ARGS=--record SIGNOFF_JOBS=12 from an empty build folder at 14 threads with no step failed; 8010 s; repeated run C0-R2 step for step (route check 103 to 0 over ten checks; no pad); record rows equal to C0-R2; SIGNOFF PASS rcb_c0 (29 passed) and every project check passed; --release on its build SIGNOFF PASS (30 passed); views 11 of 11 read-backs; pins equal to the plan and to A0's floorplan database; release 1.2
 C0-R4,2026-12-23,dd9c860,detailed route (stopped),0.099,not read,not read,0,not run,112857,882677,50.7,make signoff RELEASE=1.3 SIGNOFF_ARGS=--record at 14 threads with the first C0 repairs; tree skew 0.695 ns at ss on placement parasitics; a scan shift hold delay cell of 1.25 ns on slice 2's slot_out[26] took slice 3's lane 0 path to -0.992 ns after the tree and the repair at global route brought it to +0.099 ns (its estimate); stopped in detailed route when the two-flop view of the core reset was found to miss a reset pulse that no pclk edge met; cells and area at the tree; build folder not kept
-C0-R5,2026-12-24,a771230,repair stage (mend rounds),0.055,not read,0.093,0,not run,112745,881322,50.7,make signoff RELEASE=1.3 SIGNOFF_ARGS=--record at 14 threads with the repairs; tree skew 0.567 ns at ss on placement parasitics; WNS +0.055 ns at global route (repair's estimate); detailed route 0 violations and 4350674 um; extracted skew 0.813 ns at ss before pads and 0.832 ns after (247 pads and 211 leaves refused) over the 0.7 ns limit because of tree pads in slice 2's branch made late by routing; route check 449 then 71 then 36 violations; cells and area at the tree
+C0-R5,2026-12-24,a771230,repair stage (failed),0.055,not read,0.093,0,not run,112745,881322,50.7,make signoff RELEASE=1.3 SIGNOFF_ARGS=--record at 14 threads with the repairs; tree skew 0.567 ns at ss on placement parasitics; WNS +0.055 ns at global route (repair's estimate); detailed route 0 violations and 4350674 um; extracted skew 0.813 ns at ss before pads and 0.832 ns after (247 pads and 211 leaves refused) over the 0.7 ns limit because of tree pads in slice 2's branch made late by routing; route check 449; 71; 36; 10; then 4 at checks 5 to 10 (met1 short between net3684 and spare_066_flop) so the stage failed after 10562 s and no sign-off ran; hold is the global route repair's estimate; cells and area at the tree

@@ -169,8 +169,10 @@ of check-clocks. The latest pins lie behind pads that the tree step placed in
 slice 2's branch to balance on placement parasitics, which routing made
 late, and the repair stage pads early leaves but removes no tree pad
 (`runs/c0.rst`, section 11.4). The miss stands in `signoff/pending`.
-The run had reached the repair stage's third mend round when this was
-written, and the sign-off command has not run on it.
+The repair stage's route check then came down from 449 violations to 4 in
+five rounds and stayed at 4, a met1 short between `net3684` and a pin of
+`spare_066_flop`, through the tenth, so the stage failed after 10,562 s of
+the run and neither the sign-off command nor the project checks ran.
 
 Releases 1.0, 1.1 and 1.2 keep their sources as released and carry these
 faults, and all releases carry two more that were found by simulation and
