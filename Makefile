@@ -183,14 +183,15 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.key
 	@$(call LOG_TIME,route)
 
 # Design repair on the extracted routes, for the loads that the detailed
-# router's antenna diodes add after the last repair, and clock pads on the
-# leaves that routing made early. Only the changed nets are routed again,
+# router's antenna diodes add after the last repair, faster tree pads where
+# routing made their leaves late, and clock pads on the leaves that routing
+# made early. Only the changed nets are routed again,
 # then checked in a session of their own, and routed again where the check
 # finds errors, in up to ten rounds.
 repair: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/repair.key
 	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_4_* $(RESULTS)/5_5_* $(RESULTS)/5_route_slow.spef $(RESULTS)/5_route_fast.spef \
-	  $(RESULTS)/5_route_shift_hold.txt $(LOGS)/5_6_* $(LOGS)/5_7_*
+	  $(RESULTS)/5_route_shift_hold.txt $(RESULTS)/5_route_shift_launch.txt $(LOGS)/5_6_* $(LOGS)/5_7_*
 	$(TIMED) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_trunk.tcl RUN_LOG_NAME_STEM=5_4_route_trunk
 	@$(call LOG_TIME,route_trunk)
 	grep -q '^route_trunk: done' $(LOGS)/5_4_route_trunk.log

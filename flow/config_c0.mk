@@ -34,6 +34,14 @@ export CLOCK_SPLIT_AGAIN = 1
 # names, so bracketed leaves can take a pad.
 export CLOCK_PAD_GOAL = 0.5
 
+# On C0-R5 the tree step's pads ahead of split leaves took 0.45 to 0.50 ns
+# once routed, and their pins came up to 0.49 ns after the mean of all clk
+# pins (5.389 ns), 0.813 ns of skew. Tree pads whose pins come more than
+# 0.25 ns after the mean are resized to faster buffers first. In a trial on
+# C0-R5's routes that resized five of six, took the latest pin from 5.878 to
+# 5.679 ns, and the pads below then needed 62 cells where they had taken 247.
+export CLOCK_LATE_GOAL = 0.25
+
 # On C0-t4, 104 early leaves took no pad because it would take shift-mode
 # paths into them under the hold margin, by 0.01 to 0.12 ns on most. Such a
 # pad is now taken with a delay cell before each such register's scan data

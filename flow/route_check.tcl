@@ -77,14 +77,51 @@ foreach name $stage_nets {
   set net [$block findNet $name]
   if {$net ne "NULL"} { dict set stage $net 1 }
 }
-set text ""
+# The router's own report of the last round is judged by the check here.
+# In a trial on C0-R5's database, a mend round that routed a spare flop's
+# nets again cleared a short there, and its router report then named two
+# met1 spacing errors whose shapes stood 0.155 um apart (0.14 um rule),
+# which the check with every net in place did not find. A marker of the
+# router's report that lies inside a checked box is therefore left to the
+# check and listed apart; one outside every box still counts.
+set router_markers {}
 if {[file exists $report]} {
   set channel [open $report]
-  set text [read $channel]
+  set router_text [read $channel]
   close $channel
+  set router_markers [lrange [split [regsub -all -line {^(\s*violation type)} $router_text "\x01\\1"] \x01] 1 end]
+}
+proc marker_box {marker} {
+  if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $marker found x0 y0 x1 y1]} {
+    return {}
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+}
+set text ""
+set inside ""
+foreach marker $router_markers {
+  set box [marker_box $marker]
+  set checked 0
+  if {[llength $box]} {
+    lassign $box x0 y0 x1 y1
+    foreach checked_box $boxes {
+      lassign $checked_box a0 b0 a1 b1
+      if {$x0 >= $a0 && $y0 >= $b0 && $x1 <= $a1 && $y1 <= $b1} {
+        set checked 1
+        break
+      }
+    }
+  }
+  if {$checked} {
+    append inside \n $marker
+  } else {
+    append text \n $marker
+  }
 }
 set held_text ""
 set index 0
+set found 0
 foreach box $boxes {
   set file $::env(REPORTS_DIR)/5_route_check_$index.rpt
   file delete $file
@@ -94,6 +131,7 @@ foreach box $boxes {
     set markers [read $channel]
     close $channel
     foreach marker [lrange [split [regsub -all -line {^(\s*violation type)} $markers "\x01\\1"] \x01] 1 end] {
+      incr found
       set ours 1
       set names [regexp -all -inline {net:\S+} $marker]
       if {[llength $names]} {
@@ -114,8 +152,16 @@ foreach box $boxes {
 }
 set violations [regexp -all -line {^\s*violation type} $text]
 set held [regexp -all -line {^\s*violation type} $held_text]
-puts "route_check: $violations violations in the last round's report and [llength $boxes] checked boxes,\
+set router_count [llength $router_markers]
+set inside_count [regexp -all -line {^\s*violation type} $inside]
+puts "route_check: $violations violations, $found found in [llength $boxes] checked boxes,\
+  [expr {$router_count - $inside_count}] of the last round's $router_count outside them;\
   $held more on nets that the stage did not route"
+puts "route_check: $inside_count markers of the last round's report inside the boxes, left to the check\
+  (5_route_check_router.rpt)"
+set channel [open $::env(REPORTS_DIR)/5_route_check_router.rpt w]
+puts $channel $inside
+close $channel
 set channel [open $::env(REPORTS_DIR)/5_route_check_held.rpt w]
 puts $channel $held_text
 close $channel

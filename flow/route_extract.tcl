@@ -25,13 +25,22 @@ set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC_FILE)
 set fast [sta::find_scene fast]
 puts "route_extract: shift hold at ff [sta::format_time [sta::worst_slack_scene $fast min] 3] ns"
+# The worst path into each endpoint is written by its capture register and,
+# for the repair that makes tree pads faster, by its launch register.
 set channel [open $::env(RESULTS_DIR)/5_route_shift_hold.txt w]
+set launch [open $::env(RESULTS_DIR)/5_route_shift_launch.txt w]
 foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000000 -endpoint_path_count 1 \
                 -slack_max 0.5] {
+  set slack [format %.4f [expr {[$path slack] * 1e9}]]
   set pin [get_full_name [$path pin]]
   set slash [string last / $pin]
   if {$slash < 0} continue
-  puts $channel "[string range $pin 0 [expr {$slash - 1}]] [format %.4f [expr {[$path slack] * 1e9}]]"
+  puts $channel "[string range $pin 0 [expr {$slash - 1}]] $slack"
+  set start [get_full_name [get_property $path startpoint]]
+  set slash [string last / $start]
+  if {$slash < 0} continue
+  puts $launch "[string range $start 0 [expr {$slash - 1}]] $slack"
 }
 close $channel
+close $launch
 puts "route_extract: done"

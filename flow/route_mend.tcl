@@ -36,6 +36,23 @@ foreach {found name} [regexp -all -inline {net:(\S+)} $text] {
   if {$pins > 128 || ($pins > 64 && [held_routing::is_clock $net])} continue
   dict set routing $name $net
 }
+# A marker against a cell's own shapes names the cell (inst:NAME). On run
+# C0-R5 a met1 short between a scan enable net and a spare flop's
+# obstruction stayed through six rounds that routed that net alone. The
+# signal nets on the cell's other pins are routed with it, within the same
+# limits, so that the router can move their pin access as well. On C0-R5's
+# database one such round cleared the short.
+foreach {found name} [regexp -all -inline {inst:(\S+)} $text] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins > 128 || ($pins > 64 && [held_routing::is_clock $net])} continue
+    dict set routing [$net getName] $net
+  }
+}
 # Trunk nets that route_trunk.tcl put on the variant's trunk layers are
 # routed again on those layers. The router stops on DRT-0218 (a guide not
 # connected to its net) in a second round of one session, so the other nets

@@ -184,6 +184,167 @@ set capture_margin 0.08e-9
 set scan_delay_cap [expr {[info exists ::env(SCAN_DELAY_CAP)] ? $::env(SCAN_DELAY_CAP) * 1e-9 : 0}]
 set scan_delay_guard [expr {[info exists ::env(SCAN_DELAY_GUARD)] ? $::env(SCAN_DELAY_GUARD) * 1e-9 : 0.02e-9}]
 
+# ------------------------------------------------------------------------------
+# Late tree pads
+# ------------------------------------------------------------------------------
+
+# The tree step pads early leaves on placement parasitics: a clkbuf_4 ahead
+# of a leaf buffer, or ahead of both halves of a split leaf. Routed, a pad
+# that drives two or three buffers apart took 0.45 to 0.50 ns at ss, and on
+# run C0-R5 its pins came up to 0.5 ns after the mean of all clk pins
+# (latest 5.878 ns, 0.813 ns of skew), where the pads below cannot reach.
+# Where a variant sets CLOCK_LATE_GOAL (ns), each tree pad whose latest clk
+# pin comes more than that after the mean is resized, latest first, to the
+# smallest larger clock buffer that brings the pin within it, or failing
+# that to the one that comes closest. A cell is refused if it takes the
+# design under the setup margin at ss or the hold margin at ff, a clock pin
+# over the worst clock slew of the tree, an SRAM's port 1 capture register
+# more than 0.08 ns after its clk1 pin, or a shift-mode path launched from
+# the pad's registers under the hold margin. That last is read from the
+# routed database's shift-mode timing (5_route_shift_launch.txt), with the
+# pad's gain at ff at its latest pin.
+set late_goal [expr {[info exists ::env(CLOCK_LATE_GOAL)] ? $::env(CLOCK_LATE_GOAL) * 1e-9 : 0}]
+
+# Tree pads above a clk pin, nearest first
+proc tree_pads_above {pin} {
+  set pads {}
+  set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+  for {set level 0} {$level < 40 && $net ne "NULL"} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[string match clock_pad* [$inst getName]]} { lappend pads [$inst getName] }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $pads
+}
+
+if {$late_goal > 0} {
+  set shift_launch [dict create]
+  set channel [open $::env(RESULTS_DIR)/5_route_shift_launch.txt]
+  foreach line [split [string trim [read $channel]] \n] {
+    lassign $line name slack
+    set slack [expr {$slack * 1e-9}]
+    if {![dict exists $shift_launch $name] || $slack < [dict get $shift_launch $name]} {
+      dict set shift_launch $name $slack
+    }
+  }
+  close $channel
+
+  set pad_sinks [dict create]
+  foreach pin [dict keys $sinks] {
+    foreach name [tree_pads_above $pin] { dict lappend pad_sinks $name $pin }
+  }
+  set middle [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set late_limit [expr {$middle + $late_goal}]
+  set order {}
+  dict for {name pins} $pad_sinks {
+    set last [tcl::mathfunc::max {*}[lmap pin $pins { dict get $sinks $pin slow }]]
+    if {$last > $late_limit} { lappend order [list $name $last] }
+  }
+  puts "route_repair: mean clk pin at ss [ns $middle] ns, [llength $order] of [dict size $pad_sinks] tree pads ahead of\
+    pins after [ns $late_limit] ns"
+
+  set faster_cells {clkbuf_4 clkbuf_8 clkbuf_16}
+  set resized 0
+  foreach entry [lsort -real -decreasing -index 1 $order] {
+    set name [lindex $entry 0]
+    set pins [dict get $pad_sinks $name]
+    set last -1
+    set probe ""
+    foreach pin $pins {
+      set time [clock_arrival [get_pins $pin] slow]
+      if {$time > $last} {
+        set last $time
+        set probe [get_pins $pin]
+      }
+    }
+    if {$last <= $late_limit} {
+      puts "route_repair: tree pad $name, latest pin [ns $last] ns after the pads resized above it"
+      continue
+    }
+    set pad_cell [get_cells [sta_name $name]]
+    set original [get_property $pad_cell ref_name]
+    set position [lsearch -exact $faster_cells [string map {sky130_fd_sc_hd__ {}} $original]]
+    if {$position < 0} {
+      puts "route_repair: tree pad $name is a $original, left alone"
+      continue
+    }
+    set launch_worst 1
+    set capture_macros {}
+    foreach pin $pins {
+      set owner [get_full_name [get_cells -of_objects [get_pins $pin]]]
+      if {[dict exists $shift_launch $owner]} {
+        set launch_worst [expr {min($launch_worst, [dict get $shift_launch $owner])}]
+      }
+      dict for {macro capture_pins} $captures {
+        if {$pin in $capture_pins && $macro ni $capture_macros} { lappend capture_macros $macro }
+      }
+    }
+    set start_fast [clock_arrival $probe fast]
+    set best ""
+    set best_last $last
+    set refusals {}
+    foreach cell [lrange $faster_cells [expr {$position + 1}] end] {
+      replace_cell $pad_cell sky130_fd_sc_hd__$cell
+      set now [tcl::mathfunc::max {*}[lmap pin $pins { clock_arrival [get_pins $pin] slow }]]
+      set gain_fast [expr {$start_fast - [clock_arrival $probe fast]}]
+      set hold [sta::worst_slack_scene $fast min]
+      set reason ""
+      if {$launch_worst - $gain_fast < $hold_margin} {
+        set reason "shift hold [ns [expr {$launch_worst - $gain_fast}]]"
+      } elseif {$hold < $hold_margin} {
+        set reason "hold [ns $hold]"
+      } elseif {[sta::worst_slack_scene $slow max] < $setup_margin} {
+        set reason "setup [ns [sta::worst_slack_scene $slow max]]"
+      } elseif {[worst_slew [get_pins $pins]] > $slew_limit} {
+        set reason "slew"
+      } elseif {[capture_late $capture_macros] > $capture_margin} {
+        set reason "capture [ns [capture_late $capture_macros]]"
+      }
+      if {$reason ne ""} {
+        lappend refusals "$cell [ns $now] $reason"
+        continue
+      }
+      if {$now <= $late_limit} {
+        set best $cell
+        set best_last $now
+        break
+      }
+      if {$now < $best_last} {
+        set best $cell
+        set best_last $now
+      }
+    }
+    if {$best eq ""} {
+      replace_cell $pad_cell $original
+      puts "route_repair: tree pad $name ahead of [llength $pins] clk pins to [ns $last] ns, no cell meets the margins\
+        ([join $refusals {, }])"
+      continue
+    }
+    replace_cell $pad_cell sky130_fd_sc_hd__$best
+    incr resized
+    puts "route_repair: tree pad $name ahead of [llength $pins] clk pins, $original to $best, latest pin [ns $last] to\
+      [ns $best_last] ns[expr {[llength $refusals] ? " ([join $refusals {, }])" : ""}]"
+  }
+
+  # The pads below work from the new arrivals
+  set clock_sinks [::clock_check::sinks clk]
+  set sinks [dict get $clock_sinks arrival]
+  set leaves [dict create]
+  dict for {pin times} $sinks {
+    dict lappend leaves [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+  }
+  set all [lmap {pin times} $sinks { dict get $times slow }]
+  set earliest [tcl::mathfunc::min {*}$all]
+  set latest [tcl::mathfunc::max {*}$all]
+  puts "route_repair: $resized tree pads resized, clk skew at ss [ns [expr {$latest - $earliest}]] ns,\
+    [ns $earliest] to [ns $latest] ns"
+}
+
 # Delay cells by their ff delay at a light load (0.14, 0.15 and 0.39 ns),
 # the smallest that makes up the shortfall is taken, and its delay in place
 # is read back from the timer's least arrival at the SCD pin
