@@ -30,8 +30,8 @@ REV_RTL  = $(REV_DIR)/rtl/rcb_pkg.sv $(filter-out $(REV_DIR)/rtl/rcb_pkg.sv,$(so
 REV_MAKE = $(MAKE) --no-print-directory -f flow/$(REVISION).mk VARIANT=$(VARIANT) RTL_FILES="$(REV_RTL)" \
   SYNTH_ARGS="$(SYNTH_ARGS)" SYNTH_OPERATIONS_ARGS="$(SYNTH_OPERATIONS_ARGS)"
 
-.PHONY: $(REVISION)-sources $(REVISION)-place $(REVISION)-cts $(REVISION)-grt $(REVISION) $(REVISION)-ci-flow \
-  $(REVISION)-early
+.PHONY: $(REVISION)-sources $(REVISION)-place $(REVISION)-cts $(REVISION)-grt $(REVISION)-route $(REVISION) \
+  $(REVISION)-ci-flow $(REVISION)-early
 $(REVISION)-sources:
 	$(REVISION)/apply.sh $(REV_DIR)
 
@@ -43,6 +43,9 @@ $(REVISION)-cts: $(REVISION)-sources
 
 $(REVISION)-grt: $(REVISION)-sources
 	$(REV_MAKE) grt
+
+$(REVISION)-route: $(REVISION)-sources
+	$(REV_MAKE) route
 
 $(REVISION): $(REVISION)-sources
 	$(REV_MAKE) finish
