@@ -184,6 +184,52 @@ set capture_margin 0.08e-9
 set scan_delay_cap [expr {[info exists ::env(SCAN_DELAY_CAP)] ? $::env(SCAN_DELAY_CAP) * 1e-9 : 0}]
 set scan_delay_guard [expr {[info exists ::env(SCAN_DELAY_GUARD)] ? $::env(SCAN_DELAY_GUARD) * 1e-9 : 0.02e-9}]
 
+# The registers on port paths must sit within 0.25 ns of their own mean at
+# each corner (check-clocks). On C0-R5's routes, with the stage's
+# extraction, the tree left them up to 0.294 ns from it, the early ADC
+# sample registers furthest, and on run C0-R6 sign-off's extraction read
+# 0.315 ns. A leaf that holds a port register more than PORT_GOAL (0.15 ns)
+# before their mean at ss is padded below like an early leaf, towards that
+# mean. A cell is refused if it leaves a port register that it moves
+# further from the mean than 0.2 ns and further than before the cell.
+set port_pins [lsort -unique [concat {*}[dict values [::clock_check::port_groups [dict get $clock_sinks owner]]]]]
+proc port_spread {} {
+  set worst 0
+  foreach corner {slow fast} {
+    set times [lmap pin $::port_pins { clock_arrival [get_pins $pin] $corner }]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    foreach time $times { set worst [expr {max($worst, abs($time - $mean))}] }
+  }
+  return $worst
+}
+# Largest distance of the port registers among the pins from the mean of
+# all port registers, over both corners
+proc port_offset {pins} {
+  set worst 0
+  foreach corner {slow fast} {
+    set times [lmap pin $::port_pins { clock_arrival [get_pins $pin] $corner }]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    foreach pin $pins {
+      if {$pin ni $::port_pins} continue
+      set worst [expr {max($worst, abs([clock_arrival [get_pins $pin] $corner] - $mean))}]
+    }
+  }
+  return $worst
+}
+proc has_port_pins {pins} {
+  foreach pin $pins {
+    if {$pin in $::port_pins} { return 1 }
+  }
+  return 0
+}
+proc port_mean {} {
+  set times [lmap pin $::port_pins { clock_arrival [get_pins $pin] slow }]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+set port_limit 0.2e-9
+set port_goal  0.15e-9
+puts "route_repair: [llength $port_pins] port registers, [ns [port_spread]] ns at most from their mean, [ns $port_limit] ns allowed"
+
 # ------------------------------------------------------------------------------
 # Late tree pads
 # ------------------------------------------------------------------------------
@@ -285,6 +331,8 @@ if {$late_goal > 0} {
       }
     }
     set start_fast [clock_arrival $probe fast]
+    set port_moved [has_port_pins $pins]
+    set port_before [expr {$port_moved ? [port_offset $pins] : 0}]
     set best ""
     set best_last $last
     set refusals {}
@@ -304,6 +352,8 @@ if {$late_goal > 0} {
         set reason "slew"
       } elseif {[capture_late $capture_macros] > $capture_margin} {
         set reason "capture [ns [capture_late $capture_macros]]"
+      } elseif {$port_moved && [port_offset $pins] > max($port_limit, $port_before)} {
+        set reason "port registers [ns [port_offset $pins]]"
       }
       if {$reason ne ""} {
         lappend refusals "$cell [ns $now] $reason"
@@ -418,11 +468,23 @@ set cells {clkbuf_1 clkbuf_2 clkbuf_4 clkdlybuf4s15_1 clkdlybuf4s15_2 clkdlybuf4
 
 
 set pads 0
+set port_pads 0
 dict for {net pins} $leaves {
   set times [lmap pin $pins { dict get $sinks $pin slow }]
   set first [tcl::mathfunc::min {*}$times]
   set last  [tcl::mathfunc::max {*}$times]
-  if {$first >= $floor} continue
+  set port_times {}
+  foreach pin $pins {
+    if {$pin in $port_pins} { lappend port_times [clock_arrival [get_pins $pin] slow] }
+  }
+  set port_low 0
+  set port_high 1
+  if {[llength $port_times]} {
+    set mean [port_mean]
+    set port_low  [expr {$mean - $port_goal - [tcl::mathfunc::min {*}$port_times]}]
+    set port_high [expr {$mean + $port_goal - [tcl::mathfunc::max {*}$port_times]}]
+  }
+  if {$first >= $floor && $port_low <= 0} continue
 
   set sta_net [get_nets [sta_name $net]]
   set dbnet [sta::sta_to_db_net $sta_net]
@@ -465,10 +527,12 @@ dict for {net pins} $leaves {
     }
   }
   set probe [lindex $sink_pins 0]
+  set port_moved [has_port_pins $pins]
   set start_slow [clock_arrival $probe slow]
   set start_fast [clock_arrival $probe fast]
-  set low  [expr {$floor - $first}]
-  set high [expr {$latest - $last}]
+  set low  [expr {max($floor - $first, $port_low)}]
+  set high [expr {min($latest - $last, max($port_high, $low))}]
+  set port_before [expr {$port_moved ? [port_offset $pins] : 0}]
 
   # The leaf's extraction belongs to its old driver, so once the pad drives
   # the leaf, its wire is put back as a lumped load, the larger of the two
@@ -511,7 +575,7 @@ dict for {net pins} $leaves {
     }
     if {$reason ne ""} {
     } elseif {$gain > $high} {
-      set reason "past the latest pin"
+      set reason "past the latest pin or the port mean"
     } elseif {$hold < $hold_margin} {
       set reason "hold [ns $hold]"
     } elseif {[sta::worst_slack_scene $slow max] < $setup_margin} {
@@ -520,6 +584,8 @@ dict for {net pins} $leaves {
       set reason "slew"
     } elseif {[capture_late $capture_macros] > $capture_margin} {
       set reason "capture [ns [capture_late $capture_macros]]"
+    } elseif {$port_moved && [port_offset $pins] > max($port_limit, $port_before)} {
+      set reason "port registers [ns [port_offset $pins]]"
     }
     if {$reason ne ""} {
       lappend refusals "$cell [ns $gain] $reason"
@@ -557,6 +623,7 @@ dict for {net pins} $leaves {
   }
   replace_cell [get_cells [sta_name [$pad getName]]] sky130_fd_sc_hd__$best
   incr pads
+  if {$port_moved} { incr port_pads }
   puts "route_repair: $net, [llength $pins] pins from [ns $first] ns, [$pad getName] $best of [ns $best_gain] ns, [ns $low] wanted"
 
   # Delay cells before the SCD pins whose shift hold the pad would take
@@ -572,7 +639,7 @@ dict for {net pins} $leaves {
     puts "route_repair: $net, [llength $added] delay cells before SCD pins for shift hold"
   }
 }
-puts "route_repair: $pads clock pads, $scan_delays delay cells before SCD pins"
+puts "route_repair: $pads clock pads, $port_pads of them on leaves with port registers, $scan_delays delay cells before SCD pins"
 set after [::clock_check::sinks clk]
 if {[dict size [dict get $after arrival]] != [dict size $sinks] || [llength [dict get $after unclocked]]} {
   puts "route_repair: FAIL the clk sinks changed from [dict size $sinks] to [dict size [dict get $after arrival]],\
@@ -584,6 +651,7 @@ set after_fast [lmap {pin times} [dict get $after arrival] { dict get $times fas
 puts "route_repair: after the pads clk skew at ss [ns [expr {[tcl::mathfunc::max {*}$after_times] - [tcl::mathfunc::min {*}$after_times]}]] ns,\
   [ns [tcl::mathfunc::min {*}$after_times]] to [ns [tcl::mathfunc::max {*}$after_times]] ns, at ff\
   [ns [expr {[tcl::mathfunc::max {*}$after_fast] - [tcl::mathfunc::min {*}$after_fast]}]] ns"
+puts "route_repair: after the pads port registers [ns [port_spread]] ns at most from their mean"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
