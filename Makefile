@@ -228,26 +228,36 @@ $(RESULTS)/6_final.gds: $(STAMPS)/finish.key
 	$(ORFS) do-gds
 	@$(call LOG_TIME,finish)
 
+# The pictures and reports below read a stage's result and never build it:
+# run through a revision's wrapper, the stages take the default sources,
+# and during run C0-R6 such a call rebuilt C0's stages from A0's sources in
+# the build folder that sign-off was reading.
+need_result = @test -f $(1) || { echo "$@: no $(1); build it first"; exit 1; }
+
 # Picture of the placed design for the documents
-picture: $(RESULTS)/3_place.odb
+picture:
+	$(call need_result,$(RESULTS)/3_place.def)
 	klayout -zz -r flow/picture.py -rd def=$(CURDIR)/$(RESULTS)/3_place.def \
 	  -rd lefs="$(KIT_LEFS) $(CURDIR)/$(VIEWS)/$(SRAM).lef" -rd png=doc/rcb_placed.png -rd width=1600
 
 # Picture of the routed design, metal layers only, for the variant's own
 # file (ROUTE_PICTURE)
 ROUTE_PICTURE ?= doc/rcb_routed.png
-route-picture: $(RESULTS)/6_final.gds
+route-picture:
+	$(call need_result,$(RESULTS)/6_final.gds)
 	klayout -zz -r flow/route_picture.py -rd gds=$(CURDIR)/$(RESULTS)/6_final.gds -rd png=$(ROUTE_PICTURE) -rd width=2400
 
 # Trial global route of the placed design, for its overflow and where it lies
-congestion: $(RESULTS)/3_place.odb
+congestion:
+	$(call need_result,$(RESULTS)/3_place.odb)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/congestion.tcl RUN_LOG_NAME_STEM=3_congestion
 	grep -q '^congestion: done' $(LOGS)/3_congestion.log
 	grep -A 10 'Final congestion report' $(LOGS)/3_congestion.log
 
 # Worst setup slack by unit on the tree database, at ss with placement
 # parasitics
-unit-slack: $(RESULTS)/4_cts.odb
+unit-slack:
+	$(call need_result,$(RESULTS)/4_cts.odb)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/unit_slack.tcl RUN_LOG_NAME_STEM=4_unit_slack
 	grep '^unit_slack: ' $(LOGS)/4_unit_slack.log
 	grep -q '^unit_slack: done' $(LOGS)/4_unit_slack.log
