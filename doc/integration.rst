@@ -444,41 +444,40 @@ database was not compared. C0's figures are those of release 1.2, run
 C0-R3, ``make signoff RELEASE=1.2`` from an empty build folder at commit
 2ac1afa (``runs/c0.rst``, section 10), and equal those of the earlier run
 C0-R2 (section 9). C0 with the repairs of section 8.5 has the same pins,
-clocks and budgets. Its layout, run C0-R5 at commit a771230, is not signed
-off. Its clk skew at ss came to 0.832 ns after the repair stage's pads, over
-the 0.7 ns limit, and the stage's route check kept one met1 short after ten
-rounds, so the sign-off command did not run (``runs/c0.rst``, section
-11.4).
+clocks and budgets, and its figures are those of run C0-R7, ``make signoff
+RELEASE=1.3`` at commit 49dd373 (``runs/c0.rst``, section 11.7), which gave
+SIGNOFF PASS and passed every project check. It is meant as release 1.3;
+see the README for its release status.
 
-=============================================== ======================== ======================== ============
-Figure                                          B0, run N                C0, run C0-R3            Run
-=============================================== ======================== ======================== ============
-ID register                                     0x524342B0               0x524342C0               RTL
-Range gates, ``res_gate`` values                48, 0 to 47              64, 0 to 63              RTL
-Results per 2,048-cycle frame                   768                      1,024                    bench
-Duty of the result port, back-to-back frames    3/8                      1/2                      bench
-Last sample to last result (cycles)             825                      1,097                    bench
-Setup slack at ss, func and shift (ns)          +0.254, +21.726          +0.151, +22.388          sign-off
-Hold slack at ff, func and shift (ns)           +0.076, +0.076           +0.082, +0.082           sign-off
-Hold slack at ss, shift (ns)                    +0.373                   +0.372                   sign-off
-``clk`` insertion at ss, least to largest (ns)  4.553 to 5.178           5.187 to 5.682           check-clocks
-``clk`` insertion at ss, mean (ns)              4.865                    5.444                    check-clocks
-``clk`` insertion at tt, mean (ns)              2.739                    3.041                    sign-off
-``clk`` insertion at ff, least to largest (ns)  1.714 to 1.926           1.883 to 2.071           check-clocks
-``clk`` insertion at ff, mean (ns)              1.798                    1.972                    check-clocks
-``pclk`` insertion at ss, tt and ff, mean (ns)  5.362, 2.893, 1.906      5.162, 2.792, 1.843      sign-off
-``clk`` skew at ss and ff (ns)                  0.625, 0.212             0.495, 0.188             check-clocks
-Port registers off the mean, ss and ff (ns)     0.158, 0.059             0.186, 0.045             check-clocks
-Clock-pin slew at tt, worst (ps)                149.9                    107.95                   sign-off
-Power, tt 1.80 V 25 C, workload (mW)            149.5                    177.3                    sign-off
-Of which the clock network (mW)                 29.3                     35.8                     sign-off
-Current per rail, VDD in and VSS out (mA)       83.1                     98.5                     sign-off
-Current per supply pin, average over 15 (mA)    5.5                      6.6                      sign-off
-Static drop, VDD and VSS (percent)              1.95, 1.70               2.26, 2.12               sign-off
-Spare groups, share of cell area                193, 2.63 percent        193, 2.11 percent        check-spares
-Farthest cell from a spare flip-flop (um)       102.3                    110.7                    check-spares
-Scan chain lengths (flops)                      1,253 and 1,254          1,541                    scan-sim
-=============================================== ======================== ======================== ============
+=============================================== ======================== ======================== ======================== ============
+Figure                                          B0, run N                C0, run C0-R3            C0, run C0-R7            Run
+=============================================== ======================== ======================== ======================== ============
+ID register                                     0x524342B0               0x524342C0               0x524342C0               RTL
+Range gates, ``res_gate`` values                48, 0 to 47              64, 0 to 63              64, 0 to 63              RTL
+Results per 2,048-cycle frame                   768                      1,024                    1,024                    bench
+Duty of the result port, back-to-back frames    3/8                      1/2                      1/2                      bench
+Last sample to last result (cycles)             825                      1,097                    1,097                    bench
+Setup slack at ss, func and shift (ns)          +0.254, +21.726          +0.151, +22.388          +0.057, +21.213          sign-off
+Hold slack at ff, func and shift (ns)           +0.076, +0.076           +0.082, +0.082           +0.044, +0.044           sign-off
+Hold slack at ss, shift (ns)                    +0.373                   +0.372                   +0.318                   sign-off
+``clk`` insertion at ss, least to largest (ns)  4.553 to 5.178           5.187 to 5.682           5.146 to 5.783           check-clocks
+``clk`` insertion at ss, mean (ns)              4.865                    5.444                    5.433                    check-clocks
+``clk`` insertion at tt, mean (ns)              2.739                    3.041                    3.043                    sign-off
+``clk`` insertion at ff, least to largest (ns)  1.714 to 1.926           1.883 to 2.071           1.875 to 2.116           check-clocks
+``clk`` insertion at ff, mean (ns)              1.798                    1.972                    1.977                    check-clocks
+``pclk`` insertion at ss, tt and ff, mean (ns)  5.362, 2.893, 1.906      5.162, 2.792, 1.843      5.179, 2.799, 1.844      sign-off
+``clk`` skew at ss and ff (ns)                  0.625, 0.212             0.495, 0.188             0.637, 0.241             check-clocks
+Port registers off the mean, ss and ff (ns)     0.158, 0.059             0.186, 0.045             0.154, 0.045             check-clocks
+Clock-pin slew at tt, worst (ps)                149.9                    107.95                   119.7                    sign-off
+Power, tt 1.80 V 25 C, workload (mW)            149.5                    177.3                    177.2                    sign-off
+Of which the clock network (mW)                 29.3                     35.8                     37.1                     sign-off
+Current per rail, VDD in and VSS out (mA)       83.1                     98.5                     98.4                     sign-off
+Current per supply pin, average over 15 (mA)    5.5                      6.6                      6.6                      sign-off
+Static drop, VDD and VSS (percent)              1.95, 1.70               2.26, 2.12               2.25, 2.10               sign-off
+Spare groups, share of cell area                193, 2.63 percent        193, 2.11 percent        193, 2.11 percent        check-spares
+Farthest cell from a spare flip-flop (um)       102.3                    110.7                    109.8                    check-spares
+Scan chain lengths (flops)                      1,253 and 1,254          1,541                    1,543 and 1,544          scan-sim
+=============================================== ======================== ======================== ======================== ============
 
 The Doppler block takes 1,024 results per frame from C0, one in every other
 cycle with back-to-back frames, and must hold ``res_ready`` high in at least
@@ -491,15 +490,21 @@ current per rail is the power divided by 1.8 V. C0's spare groups have A0's
 cells and mix, placed afresh by legalization over C0's own cells, and cover
 2.11 percent of its larger cell area. C0's eight chains of 1,541 flops each
 differ from A0's and B0's, so C0 needs patterns of its own; chain 7 keeps the
-lockup latch between the ``pclk`` and ``clk`` flops.
+lockup latch between the ``pclk`` and ``clk`` flops. The repairs add
+registers, so C0-R7's chains hold 1,543 or 1,544 flops and need patterns of
+their own again. C0-R7's hold slack at ff is +0.044 ns, against +0.082 ns in
+C0-R3, because the repair stage's clock pads after routing take it towards
+the flow's 0.06 ns margin and extraction at sign-off reads a little less.
 
 8.5 Faults by revision
 ----------------------
 
 The releases and the faults that each carries are listed below. The sources
 of releases 1.0, 1.1 and 1.2 stay as released so that each rebuilds at its
-own commit, and only the sources of release 1.3, which is not yet signed
-off, carry the repairs (Specification, section 14.1).
+own commit, and only the sources of release 1.3, C0 of run C0-R7, carry
+the repairs (Specification, section 14.1). On C0-R7 the largest slew at an
+SRAM data or control input was 0.469 ns at ss, at ``addr0[7]`` of slice 1's
+second SRAM.
 
 == ======================================================== ============= ============= ============= =============
 #  Fault                                                    1.0: A0, A1   1.1: B0       1.2: C0       1.3: C0
@@ -631,11 +636,17 @@ later work.
   no testbench run checks them.
 - In release 1.3 the completer samples its copy of the core reset in one
   register, whose output settles within the rest of the ``pclk`` cycle. Its
-  mean time between failures was not computed. The testbench of the
-  completer's reset skew (``tests/apb_skew``) moves the fall of ``rst_n``
-  against the completer's registers, and places short resets between two
-  ``pclk`` edges. It does not cover a release of ``rst_n`` close to an edge,
-  skew inside the core's registers, ``presetn`` or test mode.
+  mean time between failures was not computed, since the kit's Liberty
+  gives no resolution time constant for its flip-flops. The testbench of
+  the completer's reset skew (``tests/apb_skew``) moves the fall of
+  ``rst_n`` against the completer's registers, and places short resets
+  between two ``pclk`` edges. It does not simulate a release of ``rst_n``
+  close to an edge (in functional mode the completer's copy is released by
+  its ``pclk`` synchronizer on one edge), skew inside the core's registers,
+  ``presetn`` during a transfer or test mode.
+- C0 of run C0-R7 meets the 0.7 ns skew limit and misses the 0.55 ns aim
+  (0.637 ns at ss), and its hold slack at ff, +0.044 ns, passes sign-off
+  but is under the flow's 0.06 ns margin.
 
 11 Rebuilding
 =============

@@ -13,7 +13,7 @@ B0 is an all-layer revision for the same slot with A1's function and less
 area and power (release 1.1), and C0 is B0 at the 64 range gates that the
 specification planned, with 1,024 results per frame, in the same slot
 (release 1.2). C0 with three RTL repairs and its SRAM inputs held to 0.5 ns
-of slew is meant as release 1.3, and is laid out but not signed off.
+of slew is signed off by run C0-R7 and is release 1.3.
 
 ![Routed design](doc/rcb_routed.png)
 
@@ -23,7 +23,7 @@ with the logic band above them. `doc/rcb_placed.png` shows the placed cells,
 `doc/rcb_b0_routed.png` run B0-2's routed GDS of revision B0, and
 `doc/rcb_c0_placed.png` the placed cells of revision C0 in trial C0-t2, four
 slices of 64 lanes over their SRAM pairs, and `doc/rcb_c0_routed.png` the
-metal layers of C0's routed GDS from run C0-R3 (equal to run C0-R2's).
+metal layers of C0's routed GDS from run C0-R7 (release 1.3).
 
 ## Status
 
@@ -39,6 +39,7 @@ levels; the per-release target of the current Makefile was not run for them.
 | 1.0 | `rcb` (A0), `rcb_a1` (A1) | run M and A1 on it; rebuilt by run N | 7f99326; run N at 48b10d0 | `git checkout 48b10d0 && make signoff` |
 | 1.1 | `rcb_b0` (B0) | run N | 48b10d0 | `git checkout 48b10d0 && make signoff` |
 | 1.2 | `rcb_c0` (C0) | run C0-R3 | 2ac1afa | `git checkout 2ac1afa && make signoff RELEASE=1.2` |
+| 1.3 | `rcb_c0` (C0 with its repairs) | run C0-R7 | 49dd373 | `make signoff RELEASE=1.3` |
 
 Revision A0 is **signed off**. Run M, built by one `make signoff` from an
 empty build folder at commit 569e130, gave **SIGNOFF PASS** for
@@ -144,7 +145,7 @@ routed in the same build folder, and the repair stage's mend rounds, which
 took ten checks in runs C0-R2 and C0-R3 because the trunk nets were routed
 again in rounds where the check had also named neighbours that could move.
 
-C0 with its repairs, meant as release 1.3, is **not signed off**. Its sources
+C0 with its repairs is **signed off**, and it is **release 1.3**. Its sources
 are release 1.2's with three RTL repairs in `c0/repair_rtl.patch`
 (Specification, section 14.1): a frame abandoned after its chip 63 keeps the
 drain's deadline, so a held drain no longer delivers results that the
@@ -161,18 +162,34 @@ reset reaching the completer's registers at different times (`make
 apb-skew`): A0's completer fails 5,024 of 36,096 combinations, 1,824 of them
 hangs, and C0's passes all (`runs/c0.rst`, section 11).
 
-Run C0-R5, one `make signoff RELEASE=1.3 SIGNOFF_ARGS=--record` from an empty
-build folder at commit a771230 and 14 threads, built it through detailed
-route with no violation, but the repair stage read 0.813 ns of clk skew at ss
-on the extracted routes and 0.832 ns after its pads, over the 0.7 ns limit
-of check-clocks. The latest pins lie behind pads that the tree step placed in
-slice 2's branch to balance on placement parasitics, which routing made
-late, and the repair stage pads early leaves but removes no tree pad
-(`runs/c0.rst`, section 11.4). The miss stands in `signoff/pending`.
-The repair stage's route check then came down from 449 violations to 4 in
-five rounds and stayed at 4, a met1 short between `net3684` and a pin of
-`spare_066_flop`, through the tenth, so the stage failed after 10,562 s of
-the run and neither the sign-off command nor the project checks ran.
+Run C0-R7 built release 1.3 in a fresh clone with an empty build folder at
+14 threads, in two make calls: `make -f flow/c0.mk c0-route THREADS=14` at
+commit 2e2bc0f through detailed route, then `make signoff RELEASE=1.3
+SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` at commit 49dd373, which found only
+the repair stage's inputs changed and ran from there, 9,042 s in all. It gave
+**SIGNOFF PASS** for `signoff/rcb_c0.toml` (29 checks passed; frozen,
+rebuilt, levels, faults and record not applicable) and every project check
+passed: check-clocks, check-spares, check-pins, scan-sim, capture-sta,
+lockup-paths and the netlist reset simulation (`runs/c0.rst`, section 11.7).
+`signoff run signoff/rcb_c0.toml --release` on C0-R7's build gave SIGNOFF
+PASS with 30 checks passed, the lock and the record among them, and `make -f
+flow/c0.mk views HANDOFF_SIGNOFF=build/signoff/rcb_c0` wrote its hand-off
+views, with all 11 read-backs passed. Commits after 49dd373 change documents
+and the record only, so `make signoff RELEASE=1.3` in a clean checkout of
+main rebuilds release 1.3 in one call. The repair stage now resizes the tree pads whose leaves routing made late,
+pads the leaves that hold early port registers, lets a mend round route the
+nets of a cell that a marker names, and judges the router's own markers by
+its check with every net in place. Earlier attempts are recorded in
+`runs/c0.rst`: C0-R5 missed the skew limit (0.832 ns) and stopped on a
+short that its mend rounds did not clear, and C0-R6 passed sign-off but
+failed check-clocks on the port registers (0.315 ns against 0.25 ns), and
+did not count because a make of the routed picture rebuilt stages in its
+build folder while sign-off ran. What is still short in release 1.3: the
+skew aim of 0.55 ns is missed (0.637 ns at ss, limit 0.7 ns), the latest
+pins lying behind a tree pad in slice 2's branch that even a `clkbuf_16`
+leaves late; hold at ff (+0.044 ns) passes but is under the flow's 0.06 ns
+margin; and the pin check compares C0 with the pin plan only, since A0's
+routed database is not built in the same folder.
 
 Releases 1.0, 1.1 and 1.2 keep their sources as released and carry these
 faults, and all releases carry two more that were found by simulation and
@@ -195,44 +212,46 @@ database at commit 0a5a6af, and B0's from run N (`make signoff` at commit 48b10d
 `runs/b0.rst`, section 11), whose B0 equals run B0-2 of commit 087c64b
 (section 10), and C0's from run C0-R3 (`make signoff RELEASE=1.2`
 from an empty build folder at commit 2ac1afa, `runs/c0.rst`, section 10),
-whose figures equal those of run C0-R2 (section 9). Sign-off figures come from
+whose figures equal those of run C0-R2 (section 9), and those of release 1.3
+from run C0-R7 (`make signoff RELEASE=1.3` at commit 49dd373, section
+11.7). Sign-off figures come from
 `signoff run`, and the clock, spare, pin and capture figures from the
 project's checks on sign-off's extracted parasitics. Bench, coverage and
 mutant figures come from `make bench`, `make bench-b0`, `make bench-c0` and, for A1,
 `signoff run eco/rcb_a1_bench.toml`.
 
-| Target | Limit | A0, run M | A1, on run M | B0, run N | C0, run C0-R3 (release 1.2) |
-|---|---|---|---|---|---|
-| Setup at ss 1.60 V 100 C, 5% OCV, 0.36 ns clk and 0.6 ns pclk uncertainty | WNS >= 0 | func +1.985 ns; shift +22.498 ns | func +1.989 ns; shift +22.497 ns | func +0.254 ns; shift +21.726 ns | func +0.151 ns; shift +22.388 ns |
-| Hold at ff 1.95 V -40 C, 50 ps uncertainty | >= 0 | func +0.050 ns; shift +0.050 ns | +0.051 ns | func +0.076 ns; shift +0.076 ns | func +0.082 ns; shift +0.082 ns |
-| Hold at ss and tt, both modes | >= 0 | pass (shift at ss +0.246 ns) | pass | pass (shift at ss +0.373 ns) | pass (shift at ss +0.372 ns) |
-| Scan capture, one clock pulsed at 50 ns | >= 0 | setup +23.697 ns (clk), +22.498 ns (pclk); hold +0.087 and +0.181 ns | not run | setup +23.642 and +21.726 ns; hold +0.114 and +0.201 ns | setup +23.759 and +23.298 ns; hold +0.099 and +0.185 ns |
-| Results per gate and frame | >= 16 | 16 | 16 | 16 | 16 (`make bench-c0`) |
-| Results per frame, fewest of the workload run | C0 at least 1,024 | 768 (16 a gate, 48 gates) | as A0 | as A0 | 1,024 (`make bench-c0`) |
-| Latency from a frame's last sample to its last result | <= 1,100 cycles | 825 | 825 | 825 | 1,097 (`make bench-c0`) |
-| Gate count G (48 to 64, count nearest 37,000 cells) | | 48 (94,363 cells synthesized at 64, 76,891 at 48) | 48 | 48 (52,575 cells synthesized) | 64 (65,891 cells synthesized) |
-| Placed cells without fill, decap and taps | about 37,000 planned; B0 at most 62,000 | 86,944 | 86,944 | 60,293 | 74,165 |
-| Cell area | B0 at most 700,000 um2 | 796,702 um2 | 796,702 um2 | 680,159 um2 | 846,710 um2 |
-| Power at tt on the workload, 5 mW per SRAM | B0 at most 170 mW, C0 at most 189 mW | 188.9 mW | 183.8 mW | 149.5 mW | 177.3 mW |
-| Starting utilization | 46% | 46.0% at the floorplan, 50.0% routed | as A0 | **43.7%** at the floorplan (pending, fixed slot), 46.5% routed | 46.8% at the floorplan, 51.1% routed |
-| Outline | die at most 4,873,000 um2, aspect 4.9 to 5.1 | 4,872,473 um2 (4,894.40 x 995.52 um), aspect 4.916 | as A0 | as A0 | as A0 |
-| Pins, pin order, outline and supply pins against A0 | equal | the pin plan (`flow/pin_plan.txt`) | equal | equal to the plan and to A0's database (check-pins in run N) | equal to the plan (check-pins in run C0-R3) and to A0's floorplan database |
-| Spare groups | 2 to 3% of cell area | 193 groups, 2.24% | as A0 | 193 groups, 2.63% | 193 groups, 2.11% |
-| Spare flip-flop within 120 um of every cell | <= 120 um | 109.6 um | as A0 | 102.3 um | 110.7 um |
-| Core clock skew, SRAM clock pins included | <= 0.7 ns (aim 0.55) | 0.675 ns at ss, 0.277 ns at ff (aim missed) | 0.676 ns | 0.625 ns at ss, 0.212 ns at ff (aim missed) | 0.495 ns at ss, 0.188 ns at ff (aim met) |
-| Clock tree dummy loads and clock pads after routing | | 1,082 loads, 29 pads | as A0 | 0 loads, 0 pads | 0 loads, 0 pads after routing |
-| Port-path registers around their mean arrival | within 0.25 ns | 0.189 ns at ss, 0.073 ns at ff | as A0 | 0.158 ns at ss, 0.059 ns at ff | 0.186 ns at ss, 0.045 ns at ff |
-| SRAM port 1 capture registers against clk1 | no later than +0.1 ns | -0.003 to +0.000 ns | as A0 | -0.003 to -0.000 ns | -0.002 to +0.003 ns |
-| Clock-pin slew at tt | <= 150 ps | 131.0 ps | pass | 149.9 ps (0.13 ps under the limit) | 107.95 ps |
-| Slew and capacitance limits | none over | none over | none over | none over (SRAM pins at most 1.309 ns at ss) | none over |
-| Static IR drop per rail, 5 mW per SRAM, west-edge feed | <= 3% | 2.39% VDD, 2.24% VSS | pass | 1.95% VDD, 1.70% VSS | 2.26% VDD, 2.12% VSS |
-| Global route overflow, detailed route violations, antennas | 0 | 0, 0 and 0 | 0 | 0, 0 and 0 | 0, 0 and 0 |
-| DRC and LVS | clean | clean (SRAMs as the kit's black boxes); density deck passes in a drc-only run | clean | DRC clean with the density deck; LVS clean | DRC clean with the density deck; LVS clean |
-| Equivalence, gate simulation, crossings, structure | pass | pass | pass | pass | pass |
-| ECO 1 and ECO 2 gate lists | <= 30 cells each | 2 and 30 | 2 and 30 connected | in the RTL | in the RTL |
-| A1: cells added, removed, resized or moved; layers below mcon against A0 | 0; no difference | | 0; 34 layers equal | |  |
-| Line and branch coverage | >= 90% | 98.4% and 97.5% | 98.4% and 97.5% | 98.4% and 97.4% | 98.5% and 97.9% |
-| Mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 | 29 of 30 and 20 of 20 |
+| Target | Limit | A0, run M | A1, on run M | B0, run N | C0, run C0-R3 (release 1.2) | C0, run C0-R7 (release 1.3) |
+|---|---|---|---|---|---|---|
+| Setup at ss 1.60 V 100 C, 5% OCV, 0.36 ns clk and 0.6 ns pclk uncertainty | WNS >= 0 | func +1.985 ns; shift +22.498 ns | func +1.989 ns; shift +22.497 ns | func +0.254 ns; shift +21.726 ns | func +0.151 ns; shift +22.388 ns | func +0.057 ns; shift +21.213 ns |
+| Hold at ff 1.95 V -40 C, 50 ps uncertainty | >= 0 | func +0.050 ns; shift +0.050 ns | +0.051 ns | func +0.076 ns; shift +0.076 ns | func +0.082 ns; shift +0.082 ns | func +0.044 ns; shift +0.044 ns |
+| Hold at ss and tt, both modes | >= 0 | pass (shift at ss +0.246 ns) | pass | pass (shift at ss +0.373 ns) | pass (shift at ss +0.372 ns) | pass (shift at ss +0.318 ns) |
+| Scan capture, one clock pulsed at 50 ns | >= 0 | setup +23.697 ns (clk), +22.498 ns (pclk); hold +0.087 and +0.181 ns | not run | setup +23.642 and +21.726 ns; hold +0.114 and +0.201 ns | setup +23.759 and +23.298 ns; hold +0.099 and +0.185 ns | setup +23.487 and +21.213 ns; hold +0.110 and +0.204 ns |
+| Results per gate and frame | >= 16 | 16 | 16 | 16 | 16 (`make bench-c0`) | 16 (sign-off bench) |
+| Results per frame, fewest of the workload run | C0 at least 1,024 | 768 (16 a gate, 48 gates) | as A0 | as A0 | 1,024 (`make bench-c0`) | 1,024 (sign-off bench) |
+| Latency from a frame's last sample to its last result | <= 1,100 cycles | 825 | 825 | 825 | 1,097 (`make bench-c0`) | 1,097 (sign-off bench) |
+| Gate count G (48 to 64, count nearest 37,000 cells) | | 48 (94,363 cells synthesized at 64, 76,891 at 48) | 48 | 48 (52,575 cells synthesized) | 64 (65,891 cells synthesized) | 64 (65,273 cells synthesized) |
+| Placed cells without fill, decap and taps | about 37,000 planned; B0 at most 62,000 | 86,944 | 86,944 | 60,293 | 74,165 | 73,723 |
+| Cell area | B0 at most 700,000 um2 | 796,702 um2 | 796,702 um2 | 680,159 um2 | 846,710 um2 | 845,214 um2 |
+| Power at tt on the workload, 5 mW per SRAM | B0 at most 170 mW, C0 at most 189 mW | 188.9 mW | 183.8 mW | 149.5 mW | 177.3 mW | 177.2 mW |
+| Starting utilization | 46% | 46.0% at the floorplan, 50.0% routed | as A0 | **43.7%** at the floorplan (pending, fixed slot), 46.5% routed | 46.8% at the floorplan, 51.1% routed | 46.6% at the floorplan, 51.1% routed |
+| Outline | die at most 4,873,000 um2, aspect 4.9 to 5.1 | 4,872,473 um2 (4,894.40 x 995.52 um), aspect 4.916 | as A0 | as A0 | as A0 | as A0 |
+| Pins, pin order, outline and supply pins against A0 | equal | the pin plan (`flow/pin_plan.txt`) | equal | equal to the plan and to A0's database (check-pins in run N) | equal to the plan (check-pins in run C0-R3) and to A0's floorplan database | equal to the plan (check-pins in run C0-R7) |
+| Spare groups | 2 to 3% of cell area | 193 groups, 2.24% | as A0 | 193 groups, 2.63% | 193 groups, 2.11% | 193 groups, 2.11% |
+| Spare flip-flop within 120 um of every cell | <= 120 um | 109.6 um | as A0 | 102.3 um | 110.7 um | 109.8 um |
+| Core clock skew, SRAM clock pins included | <= 0.7 ns (aim 0.55) | 0.675 ns at ss, 0.277 ns at ff (aim missed) | 0.676 ns | 0.625 ns at ss, 0.212 ns at ff (aim missed) | 0.495 ns at ss, 0.188 ns at ff (aim met) | 0.637 ns at ss, 0.241 ns at ff (aim missed) |
+| Clock tree dummy loads and clock pads after routing | | 1,082 loads, 29 pads | as A0 | 0 loads, 0 pads | 0 loads, 0 pads after routing | 0 loads; 5 tree pads resized and 69 pads after routing |
+| Port-path registers around their mean arrival | within 0.25 ns | 0.189 ns at ss, 0.073 ns at ff | as A0 | 0.158 ns at ss, 0.059 ns at ff | 0.186 ns at ss, 0.045 ns at ff | 0.154 ns at ss, 0.045 ns at ff |
+| SRAM port 1 capture registers against clk1 | no later than +0.1 ns | -0.003 to +0.000 ns | as A0 | -0.003 to -0.000 ns | -0.002 to +0.003 ns | -0.002 to +0.000 ns |
+| Clock-pin slew at tt | <= 150 ps | 131.0 ps | pass | 149.9 ps (0.13 ps under the limit) | 107.95 ps | 119.7 ps |
+| Slew and capacitance limits | none over | none over | none over | none over (SRAM pins at most 1.309 ns at ss) | none over | none over (SRAM data and control inputs at most 0.469 ns at ss, limit 0.5 ns) |
+| Static IR drop per rail, 5 mW per SRAM, west-edge feed | <= 3% | 2.39% VDD, 2.24% VSS | pass | 1.95% VDD, 1.70% VSS | 2.26% VDD, 2.12% VSS | 2.25% VDD, 2.10% VSS |
+| Global route overflow, detailed route violations, antennas | 0 | 0, 0 and 0 | 0 | 0, 0 and 0 | 0, 0 and 0 | 0, 0 and 0 |
+| DRC and LVS | clean | clean (SRAMs as the kit's black boxes); density deck passes in a drc-only run | clean | DRC clean with the density deck; LVS clean | DRC clean with the density deck; LVS clean | DRC clean with the density deck; LVS clean |
+| Equivalence, gate simulation, crossings, structure | pass | pass | pass | pass | pass | pass |
+| ECO 1 and ECO 2 gate lists | <= 30 cells each | 2 and 30 | 2 and 30 connected | in the RTL | in the RTL | in the RTL |
+| A1: cells added, removed, resized or moved; layers below mcon against A0 | 0; no difference | | 0; 34 layers equal | |  |  |
+| Line and branch coverage | >= 90% | 98.4% and 97.5% | 98.4% and 97.5% | 98.4% and 97.4% | 98.5% and 97.9% | 98.5% and 98.0% |
+| Mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 |
 
 The ECO 2 list stands exactly at its limit of 30 cells, with estimated
 delays. The survivors of the mutant check, with the reason each one cannot
@@ -264,7 +283,7 @@ Yosys with read_slang, Verilator, Icarus Verilog, KLayout, the sky130A PDK
 | `make test` | Model tests, the check that both committed case sets equal the generator's output, `signoff run --only lock,design,bench,coverage,mutants` for A0, B0 and C0 (`make bench`, `make bench-b0`, `make bench-c0`), the four-state reset simulation and the completer's reset skew testbench (`make apb-skew`, which requires A0's completer to fail and C0's to pass) |
 | `make place` | Synthesis, floorplan, global and detailed placement under `build/flow/` |
 | `make cts` | The clock tree with its trunk, SRAM leaves and balancing, then setup and hold repair in both modes |
-| `make grt`, `make route`, `make repair`, `make finish` | Global route with repair and antenna repair; detailed route and fill cells; design repair and clock pads on the extracted routes, after the trunk nets are routed again on a variant's own layers (C0: met3 and met4), with only the changed nets routed again, in up to ten check sessions; then the final database and the merged GDS |
+| `make grt`, `make route`, `make repair`, `make finish` | Global route with repair and antenna repair; detailed route and fill cells; design repair on the extracted routes, faster tree pads where routing made their leaves late (C0), and clock pads on early leaves and on leaves that hold early port registers, after the trunk nets are routed again on a variant's own layers (C0: met3 and met4), with only the changed nets routed again, in up to ten check sessions; then the final database and the merged GDS |
 | `make signoff RELEASE=1.0`, `1.1` or `1.3` | One release from the sources to GDS, the sign-off command and the project's checks: 1.0 is A0 (`signoff run signoff/rcb.toml` and the checks below) and then A1 on its database (`signoff-a1` below), 1.1 is B0 (`signoff-b0` below) and 1.3, the default, is C0 with its repairs (`signoff-c0` below); release 1.2 is rebuilt at its own commit; a level passes only on the verdict PASS, and the summary in `build/signoff/make_signoff_release.txt` names the release, its levels and the commit |
 | `make check-clocks`, `make check-spares` | Skew with the SRAM pins, port-register spread, capture registers against clk1 and the largest SRAM input slew (0.5 ns); spare share and reach |
 | `make scan-sim`, `make eco-lists` | Trace and flush of the eight scan chains; the ECO 1 and ECO 2 gate lists, on the final database |
@@ -294,5 +313,5 @@ Generated files are committed with their generators: `tests/cases/` from
 `model/gen_cases.py` and `tests/cases_c0/` from `model/gen_cases.py --gates
 64 --out tests/cases_c0`, `doc/rcb_placed.png` and `doc/rcb_c0_placed.png`
 from `flow/picture.py` and
-`doc/rcb_routed.png` and `doc/rcb_b0_routed.png` from `flow/route_picture.py`,
+`doc/rcb_routed.png`, `doc/rcb_b0_routed.png` and `doc/rcb_c0_routed.png` from `flow/route_picture.py`,
 and `flow/pin_plan.txt` from `scripts/pin_plan.tcl`.
