@@ -327,13 +327,14 @@ signoff-a0:
 
 # One release a run, chosen by RELEASE, since the four levels together do not
 # fit a working day of this machine: 1.0 is A0 and then its metal change A1,
-# 1.1 is B0 and 1.3 is C0 with its repairs. Release 1.2, C0 before them, is
-# rebuilt at its own commit. Each level runs at the thread count its release
+# 1.1 is B0 and 1.4 is C0 with its repairs. Releases 1.2 and 1.3, C0 before
+# the repairs and before the last completer repair, are rebuilt at their own
+# commits. Each level runs at the thread count its release
 # was built with, so that a rebuild repeats the released layout. C0 runs
 # alone on the machine's 15 cores. The SRAM
 # views are made first. The summary names the release and its levels, and
 # the target fails unless every line of it reads PASS.
-RELEASE         ?= 1.3
+RELEASE         ?= 1.4
 B0_THREADS      ?= 7
 C0_THREADS      ?= 14
 SIGNOFF_C0_LOG   = build/signoff/make_signoff_c0.txt
@@ -341,12 +342,12 @@ SIGNOFF_SUMMARY  = build/signoff/make_signoff_release.txt
 
 RELEASE_LEVELS_1.0 = rcb rcb_a1
 RELEASE_LEVELS_1.1 = rcb_b0
-RELEASE_LEVELS_1.3 = rcb_c0
+RELEASE_LEVELS_1.4 = rcb_c0
 RELEASE_LOGS_1.0   = $(SIGNOFF_LOG) $(SIGNOFF_A1_LOG)
 RELEASE_LOGS_1.1   = $(SIGNOFF_B0_LOG)
-RELEASE_LOGS_1.3   = $(SIGNOFF_C0_LOG)
+RELEASE_LOGS_1.4   = $(SIGNOFF_C0_LOG)
 
-.PHONY: signoff-release-1.0 signoff-release-1.1 signoff-release-1.3
+.PHONY: signoff-release-1.0 signoff-release-1.1 signoff-release-1.4
 signoff-release-1.0:
 	$(MAKE) --no-print-directory signoff-a0 > build/signoff/stream_a0_a1.log 2>&1 || true
 	$(MAKE) --no-print-directory -f flow/a1.mk signoff-a1 >> build/signoff/stream_a0_a1.log 2>&1 || true
@@ -354,11 +355,11 @@ signoff-release-1.0:
 signoff-release-1.1:
 	$(MAKE) --no-print-directory -f flow/b0.mk signoff-b0 THREADS=$(B0_THREADS) > build/signoff/stream_b0.log 2>&1 || true
 
-signoff-release-1.3:
+signoff-release-1.4:
 	$(MAKE) --no-print-directory -f flow/c0.mk signoff-c0 THREADS=$(C0_THREADS) > build/signoff/stream_c0.log 2>&1 || true
 
 signoff:
-	@test -n "$(RELEASE_LEVELS_$(RELEASE))" || { echo "signoff: RELEASE is 1.0, 1.1 or 1.3, not '$(RELEASE)'"; exit 2; }
+	@test -n "$(RELEASE_LEVELS_$(RELEASE))" || { echo "signoff: RELEASE is 1.0, 1.1 or 1.4, not '$(RELEASE)'"; exit 2; }
 	mkdir -p build/signoff
 	rm -f $(RELEASE_LOGS_$(RELEASE)) $(SIGNOFF_SUMMARY)
 	$(MAKE) --no-print-directory sram-views

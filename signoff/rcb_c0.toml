@@ -94,7 +94,7 @@ reason = "held stable by the core from its load until the request falls, and tak
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "asserts at once and is released through two-flop synchronizers, one on clk for the core and one on pclk that clears the completer's request. The completer's transfer control reads that pclk copy only through an AND with a pclk register that samples the copy, so the AND rises at the first pclk edge after rst_n falls and falls with the copy, and it reads the acknowledge through a two-flop synchronizer with no reset, so none of its registers takes a D input that changes when rst_n falls"
+reason = "asserts at once and is released through two-flop synchronizers: one on clk for the core, one on pclk that clears the completer's request, and one on pclk in the completer whose last stage has no reset and is the only view of the core reset that its transfer control reads. That stage shows the reset from the first pclk edge after rst_n falls, and the transfer control reads the acknowledge through a two-flop synchronizer with no reset, so none of its registers but that stage takes a D input that changes when rst_n falls"
 
 [[crossing]]
 scheme = "reset"
