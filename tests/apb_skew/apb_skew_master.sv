@@ -8,6 +8,7 @@ module apb_skew_master
 #(
   parameter int LEARN_EDGE   = 6,
   parameter int START_EDGE   = 20,
+  parameter int RELEASE_EDGE = 4,
   parameter int FOLLOW_DELAY = 7
 ) (
   input  logic              pclk,
@@ -17,6 +18,8 @@ module apb_skew_master
   input  logic [11:0]       op_address,
   input  logic [31:0]       op_data,
   input  logic [31:0]       op_readback,
+  input  logic              at_release,
+  input  logic [31:0]       op_learned,
   input  int                reset_edge,
   input  int                bound,
 
@@ -33,7 +36,8 @@ module apb_skew_master
   output logic [KINDS-1:0]  failures,
   output int                latency,
   output logic              trial_error,
-  output logic [31:0]       trial_data
+  output logic [31:0]       trial_data,
+  output logic [31:0]       learned
 );
 
   // ==========================================================================
@@ -105,7 +109,6 @@ module apb_skew_master
 
   logic        completed;
   logic        slverr;
-  logic [31:0] learned;
   logic [31:0] expected;
   logic [31:0] rdata;
   int          cycles;
@@ -122,6 +125,7 @@ module apb_skew_master
     latency     = 0;
     trial_error = 1'b0;
     trial_data  = 32'h0;
+    learned     = 32'h0;
 
     forever begin
       @(trial_go);
@@ -130,15 +134,22 @@ module apb_skew_master
       ready_extra = 1'b0;
       idle_data   = 1'b0;
 
-      // Register value
-      wait_edge(LEARN_EDGE);
-      transfer(1'b0, op_address, 32'h0, completed, cycles, slverr, learned);
-      if (!completed || slverr || edge_number >= START_EDGE) begin
-        failures[LEARN] = 1'b1;
+      // Register value. A transfer at the release of the completer's copy of
+      // the core reset leaves no time for a read before it, so the value
+      // comes from an earlier trial of the bench.
+      if (at_release) begin
+        learned = op_learned;
+        wait_edge(RELEASE_EDGE - 1);
+      end else begin
+        wait_edge(LEARN_EDGE);
+        transfer(1'b0, op_address, 32'h0, completed, cycles, slverr, learned);
+        if (!completed || slverr || edge_number >= START_EDGE) begin
+          failures[LEARN] = 1'b1;
+        end
+        wait_edge(START_EDGE);
       end
 
       // Transfer under test
-      wait_edge(START_EDGE);
       transfer(op_write, op_address, op_data, completed, latency, trial_error, trial_data);
       if (!completed) begin
         failures[HANG] = 1'b1;

@@ -20,6 +20,7 @@ module apb_skew_tb;
   localparam int  OPERATIONS   = 3;
   localparam int  LEARN_EDGE   = 6;
   localparam int  START_EDGE   = 20;
+  localparam int  RELEASE_EDGE = 4;   // B, copy released
   localparam int  FOLLOW_DELAY = 7;
   localparam int  RESET_CYCLES = 4;
   localparam real SHORT_RESET  = 10.0;
@@ -91,6 +92,8 @@ module apb_skew_tb;
   logic [11:0] op_address  = 12'h000;
   logic [31:0] op_data     = 32'h0;
   logic [31:0] op_readback = 32'h0;
+  logic        at_release  = 1'b0;
+  logic [31:0] op_learned  = 32'h0;
   int          reset_edge  = -1;
   event        mix;
   int          mix_faults  = 0;
@@ -112,6 +115,7 @@ module apb_skew_tb;
   int               late_latency;
   logic             late_error;
   logic [31:0]      late_data;
+  logic [31:0]      late_learned;
 
   apb_skew_top u_late (
     .clk     (clk),
@@ -131,6 +135,7 @@ module apb_skew_tb;
   apb_skew_master #(
     .LEARN_EDGE   (LEARN_EDGE),
     .START_EDGE   (START_EDGE),
+    .RELEASE_EDGE (RELEASE_EDGE),
     .FOLLOW_DELAY (FOLLOW_DELAY)
   ) u_late_master (
     .pclk        (pclk),
@@ -140,6 +145,8 @@ module apb_skew_tb;
     .op_address  (op_address),
     .op_data     (op_data),
     .op_readback (op_readback),
+    .at_release  (at_release),
+    .op_learned  (op_learned),
     .reset_edge  (reset_edge),
     .bound       (bound),
     .psel        (late_psel),
@@ -154,7 +161,8 @@ module apb_skew_tb;
     .failures    (late_failures),
     .latency     (late_latency),
     .trial_error (late_error),
-    .trial_data  (late_data)
+    .trial_data  (late_data),
+    .learned     (late_learned)
   );
 
   // ==========================================================================
@@ -203,6 +211,7 @@ module apb_skew_tb;
     apb_skew_master #(
       .LEARN_EDGE   (LEARN_EDGE),
       .START_EDGE   (START_EDGE),
+      .RELEASE_EDGE (RELEASE_EDGE),
       .FOLLOW_DELAY (FOLLOW_DELAY)
     ) u_master (
       .pclk        (pclk),
@@ -212,6 +221,8 @@ module apb_skew_tb;
       .op_address  (op_address),
       .op_data     (op_data),
       .op_readback (op_readback),
+      .at_release  (at_release),
+      .op_learned  (op_learned),
       .reset_edge  (reset_edge),
       .bound       (bound),
       .psel        (psel),
@@ -226,7 +237,8 @@ module apb_skew_tb;
       .failures    (failures),
       .latency     (latency),
       .trial_error (error),
-      .trial_data  (data)
+      .trial_data  (data),
+      .learned     ()
     );
 
     assign early_done[s]                    = done;
@@ -437,6 +449,25 @@ module apb_skew_tb;
     end
   endtask
 
+  // A release trial proves nothing unless the copy is released, and the
+  // setup phase sampled, at RELEASE_EDGE in copy L
+  int release_faults = 0;
+
+  task automatic check_release();
+    if (!at_release) begin
+      return;
+    end
+    #(t_zero + (RELEASE_EDGE - 1) * PCLK_PERIOD + 1.0 - $realtime);
+    if (u_late.core_rst_pclk_n !== 1'b0 || u_late.\u_apb.psel_q !== 1'b0) begin
+      release_faults++;
+    end
+    #(PCLK_PERIOD);
+    if (u_late.core_rst_pclk_n !== 1'b1 || u_late.\u_apb.psel_q !== 1'b1 ||
+        u_late.\u_apb.penable_q !== 1'b0) begin
+      release_faults++;
+    end
+  endtask
+
   task automatic run_trial(input real phase, input int reset_at);
     clk_run     = 1'b0;
     presetn     = 1'b0;
@@ -461,36 +492,113 @@ module apb_skew_tb;
 
     fork
       inject(reset_at);
+      check_release();
       await_copies();
     join
   endtask
 
   // ==========================================================================
-  // Sweep
+  // Scoring
   // ==========================================================================
 
-  int               trials       = 0;
-  int               combinations = 0;
-  int               failing      = 0;
-  int               differing    = 0;
-  int               longest      = 0;
-  int               cut          = 0;
-  int               normal       = 0;
-  int               bench_errors = 0;
-  int               only_operation = -1;
-  int               only_phase     = -1;
+  int               trials         = 0;
+  int               release_trials = 0;
+  int               combinations   = 0;
+  int               failing        = 0;
+  int               differing      = 0;
+  int               longest        = 0;
+  int               cut            = 0;
+  int               release_cut    = 0;
+  int               normal         = 0;
+  int               bench_errors   = 0;
   int               kind_count [KINDS];
   int               edge_count [KINDS];
   int               edge_failing;
-  int               completion;
-  real              phase;
   logic [KINDS-1:0] kinds;
   string            text;
+
+  // Every copy E of the trial just run, against the reset at edge k
+  task automatic score(input real phase, input int k, input string where);
+    trials++;
+    release_trials += at_release;
+    if (differ != '0) begin
+      differing++;
+      $display("apb_skew_tb: %s  phase %.1f ns  %s  L differs in %s", op_name, phase, where,
+               item_list(differ));
+    end
+
+    edge_failing = 0;
+    foreach (edge_count[i]) begin
+      edge_count[i] = 0;
+    end
+    for (int s = 0; s < SUBSETS; s++) begin
+      combinations++;
+      kinds = early_failures[s*KINDS +: KINDS];
+      if (kinds[LEARN]) begin
+        bench_errors++;
+      end
+      if (!kinds[HANG]) begin
+        cut         += early_error[s];
+        release_cut += early_error[s] && at_release;
+        normal      += !early_error[s];
+        if (early_latency[s*32 +: 32] > longest) begin
+          longest = early_latency[s*32 +: 32];
+        end
+      end
+      if (kinds != '0) begin
+        edge_failing++;
+        for (int i = 0; i < KINDS; i++) begin
+          edge_count[i] += kinds[i];
+        end
+        $display("apb_skew_tb: fail  %s  phase %.1f ns  %s  old %s  %s", op_name, phase, where,
+                 item_list(ITEMS'(s)), kind_list(kinds));
+      end
+    end
+
+    if (edge_failing != 0) begin
+      text = "";
+      for (int i = 0; i < KINDS; i++) begin
+        if (edge_count[i] != 0) begin
+          text = {text, $sformatf(" %s %0d", kind_name(i), edge_count[i])};
+        end
+        kind_count[i] += edge_count[i];
+      end
+      $display("apb_skew_tb: %s  phase %.1f ns  %s  %0d of %0d subsets fail:%s", op_name, phase, where,
+               edge_failing, SUBSETS, text);
+    end
+    failing += edge_failing;
+  endtask
+
+  // The reference trial must pass in every copy and read the known value
+  function automatic bit reference_fails(input real phase, input string where);
+    if (early_failures !== '0 || late_failures !== '0 ||
+        (early_data[31:0] & op_mask) !== op_known || early_error[0]) begin
+      $display("apb_skew_tb: ERROR %s at phase %.1f ns%s fails without a reset (%s, PRDATA %h)",
+               op_name, phase, where, kind_list(early_failures[KINDS-1:0]), early_data[31:0]);
+      bench_errors++;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // Sweep
+  // ==========================================================================
+
+  int  only_operation = -1;
+  int  only_phase     = -1;
+  int  parts          = 1;
+  int  part           = 0;
+  int  completion;
+  int  last;
+  real phase;
 
   initial begin
     void'($value$plusargs("bound=%d", bound));
     void'($value$plusargs("operation=%d", only_operation));
     void'($value$plusargs("phase=%d", only_phase));
+    void'($value$plusargs("parts=%d", parts));
+    void'($value$plusargs("part=%d", part));
     trial_limit = START_EDGE + 3 * bound + 40;
     foreach (kind_count[i]) begin
       kind_count[i] = 0;
@@ -499,95 +607,71 @@ module apb_skew_tb;
     for (int op = 0; op < OPERATIONS; op++) begin
       set_operation(op);
       for (int p = 0; p < PHASES; p++) begin
-        if ((only_operation >= 0 && op != only_operation) || (only_phase >= 0 && p != only_phase)) begin
+        if ((only_operation >= 0 && op != only_operation) || (only_phase >= 0 && p != only_phase) ||
+            (op * PHASES + p) % parts != part) begin
           continue;
         end
-        phase = 0.5 + 3.0 * p;
+        phase      = 0.5 + 3.0 * p;
+        at_release = 1'b0;
 
         // Reference without a core reset
         run_trial(phase, -1);
-        if (early_failures !== '0 || late_failures !== '0 ||
-            (early_data[31:0] & op_mask) !== op_known || early_error[0]) begin
-          $display("apb_skew_tb: ERROR %s at phase %.1f ns fails without a reset (%s, PRDATA %h)",
-                   op_name, phase, kind_list(early_failures[KINDS-1:0]), early_data[31:0]);
-          bench_errors++;
+        if (reference_fails(phase, "")) begin
           continue;
         end
         completion = START_EDGE + 1 + early_latency[31:0];
+        op_learned = late_learned;
         $display("apb_skew_tb: %s at phase %.1f ns completes at edge %0d", op_name, phase,
                  completion - START_EDGE);
 
         // Core reset at each edge from the setup phase to after completion,
         // held for RESET_CYCLES and then as a short pulse between two edges
-        for (int trial = 0; trial < 2 * (completion + AFTER_EDGES - START_EDGE + 1); trial++) begin
+        last = completion + AFTER_EDGES;
+        for (int trial = 0; trial < 2 * (last - START_EDGE + 1); trial++) begin
           int k;
-          k           = START_EDGE + trial % (completion + AFTER_EDGES - START_EDGE + 1);
-          short_reset = trial > completion + AFTER_EDGES - START_EDGE;
+          k           = START_EDGE + trial % (last - START_EDGE + 1);
+          short_reset = trial > last - START_EDGE;
           run_trial(phase, k);
-          trials++;
-          if (differ != '0) begin
-            differing++;
-            $display("apb_skew_tb: %s  phase %.1f ns  edge %0d  L differs in %s", op_name, phase,
-                     k - START_EDGE, item_list(differ));
-          end
+          score(phase, k, $sformatf("edge %0d%s", k - START_EDGE, short_reset ? " short" : ""));
+        end
+        short_reset = 1'b0;
 
-          edge_failing = 0;
-          foreach (edge_count[i]) begin
-            edge_count[i] = 0;
-          end
-          for (int s = 0; s < SUBSETS; s++) begin
-            combinations++;
-            kinds = early_failures[s*KINDS +: KINDS];
-            if (kinds[LEARN]) begin
-              bench_errors++;
-            end
-            if (!kinds[HANG]) begin
-              cut    += early_error[s];
-              normal += !early_error[s];
-              if (early_latency[s*32 +: 32] > longest) begin
-                longest = early_latency[s*32 +: 32];
-              end
-            end
-            if (kinds != '0) begin
-              edge_failing++;
-              for (int i = 0; i < KINDS; i++) begin
-                edge_count[i] += kinds[i];
-              end
-              $display("apb_skew_tb: fail  %s  phase %.1f ns  edge %0d%s  old %s  %s", op_name, phase,
-                       k - START_EDGE, short_reset ? " short" : "", item_list(ITEMS'(s)), kind_list(kinds));
-            end
-          end
+        // Setup phase sampled at the release of the completer's copy of the
+        // core reset. The learned value is the one that copy L read above.
+        at_release = 1'b1;
+        run_trial(phase, -1);
+        if (reference_fails(phase, " at the release")) begin
+          continue;
+        end
+        completion = RELEASE_EDGE + early_latency[31:0];
+        $display("apb_skew_tb: %s at phase %.1f ns from the release completes at edge B+%0d", op_name,
+                 phase, completion - RELEASE_EDGE);
 
-          if (edge_failing != 0) begin
-            text = "";
-            for (int i = 0; i < KINDS; i++) begin
-              if (edge_count[i] != 0) begin
-                text = {text, $sformatf(" %s %0d", kind_name(i), edge_count[i])};
-              end
-              kind_count[i] += edge_count[i];
-            end
-            $display("apb_skew_tb: %s  phase %.1f ns  edge %0d%s  %0d of %0d subsets fail:%s", op_name,
-                     phase, k - START_EDGE, short_reset ? " short" : "", edge_failing, SUBSETS, text);
-          end
-          failing += edge_failing;
+        // Second core reset at each edge after the release to after completion
+        for (int k = RELEASE_EDGE + 1; k <= completion + AFTER_EDGES; k++) begin
+          run_trial(phase, k);
+          score(phase, k, $sformatf("edge B+%0d", k - RELEASE_EDGE));
         end
       end
     end
 
     // Summary
-    $display("apb_skew_tb: %0d trials, %0d combinations, E and L differ after the edge in %0d trials",
-             trials, combinations, differing);
-    $display("apb_skew_tb: transfers under test completed with PSLVERR %0d, without %0d", cut, normal);
+    $display("apb_skew_tb: %0d trials (%0d at the release), %0d combinations, %s %0d trials", trials,
+             release_trials, combinations, "E and L differ after the edge in", differing);
+    $display("apb_skew_tb: transfers under test completed with PSLVERR %0d (%0d at the release), without %0d",
+             cut, release_cut, normal);
     $display("apb_skew_tb: longest completed access phase %0d cycles, bound %0d", longest, bound);
     for (int i = 0; i < KINDS; i++) begin
       $display("apb_skew_tb: %-14s %0d", kind_name(i), kind_count[i]);
     end
 
     // A sweep in which no transfer was cut has not tested the reset
-    if (mix_faults != 0 || timeouts != 0 || bench_errors != 0 || trials == 0 || cut == 0) begin
+    if (mix_faults != 0 || timeouts != 0 || bench_errors != 0 || release_faults != 0 || trials == 0 ||
+        release_trials == 0 || cut == 0 || release_cut == 0) begin
       $display("apb_skew_tb: ERROR mixing faults %0d, trial time-outs %0d, bench errors %0d, trials %0d",
                mix_faults, timeouts, bench_errors, trials);
-      $display("apb_skew_tb: ERROR transfers cut by the reset %0d", cut);
+      $display("apb_skew_tb: ERROR release faults %0d, release trials %0d", release_faults, release_trials);
+      $display("apb_skew_tb: ERROR transfers cut by the reset %0d, at the release %0d", cut, release_cut);
     end else if (failing != 0) begin
       $display("apb_skew_tb: RESULT FAIL %0d of %0d combinations", failing, combinations);
     end else begin

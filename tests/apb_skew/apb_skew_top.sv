@@ -63,25 +63,12 @@ module apb_skew_top (
   logic [31:0] read_data;
   logic        response_error;
 
+  // The reset inputs of the completer differ between revisions (C0 also
+  // takes rst_n), so every port but the two named below connects by name
   rcb_apb u_apb (
-    .pclk           (pclk),
-    .apb_rst_n      (apb_rst_n),
-    .core_rst_n     (core_rst_pclk_n),
-    .psel           (psel),
-    .penable        (penable),
-    .pwrite         (pwrite),
-    .paddr          (paddr[11:2]),
-    .pwdata         (pwdata),
-    .prdata         (prdata),
-    .pready         (pready),
-    .pslverr        (pslverr),
-    .request        (request),
-    .address        (address),
-    .write          (write),
-    .write_data     (write_data),
-    .acknowledge    (acknowledge),
-    .read_data      (read_data),
-    .response_error (response_error)
+    .core_rst_n (core_rst_pclk_n),
+    .paddr      (paddr[11:2]),
+    .*
   );
 
   // ==========================================================================

@@ -37,6 +37,11 @@ for tool in yosys iverilog vvp timeout; do
   command -v "$tool" > /dev/null || finish 2 "$tool not found on PATH"
 done
 
+# The pairs of operation and clk phase are shared out among APB_SKEW_JOBS
+# runs of vvp side by side (3 by default)
+jobs=${APB_SKEW_JOBS:-3}
+[[ $jobs =~ ^[0-9]+$ ]] && ((jobs >= 1 && jobs <= 12)) || finish 2 "APB_SKEW_JOBS must be 1 to 12, not $jobs"
+
 cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 design=()
 for name in rcb_pkg rcb_sync rcb_reset_sync rcb_tie rcb_clock_gate rcb_apb rcb_regs; do
@@ -79,10 +84,26 @@ iverilog -g2012 -DFUNCTIONAL '-DUNIT_DELAY=#0' -s apb_skew_tb -o "$work/apb_skew
   { grep -v 'typ expression' "$work/iverilog.log" | head -n 20
     finish 2 "Icarus compile error, log $work/iverilog.log"; }
 
-status=0
-timeout 600 vvp -n "$work/apb_skew.vvp" > "$work/apb_skew.log" 2>&1 || status=$?
+rm -f "$work"/part*.log
+
+pids=()
+trap 'kill "${pids[@]}" 2> /dev/null' INT TERM
+for ((part = 0; part < jobs; part++)); do
+  timeout 600 vvp -n "$work/apb_skew.vvp" "+parts=$jobs" "+part=$part" > "$work/part$part.log" 2>&1 &
+  pids+=($!)
+done
+
+statuses=()
+for pid in "${pids[@]}"; do
+  status=0
+  wait "$pid" || status=$?
+  statuses+=("$status")
+done
 elapsed=$((SECONDS - start))
-[[ $status == 124 ]] && finish 2 "time-out after ${elapsed} s, log $work/apb_skew.log"
+
+for ((part = 0; part < jobs; part++)); do
+  cat "$work/part$part.log"
+done > "$work/apb_skew.log"
 
 # ------------------------------------------------------------------------------
 # Verdict
@@ -91,23 +112,47 @@ elapsed=$((SECONDS - start))
 # Failing combinations are listed one a line in the log, and by edge here
 grep '^apb_skew_tb: ' "$work/apb_skew.log" | grep -v '^apb_skew_tb: fail \|  L differs in ' || true
 
-result=$(grep '^apb_skew_tb: RESULT ' "$work/apb_skew.log" | tail -n 1)
-if [[ $status != 0 ]] || grep -q '^apb_skew_tb: ERROR' "$work/apb_skew.log" || [[ -z $result ]]; then
-  finish 2 "bench did not run to a verdict, vvp status $status, ${elapsed} s, log $work/apb_skew.log"
+# Every run must reach a verdict of its own
+verdict=PASS
+count=0
+total=0
+for ((part = 0; part < jobs; part++)); do
+  log=$work/part$part.log
+  status=${statuses[$part]}
+  [[ $status == 124 ]] && finish 2 "time-out after ${elapsed} s, log $log"
+  result=$(grep '^apb_skew_tb: RESULT ' "$log" | tail -n 1)
+  if [[ $status != 0 ]] || grep -q '^apb_skew_tb: ERROR' "$log" || [[ -z $result ]]; then
+    finish 2 "bench did not run to a verdict, vvp status $status, ${elapsed} s, log $log"
+  fi
+
+  read -r _ _ part_verdict part_count _ part_total _ <<< "$result"
+  case $part_verdict in
+    PASS)
+      total=$((total + part_count))
+      ;;
+    FAIL)
+      verdict=FAIL
+      count=$((count + part_count))
+      total=$((total + part_total))
+      ;;
+    *)
+      finish 2 "unreadable verdict '$result' in $log"
+      ;;
+  esac
+done
+
+if [[ $verdict == PASS ]]; then
+  echo "apb_skew: PASS ($total combinations of operation, phase, edge and subset, ${elapsed} s)"
+  exit 0
 fi
 
-read -r _ _ verdict count _ total _ <<< "$result"
-case $verdict in
-  PASS)
-    echo "apb_skew: PASS ($count combinations of operation, phase, edge and subset, ${elapsed} s)"
-    exit 0
-    ;;
-  FAIL)
-    kinds=$(grep -E '^apb_skew_tb: [a-z_]+ +[1-9][0-9]*$' "$work/apb_skew.log" |
-            awk '{printf "%s%s %s", sep, $2, $3; sep = ", "}')
-    finish 1 "$count of $total combinations failed: $kinds, ${elapsed} s"
-    ;;
-  *)
-    finish 2 "unreadable verdict '$result'"
-    ;;
-esac
+# Failure counts by kind, summed over the runs
+kinds=$(grep -hE '^apb_skew_tb: [a-z_]+ +[0-9]+$' "$work"/part*.log |
+        awk '!($2 in sum) { order[++n] = $2 }
+             { sum[$2] += $3 }
+             END {
+               for (i = 1; i <= n; i++) {
+                 if (sum[order[i]] != 0) { printf "%s%s %d", sep, order[i], sum[order[i]]; sep = ", " }
+               }
+             }')
+finish 1 "$count of $total combinations failed: $kinds, ${elapsed} s"
