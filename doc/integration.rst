@@ -500,38 +500,45 @@ the flow's 0.06 ns margin and extraction at sign-off reads a little less.
 ----------------------
 
 The releases and the faults that each carries are listed below. The sources
-of releases 1.0, 1.1 and 1.2 stay as released so that each rebuilds at its
-own commit, and only the sources of release 1.3, C0 of run C0-R7, carry
-the repairs (Specification, section 14.1). On C0-R7 the largest slew at an
-SRAM data or control input was 0.469 ns at ss, at ``addr0[7]`` of slice 1's
-second SRAM.
+of releases 1.0 to 1.3 stay as released so that each rebuilds at its own
+commit, and the sources of release 1.4, C0 of run C0-R8, carry every repair
+(Specification, section 14.1). Release 1.3, C0 of run C0-R7, has the repairs
+of faults 1 to 4 but carries fault 7, because its transfer control qualified
+the copy of the core reset with a register that sampled the copy, and in the
+``pclk`` cycle after the copy's release that register still let the copy
+through.
 
-== ======================================================== ============= ============= ============= =============
-#  Fault                                                    1.0: A0, A1   1.1: B0       1.2: C0       1.3: C0
-== ======================================================== ============= ============= ============= =============
-1  A frame that ends early after its chip 63 overwrites     Carries       Carries       Carries       Repaired
+== ======================================================== ============= ============= ============= ============= =============
+#  Fault                                                    1.0: A0, A1   1.1: B0       1.2: C0       1.3: C0       1.4: C0
+== ======================================================== ============= ============= ============= ============= =============
+1  A frame that ends early after its chip 63 overwrites     Carries       Carries       Carries       Repaired      Repaired
    a held drain's bank, and the drain delivers the
    overwritten results without OVERRUN
-2  ``rst_n`` falling close to a ``pclk`` edge reaches the   Carries       Carries       Carries       Repaired
-   completer's registers in different cycles, so a
-   transfer can stay open until ``presetn``, or a read
+2  ``rst_n`` falling close to a ``pclk`` edge reaches the   Carries       Carries       Carries       Repaired      Repaired
+   completer's registers in different cycles, so a                                                    but for fault
+   transfer can stay open until ``presetn``, or a read                                                7
    can complete without PSLVERR and PRDATA partly zero
-3  In test mode, a CTRL write that a core reset cut with    Carries       Carries       Carries       Repaired
+3  In test mode, a CTRL write that a core reset cut with    Carries       Carries       Carries       Repaired      Repaired
    ``clk`` stopped after the core's load strobe was set
    lands at the first ``clk`` edge after the reset
-4  SRAM data and control inputs laid out to the SDC's       Carries       Carries,      Carries       Held to
-   1.5 ns slew limit, past the view's tables, which end                   1.309 ns at                 0.5 ns by
-   at 0.04 ns                                                             ss                          the flow
-5  With ``clk`` stopped through a core reset, a SEQ write   Carries       Carries       Carries       Carries
+4  SRAM data and control inputs laid out to the SDC's       Carries       Carries,      Carries       Held to       Held to
+   1.5 ns slew limit, past the view's tables, which end                   1.309 ns at                 0.5 ns by     0.5 ns by
+   at 0.04 ns                                                             ss                          the flow      the flow
+5  With ``clk`` stopped through a core reset, a SEQ write   Carries       Carries       Carries       Carries       Carries
    whose load had begun lands after the reset, and a SEQ
    register addressed before the first ``clk`` edge takes
    that transfer's write data
-6  While ``presetn`` is low, a master that holds ``PSEL``   Carries       Carries       Carries       Carries
+6  While ``presetn`` is low, a master that holds ``PSEL``   Carries       Carries       Carries       Carries       Carries
    and ``PENABLE`` high can still start handshakes, since
    the request and the launched address and data are not
    on the APB reset, so its transfer can be carried out,
    more than once
-== ======================================================== ============= ============= ============= =============
+7  ``rst_n`` falling again in the ``pclk`` cycle after the  Carries, as   Carries, as   Carries, as   Carries       Repaired
+   completer's copy of the core reset is released reaches   part of       part of       part of
+   the transfer control at once, so a transfer whose        fault 2       fault 2       fault 2
+   setup phase was sampled at the copy's release edge can
+   stay open until ``presetn``
+== ======================================================== ============= ============= ============= ============= =============
 
 A chip that uses an earlier release avoids the faults as follows. Fault 1
 needs a drain held behind its deadline while frame *f* + 2 is abandoned, so
@@ -539,7 +546,9 @@ it cannot occur while ``res_ready`` is high in at least 64 of every 128
 consecutive cycles (Interface Specification, section 3.4), or while no frame
 is abandoned. Fault 2 needs ``rst_n`` to fall while a transfer is open, so
 the chip asserts ``rst_n`` between transfers, and ``presetn`` closes a
-transfer that stayed open. Fault 3 occurs only in test mode. Fault 5 is
+transfer that stayed open. Fault 7 needs ``rst_n`` to fall within one
+``pclk`` cycle of the end of an earlier core reset while a transfer is open,
+and is avoided in the same way. Fault 3 occurs only in test mode. Fault 5 is
 avoided by the rule of the Interface Specification, section 6.2, that no
 transfer to a SEQ register starts after such a reset until ``clk`` has run
 for a cycle, and by writing no SEQ register while ``rst_n`` may fall. Fault 6

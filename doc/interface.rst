@@ -320,9 +320,14 @@ APB transfer                    See below
 The APB completer keeps a copy of the core reset, which is set asynchronously
 when ``rst_n`` falls, clears the completer's request at once and is cleared at
 the second rising edge of ``pclk`` after ``rst_n`` rises. In C0 the transfer
-control of the completer sees the copy through a register on ``pclk``, from the
-first rising edge of ``pclk`` after ``rst_n`` falls. In A0, A1 and B0 it sees
-the copy at once (Integration Guide, section 8.5). A transfer that would
+control of the completer sees the core reset through a two-flop synchronizer
+of its own on ``pclk``, from the first rising edge of ``pclk`` after ``rst_n``
+falls until the second rising edge after ``rst_n`` rises. In A0, A1 and B0 it
+sees the copy at once (Integration Guide, section 8.5). When ``rst_n`` rises
+close to a ``pclk`` edge, the copy and the synchronizer of the transfer
+control can each take that edge or the next as the first, so they can leave
+reset a cycle apart. A transfer that the transfer control starts while the
+copy is still set then raises its request a cycle later. A transfer that would
 complete while the transfer control sees the copy set, or whose handshake was
 cut by the core reset, completes with ``PSLVERR`` and reads zero. A transfer
 whose ``PREADY`` is already high when ``rst_n`` falls completes normally. In C0

@@ -1039,7 +1039,7 @@ ID         The ID revision field's tie cells read 0xC0
 Stage      The slice's last input stage is one copy per lane clock group
 Deadline   A frame that ends early after its chip 63 keeps the drain deadline
 Completer  The transfer control sees the core reset and the acknowledge
-           through registers on ``pclk``
+           through synchronizers of its own on ``pclk``
 CTRL load  CTRL and the STATUS clears load only while the access flag is set
 ========== ================================================================
 
@@ -1058,18 +1058,22 @@ after its chip 63 still writes the first period word of every gate from the
 chips in the slices' tap lines. The control unit then keeps a count that goes
 on from that frame's next chip index and holds at the deadline of the last
 gate until the next drain starts, and the drain's deadline follows whichever
-of that count and the frame at the stream source comes first. The
-completer's transfer control sees the core reset as its copy qualified by a
-register that samples the copy, and the acknowledge through a two-flop
-synchronizer without a reset, and keeps its own record of the request. None
-of its registers then takes a D input that changes when ``rst_n`` falls, and
-the sampling register still sees a reset pulse that no ``pclk`` edge met,
-because the copy holds until the second edge after ``rst_n`` rises. CTRL and
-the STATUS clears load only while the access flag, which the core reset
-clears, is set, so a load strobe that a reset left set with ``clk`` stopped
-cannot load CTRL afterwards. The SEQ words keep the load strobe without a
-reset, so that a reset at the edge of an access cannot change their load
-enable inside its window (Design Review, finding R6).
+of that count and the frame at the stream source comes first. The completer's
+transfer control sees the core reset through a two-flop synchronizer of its
+own, whose first stage ``rst_n`` clears and whose last stage has no reset, and
+the acknowledge through a two-flop synchronizer without a reset. No register
+of the transfer control but that last stage then takes a D input that changes
+when ``rst_n`` falls, and the last stage still sees a reset pulse that no
+``pclk`` edge met, because the first stage holds until the next edge. The
+first stage carries a keep attribute, since flat synthesis would merge it with
+the copy's first stage. The copy and this synchronizer can leave reset a cycle
+apart when ``rst_n`` rises close to a ``pclk`` edge, so the request is loaded
+from the transfer control's record of it, and a launch that the copy held off
+raises the request a cycle later. CTRL and the STATUS clears load only while
+the access flag, which the core reset clears, is set, so a load strobe that a
+reset left set with ``clk`` stopped cannot load CTRL afterwards. The SEQ words
+keep the load strobe without a reset, so that a reset at the edge of an access
+cannot change their load enable inside its window (Design Review, finding R6).
 
 The parts that section 6.4 counts per gate grow with G, and the rest of the
 block keeps its size. A slice holds 64 lanes behind four lane clock gates
