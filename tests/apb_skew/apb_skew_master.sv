@@ -8,7 +8,6 @@ module apb_skew_master
 #(
   parameter int LEARN_EDGE   = 6,
   parameter int START_EDGE   = 20,
-  parameter int RELEASE_EDGE = 4,
   parameter int FOLLOW_DELAY = 7
 ) (
   input  logic              pclk,
@@ -19,9 +18,12 @@ module apb_skew_master
   input  logic [31:0]       op_data,
   input  logic [31:0]       op_readback,
   input  logic              at_release,
+  input  int                setup_edge,
   input  logic [31:0]       op_learned,
   input  int                reset_edge,
   input  int                bound,
+  input  logic              need_error,
+  input  logic              need_normal,
 
   output logic              psel,
   output logic              penable,
@@ -139,7 +141,7 @@ module apb_skew_master
       // comes from an earlier trial of the bench.
       if (at_release) begin
         learned = op_learned;
-        wait_edge(RELEASE_EDGE - 1);
+        wait_edge(setup_edge - 1);
       end else begin
         wait_edge(LEARN_EDGE);
         transfer(1'b0, op_address, 32'h0, completed, cycles, slverr, learned);
@@ -154,19 +156,22 @@ module apb_skew_master
       if (!completed) begin
         failures[HANG] = 1'b1;
       end else if (trial_error) begin
-        failures[ERROR_DATA] = (trial_data !== 32'h0);
-      end else if (!op_write) begin
-        failures[VALUE] = (trial_data !== learned);
+        failures[ERROR_DATA]     = (trial_data !== 32'h0);
+        failures[ERROR_SPURIOUS] = need_normal;
+      end else begin
+        failures[VALUE]          = !op_write && (trial_data !== learned);
+        failures[ERROR_MISSING]  = need_error;
       end
 
       // Next transfer, once the completer's copy of the core reset is clear.
       // A core reset clears CTRL, so a read after a cut or completed write
-      // must return the value learned after the reset that opened the trial.
+      // must return the value learned after the reset that opened the trial,
+      // and so must a read after a write that ended with PSLVERR.
       if (completed) begin
         follow_edge = (reset_edge >= 0) ? reset_edge + FOLLOW_DELAY : 0;
         @(posedge pclk);
         wait_edge(follow_edge);
-        expected = (op_write && reset_edge < 0) ? op_readback : learned;
+        expected = (op_write && reset_edge < 0 && !trial_error) ? op_readback : learned;
         transfer(1'b0, op_address, 32'h0, completed, cycles, slverr, rdata);
         if (!completed || slverr || rdata !== expected) begin
           failures[FOLLOW] = 1'b1;

@@ -25,6 +25,10 @@ module apb_skew_tb;
   localparam int  RESET_CYCLES = 4;
   localparam real SHORT_RESET  = 10.0;
   localparam int  AFTER_EDGES  = 3;
+  localparam real PRESET_AT    = 5.0;   // after edge 0, skewed release only
+  localparam int  SETUP_FIRST  = RELEASE_EDGE - 1;
+  localparam int  SETUP_LAST   = RELEASE_EDGE + 2;
+  localparam int  SETUPS       = SETUP_LAST - SETUP_FIRST + 1;
 
   // Mixed items, one bit each in a subset
   localparam int  STATE        = 0;
@@ -39,6 +43,20 @@ module apb_skew_tb;
 
   localparam logic [31:0] EVEN_BITS = 32'h5555_5555;
   localparam logic [31:0] ODD_BITS  = 32'hAAAA_AAAA;
+
+  // Copies E at a skewed release
+  localparam int  NOMINAL      = 0;
+  localparam int  COPY_LATE    = 1;
+  localparam int  CONTROL_LATE = 2;
+  localparam int  CASES        = 3;
+
+  // run.sh sets APB_SKEW_CONTROL_SYNC when the completer sees the core reset
+  // through a synchronizer of its own (u_apb.reset_first, reset_released)
+`ifdef APB_SKEW_CONTROL_SYNC
+  localparam bit  CONTROL_SYNC = 1'b1;
+`else
+  localparam bit  CONTROL_SYNC = 1'b0;
+`endif
 
   int bound = 32;
 
@@ -93,10 +111,14 @@ module apb_skew_tb;
   logic [31:0] op_data     = 32'h0;
   logic [31:0] op_readback = 32'h0;
   logic        at_release  = 1'b0;
+  int          setup_edge  = RELEASE_EDGE;
   logic [31:0] op_learned  = 32'h0;
   int          reset_edge  = -1;
   event        mix;
   int          mix_faults  = 0;
+
+  logic [SUBSETS-1:0] need_error  = '0;
+  logic [SUBSETS-1:0] need_normal = '0;
 
   // ==========================================================================
   // Copy L, whose reset falls just after the chosen edge
@@ -135,7 +157,6 @@ module apb_skew_tb;
   apb_skew_master #(
     .LEARN_EDGE   (LEARN_EDGE),
     .START_EDGE   (START_EDGE),
-    .RELEASE_EDGE (RELEASE_EDGE),
     .FOLLOW_DELAY (FOLLOW_DELAY)
   ) u_late_master (
     .pclk        (pclk),
@@ -146,9 +167,12 @@ module apb_skew_tb;
     .op_data     (op_data),
     .op_readback (op_readback),
     .at_release  (at_release),
+    .setup_edge  (setup_edge),
     .op_learned  (op_learned),
     .reset_edge  (reset_edge),
     .bound       (bound),
+    .need_error  (1'b0),
+    .need_normal (1'b0),
     .psel        (late_psel),
     .penable     (late_penable),
     .pwrite      (late_pwrite),
@@ -211,7 +235,6 @@ module apb_skew_tb;
     apb_skew_master #(
       .LEARN_EDGE   (LEARN_EDGE),
       .START_EDGE   (START_EDGE),
-      .RELEASE_EDGE (RELEASE_EDGE),
       .FOLLOW_DELAY (FOLLOW_DELAY)
     ) u_master (
       .pclk        (pclk),
@@ -222,9 +245,12 @@ module apb_skew_tb;
       .op_data     (op_data),
       .op_readback (op_readback),
       .at_release  (at_release),
+      .setup_edge  (setup_edge),
       .op_learned  (op_learned),
       .reset_edge  (reset_edge),
       .bound       (bound),
+      .need_error  (need_error[s]),
+      .need_normal (need_normal[s]),
       .psel        (psel),
       .penable     (penable),
       .pwrite      (pwrite),
@@ -300,6 +326,57 @@ module apb_skew_tb;
       end
     end
   end
+
+  // ==========================================================================
+  // Copies E at a skewed release
+  // ==========================================================================
+
+  logic [CASES-1:0] case_copy;
+  logic [CASES-1:0] case_control;
+  logic [CASES-1:0] case_psel;
+  logic [CASES-1:0] case_penable;
+
+  for (genvar c = 0; c < CASES; c++) begin : gen_case
+    assign case_copy[c]    = gen_early[c].u_top.core_rst_pclk_n;
+    assign case_psel[c]    = gen_early[c].u_top.\u_apb.psel_q ;
+    assign case_penable[c] = gen_early[c].u_top.\u_apb.penable_q ;
+`ifdef APB_SKEW_CONTROL_SYNC
+    assign case_control[c] = gen_early[c].u_top.\u_apb.reset_released ;
+`else
+    assign case_control[c] = 1'bx;
+`endif
+  end
+
+  function automatic string case_name(int c);
+    case (c)
+      NOMINAL:      return "nominal";
+      COPY_LATE:    return "copy late";
+      CONTROL_LATE: return "control late";
+      default:      return "unknown";
+    endcase
+  endfunction
+
+  function automatic bit case_runs(int c);
+    return c != CONTROL_LATE || CONTROL_SYNC;
+  endfunction
+
+  // Edges at which the copy and the transfer control's synchronizer leave
+  // reset, the copy's output and reset_released rising after the edge
+  function automatic int copy_release(int c);
+    return (c == COPY_LATE) ? RELEASE_EDGE + 1 : RELEASE_EDGE;
+  endfunction
+
+  function automatic int control_release(int c);
+    return (c == CONTROL_LATE) ? RELEASE_EDGE + 1 : RELEASE_EDGE;
+  endfunction
+
+  function automatic string edge_label(int k);
+    if (k == RELEASE_EDGE) begin
+      return "B";
+    end
+    return $sformatf("B%s%0d", k < RELEASE_EDGE ? "-" : "+",
+                     k < RELEASE_EDGE ? RELEASE_EDGE - k : k - RELEASE_EDGE);
+  endfunction
 
   // ==========================================================================
   // Names
@@ -392,9 +469,11 @@ module apb_skew_tb;
   // ==========================================================================
 
   real              t_zero;
+  real              trial_phase;
   logic [ITEMS-1:0] differ;
   int               trial_limit;
   int               timeouts = 0;
+  bit               skewed   = 1'b0;
 
   // Copy E's reset falls SKEW before the chosen edge and copy L's SKEW after
   // it, and E's registers are mixed between the two. A short reset falls
@@ -454,7 +533,7 @@ module apb_skew_tb;
   int release_faults = 0;
 
   task automatic check_release();
-    if (!at_release) begin
+    if (!at_release || skewed) begin
       return;
     end
     #(t_zero + (RELEASE_EDGE - 1) * PCLK_PERIOD + 1.0 - $realtime);
@@ -468,7 +547,54 @@ module apb_skew_tb;
     end
   endtask
 
+  // Skewed release. The late first stage is held at 0 from just before edge
+  // B-1 to just after it and then keeps that value until edge B, like a
+  // stage that went metastable at B-1 and resolved low.
+  task automatic hold_first_stage();
+    if (!skewed) begin
+      return;
+    end
+    #(t_zero + (RELEASE_EDGE - 1) * PCLK_PERIOD - 2.0 - $realtime);
+    force gen_early[COPY_LATE].u_top.\u_core_reset_copy_sync.sync_meta = 1'b0;
+`ifdef APB_SKEW_CONTROL_SYNC
+    force gen_early[CONTROL_LATE].u_top.\u_apb.reset_first = 1'b0;
+`endif
+    #(2.5);
+    release gen_early[COPY_LATE].u_top.\u_core_reset_copy_sync.sync_meta ;
+`ifdef APB_SKEW_CONTROL_SYNC
+    release gen_early[CONTROL_LATE].u_top.\u_apb.reset_first ;
+`endif
+  endtask
+
+  // Each case must leave reset in the order set and register its setup
+  // phase at the edge set, or the trial proves nothing
+  int order_faults = 0;
+
+  task automatic check_order();
+    if (!skewed) begin
+      return;
+    end
+    for (int k = SETUP_FIRST; k <= SETUP_LAST; k++) begin
+      #(t_zero + k * PCLK_PERIOD + 1.0 - $realtime);
+      for (int c = 0; c < CASES; c++) begin
+        if (!case_runs(c)) begin
+          continue;
+        end
+        if (case_copy[c] !== (k >= copy_release(c)) ||
+            (CONTROL_SYNC && case_control[c] !== (k >= control_release(c))) ||
+            (k == setup_edge - 1 && case_psel[c] !== 1'b0) ||
+            (k == setup_edge && {case_psel[c], case_penable[c]} !== 2'b10)) begin
+          $display("apb_skew_tb: ERROR %s  %s  phase %.1f ns  setup at %s  after edge %s copy %b control %b setup %b%b",
+                   case_name(c), op_name, trial_phase, edge_label(setup_edge), edge_label(k), case_copy[c],
+                   case_control[c], case_psel[c], case_penable[c]);
+          order_faults++;
+        end
+      end
+    end
+  endtask
+
   task automatic run_trial(input real phase, input int reset_at);
+    trial_phase = phase;
     clk_run     = 1'b0;
     presetn     = 1'b0;
     rst_n_early = 1'b0;
@@ -485,6 +611,10 @@ module apb_skew_tb;
     -> clk_go;
     trial_go  = ~trial_go;
 
+    if (skewed) begin
+      #(t_zero + PRESET_AT - $realtime);
+      presetn = 1'b1;
+    end
     #(t_zero + 2 * PCLK_PERIOD + RELEASE_AT - $realtime);
     presetn     = 1'b1;
     rst_n_early = 1'b1;
@@ -493,6 +623,8 @@ module apb_skew_tb;
     fork
       inject(reset_at);
       check_release();
+      hold_first_stage();
+      check_order();
       await_copies();
     join
   endtask
@@ -569,10 +701,56 @@ module apb_skew_tb;
     failing += edge_failing;
   endtask
 
+  // Outcomes at a skewed release by case and setup edge
+  int skew_trials = 0;
+  int skew_cut    [CASES][SETUPS];
+  int skew_normal [CASES][SETUPS];
+  int skew_hung   [CASES][SETUPS];
+
+  task automatic score_skew(input real phase);
+    string outcome;
+    int    index;
+
+    trials++;
+    skew_trials++;
+    index = setup_edge - SETUP_FIRST;
+    for (int c = 0; c < CASES; c++) begin
+      if (!case_runs(c)) begin
+        continue;
+      end
+      combinations++;
+      kinds = early_failures[c*KINDS +: KINDS];
+      if (kinds[HANG]) begin
+        outcome = "hang";
+        skew_hung[c][index]++;
+      end else if (early_error[c]) begin
+        outcome = "PSLVERR";
+        skew_cut[c][index]++;
+      end else begin
+        outcome = "normal";
+        skew_normal[c][index]++;
+      end
+      if (!kinds[HANG] && early_latency[c*32 +: 32] > longest) begin
+        longest = early_latency[c*32 +: 32];
+      end
+      $display("apb_skew_tb: skewed  %s  phase %.1f ns  %s  setup at %s  %s", op_name, phase, case_name(c),
+               edge_label(setup_edge), outcome);
+
+      if (kinds != '0) begin
+        failing++;
+        for (int i = 0; i < KINDS; i++) begin
+          kind_count[i] += kinds[i];
+        end
+        $display("apb_skew_tb: %s  phase %.1f ns  %s  setup at %s  fails: %s", op_name, phase, case_name(c),
+                 edge_label(setup_edge), kind_list(kinds));
+      end
+    end
+  endtask
+
   // The reference trial must pass in every copy and read the known value
   function automatic bit reference_fails(input real phase, input string where);
     if (early_failures !== '0 || late_failures !== '0 ||
-        (early_data[31:0] & op_mask) !== op_known || early_error[0]) begin
+        (early_data[31:0] & op_mask) !== op_known || early_error !== '0 || late_error !== 1'b0) begin
       $display("apb_skew_tb: ERROR %s at phase %.1f ns%s fails without a reset (%s, PRDATA %h)",
                op_name, phase, where, kind_list(early_failures[KINDS-1:0]), early_data[31:0]);
       bench_errors++;
@@ -652,25 +830,54 @@ module apb_skew_tb;
           run_trial(phase, k);
           score(phase, k, $sformatf("edge B+%0d", k - RELEASE_EDGE));
         end
+
+        // Skewed release, one case in each of copies E 0 to 2. PSLVERR is
+        // required before both have left reset and a normal completion after.
+        skewed = 1'b1;
+        for (int k = SETUP_FIRST; k <= SETUP_LAST; k++) begin
+          setup_edge = k;
+          for (int c = 0; c < CASES; c++) begin
+            need_error[c]  = case_runs(c) && k < copy_release(c) && k < control_release(c);
+            need_normal[c] = case_runs(c) && k >= copy_release(c) && k >= control_release(c);
+          end
+          run_trial(phase, -1);
+          score_skew(phase);
+        end
+        skewed      = 1'b0;
+        setup_edge  = RELEASE_EDGE;
+        need_error  = '0;
+        need_normal = '0;
       end
     end
 
     // Summary
-    $display("apb_skew_tb: %0d trials (%0d at the release), %0d combinations, %s %0d trials", trials,
-             release_trials, combinations, "E and L differ after the edge in", differing);
+    $display("apb_skew_tb: %0d trials (%0d at the release, %0d skewed), %0d combinations, %s %0d trials",
+             trials, release_trials, skew_trials, combinations, "E and L differ after the edge in", differing);
     $display("apb_skew_tb: transfers under test completed with PSLVERR %0d (%0d at the release), without %0d",
              cut, release_cut, normal);
     $display("apb_skew_tb: longest completed access phase %0d cycles, bound %0d", longest, bound);
+    for (int c = 0; c < CASES; c++) begin
+      for (int i = 0; i < SETUPS; i++) begin
+        if (case_runs(c)) begin
+          $display("apb_skew_tb: outcome %-12s %-3s %0d %0d %0d", case_name(c), edge_label(SETUP_FIRST + i),
+                   skew_cut[c][i], skew_normal[c][i], skew_hung[c][i]);
+        end
+      end
+    end
+    if (!CONTROL_SYNC) begin
+      $display("apb_skew_tb: NOT RUN control late, the completer has no reset_first and reset_released");
+    end
     for (int i = 0; i < KINDS; i++) begin
-      $display("apb_skew_tb: %-14s %0d", kind_name(i), kind_count[i]);
+      $display("apb_skew_tb: %-16s %0d", kind_name(i), kind_count[i]);
     end
 
     // A sweep in which no transfer was cut has not tested the reset
     if (mix_faults != 0 || timeouts != 0 || bench_errors != 0 || release_faults != 0 || trials == 0 ||
-        release_trials == 0 || cut == 0 || release_cut == 0) begin
+        release_trials == 0 || cut == 0 || release_cut == 0 || order_faults != 0 || skew_trials == 0) begin
       $display("apb_skew_tb: ERROR mixing faults %0d, trial time-outs %0d, bench errors %0d, trials %0d",
                mix_faults, timeouts, bench_errors, trials);
       $display("apb_skew_tb: ERROR release faults %0d, release trials %0d", release_faults, release_trials);
+      $display("apb_skew_tb: ERROR release order faults %0d, skewed trials %0d", order_faults, skew_trials);
       $display("apb_skew_tb: ERROR transfers cut by the reset %0d, at the release %0d", cut, release_cut);
     end else if (failing != 0) begin
       $display("apb_skew_tb: RESULT FAIL %0d of %0d combinations", failing, combinations);

@@ -74,11 +74,22 @@ TMPDIR=/tmp yosys -q -l "$work/yosys.log" -p "
   write_verilog -noattr $work/design.v" > /dev/null 2>&1 ||
   { tail -n 20 "$work/yosys.log"; finish 2 "yosys could not elaborate the RTL, log $work/yosys.log"; }
 
+# The control late trials hold the first stage of the transfer control's own
+# synchronizer, which older completers do not have
+defines=()
+not_run=""
+if grep -qF 'reg \u_apb.reset_first ;' "$work/design.v" && grep -qF 'reg \u_apb.reset_released ;' "$work/design.v"; then
+  defines+=(-DAPB_SKEW_CONTROL_SYNC)
+else
+  not_run=", control late not run"
+  echo "apb_skew: control late trials NOT RUN, rcb_apb has no reset_first and reset_released"
+fi
+
 # ------------------------------------------------------------------------------
 # Compile and run
 # ------------------------------------------------------------------------------
 
-iverilog -g2012 -DFUNCTIONAL '-DUNIT_DELAY=#0' -s apb_skew_tb -o "$work/apb_skew.vvp" \
+iverilog -g2012 -DFUNCTIONAL '-DUNIT_DELAY=#0' "${defines[@]}" -s apb_skew_tb -o "$work/apb_skew.vvp" \
   "$here/apb_skew_pkg.sv" "$here/apb_skew_master.sv" "$here/apb_skew_tb.sv" "$work/design.v" \
   "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" > "$work/iverilog.log" 2>&1 ||
   { grep -v 'typ expression' "$work/iverilog.log" | head -n 20
@@ -110,7 +121,31 @@ done > "$work/apb_skew.log"
 # ------------------------------------------------------------------------------
 
 # Failing combinations are listed one a line in the log, and by edge here
-grep '^apb_skew_tb: ' "$work/apb_skew.log" | grep -v '^apb_skew_tb: fail \|  L differs in ' || true
+grep '^apb_skew_tb: ' "$work/apb_skew.log" |
+  grep -v '^apb_skew_tb: \(fail\|skewed\|outcome\|NOT RUN\) \|  L differs in ' || true
+
+# Outcomes at a skewed release by case and setup edge, summed over the runs
+grep -h '^apb_skew_tb: outcome ' "$work"/part*.log |
+  awk '{ name = $3
+         for (i = 4; i <= NF - 4; i++) name = name " " $i
+         edge = $(NF - 3)
+         if (!(name in seen)) { seen[name] = 1; names[++count] = name }
+         if (!(edge in place)) { place[edge] = 1; edges[++width] = edge }
+         cut[name, edge] += $(NF - 2); normal[name, edge] += $(NF - 1); hung[name, edge] += $NF }
+       END {
+         if (count == 0) exit
+         printf "apb_skew: %-13s", "setup at"
+         for (j = 1; j <= width; j++) printf " %-8s", edges[j]
+         print " (PSLVERR/normal/hang at a skewed release)"
+         for (i = 1; i <= count; i++) {
+           line = sprintf("apb_skew: %-13s", names[i])
+           for (j = 1; j <= width; j++) {
+             line = line sprintf(" %-8s", cut[names[i], edges[j]] "/" normal[names[i], edges[j]] "/" hung[names[i], edges[j]])
+           }
+           sub(/ +$/, "", line)
+           print line
+         }
+       }'
 
 # Every run must reach a verdict of its own
 verdict=PASS
@@ -142,7 +177,7 @@ for ((part = 0; part < jobs; part++)); do
 done
 
 if [[ $verdict == PASS ]]; then
-  echo "apb_skew: PASS ($total combinations of operation, phase, edge and subset, ${elapsed} s)"
+  echo "apb_skew: PASS ($total combinations of operation, phase, edge and subset or case$not_run, ${elapsed} s)"
   exit 0
 fi
 
@@ -155,4 +190,4 @@ kinds=$(grep -hE '^apb_skew_tb: [a-z_]+ +[0-9]+$' "$work"/part*.log |
                  if (sum[order[i]] != 0) { printf "%s%s %d", sep, order[i], sum[order[i]]; sep = ", " }
                }
              }')
-finish 1 "$count of $total combinations failed: $kinds, ${elapsed} s"
+finish 1 "$count of $total combinations failed: $kinds$not_run, ${elapsed} s"
