@@ -499,14 +499,14 @@ the flow's 0.06 ns margin and extraction at sign-off reads a little less.
 8.5 Faults by revision
 ----------------------
 
-The releases and the faults that each carries are listed below. The sources
-of releases 1.0 to 1.3 stay as released so that each rebuilds at its own
-commit, and the sources of release 1.4, C0 of run C0-R8, carry every repair
-(Specification, section 14.1). Release 1.3, C0 of run C0-R7, has the repairs
-of faults 1 to 4 but carries fault 7, because its transfer control qualified
-the copy of the core reset with a register that sampled the copy, and in the
-``pclk`` cycle after the copy's release that register still let the copy
-through.
+The releases and the faults that each carries are listed below. The sources of
+releases 1.0 to 1.3 stay as released so that each rebuilds at its own commit,
+and the current sources, release 1.4, carry every repair (Specification,
+section 14.1). The layout of release 1.4 is not yet signed off (see the
+README). Release 1.3, C0 of run C0-R7, has the repairs of faults 1 to 4 but
+carries fault 7, because its transfer control qualified the copy of the core
+reset with a register that sampled the copy, and in the ``pclk`` cycle after
+the copy's release that register still let the copy through.
 
 == ======================================================== ============= ============= ============= ============= =============
 #  Fault                                                    1.0: A0, A1   1.1: B0       1.2: C0       1.3: C0       1.4: C0
@@ -643,16 +643,18 @@ later work.
 - Faults 5 and 6 of section 8.5 are repaired in no release. They were found
   by simulation of the top at other clock ratios and by reading the RTL, and
   no testbench run checks them.
-- In release 1.3 the completer samples its copy of the core reset in one
-  register, whose output settles within the rest of the ``pclk`` cycle. Its
-  mean time between failures was not computed, since the kit's Liberty
-  gives no resolution time constant for its flip-flops. The testbench of
-  the completer's reset skew (``tests/apb_skew``) moves the fall of
-  ``rst_n`` against the completer's registers, and places short resets
-  between two ``pclk`` edges. It does not simulate a release of ``rst_n``
-  close to an edge (in functional mode the completer's copy is released by
-  its ``pclk`` synchronizer on one edge), skew inside the core's registers,
-  ``presetn`` during a transfer or test mode.
+- In release 1.4 the last stage of the transfer control's reset
+  synchronizer samples the first stage as ``rst_n`` clears it, so the fall
+  of ``rst_n`` passes one register, whose output settles within the rest of
+  the ``pclk`` cycle. Its mean time between failures was not computed,
+  since the kit's Liberty gives no resolution time constant for its
+  flip-flops. The testbench of the completer's reset skew
+  (``tests/apb_skew``) moves the fall of ``rst_n`` against the completer's
+  registers, places short resets between two ``pclk`` edges and a second
+  fall after the release, and holds one of the two first stages through the
+  edge of the release to model a release close to an edge. It does not
+  simulate skew inside the core's registers, ``presetn`` during a transfer
+  or test mode.
 - C0 of run C0-R7 meets the 0.7 ns skew limit and misses the 0.55 ns aim
   (0.637 ns at ss), and its hold slack at ff, +0.044 ns, passes sign-off
   but is under the flow's 0.06 ns margin.
@@ -663,8 +665,9 @@ later work.
 Each release is rebuilt from the committed files by one ``make signoff`` run,
 chosen by ``RELEASE``, and every stage is redone when the content of its
 inputs changes, so a clean checkout rebuilds everything. Releases 1.0 and 1.1
-are rebuilt at commit 48b10d0 and release 1.2 at commit 2ac1afa, as the
-README lists, and the current sources build releases 1.0, 1.1 and 1.3. The
+are rebuilt at commit 48b10d0, release 1.2 at commit 2ac1afa and release
+1.3 at commit 683abce, as the README lists, and the current sources build
+releases 1.0, 1.1 and 1.4. The
 targets are listed below.
 
 ======== ============================================ ==================================================
@@ -679,7 +682,7 @@ B0       ``make signoff RELEASE=1.1``                 B0's sources from A1's, it
                                                       synthesis to GDS in A0's outline, the sign-off
                                                       command on ``signoff/rcb_b0.toml`` and the
                                                       project's checks, the pin check among them
-C0       ``make signoff RELEASE=1.3``                 C0's sources from B0's, its own flow from
+C0       ``make signoff RELEASE=1.4``                 C0's sources from B0's, its own flow from
                                                       synthesis to GDS in A0's outline, the sign-off
                                                       command on ``signoff/rcb_c0.toml`` and the
                                                       project's checks

@@ -46,3 +46,4 @@ C0-R4,2026-12-23,dd9c860,detailed route (stopped),0.099,not read,not read,0,not 
 C0-R5,2026-12-24,a771230,repair stage (failed),0.055,not read,0.093,0,not run,112745,881322,50.7,make signoff RELEASE=1.3 SIGNOFF_ARGS=--record at 14 threads with the repairs; tree skew 0.567 ns at ss on placement parasitics; WNS +0.055 ns at global route (repair's estimate); detailed route 0 violations and 4350674 um; extracted skew 0.813 ns at ss before pads and 0.832 ns after (247 pads and 211 leaves refused) over the 0.7 ns limit because of tree pads in slice 2's branch made late by routing; route check 449; 71; 36; 10; then 4 at checks 5 to 10 (met1 short between net3684 and spare_066_flop) so the stage failed after 10562 s and no sign-off ran; hold is the global route repair's estimate; cells and area at the tree
 C0-R6,2026-12-24,9974626,sign-off (not counted),0.057,0.000,0.044,0,0,73716,845124,51.1,make signoff RELEASE=1.3 SIGNOFF_ARGS=--record at 14 threads resumed in C0-R5's build folder at the repair stage; five tree pads resized (latest pin 5.878 to 5.679 ns) and 62 early-leaf pads; 70 cells changed and 141 nets routed; route check 128; 6; 8; 0; repair stage 3542 s; SIGNOFF PASS rcb_c0 (29 passed); check-clocks failed on the port registers (0.315 ns at ss against 0.25 ns); skew 0.637 ns at ss and 0.241 ns at ff; other project checks passed; not counted because a make of the routed picture rebuilt stages in the same build folder during sign-off
 C0-R7,2026-12-24,49dd373,sign-off,0.057,0.000,0.044,0,0,73723,845214,51.1,make -f flow/c0.mk c0-route THREADS=14 at 2e2bc0f in an empty build folder (3385 s) then make signoff RELEASE=1.3 SIGNOFF_ARGS=--record SIGNOFF_JOBS=12 at 49dd373 from the repair stage (5657 s); upstream equal to C0-R5 (tree skew 0.567 ns; 4350674 um); five tree pads resized and 69 pads (7 on port leaves); port registers 0.294 to 0.106 ns as the stage timed them; route check 134; 6; 8; 0; SIGNOFF PASS rcb_c0 (29 passed) and every project check passed; skew 0.637 ns at ss and 0.241 ns at ff; port registers 0.154 ns; SRAM input slew 0.469 ns
+C0-R8,2026-12-24,eb4aa83,repair stage (stopped),not read,not read,not read,0,0 after detailed route,not read,not read,not read,make -f flow/c0.mk c0-route THREADS=14 at a095fc6 in an empty build folder (2957 s) then make signoff RELEASE=1.4 SIGNOFF_ARGS=--record SIGNOFF_JOBS=12 at eb4aa83; completer with its own reset synchronizer; tree skew 0.597 ns at ss on placement parasitics; detailed route 0 violations and 4459819 um; repair stage skew 0.732 ns at ss before pads and 0.758 ns after (99 pads; 1 tree pad resized; latest pin 5.661 ns not behind a tree pad); port registers 0.343 then 0.357 ns from their mean with no pad on port leaves; stopped before sign-off at the end of the session

@@ -13,7 +13,9 @@ B0 is an all-layer revision for the same slot with A1's function and less
 area and power (release 1.1), and C0 is B0 at the 64 range gates that the
 specification planned, with 1,024 results per frame, in the same slot
 (release 1.2). C0 with three RTL repairs and its SRAM inputs held to 0.5 ns
-of slew is signed off by run C0-R7 and is release 1.3.
+of slew was signed off by run C0-R7 as release 1.3. C0 with a further
+repair of the APB completer's view of the core reset is release 1.4, whose
+layout is not yet signed off.
 
 ![Routed design](doc/rcb_routed.png)
 
@@ -39,7 +41,8 @@ levels; the per-release target of the current Makefile was not run for them.
 | 1.0 | `rcb` (A0), `rcb_a1` (A1) | run M and A1 on it; rebuilt by run N | 7f99326; run N at 48b10d0 | `git checkout 48b10d0 && make signoff` |
 | 1.1 | `rcb_b0` (B0) | run N | 48b10d0 | `git checkout 48b10d0 && make signoff` |
 | 1.2 | `rcb_c0` (C0) | run C0-R3 | 2ac1afa | `git checkout 2ac1afa && make signoff RELEASE=1.2` |
-| 1.3 | `rcb_c0` (C0 with its repairs) | run C0-R7 | 49dd373 | `make signoff RELEASE=1.3` |
+| 1.3 | `rcb_c0` (C0 with its repairs) | run C0-R7 | 49dd373 | `git checkout 683abce && make signoff RELEASE=1.3` |
+| 1.4 | `rcb_c0` (C0 with its repairs and the completer's own reset synchronizer) | none yet; run C0-R8 was stopped at its repair stage | | `make signoff RELEASE=1.4` |
 
 Revision A0 is **signed off**. Run M, built by one `make signoff` from an
 empty build folder at commit 569e130, gave **SIGNOFF PASS** for
@@ -150,8 +153,10 @@ are release 1.2's with three RTL repairs in `c0/repair_rtl.patch`
 (Specification, section 14.1): a frame abandoned after its chip 63 keeps the
 drain's deadline, so a held drain no longer delivers results that the
 abandoned frame overwrote; the APB completer's transfer control sees the core
-reset and the acknowledge only through registers on `pclk`, so a fall of
-`rst_n` close to a `pclk` edge can no longer leave a transfer open; and CTRL
+reset and the acknowledge through registers on `pclk`, so a fall of `rst_n`
+close to a `pclk` edge can no longer leave a transfer open, except in the
+`pclk` cycle after the copy of the core reset is released (fault 7 of the
+Integration Guide, section 8.5, repaired in release 1.4); and CTRL
 loads only while the access flag is set, so a CTRL write that a core reset
 cut in test mode no longer lands. The SRAM's data and control inputs are held
 to 0.5 ns of slew by the flow's run-time view, and check-clocks fails any of
@@ -159,8 +164,9 @@ them above it, because an SDC slew limit names only the design, ports and
 clocks (Specification, section 7.3). C0's bench has a run for the first and
 third repair that fails without them, and `tests/apb_skew` models the core
 reset reaching the completer's registers at different times (`make
-apb-skew`): A0's completer fails 5,024 of 36,096 combinations, 1,824 of them
-hangs, and C0's passes all (`runs/c0.rst`, section 11).
+apb-skew`). As it stood at release 1.3, A0's completer failed 5,024 of
+36,096 combinations, 1,824 of them hangs, and C0's passed all
+(`runs/c0.rst`, section 11).
 
 Run C0-R7 built release 1.3 in a fresh clone with an empty build folder at
 14 threads, in two make calls: `make -f flow/c0.mk c0-route THREADS=14` at
@@ -176,7 +182,8 @@ PASS with 30 checks passed, the lock and the record among them, and `make -f
 flow/c0.mk views HANDOFF_SIGNOFF=build/signoff/rcb_c0` wrote its hand-off
 views, with all 11 read-backs passed. Commits after 49dd373 change documents
 and the record only, so `make signoff RELEASE=1.3` in a clean checkout of
-main rebuilds release 1.3 in one call. The repair stage now resizes the tree pads whose leaves routing made late,
+commit 683abce rebuilds release 1.3 in one call. The repair stage resizes
+the tree pads whose leaves routing made late,
 pads the leaves that hold early port registers, lets a mend round route the
 nets of a cell that a marker names, and judges the router's own markers by
 its check with every net in place. Earlier attempts are recorded in
@@ -191,9 +198,39 @@ leaves late; hold at ff (+0.044 ns) passes but is under the flow's 0.06 ns
 margin; and the pin check compares C0 with the pin plan only, since A0's
 routed database is not built in the same folder.
 
-Releases 1.0, 1.1 and 1.2 keep their sources as released and carry these
-faults, and all releases carry two more that were found by simulation and
-are not repaired: a SEQ write or SEQ address around a core reset with `clk`
+Release 1.4 is **not signed off yet**. Its sources are release 1.3's with one
+more repair of the APB completer in `c0/repair_rtl.patch` (Specification,
+section 14.1). The transfer control now sees the core reset only through a
+two-flop synchronizer of its own, whose last stage has no reset, so a fall of
+`rst_n` in the `pclk` cycle after the copy of the core reset is released can
+no longer reach its registers between edges (fault 7 of the Integration
+Guide, section 8.5). The request is loaded from the transfer control's record
+of it, since the copy and the new synchronizer can leave reset a cycle apart.
+`make bench-c0` passes with 1,024 results per frame, a latency of 1,097
+cycles, 98.5 and 98.0 percent coverage and 29 of 30 and 20 of 20 mutants.
+`make apb-skew` now also places the transfer's setup phase at the copy's
+release edge with a second fall of `rst_n` after it, and holds either first
+stage through the release edge. C0's completer passes all 50,832
+combinations, release 1.3's fails 896 (384 hangs, all at the first edge
+after the release) and A0's fails 9,824 (`runs/c0.rst`, section 12).
+
+Run C0-R8 built release 1.4 through detailed route in a fresh clone at
+commit a095fc6 (`make -f flow/c0.mk c0-route THREADS=14`) and went on with
+`make signoff RELEASE=1.4 SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` at commit
+eb4aa83. The sign-off command's crossing and structure checks passed on its
+global placement. Its repair stage read 0.732 ns of clk skew at ss before
+its pads and 0.758 ns after them, against the 0.7 ns limit, and the port
+registers 0.357 ns from their mean, against 0.25 ns, with no pad on a leaf
+that holds port registers. check-clocks would fail on both as the stage
+timed them, and the run was stopped before sign-off at the end of the
+working session. Release 1.4 needs its own layout run with those two
+figures mended. Until then the latest signed-off C0 is release 1.3, which
+carries fault 7.
+
+Releases 1.0 to 1.3 keep their sources as released. Releases 1.0 to 1.2
+carry the faults that release 1.3 repairs, and releases 1.0 to 1.3 carry
+fault 7. All releases carry two more that were found by simulation and are
+not repaired: a SEQ write or SEQ address around a core reset with `clk`
 stopped, and handshakes started while `presetn` is low. The Integration
 Guide, section 8.5, lists which release carries which fault and how a chip
 avoids each.
@@ -284,7 +321,7 @@ Yosys with read_slang, Verilator, Icarus Verilog, KLayout, the sky130A PDK
 | `make place` | Synthesis, floorplan, global and detailed placement under `build/flow/` |
 | `make cts` | The clock tree with its trunk, SRAM leaves and balancing, then setup and hold repair in both modes |
 | `make grt`, `make route`, `make repair`, `make finish` | Global route with repair and antenna repair; detailed route and fill cells; design repair on the extracted routes, faster tree pads where routing made their leaves late (C0), and clock pads on early leaves and on leaves that hold early port registers, after the trunk nets are routed again on a variant's own layers (C0: met3 and met4), with only the changed nets routed again, in up to ten check sessions; then the final database and the merged GDS |
-| `make signoff RELEASE=1.0`, `1.1` or `1.3` | One release from the sources to GDS, the sign-off command and the project's checks: 1.0 is A0 (`signoff run signoff/rcb.toml` and the checks below) and then A1 on its database (`signoff-a1` below), 1.1 is B0 (`signoff-b0` below) and 1.3, the default, is C0 with its repairs (`signoff-c0` below); release 1.2 is rebuilt at its own commit; a level passes only on the verdict PASS, and the summary in `build/signoff/make_signoff_release.txt` names the release, its levels and the commit |
+| `make signoff RELEASE=1.0`, `1.1` or `1.4` | One release from the sources to GDS, the sign-off command and the project's checks: 1.0 is A0 (`signoff run signoff/rcb.toml` and the checks below) and then A1 on its database (`signoff-a1` below), 1.1 is B0 (`signoff-b0` below) and 1.4, the default, is C0 with its repairs (`signoff-c0` below); releases 1.2 and 1.3 are rebuilt at their own commits; a level passes only on the verdict PASS, and the summary in `build/signoff/make_signoff_release.txt` names the release, its levels and the commit |
 | `make check-clocks`, `make check-spares` | Skew with the SRAM pins, port-register spread, capture registers against clk1 and the largest SRAM input slew (0.5 ns); spare share and reach |
 | `make scan-sim`, `make eco-lists` | Trace and flush of the eight scan chains; the ECO 1 and ECO 2 gate lists, on the final database |
 | `make lockup-paths`, `make capture-sta` | Shift hold through the lockup latch at ff; scan capture with `clk` or `pclk` pulsed alone, setup at ss and hold at ff |
