@@ -277,9 +277,11 @@ Step Action                                          Condition
 
 After ``presetn`` alone, a transfer may start in the first ``pclk`` cycle
 after release and is held in wait states until the completer is ready. In
-test mode the synchronizers are bypassed and both resets act directly on
-every flip-flop, and the tester holds both resets high in scan shift and
-capture (section 9).
+test mode the synchronizers are bypassed, except the synchronizer through
+which C0's transfer control sees the core reset, so the window of the
+Interface Specification, section 6.2, also holds in test mode. Both resets
+act directly on every other flip-flop, and the tester holds both resets high
+in scan shift and capture (section 9).
 
 6 Port Budgets
 ==============

@@ -327,8 +327,7 @@ sees the copy at once (Integration Guide, section 8.5). When ``rst_n`` rises
 close to a ``pclk`` edge, the copy and the synchronizer of the transfer
 control can each take that edge or the next as the first, so they can leave
 reset a cycle apart. A transfer that the transfer control starts while the
-copy is still set then raises its request a cycle later. A transfer that would
-complete while the transfer control sees the copy set, or whose handshake was
+copy is still set then raises its request a cycle later. A transfer that would complete while the transfer control sees the core reset, or whose handshake was
 cut by the core reset, completes with ``PSLVERR`` and reads zero. A transfer
 whose ``PREADY`` is already high when ``rst_n`` falls completes normally. In C0
 a transfer that the core had acknowledged can also complete normally at the
@@ -367,8 +366,10 @@ out normally.
 6.4 Test mode
 -------------
 
-With ``test_mode`` high the reset synchronizers are bypassed, so that ``rst_n``
-and ``presetn`` reach every reset directly, and every clock gate is open. In B0
+With ``test_mode`` high the reset synchronizers are bypassed, except the
+synchronizer through which C0's transfer control sees the core reset, so the
+window of section 6.2 also holds in test mode. ``rst_n`` and ``presetn`` reach
+every other reset directly, and every clock gate is open. In B0
 and C0 every SEQ word loads through a clock gate, so while ``test_mode`` is high
 each SEQ word takes the write data of the latest APB transfer in every ``clk``
 cycle, and SEQ must be written again afterwards. In scan shift (``test_mode``

@@ -148,14 +148,17 @@ Event                     Outcome
 Core reset alone          Frames, lanes, drain and stream go idle and ``res_valid``
                           falls at once. CTRL, STATUS, FRAMES and the bank bit clear,
                           and SEQ keeps its contents. A transfer that completes while
-                          the completer's copy of the core reset is set, or whose core
-                          side was cut, ends with PSLVERR and reads zero. A SEQ write
-                          lands whole or not at all
+                          the completer's transfer control sees the core reset, or
+                          whose core side was cut, ends with PSLVERR and reads zero. A
+                          SEQ write lands whole or not at all
 APB reset alone           The completer goes idle with PREADY and PSLVERR low. Core
                           registers, frames and stream are not affected. A new transfer
                           waits until the core side of the handshake is idle
-Either reset, test mode   The synchronizers are bypassed, so ``rst_n`` and ``presetn``
-                          act on every reset directly
+Either reset, test mode   The synchronizers are bypassed, except the synchronizer
+                          through which C0's transfer control sees the core reset, so
+                          the window of the Interface Specification, section 6.2, also
+                          holds in test mode. ``rst_n`` and ``presetn`` act on every
+                          other reset directly
 ========================= ==============================================================
 
 4.3 Test mode, scan and clock gating
@@ -1062,9 +1065,10 @@ of that count and the frame at the stream source comes first. The completer's
 transfer control sees the core reset through a two-flop synchronizer of its
 own, whose first stage ``rst_n`` clears and whose last stage has no reset, and
 the acknowledge through a two-flop synchronizer without a reset. No register
-of the transfer control but that last stage then takes a D input that changes
-when ``rst_n`` falls, and the last stage still sees a reset pulse that no
-``pclk`` edge met, because the first stage holds until the next edge. The
+of the transfer control but the stages that sample the reset synchronizer's
+first stage and the acknowledge takes a D input that changes when ``rst_n``
+falls, and the last stage still sees a reset pulse that no ``pclk`` edge met,
+because the first stage holds until the next edge. The
 first stage carries a keep attribute, since flat synthesis would merge it with
 the copy's first stage. The copy and this synchronizer can leave reset a cycle
 apart when ``rst_n`` rises close to a ``pclk`` edge, so the request is loaded

@@ -94,7 +94,7 @@ reason = "held stable by the core from its load until the request falls, and tak
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "asserts at once and is released through two-flop synchronizers: one on clk for the core, one on pclk that clears the completer's request, and one on pclk in the completer whose last stage has no reset and is the only view of the core reset that its transfer control reads. That stage shows the reset from the first pclk edge after rst_n falls, and the transfer control reads the acknowledge through a two-flop synchronizer with no reset, so none of its registers but that stage takes a D input that changes when rst_n falls"
+reason = "asserts at once and is released through two-flop synchronizers: one on clk for the core, one on pclk that clears the completer's request, and one on pclk in the completer whose last stage has no reset and is the only view of the core reset that its transfer control reads. That stage shows the reset from the first pclk edge after rst_n falls, and the transfer control reads the acknowledge through a two-flop synchronizer with no reset, so no register of the transfer control but the stages that sample the reset synchronizer's first stage and the acknowledge takes a D input that changes when rst_n falls"
 
 [[crossing]]
 scheme = "reset"
