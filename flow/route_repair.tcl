@@ -97,12 +97,21 @@ repair_design -slew_margin 0 -cap_margin 0
 # its driver, which then drives the leaf's pins. The buffer is the smallest
 # cell that brings the leaf within the goal without passing the latest pin,
 # or failing that the one that comes closest. A cell is refused if it takes
-# the design under the hold margin at ff or the setup margin at ss, a path
-# into the leaf under the hold margin in shift mode, a clock pin over the
+# a data, enable, scan or reset pin of the leaf's registers under the hold
+# margin, the design's worst hold at ff lower than before the cell and under
+# the margin, the design under the setup margin at ss, a path into the leaf
+# under the hold margin in shift mode, a clock pin over the
 # worst clock slew of the tree, or an SRAM's port 1 capture register more
 # than 0.08 ns after its clk1 pin (limit 0.1 ns). The functional margins
 # count every check, removal and clock gating included, and drop to the
 # design's own worst slack where that is lower.
+#
+# A pad delays only its leaf's registers, so only the paths into them lose
+# hold, and those are judged by their own pins. A leaf whose pad is refused
+# keeps its wire as a lumped load, which the timer prices without its
+# resistance, so the design's worst hold can drift under the margin with no
+# pad at fault; judged by the design's worst hold alone, every later leaf
+# would then be refused.
 #
 # Where a variant sets SCAN_DELAY_CAP (ns), a pad that takes shift-mode
 # paths into the leaf under the hold margin is taken all the same if a delay
@@ -123,6 +132,21 @@ proc sta_name {name} {
 proc clock_arrival {pin corner} {
   sta::worst_slack_cmd max
   dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk $corner
+}
+
+# Least hold slack over both corners at the data, enable, scan and reset
+# pins of the cells, in seconds, or 1 where none of them is timed
+proc cells_hold {cells} {
+  set least 1
+  foreach cell $cells {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin is_clock]} continue
+      set slack [get_property $pin slack_min]
+      if {![string is double -strict $slack]} continue
+      set least [expr {min($least, $slack * 1e-9)}]
+    }
+  }
+  return $least
 }
 
 proc worst_slew {pins} {
@@ -533,6 +557,7 @@ dict for {net pins} $leaves {
   set low  [expr {max($floor - $first, $port_low)}]
   set high [expr {min($latest - $last, max($port_high, $low))}]
   set port_before [expr {$port_moved ? [port_offset $pins] : 0}]
+  set design_hold [sta::worst_slack_scene $fast min]
 
   # The leaf's extraction belongs to its old driver, so once the pad drives
   # the leaf, its wire is put back as a lumped load, the larger of the two
@@ -564,7 +589,8 @@ dict for {net pins} $leaves {
     replace_cell [get_cells [sta_name [$pad getName]]] sky130_fd_sc_hd__$cell
     set gain [expr {[clock_arrival $probe slow] - $start_slow}]
     set gain_fast [expr {[clock_arrival $probe fast] - $start_fast}]
-    set hold [sta::worst_slack_scene $fast min]
+    set hold [cells_hold $sink_cells]
+    set design [sta::worst_slack_scene $fast min]
     set reason ""
     set shortfalls {}
     if {$shift_worst - $gain_fast < $hold_margin} {
@@ -578,6 +604,8 @@ dict for {net pins} $leaves {
       set reason "past the latest pin or the port mean"
     } elseif {$hold < $hold_margin} {
       set reason "hold [ns $hold]"
+    } elseif {$design < min($hold_margin, $design_hold) - 1e-12} {
+      set reason "design hold [ns $design]"
     } elseif {[sta::worst_slack_scene $slow max] < $setup_margin} {
       set reason "setup"
     } elseif {[worst_slew $sink_pins] > $slew_limit} {
