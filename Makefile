@@ -76,7 +76,8 @@ CTS_INPUTS       = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc constraints/rcb
   flow/clock_balance.tcl flow/clock_wire.tcl flow/cts_repair.tcl flow/cts_shift.tcl flow/cts_report.tcl
 GRT_INPUTS       = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/global_route.tcl flow/antennas.tcl flow/detail_place.tcl
 ROUTE_INPUTS     = $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/detail_place.tcl
-REPAIR_INPUTS    = $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc flow/route_trunk.tcl flow/route_extract.tcl flow/route_repair.tcl \
+REPAIR_INPUTS    = $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc flow/route_trunk.tcl flow/route_extract.tcl flow/route_split.tcl \
+  flow/route_repair.tcl \
   flow/route_check.tcl flow/route_mend.tcl flow/held_routing.tcl scripts/check_clocks.tcl constraints/rcb.sdc constraints/rcb_shift.sdc \
   /opt/signoff/sdc.tcl
 FINISH_INPUTS    = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/final.tcl
@@ -183,9 +184,10 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.key
 	@$(call LOG_TIME,route)
 
 # Design repair on the extracted routes, for the loads that the detailed
-# router's antenna diodes add after the last repair, faster tree pads where
-# routing made their leaves late, and clock pads on the leaves that routing
-# made early. Only the changed nets are routed again,
+# router's antenna diodes add after the last repair, a twin for each tree
+# buffer whose long wire made its branch late (extracted again after), faster
+# tree pads where routing made their leaves late, and clock pads on the
+# leaves that routing made early. Only the changed nets are routed again,
 # then checked in a session of their own, and routed again where the check
 # finds errors, in up to ten rounds.
 repair: $(RESULTS)/5_route.odb
@@ -198,6 +200,14 @@ $(RESULTS)/5_route.odb: $(STAMPS)/repair.key
 	$(TIMED) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_4_route_extract
 	@$(call LOG_TIME,route_extract)
 	grep -q '^route_extract: done' $(LOGS)/5_4_route_extract.log
+	$(TIMED) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_split.tcl RUN_LOG_NAME_STEM=5_4_route_split
+	@$(call LOG_TIME,route_split)
+	grep -q '^route_split: done' $(LOGS)/5_4_route_split.log
+	if test -f $(RESULTS)/5_4_route_split.odb; then \
+	  $(TIMED) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_4_route_extract_split; \
+	  $(call LOG_TIME,route_extract_split); \
+	  grep -q '^route_extract: done' $(LOGS)/5_4_route_extract_split.log; \
+	fi
 	$(TIMED) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_5_route_repair
 	@$(call LOG_TIME,route_repair)
 	grep -q '^route_repair: done' $(LOGS)/5_5_route_repair.log

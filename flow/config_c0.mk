@@ -34,6 +34,15 @@ export CLOCK_SPLIT_AGAIN = 1
 # names, so bracketed leaves can take a pad.
 export CLOCK_PAD_GOAL = 0.5
 
+# On C0-R8's routes the latest clk pins, 0.47 ns after the mean at ss, lay
+# below tree buffers whose own stage took 0.57 to 0.73 ns, where most take
+# about 0.5, and the pads below had to bring every other leaf to within
+# 0.5 ns of them. Each buffer whose sinks come more than 0.25 ns after the
+# mean on average and whose stage takes more than 0.55 ns gets a twin that
+# drives half its loads (flow/route_split.tcl); seven were found there.
+export CLOCK_SPLIT_GOAL  = 0.25
+export CLOCK_SPLIT_DELAY = 0.55
+
 # On C0-R5 the tree step's pads ahead of split leaves took 0.45 to 0.50 ns
 # once routed, and their pins came up to 0.49 ns after the mean of all clk
 # pins (5.389 ns), 0.813 ns of skew. Tree pads whose pins come more than

@@ -4,7 +4,12 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_4_route_trunk.odb
+# The database after the clock buffer split where route_split.tcl wrote one,
+# else the one after the trunk was routed again
+set database $::env(RESULTS_DIR)/5_4_route_split.odb
+if {![file exists $database]} { set database $::env(RESULTS_DIR)/5_4_route_trunk.odb }
+puts "route_extract: [file tail $database]"
+read_db $database
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The kit's OpenRCX rules, so that the repair after routing sees the loads

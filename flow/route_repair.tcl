@@ -33,7 +33,12 @@ proc clock_pad_fault {driver leaf sinks} {
 if {[info exists ::route_repair_procs_only]} return
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_route_trunk.odb 5_route.sdc
+# The database after the clock buffer split where route_split.tcl wrote one
+if {[file exists $::env(RESULTS_DIR)/5_4_route_split.odb]} {
+  load_design 5_4_route_split.odb 5_route.sdc
+} else {
+  load_design 5_4_route_trunk.odb 5_route.sdc
+}
 source [file join [file dirname [info script]] held_routing.tcl]
 source /opt/signoff/sdc.tcl
 set ::clock_check_procs_only 1
@@ -758,10 +763,15 @@ orfs_write_db $::env(RESULTS_DIR)/5_5_route_repair.odb
 set channel [open $::env(RESULTS_DIR)/5_5_route_repair.antennas w]
 puts $channel $antennas_before
 close $channel
-# The trunk nets that route_trunk.tcl routed are checked with the stage's own
-set channel [open $::env(RESULTS_DIR)/5_4_route_trunk.nets]
-set trunk_nets [split [string trim [read $channel]] \n]
-close $channel
+# The trunk nets that route_trunk.tcl routed, and the nets of the clock
+# buffer split, are checked with the stage's own
+set trunk_nets {}
+foreach file {5_4_route_trunk.nets 5_4_route_split.nets} {
+  if {$file eq "5_4_route_split.nets" && ![file exists $::env(RESULTS_DIR)/5_4_route_split.odb]} continue
+  set channel [open $::env(RESULTS_DIR)/$file]
+  lappend trunk_nets {*}[split [string trim [read $channel]] \n]
+  close $channel
+}
 set channel [open $::env(RESULTS_DIR)/5_5_route_repair.nets w]
 puts $channel [join [lsort -unique [concat [dict keys $routed] $trunk_nets]] \n]
 close $channel
