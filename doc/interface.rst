@@ -327,8 +327,9 @@ sees the copy at once (Integration Guide, section 8.5). When ``rst_n`` rises
 close to a ``pclk`` edge, the copy and the synchronizer of the transfer
 control can each take that edge or the next as the first, so they can leave
 reset a cycle apart. A transfer that the transfer control starts while the
-copy is still set then raises its request a cycle later. A transfer that would complete while the transfer control sees the core reset, or whose handshake was
-cut by the core reset, completes with ``PSLVERR`` and reads zero. A transfer
+copy is still set then raises its request a cycle later. A transfer that would
+complete while the transfer control sees the core reset, or whose handshake
+was cut by the core reset, completes with ``PSLVERR`` and reads zero. A transfer
 whose ``PREADY`` is already high when ``rst_n`` falls completes normally. In C0
 a transfer that the core had acknowledged can also complete normally at the
 first rising edge of ``pclk`` after ``rst_n`` falls, and it took effect before
