@@ -42,7 +42,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TIMED = /usr/bin/time -f "%e" -o $(FLOW_DIR)/.elapsed.$(VARIANT)
 LOG_TIME = echo "$(VARIANT) $(1) $$(cat $(FLOW_DIR)/.elapsed.$(VARIANT)) s" | tee -a $(FLOW_DIR)/stage_times.txt
 
-.PHONY: all sram-views synth floorplan global_place place cts grt route repair finish congestion picture route-picture unit-slack \
+.PHONY: all sram-views synth floorplan global_place place cts grt route trunk repair finish congestion picture route-picture unit-slack \
   ci-flow clean
 all: place
 
@@ -76,8 +76,9 @@ CTS_INPUTS       = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc constraints/rcb
   flow/clock_balance.tcl flow/clock_wire.tcl flow/cts_repair.tcl flow/cts_shift.tcl flow/cts_report.tcl
 GRT_INPUTS       = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/global_route.tcl flow/antennas.tcl flow/detail_place.tcl
 ROUTE_INPUTS     = $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/detail_place.tcl
-REPAIR_INPUTS    = $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc flow/route_trunk.tcl flow/route_extract.tcl flow/route_split.tcl \
-  flow/route_repair.tcl \
+TRUNK_INPUTS     = $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc flow/route_trunk.tcl flow/route_extract.tcl flow/route_split.tcl \
+  flow/held_routing.tcl constraints/rcb.sdc constraints/rcb_shift.sdc /opt/signoff/sdc.tcl
+REPAIR_INPUTS    = $(RESULTS)/5_4_route_trunk.sums $(RESULTS)/5_route.sdc flow/route_repair.tcl \
   flow/route_check.tcl flow/route_mend.tcl flow/held_routing.tcl scripts/check_clocks.tcl constraints/rcb.sdc constraints/rcb_shift.sdc \
   /opt/signoff/sdc.tcl
 FINISH_INPUTS    = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/final.tcl
@@ -106,7 +107,10 @@ $(STAMPS)/grt.key: $(RESULTS)/4_cts.odb FORCE
 $(STAMPS)/route.key: $(RESULTS)/5_1_grt.odb FORCE
 	$(call write_key,$(ROUTE_INPUTS),,Design Corners Placement Routing)
 
-$(STAMPS)/repair.key: $(RESULTS)/5_3_fillcell.odb FORCE
+$(STAMPS)/trunk.key: $(RESULTS)/5_3_fillcell.odb FORCE
+	$(call write_key,$(TRUNK_INPUTS),,Design Corners Routing Repair)
+
+$(STAMPS)/repair.key: $(RESULTS)/5_4_route_trunk.sums FORCE
 	$(call write_key,$(REPAIR_INPUTS),,Design Corners Routing Repair)
 
 $(STAMPS)/finish.key: $(RESULTS)/5_route.odb FORCE
@@ -183,17 +187,15 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.key
 	$(TIMED) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
 	@$(call LOG_TIME,route)
 
-# Design repair on the extracted routes, for the loads that the detailed
-# router's antenna diodes add after the last repair, a twin for each tree
-# buffer whose long wire made its branch late (extracted again after), faster
-# tree pads where routing made their leaves late, and clock pads on the
-# leaves that routing made early. Only the changed nets are routed again,
-# then checked in a session of their own, and routed again where the check
-# finds errors, in up to ten rounds.
-repair: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(STAMPS)/repair.key
+# The trunk routed again on its own layers, its extraction, a twin for each
+# tree buffer whose long wire made its branch late, and the extraction again
+# after the split. The stage ends with the checksums of what it wrote, which
+# key the repair stage, so that a change to the repair stage alone starts
+# there.
+trunk: $(RESULTS)/5_4_route_trunk.sums
+$(RESULTS)/5_4_route_trunk.sums: $(STAMPS)/trunk.key
 	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_4_* $(RESULTS)/5_5_* $(RESULTS)/5_route_slow.spef $(RESULTS)/5_route_fast.spef \
-	  $(RESULTS)/5_route_shift_hold.txt $(RESULTS)/5_route_shift_launch.txt $(LOGS)/5_6_* $(LOGS)/5_7_*
+	  $(RESULTS)/5_route_shift_hold.txt $(RESULTS)/5_route_shift_launch.txt
 	$(TIMED) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_trunk.tcl RUN_LOG_NAME_STEM=5_4_route_trunk
 	@$(call LOG_TIME,route_trunk)
 	grep -q '^route_trunk: done' $(LOGS)/5_4_route_trunk.log
@@ -208,6 +210,20 @@ $(RESULTS)/5_route.odb: $(STAMPS)/repair.key
 	  $(call LOG_TIME,route_extract_split); \
 	  grep -q '^route_extract: done' $(LOGS)/5_4_route_extract_split.log; \
 	fi
+	cd $(RESULTS) && sha256sum 5_4_route_trunk.odb 5_4_route_trunk.nets 5_4_route_trunk.antennas \
+	  $$(ls 5_4_route_split.odb 5_4_route_split.nets 2>/dev/null) 5_route_slow.spef 5_route_fast.spef \
+	  5_route_shift_hold.txt 5_route_shift_launch.txt > 5_4_route_trunk.sums.new
+	mv $(RESULTS)/5_4_route_trunk.sums.new $@
+
+# Design repair on the extracted routes, for the loads that the detailed
+# router's antenna diodes add after the last repair, faster tree pads where
+# routing made their leaves late, and clock pads on the leaves that routing
+# made early. Only the changed nets are routed again, then checked in a
+# session of their own, and routed again where the check finds errors, in up
+# to ten rounds.
+repair: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(STAMPS)/repair.key
+	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_5_* $(LOGS)/5_6_* $(LOGS)/5_7_*
 	$(TIMED) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_5_route_repair
 	@$(call LOG_TIME,route_repair)
 	grep -q '^route_repair: done' $(LOGS)/5_5_route_repair.log
