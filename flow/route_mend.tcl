@@ -130,6 +130,56 @@ if {[llength $diodes]} {
   global_connect
 }
 
+# A spacing or short marker between a net of this session and a supply
+# net takes a blockage on its layer over the marker's box while the session
+# routes, so that the wire keeps its spacing from the supply shape there. On
+# run C0-R11 a trunk net on a met3 track 0.025 um from the met3 pad of a VSS
+# stripe's via stack stayed there through the trunk sessions of the mend
+# rounds, which routed that net alone against the supply shapes as they
+# stand. From that run's fourth check, two rounds with the blockage came
+# clean (3 threads, in a folder of its own). A box over a pin of the
+# session's nets is left open, so that no pin loses its access.
+set keep_out {}
+set dbu [$block getDbUnitsPerMicron]
+set pin_boxes {}
+foreach net [dict values $routing] {
+  foreach term [$net getITerms] {
+    set box [$term getBBox]
+    lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach marker [lrange [split [regsub -all -line {^(\s*violation type)} $text "\x01\\1"] \x01] 1 end] {
+  if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $marker \
+          found x0 y0 x1 y1 layer_name]} continue
+  set supply 0
+  set ours 0
+  foreach {found name} [regexp -all -inline {net:(\S+)} $marker] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[$net getSigType] in {POWER GROUND}} { set supply 1 }
+    if {[dict exists $routing $name]} { set ours 1 }
+  }
+  if {!$supply || !$ours} continue
+  set layer [[$block getTech] findLayer $layer_name]
+  if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+  set half [expr {max(1, [$layer getWidth] / 2)}]
+  set box [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+  lassign $box a0 b0 a1 b1
+  if {$a1 - $a0 < 2 * $half} { set a0 [expr {($a0 + $a1) / 2 - $half}]; set a1 [expr {$a0 + 2 * $half}] }
+  if {$b1 - $b0 < 2 * $half} { set b0 [expr {($b0 + $b1) / 2 - $half}]; set b1 [expr {$b0 + 2 * $half}] }
+  set box [list $a0 $b0 $a1 $b1]
+  set open 0
+  foreach pin $pin_boxes {
+    if {[held_routing::overlaps $pin $box]} { set open 1 }
+  }
+  if {$open} {
+    puts "route_mend: no blockage at $x0 $y0 on $layer_name, over a pin"
+    continue
+  }
+  lappend keep_out [odb::dbObstruction_create $block $layer {*}$box]
+  puts "route_mend: blockage on $layer_name at ($x0, $y0) - ($x1, $y1) beside a supply net"
+}
+
 # The other nets' session starts the round's report, and the trunk session
 # adds its own to it
 if {$part eq "other"} {
@@ -146,6 +196,9 @@ if {$part eq "other"} {
     puts $channel $text
     close $channel
   }
+}
+foreach blockage $keep_out {
+  odb::dbObstruction_destroy $blockage
 }
 puts "route_mend: [dict size $routed] $part nets routed, $left routing violations left"
 
