@@ -47,3 +47,6 @@ C0-R5,2026-12-24,a771230,repair stage (failed),0.055,not read,0.093,0,not run,11
 C0-R6,2026-12-24,9974626,sign-off (not counted),0.057,0.000,0.044,0,0,73716,845124,51.1,make signoff RELEASE=1.3 SIGNOFF_ARGS=--record at 14 threads resumed in C0-R5's build folder at the repair stage; five tree pads resized (latest pin 5.878 to 5.679 ns) and 62 early-leaf pads; 70 cells changed and 141 nets routed; route check 128; 6; 8; 0; repair stage 3542 s; SIGNOFF PASS rcb_c0 (29 passed); check-clocks failed on the port registers (0.315 ns at ss against 0.25 ns); skew 0.637 ns at ss and 0.241 ns at ff; other project checks passed; not counted because a make of the routed picture rebuilt stages in the same build folder during sign-off
 C0-R7,2026-12-24,49dd373,sign-off,0.057,0.000,0.044,0,0,73723,845214,51.1,make -f flow/c0.mk c0-route THREADS=14 at 2e2bc0f in an empty build folder (3385 s) then make signoff RELEASE=1.3 SIGNOFF_ARGS=--record SIGNOFF_JOBS=12 at 49dd373 from the repair stage (5657 s); upstream equal to C0-R5 (tree skew 0.567 ns; 4350674 um); five tree pads resized and 69 pads (7 on port leaves); port registers 0.294 to 0.106 ns as the stage timed them; route check 134; 6; 8; 0; SIGNOFF PASS rcb_c0 (29 passed) and every project check passed; skew 0.637 ns at ss and 0.241 ns at ff; port registers 0.154 ns; SRAM input slew 0.469 ns
 C0-R8,2026-12-24,eb4aa83,repair stage (stopped),not read,not read,not read,0,0 after detailed route,not read,not read,not read,make -f flow/c0.mk c0-route THREADS=14 at a095fc6 in an empty build folder (2957 s) then make signoff RELEASE=1.4 SIGNOFF_ARGS=--record SIGNOFF_JOBS=12 at eb4aa83; completer with its own reset synchronizer; tree skew 0.597 ns at ss on placement parasitics; detailed route 0 violations and 4459819 um; repair stage skew 0.732 ns at ss before pads and 0.758 ns after (99 pads; 1 tree pad resized; latest pin 5.661 ns not behind a tree pad); port registers 0.343 then 0.357 ns from their mean with no pad on port leaves; stopped before sign-off at the end of the session
+C0-R9,2026-12-24,b32d8e1,repair stage (stopped),0.157,not read,0.044,0,not run,not read,not read,not read,make signoff RELEASE=1.4 SIGNOFF_ARGS=--record SIGNOFF_JOBS=12 at 14 threads in a fresh clone given a copy of C0-R8's build folder; clock pads judged by their own leaf's hold; skew 0.732 ns at ss before pads and 0.715 ns after (459 pads; 79 leaves refused; 58 delay cells) over the 0.7 ns limit with the latest pins behind slow clkbuf_16 stages; port registers 0.219 ns; WNS and hold are the repair stage's own timing; stopped before the route checks; build folder not kept
+C0-R10,2026-12-24,15f2f09,repair stage route checks (machine shut down),0.166,not read,0.044,0,1 at checks 5 to 9,not read,not read,not read,make signoff RELEASE=1.4 SIGNOFF_ARGS=--record SIGNOFF_JOBS=12 at 14 threads in a fresh clone given a copy of C0-R8's build folder; seven late tree buffers split; skew 0.582 ns at ss before pads and 0.565 ns after (73 pads; 6 refused) and 0.228 ns at ff; port registers 0.085 ns; WNS and hold are the repair stage's own timing; route checks 135; 14; 4; 3; then 1; the machine was shut down in the ninth mend round and the build folder was lost
+C0-R11,2026-12-24,b97fc16 and 3c318e0,repair stage (failed),0.166,not read,0.044,0,1 at check 10,not read,not read,not read,make signoff RELEASE=1.4 SIGNOFF_ARGS=--record SIGNOFF_JOBS=12 at 14 threads from an empty build folder in a fresh clone; restarted after placement at 3c318e0 (trunk and split as a stage of their own); every stage repeated C0-R8 and C0-R10 (detailed route 4459819 um and 0 violations; skew 0.565 ns at ss and 0.228 ns at ff after the pads; port registers 0.085 ns); WNS and hold are the repair stage's own timing; route checks 135; 14; 4; 3; then 1 at checks 5 to 10 (met3 spacing of 0.025 um between clock_trunk_0 and a VSS via stack pad) so the stage failed at 22:52 UTC and no sign-off ran; about twice C0-R8's stage times on this machine

@@ -42,7 +42,7 @@ levels; the per-release target of the current Makefile was not run for them.
 | 1.1 | `rcb_b0` (B0) | run N | 48b10d0 | `git checkout 48b10d0 && make signoff` |
 | 1.2 | `rcb_c0` (C0) | run C0-R3 | 2ac1afa | `git checkout 2ac1afa && make signoff RELEASE=1.2` |
 | 1.3 | `rcb_c0` (C0 with its repairs) | run C0-R7 | 49dd373 | `git checkout 683abce && make signoff RELEASE=1.3` |
-| 1.4 | `rcb_c0` (C0 with its repairs and the completer's own reset synchronizer) | none yet; run C0-R8 was stopped at its repair stage | | `make signoff RELEASE=1.4` |
+| 1.4 | `rcb_c0` (C0 with its repairs and the completer's own reset synchronizer) | none yet; run C0-R11 failed at its repair stage's route check | | `make signoff RELEASE=1.4` |
 
 Revision A0 is **signed off**. Run M, built by one `make signoff` from an
 empty build folder at commit 569e130, gave **SIGNOFF PASS** for
@@ -214,18 +214,25 @@ stage through the release edge. C0's completer passes all 50,832
 combinations, release 1.3's fails 896 (384 hangs, all at the first edge
 after the release) and A0's fails 9,824 (`runs/c0.rst`, section 12).
 
-Run C0-R8 built release 1.4 through detailed route in a fresh clone at
-commit a095fc6 (`make -f flow/c0.mk c0-route THREADS=14`) and went on with
-`make signoff RELEASE=1.4 SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` at commit
-eb4aa83. The sign-off command's crossing and structure checks passed on its
-global placement. Its repair stage read 0.732 ns of clk skew at ss before
-its pads and 0.758 ns after them, against the 0.7 ns limit, and the port
-registers 0.357 ns from their mean, against 0.25 ns, with no pad on a leaf
-that holds port registers. check-clocks would fail on both as the stage
-timed them, and the run was stopped before sign-off at the end of the
-working session. Release 1.4 needs its own layout run with those two
-figures mended. Until then the latest signed-off C0 is release 1.3, which
-carries fault 7.
+Run C0-R11 built release 1.4 from an empty build folder at 14 threads with
+`make signoff RELEASE=1.4 SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` in a fresh
+clone (started at commit b97fc16 and, after placement, again at commit
+3c318e0 in the same folder). Each stage through detailed route repeated run
+C0-R8 (4,459,819 um of wire with no violation). The repair stage now gives
+each tree buffer whose routed stage made its branch late a twin that drives
+half its loads (`flow/route_split.tcl`, seven buffers), and judges a clock
+pad's hold by its own leaf's registers. Its own timing on its extraction read
+0.565 ns of clk skew at ss and 0.228 ns at ff after its 73 pads, the port
+registers 0.085 ns from their mean, and worst slacks of +0.166 ns (setup)
+and +0.044 ns (hold at ff); sign-off did not run on them. The stage failed
+because its route check still found one violation at the tenth check: a met3
+spacing of 0.025 um between the trunk net `clock_trunk_0` and the met3 pad of
+a VSS via stack, to which every trunk session routed the trunk back. The
+finish stage, the sign-off command and the project checks did not run. Since
+commit 55450c2 a mend session blocks such a marker's box while it routes.
+From a copy of that run's fourth check, two such rounds came clean, but no
+run has yet used it (`runs/c0.rst`, section 12.9). Until a run passes, the
+latest signed-off C0 is release 1.3, which carries fault 7.
 
 Releases 1.0 to 1.3 keep their sources as released. Releases 1.0 to 1.2
 carry the faults that release 1.3 repairs, and releases 1.0 to 1.3 carry
@@ -320,7 +327,7 @@ Yosys with read_slang, Verilator, Icarus Verilog, KLayout, the sky130A PDK
 | `make test` | Model tests, the check that both committed case sets equal the generator's output, `signoff run --only lock,design,bench,coverage,mutants` for A0, B0 and C0 (`make bench`, `make bench-b0`, `make bench-c0`), the four-state reset simulation and the completer's reset skew testbench (`make apb-skew`, which requires A0's completer to fail and C0's to pass) |
 | `make place` | Synthesis, floorplan, global and detailed placement under `build/flow/` |
 | `make cts` | The clock tree with its trunk, SRAM leaves and balancing, then setup and hold repair in both modes |
-| `make grt`, `make route`, `make repair`, `make finish` | Global route with repair and antenna repair; detailed route and fill cells; design repair on the extracted routes, faster tree pads where routing made their leaves late (C0), and clock pads on early leaves and on leaves that hold early port registers, after the trunk nets are routed again on a variant's own layers (C0: met3 and met4), with only the changed nets routed again, in up to ten check sessions; then the final database and the merged GDS |
+| `make grt`, `make route`, `make trunk`, `make repair`, `make finish` | Global route with repair and antenna repair; detailed route and fill cells; the trunk nets routed again on a variant's own layers (C0: met3 and met4), extracted, and in C0 each late tree buffer split in two and extracted again; design repair on the extracted routes, faster tree pads where routing made their leaves late (C0), and clock pads on early leaves and on leaves that hold early port registers, with only the changed nets routed again, in up to ten check sessions; then the final database and the merged GDS |
 | `make signoff RELEASE=1.0`, `1.1` or `1.4` | One release from the sources to GDS, the sign-off command and the project's checks: 1.0 is A0 (`signoff run signoff/rcb.toml` and the checks below) and then A1 on its database (`signoff-a1` below), 1.1 is B0 (`signoff-b0` below) and 1.4, the default, is C0 with its repairs (`signoff-c0` below); releases 1.2 and 1.3 are rebuilt at their own commits; a level passes only on the verdict PASS, and the summary in `build/signoff/make_signoff_release.txt` names the release, its levels and the commit |
 | `make check-clocks`, `make check-spares` | Skew with the SRAM pins, port-register spread, capture registers against clk1 and the largest SRAM input slew (0.5 ns); spare share and reach |
 | `make scan-sim`, `make eco-lists` | Trace and flush of the eight scan chains; the ECO 1 and ECO 2 gate lists, on the final database |
