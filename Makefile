@@ -42,7 +42,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TIMED = /usr/bin/time -f "%e" -o $(FLOW_DIR)/.elapsed.$(VARIANT)
 LOG_TIME = echo "$(VARIANT) $(1) $$(cat $(FLOW_DIR)/.elapsed.$(VARIANT)) s" | tee -a $(FLOW_DIR)/stage_times.txt
 
-.PHONY: all sram-views synth floorplan global_place place cts grt route trunk repair finish congestion picture route-picture unit-slack \
+.PHONY: all sram-views synth floorplan global_place place cts grt route trunk repair mend finish congestion picture route-picture unit-slack \
   ci-flow clean
 all: place
 
@@ -79,8 +79,9 @@ ROUTE_INPUTS     = $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/detail_pla
 TRUNK_INPUTS     = $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc flow/route_trunk.tcl flow/route_extract.tcl flow/route_split.tcl \
   flow/held_routing.tcl constraints/rcb.sdc constraints/rcb_shift.sdc /opt/signoff/sdc.tcl
 REPAIR_INPUTS    = $(RESULTS)/5_4_route_trunk.sums $(RESULTS)/5_route.sdc flow/route_repair.tcl \
-  flow/route_check.tcl flow/route_mend.tcl flow/held_routing.tcl scripts/check_clocks.tcl constraints/rcb.sdc constraints/rcb_shift.sdc \
-  /opt/signoff/sdc.tcl
+  flow/held_routing.tcl scripts/check_clocks.tcl constraints/rcb.sdc constraints/rcb_shift.sdc /opt/signoff/sdc.tcl
+MEND_INPUTS      = $(RESULTS)/5_5_route_pads.sums $(RESULTS)/5_route.sdc flow/route_check.tcl flow/route_mend.tcl \
+  flow/held_routing.tcl
 FINISH_INPUTS    = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/final.tcl
 
 $(FLOW_DIR)/stamps/views.key: FORCE
@@ -112,6 +113,9 @@ $(STAMPS)/trunk.key: $(RESULTS)/5_3_fillcell.odb FORCE
 
 $(STAMPS)/repair.key: $(RESULTS)/5_4_route_trunk.sums FORCE
 	$(call write_key,$(REPAIR_INPUTS),,Design Corners Routing Repair)
+
+$(STAMPS)/mend.key: $(RESULTS)/5_5_route_pads.sums FORCE
+	$(call write_key,$(MEND_INPUTS),,Design Corners Routing Repair)
 
 $(STAMPS)/finish.key: $(RESULTS)/5_route.odb FORCE
 	$(call write_key,$(FINISH_INPUTS),,Design Corners Routing)
@@ -218,15 +222,29 @@ $(RESULTS)/5_4_route_trunk.sums: $(STAMPS)/trunk.key
 # Design repair on the extracted routes, for the loads that the detailed
 # router's antenna diodes add after the last repair, faster tree pads where
 # routing made their leaves late, and clock pads on the leaves that routing
-# made early. Only the changed nets are routed again, then checked in a
-# session of their own, and routed again where the check finds errors, in up
-# to ten rounds.
-repair: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(STAMPS)/repair.key
-	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_5_* $(LOGS)/5_6_* $(LOGS)/5_7_*
+# made early, with only the changed nets routed again. The stage keeps a
+# copy of its database, net list and router report, whose checksums key the
+# checks, so that a change to the checks or mends alone starts there.
+repair: $(RESULTS)/5_5_route_pads.sums
+$(RESULTS)/5_5_route_pads.sums: $(STAMPS)/repair.key
+	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_5_*
 	$(TIMED) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_5_route_repair
 	@$(call LOG_TIME,route_repair)
 	grep -q '^route_repair: done' $(LOGS)/5_5_route_repair.log
+	cd $(RESULTS) && for suffix in odb nets antennas; do cp 5_5_route_repair.$$suffix 5_5_route_pads.$$suffix; done
+	cp $(REPORTS)/5_route_repair_drc.rpt $(RESULTS)/5_5_route_pads_drc.rpt
+	cd $(RESULTS) && sha256sum 5_5_route_pads.odb 5_5_route_pads.nets 5_5_route_pads.antennas 5_5_route_pads_drc.rpt \
+	  > 5_5_route_pads.sums.new
+	mv $(RESULTS)/5_5_route_pads.sums.new $@
+
+# The repair stage's routing checked in a session of its own, and routed
+# again where the check finds errors, in up to ten rounds, from the repair
+# stage's copy.
+mend: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(STAMPS)/mend.key
+	rm -f $(RESULTS)/5_route.odb $(LOGS)/5_6_* $(LOGS)/5_7_*
+	cd $(RESULTS) && for suffix in odb nets antennas; do cp 5_5_route_pads.$$suffix 5_5_route_repair.$$suffix; done
+	cp $(RESULTS)/5_5_route_pads_drc.rpt $(REPORTS)/5_route_repair_drc.rpt
 	for round in 1 2 3 4 5 6 7 8 9 10; do \
 	  $(TIMED) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_check.tcl RUN_LOG_NAME_STEM=5_6_route_check_$$round; \
 	  $(call LOG_TIME,route_check_$$round); \

@@ -327,7 +327,7 @@ Yosys with read_slang, Verilator, Icarus Verilog, KLayout, the sky130A PDK
 | `make test` | Model tests, the check that both committed case sets equal the generator's output, `signoff run --only lock,design,bench,coverage,mutants` for A0, B0 and C0 (`make bench`, `make bench-b0`, `make bench-c0`), the four-state reset simulation and the completer's reset skew testbench (`make apb-skew`, which requires A0's completer to fail and C0's to pass) |
 | `make place` | Synthesis, floorplan, global and detailed placement under `build/flow/` |
 | `make cts` | The clock tree with its trunk, SRAM leaves and balancing, then setup and hold repair in both modes |
-| `make grt`, `make route`, `make trunk`, `make repair`, `make finish` | Global route with repair and antenna repair; detailed route and fill cells; the trunk nets routed again on a variant's own layers (C0: met3 and met4), extracted, and in C0 each late tree buffer split in two and extracted again; design repair on the extracted routes, faster tree pads where routing made their leaves late (C0), and clock pads on early leaves and on leaves that hold early port registers, with only the changed nets routed again, in up to ten check sessions; then the final database and the merged GDS |
+| `make grt`, `make route`, `make trunk`, `make repair`, `make mend`, `make finish` | Global route with repair and antenna repair; detailed route and fill cells; the trunk nets routed again on a variant's own layers (C0: met3 and met4), extracted, and in C0 each late tree buffer split in two and extracted again; design repair on the extracted routes, faster tree pads where routing made their leaves late (C0), and clock pads on early leaves and on leaves that hold early port registers, with only the changed nets routed again; that routing checked in sessions of their own and routed again where a check finds errors, in up to ten rounds (`mend`); then the final database and the merged GDS |
 | `make signoff RELEASE=1.0`, `1.1` or `1.4` | One release from the sources to GDS, the sign-off command and the project's checks: 1.0 is A0 (`signoff run signoff/rcb.toml` and the checks below) and then A1 on its database (`signoff-a1` below), 1.1 is B0 (`signoff-b0` below) and 1.4, the default, is C0 with its repairs (`signoff-c0` below); releases 1.2 and 1.3 are rebuilt at their own commits; a level passes only on the verdict PASS, and the summary in `build/signoff/make_signoff_release.txt` names the release, its levels and the commit |
 | `make check-clocks`, `make check-spares` | Skew with the SRAM pins, port-register spread, capture registers against clk1 and the largest SRAM input slew (0.5 ns); spare share and reach |
 | `make scan-sim`, `make eco-lists` | Trace and flush of the eight scan chains; the ECO 1 and ECO 2 gate lists, on the final database |
