@@ -42,7 +42,7 @@ levels; the per-release target of the current Makefile was not run for them.
 | 1.1 | `rcb_b0` (B0) | run N | 48b10d0 | `git checkout 48b10d0 && make signoff` |
 | 1.2 | `rcb_c0` (C0) | run C0-R3 | 2ac1afa | `git checkout 2ac1afa && make signoff RELEASE=1.2` |
 | 1.3 | `rcb_c0` (C0 with its repairs) | run C0-R7 | 49dd373 | `git checkout 683abce && make signoff RELEASE=1.3` |
-| 1.4 | `rcb_c0` (C0 with its repairs and the completer's own reset synchronizer) | none yet; run C0-R11 failed at its repair stage's route check | | `make signoff RELEASE=1.4` |
+| 1.4 | `rcb_c0` (C0 with its repairs and the completer's own reset synchronizer) | none yet; run C0-R11 failed at its repair stage's route check and run C0-R12 was stopped in its mend stage | | `make signoff RELEASE=1.4` |
 
 Revision A0 is **signed off**. Run M, built by one `make signoff` from an
 empty build folder at commit 569e130, gave **SIGNOFF PASS** for
@@ -230,9 +230,13 @@ spacing of 0.025 um between the trunk net `clock_trunk_0` and the met3 pad of
 a VSS via stack, to which every trunk session routed the trunk back. The
 finish stage, the sign-off command and the project checks did not run. Since
 commit 55450c2 a mend session blocks such a marker's box while it routes.
-From a copy of that run's fourth check, two such rounds came clean, but no
-run has yet used it (`runs/c0.rst`, section 12.9). Until a run passes, the
-latest signed-off C0 is release 1.3, which carries fault 7.
+From a copy of that run's fourth check, two such rounds came clean. Run
+C0-R12 (commit 0ebe5f2, the same build folder) used it from the first check
+and was stopped after the second at the end of the working session: the
+blockages moved the three trunk markers against supply pads, but each came
+back at another via stack of the same stripe (`runs/c0.rst`, sections 12.9
+and 12.10). Until a run passes, the latest signed-off C0 is release 1.3,
+which carries fault 7.
 
 Releases 1.0 to 1.3 keep their sources as released. Releases 1.0 to 1.2
 carry the faults that release 1.3 repairs, and releases 1.0 to 1.3 carry
