@@ -242,7 +242,7 @@ $(RESULTS)/5_5_route_pads.sums: $(STAMPS)/repair.key
 # stage's copy.
 mend: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/mend.key
-	rm -f $(RESULTS)/5_route.odb $(LOGS)/5_6_* $(LOGS)/5_7_*
+	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_7_route_mend_seen.txt $(LOGS)/5_6_* $(LOGS)/5_7_*
 	cd $(RESULTS) && for suffix in odb nets antennas; do cp 5_5_route_pads.$$suffix 5_5_route_repair.$$suffix; done
 	cp $(RESULTS)/5_5_route_pads_drc.rpt $(REPORTS)/5_route_repair_drc.rpt
 	for round in 1 2 3 4 5 6 7 8 9 10; do \

@@ -6,6 +6,149 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_5_route_repair.odb 5_route.sdc
 source [file join [file dirname [info script]] held_routing.tcl]
 
+# ------------------------------------------------------------------------------
+# Trunk nets to route, and supply via stacks beside the trunk
+# ------------------------------------------------------------------------------
+
+# Where a met4 stripe crosses a met1 rail, the via stack between them has a
+# met3 pad of 1.58 x 0.33 um, and the met3 tracks on either side of the pad
+# lie 0.025 um from it, under the spacing of 0.3 um. So a met3 wire that
+# crosses a stripe has two of every eight tracks closed at that stripe, and
+# four of eight where it crosses a VDD and VSS stripe pair. On run C0-R12's
+# second check, within 4 um of each of its three trunk markers against such
+# a pad, every met3 track across the stripe pair clear of the pads was held
+# by a signal net. A trunk session routes its whole nets again, and the
+# trunk went back next to a pad: C0-R11 kept one such marker through its
+# last six checks, and in C0-R12 a blockage over each of the first three
+# markers moved them to other pads of the same stripes.
+#
+# So a marker between a trunk net and the met3 or met2 pad of such a stack
+# takes that one stack out: its three vias and its two pads. The rail keeps
+# its stacks at every other stripe that it crosses. The trunk net is not
+# routed again for such a marker. On a copy of C0-R12's second-check
+# database (14 threads, in a folder of its own) one trunk session took out
+# three stacks, and the check after it found no marker against a supply net;
+# its nine were between signal nets, or between a trunk net and a signal net
+# that the other session routes.
+#
+# A marker between a trunk net and a signal net that the other session of
+# the same round routes again (with the trunk held) does not route the trunk
+# net either, the first time that pair of nets is seen in a marker of that
+# kind. A second time, the trunk net is routed as well. Other markers that
+# name a trunk net, and the antenna report, route it as before. The pairs
+# already seen are kept in the results folder for the stage.
+proc supply_stack {block marker_box layer supply_net} {
+  set spacing [$layer getSpacing]
+  lassign $marker_box mx0 my0 mx1 my1
+  set found {}
+  foreach swire [$supply_net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      lassign [$box getViaXY] cx cy
+      set via [$box getTechVia]
+      if {$via eq "NULL"} { set via [$box getBlockVia] }
+      foreach part [$via getBoxes] {
+        if {[$part getTechLayer] ne $layer} continue
+        if {[$part xMin] + $cx - $spacing < $mx1 && [$part xMax] + $cx + $spacing > $mx0 &&
+            [$part yMin] + $cy - $spacing < $my1 && [$part yMax] + $cy + $spacing > $my0} {
+          lappend found [list $cx $cy]
+        }
+      }
+    }
+  }
+  set found [lsort -unique $found]
+  if {[llength $found] != 1} {
+    return {}
+  }
+  lassign [lindex $found 0] cx cy
+  # The stack: every via of the net at that point and each small fill box
+  # over it. A stack with a via or box longer than 2 um (a stripe's own via
+  # to met5) is left alone.
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {2 * $dbu}]
+  set boxes {}
+  foreach swire [$supply_net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        if {[$box getViaXY] ne [list $cx $cy]} continue
+      } elseif {!([$box xMin] <= $cx && $cx <= [$box xMax] && [$box yMin] <= $cy && $cy <= [$box yMax])} {
+        continue
+      } elseif {[$box getWireShapeType] ne "DRCFILL"} {
+        continue
+      }
+      if {[$box xMax] - [$box xMin] > $limit || [$box yMax] - [$box yMin] > $limit} {
+        return {}
+      }
+      lappend boxes $box
+    }
+  }
+  return [list $cx $cy $boxes]
+}
+
+proc trunk_choice {block markers trunk other} {
+  set dbu [$block getDbUnitsPerMicron]
+  set seen_path $::env(RESULTS_DIR)/5_7_route_mend_seen.txt
+  set seen {}
+  if {[file exists $seen_path]} {
+    set channel [open $seen_path]
+    set seen [split [string trim [read $channel]] \n]
+    close $channel
+  }
+  set needed [dict create]
+  set handled {}
+  set stacks [dict create]
+  foreach marker $markers {
+    set names [lsort -unique [lmap {found name} [regexp -all -inline {net:(\S+)} $marker] {set name}]]
+    set ours [lmap name $names { expr {[dict exists $trunk $name] ? $name : [continue]} }]
+    if {![llength $ours]} continue
+    set movable [lmap name $names { expr {[dict exists $other $name] ? $name : [continue]} }]
+    set supply {}
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} { lappend supply $net }
+    }
+    regexp {violation type: ([^\n]+)} $marker found kind
+    if {[llength $supply] == 1 && ![llength $movable] &&
+        [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $marker \
+           found x0 y0 x1 y1 layer_name]} {
+      set layer [[$block getTech] findLayer $layer_name]
+      if {$layer ne "NULL" && $layer_name in {met2 met3}} {
+        set box [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+        set stack [supply_stack $block $box $layer [lindex $supply 0]]
+        if {[llength $stack]} {
+          lassign $stack cx cy boxes
+          dict set stacks "[[lindex $supply 0] getName] $cx $cy" $boxes
+          lappend handled $marker
+          puts "route_mend: $ours against the [[lindex $supply 0] getName] stack at\
+                ([expr {$cx / double($dbu)}], [expr {$cy / double($dbu)}]) on $layer_name, the stack is taken out"
+          continue
+        }
+      }
+    }
+    set pair "[string trim $kind] [join $names { }]"
+    if {[llength $movable] && ![llength $supply] && $pair ni $seen} {
+      lappend seen $pair
+      puts "route_mend: $ours held for $kind with $movable, which the other session routes again"
+      continue
+    }
+    foreach name $ours { dict set needed $name [dict get $trunk $name] }
+  }
+  set channel [open $::env(REPORTS_DIR)/5_route_repair_antenna.rpt]
+  set antenna_text [read $channel]
+  close $channel
+  foreach {found name} [regexp -all -inline -line {^Net: (\S+)} $antenna_text] {
+    if {[dict exists $trunk $name]} { dict set needed $name [dict get $trunk $name] }
+  }
+  dict for {key boxes} $stacks {
+    foreach box $boxes { odb::dbSBox_destroy $box }
+  }
+  puts "route_mend: [dict size $stacks] supply via stacks taken out beside the trunk"
+  set channel [open $seen_path w]
+  puts $channel [join $seen \n]
+  close $channel
+  return [list $needed $handled]
+}
+
 set block [ord::get_db_block]
 set report $::env(REPORTS_DIR)/5_route_repair_drc.rpt
 set channel [open $::env(RESULTS_DIR)/5_5_route_repair.nets]
@@ -25,6 +168,7 @@ close $channel
 set channel [open $::env(REPORTS_DIR)/5_route_check.rpt]
 set text [read $channel]
 close $channel
+set check_text $text
 set channel [open $::env(REPORTS_DIR)/5_route_repair_antenna.rpt]
 append text "\n" [regsub -all -line {^Net: } [read $channel] {net:}]
 close $channel
@@ -70,8 +214,10 @@ if {[info exists ::env(CLOCK_TRUNK_LAYERS)] && $::env(CLOCK_TRUNK_LAYERS) ne ""}
     }
   }
 }
+set markers [lrange [split [regsub -all -line {^(\s*violation type)} $check_text "\x01\\1"] \x01] 1 end]
+set handled {}
 if {$part eq "trunk"} {
-  set routing $trunk
+  lassign [trunk_choice $block $markers $trunk $routing] routing handled
   set held_routing::layers $::env(CLOCK_TRUNK_LAYERS)
 } elseif {$part ne "other"} {
   puts "route_mend: FAIL MEND_PART is '$part', not other or trunk"
@@ -82,6 +228,9 @@ if {$part eq "other"} {
   file delete $report
 }
 if {![dict size $routing]} {
+  if {[llength $handled]} {
+    orfs_write_db $::env(RESULTS_DIR)/5_5_route_repair.odb
+  }
   puts "route_mend: done"
   exit 0
 }
@@ -148,7 +297,8 @@ foreach net [dict values $routing] {
     lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-foreach marker [lrange [split [regsub -all -line {^(\s*violation type)} $text "\x01\\1"] \x01] 1 end] {
+foreach marker $markers {
+  if {$marker in $handled} continue
   if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $marker \
           found x0 y0 x1 y1 layer_name]} continue
   set supply 0
