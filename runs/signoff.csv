@@ -50,17 +50,17 @@ rcb_b0,wire_length_um,3.28909e+06
 rcb_c0,bench_result_latency_cycles,1097
 rcb_c0,bench_results_per_frame,1024
 rcb_c0,bench_results_per_gate_frame,16
-rcb_c0,cell_area_um2,845214
+rcb_c0,cell_area_um2,845448
 rcb_c0,core_area_um2,4.74626e+06
 rcb_c0,die_area_um2,4.87247e+06
 rcb_c0,die_aspect,4.91643
 rcb_c0,excepted_endpoints,1230
 rcb_c0,exceptions,13
-rcb_c0,hold_slack_ns,0.04413
+rcb_c0,hold_slack_ns,0.057662
 rcb_c0,max_delays_ns,12.121
 rcb_c0,period_ns,12.121
-rcb_c0,power_mw,177.206
-rcb_c0,setup_slack_ns,0.056781
-rcb_c0,synth_cells,65273
-rcb_c0,timed_endpoints,64363
-rcb_c0,wire_length_um,4.35199e+06
+rcb_c0,power_mw,177.343
+rcb_c0,setup_slack_ns,0.167953
+rcb_c0,synth_cells,65278
+rcb_c0,timed_endpoints,64337
+rcb_c0,wire_length_um,4.46219e+06
