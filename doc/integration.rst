@@ -448,38 +448,41 @@ C0-R3, ``make signoff RELEASE=1.2`` from an empty build folder at commit
 C0-R2 (section 9). C0 with the repairs of section 8.5 has the same pins,
 clocks and budgets, and its figures are those of run C0-R7, ``make signoff
 RELEASE=1.3`` at commit 49dd373 (``runs/c0.rst``, section 11.7), which gave
-SIGNOFF PASS and passed every project check. It is meant as release 1.3;
-see the README for its release status.
+SIGNOFF PASS and passed every project check, as release 1.3. Release 1.4,
+with the further repair of fault 7 (section 8.5), has the same pins, clocks
+and budgets, and its figures are those of run C0-R13, ``make signoff
+RELEASE=1.4`` at commit bbfb7f0 (``runs/c0.rst``, section 12.11), which
+gave SIGNOFF PASS and passed every project check.
 
-=============================================== ======================== ======================== ======================== ============
-Figure                                          B0, run N                C0, run C0-R3            C0, run C0-R7            Run
-=============================================== ======================== ======================== ======================== ============
-ID register                                     0x524342B0               0x524342C0               0x524342C0               RTL
-Range gates, ``res_gate`` values                48, 0 to 47              64, 0 to 63              64, 0 to 63              RTL
-Results per 2,048-cycle frame                   768                      1,024                    1,024                    bench
-Duty of the result port, back-to-back frames    3/8                      1/2                      1/2                      bench
-Last sample to last result (cycles)             825                      1,097                    1,097                    bench
-Setup slack at ss, func and shift (ns)          +0.254, +21.726          +0.151, +22.388          +0.057, +21.213          sign-off
-Hold slack at ff, func and shift (ns)           +0.076, +0.076           +0.082, +0.082           +0.044, +0.044           sign-off
-Hold slack at ss, shift (ns)                    +0.373                   +0.372                   +0.318                   sign-off
-``clk`` insertion at ss, least to largest (ns)  4.553 to 5.178           5.187 to 5.682           5.146 to 5.783           check-clocks
-``clk`` insertion at ss, mean (ns)              4.865                    5.444                    5.433                    check-clocks
-``clk`` insertion at tt, mean (ns)              2.739                    3.041                    3.043                    sign-off
-``clk`` insertion at ff, least to largest (ns)  1.714 to 1.926           1.883 to 2.071           1.875 to 2.116           check-clocks
-``clk`` insertion at ff, mean (ns)              1.798                    1.972                    1.977                    check-clocks
-``pclk`` insertion at ss, tt and ff, mean (ns)  5.362, 2.893, 1.906      5.162, 2.792, 1.843      5.179, 2.799, 1.844      sign-off
-``clk`` skew at ss and ff (ns)                  0.625, 0.212             0.495, 0.188             0.637, 0.241             check-clocks
-Port registers off the mean, ss and ff (ns)     0.158, 0.059             0.186, 0.045             0.154, 0.045             check-clocks
-Clock-pin slew at tt, worst (ps)                149.9                    107.95                   119.7                    sign-off
-Power, tt 1.80 V 25 C, workload (mW)            149.5                    177.3                    177.2                    sign-off
-Of which the clock network (mW)                 29.3                     35.8                     37.1                     sign-off
-Current per rail, VDD in and VSS out (mA)       83.1                     98.5                     98.4                     sign-off
-Current per supply pin, average over 15 (mA)    5.5                      6.6                      6.6                      sign-off
-Static drop, VDD and VSS (percent)              1.95, 1.70               2.26, 2.12               2.25, 2.10               sign-off
-Spare groups, share of cell area                193, 2.63 percent        193, 2.11 percent        193, 2.11 percent        check-spares
-Farthest cell from a spare flip-flop (um)       102.3                    110.7                    109.8                    check-spares
-Scan chain lengths (flops)                      1,253 and 1,254          1,541                    1,543 and 1,544          scan-sim
-=============================================== ======================== ======================== ======================== ============
+=============================================== ======================== ======================== ======================== ======================== ============
+Figure                                          B0, run N                C0, run C0-R3            C0, run C0-R7            C0, run C0-R13           Run
+=============================================== ======================== ======================== ======================== ======================== ============
+ID register                                     0x524342B0               0x524342C0               0x524342C0               0x524342C0               RTL
+Range gates, ``res_gate`` values                48, 0 to 47              64, 0 to 63              64, 0 to 63              64, 0 to 63              RTL
+Results per 2,048-cycle frame                   768                      1,024                    1,024                    1,024                    bench
+Duty of the result port, back-to-back frames    3/8                      1/2                      1/2                      1/2                      bench
+Last sample to last result (cycles)             825                      1,097                    1,097                    1,097                    bench
+Setup slack at ss, func and shift (ns)          +0.254, +21.726          +0.151, +22.388          +0.057, +21.213          +0.168, +21.550          sign-off
+Hold slack at ff, func and shift (ns)           +0.076, +0.076           +0.082, +0.082           +0.044, +0.044           +0.058, +0.058           sign-off
+Hold slack at ss, shift (ns)                    +0.373                   +0.372                   +0.318                   +0.354                   sign-off
+``clk`` insertion at ss, least to largest (ns)  4.553 to 5.178           5.187 to 5.682           5.146 to 5.783           4.956 to 5.486           check-clocks
+``clk`` insertion at ss, mean (ns)              4.865                    5.444                    5.433                    5.169                    check-clocks
+``clk`` insertion at tt, mean (ns)              2.739                    3.041                    3.043                    2.901                    sign-off
+``clk`` insertion at ff, least to largest (ns)  1.714 to 1.926           1.883 to 2.071           1.875 to 2.116           1.799 to 2.017           check-clocks
+``clk`` insertion at ff, mean (ns)              1.798                    1.972                    1.977                    1.887                    check-clocks
+``pclk`` insertion at ss, tt and ff, mean (ns)  5.362, 2.893, 1.906      5.162, 2.792, 1.843      5.179, 2.799, 1.844      5.137, 2.774, 1.831      sign-off
+``clk`` skew at ss and ff (ns)                  0.625, 0.212             0.495, 0.188             0.637, 0.241             0.530, 0.219             check-clocks
+Port registers off the mean, ss and ff (ns)     0.158, 0.059             0.186, 0.045             0.154, 0.045             0.087, 0.035             check-clocks
+Clock-pin slew at tt, worst (ps)                149.9                    107.95                   119.7                    135.1                    sign-off
+Power, tt 1.80 V 25 C, workload (mW)            149.5                    177.3                    177.2                    177.3                    sign-off
+Of which the clock network (mW)                 29.3                     35.8                     37.1                     36.6                     sign-off
+Current per rail, VDD in and VSS out (mA)       83.1                     98.5                     98.4                     98.5                     sign-off
+Current per supply pin, average over 15 (mA)    5.5                      6.6                      6.6                      6.6                      sign-off
+Static drop, VDD and VSS (percent)              1.95, 1.70               2.26, 2.12               2.25, 2.10               2.28, 2.14               sign-off
+Spare groups, share of cell area                193, 2.63 percent        193, 2.11 percent        193, 2.11 percent        193, 2.12 percent        check-spares
+Farthest cell from a spare flip-flop (um)       102.3                    110.7                    109.8                    110.7                    check-spares
+Scan chain lengths (flops)                      1,253 and 1,254          1,541                    1,543 and 1,544          1,542 and 1,543          scan-sim
+=============================================== ======================== ======================== ======================== ======================== ============
 
 The Doppler block takes 1,024 results per frame from C0, one in every other
 cycle with back-to-back frames, and must hold ``res_ready`` high in at least
@@ -487,16 +490,18 @@ cycle with back-to-back frames, and must hold ``res_ready`` high in at least
 section 3.4). Half of the cycles on average is not enough. C0's latency
 leaves 3 cycles of the 1,100-cycle limit. The chip's registers on ``rcb``'s
 ports see C0's mean insertion, about 0.58 ns later than B0's at ss and
-0.17 ns at ff, and must be balanced against C0's figure where C0 is used. The
+0.17 ns at ff in release 1.2, and 0.30 and 0.09 ns later in release 1.4, and
+must be balanced against the figure of the release used. The
 current per rail is the power divided by 1.8 V. C0's spare groups have A0's
 cells and mix, placed afresh by legalization over C0's own cells, and cover
 2.11 percent of its larger cell area. C0's eight chains of 1,541 flops each
 differ from A0's and B0's, so C0 needs patterns of its own; chain 7 keeps the
 lockup latch between the ``pclk`` and ``clk`` flops. The repairs add
-registers, so C0-R7's chains hold 1,543 or 1,544 flops and need patterns of
-their own again. C0-R7's hold slack at ff is +0.044 ns, against +0.082 ns in
-C0-R3, because the repair stage's clock pads after routing take it towards
-the flow's 0.06 ns margin and extraction at sign-off reads a little less.
+registers, so C0-R7's chains hold 1,543 or 1,544 flops and C0-R13's 1,542
+or 1,543, and each release needs patterns of its own. The hold slack at ff
+is +0.044 ns in C0-R7 and +0.058 ns in C0-R13, against +0.082 ns in C0-R3,
+because the repair stage's clock pads after routing take it towards the
+flow's 0.06 ns margin and extraction at sign-off reads a little less.
 
 8.5 Faults by revision
 ----------------------
@@ -504,9 +509,8 @@ the flow's 0.06 ns margin and extraction at sign-off reads a little less.
 The releases and the faults that each carries are listed below. The sources of
 releases 1.0 to 1.3 stay as released so that each rebuilds at its own commit,
 and the current sources, release 1.4, carry every repair (Specification,
-section 14.1). The layout of release 1.4 is not yet signed off (see the
-README). Release 1.3, C0 of run C0-R7, has the repairs of faults 1 to 4 but
-carries fault 7, because its transfer control qualified the copy of the core
+section 14.1). Release 1.4 is C0 of run C0-R13. Release 1.3, C0 of run
+C0-R7, has the repairs of faults 1 to 4 but carries fault 7, because its transfer control qualified the copy of the core
 reset with a register that sampled the copy, and in the ``pclk`` cycle after
 the copy's release that register still let the copy through.
 
@@ -660,6 +664,13 @@ later work.
 - C0 of run C0-R7 meets the 0.7 ns skew limit and misses the 0.55 ns aim
   (0.637 ns at ss), and its hold slack at ff, +0.044 ns, passes sign-off
   but is under the flow's 0.06 ns margin.
+- C0 of run C0-R13 (release 1.4) meets the 0.55 ns skew aim (0.530 ns at
+  ss). Its hold slack at ff, +0.058 ns, passes sign-off but is 2 ps under
+  the flow's 0.06 ns margin. Three VSS via stacks between a met1 rail and a
+  met4 stripe were taken out where the clock trunk crosses the stripe on
+  met3, at (653.33, 701.76), (1,716.95, 658.24) and (1,716.95, 739.84) um,
+  and the sign-off grid and drop checks were run with them out. The pins
+  were compared with the pin plan only.
 
 11 Rebuilding
 =============

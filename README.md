@@ -14,8 +14,8 @@ area and power (release 1.1), and C0 is B0 at the 64 range gates that the
 specification planned, with 1,024 results per frame, in the same slot
 (release 1.2). C0 with three RTL repairs and its SRAM inputs held to 0.5 ns
 of slew was signed off by run C0-R7 as release 1.3. C0 with a further
-repair of the APB completer's view of the core reset is release 1.4, whose
-layout is not yet signed off.
+repair of the APB completer's view of the core reset was signed off by run
+C0-R13 as release 1.4.
 
 ![Routed design](doc/rcb_routed.png)
 
@@ -25,7 +25,7 @@ with the logic band above them. `doc/rcb_placed.png` shows the placed cells,
 `doc/rcb_b0_routed.png` run B0-2's routed GDS of revision B0, and
 `doc/rcb_c0_placed.png` the placed cells of revision C0 in trial C0-t2, four
 slices of 64 lanes over their SRAM pairs, and `doc/rcb_c0_routed.png` the
-metal layers of C0's routed GDS from run C0-R7 (release 1.3).
+metal layers of C0's routed GDS from run C0-R13 (release 1.4).
 
 ## Status
 
@@ -42,7 +42,7 @@ levels; the per-release target of the current Makefile was not run for them.
 | 1.1 | `rcb_b0` (B0) | run N | 48b10d0 | `git checkout 48b10d0 && make signoff` |
 | 1.2 | `rcb_c0` (C0) | run C0-R3 | 2ac1afa | `git checkout 2ac1afa && make signoff RELEASE=1.2` |
 | 1.3 | `rcb_c0` (C0 with its repairs) | run C0-R7 | 49dd373 | `git checkout 683abce && make signoff RELEASE=1.3` |
-| 1.4 | `rcb_c0` (C0 with its repairs and the completer's own reset synchronizer) | none yet; run C0-R11 failed at its repair stage's route check and run C0-R12 was stopped in its mend stage | | `make signoff RELEASE=1.4` |
+| 1.4 | `rcb_c0` (C0 with its repairs and the completer's own reset synchronizer) | run C0-R13 (on the build of run C0-R11) | bbfb7f0 | `make signoff RELEASE=1.4` |
 
 Revision A0 is **signed off**. Run M, built by one `make signoff` from an
 empty build folder at commit 569e130, gave **SIGNOFF PASS** for
@@ -198,7 +198,7 @@ leaves late; hold at ff (+0.044 ns) passes but is under the flow's 0.06 ns
 margin; and the pin check compares C0 with the pin plan only, since A0's
 routed database is not built in the same folder.
 
-Release 1.4 is **not signed off yet**. Its sources are release 1.3's with one
+Release 1.4 is **signed off**. Its sources are release 1.3's with one
 more repair of the APB completer in `c0/repair_rtl.patch` (Specification,
 section 14.1). The transfer control now sees the core reset only through a
 two-flop synchronizer of its own, whose last stage has no reset, so a fall of
@@ -214,29 +214,30 @@ stage through the release edge. C0's completer passes all 50,832
 combinations, release 1.3's fails 896 (384 hangs, all at the first edge
 after the release) and A0's fails 9,824 (`runs/c0.rst`, section 12).
 
-Run C0-R11 built release 1.4 from an empty build folder at 14 threads with
-`make signoff RELEASE=1.4 SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` in a fresh
-clone (started at commit b97fc16 and, after placement, again at commit
-3c318e0 in the same folder). Each stage through detailed route repeated run
-C0-R8 (4,459,819 um of wire with no violation). The repair stage now gives
-each tree buffer whose routed stage made its branch late a twin that drives
-half its loads (`flow/route_split.tcl`, seven buffers), and judges a clock
-pad's hold by its own leaf's registers. Its own timing on its extraction read
-0.565 ns of clk skew at ss and 0.228 ns at ff after its 73 pads, the port
-registers 0.085 ns from their mean, and worst slacks of +0.166 ns (setup)
-and +0.044 ns (hold at ff); sign-off did not run on them. The stage failed
-because its route check still found one violation at the tenth check: a met3
-spacing of 0.025 um between the trunk net `clock_trunk_0` and the met3 pad of
-a VSS via stack, to which every trunk session routed the trunk back. The
-finish stage, the sign-off command and the project checks did not run. Since
-commit 55450c2 a mend session blocks such a marker's box while it routes.
-From a copy of that run's fourth check, two such rounds came clean. Run
-C0-R12 (commit 0ebe5f2, the same build folder) used it from the first check
-and was stopped after the second at the end of the working session: the
-blockages moved the three trunk markers against supply pads, but each came
-back at another via stack of the same stripe (`runs/c0.rst`, sections 12.9
-and 12.10). Until a run passes, the latest signed-off C0 is release 1.3,
-which carries fault 7.
+Release 1.4 was built in one build folder by three runs of `make signoff
+RELEASE=1.4 SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` at 14 threads, each going
+on from the stages whose inputs had not changed. Run C0-R11 built it from an
+empty build folder (commits b97fc16 and 3c318e0) through the repair stage:
+4,459,819 um of wire with no violation after detailed route, seven late tree
+buffers split in two (`flow/route_split.tcl`), and 73 clock pads after
+routing. Its route checks stopped at one met3 spacing of 0.025 um between the
+trunk and the pad of a supply via stack, and run C0-R12 (commit 0ebe5f2),
+which blocked such markers, only moved them to other pads. Where a met4
+stripe crosses a met1 rail its via stack closes the met3 tracks beside its
+pad, and the open tracks across the stripes there were held by signal nets.
+Since commit bbfb7f0 a trunk marker against such a pad takes that one stack
+out, and a trunk net beside a signal net that the mend routes again stays
+held. Run C0-R13 at that commit began at the mend stage, took out three VSS
+stacks, and came clean at the fifth check (135, 9, 3, 2 and 0 violations).
+The sign-off command gave **SIGNOFF PASS rcb_c0: 29 passed**, and every
+project check passed: setup +0.168 ns at ss, hold +0.058 ns at ff, clk skew
+0.530 ns at ss and 0.219 ns at ff, port registers 0.087 ns off their mean,
+177.3 mW at tt and 2.28 and 2.14 percent of static drop (`runs/c0.rst`,
+sections 12.9 to 12.11). What is still short in
+release 1.4: hold at ff passes but is 2 ps under the flow's 0.06 ns margin,
+the three rails lost one via stack each (the drop check passed with them
+out), and the pin check compares C0 with the pin plan only. Release 1.3
+carries fault 7, and release 1.4 repairs it.
 
 Releases 1.0 to 1.3 keep their sources as released. Releases 1.0 to 1.2
 carry the faults that release 1.3 repairs, and releases 1.0 to 1.3 carry
@@ -262,44 +263,45 @@ database at commit 0a5a6af, and B0's from run N (`make signoff` at commit 48b10d
 from an empty build folder at commit 2ac1afa, `runs/c0.rst`, section 10),
 whose figures equal those of run C0-R2 (section 9), and those of release 1.3
 from run C0-R7 (`make signoff RELEASE=1.3` at commit 49dd373, section
-11.7). Sign-off figures come from
+11.7), and those of release 1.4 from run C0-R13 (`make signoff
+RELEASE=1.4` at commit bbfb7f0, section 12.11). Sign-off figures come from
 `signoff run`, and the clock, spare, pin and capture figures from the
 project's checks on sign-off's extracted parasitics. Bench, coverage and
 mutant figures come from `make bench`, `make bench-b0`, `make bench-c0` and, for A1,
 `signoff run eco/rcb_a1_bench.toml`.
 
-| Target | Limit | A0, run M | A1, on run M | B0, run N | C0, run C0-R3 (release 1.2) | C0, run C0-R7 (release 1.3) |
-|---|---|---|---|---|---|---|
-| Setup at ss 1.60 V 100 C, 5% OCV, 0.36 ns clk and 0.6 ns pclk uncertainty | WNS >= 0 | func +1.985 ns; shift +22.498 ns | func +1.989 ns; shift +22.497 ns | func +0.254 ns; shift +21.726 ns | func +0.151 ns; shift +22.388 ns | func +0.057 ns; shift +21.213 ns |
-| Hold at ff 1.95 V -40 C, 50 ps uncertainty | >= 0 | func +0.050 ns; shift +0.050 ns | +0.051 ns | func +0.076 ns; shift +0.076 ns | func +0.082 ns; shift +0.082 ns | func +0.044 ns; shift +0.044 ns |
-| Hold at ss and tt, both modes | >= 0 | pass (shift at ss +0.246 ns) | pass | pass (shift at ss +0.373 ns) | pass (shift at ss +0.372 ns) | pass (shift at ss +0.318 ns) |
-| Scan capture, one clock pulsed at 50 ns | >= 0 | setup +23.697 ns (clk), +22.498 ns (pclk); hold +0.087 and +0.181 ns | not run | setup +23.642 and +21.726 ns; hold +0.114 and +0.201 ns | setup +23.759 and +23.298 ns; hold +0.099 and +0.185 ns | setup +23.487 and +21.213 ns; hold +0.110 and +0.204 ns |
-| Results per gate and frame | >= 16 | 16 | 16 | 16 | 16 (`make bench-c0`) | 16 (sign-off bench) |
-| Results per frame, fewest of the workload run | C0 at least 1,024 | 768 (16 a gate, 48 gates) | as A0 | as A0 | 1,024 (`make bench-c0`) | 1,024 (sign-off bench) |
-| Latency from a frame's last sample to its last result | <= 1,100 cycles | 825 | 825 | 825 | 1,097 (`make bench-c0`) | 1,097 (sign-off bench) |
-| Gate count G (48 to 64, count nearest 37,000 cells) | | 48 (94,363 cells synthesized at 64, 76,891 at 48) | 48 | 48 (52,575 cells synthesized) | 64 (65,891 cells synthesized) | 64 (65,273 cells synthesized) |
-| Placed cells without fill, decap and taps | about 37,000 planned; B0 at most 62,000 | 86,944 | 86,944 | 60,293 | 74,165 | 73,723 |
-| Cell area | B0 at most 700,000 um2 | 796,702 um2 | 796,702 um2 | 680,159 um2 | 846,710 um2 | 845,214 um2 |
-| Power at tt on the workload, 5 mW per SRAM | B0 at most 170 mW, C0 at most 189 mW | 188.9 mW | 183.8 mW | 149.5 mW | 177.3 mW | 177.2 mW |
-| Starting utilization | 46% | 46.0% at the floorplan, 50.0% routed | as A0 | **43.7%** at the floorplan (pending, fixed slot), 46.5% routed | 46.8% at the floorplan, 51.1% routed | 46.6% at the floorplan, 51.1% routed |
-| Outline | die at most 4,873,000 um2, aspect 4.9 to 5.1 | 4,872,473 um2 (4,894.40 x 995.52 um), aspect 4.916 | as A0 | as A0 | as A0 | as A0 |
-| Pins, pin order, outline and supply pins against A0 | equal | the pin plan (`flow/pin_plan.txt`) | equal | equal to the plan and to A0's database (check-pins in run N) | equal to the plan (check-pins in run C0-R3) and to A0's floorplan database | equal to the plan (check-pins in run C0-R7) |
-| Spare groups | 2 to 3% of cell area | 193 groups, 2.24% | as A0 | 193 groups, 2.63% | 193 groups, 2.11% | 193 groups, 2.11% |
-| Spare flip-flop within 120 um of every cell | <= 120 um | 109.6 um | as A0 | 102.3 um | 110.7 um | 109.8 um |
-| Core clock skew, SRAM clock pins included | <= 0.7 ns (aim 0.55) | 0.675 ns at ss, 0.277 ns at ff (aim missed) | 0.676 ns | 0.625 ns at ss, 0.212 ns at ff (aim missed) | 0.495 ns at ss, 0.188 ns at ff (aim met) | 0.637 ns at ss, 0.241 ns at ff (aim missed) |
-| Clock tree dummy loads and clock pads after routing | | 1,082 loads, 29 pads | as A0 | 0 loads, 0 pads | 0 loads, 0 pads after routing | 0 loads; 5 tree pads resized and 69 pads after routing |
-| Port-path registers around their mean arrival | within 0.25 ns | 0.189 ns at ss, 0.073 ns at ff | as A0 | 0.158 ns at ss, 0.059 ns at ff | 0.186 ns at ss, 0.045 ns at ff | 0.154 ns at ss, 0.045 ns at ff |
-| SRAM port 1 capture registers against clk1 | no later than +0.1 ns | -0.003 to +0.000 ns | as A0 | -0.003 to -0.000 ns | -0.002 to +0.003 ns | -0.002 to +0.000 ns |
-| Clock-pin slew at tt | <= 150 ps | 131.0 ps | pass | 149.9 ps (0.13 ps under the limit) | 107.95 ps | 119.7 ps |
-| Slew and capacitance limits | none over | none over | none over | none over (SRAM pins at most 1.309 ns at ss) | none over | none over (SRAM data and control inputs at most 0.469 ns at ss, limit 0.5 ns) |
-| Static IR drop per rail, 5 mW per SRAM, west-edge feed | <= 3% | 2.39% VDD, 2.24% VSS | pass | 1.95% VDD, 1.70% VSS | 2.26% VDD, 2.12% VSS | 2.25% VDD, 2.10% VSS |
-| Global route overflow, detailed route violations, antennas | 0 | 0, 0 and 0 | 0 | 0, 0 and 0 | 0, 0 and 0 | 0, 0 and 0 |
-| DRC and LVS | clean | clean (SRAMs as the kit's black boxes); density deck passes in a drc-only run | clean | DRC clean with the density deck; LVS clean | DRC clean with the density deck; LVS clean | DRC clean with the density deck; LVS clean |
-| Equivalence, gate simulation, crossings, structure | pass | pass | pass | pass | pass | pass |
-| ECO 1 and ECO 2 gate lists | <= 30 cells each | 2 and 30 | 2 and 30 connected | in the RTL | in the RTL | in the RTL |
-| A1: cells added, removed, resized or moved; layers below mcon against A0 | 0; no difference | | 0; 34 layers equal | |  |  |
-| Line and branch coverage | >= 90% | 98.4% and 97.5% | 98.4% and 97.5% | 98.4% and 97.4% | 98.5% and 97.9% | 98.5% and 98.0% |
-| Mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 |
+| Target | Limit | A0, run M | A1, on run M | B0, run N | C0, run C0-R3 (release 1.2) | C0, run C0-R7 (release 1.3) | C0, run C0-R13 (release 1.4) |
+|---|---|---|---|---|---|---|---|
+| Setup at ss 1.60 V 100 C, 5% OCV, 0.36 ns clk and 0.6 ns pclk uncertainty | WNS >= 0 | func +1.985 ns; shift +22.498 ns | func +1.989 ns; shift +22.497 ns | func +0.254 ns; shift +21.726 ns | func +0.151 ns; shift +22.388 ns | func +0.057 ns; shift +21.213 ns | func +0.168 ns; shift +21.550 ns |
+| Hold at ff 1.95 V -40 C, 50 ps uncertainty | >= 0 | func +0.050 ns; shift +0.050 ns | +0.051 ns | func +0.076 ns; shift +0.076 ns | func +0.082 ns; shift +0.082 ns | func +0.044 ns; shift +0.044 ns | func +0.058 ns; shift +0.058 ns |
+| Hold at ss and tt, both modes | >= 0 | pass (shift at ss +0.246 ns) | pass | pass (shift at ss +0.373 ns) | pass (shift at ss +0.372 ns) | pass (shift at ss +0.318 ns) | pass (shift at ss +0.354 ns) |
+| Scan capture, one clock pulsed at 50 ns | >= 0 | setup +23.697 ns (clk), +22.498 ns (pclk); hold +0.087 and +0.181 ns | not run | setup +23.642 and +21.726 ns; hold +0.114 and +0.201 ns | setup +23.759 and +23.298 ns; hold +0.099 and +0.185 ns | setup +23.487 and +21.213 ns; hold +0.110 and +0.204 ns | setup +23.622 and +22.816 ns; hold +0.068 and +0.186 ns |
+| Results per gate and frame | >= 16 | 16 | 16 | 16 | 16 (`make bench-c0`) | 16 (sign-off bench) | 16 (sign-off bench) |
+| Results per frame, fewest of the workload run | C0 at least 1,024 | 768 (16 a gate, 48 gates) | as A0 | as A0 | 1,024 (`make bench-c0`) | 1,024 (sign-off bench) | 1,024 (sign-off bench) |
+| Latency from a frame's last sample to its last result | <= 1,100 cycles | 825 | 825 | 825 | 1,097 (`make bench-c0`) | 1,097 (sign-off bench) | 1,097 (sign-off bench) |
+| Gate count G (48 to 64, count nearest 37,000 cells) | | 48 (94,363 cells synthesized at 64, 76,891 at 48) | 48 | 48 (52,575 cells synthesized) | 64 (65,891 cells synthesized) | 64 (65,273 cells synthesized) | 64 (65,278 cells synthesized) |
+| Placed cells without fill, decap and taps | about 37,000 planned; B0 at most 62,000 | 86,944 | 86,944 | 60,293 | 74,165 | 73,723 | 73,682 |
+| Cell area | B0 at most 700,000 um2 | 796,702 um2 | 796,702 um2 | 680,159 um2 | 846,710 um2 | 845,214 um2 | 845,448 um2 |
+| Power at tt on the workload, 5 mW per SRAM | B0 at most 170 mW, C0 at most 189 mW | 188.9 mW | 183.8 mW | 149.5 mW | 177.3 mW | 177.2 mW | 177.3 mW |
+| Starting utilization | 46% | 46.0% at the floorplan, 50.0% routed | as A0 | **43.7%** at the floorplan (pending, fixed slot), 46.5% routed | 46.8% at the floorplan, 51.1% routed | 46.6% at the floorplan, 51.1% routed | 46.6% at the floorplan, 51.1% routed |
+| Outline | die at most 4,873,000 um2, aspect 4.9 to 5.1 | 4,872,473 um2 (4,894.40 x 995.52 um), aspect 4.916 | as A0 | as A0 | as A0 | as A0 | as A0 |
+| Pins, pin order, outline and supply pins against A0 | equal | the pin plan (`flow/pin_plan.txt`) | equal | equal to the plan and to A0's database (check-pins in run N) | equal to the plan (check-pins in run C0-R3) and to A0's floorplan database | equal to the plan (check-pins in run C0-R7) | equal to the plan (check-pins in run C0-R13) |
+| Spare groups | 2 to 3% of cell area | 193 groups, 2.24% | as A0 | 193 groups, 2.63% | 193 groups, 2.11% | 193 groups, 2.11% | 193 groups, 2.12% |
+| Spare flip-flop within 120 um of every cell | <= 120 um | 109.6 um | as A0 | 102.3 um | 110.7 um | 109.8 um | 110.7 um |
+| Core clock skew, SRAM clock pins included | <= 0.7 ns (aim 0.55) | 0.675 ns at ss, 0.277 ns at ff (aim missed) | 0.676 ns | 0.625 ns at ss, 0.212 ns at ff (aim missed) | 0.495 ns at ss, 0.188 ns at ff (aim met) | 0.637 ns at ss, 0.241 ns at ff (aim missed) | 0.530 ns at ss, 0.219 ns at ff (aim met) |
+| Clock tree dummy loads and clock pads after routing | | 1,082 loads, 29 pads | as A0 | 0 loads, 0 pads | 0 loads, 0 pads after routing | 0 loads; 5 tree pads resized and 69 pads after routing | 0 loads; 7 tree buffers split, 1 tree pad resized and 73 pads after routing |
+| Port-path registers around their mean arrival | within 0.25 ns | 0.189 ns at ss, 0.073 ns at ff | as A0 | 0.158 ns at ss, 0.059 ns at ff | 0.186 ns at ss, 0.045 ns at ff | 0.154 ns at ss, 0.045 ns at ff | 0.087 ns at ss, 0.035 ns at ff |
+| SRAM port 1 capture registers against clk1 | no later than +0.1 ns | -0.003 to +0.000 ns | as A0 | -0.003 to -0.000 ns | -0.002 to +0.003 ns | -0.002 to +0.000 ns | -0.002 to +0.001 ns |
+| Clock-pin slew at tt | <= 150 ps | 131.0 ps | pass | 149.9 ps (0.13 ps under the limit) | 107.95 ps | 119.7 ps | 135.1 ps |
+| Slew and capacitance limits | none over | none over | none over | none over (SRAM pins at most 1.309 ns at ss) | none over | none over (SRAM data and control inputs at most 0.469 ns at ss, limit 0.5 ns) | none over (SRAM data and control inputs at most 0.468 ns at ss, limit 0.5 ns) |
+| Static IR drop per rail, 5 mW per SRAM, west-edge feed | <= 3% | 2.39% VDD, 2.24% VSS | pass | 1.95% VDD, 1.70% VSS | 2.26% VDD, 2.12% VSS | 2.25% VDD, 2.10% VSS | 2.28% VDD, 2.14% VSS |
+| Global route overflow, detailed route violations, antennas | 0 | 0, 0 and 0 | 0 | 0, 0 and 0 | 0, 0 and 0 | 0, 0 and 0 | 0, 0 and 0 |
+| DRC and LVS | clean | clean (SRAMs as the kit's black boxes); density deck passes in a drc-only run | clean | DRC clean with the density deck; LVS clean | DRC clean with the density deck; LVS clean | DRC clean with the density deck; LVS clean | DRC clean with the density deck; LVS clean |
+| Equivalence, gate simulation, crossings, structure | pass | pass | pass | pass | pass | pass | pass |
+| ECO 1 and ECO 2 gate lists | <= 30 cells each | 2 and 30 | 2 and 30 connected | in the RTL | in the RTL | in the RTL | in the RTL |
+| A1: cells added, removed, resized or moved; layers below mcon against A0 | 0; no difference | | 0; 34 layers equal | |  |  |  |
+| Line and branch coverage | >= 90% | 98.4% and 97.5% | 98.4% and 97.5% | 98.4% and 97.4% | 98.5% and 97.9% | 98.5% and 98.0% | 98.5% and 98.0% |
+| Mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 |
 
 The ECO 2 list stands exactly at its limit of 30 cells, with estimated
 delays. The survivors of the mutant check, with the reason each one cannot
