@@ -51,4 +51,4 @@ C0-R9,2026-12-24,b32d8e1,repair stage (stopped),0.157,not read,0.044,0,not run,n
 C0-R10,2026-12-24,15f2f09,repair stage route checks (machine shut down),0.166,not read,0.044,0,1 at checks 5 to 9,not read,not read,not read,make signoff RELEASE=1.4 SIGNOFF_ARGS=--record SIGNOFF_JOBS=12 at 14 threads in a fresh clone given a copy of C0-R8's build folder; seven late tree buffers split; skew 0.582 ns at ss before pads and 0.565 ns after (73 pads; 6 refused) and 0.228 ns at ff; port registers 0.085 ns; WNS and hold are the repair stage's own timing; route checks 135; 14; 4; 3; then 1; the machine was shut down in the ninth mend round and the build folder was lost
 C0-R11,2026-12-24,b97fc16 and 3c318e0,repair stage (failed),0.166,not read,0.044,0,1 at check 10,not read,not read,not read,make signoff RELEASE=1.4 SIGNOFF_ARGS=--record SIGNOFF_JOBS=12 at 14 threads from an empty build folder in a fresh clone; restarted after placement at 3c318e0 (trunk and split as a stage of their own); every stage repeated C0-R8 and C0-R10 (detailed route 4459819 um and 0 violations; skew 0.565 ns at ss and 0.228 ns at ff after the pads; port registers 0.085 ns); WNS and hold are the repair stage's own timing; route checks 135; 14; 4; 3; then 1 at checks 5 to 10 (met3 spacing of 0.025 um between clock_trunk_0 and a VSS via stack pad) so the stage failed at 22:52 UTC and no sign-off ran; about twice C0-R8's stage times on this machine
 C0-R12,2026-12-24,0ebe5f2,mend stage (stopped),0.166,not read,0.044,0,14 at check 2,not read,not read,not read,make signoff RELEASE=1.4 SIGNOFF_ARGS=--record SIGNOFF_JOBS=12 at 14 threads in C0-R11's clone and build folder from the repair stage; checks and mends a stage of their own with blockages over supply markers; repair stage equal to C0-R11 (1784 s); route checks 135 then 14; the three trunk-to-supply-pad markers of check 1 came back at other via stacks of the same stripes at check 2; WNS and hold are the repair stage's own timing; stopped after the second check at the end of the session
-C0-R13,2026-12-25,bbfb7f0,sign-off,0.168,0.000,0.058,0,0,73682,845448,51.1,make signoff RELEASE=1.4 SIGNOFF_ARGS=--record SIGNOFF_JOBS=12 at 14 threads in C0-R11's clone and build folder from the mend stage; a trunk marker against a supply via stack's pad takes that stack out (3 VSS stacks) and a trunk net beside a signal net routed again by the other session stays held; route checks 135; 9; 3; 2; 0 (mend stage 3210 s); SIGNOFF PASS rcb_c0 (29 passed) and every project check passed; skew 0.530 ns at ss and 0.219 ns at ff (aim met); port registers 0.087 ns; SRAM input slew 0.468 ns; static drop 2.28 and 2.14 percent; release 1.4
+C0-R13,2026-12-25,bbfb7f0,sign-off,0.168,0.000,0.058,0,0,73682,845448,51.1,make signoff RELEASE=1.4 SIGNOFF_ARGS=--record SIGNOFF_JOBS=12 at 14 threads in C0-R11's clone and build folder from the mend stage; a trunk marker against a supply via stack's pad takes that stack out (3 VSS stacks) and a trunk net beside a signal net routed again by the other session stays held; route checks 135; 9; 3; 2; 0 (mend stage 3210 s); SIGNOFF PASS rcb_c0 (29 passed) and every project check passed; skew 0.530 ns at ss and 0.219 ns at ff (aim met); port registers 0.087 ns; SRAM input slew 0.468 ns; static drop 2.28 and 2.14 percent; --release on its build SIGNOFF PASS (30 passed); views 11 of 11 read-backs; release 1.4

@@ -233,7 +233,11 @@ The sign-off command gave **SIGNOFF PASS rcb_c0: 29 passed**, and every
 project check passed: setup +0.168 ns at ss, hold +0.058 ns at ff, clk skew
 0.530 ns at ss and 0.219 ns at ff, port registers 0.087 ns off their mean,
 177.3 mW at tt and 2.28 and 2.14 percent of static drop (`runs/c0.rst`,
-sections 12.9 to 12.11). What is still short in
+sections 12.9 to 12.11). `signoff run signoff/rcb_c0.toml --release` on
+C0-R13's build, from a clean checkout of commit 7160eb4, which adds its
+record, gave SIGNOFF PASS with 30 checks passed, the lock and the record
+among them, and `make -f flow/c0.mk views HANDOFF_SIGNOFF=build/signoff/rcb_c0`
+wrote its hand-off views, with all 11 read-backs passed. What is still short in
 release 1.4: hold at ff passes but is 2 ps under the flow's 0.06 ns margin,
 the three rails lost one via stack each (the drop check passed with them
 out), and the pin check compares C0 with the pin plan only. Release 1.3
